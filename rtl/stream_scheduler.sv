@@ -378,9 +378,7 @@ module stream_scheduler #(
         for (int link = 0; link < 4; link++) begin
             if (stage_valid[link]) begin
                 stage_done[link] = 1'b1;
-                if (port_reset) begin
-                    stage_done[link] = 1'b1;
-                end else if (!stage_known[link]) begin
+                if (!stage_known[link]) begin
                     if (stage_type[link] == TYPE_DP && stage_stored[link]) begin
                         drop_release[link] = !in_release_valid[link];
                         stage_done[link] = !in_release_valid[link];
@@ -418,6 +416,18 @@ module stream_scheduler #(
                 end
             end
         end
+
+        // Drop every staged packet during a link reset. The waiting-list
+        // changes are left unmasked, because the reset clears the list at the
+        // same edge, and so the reset stays off the long waiting-list path.
+        if (port_reset) begin
+            link_stop = '0;
+            link_direct = '0;
+            out_ack = '0;
+            in_dp = '0;
+            drop_release = '0;
+            stage_done = stage_valid;
+        end
     end
 
     // change one waiting ERDY per cycle; a packet of another link that also
@@ -434,7 +444,7 @@ module stream_scheduler #(
             end
         end
         for (int link = 0; link < 4; link++) begin
-            stage_taken[link] = stage_done[link] && !((link_wait[link] || link_unwait[link]) && (wait_link != 2'(link)));
+            stage_taken[link] = stage_done[link] && (port_reset || !((link_wait[link] || link_unwait[link]) && (wait_link != 2'(link))));
         end
         wait_endpoint = stage_endpoint[wait_link];
         wait_stream = stage_stream[wait_link];
