@@ -1,6 +1,8 @@
 // Clocks, resets and phase
 
-module clock_reset (
+module clock_reset #(
+    parameter int RESET_COPIES = 14
+) (
     input  logic clk_core,
     input  logic rst_core_n,
     input  logic rst_port_n,
@@ -14,7 +16,7 @@ module clock_reset (
     output logic fabric_reset,
     output logic core_reset,
     output logic port_reset,
-    output logic port_reset_core,
+    output logic [RESET_COPIES-1:0] port_reset_core,
     output logic reg_reset,
     output logic clk_port_phase,
     output logic clk_reg_phase,
@@ -32,7 +34,6 @@ module clock_reset (
     logic reg_shadow_lag;
     logic reg_shadow_next;
     logic reg_shadow_lag_next;
-    logic port_reset_seen;
     logic port_reset_request;
     logic reg_reset_request;
 
@@ -135,11 +136,14 @@ module clock_reset (
     );
 
     // show the link reset to the core side one core cycle later
-    // Both sides of a staging FIFO then leave reset on the same edge.
-    always_ff @(posedge clk_core_root) begin
-        port_reset_seen <= port_reset;
+    // Both sides of a staging FIFO then leave reset on the same edge. Each
+    // group of loads has its own copy of the flop, kept apart in synthesis,
+    // because one flop driving every abort input missed setup at placement.
+    for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : g_port_reset_copy
+        (* keep *)
+        always_ff @(posedge clk_core_root) begin
+            port_reset_core[copy] <= port_reset;
+        end
     end
-
-    assign port_reset_core = port_reset_seen;
 
 endmodule

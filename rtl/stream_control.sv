@@ -4,7 +4,7 @@ module stream_control (
     input  logic                clk_core,
     input  logic                clk_reg,
     input  logic                core_reset,
-    input  logic                port_reset_core,
+    input  logic [9:0]          port_reset_core,
     input  logic                reg_reset,
     input  logic                reg_crossing_enable,
     output logic                port_abort_busy,
@@ -358,7 +358,7 @@ module stream_control (
         .clk                (clk_core),
         .reset              (core_reset),
         .init_done          (init_done),
-        .port_reset         (port_reset_core),
+        .port_reset_copies  (port_reset_core[8:0]),
         .port_abort_busy    (units_busy),
         .run                (run),
         .ep_enable          (ep_enable),
@@ -491,7 +491,7 @@ module stream_control (
     );
 
     // keep the links in reset until the stopped events are written
-    assign port_abort_busy = units_busy || (port_reset_core && events_busy);
+    assign port_abort_busy = units_busy || (port_reset_core[9] && events_busy);
 
     // start bursts through the slot tables; the granted requester's index is
     // the AXI ID, and its fields are held until the start is taken

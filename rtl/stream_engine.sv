@@ -128,7 +128,7 @@ module stream_engine #(
     logic                fabric_reset;
     logic                core_reset;
     logic                port_reset;
-    logic                port_reset_core;
+    logic [13:0]         port_reset_core;
     logic                reg_reset;
     logic                port_abort_busy;
     logic                port_crossing_enable;
@@ -247,7 +247,7 @@ module stream_engine #(
         .clk_core         (clk_core_root),
         .clk_reg          (clk_reg_root),
         .core_reset       (core_reset),
-        .port_reset_core  (port_reset_core),
+        .port_reset_core  (port_reset_core[9:0]),
         .reg_reset        (reg_reset),
         .reg_crossing_enable (reg_crossing_enable),
         .port_abort_busy  (port_abort_busy),
@@ -324,7 +324,7 @@ module stream_engine #(
             .clk_port             (clk_port_root),
             .core_reset           (core_reset),
             .port_reset           (port_reset),
-            .port_reset_core      (port_reset_core),
+            .port_reset_core      (port_reset_core[10 + n]),
             .port_crossing_enable (port_crossing_enable),
             .tx_cmd_valid         (tx_cmd_valid[n]),
             .tx_cmd_ready         (tx_cmd_ready[n]),

@@ -7,7 +7,7 @@ module stream_scheduler #(
     input  logic                clk,
     input  logic                reset,
     input  logic                init_done,
-    input  logic                port_reset,
+    input  logic [8:0]          port_reset_copies,
     output logic                port_abort_busy,
 
     // configuration and endpoint state
@@ -156,6 +156,7 @@ module stream_scheduler #(
     logic [3:0]             target_same_stream;
     logic [3:0]             waiting_endpoint;
     logic                   wait_same_stream;
+    logic                   port_reset;
     logic [3:0]             link_wait;
     logic [3:0]             link_unwait;
     logic [3:0]             link_stop;
@@ -294,6 +295,9 @@ module stream_scheduler #(
     logic                   hint_pop;
     logic                   hint_push;
     logic                   hint_lookup_accept;
+
+    // each transfer unit has its own copy of the link reset
+    assign port_reset = port_reset_copies[8];
 
     // decode received packets and find their endpoint; at most one enabled
     // endpoint matches, so the index is an OR of the matching one
@@ -576,7 +580,7 @@ module stream_scheduler #(
         out_transfer out_unit (
             .clk                (clk),
             .reset              (reset),
-            .abort_request      (port_reset),
+            .abort_request      (port_reset_copies[link]),
             .select_valid       (unit_select[link]),
             .select_endpoint    (unit_select_endpoint[link]),
             .select_stream      (unit_select_stream[link]),
@@ -661,7 +665,7 @@ module stream_scheduler #(
         in_transfer in_unit (
             .clk                (clk),
             .reset              (reset),
-            .abort_request      (port_reset),
+            .abort_request      (port_reset_copies[link + 4]),
             .select_valid       (unit_select[link + 4]),
             .select_endpoint    (unit_select_endpoint[link + 4]),
             .select_stream      (unit_select_stream[link + 4]),
