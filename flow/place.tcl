@@ -22,6 +22,51 @@ if {[info exists ::env(PLACE_TIMING_DRIVEN)] && $::env(PLACE_TIMING_DRIVEN)} {
 global_placement {*}$placement_options
 write_db $build/3_1_global.odb
 
+# Move the clock dividers and test muxes next to the clk_core pin
+# Before the trees exist, each mux output carries every register of its domain, so global
+# placement pulls the muxes to the middle of the core, away from the pin and the dividers.
+# Beside the pin the three roots start together, and the divided roots lose the long wire
+# from the dividers.
+set clock_pin [[$block findBTerm clk_core] getBBox]
+set pin_y [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]
+set core_x0 [lindex [ord::get_core_area] 0]
+set clock_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clocks.*_mux.* $name] || [regexp {^clocks\.\w*divider} $name]} {
+        lappend clock_cells $inst
+    }
+}
+# Take along the gates on the dividers' own nets, such as the next-state logic and the inverter
+# between a divider and its mux, but not the loads of the mux outputs.
+set root_nets {}
+foreach inst $clock_cells {
+    if {[string match clocks.*_mux.select_gate [$inst getName]]} {
+        lappend root_nets [[$inst findITerm Y] getNet]
+    }
+}
+foreach inst $clock_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $root_nets} continue
+        if {[llength [$net getITerms]] > 8} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {![[$neighbour getMaster] isSequential] && $neighbour ni $clock_cells} {
+                lappend clock_cells $neighbour
+            }
+        }
+    }
+}
+set offset 0
+foreach inst [lsort -unique $clock_cells] {
+    set x [ord::microns_to_dbu [expr {$core_x0 + 3.0 + 0.6 * ($offset % 4)}]]
+    set y [expr {$pin_y + [ord::microns_to_dbu [expr {0.27 * ($offset / 4 - 1)}]]}]
+    $inst setLocation $x $y
+    incr offset
+}
+puts "moved [llength [lsort -unique $clock_cells]] clock cells beside the clk_core pin"
+
 # Drop the partial blockages beside the macro pins once they have shaped global placement,
 # because the detailed placer treats them as hard and would keep the hold buffers out.
 foreach blockage [$block getBlockages] {

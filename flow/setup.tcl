@@ -6,9 +6,16 @@ set platform $::env(PLATFORM_DIR)
 cd $project
 
 # Liberty at the slow and fast corners
-define_corners slow fast
+# A stage that measures generated-clock latency loads one corner (FLOW_CORNERS), because with
+# both loaded a divided clock takes the slow delay up to its divider at the fast corner too.
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+    set corners $::env(FLOW_CORNERS)
+}
+define_corners {*}$corners
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
 foreach {corner suffix} {slow SS fast FF} {
+    if {$corner ni $corners} continue
     foreach vt $::env(ASAP7_USE_VT) {
         foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${suffix}_nldm_2*]] {
             read_liberty -corner $corner $lib
