@@ -3,6 +3,7 @@
 # Run inside OpenROAD's Python: openroad -python -no_splash -exit scripts/check_floorplan.py ...
 
 import argparse
+import os
 import pathlib
 import re
 import sys
@@ -29,6 +30,9 @@ SOUTH_LAYERS = {"M5", "M7"}
 WEST_LAYERS = {"M4", "M6"}
 SLVT_SHARE = 0.28
 CLOCK_UNIT = "clocks."
+CHAIN_COUNT = 16
+BALANCE = 0.10
+RESET_PINS = ("rst_core_n", "rst_port_n", "rst_reg_n")
 
 # West to east: master, unit pattern, orientation (R0 has its pins west, MY east)
 MACRO_ROW = [
@@ -351,7 +355,175 @@ def source(net, limit=64):
     return None
 
 
-def check_scan(checker, block, chains):
+def clock_sources(sdc):
+    """Clock definition points in a constraints file, keyed by port name or instance/pin."""
+    sources = {}
+    for line in sdc.read_text().splitlines():
+        if not line.startswith(("create_clock", "create_generated_clock")):
+            continue
+        name = re.search(r"-name\s+(\S+)", line)
+        targets = re.findall(r"\[get_(?:ports|pins)\s+([^\]\s]+)\]", line)
+        if name is None or not targets:
+            raise ValueError(f"{sdc.name}: unparsed clock definition: {line}")
+        sources[targets[-1]] = name.group(1)
+    return sources
+
+
+def clocks_reaching(net, sources, memo, depth=0):
+    """The clocks whose definition points reach a net backwards through combinational cells."""
+    key = net.getName()
+    if key in memo:
+        return memo[key]
+    found = set()
+    for bterm in net.getBTerms():
+        if bterm.getName() in sources:
+            found.add(sources[bterm.getName()])
+    for iterm in net.getITerms():
+        if not iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+        if pin in sources:
+            found.add(sources[pin])
+        elif not inst.getMaster().isSequential() and depth < 64:
+            for other in inst.getITerms():
+                if other.isInputSignal() and other.getNet() is not None:
+                    found |= clocks_reaching(other.getNet(), sources, memo, depth + 1)
+    memo[key] = found
+    return found
+
+
+def first_stages(block, limit=8):
+    """Flops that sample a reset pin as data through combinational cells only."""
+    stages = {}
+    for bterm in block.getBTerms():
+        if not bterm.getName().startswith("rst_") or bterm.getNet() is None:
+            continue
+        nets = [bterm.getNet()]
+        seen = set()
+        for _ in range(limit):
+            following = []
+            for net in nets:
+                for iterm in net.getITerms():
+                    if not iterm.isInputSignal():
+                        continue
+                    inst = iterm.getInst()
+                    if inst.getMaster().isSequential():
+                        stages.setdefault(bterm.getName(), set()).add(inst.getName())
+                    elif inst.getName() not in seen:
+                        seen.add(inst.getName())
+                        following += [other.getNet() for other in inst.getITerms()
+                                      if other.isOutputSignal() and other.getNet() is not None]
+            nets = following
+    return stages
+
+
+def plain_name(inst):
+    """An instance name without the database's escapes, as reports and netlists spell it."""
+    return inst.getName().replace("\\", "")
+
+
+def scan_driver(net, limit=64):
+    """Follow buffers back from a scan input to the scan flop or input port that drives it."""
+    for _ in range(limit):
+        if net is None:
+            return "open", "no net"
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return "port", ports[0]
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return "open", f"{len(drivers)} drivers on {net.getName()}"
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("SDFH") and drivers[0].getMTerm().getName() == "QN":
+            return "flop", inst
+        if not master.startswith(("BUF", "HB")):
+            return "open", f"{inst.getName()} ({master})"
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if inputs else None
+    return "open", "buffer chain too long"
+
+
+def trace_chain(block, index):
+    """The flops from scan_in[index] to scan_out[index], first flop first, and why it breaks if it does."""
+    port = block.findBTerm(f"scan_out[{index}]")
+    if port is None or port.getNet() is None:
+        return [], "scan_out port unconnected"
+    members = []
+    names = set()
+    net = port.getNet()
+    while True:
+        kind, found = scan_driver(net)
+        if kind == "port":
+            start = f"scan_in[{index}]"
+            return members[::-1], None if found == start else f"starts at {found}, not {start}"
+        if kind == "open":
+            return members[::-1], f"broken {len(members)} flops before scan_out: {found}"
+        if found.getName() in names:
+            return members[::-1], f"loops at {plain_name(found)}"
+        names.add(found.getName())
+        members.append(found)
+        net = found.findITerm("SI").getNet()
+
+
+def check_chains(checker, block, scan, sdc, balance_scope):
+    sources = clock_sources(sdc)
+    memo = {}
+    traced = [trace_chain(block, index) for index in range(CHAIN_COUNT)]
+    broken = [f"chain {index}: {reason}" for index, (_, reason) in enumerate(traced) if reason]
+    checker.check(not broken, f"chains join scan_in[i] to scan_out[i]: {CHAIN_COUNT - len(broken)} of {CHAIN_COUNT} "
+                  f"(broken: {broken[:3]})")
+
+    membership = {}
+    for index, (members, _) in enumerate(traced):
+        for inst in members:
+            membership.setdefault(inst.getName(), []).append(index)
+    outside = [plain_name(inst) for inst in scan if inst.getName() not in membership]
+    twice = [name.replace("\\", "") for name, indices in membership.items() if len(indices) > 1]
+    checker.check(not outside and not twice, f"every scan flop in exactly one chain "
+                  f"({len(outside)} in none: {outside[:3]}, {len(twice)} in several: {twice[:3]})")
+
+    domains = []
+    mixed = []
+    for index, (members, _) in enumerate(traced):
+        clocks = set()
+        for inst in members:
+            clocks |= clocks_reaching(inst.findITerm("CLK").getNet(), sources, memo)
+        domains.append("/".join(sorted(clocks)) or "none")
+        if len(clocks) != 1:
+            mixed.append(f"chain {index}: {domains[-1]}")
+    checker.check(not mixed, f"every chain stays in one clock domain ({len(mixed)} do not: {mixed[:3]})")
+
+    lengths = [len(members) for members, _ in traced]
+    mean = sum(lengths) / len(lengths)
+    spread = max(abs(length - mean) / mean for length in lengths) if mean else 1.0
+    by_domain = {}
+    for domain, length in zip(domains, lengths):
+        by_domain.setdefault(domain, []).append(length)
+    domain_spread = 0.0
+    for domain, group in sorted(by_domain.items()):
+        group_mean = sum(group) / len(group)
+        if group_mean:
+            domain_spread = max([domain_spread] + [abs(length - group_mean) / group_mean for length in group])
+        print(f"     {domain}: {len(group)} chains, lengths {sorted(group)}")
+    print(f"     spread {100 * spread:.1f}% from the mean of all chains, {100 * domain_spread:.1f}% within a domain")
+    if balance_scope == "domain":
+        checker.check(domain_spread <= BALANCE, f"chain lengths within {100 * BALANCE:.0f}% of their domain's mean "
+                      f"(balance within each domain only; {100 * spread:.1f}% across all chains)")
+    else:
+        checker.check(spread <= BALANCE, f"chain lengths within {100 * BALANCE:.0f}% of the mean of all chains "
+                      f"({100 * spread:.1f}%)")
+
+    stages = first_stages(block)
+    checker.check(all(stages.get(name) for name in RESET_PINS),
+                  f"reset synchronizer first stages found: {dict(sorted((k, sorted(v)) for k, v in stages.items()))}")
+    named = set().union(*stages.values()) if stages else set()
+    chained = sorted(name.replace("\\", "") for name in named if name in membership)
+    checker.check(not chained, f"no synchronizer first stage in a chain ({chained})")
+
+
+def check_scan(checker, block, chains, sdc, balance_scope):
     print("-- scan")
     plain = []
     scan = []
@@ -383,6 +555,7 @@ def check_scan(checker, block, chains):
         print(f"PENDING chains: {stitched} of {len(scan)} scan inputs stitched; chain stitching is not built yet")
     else:
         checker.check(stitched == len(scan), f"chains stitched: {stitched} of {len(scan)} scan inputs")
+        check_chains(checker, block, scan, sdc, balance_scope)
 
 
 def check_flavours(checker, block):
@@ -405,14 +578,24 @@ def main():
     parser.add_argument("--pins", type=pathlib.Path, default=ROOT / "flow" / "pins.tcl")
     parser.add_argument("--limits", type=pathlib.Path, default=ROOT / "signoff" / "stream_engine.limits.toml")
     parser.add_argument("--chains", choices=("required", "pending"), default="required")
+    parser.add_argument("--sdc", type=pathlib.Path, default=ROOT / "constraints" / "func.sdc",
+                        help="functional constraints, for the clock of each chain")
+    parser.add_argument("--balance-scope", choices=("all", "domain"),
+                        default=os.environ.get("SCAN_BALANCE_SCOPE") or "all",
+                        help="balance chains across all chains or within each clock domain")
+    parser.add_argument("--scan-only", action="store_true", help="run the scan checks alone")
     arguments = parser.parse_args()
 
     checker = Checker()
-    for path in (arguments.odb, arguments.pins, arguments.limits):
+    for path in (arguments.odb, arguments.pins, arguments.limits, arguments.sdc):
         if not path.exists():
             print(f"FAIL missing {path}")
             return 1
     _, block = load(arguments.odb)
+    if arguments.scan_only:
+        check_scan(checker, block, arguments.chains, arguments.sdc, arguments.balance_scope)
+        print(f"check_floorplan: {checker.failures} failed")
+        return 1 if checker.failures else 0
     synth_block = load(arguments.synth)[1] if arguments.synth and arguments.synth.exists() else None
 
     core = check_outline(checker, block, synth_block)
@@ -423,7 +606,7 @@ def main():
         check_buffer_position(checker, block, engines)
     check_pins(checker, block, arguments.pins)
     check_layers(checker, block, arguments.limits, ROOT / "flow" / "place.tcl", ROOT / "flow" / "pdn.tcl")
-    check_scan(checker, block, arguments.chains)
+    check_scan(checker, block, arguments.chains, arguments.sdc, arguments.balance_scope)
     check_flavours(checker, block)
 
     print(f"check_floorplan: {checker.failures} failed")

@@ -1,0 +1,34 @@
+# Scan chain with one broken link
+
+read_db $::env(CASE_INPUT)
+set block [ord::get_db_block]
+
+# Return the scan flop or port behind a scan input, through buffers
+proc scan_driver {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return port
+}
+
+# Walk chain 3 back 100 flops from its scan_out buffer
+set flop [scan_driver [[[$block findInst scan_out3_buffer] findITerm A] getNet]]
+for {set step 0} {$step < 100} {incr step} {
+    set flop [scan_driver [[$flop findITerm SI] getNet]]
+}
+
+# Tie its SI to its own QN, as before stitching
+set scan_input [$flop findITerm SI]
+$scan_input disconnect
+$scan_input connect [[$flop findITerm QN] getNet]
+puts "case: SI of [$flop getName] in chain 3 takes its own QN"
+
+write_db $::env(CASE_OUTPUT)

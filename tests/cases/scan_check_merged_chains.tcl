@@ -1,0 +1,38 @@
+# Two scan chains merged into one
+
+read_db $::env(CASE_INPUT)
+set block [ord::get_db_block]
+
+# Return the scan flop or port behind a scan input, through buffers
+proc scan_driver {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return port
+}
+
+# Find the first flop of chain 15
+set flop [scan_driver [[[$block findInst scan_out15_buffer] findITerm A] getNet]]
+while {1} {
+    set previous [scan_driver [[$flop findITerm SI] getNet]]
+    if {$previous eq "port"} break
+    set flop $previous
+}
+
+# Continue chain 14 into chain 15 and leave scan_out[14] and scan_in[15] unused
+set last [scan_driver [[[$block findInst scan_out14_buffer] findITerm A] getNet]]
+set scan_input [$flop findITerm SI]
+$scan_input disconnect
+$scan_input connect [[$last findITerm QN] getNet]
+[[$block findInst scan_out14_buffer] findITerm A] disconnect
+puts "case: chain 14 ends at [$last getName], which now feeds [$flop getName] at the head of chain 15"
+
+write_db $::env(CASE_OUTPUT)
