@@ -1,13 +1,13 @@
 # Scan chain checks and the shift simulation
 
 SCAN_BUILD ?= $(FLOW_BUILD)/scan
-NETLIST ?= $(FLOW_BUILD)/6_final.v
+SCAN_NETLIST = $(if $(NETLIST),$(NETLIST),$(FLOW_BUILD)/6_final.v)
 CHAINS ?= $(FLOW_BUILD)/reports/scan_chains.txt
 STITCH_DB ?= $(FLOW_BUILD)/3_3_stitch.odb
 SCAN_THREADS ?= 4
 SCAN_MARGIN ?= 128
 
-SCAN_SHIFT = python3 $(PROJECT_DIR)/scripts/scan_shift.py --chains $(CHAINS) --netlist $(NETLIST) \
+SCAN_SHIFT = python3 $(PROJECT_DIR)/scripts/scan_shift.py --chains $(CHAINS) --netlist $(SCAN_NETLIST) \
 	--threads $(SCAN_THREADS) --margin $(SCAN_MARGIN)
 SCAN_CHECK = openroad -python -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.py --scan-only --chains required
 

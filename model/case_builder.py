@@ -62,6 +62,7 @@ L_QUIET = 0x0A
 L_WAIT_CORE_RESET = 0x0B
 L_RATE = 0x0C
 L_ERDY = 0x0D
+L_RAW = 0x0E
 L_END = 0xFF
 
 # memory model knobs
@@ -303,7 +304,7 @@ class Case:
         self.link(link, thread, [(L_WAIT_PRIME << 24) | (endpoint.device_ep << 8) | int(endpoint.direction_in), stream])
 
     def out_transfer(self, thread, endpoint, stream, credit=4, limit=None, retry_at=None, stall_at=None,
-            measure=False, need_stopped=None, ack_delay=0, killed=False):
+            measure=False, need_stopped=None, ack_delay=0, killed=False, waiting=False):
         slot = self.slot(endpoint, stream)
         base = slot.position
         if killed:
@@ -317,7 +318,7 @@ class Case:
                 self.add_packet(slot, base + number, packet.payload)
             slot.position = base + session.acked
             end_at = slot.position if session.ended else NONE
-        options = (int(need_stopped is not None) | (int(measure) << 1) | (int(killed) << 2)
+        options = (int(need_stopped is not None) | (int(measure) << 1) | (int(killed) << 2) | (int(waiting) << 4)
                    | ((need_stopped or 0) << 8))
         self.link(endpoint.link, thread, [
             (L_OUT << 24) | slot.number,
@@ -327,7 +328,8 @@ class Case:
             options,
             ack_delay])
 
-    def in_transfer(self, thread, endpoint, stream, lengths, limit=None, error_at=None, need_stopped=None, killed=False):
+    def in_transfer(self, thread, endpoint, stream, lengths, limit=None, error_at=None, need_stopped=None, killed=False,
+                    hold=False):
         slot = self.slot(endpoint, stream)
         base = slot.position
         payloads = [bytes(self.random.getrandbits(8) for _ in range(length)) for length in lengths]
@@ -336,10 +338,11 @@ class Case:
         if killed:
             end_at = NONE
         else:
-            accepted, ended = self.engine.in_session(endpoint.index, stream, payloads, limit, error_at)
+            accepted, ended = self.engine.in_session(endpoint.index, stream, payloads, limit, error_at, hold)
             slot.position = base + accepted
             end_at = slot.position if ended else NONE
-        options = int(need_stopped is not None) | (int(killed) << 2) | ((need_stopped or 0) << 8)
+        options = (int(need_stopped is not None) | (int(killed) << 2) | (int(hold) << 3)
+                   | ((need_stopped or 0) << 8))
         self.link(endpoint.link, thread, [
             (L_IN << 24) | slot.number,
             (endpoint.device_ep << 24) | stream,
@@ -361,6 +364,17 @@ class Case:
 
     def link_stall(self, link, percent):
         self.link(link, 0, [(L_TX_STALL << 24) | percent])
+
+    def link_erdy(self, link, thread, device_ep, direction_in, stream):
+        self.link(link, thread, [(L_ERDY << 24) | int(direction_in), (device_ep << 24) | stream])
+
+    def link_raw(self, link, thread, kind, packet_type, device_ep, direction_in, stream):
+        """A packet that the engine drops, by layout or because no enabled endpoint matches."""
+        self.link(link, thread, [(L_RAW << 24) | kind,
+                                 (packet_type << 28) | (device_ep << 24) | (int(direction_in) << 23) | stream])
+
+    def link_quiet(self, link, thread, port_cycles):
+        self.link(link, thread, [(L_QUIET << 24) | port_cycles])
 
     def link_rate(self, link):
         self.link(link, 0, [L_RATE << 24])

@@ -14,12 +14,16 @@ from case_builder import (AR_TABLE_HI, AR_TABLE_LO, AW_TABLE_HI, AW_TABLE_LO, CO
                           H_WAIT_LINKS, ID, INTERLEAVE, IRQ_ENABLE, IRQ_STATUS, L_ERDY, L_QUIET,
                           L_WAIT_CORE_RESET, L_WAIT_PORT_RESET, READ_LATENCY, REORDER, STALL_AR, STALL_AW,
                           STALL_W, STATUS, WRITE_LATENCY, Case, Ring)
-from stream_model import WINDOW, Endpoint, normal_trb, other_trb
+from stream_model import WINDOW, Endpoint, link_trb, normal_trb, other_trb, stream_context
 
 BLOCK_ID = 0x58534501
 
 # disabled IN endpoint on link 3, device endpoint 9, max_pstreams 5
 SPARE_CONFIG = 0x00090532
+
+# link packet types
+PACKET_DP = 1
+PACKET_ERDY = 4
 
 
 def reset_values(case):
@@ -40,7 +44,7 @@ def latencies(case, read, write):
         case.knob(WRITE_LATENCY(fabric_id), write)
 
 
-def data_links(case, out_lengths, in_lengths, device_packets, offsets=None, align=16, stream=1):
+def data_links(case, out_lengths, in_lengths, device_packets, offsets=None, align=16, stream=1, error_at=None):
     """One OUT and one IN endpoint on every link, each with one stream."""
     streams = []
     for link in range(4):
@@ -57,7 +61,7 @@ def data_links(case, out_lengths, in_lengths, device_packets, offsets=None, alig
         case.wait_prime(link, 0, out_ep, stream)
         case.wait_prime(link, 1, in_ep, stream)
         case.out_transfer(0, out_ep, stream)
-        case.in_transfer(1, in_ep, stream, device_packets[link])
+        case.in_transfer(1, in_ep, stream, device_packets[link], error_at=error_at)
     return streams
 
 
@@ -206,19 +210,30 @@ def reset_port():
     endpoint = case.endpoint(0, 0, 1, False)
     ring = case.stream(endpoint, 7, Ring(case))
     case.add_trbs(ring, [4096] * 3, False)
+    receiver = case.endpoint(1, 1, 2, True)
+    case.add_trbs(case.stream(receiver, 9, Ring(case)), [4096] * 2, True, ioc=False)
     case.event_ring(16)
     case.run()
     # slow payload reads, so bursts are in flight when the reset comes
     case.knob(READ_LATENCY(0), 300)
     case.doorbell(0, 7)
+    case.doorbell(1, 9)
     stalled = case.flag()
     case.wait_prime(0, 0, endpoint, 7)
     case.out_transfer(0, endpoint, 7, stall_at=5)
     case.link_signal(0, 0, stalled)
+    # the IN device stops sending part way into the second TRB, leaving its stream selected
+    held = case.flag()
+    case.wait_prime(1, 0, receiver, 9)
+    case.in_transfer(0, receiver, 9, [1024] * 5, limit=5, hold=True)
+    case.link_signal(1, 0, held)
     case.engine.port_reset()
     case.link(0, 0, [L_WAIT_PORT_RESET << 24, 7])
-    case.out_transfer(0, endpoint, 7, need_stopped=1)
+    case.out_transfer(0, endpoint, 7, need_stopped=2)
+    case.link(1, 0, [L_WAIT_PORT_RESET << 24, 9])
+    case.in_transfer(0, receiver, 9, [1024] * 3, need_stopped=2)
     case.wait(stalled)
+    case.wait(held)
     case.delay(20)
     case.host += [(H_PORT_RESET << 24) | 40]
     case.knob(READ_LATENCY(0), 20)
@@ -319,6 +334,8 @@ def cache():
     for stream, buffer in zip((5, 261, 517), shared_late):
         shared_rings[stream].push(normal_trb(buffer, 1024, 0, True))
     case.live = False
+    # slow write-back responses, so a lookup meets the write-back of its own context
+    case.knob(WRITE_LATENCY(5), 300)
     for stream in (5, 261, 517):
         case.doorbell(1, stream)
         case.wait_prime(1, 0, shared, stream)
@@ -326,6 +343,7 @@ def cache():
     done = case.flag()
     case.link_signal(1, 0, done)
     case.wait(done)
+    case.knob(WRITE_LATENCY(5), 20)
 
     # NRDY for stream 3, then ERDY for stream 4 of the same endpoint
     case.name_scenario("NRDY 3, ERDY 4")
@@ -393,7 +411,7 @@ def unaligned():
     offsets = [4096 - 37, 5, 4096 - 515, 9, 2049, 4096 - 1]
     case.run()
     data_links(case, out_sizes, in_sizes, [in_packets(sizes, 7) for sizes in in_sizes],
-               offsets=offsets, align=4096)
+               offsets=offsets, align=4096, error_at=6)
     rates(case)
     finish_data(case)
     return case
@@ -441,7 +459,7 @@ def stalls():
         case.link_stall(link, 30)
     case.run()
     data_links(case, out_sizes, in_sizes, [in_packets(sizes, 3) for sizes in in_sizes],
-               offsets=[3, 0, 11, 4096 - 200], align=4096)
+               offsets=[3, 0, 11, 4096 - 200], align=4096, error_at=4)
     finish_data(case)
     return case
 
@@ -465,6 +483,7 @@ def protocol():
     case.read(EVENT_DEQUEUE, 0x1005)
     for address, value, mask in ((0x0010, 0x12345678, 0xFFFFFFF0), (0x0014, 0xFFFFFFFF, 0xFFFF),
                                  (0x0018, 0xFFFFFFFF, 0x1FFF), (AR_TABLE_LO, 0x89ABCDEF, 0xFFFFFFFF),
+                                 (AR_TABLE_HI, 0x76543210, 0xFFFFFFFF), (AW_TABLE_LO, 0xFEDCBA98, 0xFFFFFFFF),
                                  (AW_TABLE_HI, 0x01234567, 0xFFFFFFFF), (ENDPOINT_BASE + 16 * 31, 0xFFFFFFFE, 0x000F0F32),
                                  (ENDPOINT_BASE + 16 * 31 + 4, 0xFFFFFFFF, 0xFFFFFFF0),
                                  (ENDPOINT_BASE + 16 * 31 + 8, 0xFFFFFFFF, 0xFFFF)):
@@ -472,8 +491,19 @@ def protocol():
         case.read(address, value & mask)
         case.write(address, 0)
     case.write(AR_TABLE_LO, 0x210F3210)
+    case.write(AR_TABLE_HI, 0xFF3210F3)
+    case.write(AW_TABLE_LO, 0x210F3210)
     case.write(AW_TABLE_HI, 0xFF3210F3)
     case.read(AR_TABLE_LO, 0x210F3210)
+    case.read(AR_TABLE_HI, 0xFF3210F3)
+    case.read(AW_TABLE_LO, 0x210F3210)
+    case.read(AW_TABLE_HI, 0xFF3210F3)
+    case.read(ENDPOINT_BASE + 16 * 31 + 12, 0)
+
+    # writes to read-only registers are answered and change nothing
+    case.write(ID, 0)
+    case.write(ENDPOINT_BASE + 16 * 31 + 12, 0xFFFFFFFF)
+    case.read(ID, BLOCK_ID)
     case.read(ENDPOINT_BASE + 16 * 31 + 12, 0)
     latencies(case, 20, 20)
 
@@ -545,14 +575,14 @@ def protocol():
     case.knob(WRITE_LATENCY(4), 0)
     case.doorbell(0, 1)
     case.wait_prime(0, 0, held, 1)
-    case.in_transfer(0, held, 1, [1024, 1024, 1024, 1024, 500])
+    case.in_transfer(0, held, 1, [1024, 1024, 1024, 1024, 500], error_at=3)
     done = case.flag()
     case.link_signal(0, 0, done)
     case.wait(done)
     for fabric_id in range(4):
         case.knob(WRITE_LATENCY(fabric_id), 20)
 
-    # CRC error on an IN DP, OUT retry, IN NRDY and resume
+    # CRC errors on IN DPs, OUT retry, IN NRDY and resume
     case.name_scenario("retries")
     case.doorbell(1, 2)
     case.doorbell(2, 3)
@@ -562,7 +592,7 @@ def protocol():
     case.wait_prime(2, 0, retry, 3)
     case.out_transfer(0, retry, 3, retry_at=2)
     case.wait_prime(3, 0, resume, 4)
-    case.in_transfer(0, resume, 4, [1024] * 3, limit=3)
+    case.in_transfer(0, resume, 4, [1024] * 3, limit=3, error_at=1)
     case.link_delay(3, 0, 100)
     case.in_transfer(0, resume, 4, [1024] * 5)
     flags = []
@@ -660,9 +690,115 @@ def protocol():
     case.knob(STALL_W, 0)
     case.wait_events()
 
+    ring_corners(case, faulty.device_ep)
+    case.wait_events()
+
+    # an ERDY for a second OUT endpoint of link 0 waits for the first stream's END,
+    # and the newer of two ERDYs for that endpoint is the one served
+    case.name_scenario("waiting ERDY")
+    first = case.endpoint(14, 0, 7, False)
+    second = case.endpoint(15, 0, 8, False)
+    case.add_trbs(case.stream(first, 1, Ring(case)), [2048, 2048], False)
+    case.add_trbs(case.stream(second, 1, Ring(case)), [2048], False)
+    case.stream(second, 2, Ring(case))
+    case.doorbell(first.index, 1)
+    case.doorbell(second.index, 1)
+    going = case.flag()
+    done = case.flag()
+    case.wait_prime(0, 0, first, 1)
+    case.wait_prime(0, 0, second, 1)
+    case.link_signal(0, 0, going)
+    case.out_transfer(0, first, 1, ack_delay=100)
+    case.out_transfer(0, second, 1, credit=1, waiting=True)
+    case.link_signal(0, 0, done)
+    case.link_wait(0, 1, going)
+    case.link_delay(0, 1, 60)
+    case.link_erdy(0, 1, second.device_ep, False, 2)
+    case.link_erdy(0, 1, second.device_ep, False, 1)
+    case.wait(done)
+    case.wait_events()
+
     case.host.append(H_WAIT_LINKS << 24)
     case.check_memory()
     return case
+
+
+def link_chain(case, count, target):
+    """A row of link TRBs, each in its own segment, ending at target; returns the first."""
+    address = target
+    for _ in range(count):
+        segment = case.allocate(16, 16)
+        case.store(segment, link_trb(address, 1))
+        address = segment
+    return address
+
+
+def ring_corners(case, faulty_device_ep):
+    """Rings that start empty, past their first TRB or behind link TRBs, on link 2."""
+    case.name_scenario("ring corners")
+    sender = case.endpoint(12, 2, 6, False)
+    receiver = case.endpoint(13, 2, 6, True, max_pstreams=1)
+
+    # OUT stream 1 has no TRB; stream 2 starts at the end of its first TRB and stream 3 inside it
+    empty = case.allocate(16, 16)
+    case.store(sender.array + 16 * 1, stream_context(empty, 1, 1))
+    ring = Ring(case)
+    ring.push(normal_trb(case.out_buffer(1024), 1024, 0, True))
+    case.add_trbs(ring, [2000], False)
+    case.store(sender.array + 16 * 2, stream_context(ring.start, 1, 1, ack_offset=1024))
+    ring = Ring(case)
+    case.add_trbs(ring, [2000, 1500], False)
+    case.store(sender.array + 16 * 3, stream_context(ring.start, 1, 1, ack_offset=700))
+
+    # OUT stream 4 sits behind three link TRBs, stream 5 behind four
+    ring = Ring(case)
+    case.add_trbs(ring, [1500], False)
+    case.store(sender.array + 16 * 4, stream_context(link_chain(case, 3, ring.start), 1, 1))
+    ring = Ring(case)
+    case.add_trbs(ring, [1500], False)
+    case.store(sender.array + 16 * 5, stream_context(link_chain(case, 4, ring.start), 1, 1))
+
+    # IN stream 1 has a TRB of another type between two normal ones, stream 2 does not resolve
+    # and stream 3 has no TRB
+    ring = case.stream(receiver, 1, Ring(case))
+    case.add_trbs(ring, [2048], True)
+    ring.push(other_trb(9, 0))
+    case.add_trbs(ring, [1500], True, ioc=False)
+    empty = case.allocate(16, 16)
+    case.store(receiver.array + 16 * 3, stream_context(empty, 1, 1))
+
+    done = case.flag()
+    for stream in (1, 2, 3):
+        case.doorbell(sender.index, stream)
+    case.doorbell(receiver.index, 1)
+    case.doorbell(receiver.index, 3)
+    for stream in (1, 2, 3):
+        case.wait_prime(2, 0, sender, stream)
+    case.wait_prime(2, 0, receiver, 1)
+    case.wait_prime(2, 0, receiver, 3)
+
+    # packets of a wrong layout or for no enabled endpoint are dropped without an answer
+    case.link_raw(2, 0, 1, PACKET_ERDY, sender.device_ep, False, 2)
+    case.link_raw(2, 0, 2, PACKET_ERDY, sender.device_ep, False, 2)
+    case.link_erdy(2, 0, 9, False, 2)
+    case.link_erdy(2, 0, faulty_device_ep, True, 2)
+    for _ in range(3):
+        case.link_raw(2, 0, 0, PACKET_DP, 9, True, 1)
+    case.link_raw(2, 0, 3, PACKET_DP, receiver.device_ep, True, 1)
+    case.link_raw(2, 0, 5, PACKET_DP, receiver.device_ep, True, 1)
+    case.link_quiet(2, 0, 1000)
+    # a DP cut short by the next packet's start; that next packet, an ERDY, is taken
+    case.link_raw(2, 0, 4, PACKET_DP, 9, True, 1)
+    case.out_transfer(0, sender, 1)
+    case.out_transfer(0, sender, 2, credit=12)
+    case.out_transfer(0, sender, 3)
+    case.out_transfer(0, sender, 4)
+    case.out_transfer(0, sender, 5)
+    case.in_transfer(0, receiver, 1, [1024, 1024, 1024, 300], error_at=2)
+    case.in_transfer(0, receiver, 2, [])
+    case.in_transfer(0, receiver, 3, [])
+    case.link_signal(2, 0, done)
+    case.wait(done)
 
 
 def reselect():

@@ -8,6 +8,7 @@ TRB_LINK = 6
 
 PACKET_BYTES = 1024
 MAX_AHEAD = 4
+MAX_LINKS = 3
 
 CODE_SUCCESS = 1
 CODE_TRB_ERROR = 5
@@ -179,19 +180,30 @@ class Engine:
 
     # ring walk: the next normal TRB that belongs to the engine, after link TRBs and bad types
     def owned_trb(self, endpoint, stream, position):
+        links = 0
         for _ in range(4096):
             trb = self.memory.word(position.trb)
             if field(trb, 96, 96) != position.cycle:
                 return None
             kind = field(trb, 111, 106)
             if kind == TRB_LINK:
+                # a fourth link TRB in a row is taken as a TRB that is not owned
+                if links == MAX_LINKS:
+                    return None
+                links += 1
                 position.trb = field(trb, 47, 4) << 4
                 position.offset = 0
                 if field(trb, 97, 97):
                     position.cycle ^= 1
                 continue
+            links = 0
             if kind == TRB_NORMAL:
-                return trb
+                if position.offset < (field(trb, 80, 64) or 65536):
+                    return trb
+                # acknowledged to its end already: passed over without an event
+                position.trb += 16
+                position.offset = 0
+                continue
             self.event(endpoint, stream, position.trb, 0, CODE_TRB_ERROR)
             position.trb += 16
             position.offset = 0
@@ -230,18 +242,23 @@ class Engine:
                 walk.offset = 0
 
     def owned_trb_peek(self, walk):
+        links = 0
         for _ in range(4096):
             trb = self.memory.word(walk.trb)
             if field(trb, 96, 96) != walk.cycle:
                 return None
             kind = field(trb, 111, 106)
             if kind == TRB_LINK:
+                if links == MAX_LINKS:
+                    return None
+                links += 1
                 walk.trb = field(trb, 47, 4) << 4
                 walk.offset = 0
                 if field(trb, 97, 97):
                     walk.cycle ^= 1
                 continue
-            if kind == TRB_NORMAL:
+            links = 0
+            if kind == TRB_NORMAL and walk.offset < (field(trb, 80, 64) or 65536):
                 return trb
             walk.trb += 16
             walk.offset = 0
@@ -303,11 +320,11 @@ class Engine:
         endpoint.selected = None
 
     # IN: the device's DPs land from the acknowledged position
-    def in_session(self, index, stream, payloads, limit=None, error_at=None):
+    def in_session(self, index, stream, payloads, limit=None, error_at=None, hold=False):
         """The device selects an IN stream and sends its DPs.
 
         payloads: the device's DP payloads for this session, in order.
-        limit: NRDY after this many DPs are accepted.
+        limit: NRDY after this many DPs are accepted, or with hold, stop sending and keep the stream selected.
         Returns how many DPs were accepted and whether END follows."""
         endpoint = self.endpoints[index]
         position = self.position(endpoint, stream)
@@ -318,7 +335,8 @@ class Engine:
         accepted = 0
         for number, payload in enumerate(payloads):
             if limit is not None and accepted >= limit:
-                self.deselect(endpoint)
+                if not hold:
+                    self.deselect(endpoint)
                 return accepted, False
             trb = self.owned_trb(endpoint, stream, position)
             if trb is None:
@@ -345,7 +363,8 @@ class Engine:
                 position.offset = 0
             accepted += 1
         if limit is not None and accepted >= limit:
-            self.deselect(endpoint)
+            if not hold:
+                self.deselect(endpoint)
             return accepted, False
         if self.owned_trb(endpoint, stream, position) is not None:
             raise ModelError(f"IN stream {stream} still owns TRBs after the device's last DP")

@@ -64,6 +64,7 @@ module link_device #(
   localparam int OP_WAIT_CORE_RESET = 'h0B;
   localparam int OP_RATE = 'h0C;
   localparam int OP_ERDY = 'h0D;
+  localparam int OP_RAW = 'h0E;
   localparam int OP_END = 'hFF;
 
   localparam int TIMEOUT = 20000;
@@ -363,6 +364,27 @@ module link_device #(
     rate_bytes[1] += length;
   endtask
 
+  // packets that the engine must drop: 0 a DP of 32 bytes, 1 a TP of two words, 2 a TP of four words,
+  // 3 a DP of 32 bytes that declares 1,024, 4 a DP cut short by the next packet's sop, 5 a DP of 600 words
+  task automatic send_raw(input int unsigned kind, input logic [31:0] header0);
+    int unsigned words, length;
+    logic terminated;
+    words = (kind == 1) ? 2 : (kind == 2) ? 4 : 3;
+    length = (kind == 0) ? 32 : (kind == 3 || kind == 5) ? 1024 : 0;
+    $display("link%0d sends malformed packet %0d, header %h", LINK, kind, header0);
+    for (int i = 0; i < words; i++) begin
+      logic [31:0] word;
+      word = (i == 0) ? header0 : (i == 1) ? {5'd0, 11'(length), 16'd0} : 32'd0;
+      send_queue.push_back({1'b0, 1'b0, 2'd0, i == 0, i == words - 1 && header0[31:28] != DP, word});
+    end
+    if (header0[31:28] == DP) begin
+      words = (kind == 5) ? 600 : (kind == 4) ? 4 : 8;
+      terminated = (kind != 4);
+      for (int i = 0; i < words; i++)
+        send_queue.push_back({1'b0, 1'b0, 2'd0, 1'b0, terminated && i == words - 1, 32'(i * 32'h01010101)});
+    end
+  endtask
+
   function automatic int unsigned packet_table();
     return program_words[14];
   endfunction
@@ -426,7 +448,8 @@ module link_device #(
     int unsigned window;
     logic retry_pending, retry_done, got;
     logic [31:0] header [0:2];
-    drop_stale(0, stream);
+    // a stream selected by an earlier ERDY may have its first DPs waiting already
+    if (!options[4]) drop_stale(0, stream);
     base = acked_packet[slot];
     expect_seq = 0;
     acked_seq = 0;
@@ -435,8 +458,13 @@ module link_device #(
     window = (credit < 4) ? credit : 4;
     need_stopped = options[0] ? options[15:8] : 0;
     abortable = options[2];
-    $display("link%0d OUT ERDY ep %0d stream %0d credit %0d from packet %0d", LINK, endpoint, stream, credit, base);
-    send_transaction(ERDY, endpoint, 0, stream, 0, credit, 0, options[1]);
+    if (options[4]) begin
+      $display("link%0d OUT stream %0d of ep %0d, selected by its waiting ERDY, credit %0d", LINK, stream, endpoint,
+               credit);
+    end else begin
+      $display("link%0d OUT ERDY ep %0d stream %0d credit %0d from packet %0d", LINK, endpoint, stream, credit, base);
+      send_transaction(ERDY, endpoint, 0, stream, 0, credit, 0, options[1]);
+    end
     forever begin
       wait_packet(0, $sformatf("a DP or END of OUT stream %0d", stream), got);
       if (!got) return;
@@ -625,6 +653,11 @@ module link_device #(
       acked_seq++;
       acked_packet[slot] = base + acked_seq;
       window_end = acked_seq + credit;
+      if (base + acked_seq >= limit && options[3]) begin
+        $display("link%0d holds IN stream %0d after packet %0d", LINK, stream, base + acked_seq - 1);
+        acked_packet[slot] = base + acked_seq;
+        return;
+      end
       if (base + acked_seq >= limit) begin
         wait_sent();
         $display("link%0d NRDY IN stream %0d after packet %0d", LINK, stream, base + acked_seq - 1);
@@ -749,6 +782,10 @@ module link_device #(
           $display("link%0d ERDY ep %0d dir %0d stream %0d", LINK, program_words[pc + 1][31:24], argument[0],
                    program_words[pc + 1][15:0]);
           send_transaction(ERDY, program_words[pc + 1][31:24], argument[0], program_words[pc + 1][15:0], 0, 1, 0, 0);
+          pc += 2;
+        end
+        OP_RAW: begin
+          send_raw(argument, program_words[pc + 1]);
           pc += 2;
         end
         OP_END: begin
