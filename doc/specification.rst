@@ -134,7 +134,8 @@ edges. The clocks run through every reset, so the logic is reset within two
 edges, and logic that keeps running never sees the reset change between
 edges. Every register other than the synchronizers resets synchronously, so
 every register can be a scan flop. The dividers are never reset. Their phase
-is set only by ``divider_sync``. the interface specification (``doc/interface.rst``) states what each reset does.
+is set only by ``divider_sync``. The interface specification
+(``doc/interface.rst``) states what each reset does.
 
 Throughput and latency
 ----------------------
@@ -267,6 +268,31 @@ rail, taking 3 mW for each 256x128 macro and 1.5 mW for each smaller one, 21 mW
 in all. The 3% is this block's own share. In a hierarchy the drops of the
 levels add, so the top's share is set apart from it.
 
+Clock trees
+~~~~~~~~~~~
+
+The three test muxes and the two dividers sit beside the ``clk_core`` pin on
+the west edge and are fixed there before the trees are built, because the
+tree builder otherwise moves each root's driver to the middle of its sinks
+and leaves a long, unbuffered wire back to the dividers. Each tree starts at
+its mux output and is built apart from the others with BUFx12 buffers,
+balanced levels and clock wires estimated on M5 (``flow/cts.tcl``).
+
+The SRAM clock pins are taken off their nets while the trees are built and
+then joined to the nearest leaf net of the core tree, so the macros are
+clocked with the flops around them instead of from a macro tree of their
+own.
+
+Each divided tree is then matched to the core tree at the crossing
+registers. The crossing registers of a domain are the launch and capture
+flops of every timed path between that clock and ``clk_core``. The mean late
+latency of the rising edge at the divided domain's crossing registers is
+compared with the core tree's mean at its own, at the slow corner, and a
+BUFx4 is added after the divided mux until the divided mean is no more than
+5 ps early. A divided tree that arrives late gets nothing, because delay at
+the core root would add to the core insertion delay. The fast corner is
+checked afterwards by ``make clock-tree-report``, one corner to a session.
+
 Scan
 ~~~~
 
@@ -274,3 +300,19 @@ The flops are swapped for scan flops after the floorplan and stitched by
 location after placement into 16 chains. No chain crosses a clock domain or
 ends on a synchronizer's first stage. The reset synchronizers and the divider
 flops stay out of the chains.
+
+============ =========== ======== ===============
+domain       scan flops  chains   chain length
+============ =========== ======== ===============
+``clk_core`` 17,391      12       1,449 or 1,450
+``clk_port`` 3,136       3        1,045 or 1,046
+``clk_reg``  85          1        85
+============ =========== ======== ===============
+
+The chains are balanced within each domain and not across all sixteen. The
+register domain has only 85 scan flops against a mean chain of about 1,290,
+so no chain of that domain can come within 10% of the mean, and the stitch
+stage runs with ``SCAN_BALANCE_SCOPE=domain``. Within a domain, chains are
+ordered by location, and SDFH has only an inverted output, so every link
+inverts. ``make scan-shift`` shifts a pattern through every chain of the
+final netlist.

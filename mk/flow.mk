@@ -48,16 +48,16 @@ define stamp
 endef
 
 # Run one Tcl stage with its log
-# $(1) script, $(2) log name
+# $(1) script, $(2) log name, $(3) settings for the environment
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@echo "stage $(2) ($(NUM_CORES) threads)"
 	@start=$$(date +%s); \
-	set -o pipefail; $(OPENROAD) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log && \
+	set -o pipefail; $(3) $(OPENROAD) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log && \
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/stage_times.txt
 endef
 
-.PHONY: synth floorplan place check-sdc check-floorplan early picture FORCE
+.PHONY: synth floorplan place stitch cts grt route eco final gds views check-sdc check-floorplan early picture FORCE
 FORCE:
 
 # Synthesis
@@ -118,6 +118,111 @@ $(FLOW_BUILD)/3_place.odb: $(STAMPS)/place.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/place.tcl,3_place)
 
 place: $(FLOW_BUILD)/3_place.odb
+
+# Scan chains stitched by location
+# The register domain holds 85 scan flops against a mean chain of about 1,290, so no chain can
+# come within 10% of the mean of all chains, and chains are balanced within each domain instead.
+SCAN_BALANCE_SCOPE ?= domain
+export SCAN_BALANCE_SCOPE
+
+$(STAMPS)/stitch.inputs: FORCE | $(FLOW_BUILD)/3_place.odb
+	$(call stamp,$@,$(STAMPS)/place.inputs $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/constraints/func.sdc,balance=$(SCAN_BALANCE_SCOPE))
+
+$(FLOW_BUILD)/3_3_stitch.odb: $(STAMPS)/stitch.inputs
+	$(call run_stage,$(PROJECT_DIR)/flow/scan_stitch.tcl,3_3_stitch)
+
+stitch: $(FLOW_BUILD)/3_3_stitch.odb
+
+# Clock trees, built and matched at the slow corner alone
+export CTS_INPUT := 3_3_stitch.odb
+
+CTS_CLUSTER_SIZE ?= 20
+CTS_CLUSTER_DIAMETER ?= 50
+CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
+CTS_OPTIONS ?= -balance_levels
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFERS CTS_OPTIONS
+
+$(STAMPS)/cts.inputs: FORCE | $(FLOW_BUILD)/3_3_stitch.odb
+	$(call stamp,$@,$(STAMPS)/stitch.inputs $(PROJECT_DIR)/flow/cts.tcl,cluster=$(CTS_CLUSTER_SIZE)/$(CTS_CLUSTER_DIAMETER) buffers=$(CTS_BUFFERS) options=$(CTS_OPTIONS))
+
+$(FLOW_BUILD)/4_1_cts.odb: $(STAMPS)/cts.inputs
+	$(call run_stage,$(PROJECT_DIR)/flow/cts.tcl,4_1_cts,FLOW_CORNERS=slow)
+
+# Repair margins in ps
+SETUP_MARGIN ?= 0
+HOLD_MARGIN ?= 10
+GRT_ADJUSTMENT ?= 0.25
+export SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENT
+REPAIR_SETTINGS = setup_margin=$(SETUP_MARGIN) hold_margin=$(HOLD_MARGIN)
+
+$(STAMPS)/cts_repair.inputs: FORCE | $(FLOW_BUILD)/4_1_cts.odb
+	$(call stamp,$@,$(STAMPS)/cts.inputs $(PROJECT_DIR)/flow/cts_repair.tcl,$(REPAIR_SETTINGS))
+
+$(FLOW_BUILD)/4_cts.odb: $(STAMPS)/cts_repair.inputs
+	$(call run_stage,$(PROJECT_DIR)/flow/cts_repair.tcl,4_2_cts_repair)
+
+cts: $(FLOW_BUILD)/4_cts.odb
+
+# Global route
+$(STAMPS)/grt.inputs: FORCE | $(FLOW_BUILD)/4_cts.odb
+	$(call stamp,$@,$(STAMPS)/cts_repair.inputs $(PROJECT_DIR)/flow/grt.tcl,$(REPAIR_SETTINGS) adjustment=$(GRT_ADJUSTMENT))
+
+$(FLOW_BUILD)/5_1_grt.odb: $(STAMPS)/grt.inputs
+	$(call run_stage,$(PROJECT_DIR)/flow/grt.tcl,5_1_grt)
+
+grt: $(FLOW_BUILD)/5_1_grt.odb
+
+# Detailed route
+$(STAMPS)/route.inputs: FORCE | $(FLOW_BUILD)/5_1_grt.odb
+	$(call stamp,$@,$(STAMPS)/grt.inputs $(PROJECT_DIR)/flow/route.tcl,)
+
+$(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/route.inputs
+	$(call run_stage,$(PROJECT_DIR)/flow/route.tcl,5_2_route)
+
+route: $(FLOW_BUILD)/5_2_route.odb
+
+# ECO on the routed database
+$(STAMPS)/eco.inputs: FORCE | $(FLOW_BUILD)/5_2_route.odb
+	$(call stamp,$@,$(STAMPS)/route.inputs $(PROJECT_DIR)/flow/eco.tcl,$(REPAIR_SETTINGS))
+
+$(FLOW_BUILD)/6_1_eco.odb: $(STAMPS)/eco.inputs
+	$(call run_stage,$(PROJECT_DIR)/flow/eco.tcl,6_1_eco)
+
+eco: $(FLOW_BUILD)/6_1_eco.odb
+
+# Fill and views
+$(STAMPS)/final.inputs: FORCE | $(FLOW_BUILD)/6_1_eco.odb
+	$(call stamp,$@,$(STAMPS)/eco.inputs $(PROJECT_DIR)/flow/final.tcl,)
+
+$(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.inputs
+	$(call run_stage,$(PROJECT_DIR)/flow/final.tcl,6_final)
+
+final: $(FLOW_BUILD)/6_final.odb
+
+# GDS, merged by the flow's KLayout script from the final DEF and the kit's cell layouts
+# The SRAM macros have no layout in the kit, so they stay empty cells.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(FLOW_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
+	$(ORFS) do-gds 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+gds: $(FLOW_BUILD)/6_final.gds
+
+# Hand-off views: LEF and netlist from the final stage, SPEF from the ECO stage and one Liberty
+# view a corner, each written in a session of its own
+VIEWS := $(FLOW_BUILD)/views/stream_engine_slow.lib $(FLOW_BUILD)/views/stream_engine_fast.lib
+
+$(FLOW_BUILD)/views/stream_engine_%.lib: $(FLOW_BUILD)/6_final.odb $(PROJECT_DIR)/flow/views.tcl
+	$(call run_stage,$(PROJECT_DIR)/flow/views.tcl,6_views_$*,FLOW_CORNERS=$*)
+
+views: $(VIEWS) $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(FLOW_BUILD)/views
+	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/stream_engine.lef $(FLOW_BUILD)/views/
+	cp $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/views/stream_engine.v
+	cp $(FLOW_BUILD)/6_1_eco.spef $(FLOW_BUILD)/views/stream_engine.spef
+	cp $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc $(FLOW_BUILD)/views/
+	ls -l $(FLOW_BUILD)/views
 
 # Constraints of both modes on the placed design
 check-sdc: $(FLOW_BUILD)/3_place.odb

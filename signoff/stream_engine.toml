@@ -7,7 +7,8 @@ patience = 4
 
 [files]
 synth = "build/stream_engine/orfs/results/asap7/stream_engine/base/1_2_yosys.v"
-odb = "build/stream_engine/3_place.odb"
+odb = "build/stream_engine/6_final.odb"
+gds = "build/stream_engine/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -88,3 +89,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# State registers with unused codes: reset loads a named state and every
+# transition names one, so no input reaches the recovery arm of the case
+[[coverage.exclude]]
+module = "context_resolver"
+text = ["default: begin"]
+reason = "recovery arm of the fill state case; fill holds only its 14 named codes of 16"
+
+[[coverage.exclude]]
+module = "ring_walker"
+text = ["default: begin"]
+reason = "recovery arm of the walk state case; walk holds only its 12 named codes of 16"
+
+[[coverage.exclude]]
+module = "in_transfer"
+text = ["default: begin"]
+reason = "recovery arm of the main state case; main holds only its 25 named codes of 32"
+
+[[coverage.exclude]]
+module = "out_transfer"
+text = ["default: begin"]
+reason = "recovery arm of the main state case; main holds only its 15 named codes of 16"
+
+[[coverage.exclude]]
+module = "register_port"
+text = ["default: begin"]
+reason = "recovery arm of the access state case; access holds only its 5 named codes of 8"

@@ -1,0 +1,54 @@
+# Timing repair after the clock trees
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage 4_1_cts.odb
+
+# Re-read the constraints against the built trees, so that the port budgets follow them
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+
+# Free scan_en so that the shift paths into every scan input get hold repair too.
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+estimate_parasitics -placement
+
+puts "before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Repair slew and capacitance left by the tree, then setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+global_connect
+check_supplies
+
+# Legalize the new cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing with propagated clocks at both corners
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+foreach corner {slow fast} {
+    puts "worst slack by path group at the $corner corner"
+    report_checks -path_delay max -corner $corner -format slack_only
+    report_checks -path_delay min -corner $corner -format slack_only
+}
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build/reports/4_cts_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build/reports/4_cts_hold_fast.rpt
+report_design_area
+report_cell_counts $build/reports/4_cts_cells.txt
+
+write_db $build/4_cts.odb

@@ -1,0 +1,69 @@
+# Timing ECO on the routed database
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage 5_2_route.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Extract the routed wires at both corners
+# M8 and M9 have no resistance in the platform's table; these are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+proc extract_both {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build/$name.spef
+    }
+}
+extract_both 6_1_eco_before
+
+puts "before the ECO"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+
+# Repair the remaining setup and hold misses, then route the changed nets again
+if {$setup_slack < 0 || $hold_slack < 0} {
+    set start_cells [llength [$block getInsts]]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+    global_connect
+    check_supplies
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    puts "ECO: [expr {[llength [$block getInsts]] - $start_cells}] cells added"
+    detailed_route -output_drc $build/reports/6_1_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -droute_end_iter 64 -verbose 1
+    extract_both 6_1_eco
+} else {
+    puts "ECO: nothing to repair"
+    file copy -force $build/6_1_eco_before.spef $build/6_1_eco.spef
+}
+
+# Report timing with extracted parasitics at both corners
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+foreach corner {slow fast} {
+    puts "worst slack by path group at the $corner corner"
+    report_checks -path_delay max -corner $corner -format slack_only
+    report_checks -path_delay min -corner $corner -format slack_only
+}
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build/reports/6_1_eco_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build/reports/6_1_eco_hold_fast.rpt
+check_antennas -report_file $build/reports/6_1_antennas.rpt
+report_design_area
+
+write_db $build/6_1_eco.odb

@@ -1,0 +1,21 @@
+# Fill and hand-off views
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage 6_1_eco.odb
+set block [ord::get_db_block]
+
+# Fill the empty sites
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+global_connect
+check_supplies
+check_placement -verbose
+
+# Views for integration
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_pg.v
+write_abstract_lef -bloat_occupied_layers $build/stream_engine.lef
+report_cell_counts $build/reports/6_final_cells.txt
+report_design_area

@@ -1,0 +1,26 @@
+# Whole sign-off of the final database and the project's own target checks
+
+FINAL_DB := $(FLOW_BUILD)/6_final.odb
+FINAL_SPEF := $(FLOW_BUILD)/6_1_eco.spef
+SIGNOFF_STEPS := signoff-run crossing-report clock-tree-report vt-share utilization scan-check scan-shift fourstate
+
+.PHONY: signoff signoff-run
+
+# The sign-off command on every check; its verdict is the last line of the log
+signoff-run: views
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log
+
+# Every step runs, and the target fails when any of them failed
+signoff: views
+	@passed=0; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: step $$step"; \
+		if $(MAKE) --no-print-directory $$step DB=$(FINAL_DB) SPEF_SLOW=$(FINAL_SPEF) SPEF_FAST=$(FINAL_SPEF) \
+			NETLIST=$(FLOW_BUILD)/6_final.v; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed="$$failed $$step"; \
+		fi; \
+	done; \
+	echo "signoff: $$passed passed, failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
