@@ -103,8 +103,7 @@ estimate_parasitics -placement
 write_db $build/4_1_cts_tree.odb
 
 # Clock pins of the registers at the ends of paths between two clocks
-proc register_clock_pin {pin} {
-    set instance [$pin instance]
+proc instance_clock_pin {instance} {
     foreach name {CLK clk} {
         set clock_pin [$instance find_pin $name]
         if {$clock_pin ne "NULL" && $clock_pin ne ""} {
@@ -114,9 +113,27 @@ proc register_clock_pin {pin} {
     error "no clock pin on [get_full_name $instance]"
 }
 
-proc crossing_clock_pins {from to} {
+proc register_clock_pin {pin} {
+    return [instance_clock_pin [$pin instance]]
+}
+
+# Registers of each domain, by the one clock that reaches each clock pin
+# all_registers -clock also returns the registers behind the divided clocks' muxes.
+proc domain_registers {} {
+    set found [dict create clk_core {} clk_port {} clk_reg {}]
+    foreach cell [all_registers -edge_triggered -cells] {
+        set clock_pin [instance_clock_pin $cell]
+        set clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+        if {[llength $clocks] == 1 && [dict exists $found $clocks]} {
+            dict lappend found $clocks $cell
+        }
+    }
+    return $found
+}
+
+proc crossing_clock_pins {registers from to} {
     set pins [dict create from {} to {}]
-    set paths [find_timing_paths -from [all_registers -clock $from] -to [all_registers -clock $to] \
+    set paths [find_timing_paths -from [dict get $registers $from] -to [dict get $registers $to] \
         -path_delay max -group_path_count 100000 -endpoint_path_count 1]
     foreach path $paths {
         foreach {side point} [list from [get_property $path startpoint] to [get_property $path endpoint]] {
@@ -143,76 +160,99 @@ proc mean_latency {clock_pins} {
     return [expr {1e12 * $total / $count}]
 }
 
-# Crossing registers of each domain
+# Crossing registers of each domain: the launch and capture registers of the paths between
+# that domain and clk_core, each side counted in its own domain
 proc crossing_registers {} {
-    set core {}
-    set divided [dict create clk_port {} clk_reg {}]
+    set registers [domain_registers]
+    dict for {clock cells} $registers {
+        puts "$clock: [llength $cells] registers"
+    }
+    set crossing [dict create clk_core {} clk_port {} clk_reg {}]
     foreach clock {clk_port clk_reg} {
         foreach {from to} [list clk_core $clock $clock clk_core] {
-            set pins [crossing_clock_pins $from $to]
-            set launch [dict values [dict get $pins from]]
-            set capture [dict values [dict get $pins to]]
-            if {$from eq "clk_core"} {
-                lappend core {*}$launch
-                dict lappend divided $clock {*}$capture
-            } else {
-                dict lappend divided $clock {*}$launch
-                lappend core {*}$capture
-            }
+            set pins [crossing_clock_pins $registers $from $to]
+            dict lappend crossing $from {*}[dict values [dict get $pins from]]
+            dict lappend crossing $to {*}[dict values [dict get $pins to]]
         }
     }
-    return [list [lsort -unique $core] [dict map {clock pins} $divided {lsort -unique $pins}]]
+    return [dict map {clock pins} $crossing {lsort -unique $pins}]
 }
 
-# Put one delay buffer between a root driver and its tree, keeping the tree's net
-proc add_root_buffer {driver_name base cell index} {
-    set driver [$::block findInst $driver_name]
-    set output [$driver findITerm Y]
-    set tree_net [$output getNet]
-    set name ${base}_delay_$index
-    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $::block ${name}_in]
-    $net setSigType CLOCK
-    $output disconnect
-    $output connect $net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $tree_net
-    $buffer setLocation {*}[$driver getLocation]
-    $buffer setPlacementStatus PLACED
-    return $name
+# Put delay buffers between a root driver and its tree, keeping the tree's net
+# The chain grows after the last buffer added to that root, and the buffers are legalized.
+proc add_root_buffers {clock count} {
+    global root_driver added_buffers
+    for {set index 0} {$index < $count} {incr index} {
+        set driver [$::block findInst [dict get $root_driver $clock]]
+        set output [$driver findITerm Y]
+        set tree_net [$output getNet]
+        set name ${clock}_delay_[dict get $added_buffers $clock]
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::match_cell] $name]
+        set net [odb::dbNet_create $::block ${name}_in]
+        $net setSigType CLOCK
+        $output disconnect
+        $output connect $net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $tree_net
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        dict set root_driver $clock $name
+        dict incr added_buffers $clock
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
 }
 
-# Match each divided tree to the core tree at the crossing registers
-# Delay goes in at the divided root until its mean latency is within 5 ps above or below the
-# core tree's mean, which leaves room for the fast corner within the 20 ps target.
-# The delay goes in after the muxes, which odb refuses on dont_touch cells.
+# Add buffers at a root until its crossing mean reaches the target, less 5 ps
+# One buffer first measures the step; the rest of the estimate goes in at once, then one at a time.
+proc raise_mean {clock pins target} {
+    set mean [mean_latency $pins]
+    set step 0.0
+    while {$mean < $target - 5.0} {
+        if {[dict get $::added_buffers $clock] >= 30} {
+            error "$clock crossing mean is still [format %.1f [expr {$target - $mean}]] ps short after 30 buffers"
+        }
+        set count 1
+        if {$step > 1.0} {
+            set count [expr {max(1, int(($target - 5.0 - $mean) / $step))}]
+        }
+        add_root_buffers $clock $count
+        set previous $mean
+        set mean [mean_latency $pins]
+        set step [expr {($mean - $previous) / $count}]
+        puts [format "%s: %d buffers at the root, crossing mean %.1f ps, target %.1f ps" \
+            $clock [dict get $::added_buffers $clock] $mean $target]
+    }
+    return $mean
+}
+
+# Match the trees at the crossing registers
+# The crossing means of the divided trees go within 5 ps of the core tree's, at the slow corner.
+# A divided tree that arrives late is met by delay at the core root, and an early one gets
+# delay at its own root. The buffers go in after the muxes, which odb refuses on dont_touch cells.
 set match_cell BUFx4_ASAP7_75t_L
 unset_dont_touch $clock_cells
-lassign [crossing_registers] core_pins divided_pins
-puts "crossing registers: clk_core [llength $core_pins], [dict map {clock pins} $divided_pins {llength $pins}]"
-set core_mean [mean_latency $core_pins]
-foreach {clock root_pin} {clk_port clocks.port_mux.select_gate/Y clk_reg clocks.reg_mux.select_gate/Y} {
-    set pins [dict get $divided_pins $clock]
-    set added 0
-    while {1} {
-        set mean [mean_latency $pins]
-        set offset [expr {$mean - $core_mean}]
-        puts [format "%s: mean crossing latency %.1f ps, core %.1f ps, offset %.1f ps, %d buffers added" \
-            $clock $mean $core_mean $offset $added]
-        if {$offset > -5.0} break
-        if {$added >= 20} {
-            error "$clock is still $offset ps ahead of the core tree after 20 buffers"
-        }
-        set driver_name [expr {$added ? $name : [lindex [split $root_pin /] 0]}]
-        set name [add_root_buffer $driver_name $clock $match_cell $added]
-        incr added
-        global_connect
-        detailed_placement
-        estimate_parasitics -placement
-    }
-    if {$offset > 20.0} {
-        puts "warning: $clock arrives [format %.1f $offset] ps after the core tree at its crossing registers"
-    }
+set root_driver [dict create clk_core clocks.core_mux.select_gate clk_port clocks.port_mux.select_gate \
+    clk_reg clocks.reg_mux.select_gate]
+set added_buffers [dict create clk_core 0 clk_port 0 clk_reg 0]
+set crossing [crossing_registers]
+set means [dict create]
+foreach clock {clk_core clk_port clk_reg} {
+    dict set means $clock [mean_latency [dict get $crossing $clock]]
+    puts [format "%s: %d crossing registers, mean latency %.1f ps" $clock \
+        [llength [dict get $crossing $clock]] [dict get $means $clock]]
+}
+set latest [expr {max([dict get $means clk_port], [dict get $means clk_reg])}]
+if {$latest > [dict get $means clk_core] + 5.0} {
+    dict set means clk_core [raise_mean clk_core [dict get $crossing clk_core] $latest]
+}
+foreach clock {clk_port clk_reg} {
+    dict set means $clock [raise_mean $clock [dict get $crossing $clock] [dict get $means clk_core]]
+}
+foreach clock {clk_core clk_port clk_reg} {
+    puts [format "%s: crossing mean %.1f ps after %d matching buffers" $clock [dict get $means $clock] \
+        [dict get $added_buffers $clock]]
 }
 
 set_dont_touch $clock_cells

@@ -24,7 +24,7 @@ report_tns -digits 1
 
 # Repair slew and capacitance left by the tree, then setup, then hold at both corners
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_connect
 check_supplies

@@ -48,12 +48,13 @@ define stamp
 endef
 
 # Run one Tcl stage with its log
-# $(1) script, $(2) log name, $(3) settings for the environment
+# $(1) script, $(2) log name, $(3) settings for the environment, $(4) a thread count in place of
+# the usual one
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	@echo "stage $(2) ($(NUM_CORES) threads)"
+	@echo "stage $(2) ($(if $(4),$(4),$(NUM_CORES) threads))"
 	@start=$$(date +%s); \
-	set -o pipefail; $(3) $(OPENROAD) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log && \
+	set -o pipefail; $(3) $(if $(4),$(subst -threads $(NUM_CORES),$(4),$(OPENROAD)),$(OPENROAD)) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log && \
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/stage_times.txt
 endef
 
@@ -149,11 +150,14 @@ $(FLOW_BUILD)/4_1_cts.odb: $(STAMPS)/cts.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/cts.tcl,4_1_cts,FLOW_CORNERS=slow)
 
 # Repair margins in ps
+# A repair of every failing endpoint took about 6 s an endpoint after the tree at 140,000 cells,
+# so setup repair works on the worst endpoints only (REPAIR_TNS percent of them).
 SETUP_MARGIN ?= 0
 HOLD_MARGIN ?= 10
+REPAIR_TNS ?= 0
 GRT_ADJUSTMENT ?= 0.25
-export SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENT
-REPAIR_SETTINGS = setup_margin=$(SETUP_MARGIN) hold_margin=$(HOLD_MARGIN)
+export SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENT REPAIR_TNS
+REPAIR_SETTINGS = setup_margin=$(SETUP_MARGIN) hold_margin=$(HOLD_MARGIN) tns=$(REPAIR_TNS)
 
 $(STAMPS)/cts_repair.inputs: FORCE | $(FLOW_BUILD)/4_1_cts.odb
 	$(call stamp,$@,$(STAMPS)/cts.inputs $(PROJECT_DIR)/flow/cts_repair.tcl,$(REPAIR_SETTINGS))
@@ -176,8 +180,9 @@ grt: $(FLOW_BUILD)/5_1_grt.odb
 $(STAMPS)/route.inputs: FORCE | $(FLOW_BUILD)/5_1_grt.odb
 	$(call stamp,$@,$(STAMPS)/grt.inputs $(PROJECT_DIR)/flow/route.tcl,)
 
+# Detailed routing is most of the run and scales with threads, so it takes twelve, also fixed.
 $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/route.inputs
-	$(call run_stage,$(PROJECT_DIR)/flow/route.tcl,5_2_route)
+	$(call run_stage,$(PROJECT_DIR)/flow/route.tcl,5_2_route,,-threads 12)
 
 route: $(FLOW_BUILD)/5_2_route.odb
 

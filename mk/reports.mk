@@ -1,0 +1,109 @@
+# Own reports on a database: crossings, clock trees, threshold flavours and utilization
+
+# A database from any stage: DB=<odb>, with SPEF_SLOW and SPEF_FAST once it is routed
+DB ?=
+SPEF_SLOW ?=
+SPEF_FAST ?=
+EXTRA_SDC ?=
+FLOORPLAN_DB ?= $(FLOW_BUILD)/2_floorplan.odb
+
+REPORT_THREADS := 4
+REPORT_DIR = $(FLOW_BUILD)/reports
+CASE_DIR = $(REPORT_DIR)/cases
+REPORT_OPENROAD := openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit
+REPORT_PYTHON := openroad -python -no_splash -threads $(REPORT_THREADS) -exit
+
+.PHONY: reports crossing-report clock-tree-report vt-share utilization report-cases
+
+# Stop unless DB names an existing database
+define need_db
+	@test -n "$(DB)" && test -f "$(DB)" || { echo "$@: give DB=<odb> of an existing database (DB='$(DB)')"; exit 1; }
+	@mkdir -p $(REPORT_DIR)
+endef
+
+# Run a report script in one session for each corner, with only that corner's Liberty loaded
+# $(1) script, $(2) report name
+define each_corner
+	@set -o pipefail; failed=""; \
+	for corner in slow fast; do \
+		if [ $$corner = slow ]; then spef="$(SPEF_SLOW)"; else spef="$(SPEF_FAST)"; fi; \
+		echo "$(2): $$corner corner, $(REPORT_THREADS) threads"; \
+		REPORT_DB=$(abspath $(DB)) REPORT_CORNER=$$corner REPORT_SPEF=$${spef:+$$(realpath $$spef)} \
+		EXTRA_SDC=$(if $(EXTRA_SDC),$(abspath $(EXTRA_SDC))) REPORT_FILE=$(REPORT_DIR)/$(2)_$$corner.rpt \
+		$(REPORT_OPENROAD) $(PROJECT_DIR)/scripts/$(1) 2>&1 | tee $(REPORT_DIR)/$(2)_$$corner.log \
+			|| failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(2): failed at$$failed"; exit 1; fi; \
+	echo "$(2): passed at both corners"
+endef
+
+# Setup, hold and skew of every register pair across clocks
+crossing-report:
+	$(need_db)
+	$(call each_corner,crossing_report.tcl,crossing)
+
+# Insertion delay, skew and crossing latency of each clock domain
+clock-tree-report:
+	$(need_db)
+	$(call each_corner,clock_tree_report.tcl,clock_tree)
+
+# Share of SLVT cells
+vt-share:
+	$(need_db)
+	@set -o pipefail; $(REPORT_PYTHON) $(PROJECT_DIR)/scripts/vt_share.py --odb $(abspath $(DB)) \
+		--report $(REPORT_DIR)/vt_share.rpt 2>&1 | tee $(REPORT_DIR)/vt_share.log
+
+# Starting utilization of the floorplan and the utilization of DB
+utilization:
+	$(need_db)
+	@set -o pipefail; REPORT_DB=$(abspath $(DB)) FLOORPLAN_DB=$(abspath $(FLOORPLAN_DB)) \
+		REPORT_FILE=$(REPORT_DIR)/utilization.rpt \
+		$(REPORT_OPENROAD) $(PROJECT_DIR)/scripts/utilization.tcl 2>&1 | tee $(REPORT_DIR)/utilization.log
+
+# Every report on DB, with a count of the ones that passed
+REPORT_TARGETS := crossing-report clock-tree-report vt-share utilization
+
+reports:
+	@passed=0; failed=""; \
+	for target in $(REPORT_TARGETS); do \
+		echo "reports: $$target"; \
+		if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed="$$failed $$target"; fi; \
+	done; \
+	echo "reports: $$passed passed, failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+# Run one report on a bad input from tests/cases: it must fail, and with the expected message
+# $(1) case name, $(2) expected text, $(3) command
+define expect_failure
+	@mkdir -p $(CASE_DIR)
+	@echo "report case $(1): expecting '$(2)'"
+	@rm -f $(CASE_DIR)/$(1).rpt; \
+	if ( $(3) ) > $(CASE_DIR)/$(1).log 2>&1; then \
+		echo "report case $(1): passed, but it must fail"; exit 1; \
+	elif ! cat $(CASE_DIR)/$(1).log $(CASE_DIR)/$(1).rpt 2>/dev/null | grep -q "$(2)"; then \
+		echo "report case $(1): failed for another reason"; tail -n 5 $(CASE_DIR)/$(1).log; exit 1; \
+	fi; \
+	cat $(CASE_DIR)/$(1).log $(CASE_DIR)/$(1).rpt 2>/dev/null | grep "$(2)" | sort -u | head -n 3 | sed 's/^/  /'; \
+	echo "report case $(1): fails as expected"
+endef
+
+CASE_SESSION = REPORT_DB=$(abspath $(DB)) REPORT_CORNER=slow
+
+# Each report fails on its bad input; DB is the database that the inputs change
+report-cases:
+	$(need_db)
+	$(call expect_failure,crossing_false_path,but no setup path,\
+		$(CASE_SESSION) EXTRA_SDC=$(PROJECT_DIR)/tests/cases/crossing_false_path.sdc \
+		REPORT_FILE=$(CASE_DIR)/crossing_false_path.rpt $(REPORT_OPENROAD) $(PROJECT_DIR)/scripts/crossing_report.tcl)
+	$(call expect_failure,clock_ideal,clk_reg is ideal,\
+		$(CASE_SESSION) EXTRA_SDC=$(PROJECT_DIR)/tests/cases/clock_ideal.sdc \
+		REPORT_FILE=$(CASE_DIR)/clock_ideal.rpt $(REPORT_OPENROAD) $(PROJECT_DIR)/scripts/clock_tree_report.tcl)
+	$(call expect_failure,vt_slvt,SLVT is,\
+		CASE_INPUT=$(abspath $(DB)) CASE_OUTPUT=$(CASE_DIR)/slvt.odb $(REPORT_OPENROAD) $(PROJECT_DIR)/tests/cases/vt_slvt_swap.tcl \
+		&& $(REPORT_PYTHON) $(PROJECT_DIR)/scripts/vt_share.py --odb $(CASE_DIR)/slvt.odb --report $(CASE_DIR)/vt_slvt.rpt)
+	$(call expect_failure,utilization_small_core,starting utilization,\
+		CASE_INPUT=$(abspath $(FLOORPLAN_DB)) CASE_OUTPUT=$(CASE_DIR)/small_core.odb \
+		$(REPORT_OPENROAD) $(PROJECT_DIR)/tests/cases/utilization_small_core.tcl \
+		&& REPORT_DB=$(abspath $(DB)) FLOORPLAN_DB=$(CASE_DIR)/small_core.odb REPORT_FILE=$(CASE_DIR)/utilization_small_core.rpt \
+		$(REPORT_OPENROAD) $(PROJECT_DIR)/scripts/utilization.tcl)
+	@echo "report-cases: every report fails on its bad input"
