@@ -134,7 +134,7 @@ $(FLOW_BUILD)/3_3_stitch.odb: $(STAMPS)/stitch.inputs
 
 stitch: $(FLOW_BUILD)/3_3_stitch.odb
 
-# Clock trees, built and matched at the slow corner alone
+# Clock trees, built and then matched at the slow corner alone
 export CTS_INPUT := 3_3_stitch.odb
 
 CTS_CLUSTER_SIZE ?= 20
@@ -143,11 +143,17 @@ CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
 CTS_OPTIONS ?= -balance_levels
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFERS CTS_OPTIONS
 
-$(STAMPS)/cts.inputs: FORCE | $(FLOW_BUILD)/3_3_stitch.odb
-	$(call stamp,$@,$(STAMPS)/stitch.inputs $(PROJECT_DIR)/flow/cts.tcl,cluster=$(CTS_CLUSTER_SIZE)/$(CTS_CLUSTER_DIAMETER) buffers=$(CTS_BUFFERS) options=$(CTS_OPTIONS))
+$(STAMPS)/cts_tree.inputs: FORCE | $(FLOW_BUILD)/3_3_stitch.odb
+	$(call stamp,$@,$(STAMPS)/stitch.inputs $(PROJECT_DIR)/flow/cts_tree.tcl,cluster=$(CTS_CLUSTER_SIZE)/$(CTS_CLUSTER_DIAMETER) buffers=$(CTS_BUFFERS) options=$(CTS_OPTIONS))
+
+$(FLOW_BUILD)/4_1_cts_tree.odb: $(STAMPS)/cts_tree.inputs
+	$(call run_stage,$(PROJECT_DIR)/flow/cts_tree.tcl,4_1_cts_tree,FLOW_CORNERS=slow)
+
+$(STAMPS)/cts.inputs: FORCE | $(FLOW_BUILD)/4_1_cts_tree.odb
+	$(call stamp,$@,$(STAMPS)/cts_tree.inputs $(PROJECT_DIR)/flow/cts_match.tcl,)
 
 $(FLOW_BUILD)/4_1_cts.odb: $(STAMPS)/cts.inputs
-	$(call run_stage,$(PROJECT_DIR)/flow/cts.tcl,4_1_cts,FLOW_CORNERS=slow)
+	$(call run_stage,$(PROJECT_DIR)/flow/cts_match.tcl,4_1_cts_match,FLOW_CORNERS=slow)
 
 # Repair margins in ps
 # A repair of every failing endpoint took about 6 s an endpoint after the tree at 140,000 cells,

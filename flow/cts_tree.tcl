@@ -1,0 +1,103 @@
+# Clock trees
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage $::env(CTS_INPUT)
+read_constraints constraints/func.sdc
+set block [ord::get_db_block]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+estimate_parasitics -placement
+
+# Unhook the SRAM clock pins
+# The tree builder would give the macros a tree of their own, clocked well ahead of the flops.
+# They are hung on the register tree of their own clock once it is built.
+set sram_clock_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    dict set sram_clock_nets [$inst getName] [$pin getNet]
+    $pin disconnect
+}
+puts "unhooked [dict size $sram_clock_nets] SRAM clock pins"
+
+# Build the three trees
+# The core tree starts at the core test mux and each divided tree at its own mux, so each is
+# built apart and the divided roots are matched to the core tree below.
+set root_pins {clocks.core_mux.select_gate/Y clocks.port_mux.select_gate/Y clocks.reg_mux.select_gate/Y}
+set root_nets {}
+foreach pin $root_pins {
+    lappend root_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+}
+puts "tree roots: $root_nets"
+# Fix the test muxes and dividers beside the pin, because the tree builder moves each root's
+# driver to the middle of its tree.
+set clock_cells [get_cells clocks.*_mux.*]
+foreach inst [$block getInsts] {
+    if {[string match clocks.*_mux.* [$inst getName]] || [regexp {^clocks\.\w*divider} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+clock_tree_synthesis -clk_nets $root_nets -root_buf BUFx12_ASAP7_75t_L -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$::env(CTS_OPTIONS) -repair_clock_nets -apply_ndr none
+
+# Walk a tree from its root net and return its leaf nets, those that reach a register
+proc tree_leaf_nets {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        set leaf 0
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                set output [[$iterm getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            } else {
+                set leaf 1
+            }
+        }
+        if {$leaf} {
+            lappend leaves $current
+        }
+    }
+    return $leaves
+}
+
+# Hang each SRAM on the nearest leaf of its own tree
+dict for {name net} $sram_clock_nets {
+    set inst [$block findInst $name]
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [tree_leaf_nets $net] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf net of [$net getName] for $name"
+    }
+    $pin connect $best
+    puts [format "hung %s on %s, %.1f um from its driver" $name [$best getName] \
+        [ord::dbu_to_microns [expr {int($best_distance)}]]]
+}
+
+# Legalize the tree buffers
+detailed_placement
+check_placement -verbose
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_db $build/4_1_cts_tree.odb
