@@ -34,7 +34,8 @@ set hold_slack [sta::worst_slack_cmd min]
 if {$setup_slack < 0 || $hold_slack < 0} {
     set start_cells [llength [$block getInsts]]
     global_route -start_incremental
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
+    -max_iterations $::env(REPAIR_ITERATIONS) -verbose
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
     global_connect
     check_supplies

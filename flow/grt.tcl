@@ -37,7 +37,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
+    -max_iterations $::env(REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_connect
 check_supplies

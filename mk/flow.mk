@@ -58,7 +58,7 @@ define run_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/stage_times.txt
 endef
 
-.PHONY: synth floorplan place stitch cts grt route eco final gds views check-sdc check-floorplan early picture FORCE
+.PHONY: synth floorplan place stitch cts grt route eco final gds views check-sdc check-floorplan early picture congestion FORCE
 FORCE:
 
 # Synthesis
@@ -161,8 +161,10 @@ $(FLOW_BUILD)/4_1_cts.odb: $(STAMPS)/cts.inputs
 SETUP_MARGIN ?= 0
 HOLD_MARGIN ?= 10
 REPAIR_TNS ?= 0
+# After the tree's own repair, each later setup repair stops after this many moves.
+REPAIR_ITERATIONS ?= 100
 GRT_ADJUSTMENT ?= 0.25
-export SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENT REPAIR_TNS
+export SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENT REPAIR_TNS REPAIR_ITERATIONS
 REPAIR_SETTINGS = setup_margin=$(SETUP_MARGIN) hold_margin=$(HOLD_MARGIN) tns=$(REPAIR_TNS)
 
 $(STAMPS)/cts_repair.inputs: FORCE | $(FLOW_BUILD)/4_1_cts.odb
@@ -175,7 +177,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 
 # Global route
 $(STAMPS)/grt.inputs: FORCE | $(FLOW_BUILD)/4_cts.odb
-	$(call stamp,$@,$(STAMPS)/cts_repair.inputs $(PROJECT_DIR)/flow/grt.tcl,$(REPAIR_SETTINGS) adjustment=$(GRT_ADJUSTMENT))
+	$(call stamp,$@,$(STAMPS)/cts_repair.inputs $(PROJECT_DIR)/flow/grt.tcl,$(REPAIR_SETTINGS) iterations=$(REPAIR_ITERATIONS) adjustment=$(GRT_ADJUSTMENT))
 
 $(FLOW_BUILD)/5_1_grt.odb: $(STAMPS)/grt.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/grt.tcl,5_1_grt)
@@ -194,7 +196,7 @@ route: $(FLOW_BUILD)/5_2_route.odb
 
 # ECO on the routed database
 $(STAMPS)/eco.inputs: FORCE | $(FLOW_BUILD)/5_2_route.odb
-	$(call stamp,$@,$(STAMPS)/route.inputs $(PROJECT_DIR)/flow/eco.tcl,$(REPAIR_SETTINGS))
+	$(call stamp,$@,$(STAMPS)/route.inputs $(PROJECT_DIR)/flow/eco.tcl,$(REPAIR_SETTINGS) iterations=$(REPAIR_ITERATIONS))
 
 $(FLOW_BUILD)/6_1_eco.odb: $(STAMPS)/eco.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/eco.tcl,6_1_eco)
@@ -255,8 +257,19 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run signoff/stream_engine.toml --early $(FLOW_BUILD)/3_place.odb --out $(FLOW_BUILD)/early
 
-# Layout picture of the placed design, for runs/
+# Layout pictures for runs/: the placed design, any stage's database, and the congestion map of
+# the global route
 picture: $(FLOW_BUILD)/3_place.odb
 	@rm -f $(FLOW_BUILD)/reports/place.png
 	PICTURE_DB=$(FLOW_BUILD)/3_place.odb PICTURE_PNG=$(FLOW_BUILD)/reports/place.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl
+
+picture-%: $(FLOW_BUILD)/%.odb
+	@rm -f $(FLOW_BUILD)/reports/$*.png
+	PICTURE_DB=$(FLOW_BUILD)/$*.odb PICTURE_PNG=$(FLOW_BUILD)/reports/$*.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl
+
+congestion: $(FLOW_BUILD)/5_1_grt.odb
+	@rm -f $(FLOW_BUILD)/reports/congestion.png
+	PICTURE_DB=$(FLOW_BUILD)/5_1_grt.odb PICTURE_PNG=$(FLOW_BUILD)/reports/congestion.png PICTURE_CONGESTION=1 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl

@@ -38,6 +38,37 @@ fail. This page records how.
    * - testbench
      - one OUT byte and one IN word corrupted in a copy of the workload case; a memory model whose B responses never clear owed bytes
      - payload and memory mismatches; an event-before-data error
+   * - ``scripts/check_floorplan.py`` chains (``make scan-check-broken``)
+     - five edited copies of the stitched database in ``tests/cases/scan_check_*.tcl``: a broken link, two chains merged, a flop of another domain at a chain end, 300 flops moved between chains, a synchronizer first stage in a chain
+     - each fails on its own message, exit 1
+   * - ``flow/scan_stitch.tcl``
+     - the balance across all 16 chains asked for (``SCAN_BALANCE_SCOPE`` unset)
+     - stopped on a spread of 93.4%
+   * - ``scripts/scan_shift.py`` (``make scan-shift-broken``)
+     - a link tied low and a flop bypassed, ``tests/cases/scan_shift_*.txt``
+     - ``SCAN SHIFT FAIL`` with lost bits in both
+   * - ``make fourstate`` (``make fourstate-bad``)
+     - ``tests/cases/fourstate_irq_no_reset.patch``, which removes the reset of ``IRQ_STATUS``
+     - ``reg_irq is x`` 248 core cycles after release, exit 1
+   * - coverage check
+     - the runs cut to three
+     - 84.2% of lines and 80.4% of branches, failed
+   * - ``scripts/crossing_report.tcl`` (``make report-cases``)
+     - ``tests/cases/crossing_false_path.sdc``, a false path on the core-to-register crossings; and the placed database with ideal clocks
+     - 37 endpoints untimed, exit 1; no clock tree, exit 1
+   * - ``scripts/clock_tree_report.tcl``
+     - ``tests/cases/clock_ideal.sdc``; and the placed database
+     - ``clk_reg is ideal``, exit 1; no tree in any domain, exit 1
+   * - ``scripts/vt_share.py``
+     - ``tests/cases/vt_slvt_swap.tcl``, a third of the cells swapped to SLVT
+     - 33.3% SLVT, exit 1
+   * - ``scripts/utilization.tcl``
+     - ``tests/cases/utilization_small_core.tcl``, a smaller core
+     - starting utilization 57.7%, exit 1
+   * - ``flow/cts_match.tcl`` overshoot stop
+     - not yet run on a bad input
+     - added after a matching that put in the whole estimate at once overshot ``clk_reg`` by 316 ps
 
-These were run once by hand while the checks were written. They are not
-repeated in CI.
+The scan, four-state and report cases are make targets and can be run again.
+The rest were run once by hand while the checks were written. ``make
+fourstate-bad`` runs in CI; the others do not.
