@@ -43,7 +43,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     check_placement -verbose
     global_route -end_incremental
     puts "ECO: [expr {[llength [$block getInsts]] - $start_cells}] cells added"
-    detailed_route -output_drc $build/reports/6_1_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    detailed_route -output_drc $build/reports/6_1_eco_drc.rpt \
         -droute_end_iter 64 -verbose 1
     extract_both 6_1_eco
 } else {

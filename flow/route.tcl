@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 
 # Route M2 to M7 along the global route's guides
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $build/reports/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt \
     -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
 write_db $build/5_2_route_raw.odb
 
