@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record here. Timing is at the slow
 corner (SS) for setup and the fast corner (FF) for hold, with ideal clocks
-before the clock tree. Overflow and DRC counts wait for routing.
+before the clock tree and propagated clocks after it. Run 05 uses the stage
+scripts of commit 8decbac on run 04's RTL.
 
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area    record
@@ -12,7 +13,12 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
     46a9bda
 02  36a7269  placement  -62.5     -9.26     -16.6    n/a       n/a   19,730.0 um² ``02_reset_copy.rst``
 03  e7d0a8e  placement  -44.6     -7.66     -16.5    n/a       n/a   18,967.4 um² ``03_depth3.rst``
+04  63e3e7f  placement  -42.0     -2.32     -16.6    n/a       n/a   18,929.4 um² ``04_reset_copies.rst``
+05  63e3e7f  clock tree -21.5     -0.56     +6.0     n/a       n/a   20,413.4 um² ``05_first_full_pass.rst``
+05  63e3e7f  global     -38.1     -2.22     +9.7     none      n/a   see record   ``05_first_full_pass.rst``
+             route
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
-``place.png`` is the placed database of run 03. ``checks.rst`` records how
-each of the project's own checks was seen to fail.
+``place.png`` is the placed database of run 03 and ``05_congestion.png``
+the congestion map of run 05's global route. ``checks.rst`` records how each
+of the project's own checks was seen to fail.

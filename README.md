@@ -13,14 +13,19 @@ made on the block.
 
 ![Placed stream engine](runs/place.png)
 
-The picture is the placed database of run 03 (commit e7d0a8e):
-the eight macros in one row along the north edge, the fabric and link pins
-along the south edge.
+The picture is the placed database of run 03 (commit e7d0a8e): the eight
+macros in one row along the north edge, the fabric and link pins along the
+south edge. Run 05's congestion map after global routing is in
+`runs/05_congestion.png`.
 
-**Status: not signed off.** The design is placed, not yet clock-tree
-synthesized or routed. The testbench figures and mutant counts come from
-`make ci` on commit e7d0a8e, and the layout figures from run 03, the same
-CI run on a clean checkout (`runs/`).
+**Status: not signed off.** The RTL is frozen. Run 05 (RTL of
+commit 63e3e7f, stage scripts of commit 8decbac) has taken the full-size design
+through scan stitching, the three clock trees, their repair and global
+routing without overflow. Detailed routing, the ECO stage, fill, GDS and the
+whole sign-off run have not finished on it yet, so no routed figure is given
+below. Testbench, coverage and mutant figures come from `make ci` on commit
+b2e5fbd, rehearsed on a clean clone with an empty `HOME` (10 steps passed, 44
+minutes).
 
 ## Targets and results
 
@@ -30,21 +35,47 @@ CI run on a clean checkout (`runs/`).
 | ERDY to first AR on a hit | at most 13 core cycles | 12 | testbench `erdy` |
 | 1,024-byte packet on a link | at most 256 port cycles | 256 | testbench `workload` |
 | fabric stalls (R refused, W gaps) | 0 | 0 | testbench `workload` |
+| line and branch coverage, all runs | at least 90% each | 96.9% lines, 94.9% branches | `make check-coverage` |
 | mutants caught, all modules | at least 26 of 30 | 27 of 30 | mutant check |
-| mutants caught, control logic | at least 14 of 20 | 16 of 20 | mutant check |
-| instances | about 50,000 (ceiling 100,000) | 140,226 synthesized, 141,924 placed | run 03 |
-| macro area | at least 9,490 um² | 9,490.3 um² | run 03 |
-| starting utilization | 52% | 52.0% | run 03 |
-| outline | 2:1, long edge south | core 320.2 x 160.1 um | run 03 |
-| placed setup slack, `clk_core`, SS | about -62 ps or better at placement | -44.6 ps (TNS -7.66 ns) | run 03 |
-| setup and hold slack, every mode and corner | 0 or more after routing | not routed | none |
-| insertion delay | 350 ps core, 420 ps divided | no clock tree | none |
-| clock skew, in a domain and across crossings | 80 ps | no clock tree | none |
-| SLVT share | at most 28% | 0% (LVT only) | run 03 |
+| mutants caught, control logic | at least 14 of 20 | 15 of 20 | mutant check |
+| no control output unknown after reset | none | none on the RTL; `m_axi_arvalid` unknown on the synthesized netlist | `make fourstate` |
+| instances | about 50,000 (ceiling 100,000) | 139,813 synthesized, 156,501 after global routing | runs 04, 05 |
+| macro area | at least 9,490 um² | 9,490.3 um² | run 04 |
+| starting utilization | 52% | 52.0% | run 04 |
+| outline | 2:1, long edge south | core 320.2 x 160.1 um | run 04 |
+| setup slack, `clk_core`, SS | 0 or more after routing | -38.1 ps (TNS -2.22 ns) at global route | run 05 |
+| hold slack, FF | 0 or more after routing | +9.7 ps at global route | run 05 |
+| insertion delay, SS | 350 ps core, 420 ps divided | 535.2 ps core, 554.3 ps port, 492.8 ps register (misses) | run 05, clock trees |
+| insertion delay, FF | 350 ps core, 420 ps divided | 341.2, 345.3, 282.3 ps | run 05, clock trees |
+| skew within a domain | at most 80 ps | 60.1, 54.3, 3.5 ps at SS | run 05, clock trees |
+| crossing-pair skew, SS and FF | at most 80 ps | 74.5 ps worst | run 05, `make crossing-report` after the tree |
+| crossing means against the core tree | within 20 ps | port 22.6 ps at SS (miss), register 18.6 ps at FF | run 05, clock trees |
+| scan chains | 16, one domain each, within 10% of the mean | 16, one domain each; 0.1% within a domain, 93.4% across all | run 05 |
+| SLVT share | at most 28% | 0% (LVT only) | run 05 |
 | static IR drop per rail | at most 3% | not run | none |
 | DRC and LVS | clean | not routed | none |
 
-## Size at each staging depth
+## RTL freeze
+
+The RTL is frozen at commit 63e3e7f. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, and is listed here.
+
+| figure | value | source |
+|---|---|---|
+| standard cells after synthesis | 139,813 | run 04 |
+| synthesized cell area | 17,087.6 um² | run 04 |
+| macro area, eight SRAMs | 9,490.3 um² | floorplan |
+| core at 52% utilization, 2:1 | 51,111.3 um², 319.72 x 159.86 um | floorplan derivation |
+| core on the row grid | 320.220 x 160.110 um (593 rows) | run 04 |
+| die, with 2.16 um for the pins | 324.540 x 164.430 um | run 04 |
+
+No RTL change has been made since the freeze. The four-state run on the
+synthesized netlist shows `m_axi_arvalid` unknown, because `next_seq` and
+`ack_next` in `out_transfer` have no reset; the RTL selects a stream before it
+reads them, so this is the gate model's pessimism about unknowns, and giving
+the two registers a reset is the next change once a routed run is signed.
+
+## Size
 
 `STAGING_DEPTH` may be 3, 4 or 5. Every testbench run passes at all three,
 and depth 3, the one nearest the planned size, is the default. The whole
@@ -53,13 +84,14 @@ figure is reported as it is: no function was cut and nothing was added.
 
 | `STAGING_DEPTH` | Yosys cells | flops | cells after ORFS synthesis |
 |---|---|---|---|
-| 3 | 89,388 | 20,631 | 140,226 (run 03) |
+| 3 | 89,388 | 20,631 | 140,226 (run 03), 139,813 (run 04) |
 | 4 | 93,280 | 21,691 | 145,662 (run 02) |
 | 5 | 96,878 | 22,775 | not synthesized |
 
 The Yosys counts are generic cells from `synth -flatten` on commit efdfe23
 with the macros as black boxes. The ORFS counts are mapped ASAP7 cells,
-buffers and inverters included.
+buffers and inverters included. Run 04 has fourteen copies of the core
+link-reset flop, which synthesis merged before.
 
 ## What is closed and what is open
 
@@ -68,59 +100,76 @@ Closed:
 - The specification (`doc/interface.rst`, `doc/specification.rst`,
   `doc/units.rst`), the review table (`doc/design_review.rst`) and the
   protocol models (`doc/models.rst`, `make model`).
-- The whole RTL at full size, and a self-checking testbench written from the
-  specification, whose cases come from the reference model in `model/`.
-- Constraints for `func` and `shift`, the pin file, and the flow through
-  placement on the designed floorplan, with its checks in CI.
+- The whole RTL at full size, frozen, and a self-checking testbench written
+  from the specification, whose cases come from the reference model in
+  `model/`, with 96.9% line and 94.9% branch coverage in CI.
+- Constraints for `func` and `shift`, the pin file, and the flow stages from
+  synthesis to GDS and the hand-off views, each saving a database.
+- Scan stitching by location into 16 chains, one domain each, with its checks
+  and the scan-shift simulation.
+- Three clock trees with the SRAM clocks on the core tree and the trees
+  matched at their crossing registers, and the project's own crossing,
+  clock-tree, SLVT and utilization reports, each seen to fail on a bad input
+  (`runs/checks.rst`).
 
 Open, each listed in `signoff/pending` where the sign-off command judges it:
 
-- The synthesized block is about three times the planned size (see
-  `runs/`). No function was cut to reach the plan's figure.
-- Placed setup timing on `clk_core`: -44.6 ps at SS after placement (run 03), on the link-reset abort fan-out, and -16.5 ps of hold at the SRAM inputs at FF.
-- Scan chains are swapped but not stitched, and there is no clock tree,
-  routing, ECO stage, GDS or hand-off views yet, so the whole sign-off has
-  not been run.
-- Coverage is not yet measured, and the RTL is not frozen.
+- Detailed routing, the ECO stage, fill, GDS and the whole sign-off run of
+  run 05 have not finished, so routing, DRC, LVS, power, IR drop and
+  extracted timing are not measured.
+- Setup at global route is -38.1 ps on `clk_core` at SS, on the scheduler's
+  pending flags.
+- Insertion delay misses its limits at SS on all three clocks, and the port
+  tree's crossing mean is 22.6 ps after the core's at SS (`runs/05_first_full_pass.rst`).
+- `divider_sync` is budgeted from the core tree's mean arrival while the
+  dividers are clocked from the pin, so its path has only the difference.
+- The scan chains are balanced within each domain, not across all sixteen:
+  the register domain has 85 scan flops.
+- The four-state run fails on the synthesized netlist (see RTL freeze).
+- The synthesized block is about three times the planned size. No function
+  was cut to reach the plan's figure.
 - Two findings of the protocol models are not yet in the design: sequence
   numbers that restart at each selection can deliver a packet twice, and an
   IN grant from an earlier selection can be used after a new ERDY
   (`doc/models.rst`).
+- `make signoff` has not yet been run from a clean checkout.
 
 ## Building and testing
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off: only its SIGNOFF PASS signs the design off. It also needs
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD,
-Yosys with `read_slang`, Verilator and Python 3. `make model` needs the
-Debian package `rumur`.
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
+`make model` needs the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, testbench and mutant checks, the flow through placement, the floorplan check and early sign-off |
-| `make check-bench` | `signoff run --only lock,design,bench` |
-| `make place` | synthesis, floorplan, scan swap, power grid and placement in `build/stream_engine` |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make picture` | renders the placed database |
-| `make cases` | regenerates `tests/cases/` from the reference model |
-| `make bench-depths` | the workload at `STAGING_DEPTH` 3, 4 and 5 |
-| `make open-cases` | the cases that still fail on a listed open item, each expected to fail as recorded |
-| `make model` | the Murphi models (outside CI) |
+| `make ci` | the test command: lint, testbench and mutant checks, coverage, the four-state run and its bad case, the flow through placement, the floorplan check, the scan stitch and its checks, and early sign-off |
+| `make` | the whole flow to GDS and the hand-off views in `build/stream_engine/views` |
+| `make signoff` | the views, then `signoff run` on every check and the project's own checks on the final database |
+| `make check-bench`, `make check-coverage` | `signoff run --only` the bench and mutants, or coverage |
+| `make place`, `stitch`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow up to that stage in `build/stream_engine` |
+| `make check-floorplan`, `make scan-check` | hold the placed or stitched design to the floorplan and scan targets |
+| `make scan-shift NETLIST=...` | shifts a pattern through every chain of a netlist |
+| `make fourstate [NETLIST=...]` | four-state Icarus run of the RTL or a netlist |
+| `make reports DB=... [SPEF_SLOW=... SPEF_FAST=...]` | crossing, clock-tree, SLVT and utilization reports on a database |
+| `make report-cases`, `scan-check-broken`, `scan-shift-broken`, `fourstate-bad` | each own check on its bad inputs, expected to fail |
+| `make cases`, `make open-cases`, `make model` | test cases from the reference model, the cases that fail on an open item, the Murphi models |
 
-Each flow stage saves a database and is redone only when the content of
-its inputs changes. Runs use 8 threads.
+Each flow stage saves a database and is redone only when the content of its
+inputs changes. Runs use 8 threads, and detailed routing 12.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the testbench and the SRAM and cell models |
+| `tb/` | the testbench, the four-state and scan-shift benches, SRAM and cell models |
 | `model/` | the reference model, the case generator and the Murphi models |
-| `tests/cases/` | generated test cases and the models' deliberate-bug patches |
+| `tests/cases/` | generated test cases, the models' deliberate-bug patches and the own checks' bad inputs |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
-| `scripts/` | the pin-file generator and the floorplan check |
+| `scripts/` | the pin-file generator, the floorplan and scan checks, the scan-shift driver and the reports |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification, interface, integration notes, review table and models |
-| `runs/` | run records, report excerpts and the layout picture |
+| `runs/` | run records, report excerpts and layout pictures |
