@@ -38,7 +38,7 @@ minutes).
 | line and branch coverage, all runs | at least 90% each | 96.9% lines, 94.9% branches | `make check-coverage` |
 | mutants caught, all modules | at least 26 of 30 | 27 of 30 | mutant check |
 | mutants caught, control logic | at least 14 of 20 | 15 of 20 | mutant check |
-| no control output unknown after reset | none | none on the RTL; `m_axi_arvalid` unknown on the synthesized netlist | `make fourstate` |
+| no control output unknown after reset | none | none on the RTL and on run 05's synthesized netlist | `make fourstate` |
 | instances | about 50,000 (ceiling 100,000) | 139,813 synthesized, 156,501 after global routing | runs 04, 05 |
 | macro area | at least 9,490 um² | 9,490.3 um² | run 04 |
 | starting utilization | 52% | 52.0% | run 04 |
@@ -69,11 +69,14 @@ reason from a report, a review or a failing test, and is listed here.
 | core on the row grid | 320.220 x 160.110 um (593 rows) | run 04 |
 | die, with 2.16 um for the pins | 324.540 x 164.430 um | run 04 |
 
-No RTL change has been made since the freeze. The four-state run on the
-synthesized netlist shows `m_axi_arvalid` unknown, because `next_seq` and
-`ack_next` in `out_transfer` have no reset; the RTL selects a stream before it
-reads them, so this is the gate model's pessimism about unknowns, and giving
-the two registers a reset is the next change once a routed run is signed.
+No RTL change has been made since the freeze. `make fourstate` passes on run
+05's synthesized netlist. It failed on the netlist of commit 23fb291, where
+`m_axi_arvalid` went unknown because `next_seq` and `ack_next` in
+`out_transfer` have no reset. The RTL selects a stream before it reads them,
+so that was the gate model's pessimism, and run 05's synthesis happens not to
+show it. Giving the two registers a reset also passes (tried on a copy, with
+every bench run passing); it is not applied, because the freeze asks for a
+failing test on the frozen design.
 
 ## Size
 
@@ -125,7 +128,8 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   dividers are clocked from the pin, so its path has only the difference.
 - The scan chains are balanced within each domain, not across all sixteen:
   the register domain has 85 scan flops.
-- The four-state run fails on the synthesized netlist (see RTL freeze).
+- The four-state result on a netlist depends on how synthesis restructures
+  two registers without reset (see RTL freeze).
 - The synthesized block is about three times the planned size. No function
   was cut to reach the plan's figure.
 - Two findings of the protocol models are not yet in the design: sequence
