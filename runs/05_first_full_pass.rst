@@ -92,4 +92,27 @@ resolver and ring-walker macros.
 Detailed routing
 ----------------
 
-DETAIL_ROUTE_TEXT
+The first start of the routing stage stopped at once on an option that
+``detailed_route`` no longer takes (DRT-0509, ``-bottom_routing_layer``). The
+second ran pin access and track assignment at 12 threads and then stopped in
+the first optimization iteration, 25% through and at 17 GB::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net clknet_leaf_346_clk_core_root
+    in worker of routeBox ( 271320 159600 ) ( 275310 163590 ).
+
+That net is the core-tree leaf on which the clock pin of
+``g_link[3].engine.buffer.memory`` was hung. The pin is a 24 x 24 nm shape on
+M4 at the macro's west edge, 0.4 um below its top, and the clock nets were
+held to M4 to M7. The likely cause is that the only ways in from those
+layers, along M4 or down from M5, are taken near the macro's top edge, where
+the macro grid's M5 straps cross, while a signal pin can also be reached by
+a via from M3. This was read from the positions and not confirmed by a run.
+The global-route, routing and ECO stages now let clock nets use M3. The
+change needs global routing again, and it was not run in this pass.
+
+Not run
+-------
+
+Detailed routing, the ECO stage, fill, GDS, the hand-off views, the whole
+sign-off run and ``make signoff`` did not run on this design, so routing,
+antenna, DRC, LVS, power, IR drop and extracted timing have no figure yet.

@@ -17,6 +17,8 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
 05  63e3e7f  clock tree -21.5     -0.56     +6.0     n/a       n/a   20,413.4 um² ``05_first_full_pass.rst``
 05  63e3e7f  global     -38.1     -2.22     +9.7     none      n/a   see record   ``05_first_full_pass.rst``
              route
+05  63e3e7f  detailed   n/a       n/a       n/a      n/a       n/a   n/a          stopped on DRT-0255 in the
+             route                                                                  first iteration
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
 ``place.png`` is the placed database of run 03 and ``05_congestion.png``

@@ -18,14 +18,15 @@ macros in one row along the north edge, the fabric and link pins along the
 south edge. Run 05's congestion map after global routing is in
 `runs/05_congestion.png`.
 
-**Status: not signed off.** The RTL is frozen. Run 05 (RTL of
-commit 63e3e7f, stage scripts of commit 8decbac) has taken the full-size design
-through scan stitching, the three clock trees, their repair and global
-routing without overflow. Detailed routing, the ECO stage, fill, GDS and the
-whole sign-off run have not finished on it yet, so no routed figure is given
-below. Testbench, coverage and mutant figures come from `make ci` on commit
-b2e5fbd, rehearsed on a clean clone with an empty `HOME` (10 steps passed, 44
-minutes).
+**Status: not signed off.** The RTL is frozen. Run 05 (RTL of commit
+63e3e7f, stage scripts of commit 8decbac) took the full-size design through
+scan stitching, the three clock trees, their repair and global routing
+without overflow. Its detailed routing stopped in the first iteration on an
+SRAM clock pin that the clock nets, held to M4 and above, could not reach, so
+there is no routed database, GDS, hand-off view or whole sign-off run yet.
+The stages now let clock nets use M3, which has not been run. Testbench,
+coverage and mutant figures come from `make ci` on commit b2e5fbd, rehearsed
+on a clean clone with an empty `HOME` (10 steps passed, 44 minutes).
 
 ## Targets and results
 
@@ -111,15 +112,17 @@ Closed:
 - Scan stitching by location into 16 chains, one domain each, with its checks
   and the scan-shift simulation.
 - Three clock trees with the SRAM clocks on the core tree and the trees
-  matched at their crossing registers, and the project's own crossing,
+  matched at their crossing registers (every crossing pair within 74.5 ps
+  of skew at SS and FF after the tree), and the project's own crossing,
   clock-tree, SLVT and utilization reports, each seen to fail on a bad input
   (`runs/checks.rst`).
 
 Open, each listed in `signoff/pending` where the sign-off command judges it:
 
-- Detailed routing, the ECO stage, fill, GDS and the whole sign-off run of
-  run 05 have not finished, so routing, DRC, LVS, power, IR drop and
-  extracted timing are not measured.
+- Detailed routing of run 05 stopped on DRT-0255 at an SRAM clock pin
+  (`runs/05_first_full_pass.rst`). The ECO stage, fill, GDS, the views and
+  the whole sign-off run have not run, so routing, DRC, LVS, power, IR drop
+  and extracted timing are not measured, and `make signoff` has not been run.
 - Setup at global route is -38.1 ps on `clk_core` at SS, on the scheduler's
   pending flags.
 - Insertion delay misses its limits at SS on all three clocks, and the port
@@ -136,7 +139,8 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   numbers that restart at each selection can deliver a packet twice, and an
   IN grant from an earlier selection can be used after a new ERDY
   (`doc/models.rst`).
-- `make signoff` has not yet been run from a clean checkout.
+- The stage scripts repeat their timing-report block, and the four-state
+  bench repeats the main bench's port connections; neither is factored out.
 
 ## Building and testing
 
