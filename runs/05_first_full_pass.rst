@@ -89,6 +89,23 @@ resolver and ring-walker macros.
 
 .. image:: 05_congestion.png
 
+``make reports`` on ``5_1_grt.odb`` (placement parasitics, one corner to a
+session) gave:
+
+========================== ==================================================
+report                     result
+========================== ==================================================
+crossings                  passed at SS and FF; worst pair skew 73.1 ps at
+                           SS and 53.6 ps at FF; worst hold 62.1 ps at SS and
+                           10.7 ps at FF; no untimed endpoint
+clock trees                failed at SS on insertion (535.3, 554.3 and
+                           492.8 ps) and the port crossing mean (22.5 ps);
+                           passed at FF
+SLVT share                 0% of 156,501 cells
+utilization                51.8% at the floorplan, 58.5% with the macros
+                           after global routing (49.1% of the free core)
+========================== ==================================================
+
 Detailed routing
 ----------------
 

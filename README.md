@@ -42,17 +42,17 @@ on a clean clone with an empty `HOME` (10 steps passed, 44 minutes).
 | no control output unknown after reset | none | none on the RTL and on run 05's synthesized netlist | `make fourstate` |
 | instances | about 50,000 (ceiling 100,000) | 139,813 synthesized, 156,501 after global routing | runs 04, 05 |
 | macro area | at least 9,490 um² | 9,490.3 um² | run 04 |
-| starting utilization | 52% | 52.0% | run 04 |
+| starting utilization | 52% | 52.0% by the floorplan derivation, 51.8% measured | runs 04, 05 |
 | outline | 2:1, long edge south | core 320.2 x 160.1 um | run 04 |
 | setup slack, `clk_core`, SS | 0 or more after routing | -38.1 ps (TNS -2.22 ns) at global route | run 05 |
 | hold slack, FF | 0 or more after routing | +9.7 ps at global route | run 05 |
 | insertion delay, SS | 350 ps core, 420 ps divided | 535.2 ps core, 554.3 ps port, 492.8 ps register (misses) | run 05, clock trees |
 | insertion delay, FF | 350 ps core, 420 ps divided | 341.2, 345.3, 282.3 ps | run 05, clock trees |
 | skew within a domain | at most 80 ps | 60.1, 54.3, 3.5 ps at SS | run 05, clock trees |
-| crossing-pair skew, SS and FF | at most 80 ps | 74.5 ps worst | run 05, `make crossing-report` after the tree |
+| crossing-pair skew, SS and FF | at most 80 ps | 73.1 ps at SS, 53.6 ps at FF; no untimed endpoint | run 05, `make crossing-report` at global route |
 | crossing means against the core tree | within 20 ps | port 22.6 ps at SS (miss), register 18.6 ps at FF | run 05, clock trees |
 | scan chains | 16, one domain each, within 10% of the mean | 16, one domain each; 0.1% within a domain, 93.4% across all | run 05 |
-| SLVT share | at most 28% | 0% (LVT only) | run 05 |
+| SLVT share | at most 28% | 0% (LVT only) of 156,501 cells | run 05 at global route |
 | static IR drop per rail | at most 3% | not run | none |
 | DRC and LVS | clean | not routed | none |
 
