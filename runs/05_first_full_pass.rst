@@ -106,6 +106,10 @@ utilization                51.8% at the floorplan, 58.5% with the macros
                            after global routing (49.1% of the free core)
 ========================== ==================================================
 
+``make scan-check`` passed on the stitched database (16 chains, one domain
+each), and ``make scan-shift`` on a netlist written from ``5_1_grt.odb``
+reported ``SCAN SHIFT PASS: 16 chains`` in 136 s.
+
 Detailed routing
 ----------------
 

@@ -7,8 +7,8 @@ each stream ID to its stream context through a two-way context cache, walks
 the stream's transfer ring, runs the stream protocol (PRIME, ERDY, NRDY, DP,
 ACK, END) for 32 endpoints, shares the fabric among the links with a slot
 table, and writes completion events. It is one flat block in ASAP7 with
-eight SRAM macros, closed at 800 MHz on `clk_core` at the slow corner (SS,
-0.63 V, 100 C), with `clk_port` (divide by 2) and `clk_reg` (divide by 4)
+eight SRAM macros, to be closed at 800 MHz on `clk_core` at the slow corner
+(SS, 0.63 V, 100 C), with `clk_port` (divide by 2) and `clk_reg` (divide by 4)
 made on the block.
 
 ![Placed stream engine](runs/place.png)
@@ -108,9 +108,13 @@ Closed:
   from the specification, whose cases come from the reference model in
   `model/`, with 96.9% line and 94.9% branch coverage in CI.
 - Constraints for `func` and `shift`, the pin file, and the flow stages from
-  synthesis to GDS and the hand-off views, each saving a database.
+  synthesis to global routing, each saving a database and run on the whole
+  design. The stages after it (detailed routing, ECO, fill, GDS, views) are
+  written but have not yet run through.
 - Scan stitching by location into 16 chains, one domain each, with its checks
-  and the scan-shift simulation.
+  in CI. On run 05 `make scan-check` passed on the stitched database and
+  `make scan-shift` shifted every chain of the global-route netlist, hold
+  buffers included, without a lost bit.
 - Three clock trees with the SRAM clocks on the core tree and the trees
   matched at their crossing registers (every crossing pair within 74.5 ps
   of skew at SS and FF after the tree), and the project's own crossing,
