@@ -3,7 +3,8 @@ Run 05: first pass through the clock trees and routing
 
 This run takes run 04's placement (commit 63e3e7f, 8 threads) through the
 scan stitch, the three clock trees, their matching, repair after the tree
-and global routing, with the stage scripts of commit 8decbac.
+and global routing, with the stage scripts of commit 8decbac (the routing
+stage of 85d285c).
 
 Clock trees
 -----------

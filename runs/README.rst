@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record here. Timing is at the slow
 corner (SS) for setup and the fast corner (FF) for hold, with ideal clocks
 before the clock tree and propagated clocks after it. Run 05 uses the stage
-scripts of commit 8decbac on run 04's RTL.
+scripts of commit 8decbac, and the routing stage of 85d285c, on run 04's
+RTL.
 
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area    record

@@ -19,8 +19,8 @@ south edge. Run 05's congestion map after global routing is in
 `runs/05_congestion.png`.
 
 **Status: not signed off.** The RTL is frozen. Run 05 (RTL of commit
-63e3e7f, stage scripts of commit 8decbac) took the full-size design through
-scan stitching, the three clock trees, their repair and global routing
+63e3e7f, stage scripts of commit 8decbac, routing stage of 85d285c) took the
+full-size design through scan stitching, the three clock trees, their repair and global routing
 without overflow. Its detailed routing stopped in the first iteration on an
 SRAM clock pin that the clock nets, held to M4 and above, could not reach, so
 there is no routed database, GDS, hand-off view or whole sign-off run yet.
