@@ -25,8 +25,9 @@ without overflow. Its detailed routing stopped in the first iteration on an
 SRAM clock pin that the clock nets, held to M4 and above, could not reach, so
 there is no routed database, GDS, hand-off view or whole sign-off run yet.
 The stages now let clock nets use M3, which has not been run. Testbench,
-coverage and mutant figures come from `make ci` on commit b2e5fbd, rehearsed
-on a clean clone with an empty `HOME` (10 steps passed, 44 minutes).
+coverage and mutant figures come from `make ci` on commits b2e5fbd and
+cefd33e, each rehearsed on a clean clone with an empty `HOME` (10 steps
+passed, 44 and 36 minutes).
 
 ## Targets and results
 
