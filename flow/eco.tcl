@@ -8,9 +8,8 @@ read_constraints constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
-# Clock nets may drop to M3, because an SRAM clock pin is a small M4 shape under the macro's M5
-# straps and the last hop needs a via from below.
-set_routing_layers -signal M2-M7 -clock M3-M7
+# Clock nets stay on M4 to M7, as the tree stages estimated them.
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Extract the routed wires at both corners
 # M8 and M9 have no resistance in the platform's table; these are the extraction rules' values.

@@ -144,6 +144,44 @@ puts [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height \
     [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 puts [format "utilization %.1f%% of the core" [expr {100.0 * ($cell_area + $macro_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]]
 
+# The macros' signal pins are 24 nm squares on M4 at the pin edge, so the router reaches them only
+# along an M4 track, or through a V4 from an M5 track. Put the pin centres on both track grids:
+# the top goes down from the north edge to the first M4 track position (under 48 nm), and each
+# macro moves to the nearest M5 track position along the row.
+proc track_pattern {layer direction} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    if {$direction eq "y"} {
+        lassign [$grid getGridPatternY 0] origin count step
+    } else {
+        lassign [$grid getGridPatternX 0] origin count step
+    }
+    return [list $origin $step]
+}
+# Centre of a macro's first M4 signal pin, in the master's own coordinates
+proc pin_centre {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] eq "M4"} {
+                    return [list [expr {([$shape xMin] + [$shape xMax]) / 2}] \
+                        [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+                }
+            }
+        }
+    }
+    error "[$master getName] has no M4 signal pin"
+}
+lassign [track_pattern M4 y] m4_origin m4_step
+lassign [track_pattern M5 x] m5_origin m5_step
+proc on_track {position offset origin step mode} {
+    set steps [expr {double($position + $offset - $origin) / $step}]
+    set steps [expr {$mode eq "down" ? floor($steps) : round($steps)}]
+    return [expr {int($steps) * $step + $origin - $offset}]
+}
+
 # Place the macros with their tops on the core's north edge
 set x [expr {$core_x0 + $west_column_width}]
 set previous ""
@@ -160,8 +198,14 @@ foreach {name master pattern orientation} $macro_row {
             set x [expr {$x + $back_to_back_gap}]
         }
     }
-    set x [expr {round($x / $site_width) * $site_width}]
-    set y [expr {$core_y1 - $height}]
+    lassign [pin_centre [$inst getMaster]] pin_x pin_y
+    if {$orientation eq "MY"} {
+        set pin_x [expr {[[$inst getMaster] getWidth] - $pin_x}]
+    }
+    set x_dbu [on_track [ord::microns_to_dbu $x] $pin_x $m5_origin $m5_step nearest]
+    set y_dbu [on_track [ord::microns_to_dbu [expr {$core_y1 - $height}]] $pin_y $m4_origin $m4_step down]
+    set x [ord::dbu_to_microns $x_dbu]
+    set y [ord::dbu_to_microns $y_dbu]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     puts [format "%-12s %-16s %-3s at (%.3f, %.3f) %s" $name $master $orientation $x $y [$inst getName]]
     set x [expr {$x + $width}]

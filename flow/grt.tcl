@@ -12,10 +12,9 @@ unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
-# Signal layers M2 to M7, clocks from M3; M8 and M9 carry only the supply mesh
-# Clock nets may drop to M3, because an SRAM clock pin is a small M4 shape under the macro's M5
-# straps and the last hop needs a via from below.
-set_routing_layers -signal M2-M7 -clock M3-M7
+# Signal layers M2 to M7, clocks M4 to M7; M8 and M9 carry only the supply mesh
+# Clock nets stay on M4 to M7, as the tree stages estimated them.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
 
 # Route, and on overflow save the database so that the congestion can be read

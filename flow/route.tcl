@@ -9,9 +9,8 @@ if {![grt::have_routes]} {
 set block [ord::get_db_block]
 
 # Route M2 to M7 along the global route's guides
-# Clock nets may drop to M3, because an SRAM clock pin is a small M4 shape under the macro's M5
-# straps and the last hop needs a via from below.
-set_routing_layers -signal M2-M7 -clock M3-M7
+# Clock nets stay on M4 to M7, as the tree stages estimated them.
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt \
     -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
 write_db $build/5_2_route_raw.odb

@@ -69,6 +69,8 @@ proc check_constraints {} {
 }
 
 # Stop on a macro outside the core, below the north edge, turned or overlapping another
+# A macro's top may sit up to one M4 track pitch (48 nm) under the edge, which puts its pins on the
+# tracks.
 proc check_macros {} {
     lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
     set boxes {}
@@ -77,7 +79,7 @@ proc check_macros {} {
         set box [$inst getBBox]
         set bounds [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
         lassign $bounds x0 y0 x1 y1
-        if {$x0 < $core_x0 - 1e-6 || $x1 > $core_x1 + 1e-6 || $y0 < $core_y0 - 1e-6 || abs($y1 - $core_y1) > 1e-3} {
+        if {$x0 < $core_x0 - 1e-6 || $x1 > $core_x1 + 1e-6 || $y0 < $core_y0 - 1e-6 || $y1 > $core_y1 + 1e-6 || $core_y1 - $y1 > 0.048 + 1e-6} {
             error "illegal macro position: [$inst getName] at $bounds"
         }
         if {[$inst getOrient] ni {R0 MY}} {

@@ -124,6 +124,31 @@ def pin_side(block, inst):
     return "west" if mean - bounds[0] < bounds[2] - mean else "east"
 
 
+def track_positions(block, layer, direction):
+    """Origin and step of a layer's first track pattern in one direction, in database units."""
+    grid = block.findTrackGrid(block.getDataBase().getTech().findLayer(layer))
+    pattern = grid.getGridPatternY(0) if direction == "y" else grid.getGridPatternX(0)
+    origin, _, step = pattern
+    return origin, step
+
+
+def pins_off_track(block, inst):
+    """Signal pins of a macro whose centre is not on an M4 track (in y) and an M5 track (in x).
+    The pins are 24 nm squares on M4 at the macro's edge, reached only along those tracks."""
+    m4_origin, m4_step = track_positions(block, "M4", "y")
+    m5_origin, m5_step = track_positions(block, "M5", "x")
+    off = []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        shape = iterm.getBBox()
+        centre_x = (shape.xMin() + shape.xMax()) // 2
+        centre_y = (shape.yMin() + shape.yMax()) // 2
+        if (centre_y - m4_origin) % m4_step or (centre_x - m5_origin) % m5_step:
+            off.append(iterm.getMTerm().getName())
+    return off
+
+
 def check_macros(checker, block, core):
     print("-- macros")
     macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()),
@@ -146,6 +171,9 @@ def check_macros(checker, block, core):
         checker.check(bounds[0] >= core[0] - TOLERANCE and bounds[2] <= core[2] + TOLERANCE
                       and bounds[1] >= core[1] - TOLERANCE, f"{label} lies inside the core")
         checker.check(abs(bounds[3] - core[3]) <= TOLERANCE, f"{label} top is on the north edge")
+        off_track = pins_off_track(block, inst)
+        checker.check(not off_track, f"{label} signal pins on the M4 and M5 tracks "
+                      f"({len(off_track)} off: {off_track[:3]})")
         if unit == "engine":
             engines.append(inst)
 
