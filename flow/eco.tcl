@@ -15,6 +15,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # M8 and M9 have no resistance in the platform's table; these are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+define_process_corner -ext_model_index 0 X
 proc extract_both {name} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::build/$name.spef
@@ -32,8 +33,28 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 
 # Repair the remaining setup and hold misses, then route the changed nets again
+# Each signal net's pins, with their cells' masters and places, so that the nets an edit touches
+# can be found afterwards
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set list {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+
 if {$setup_slack < 0 || $hold_slack < 0} {
     set start_cells [llength [$block getInsts]]
+    set pins_before [net_pins]
     global_route -start_incremental
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
     -max_iterations $::env(REPAIR_ITERATIONS) -verbose
@@ -42,8 +63,22 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     check_supplies
     detailed_placement
     check_placement -verbose
+    # The router keeps a net's old wires, so take them off every net whose pins changed, moved
+    # or are new; the incremental global route and the detailed route then route those nets.
+    set pins_after [net_pins]
+    set rerouted 0
+    dict for {name list} $pins_after {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} {
+            continue
+        }
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
     global_route -end_incremental
-    puts "ECO: [expr {[llength [$block getInsts]] - $start_cells}] cells added"
+    puts "ECO: [expr {[llength [$block getInsts]] - $start_cells}] cells added, $rerouted nets to route again"
     detailed_route -output_drc $build/reports/6_1_eco_drc.rpt \
         -droute_end_iter 64 -verbose 1
     extract_both 6_1_eco

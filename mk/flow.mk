@@ -213,11 +213,12 @@ $(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.inputs
 final: $(FLOW_BUILD)/6_final.odb
 
 # GDS, merged by the flow's KLayout script from the final DEF and the kit's cell layouts
-# The SRAM macros have no layout in the kit, so they stay empty cells.
+# The SRAM macros have no layout in the kit, so they stay empty cells; GDS_ALLOW_EMPTY names them
+# and no other cell.
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
-	@mkdir -p $(ORFS_RESULTS)
+	@mkdir -p $(ORFS_RESULTS) $(FLOW_BUILD)/logs $(ORFS_WORK)/logs/asap7/stream_engine/base
 	cp $(FLOW_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
-	$(ORFS) do-gds 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
+	set -o pipefail; $(ORFS) GDS_ALLOW_EMPTY='fakeram.*' do-gds 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 gds: $(FLOW_BUILD)/6_final.gds
