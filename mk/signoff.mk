@@ -7,8 +7,10 @@ SIGNOFF_STEPS := signoff-run crossing-report clock-tree-report vt-share utilizat
 .PHONY: signoff signoff-run
 
 # The sign-off command on every check; its verdict is the last line of the log
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a run to be committed.
+SIGNOFF_FLAGS ?=
 signoff-run: views
-	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log
 
 # Every step runs, and the target fails when any of them failed
 signoff: views

@@ -75,13 +75,45 @@ load_ff = 10
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_port_n", "rst_reg_n"]
 modes = ["func"]
-reason = "each reset pin is sampled as data by a two-flop synchronizer on its own clock"
+gated_by = ["clocks.port_reset_request", "clocks.reg_reset_request"]
+reason = "each reset pin is sampled as data by a two-flop synchronizer on its own clock; the port and register synchronizers also take the core reset (and the port abort) into their second stage from clk_core flops that change only away from the divided clocks' edges, a timed synchronous path"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_port_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "test_mode holds every synchronizer output inactive in shift mode"
+
+# Fixed fields of the AXI requests: 16-byte beats on the 128-bit bus (size 4, address bits 3:0
+# zero), incrementing bursts of at most 16 beats (length bits 7:4 zero), IDs 0 to 7, and the
+# same cache and protection attributes on every request
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+         "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]",
+         "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+         "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]",
+         "m_axi_arid[3]", "m_axi_awid[3]",
+         "m_axi_arsize", "m_axi_awsize", "m_axi_arburst", "m_axi_awburst",
+         "m_axi_arcache", "m_axi_awcache", "m_axi_arprot", "m_axi_awprot"]
+reason = "fixed AXI request fields: every beat is 16 bytes on the 128-bit bus, every burst is INCR of at most 16 beats from a 16-byte aligned address, the engine uses IDs 0 to 7, and every request has the same cache and protection attributes"
+
+# Registers that synthesis moves or recodes: each FIFO's read pointer is copied into its memory's
+# read port as an unnamed flop, the walker's tag is recoded one-hot, and four registers without
+# reset that only ever hold 1 are tied off
+[[retimed]]
+registers = ["g_link*.engine.drain.beat_queue.read_index", "g_link*.engine.fill.descriptor_queue.read_index",
+             "fabric.write_order.read_index"]
+reason = "synthesis moves each FIFO read pointer into its memory's read port and rebuilds it as an unnamed flop with the same D input"
+
+[[retimed]]
+registers = ["control.walker.walk_tag"]
+reason = "synthesis recodes the walker's three-bit tag, which has no reset, as an eight-bit one-hot register named fetch_done_tag"
+
+[[retimed]]
+registers = ["g_link*.engine.drain.strobe_first[15]", "g_link*.engine.drain.strobe_last[0]",
+             "control.scheduler.g_units*.in_unit.pending_code[0]", "control.event_cw_data[111]"]
+reason = "registers without reset that are loaded only with 1; synthesis ties them off"
 
 # Scan chains are stitched after placement
 [[inserted]]
