@@ -5,10 +5,14 @@ design = "design.json"
 # A flat block of about 50,000 cells with eight macros
 patience = 4
 
+# The flow's build folder; -D build=FOLDER judges another one
+[vars]
+build = "build/stream_engine"
+
 [files]
-synth = "build/stream_engine/orfs/results/asap7/stream_engine/base/1_2_yosys.v"
-odb = "build/stream_engine/6_final.odb"
-gds = "build/stream_engine/6_final.gds"
+synth = "$build/orfs/results/asap7/stream_engine/base/1_2_yosys.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
