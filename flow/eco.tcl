@@ -32,7 +32,6 @@ report_tns -digits 1
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 
-# Repair the remaining setup and hold misses, then route the changed nets again
 # Each signal net's pins, with their cells' masters and places, so that the nets an edit touches
 # can be found afterwards
 proc net_pins {} {
@@ -52,7 +51,12 @@ proc net_pins {} {
     return $pins
 }
 
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Repair the remaining setup and hold misses, then route the changed nets again
+if {!$::env(ECO_REPAIR)} {
+    puts "ECO: repair is off (ECO_REPAIR=0); setup [format %.1f [expr {$setup_slack * 1e12}]] ps,\
+        hold [format %.1f [expr {$hold_slack * 1e12}]] ps left"
+    file copy -force $build/6_1_eco_before.spef $build/6_1_eco.spef
+} elseif {$setup_slack < 0 || $hold_slack < 0} {
     set start_cells [llength [$block getInsts]]
     set pins_before [net_pins]
     global_route -start_incremental

@@ -195,8 +195,12 @@ $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/route.inputs
 route: $(FLOW_BUILD)/5_2_route.odb
 
 # ECO on the routed database
+# Timing repair there stops with RSZ-0074 (a net's tree from the global route), so the stage
+# extracts and reports but repairs only with ECO_REPAIR=1.
+ECO_REPAIR ?= 0
+export ECO_REPAIR
 $(STAMPS)/eco.inputs: FORCE | $(FLOW_BUILD)/5_2_route.odb
-	$(call stamp,$@,$(STAMPS)/route.inputs $(PROJECT_DIR)/flow/eco.tcl,$(REPAIR_SETTINGS) iterations=$(REPAIR_ITERATIONS))
+	$(call stamp,$@,$(STAMPS)/route.inputs $(PROJECT_DIR)/flow/eco.tcl,$(REPAIR_SETTINGS) iterations=$(REPAIR_ITERATIONS) repair=$(ECO_REPAIR))
 
 $(FLOW_BUILD)/6_1_eco.odb: $(STAMPS)/eco.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/eco.tcl,6_1_eco)
