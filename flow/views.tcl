@@ -12,7 +12,7 @@ read_spef $build/6_1_eco.spef
 set_drive 0 [all_inputs]
 
 file mkdir $build/views
-write_timing_model -corner $corner -library_name stream_engine_$corner $build/views/stream_engine_$corner.lib
+write_timing_model -scene $corner -library_name stream_engine_$corner $build/views/stream_engine_$corner.lib
 if {$corner eq "slow"} {
     write_sdc -no_timestamp $build/views/stream_engine.sdc
 }
