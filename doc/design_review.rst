@@ -80,8 +80,9 @@ Findings
        tree arrived late, so the core root takes delay as well.
      - ``make clock-tree-report`` and ``make crossing-report`` after the
        clock tree and after routing
-     - run 05 after the tree: every crossing pair within 74.5 ps of skew at
-       SS and FF; port mean 22.6 ps late at SS, a miss
+     - run 06 after routing: every crossing pair within 46.2 ps of skew at
+       SS and 41.8 ps at FF; port mean 10.3 ps late at SS and 0.5 ps early
+       at FF, both within 20 ps
    * - R7
      - In a time-slotted table an ERDY's AR waited up to 15 cycles for its
        slot, so the 13-cycle target held at only 4 of the 16 slot phases.
@@ -122,7 +123,7 @@ Findings
      - Channels of 20 to 24 um, 4 um gaps back to back, a 10 um west
        column.
      - ``scripts/check_floorplan.py`` in CI; the first placement
-     - passes on runs 02 to 04
+     - passes on runs 02 to 04 and 06
    * - S1
      - An IN transfer's event could reach memory before its data, because
        nothing made the event wait for the data's B responses.

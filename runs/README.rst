@@ -5,7 +5,9 @@ Each run that decided something has a record here. Timing is at the slow
 corner (SS) for setup and the fast corner (FF) for hold, with ideal clocks
 before the clock tree and propagated clocks after it. Run 05 uses the stage
 scripts of commit 8decbac, and the routing stage of 85d285c, on run 04's
-RTL.
+RTL, and run 06 those of commits 689f6cc to 94bc5a1 on the same RTL. The DRC
+column counts the detailed router's violations; the sign-off deck's markers
+are in the record.
 
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area    record
@@ -20,8 +22,13 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
              route
 05  63e3e7f  detailed   n/a       n/a       n/a      n/a       n/a   n/a          stopped on DRT-0255 in the
              route                                                                  first iteration
+06  63e3e7f  global     -39.8     -5.19     +2.5     none      n/a   see record   ``06_routed.rst``
+             route
+06  63e3e7f  detailed   -89.2     -29.3     +0.7     n/a       0     20,464.2 um² ``06_routed.rst``
+             route                                                                  (extracted)
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
-``place.png`` is the placed database of run 03 and ``05_congestion.png``
-the congestion map of run 05's global route. ``checks.rst`` records how each
-of the project's own checks was seen to fail.
+``place.png`` is the placed database of run 03, ``05_congestion.png`` and
+``06_congestion.png`` the congestion maps of runs 05 and 06 after global
+routing, and ``06_grt.png`` run 06's design after global routing.
+``checks.rst`` records how each of the project's own checks was seen to fail.

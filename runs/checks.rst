@@ -18,6 +18,9 @@ fail. This page records how.
      - a pin file with ``m_axi_awid[0]`` and ``[1]`` swapped
      - 2 failures, exit 1
    * - ``scripts/check_floorplan.py``
+     - run 05's placed database, whose macro pins lie 30 nm off the M4 tracks
+     - 8 macro failures (267 of 267 signal pins off on each 256x128 macro), exit 1
+   * - ``scripts/check_floorplan.py``
      - scan chains required while none is stitched
      - 1 failure, exit 1
    * - flow stage checks

@@ -1,0 +1,98 @@
+Run 06: SRAM pins on the routing tracks, and the first routed database
+=====================================================================
+
+This run takes the frozen RTL (commit 63e3e7f) from the floorplan through
+detailed routing with the stage scripts of commit 689f6cc, and through the
+ECO, fill, GDS, views and the whole sign-off with those of commit cb7eb45.
+Synthesis was not repeated, since its inputs were unchanged since run 05.
+Every stage ran at 8 threads, detailed routing at 12.
+
+Why run 05 stopped
+------------------
+
+Run 05's detailed routing stopped in its first iteration with 31 DRT-0255
+errors, all on the pins of three SRAMs (the resolver's context memory and the
+buffers of links 0 and 3). Most were data pins, and one was a clock pin. The
+macros' pins are 24 nm squares on M4 at the pin edge, and the router can reach
+each one only along an M4 track or through a V4 from an M5 track. The floorplan
+had put each macro's top on the core's north edge at y = 162.27 um, so the
+macro origin lay at 78.270 um, and every pin centre was 30 nm off the M4 track
+grid (offset 12 nm, pitch 48 nm). The earlier reading of that stop, that clock
+nets held to M4 and above could not reach an SRAM clock pin, was wrong, and
+clock nets are back on M4 to M7.
+
+The floorplan now moves each macro down to the first position that puts its
+pin centres on an M4 track (30 nm here) and along the row to the nearest
+position that puts them on an M5 track. ``check_floorplan.py`` checks every
+macro signal pin against both grids. On run 05's placed database it fails on
+every macro (267 of 267 pins off on each 256x128 macro), and on run 06's it
+passes.
+
+Placement to global route
+-------------------------
+
+========================= =========== ========== ======== ========== ==============
+stage                     setup WNS   TNS        hold     cells      time
+========================= =========== ========== ======== ========== ==============
+placement                 -13.5 ps    -0.32 ns   -16.5 ps 141,501    611 s
+clock tree and matching   n/a         n/a        n/a      n/a        83 s + 631 s
+repair after the tree     -25.9 ps    -0.75 ns   +5.8 ps  154,685    1,696 s
+global route              -39.8 ps    -5.19 ns   +2.5 ps  155,860    3,219 s
+========================= =========== ========== ======== ========== ==============
+
+The tree matching put four buffers at the core root, two at the port root and
+twelve at the register root, and measured crossing means of 525.8 ps (core),
+539.8 ps (port) and 523.3 ps (register) at SS with placement parasitics.
+Repair after the tree buffered ``scan_en`` (833 buffers) and added 7,586 hold
+buffers, against 4,211 in run 05. Global routing finished without overflow at
+59% utilization with the macros. Its congestion map is ``06_congestion.png``,
+and the design after global routing is ``06_grt.png``.
+
+Detailed routing
+----------------
+
+Detailed routing on M2 to M7 took 78 minutes at 12 threads and ended with no
+violation after its eighth pass (49,363 violations after the first, 7,336
+after the second). It has 1,224,522 um of wire and 1,734,163 vias, and
+``check_antennas`` finds nothing, since the kit's technology LEF has no
+antenna rules. Peak memory was 24.6 GB.
+
+ECO and fill
+------------
+
+The ECO stage extracted the routed wires with the platform's extraction rules.
+The extracted timing is much worse than the global route's estimate::
+
+    worst slack max -89.2
+    worst slack min 0.7
+    tns max -29346.4
+
+The first ``repair_timing`` move then stopped the stage with RSZ-0074 (no tree
+from the global route for net ``_048435_``, one pin of ten found). A separate
+session on the same database with the SPEF read and no incremental global
+route crashed in the same move, buffer removal, while it estimated slews from
+the global route. The stage now repairs only with ``ECO_REPAIR=1``, so this
+run's final database carries the routed timing unrepaired. Fill added 660,712
+filler cells, and the GDS merge took 35 s.
+
+The worst setup path runs inside the core domain, from an OUT unit's state
+register to its slot sequence register. About 67 ps of it is clock skew, since
+the launching leaf is reached at 535.5 ps and the capturing one at 468.4 ps::
+
+      7.9    7.9 ^ clk_core (in)
+     27.1   60.9 ^ clk_core_delay_0/Y (BUFx4_ASAP7_75t_L)
+     ...    three more matching buffers
+     44.7  156.6 ^ clk_core_delay_3/Y (BUFx4_ASAP7_75t_L)
+     61.3  280.7 ^ clkbuf_0_clk_core_root/Y (BUFx12_ASAP7_75t_L)
+     ...    five more levels
+     53.2  534.1 ^ clkbuf_leaf_108_clk_core_root/Y (BUFx12_ASAP7_75t_L)
+     66.6  602.0 v control.scheduler.g_units[3].out_unit.main[3]$_SDFFE_PP0P_/QN
+      ...
+      0.0 1784.0 ^ control.scheduler.g_units[3].out_unit.slot_seq[7]$_DFFE_PP_/D
+    1718.4  capture clock at the register, -38.0 uncertainty, -23.7 setup
+     -89.2   slack (VIOLATED)
+
+The trunk from the pin to the first BUFx12 takes 281 ps before the tree
+fans out: four matching BUFx4 for the late port tree and an unbuffered wire
+of about 63 ps from the last of them to the root buffer in the middle of the
+core.
