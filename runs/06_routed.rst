@@ -2,9 +2,10 @@ Run 06: SRAM pins on the routing tracks, and the first routed database
 =====================================================================
 
 This run takes the frozen RTL (commit 63e3e7f) from the floorplan through
-detailed routing with the stage scripts of commit 689f6cc, and through the
-ECO, fill, GDS, views and the whole sign-off with those of commit cb7eb45.
-Synthesis was not repeated, since its inputs were unchanged since run 05.
+detailed routing with the stage scripts of commit 689f6cc, through the ECO,
+fill and GDS with those of commit 94bc5a1, and through the views with those
+of a05f87d. The sign-off ran with the configuration of 94bc5a1. Synthesis
+was not repeated, since its inputs were unchanged since run 05.
 Every stage ran at 8 threads, detailed routing at 12.
 
 Why run 05 stopped
@@ -71,7 +72,8 @@ The first ``repair_timing`` move then stopped the stage with RSZ-0074 (no tree
 from the global route for net ``_048435_``, one pin of ten found). A separate
 session on the same database with the SPEF read and no incremental global
 route crashed in the same move, buffer removal, while it estimated slews from
-the global route. The stage now repairs only with ``ECO_REPAIR=1``, so this
+the global route, and with buffer removal skipped it crashed in the first
+resize, in the global router's callback for the changed instance. The stage now repairs only with ``ECO_REPAIR=1``, so this
 run's final database carries the routed timing unrepaired. Fill added 660,712
 filler cells, and the GDS merge took 35 s.
 
@@ -96,3 +98,64 @@ The trunk from the pin to the first BUFx12 takes 281 ps before the tree
 fans out: four matching BUFx4 for the late port tree and an unbuffered wire
 of about 63 ps from the last of them to the root buffer in the middle of the
 core.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/stream_engine.toml -j 11 --record`` ran on the final
+database and GDS, in ``func`` and ``shift`` at SS, TT and FF, with the
+configuration of commit 94bc5a1. Its ``signoff/pending`` was still the one
+written for run 05, so every check that now passes also fails on a row with
+nothing under it (antenna, structure, equiv, crossings, power, parasitics,
+corners); those rows are gone now.
+
+============ ======= ==============================================================
+check        verdict what it found
+============ ======= ==============================================================
+lock, design pass
+size, bench  pass    14 of 14 bench items
+coverage     pass
+mutants      pass    27 of 30, and 16 of 20 in control logic
+equiv        pass    the final netlist equals the synthesized one
+structure    pass    42 constant AXI outputs listed
+crossings    pass
+antenna      pass    the kit has no antenna rules
+grid         pass
+placement    pass
+macros       pass
+power        pass    74 mW at TT, an estimate (SRAM power from Liberty only)
+corners      pass
+parasitics   pass
+gatesim      open    every test fails from the third random start at 0.625 ns
+rtl          open    2,562 of 20,942 registers unproved
+drc          open    39,222 markers in six rules on 113 of 561 windows; 28 shapes
+                     missing from the GDS
+lvs          open    the same 28 shapes; nothing else
+electrical   open    515 pins over the slew limit at SS, one over capacitance
+slack        open    setup -89.2 ps at SS; hold -2.1 and -4.8 ps in func, down to
+                     -33.4 ps in shift
+============ ======= ==============================================================
+
+The run had not ended after two hours, when the session's time ran out:
+routing, ir (VSS), clocks, sdc, constrained, exceptions, goals, faults, levels
+and record have no result. The routing check had reported Min Area (10,000 a
+strip, its report's cap) and Corner Spacing (2,900 to 4,200 a strip) on M2 and
+M3 in three of its strips, and the IR analysis 0.89% drop on VDD at 74 mW.
+The timing audit of ``func`` at SS, single-threaded, had run for 33 minutes.
+
+The own checks ran with ``make signoff`` on the same database: the crossing
+report passed at SS and FF (worst pair skew 46.2 and 41.8 ps, no untimed
+endpoint), as did the SLVT share (0%), the utilization report (58.4% with the
+macros), ``scan-check`` and ``scan-shift``. The clock-tree report failed on
+insertion only, and ``make fourstate`` failed on the final netlist, whose
+``scan_out`` is unknown after reset on 14 of 16 chains.
+
+The gate-level runs fail only from the third of the three random starts.
+Each writes an event on the fabric at the first clock edge, since the fabric
+outputs are gated by the synchronized reset and the synchronizer starts
+random. The slew misses come mostly from one TIELO cell that drives the
+buffers of all 42 constant AXI outputs along the south edge (1.13 ns). The
+DRC markers are V1 enclosure by M2 (35,105), corner spacing on M3 (3,550) and
+M2 (545) and a few spacing rules, all in the routed wiring: a placed database
+without signal wires was clean on the same windows. The router itself
+reported no violation, so its rule set and the deck's differ here.

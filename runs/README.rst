@@ -5,7 +5,7 @@ Each run that decided something has a record here. Timing is at the slow
 corner (SS) for setup and the fast corner (FF) for hold, with ideal clocks
 before the clock tree and propagated clocks after it. Run 05 uses the stage
 scripts of commit 8decbac, and the routing stage of 85d285c, on run 04's
-RTL, and run 06 those of commits 689f6cc to 94bc5a1 on the same RTL. The DRC
+RTL, and run 06 those of commits 689f6cc to a05f87d on the same RTL. The DRC
 column counts the detailed router's violations; the sign-off deck's markers
 are in the record.
 

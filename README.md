@@ -11,51 +11,56 @@ eight SRAM macros, to be closed at 800 MHz on `clk_core` at the slow corner
 (SS, 0.63 V, 100 C), with `clk_port` (divide by 2) and `clk_reg` (divide by 4)
 made on the block.
 
-![Placed stream engine](runs/place.png)
+![Stream engine after global routing](runs/06_grt.png)
 
-The picture is the placed database of run 03 (commit e7d0a8e): the eight
-macros in one row along the north edge, the fabric and link pins along the
-south edge. Run 05's congestion map after global routing is in
-`runs/05_congestion.png`.
+The picture is run 06's database after global routing: the eight macros in
+one row along the north edge, the fabric and link pins along the south edge.
+Its congestion map is in `runs/06_congestion.png`.
 
-**Status: not signed off.** The RTL is frozen. Run 05 (RTL of commit
-63e3e7f, stage scripts of commit 8decbac, routing stage of 85d285c) took the
-full-size design through scan stitching, the three clock trees, their repair and global routing
-without overflow. Its detailed routing stopped in the first iteration on an
-SRAM clock pin that the clock nets, held to M4 and above, could not reach, so
-there is no routed database, GDS, hand-off view or whole sign-off run yet.
-The stages now let clock nets use M3, which has not been run. Testbench,
-coverage and mutant figures come from `make ci` on commits b2e5fbd and
-cefd33e, each rehearsed on a clean clone with an empty `HOME` (10 steps
-passed, 44 and 36 minutes).
+**Status: not signed off.** The RTL is frozen. Run 06 (RTL of commit 63e3e7f,
+stage scripts of commits 689f6cc to a05f87d) took the full-size design from
+the floorplan to a detailed-routed database with no routing violation, fill,
+GDS and hand-off views, and a whole `signoff run` in both modes was started on
+it (`runs/06_routed.rst`). After two hours 22 checks had reported, and routing,
+ir, clocks, sdc, constrained, exceptions, goals, faults, levels and record had
+not, so there is no verdict line. It is not signed off: every failing item is
+listed in `signoff/pending` with its figures. Testbench, coverage and mutant
+figures come from that sign-off run.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| testbench runs on the RTL | all pass | 11 of 11 pass | `make check-bench` |
+| testbench runs on the RTL | all pass | 14 of 14 bench items pass | run 06, `signoff run` |
 | ERDY to first AR on a hit | at most 13 core cycles | 12 | testbench `erdy` |
 | 1,024-byte packet on a link | at most 256 port cycles | 256 | testbench `workload` |
 | fabric stalls (R refused, W gaps) | 0 | 0 | testbench `workload` |
-| line and branch coverage, all runs | at least 90% each | 96.9% lines, 94.9% branches | `make check-coverage` |
-| mutants caught, all modules | at least 26 of 30 | 27 of 30 | mutant check |
-| mutants caught, control logic | at least 14 of 20 | 15 of 20 | mutant check |
-| no control output unknown after reset | none | none on the RTL and on run 05's synthesized netlist | `make fourstate` |
-| instances | about 50,000 (ceiling 100,000) | 139,813 synthesized, 156,501 after global routing | runs 04, 05 |
+| line and branch coverage, all runs | at least 90% each | 96.9% lines, 94.9% branches | `make check-coverage`; coverage passes in run 06 |
+| mutants caught | at least 26 of 30 and 14 of 20 in control logic | 27 of 30, and 16 of 20 in control logic | run 06, `signoff run` |
+| bench on the netlists, from random starts | all pass | 0 of 22 items: every test fails from the third random start at 0.625 ns | run 06, `signoff run` (gatesim) |
+| no control output unknown after reset | none | none on the RTL and the synthesized netlist; `scan_out` unknown on 14 chains of the final netlist | run 06, `make fourstate` |
+| instances | about 50,000 (ceiling 100,000) | 139,813 synthesized, 155,860 after routing | run 06 |
 | macro area | at least 9,490 um² | 9,490.3 um² | run 04 |
-| starting utilization | 52% | 52.0% by the floorplan derivation, 51.8% measured | runs 04, 05 |
+| starting utilization | 52% | 51.8%; 58.4% with macros after routing | run 06, `make utilization` |
 | outline | 2:1, long edge south | core 320.2 x 160.1 um | run 04 |
-| setup slack, `clk_core`, SS | 0 or more after routing | -38.1 ps (TNS -2.22 ns) at global route | run 05 |
-| hold slack, FF | 0 or more after routing | +9.7 ps at global route | run 05 |
-| insertion delay, SS | 350 ps core, 420 ps divided | 535.2 ps core, 554.3 ps port, 492.8 ps register (misses) | run 05, clock trees |
-| insertion delay, FF | 350 ps core, 420 ps divided | 341.2, 345.3, 282.3 ps | run 05, clock trees |
-| skew within a domain | at most 80 ps | 60.1, 54.3, 3.5 ps at SS | run 05, clock trees |
-| crossing-pair skew, SS and FF | at most 80 ps | 73.1 ps at SS, 53.6 ps at FF; no untimed endpoint | run 05, `make crossing-report` at global route |
-| crossing means against the core tree | within 20 ps | port 22.6 ps at SS (miss), register 18.6 ps at FF | run 05, clock trees |
-| scan chains | 16, one domain each, within 10% of the mean | 16, one domain each; 0.1% within a domain, 93.4% across all | run 05 |
-| SLVT share | at most 28% | 0% (LVT only) of 156,501 cells | run 05 at global route |
-| static IR drop per rail | at most 3% | not run | none |
-| DRC and LVS | clean | not routed | none |
+| routing violations | none | none after detailed routing | run 06 |
+| setup slack, `clk_core`, SS | 0 or more after routing | -89.2 ps (TNS -29.3 ns, 1,001 endpoints), the same with the flow's extraction and in `signoff run` | run 06 |
+| hold slack, all corners and modes | 0 or more after routing | func: -2.1 ps at TT, -4.8 ps at FF (`m_axi_wready`); shift: down to -33.4 ps at FF | run 06, `signoff run` |
+| insertion delay, SS | 350 ps core, 420 ps divided | 531.7 ps core, 535.3 ps port, 482.0 ps register (misses) | run 06, `make clock-tree-report` |
+| insertion delay, FF | 350 ps core, 420 ps divided | 342.3, 330.4, 276.9 ps | run 06, `make clock-tree-report` |
+| skew within a domain | at most 80 ps | 48.0, 38.5, 3.8 ps at SS; 50.5, 34.1, 3.7 ps at FF | run 06, `make clock-tree-report` |
+| crossing-pair skew, SS and FF | at most 80 ps | 46.2 ps at SS, 41.8 ps at FF; no untimed endpoint | run 06, `make crossing-report` |
+| crossing means against the core tree | within 20 ps | port 10.3 ps at SS, -0.5 ps at FF | run 06, `make clock-tree-report` |
+| scan chains | 16, one domain each, within 10% of the mean | 16, one domain each; 0.1% within a domain, 93.4% across all | run 06 |
+| SLVT share | at most 28% | 0% (LVT only) of 155,860 cells | run 06, `make vt-share` |
+| static IR drop per rail | at most 3% | VDD 0.89% at 74 mW (TT); VSS not reported | run 06, `signoff run`, an estimate (SRAM power from Liberty only) |
+| DRC | clean | 39,222 markers in six rules on 113 of 561 windows, and 28 database shapes missing from the GDS | run 06, `signoff run` |
+| LVS | clean | 6 of 7 items pass; the same 28 shapes missing from the GDS (the kit has no device-level deck) | run 06, `signoff run` |
+
+Figures marked with `signoff run` come from the whole sign-off run on run 06's
+final database (commit 94bc5a1 for the configuration). The SRAMs have only a
+typical timing view, derated in the SDC, so every timing figure that passes
+through an SRAM is an estimate.
 
 ## RTL freeze
 
@@ -109,35 +114,59 @@ Closed:
   from the specification, whose cases come from the reference model in
   `model/`, with 96.9% line and 94.9% branch coverage in CI.
 - Constraints for `func` and `shift`, the pin file, and the flow stages from
-  synthesis to global routing, each saving a database and run on the whole
-  design. The stages after it (detailed routing, ECO, fill, GDS, views) are
-  written but have not yet run through.
+  synthesis to GDS and the hand-off views, each saving a database. Run 06
+  took the whole design through them to a detailed-routed database with no
+  routing violation (`runs/06_routed.rst`).
+- The macros' pins on the M4 and M5 tracks, which detailed routing needs, and
+  a floorplan check for it.
 - Scan stitching by location into 16 chains, one domain each, with its checks
-  in CI. On run 05 `make scan-check` passed on the stitched database and
-  `make scan-shift` shifted every chain of the global-route netlist, hold
-  buffers included, without a lost bit.
-- Three clock trees with the SRAM clocks on the core tree and the trees
-  matched at their crossing registers (every crossing pair within 74.5 ps
-  of skew at SS and FF after the tree), and the project's own crossing,
-  clock-tree, SLVT and utilization reports, each seen to fail on a bad input
-  (`runs/checks.rst`).
+  in CI; `make scan-check` and `make scan-shift` pass on run 06.
+- Three clock trees with the SRAM clocks on the core tree, matched at their
+  crossing registers: on run 06's final database every crossing pair is within
+  46.2 ps of skew and each domain's crossing mean within 10.3 ps of the core's,
+  at SS and FF. The project's own crossing, clock-tree, SLVT and utilization
+  reports, each seen to fail on a bad input (`runs/checks.rst`).
+- `signoff run` passes lock, design, bench, coverage, mutants, size, equiv,
+  structure, crossings, antenna, grid, placement, macros, power, corners and
+  parasitics on run 06.
 
 Open, each listed in `signoff/pending` where the sign-off command judges it:
 
-- Detailed routing of run 05 stopped on DRT-0255 at an SRAM clock pin
-  (`runs/05_first_full_pass.rst`). The ECO stage, fill, GDS, the views and
-  the whole sign-off run have not run, so routing, DRC, LVS, power, IR drop
-  and extracted timing are not measured, and `make signoff` has not been run.
-- Setup at global route is -38.1 ps on `clk_core` at SS, on the scheduler's
-  pending flags.
-- Insertion delay misses its limits at SS on all three clocks, and the port
-  tree's crossing mean is 22.6 ps after the core's at SS (`runs/05_first_full_pass.rst`).
+- Setup misses by 89.2 ps (TNS -29.3 ns) with the flow's extraction, on
+  `clk_core` inside the scheduler. About 67 ps of the worst path is skew
+  between two leaves of the core tree. Timing repair on the routed database
+  stops with RSZ-0074, so the ECO stage only extracts and reports.
+- Insertion delay misses its limits at SS on all three clocks (531.7, 535.3
+  and 482.0 ps). The trunk from the pin to the core root takes 281 ps, with
+  four matching buffers for the late port tree and a long unbuffered wire.
+- DRC: about 39,000 markers in six rules on the sampled windows, mostly V1
+  enclosure by M2 and corner spacing on M2 and M3, all in the routed wiring,
+  and 28 database shapes on M2 that the GDS merge lost (also the only LVS
+  failure). The sign-off routing check shows min-area and corner-spacing
+  markers on M2 and M3 where the detailed router reported none.
+- Slew: one TIELO cell drives the buffers of all 42 constant AXI outputs
+  (1.13 ns at SS); the flow needs a tie cell for each.
+- The whole sign-off run did not finish within the session: routing, ir,
+  clocks, sdc, constrained, exceptions, goals, faults, levels and record have
+  no result, and `runs/signoff.csv` is not written. `make signoff` was run as
+  `make gds`, the sign-off command and the own steps, not as one command from
+  a clean checkout.
+- Every bench run on the netlists fails from one of the three random starts
+  at the first clock edge: the fabric outputs are gated by the synchronized
+  reset, which itself starts random, so a write leaves the block before reset
+  holds. The AXI rule that VALID is low during reset needs the output gates
+  to take the reset pin as well.
+- The RTL check leaves 2,562 registers unproved, behind registers that
+  synthesis copies (each FIFO read pointer), recodes (the walker's tag) or
+  ties off (four registers without reset that hold 1). A synthesis with
+  `-nordff -nofsm` left 35 of them on run 05's netlist; the four tied-off
+  registers need a reset or a constant in the RTL.
+- `make fourstate` finds `scan_out` unknown after reset on 14 of 16 chains of
+  the final netlist.
 - `divider_sync` is budgeted from the core tree's mean arrival while the
   dividers are clocked from the pin, so its path has only the difference.
 - The scan chains are balanced within each domain, not across all sixteen:
   the register domain has 85 scan flops.
-- The four-state result on a netlist depends on how synthesis restructures
-  two registers without reset (see RTL freeze).
 - The synthesized block is about three times the planned size. No function
   was cut to reach the plan's figure.
 - Two findings of the protocol models are not yet in the design: sequence
@@ -170,7 +199,10 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make cases`, `make open-cases`, `make model` | test cases from the reference model, the cases that fail on an open item, the Murphi models |
 
 Each flow stage saves a database and is redone only when the content of its
-inputs changes. Runs use 8 threads, and detailed routing 12.
+inputs changes. Runs use 8 threads, and detailed routing 12. The ECO stage
+repairs timing only with `ECO_REPAIR=1`, since repair on the routed database
+stops with RSZ-0074. `make signoff SIGNOFF_FLAGS=--record` writes the run's
+figures to `runs/signoff.csv`.
 
 ## Layout of the repository
 
