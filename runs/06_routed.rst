@@ -136,7 +136,7 @@ slack        open    setup -89.2 ps at SS; hold -2.1 and -4.8 ps in func, down t
                      -33.4 ps in shift
 ============ ======= ==============================================================
 
-The run had not ended after two hours, when the session's time ran out:
+The run had not ended after two hours, when this record was written:
 routing, ir (VSS), clocks, sdc, constrained, exceptions, goals, faults, levels
 and record have no result. The routing check had reported Min Area (10,000 a
 strip, its report's cap) and Corner Spacing (2,900 to 4,200 a strip) on M2 and

@@ -146,7 +146,7 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   markers on M2 and M3 where the detailed router reported none.
 - Slew: one TIELO cell drives the buffers of all 42 constant AXI outputs
   (1.13 ns at SS); the flow needs a tie cell for each.
-- The whole sign-off run did not finish within the session: routing, ir,
+- The whole sign-off run had not ended after two hours: routing, ir,
   clocks, sdc, constrained, exceptions, goals, faults, levels and record have
   no result, and `runs/signoff.csv` is not written. `make signoff` was run as
   `make gds`, the sign-off command and the own steps, not as one command from
