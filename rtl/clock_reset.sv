@@ -13,7 +13,9 @@ module clock_reset #(
     output logic clk_core_root,
     output logic clk_port_root,
     output logic clk_reg_root,
-    output logic fabric_reset,
+    output logic fabric_gate,
+    output logic port_gate,
+    output logic reg_gate,
     output logic core_reset,
     output logic port_reset,
     output logic [RESET_COPIES-1:0] port_reset_core,
@@ -34,6 +36,8 @@ module clock_reset #(
     logic reg_shadow_lag;
     logic reg_shadow_next;
     logic reg_shadow_lag_next;
+    logic fabric_reset;
+    logic pin_core;
     logic port_reset_request;
     logic reg_reset_request;
 
@@ -110,6 +114,15 @@ module clock_reset #(
         .test_mode     (test_mode),
         .reset         (fabric_reset)
     );
+
+    // force the ready and valid outputs low from the pins as well
+    // A synchronizer starts at any value and asserts only two edges after
+    // its pin, so the gates also take the pins directly, as an asynchronous
+    // assert. Shift mode bypasses them like the synchronizers.
+    assign pin_core = ~rst_core_n & ~test_mode;
+    assign fabric_gate = fabric_reset | pin_core;
+    assign port_gate = port_reset | pin_core | (~rst_port_n & ~test_mode);
+    assign reg_gate = reg_reset | pin_core | (~rst_reg_n & ~test_mode);
 
     // give the core logic its own copy of the reset
     // The synchronizer output then drives only the fabric pin gates, which

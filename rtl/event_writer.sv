@@ -40,7 +40,8 @@ module event_writer (
 
     state_t         state;
     logic [12:0]    next_index;
-    logic [127:0]   entry;
+    logic [105:0]   entry;
+    logic [4:0]     entry_endpoint;
     logic [47:0]    entry_address;
     logic [3:0]     writes_open;
 
@@ -58,8 +59,7 @@ module event_writer (
             entry[87:64] <= event_residual;
             entry[95:88] <= event_code;
             entry[96] <= cycle_state;
-            entry[111:106] <= 6'd32;
-            entry[116:112] <= event_endpoint;
+            entry_endpoint <= event_endpoint;
         end
         if (state == ADDRESS) begin
             entry_address <= {ring_base, 4'h0} + {31'd0, enqueue_index, 4'h0};
@@ -112,7 +112,10 @@ module event_writer (
     assign aw_request = (state == ISSUE);
     assign aw_address = entry_address;
     assign cw_valid = (state == DATA);
-    assign cw_data = entry;
+    // add the fixed type field outside the register
+    // A constant bit held in a flop is tied off by synthesis and then no longer
+    // matches the RTL register it came from.
+    assign cw_data = {11'd0, entry_endpoint, 6'd32, entry};
     assign irq_event = b_event;
 
     // count writes whose B response is owed

@@ -158,7 +158,7 @@ module in_transfer (
     logic [3:0]     burst_beats;
     logic           trb_done;
     logic           need_event;
-    logic [7:0]     pending_code;
+    logic           pending_short;
     logic [23:0]    pending_residual;
     logic [47:4]    pending_trb;
 
@@ -525,7 +525,7 @@ module in_transfer (
         if (main == RELEASE) begin
             trb_done <= held_short || ({6'd0, write_total} == current_remaining);
             need_event <= held_short || (current_ioc && ({6'd0, write_total} == current_remaining));
-            pending_code <= held_short ? 8'd13 : 8'd1;
+            pending_short <= held_short;
             pending_residual <= {7'd0, written_left};
             pending_trb <= position_address;
         end
@@ -632,7 +632,7 @@ module in_transfer (
         event_request = 1'b0;
         event_trb = {pending_trb, 4'h0};
         event_residual = pending_residual;
-        event_code = pending_code;
+        event_code = pending_short ? 8'd13 : 8'd1;
         if (main == INVALID) begin
             event_request = 1'b1;
             event_trb = 48'd0;

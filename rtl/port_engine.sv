@@ -7,6 +7,7 @@ module port_engine #(
     input  logic         clk_port,
     input  logic         core_reset,
     input  logic         port_reset,
+    input  logic         port_gate,
     input  logic         port_reset_core,
     input  logic         port_crossing_enable,
 
@@ -289,6 +290,7 @@ module port_engine #(
     transmit_framer transmit_link (
         .clk                  (clk_port),
         .reset                (port_reset),
+        .gate                 (port_gate),
         .header               (transmit_header),
         .header_data          (transmit_header_data),
         .header_start_entries (transmit_start_entries),
@@ -311,6 +313,7 @@ module port_engine #(
     receive_framer receive_link (
         .clk         (clk_port),
         .reset       (port_reset),
+        .gate        (port_gate),
         .rx_valid    (rx_valid),
         .rx_ready    (rx_ready),
         .rx_data     (rx_data),

@@ -3,6 +3,7 @@
 module receive_framer (
     input  logic         clk,
     input  logic         reset,
+    input  logic         gate,
 
     // link receive port
     input  logic         rx_valid,
@@ -70,7 +71,7 @@ module receive_framer (
         .out_data  ({word_error, word_sop, word_eop, word_empty, word_data})
     );
 
-    assign rx_ready = skid_ready & ~reset;
+    assign rx_ready = skid_ready & ~gate;
 
     // classify the word at the head of the skid
     // A start of packet inside an open data packet first closes that packet

@@ -5,6 +5,7 @@ module register_port (
     input  logic                clk_reg,
     input  logic                core_reset,
     input  logic                reg_reset,
+    input  logic                reg_gate,
     input  logic                reg_crossing_enable,
 
     input  logic                reg_req,
@@ -115,11 +116,11 @@ module register_port (
         end
     end
 
-    // hold the outputs low from the first edge of a reset, since the flops
+    // hold the outputs low from the start of a reset, since the flops
     // above clear only on the edge after it
-    assign reg_ack = ack_pulse && !reg_reset;
-    assign reg_error = error_flag && !reg_reset;
-    assign reg_irq = irq_level && !reg_reset;
+    assign reg_ack = ack_pulse && !reg_gate;
+    assign reg_error = error_flag && !reg_gate;
+    assign reg_irq = irq_level && !reg_gate;
 
     always_ff @(posedge clk_reg) begin
         if (reg_req && !request_valid && !ack_pulse) begin

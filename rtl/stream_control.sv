@@ -6,6 +6,7 @@ module stream_control (
     input  logic                core_reset,
     input  logic [9:0]          port_reset_core,
     input  logic                reg_reset,
+    input  logic                reg_gate,
     input  logic                reg_crossing_enable,
     output logic                port_abort_busy,
 
@@ -217,6 +218,7 @@ module stream_control (
         .clk_reg            (clk_reg),
         .core_reset         (core_reset),
         .reg_reset          (reg_reset),
+        .reg_gate           (reg_gate),
         .reg_crossing_enable (reg_crossing_enable),
         .reg_req            (reg_req),
         .reg_write          (reg_write),

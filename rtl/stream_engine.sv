@@ -125,7 +125,9 @@ module stream_engine #(
     logic                clk_core_root;
     logic                clk_port_root;
     logic                clk_reg_root;
-    logic                fabric_reset;
+    logic                fabric_gate;
+    logic                port_gate;
+    logic                reg_gate;
     logic                core_reset;
     logic                port_reset;
     logic [13:0]         port_reset_core;
@@ -231,7 +233,9 @@ module stream_engine #(
         .clk_core_root        (clk_core_root),
         .clk_port_root        (clk_port_root),
         .clk_reg_root         (clk_reg_root),
-        .fabric_reset         (fabric_reset),
+        .fabric_gate          (fabric_gate),
+        .port_gate            (port_gate),
+        .reg_gate             (reg_gate),
         .core_reset           (core_reset),
         .port_reset           (port_reset),
         .port_reset_core      (port_reset_core),
@@ -249,6 +253,7 @@ module stream_engine #(
         .core_reset       (core_reset),
         .port_reset_core  (port_reset_core[9:0]),
         .reg_reset        (reg_reset),
+        .reg_gate         (reg_gate),
         .reg_crossing_enable (reg_crossing_enable),
         .port_abort_busy  (port_abort_busy),
         .reg_req          (reg_req),
@@ -324,6 +329,7 @@ module stream_engine #(
             .clk_port             (clk_port_root),
             .core_reset           (core_reset),
             .port_reset           (port_reset),
+            .port_gate            (port_gate),
             .port_reset_core      (port_reset_core[10 + n]),
             .port_crossing_enable (port_crossing_enable),
             .tx_cmd_valid         (tx_cmd_valid[n]),
@@ -384,7 +390,7 @@ module stream_engine #(
     axi_manager fabric (
         .clk           (clk_core_root),
         .reset         (core_reset),
-        .pin_reset     (fabric_reset),
+        .pin_reset     (fabric_gate),
         .ar_valid      (ar_valid),
         .ar_ready      (ar_ready),
         .ar_id         (ar_id),

@@ -3,6 +3,7 @@
 module transmit_framer (
     input  logic         clk,
     input  logic         reset,
+    input  logic         gate,
 
     // header from the core side
     input  logic [95:0]  header,
@@ -162,6 +163,6 @@ module transmit_framer (
         .out_data  ({tx_sop, tx_eop, tx_empty, tx_data})
     );
 
-    assign tx_valid = skid_valid & ~reset;
+    assign tx_valid = skid_valid & ~gate;
 
 endmodule

@@ -55,8 +55,8 @@ module write_reader (
     logic [6:0]         reads_left;
     logic [5:0]         read_word;
     logic [4:0]         first_beat_token;
-    logic [15:0]        strobe_first;
-    logic [15:0]        strobe_last;
+    logic [14:0]        strobe_first;
+    logic [15:1]        strobe_last;
     logic [15:0]        select_previous;
 
     logic [4:0]         token;
@@ -130,8 +130,8 @@ module write_reader (
             rotation <= start_difference[3:0];
             token_last <= destination_end[8:4] + 5'(start_difference[3:0] != 4'd0);
             first_beat_token <= 5'(start_difference[3:0] != 4'd0);
-            strobe_first <= 16'hffff << align;
-            strobe_last <= 16'hffff >> (4'd15 - destination_end[3:0]);
+            strobe_first <= 15'(16'hffff << align);
+            strobe_last <= 15'((16'hffff >> (4'd15 - destination_end[3:0])) >> 1);
             select_previous <= (start_difference[3:0] == 4'd0) ? 16'h0000
                                                                : 16'hffff >> start_difference[3:0];
         end
@@ -220,8 +220,10 @@ module write_reader (
         assign merged[8*i +: 8] = select_previous[i] ? previous_data[8*i +: 8] : rotated[8*i +: 8];
     end
 
-    assign merged_strobe = (stage_first[1] ? strobe_first : 16'hffff)
-                         & (stage_last[1] ? strobe_last : 16'hffff);
+    // keep the end bits outside the registers, since the last byte of a first
+    // beat and the first byte of a last beat are always written
+    assign merged_strobe = (stage_first[1] ? {1'b1, strobe_first} : 16'hffff)
+                         & (stage_last[1] ? {strobe_last, 1'b1} : 16'hffff);
     assign beat_push = stage_valid[1] & ~stage_prime[1];
 
     sync_fifo #(
