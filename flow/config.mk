@@ -25,7 +25,7 @@ export ASAP7_USE_VT    ?= LVT
 # Mapping: no adder cells, no Yosys-internal ABC pass, ABC's delay script
 # The adder cells (FAx1, HAxp5) and the area script both gave slow paths at 800 MHz.
 export ADDER_MAP_FILE   =
-export SYNTH_ARGS       = -noabc
+export SYNTH_ARGS       = -noabc -nordff -nofsm
 export ABC_AREA        ?= 0
 
 # Flat netlist; unit names survive in the instance paths

@@ -75,6 +75,13 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# Give every tie load its own tie cell beside it
+# Synthesis leaves one TIELO for the fixed AXI fields along the whole south edge, and its wire
+# gave over 1 ns of slew at the slow corner.
+foreach tie_pin {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+    repair_tie_fanout -separation 1 [get_lib_pins */$tie_pin]
+}
+
 # Stop on any cell left unplaced
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {

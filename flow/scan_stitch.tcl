@@ -303,10 +303,13 @@ while {[llength $freed]} {
 }
 puts "removed $removed tie cells and buffers that drove the scan_out ports"
 
-# Drive each scan_out port through a buffer beside the last flop
-# The buffer keeps the long wire to the pin off the last flop's functional output.
+# Drive each scan_out port through a gate beside the last flop
+# The gate keeps the long wire to the pin off the last flop's functional output, and it holds
+# the port low while scan_en is low, since the last flop of a chain may have no reset and the
+# port would otherwise be unknown after a functional reset.
 set flavour [dict get {LVT L RVT R SLVT SL} [lindex $::env(ASAP7_USE_VT) 0]]
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
+set buffer_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_$flavour]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set index 0
 foreach entry $chains {
     set last [lindex $entry 1 end]
@@ -317,8 +320,9 @@ foreach entry $chains {
     }
     set net [odb::dbNet_create $block $name]
     [$block findBTerm $name] connect $net
-    set buffer [odb::dbInst_create $block $buffer_master scan_out${index}_buffer]
+    set buffer [odb::dbInst_create $block $buffer_master scan_out${index}_gate]
     [$buffer findITerm A] connect [[$last findITerm QN] getNet]
+    [$buffer findITerm B] connect $scan_enable
     [$buffer findITerm Y] connect $net
     $buffer setLocation {*}[$last getLocation]
     $buffer setPlacementStatus PLACED

@@ -473,6 +473,17 @@ def scan_driver(net, limit=64):
     return "open", "buffer chain too long"
 
 
+def through_output_gate(net):
+    """The chain's net behind the AND gate that holds scan_out low while scan_en is low."""
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("AND2"):
+        return net
+    gate = drivers[0].getInst()
+    if scan_driver(gate.findITerm("B").getNet()) != ("port", "scan_en"):
+        return net
+    return gate.findITerm("A").getNet()
+
+
 def trace_chain(block, index):
     """The flops from scan_in[index] to scan_out[index], first flop first, and why it breaks if it does."""
     port = block.findBTerm(f"scan_out[{index}]")
@@ -480,7 +491,7 @@ def trace_chain(block, index):
         return [], "scan_out port unconnected"
     members = []
     names = set()
-    net = port.getNet()
+    net = through_output_gate(port.getNet())
     while True:
         kind, found = scan_driver(net)
         if kind == "port":

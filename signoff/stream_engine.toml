@@ -102,23 +102,6 @@ names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[
          "m_axi_arcache", "m_axi_awcache", "m_axi_arprot", "m_axi_awprot"]
 reason = "fixed AXI request fields: every beat is 16 bytes on the 128-bit bus, every burst is INCR of at most 16 beats from a 16-byte aligned address, the engine uses IDs 0 to 7, and every request has the same cache and protection attributes"
 
-# Registers that synthesis moves or recodes: each FIFO's read pointer is copied into its memory's
-# read port as an unnamed flop, the walker's tag is recoded one-hot, and four registers without
-# reset that only ever hold 1 are tied off
-[[retimed]]
-registers = ["g_link*.engine.drain.beat_queue.read_index", "g_link*.engine.fill.descriptor_queue.read_index",
-             "fabric.write_order.read_index"]
-reason = "synthesis moves each FIFO read pointer into its memory's read port and rebuilds it as an unnamed flop with the same D input"
-
-[[retimed]]
-registers = ["control.walker.walk_tag"]
-reason = "synthesis recodes the walker's three-bit tag, which has no reset, as an eight-bit one-hot register named fetch_done_tag"
-
-[[retimed]]
-registers = ["g_link*.engine.drain.strobe_first[15]", "g_link*.engine.drain.strobe_last[0]",
-             "control.scheduler.g_units*.in_unit.pending_code[0]", "control.event_cw_data[111]"]
-reason = "registers without reset that are loaded only with 1; synthesis ties them off"
-
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }

@@ -19,8 +19,8 @@ proc scan_driver {net} {
     return port
 }
 
-# Walk chain 3 back 100 flops from its scan_out buffer
-set flop [scan_driver [[[$block findInst scan_out3_buffer] findITerm A] getNet]]
+# Walk chain 3 back 100 flops from its scan_out gate
+set flop [scan_driver [[[$block findInst scan_out3_gate] findITerm A] getNet]]
 for {set step 0} {$step < 100} {incr step} {
     set flop [scan_driver [[$flop findITerm SI] getNet]]
 }

@@ -4,8 +4,8 @@ read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
 
 # Clock the last flop of chain 0 from the clk_port root
-set buffer [$block findInst scan_out0_buffer]
-set net [[$buffer findITerm A] getNet]
+set gate [$block findInst scan_out0_gate]
+set net [[$gate findITerm A] getNet]
 foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
         set flop [$iterm getInst]

@@ -29,7 +29,7 @@ $stage setLocation {*}$location
 $stage setPlacementStatus PLACED
 
 # Put it at the end of chain 2
-set out [[$block findInst scan_out2_buffer] findITerm A]
+set out [[$block findInst scan_out2_gate] findITerm A]
 [$stage findITerm SI] connect [$out getNet]
 $out disconnect
 $out connect [[$stage findITerm QN] getNet]

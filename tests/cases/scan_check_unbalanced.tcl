@@ -20,7 +20,7 @@ proc scan_driver {net} {
 }
 
 # Walk chain 0 back 300 flops from its end
-set out0 [[$block findInst scan_out0_buffer] findITerm A]
+set out0 [[$block findInst scan_out0_gate] findITerm A]
 set tail_end [scan_driver [$out0 getNet]]
 set tail_head $tail_end
 for {set step 1} {$step < 300} {incr step} {
@@ -29,7 +29,7 @@ for {set step 1} {$step < 300} {incr step} {
 set cut [scan_driver [[$tail_head findITerm SI] getNet]]
 
 # Move those 300 flops from the end of chain 0 to the end of chain 1
-set out1 [[$block findInst scan_out1_buffer] findITerm A]
+set out1 [[$block findInst scan_out1_gate] findITerm A]
 set chain1_end [scan_driver [$out1 getNet]]
 $out0 disconnect
 $out0 connect [[$cut findITerm QN] getNet]
