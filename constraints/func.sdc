@@ -77,8 +77,9 @@ set_output_delay {*}$register_clock -min 0 [get_ports -filter "direction == outp
 set reset_pins [get_ports {rst_core_n rst_port_n rst_reg_n}]
 set_input_delay 0 -clock clk_core $reset_pins
 
-# The reset pins are asynchronous, and each enters the first stage of its two-flop synchronizer.
-# Bound the pin-to-register delay to one core period, not counting clock latency.
+# The reset pins are asynchronous. Each enters the first stage of its two-flop synchronizer and
+# the gates that hold the ready and valid outputs low in reset. Bound the delay from a pin to a
+# register or an output to one core period, not counting clock latency.
 set_max_delay 1250 -ignore_clock_latency -from $reset_pins
 
 # No hold check on the reset pins: the second synchronizer stage resolves a sample taken at the edge.
