@@ -26,6 +26,16 @@ report_tns -digits 1
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+
+# Repair hold with the test muxes passing the pin clock, as in shift
+# There the divided trees lose the divider's clock-to-output delay, so paths from the port and
+# register trees into the core tree lose that much hold slack (run 06 missed by up to 33 ps at
+# FF in shift). The divided clocks keep their waveforms, so setup stays as in functional mode.
+set_case_analysis 1 [get_ports test_mode]
+puts "hold with test_mode high"
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+set_case_analysis 0 [get_ports test_mode]
 global_connect
 check_supplies
 
