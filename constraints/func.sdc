@@ -77,13 +77,18 @@ set_output_delay {*}$register_clock -min 0 [get_ports -filter "direction == outp
 set reset_pins [get_ports {rst_core_n rst_port_n rst_reg_n}]
 set_input_delay 0 -clock clk_core $reset_pins
 
-# The reset pins are asynchronous. Each enters the first stage of its two-flop synchronizer and
-# the gates that hold the ready and valid outputs low in reset. Bound the delay from a pin to a
-# register or an output to one core period, not counting clock latency.
+# The reset pins are asynchronous, and each enters the first stage of its two-flop synchronizer.
+# Bound the pin-to-register delay to one core period, not counting clock latency.
 set_max_delay 1250 -ignore_clock_latency -from $reset_pins
 
 # No hold check on the reset pins: the second synchronizer stage resolves a sample taken at the edge.
 set_false_path -hold -from $reset_pins
+
+# No timing from the reset pins to the outputs
+# A pin only ever forces its ready and valid outputs low, asynchronously, while the logic on the
+# other side is in reset with it. The outputs are released by the synchronizer flops, and those
+# paths are timed.
+set_false_path -from $reset_pins -to [all_outputs]
 
 # Scan ports in functional mode
 # scan_in reaches only scan-data inputs, which functional mode never selects, and scan_out is a

@@ -15,10 +15,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # M8 and M9 have no resistance in the platform's table; these are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-define_process_corner -ext_model_index 0 X
+
+# Extract in a session of its own on a copy of the database, and read only the SPEF here
+# Extraction rewrites every net's wires and drops the router's min-area patches, so a database
+# saved after it breaks V1 enclosure and corner spacing (run 06: 35,105 V1.M2.EN.2 markers).
 proc extract_both {name} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::build/$name.spef
+    write_db $::build/$name.odb
+    exec env EXTRACT_NAME=$name openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+        $::project/flow/extract.tcl >@ stdout 2>@ stderr
+    file delete $::build/$name.odb
     foreach corner {slow fast} {
         read_spef -corner $corner $::build/$name.spef
     }

@@ -200,7 +200,7 @@ route: $(FLOW_BUILD)/5_2_route.odb
 ECO_REPAIR ?= 0
 export ECO_REPAIR
 $(STAMPS)/eco.inputs: FORCE | $(FLOW_BUILD)/5_2_route.odb
-	$(call stamp,$@,$(STAMPS)/route.inputs $(PROJECT_DIR)/flow/eco.tcl,$(REPAIR_SETTINGS) iterations=$(REPAIR_ITERATIONS) repair=$(ECO_REPAIR))
+	$(call stamp,$@,$(STAMPS)/route.inputs $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/extract.tcl,$(REPAIR_SETTINGS) iterations=$(REPAIR_ITERATIONS) repair=$(ECO_REPAIR))
 
 $(FLOW_BUILD)/6_1_eco.odb: $(STAMPS)/eco.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/eco.tcl,6_1_eco)

@@ -225,6 +225,8 @@ module axi_memory_model #(
       write_used[i] = 0;
     end
     now = 0;
+    // start the event output low, since a netlist run may begin from random values
+    event_valid = 0;
     order_count = 0;
     released = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
