@@ -50,6 +50,8 @@ foreach port [get_ports rst_*] {
     set stages {}
     foreach cell [sta::get_fanout -from $port -endpoints_only -only_cells -flat -trace_arcs all] {
         set inst [sta::sta_to_db_inst $cell]
+        # The output ports that the reset gates drive come back as the top cell
+        if {$inst eq "NULL"} continue
         if {[[$inst getMaster] isSequential]} {
             lappend stages [$inst getName]
         }

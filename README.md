@@ -64,7 +64,7 @@ through an SRAM is an estimate.
 
 ## RTL freeze
 
-The RTL is frozen at commit 63e3e7f. After the freeze an RTL change needs a
+The RTL was frozen at commit 63e3e7f. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, and is listed here.
 
 | figure | value | source |
@@ -76,14 +76,19 @@ reason from a report, a review or a failing test, and is listed here.
 | core on the row grid | 320.220 x 160.110 um (593 rows) | run 04 |
 | die, with 2.16 um for the pins | 324.540 x 164.430 um | run 04 |
 
-No RTL change has been made since the freeze. `make fourstate` passes on run
-05's synthesized netlist. It failed on the netlist of commit 23fb291, where
-`m_axi_arvalid` went unknown because `next_seq` and `ack_next` in
-`out_transfer` have no reset. The RTL selects a stream before it reads them,
-so that was the gate model's pessimism, and run 05's synthesis happens not to
-show it. Giving the two registers a reset also passes (tried on a copy, with
-every bench run passing); it is not applied, because the freeze asks for a
-failing test on the frozen design.
+Changes after the freeze:
+
+| commit | change | reason |
+|---|---|---|
+| 235b80b | every ready and valid output gate also takes the reset pins, bypassed in shift | the architecture asks for the gates to act from the asynchronous side of each synchronizer, and the RTL took only the synchronized reset, so an output could stay high for two edges after its pin fell (found while reading run 06's gatesim failure, which itself came from the bench) |
+| 235b80b | the write strobes' end bits, the IN unit's completion code and the event type field are constants outside the registers | `signoff run` rtl on run 06: synthesis tied those register bits off, and the check left what they feed unproved |
+
+`out_transfer` still gives `next_seq` and `ack_next` no reset. `make fourstate`
+failed on the netlist of commit 23fb291, where `m_axi_arvalid` went unknown
+through them. The RTL selects a stream before it reads them, so that was the
+gate model's pessimism, and later netlists do not show it. Giving the two
+registers a reset also passes (tried on a copy, with every bench run
+passing); it is not applied, since no test on the current design fails.
 
 ## Size
 
