@@ -65,8 +65,11 @@ if {!$::env(ECO_REPAIR)} {
     set start_cells [llength [$block getInsts]]
     set pins_before [net_pins]
     global_route -start_incremental
+    # Buffer removal and rebuffering need each net's tree from the global route, which misses pins
+    # on a routed database and stops the stage with RSZ-0074, so setup repair only sizes, swaps
+    # pins, clones and splits loads.
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
-    -max_iterations $::env(REPAIR_ITERATIONS) -verbose
+        -max_iterations $::env(REPAIR_ITERATIONS) -sequence sizeup,swap,clone,split -verbose
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
     global_connect
     check_supplies

@@ -195,8 +195,9 @@ $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/route.inputs
 route: $(FLOW_BUILD)/5_2_route.odb
 
 # ECO on the routed database
-# Timing repair there stops with RSZ-0074 (a net's tree from the global route), so the stage
-# extracts and reports but repairs only with ECO_REPAIR=1.
+# The stage extracts and reports, and repairs only with ECO_REPAIR=1. On run 06's routed database
+# that repair completed, but the detailed route of the changed nets stopped on DRT-1231 at a pin
+# of an unchanged net, so it stays off until that route finishes.
 ECO_REPAIR ?= 0
 export ECO_REPAIR
 $(STAMPS)/eco.inputs: FORCE | $(FLOW_BUILD)/5_2_route.odb
