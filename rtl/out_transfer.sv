@@ -466,6 +466,7 @@ module out_transfer (
     always_ff @(posedge clk) begin
         if (reset) begin
             ack_busy <= 1'b0;
+            ack_next <= 5'd0;
         end else begin
             if (main == FAST && fast_done) begin
                 ack_address <= fast_position[43:0];
@@ -646,6 +647,9 @@ module out_transfer (
         end
         if (main == FAST && fast_done) begin
             next_seq <= start ? 5'd1 : 5'd0;
+        end
+        if (reset) begin
+            next_seq <= 5'd0;
         end
     end
 
