@@ -82,7 +82,7 @@ Changes after the freeze:
 |---|---|---|
 | 235b80b | every ready and valid output gate also takes the reset pins, bypassed in shift | the architecture asks for the gates to act from the asynchronous side of each synchronizer, and the RTL took only the synchronized reset, so an output could stay high for two edges after its pin fell (found while reading run 06's gatesim failure, which itself came from the bench) |
 | 235b80b | the write strobes' end bits, the IN unit's completion code and the event type field are constants outside the registers | `signoff run` rtl on run 06: synthesis tied those register bits off, and the check left what they feed unproved |
-| NEXT | `next_seq` and `ack_next` in the OUT unit are reset | `make fourstate` on run 07's synthesized netlist: `m_axi_arvalid` unknown from core cycle 330 after release, through those two registers; the same run on a synthesis of this change passes |
+| bb5b7e5 | `next_seq` and `ack_next` in the OUT unit are reset | `make fourstate` on run 07's synthesized netlist: `m_axi_arvalid` unknown from core cycle 330 after release, through those two registers; the same run on a synthesis of this change passes |
 
 ## Size
 
