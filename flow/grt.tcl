@@ -41,8 +41,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
     -max_iterations $::env(REPAIR_ITERATIONS) -verbose
 # Cap the hold repair: in run 07 it took the worst endpoint from -30.5 to -5.0 ps in 60
-# passes, then added a buffer a pass for over 700 passes without changing the slack.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_iterations 200 -verbose
+# passes, then added a buffer a pass for over 700 passes without changing the slack, and
+# -max_iterations did not stop it. The buffer cap is 1% of the instances.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_passes 200 -max_buffer_percent 1 -verbose
 global_connect
 check_supplies
 global_route -start_incremental
