@@ -102,12 +102,17 @@ core.
 Whole sign-off
 --------------
 
-``signoff run signoff/stream_engine.toml -j 11 --record`` ran on the final
+``signoff run signoff/stream_engine.toml -j 6 --record`` ran whole on the final
 database and GDS, in ``func`` and ``shift`` at SS, TT and FF, with the
-configuration of commit 94bc5a1. Its ``signoff/pending`` was still the one
-written for run 05, so every check that now passes also fails on a row with
-nothing under it (antenna, structure, equiv, crossings, power, parasitics,
-corners); those rows are gone now.
+configuration of commit b4de2ac, and took 11,821 s (3 h 17 min). Its verdict
+line is::
+
+    SIGNOFF FAIL stream_engine (not signed off): 19 passed; failed: ir, record;
+    open: gatesim, rtl, routing, drc, lvs, slack, clocks, electrical
+
+``ir`` and ``record`` fail only on pending rows with nothing under them, since
+both now pass. The run wrote ``runs/signoff.csv``. An earlier run on the same
+database with the configuration of 94bc5a1 was stopped after two hours.
 
 ============ ======= ==============================================================
 check        verdict what it found
@@ -119,29 +124,31 @@ mutants      pass    27 of 30, and 16 of 20 in control logic
 equiv        pass    the final netlist equals the synthesized one
 structure    pass    42 constant AXI outputs listed
 crossings    pass
-antenna      pass    the kit has no antenna rules
 grid         pass
 placement    pass
 macros       pass
-power        pass    74 mW at TT, an estimate (SRAM power from Liberty only)
+power        pass    74.1 mW at TT, an estimate (SRAM power from Liberty only)
+ir           pass    0.894% on VDD, 0.837% on VSS (at most 3%)
 corners      pass
 parasitics   pass
+exceptions   pass
+constrained  pass
+sdc          pass
+goals        pass
 gatesim      open    every test fails from the third random start at 0.625 ns
 rtl          open    2,562 of 20,942 registers unproved
+routing      open    56,611 rule violations on the database (Min Area 34,137 on M2,
+                     Corner Spacing 12,618 on M3 and more); no open, no short
 drc          open    39,222 markers in six rules on 113 of 561 windows; 28 shapes
                      missing from the GDS
 lvs          open    the same 28 shapes; nothing else
 electrical   open    515 pins over the slew limit at SS, one over capacitance
 slack        open    setup -89.2 ps at SS; hold -2.1 and -4.8 ps in func, down to
                      -33.4 ps in shift
+clocks       open    the three divider flops are clocked from the pin with no tree
+                     (port skew 494.5 ps at SS on ``divider_sync``), and one clock
+                     pin has 62.3 ps of slew at TT against 60 ps
 ============ ======= ==============================================================
-
-The run had not ended after two hours, when this record was written:
-routing, ir (VSS), clocks, sdc, constrained, exceptions, goals, faults, levels
-and record have no result. The routing check had reported Min Area (10,000 a
-strip, its report's cap) and Corner Spacing (2,900 to 4,200 a strip) on M2 and
-M3 in three of its strips, and the IR analysis 0.89% drop on VDD at 74 mW.
-The timing audit of ``func`` at SS, single-threaded, had run for 33 minutes.
 
 The own checks ran with ``make signoff`` on the same database: the crossing
 report passed at SS and FF (worst pair skew 46.2 and 41.8 ps, no untimed
@@ -150,12 +157,30 @@ macros), ``scan-check`` and ``scan-shift``. The clock-tree report failed on
 insertion only, and ``make fourstate`` failed on the final netlist, whose
 ``scan_out`` is unknown after reset on 14 of 16 chains.
 
-The gate-level runs fail only from the third of the three random starts.
-Each writes an event on the fabric at the first clock edge, since the fabric
-outputs are gated by the synchronized reset and the synchronizer starts
-random. The slew misses come mostly from one TIELO cell that drives the
-buffers of all 42 constant AXI outputs along the south edge (1.13 ns). The
-DRC markers are V1 enclosure by M2 (35,105), corner spacing on M3 (3,550) and
-M2 (545) and a few spacing rules, all in the routed wiring: a placed database
-without signal wires was clean on the same windows. The router itself
-reported no violation, so its rule set and the deck's differ here.
+Causes
+------
+
+The routing, DRC and LVS misses have one cause. The ECO stage ran
+``extract_parasitics`` in the session that then saved ``6_1_eco.odb``, and
+extraction rewrites every net's wires into plain paths, dropping the router's
+min-area patches. The routed database's DEF has 260,511 ``RECT`` patches and
+the final DEF none. Without them a V1 has exactly 5 nm of M2 end cap, which
+the deck's V1.M2.EN.2 rejects, and short M2 and M3 pieces break Min Area and
+corner spacing. The 3 nm end segments that the rewrite leaves are the 28 M2
+shapes that the GDS merge dropped. The routing check's own note says the
+same: no wire has a patch. On four windows, the flow's deck finds none of
+these markers on a GDS streamed from the routed database with the same fill.
+
+The gate-level failures come from the testbench, not the netlist. The memory
+model's event output had no initial value, so a run from random values saw
+an event at the first clock edge. With that output starting low, the
+synthesized netlist of run 07 passes 11 of the 12 gatesim items (the twelfth
+needs a final database that did not exist yet).
+
+The slew misses come mostly from one TIELO cell that drives the buffers of
+all 42 constant AXI outputs along the south edge (1.13 ns). The shift-mode
+hold misses are paths from the register and port trees into the core tree,
+which lose the divider's clock-to-output delay when the test muxes pass the
+pin clock. The clock-tree misses are the dividers, which are clocked from the
+pin by design, and their ``divider_sync`` input is budgeted from the core
+tree's mean arrival.

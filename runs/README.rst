@@ -5,7 +5,8 @@ Each run that decided something has a record here. Timing is at the slow
 corner (SS) for setup and the fast corner (FF) for hold, with ideal clocks
 before the clock tree and propagated clocks after it. Run 05 uses the stage
 scripts of commit 8decbac, and the routing stage of 85d285c, on run 04's
-RTL, and run 06 those of commits 689f6cc to a05f87d on the same RTL. The DRC
+RTL, run 06 those of commits 689f6cc to a05f87d on the same RTL, and run 07
+those of commits 0282f71 to e052387 on the RTL of 235b80b. The DRC
 column counts the detailed router's violations; the sign-off deck's markers
 are in the record.
 
@@ -26,9 +27,13 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
              route
 06  63e3e7f  detailed   -89.2     -29.3     +0.7     n/a       0     20,464.2 um² ``06_routed.rst``
              route                                                                  (extracted)
+07  235b80b  placement  -43.2     -0.12     -16.6    n/a       n/a   see record   ``07_second_pass.rst``
+07  235b80b  clock tree -28.4     -0.92     +2.1     n/a       n/a   20,663.6 um² ``07_second_pass.rst``
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
 ``place.png`` is the placed database of run 03, ``05_congestion.png`` and
 ``06_congestion.png`` the congestion maps of runs 05 and 06 after global
 routing, and ``06_grt.png`` run 06's design after global routing.
 ``checks.rst`` records how each of the project's own checks was seen to fail.
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote at the end
+of the whole sign-off run on run 06; the sign-off command generated it.

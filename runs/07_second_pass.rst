@@ -1,0 +1,63 @@
+Run 07: the fixes from run 06's sign-off
+=========================================
+
+This run takes the RTL of commit 235b80b through synthesis, placement, the
+clock trees and global routing with the stage scripts of commits 0282f71 to
+e052387. Every stage ran at 8 threads, detailed routing at 12. The changes
+all come from run 06's whole sign-off or from probes on its databases. The
+OUT unit's reset of commit bb5b7e5 came after this run's synthesis, from a
+four-state failure on its netlist, and is not in it.
+
+Changes
+-------
+
+=========================== ========================================================
+change                      reason
+=========================== ========================================================
+reset pins also drive the   the architecture asks for the gates to act from the
+ready and valid gates       asynchronous side of each synchronizer
+constant register bits      synthesis tied them off, and the RTL check left what
+moved out of the registers  they feed unproved (strobe end bits, IN completion
+                            code bit 0, event type bit 111)
+synthesis with ``-nordff``  FIFO read pointers were copied into the memory read
+``-nofsm``                  ports as unnamed flops, and the walker's tag was
+                            recoded one-hot; neither could be paired by the check
+a tie cell per tie load     one TIELO drove all 42 fixed AXI outputs (1.13 ns)
+``scan_out`` through an AND the final netlist's ``scan_out`` was unknown after a
+with ``scan_en``            functional reset on 14 chains
+a second hold repair with   shift mode missed hold by up to 33.4 ps at FF on paths
+``test_mode`` high          from the divided trees into the core tree
+reset pins to outputs       the outputs' delay was taken off the pins' 1,250 ps
+untimed in ``func.sdc``     bound (-1,171 ps at placement), and repair worked on
+                            nothing else
+extraction in its own       ``extract_parasitics`` drops the router's min-area
+session                     patches from the database it runs in
+=========================== ========================================================
+
+The run was started again four times. Placement reported -1,171 ps from
+``rst_core_n`` to ``reg_ack`` before the reset paths to the outputs were made
+untimed, and the stitching stage stopped on the output ports that the reset
+pins now reach. Global routing was started again twice, because its hold
+repair looped (see below).
+
+Placement and clock trees
+-------------------------
+
+Synthesis gave 140,464 cells and 17,128.8 um² (run 04: 139,813 and
+17,087.6 um²), with 20,590 flops. Placement gave each tie load its own tie
+cell (91 TIELO, 8 TIEHI).
+
+========================= =========== ========== ======== ========== ==============
+stage                     setup WNS   TNS        hold     cells      time
+========================= =========== ========== ======== ========== ==============
+placement                 -43.2 ps    -0.12 ns   -16.6 ps 142,436    818 s
+clock tree and matching   n/a         n/a        n/a      n/a        99 s + 477 s
+repair after the tree     -28.4 ps    -0.92 ns   +2.1 ps  158,606    1,712 s
+========================= =========== ========== ======== ========== ==============
+
+Before matching, the crossing means at SS were 448.5 ps (core), 494.2 ps
+(port) and 248.7 ps (register). The matching put three buffers at the core
+root, none at the port root and ten at the register root, for means of
+497.8, 494.2 and 493.4 ps. Repair after the tree added 7,881 hold buffers in
+functional mode. The second pass, with ``test_mode`` held high, started at
+-24.5 ps and added 2,009 more.
