@@ -184,3 +184,34 @@ which lose the divider's clock-to-output delay when the test muxes pass the
 pin clock. The clock-tree misses are the dividers, which are clocked from the
 pin by design, and their ``divider_sync`` input is budgeted from the core
 tree's mean arrival.
+
+ECO and fill again, with extraction apart
+-----------------------------------------
+
+The ECO and final stages of commit 70804d4, which extract in a session of
+their own, ran again on run 06's routed database with ``ECO_REPAIR=0`` at 4
+threads (call it run 06b), followed by the GDS merge and
+``signoff run --only drc,lvs`` with the configuration of b4de2ac. The saved
+ECO database is byte for byte as large as the routed one, and the final DEF
+has all 260,511 patches. Timing in the ECO log is unchanged (setup -89.2 ps,
+hold +0.7 ps).
+
+====================== ================= =================
+item                   run 06            run 06b
+====================== ================= =================
+V1.M2.EN.2             35,105            0
+M3.S.6                 3,550             0
+M2.S.6                 545               0
+V1.S.3                 18                0
+M2.S.2, M4.S.2         2 each            0
+GDS shapes missing     28                0
+LVS opens, shorts,     pass              pass (0 of 157,046 nets open,
+ports, wells                             0 of 876 ports unlabelled)
+====================== ================= =================
+
+Both checks ran on the same 113 of 561 windows as in run 06 and failed only
+on their pending rows, which nothing failed under any more; those rows are
+gone now. The stock markers that sign-off counts but does not judge moved:
+M4.S.5 rose from 650 to 2,699 and M5.S.5 from 42 to 148, while M4.S.3 and
+M4.S.4 fell from 729 and 571 to 26 and 14. The DRC took 2,958 s and LVS
+601 s. The routing check was not run on this database.
