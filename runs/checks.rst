@@ -43,7 +43,7 @@ fail. This page records how.
      - payload and memory mismatches; an event-before-data error
    * - ``scripts/check_floorplan.py`` chains (``make scan-check-broken``)
      - five edited copies of the stitched database in ``tests/cases/scan_check_*.tcl``: a broken link, two chains merged, a flop of another domain at a chain end, 300 flops moved between chains, a synchronizer first stage in a chain
-     - each fails on its own message, exit 1
+     - each fails on its own message, exit 1; run again on run 07's stitched database, where each ``scan_out`` leaves through an AND with ``scan_en``, with the same result
    * - ``flow/scan_stitch.tcl``
      - the balance across all 16 chains asked for (``SCAN_BALANCE_SCOPE`` unset)
      - stopped on a spread of 93.4%
