@@ -199,6 +199,7 @@ hold +0.7 ps).
 ====================== ================= =================
 item                   run 06            run 06b
 ====================== ================= =================
+routing rule checks    56,611            0
 V1.M2.EN.2             35,105            0
 M3.S.6                 3,550             0
 M2.S.6                 545               0
@@ -214,4 +215,6 @@ on their pending rows, which nothing failed under any more; those rows are
 gone now. The stock markers that sign-off counts but does not judge moved:
 M4.S.5 rose from 650 to 2,699 and M5.S.5 from 42 to 148, while M4.S.3 and
 M4.S.4 fell from 729 and 571 to 26 and 14. The DRC took 2,958 s and LVS
-601 s. The routing check was not run on this database.
+601 s. ``signoff run --only routing`` on the same database then found 0 rule
+violations (56,611 on run 06), no open and no short, in 1,664 s, and failed
+only on its pending row, which is gone now.

@@ -58,7 +58,7 @@ sign-off has run on it. The figures below name their run.
 | static IR drop per rail | at most 3% | VDD 0.89%, VSS 0.84% at 74 mW (TT) | run 06, `signoff run`, an estimate (SRAM power from Liberty only) |
 | DRC | clean | run 06: 39,222 markers in six rules on 113 of 561 windows and 28 database shapes missing from the GDS, all from extraction dropping the router's patches; run 06b (the same routing through the current ECO and final stages): none beyond the stock rules, no shape missing | run 06, `signoff run`; run 06b, `signoff run --only drc,lvs` |
 | LVS | clean | run 06: the same 28 shapes missing from the GDS; run 06b: every item passes (the kit has no device-level deck) | run 06, `signoff run`; run 06b, `signoff run --only drc,lvs` |
-| routing rules on the database | none | 56,611 (Min Area, Corner Spacing and others), from the same dropped patches; no open, no short | run 06, `signoff run` |
+| routing rules on the database | none | run 06: 56,611 (Min Area, Corner Spacing and others), from the same dropped patches; run 06b: 0; no open, no short in either | run 06, `signoff run`; run 06b, `signoff run --only routing` |
 
 Figures marked with `signoff run` come from the whole sign-off run on run 06's
 final database (commit b4de2ac for the configuration), whose figures are in
@@ -133,9 +133,13 @@ Closed:
   46.2 ps of skew and each domain's crossing mean within 10.3 ps of the core's,
   at SS and FF. The project's own crossing, clock-tree, SLVT and utilization
   reports, each seen to fail on a bad input (`runs/checks.rst`).
-- DRC and LVS: run 06's routing through the current ECO and final stages
-  (run 06b) has no DRC marker beyond the stock rules on the sampled windows
-  and passes every LVS item (`signoff run --only drc,lvs`).
+- Routing, DRC and LVS: on run 06 the ECO stage's extraction had dropped the
+  router's min-area patches (56,611 routing rule violations, 39,222 DRC
+  markers, 28 shapes missing from the GDS). Extraction now runs in a session
+  of its own, and run 06's routing through the current ECO and final stages
+  (run 06b) passes the routing check with 0 violations, has no DRC marker
+  beyond the stock rules on the sampled windows, and passes every LVS item
+  (`signoff run --only routing`, `--only drc,lvs`).
 - A whole `signoff run` in both modes on run 06, with every miss in
   `signoff/pending`. It passes lock, design, bench, coverage, mutants, size,
   equiv, structure, crossings, grid, placement, macros, power, ir, corners,
@@ -146,11 +150,6 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
 - Run 07 carries every fix below through global routing only. None of the
   fixes has yet been judged by `signoff run` on a whole routed database, and
   `make signoff` has not been run as one command from a clean checkout.
-- The routing check on run 06: the ECO stage's extraction dropped the
-  router's min-area patches before the database was saved (56,611 rule
-  violations on the database). Extraction now runs in a session of its own,
-  and with it DRC and LVS pass on the same routing (run 06b); the routing
-  check has not been run again.
 - Setup misses by 89.2 ps at SS after routing (run 06, no ECO repair), on
   `clk_core` inside the scheduler, with about 67 ps of leaf-to-leaf skew in
   the worst path. Repair on the routed database now completes by sizing, pin
