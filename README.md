@@ -25,7 +25,8 @@ pass, gatesim, rtl, routing, drc, lvs, slack, clocks and electrical are open,
 and ir and record failed only on pending rows that nothing fails under any
 more. Each open item is in `signoff/pending` with its figures. The causes were
 found and fixed in the RTL, the bench and the flow (commits 235b80b to
-e052387). Run 07 takes those fixes through the flow and had reached global
+e052387). Run 06b, the same routing through the current ECO and final
+stages, passes the routing, DRC and LVS checks. Run 07 takes those fixes through the flow and had reached global
 routing when these figures were written (`runs/07_second_pass.rst`); no
 sign-off has run on it. The figures below name their run.
 
