@@ -61,3 +61,41 @@ root, none at the port root and ten at the register root, for means of
 497.8, 494.2 and 493.4 ps. Repair after the tree added 7,881 hold buffers in
 functional mode. The second pass, with ``test_mode`` held high, started at
 -24.5 ps and added 2,009 more.
+
+Global routing
+--------------
+
+Global routing finished without overflow (no congestion report was written)
+in 3,880 s. Its hold repair twice looped on one scan path: it took the worst
+endpoint from -30.5 to -5.0 ps in 60 passes and then added one buffer a pass
+without changing the slack (``g_link[1].engine.drain.strobe_first[14]``, SI).
+Neither ``-max_iterations 200`` nor ``-max_passes 200`` stopped it; with
+``-max_buffer_percent 1`` as well, the third start ended after 1,071 hold
+buffers with that endpoint still at -5.0 ps.
+
+========================= =========== ========== ======== ========== ==============
+stage                     setup WNS   TNS        hold     cells      time
+========================= =========== ========== ======== ========== ==============
+global route, before      -110.8 ps   -19.6 ns   -61.6 ps n/a        n/a
+repair
+global route              -40.5 ps    -1.66 ns   -4.8 ps  159,808    3,880 s
+run 06, global route      -39.8 ps    -5.19 ns   +2.5 ps  155,860    3,219 s
+========================= =========== ========== ======== ========== ==============
+
+The worst setup path runs from ``ack_next[1]`` of an OUT unit, through a
+four-buffer fan-out tree, to the event writer's ``entry[47]``. Its launching
+leaf is reached at 505.4 ps and the capturing one at 453.8 ps, so about 51 ps
+of the miss is skew between two leaves of the core tree::
+
+    3 matching BUFx4, then wire2013 (BUFx12) to the root
+      53.4  253.5 ^ clkbuf_0_clk_core_root/Y (BUFx12_ASAP7_75t_L)
+      53.5  504.9 ^ clkbuf_leaf_188_clk_core_root/Y (BUFx12_ASAP7_75t_L)
+      83.8  589.2 ^ control.scheduler.g_units[2].out_unit.ack_next[1]$_SDFFCE_PP0P_/QN
+     ...
+       0.1 1723.3 v control.events.entry[47]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+     -40.5   slack (VIOLATED)
+
+The design after global routing is ``07_grt.png`` and its congestion map
+``07_congestion.png``. Detailed routing started at 02:54 at 12 threads, and
+the ECO, fill, GDS and views stages are queued behind it; neither had
+finished when this record was written, and no sign-off has run on this run.

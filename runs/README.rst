@@ -29,11 +29,14 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
              route                                                                  (extracted)
 07  235b80b  placement  -43.2     -0.12     -16.6    n/a       n/a   see record   ``07_second_pass.rst``
 07  235b80b  clock tree -28.4     -0.92     +2.1     n/a       n/a   20,663.6 um² ``07_second_pass.rst``
+07  235b80b  global     -40.5     -1.66     -4.8     none      n/a   20,762.2 um² ``07_second_pass.rst``
+             route
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
 ``place.png`` is the placed database of run 03, ``05_congestion.png`` and
 ``06_congestion.png`` the congestion maps of runs 05 and 06 after global
-routing, and ``06_grt.png`` run 06's design after global routing.
+routing, ``06_grt.png`` run 06's design after global routing, and
+``07_grt.png`` and ``07_congestion.png`` the same for run 07.
 ``checks.rst`` records how each of the project's own checks was seen to fail.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote at the end
 of the whole sign-off run on run 06; the sign-off command generated it.
