@@ -47,7 +47,7 @@ sign-off has run on it. The figures below name their run.
 | starting utilization | 52% | 51.8%; 58.4% with macros after routing | run 06, `make utilization` |
 | outline | 2:1, long edge south | core 320.2 x 160.1 um | run 04 |
 | routing violations | none | none after detailed routing | run 06 |
-| setup slack, `clk_core`, SS | 0 or more after routing | -89.2 ps (TNS -29.3 ns, 1,001 endpoints), the same with the flow's extraction and in `signoff run` | run 06 |
+| setup slack, `clk_core`, SS | 0 or more after routing | -89.2 ps (TNS -29.3 ns, 1,001 endpoints), the same with the flow's extraction and in `signoff run`; run 07 after global routing (estimate): -40.5 ps, TNS -1.66 ns | run 06; run 07 |
 | hold slack, all corners and modes | 0 or more after routing | func: -2.1 ps at TT, -4.8 ps at FF (`m_axi_wready`); shift: down to -33.4 ps at FF | run 06, `signoff run` |
 | insertion delay, SS | 350 ps core, 420 ps divided | 531.7 ps core, 535.3 ps port, 482.0 ps register (misses) | run 06, `make clock-tree-report` |
 | insertion delay, FF | 350 ps core, 420 ps divided | 342.3, 330.4, 276.9 ps | run 06, `make clock-tree-report` |
