@@ -95,6 +95,23 @@ of the miss is skew between two leaves of the core tree::
        0.1 1723.3 v control.events.entry[47]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
      -40.5   slack (VIOLATED)
 
+The own reports ran on the global-routed database, with wires estimated from
+placement (``make clock-tree-report`` and ``make crossing-report``)::
+
+    domain     sinks SRAMs  levels    latest      mean  earliest    skew   (SS)
+    clk_core   17370     8   11-11     502.5     468.6     454.8    47.8
+    clk_port    3138     0     7-7     483.2     462.4     436.1    47.1
+    clk_reg       87     0   13-13     467.6     465.3     463.0     4.6
+
+Insertion misses its limits at SS on all three clocks (run 06 after routing:
+531.7, 535.3 and 482.0 ps) and is met at FF (316.6, 291.4 and 266.5 ps).
+Skew within each domain is under 48 ps. Every crossing pair passes at both
+corners, with no untimed endpoint and a worst pair skew of 54.4 ps at SS and
+FF. The crossing means lie within 5.5 ps of the core's at SS, but at FF the
+register domain is 21.1 ps early against a limit of 20 ps, and the port
+domain 12.8 ps early: the matching is made at SS, and its ten BUFx4 at the
+register root scale less between corners than the core tree does.
+
 The design after global routing is ``07_grt.png`` and its congestion map
 ``07_congestion.png``. Detailed routing started at 02:54 at 12 threads, and
 the ECO, fill, GDS and views stages are queued behind it; neither had

@@ -49,11 +49,11 @@ sign-off has run on it. The figures below name their run.
 | routing violations | none | none after detailed routing | run 06 |
 | setup slack, `clk_core`, SS | 0 or more after routing | -89.2 ps (TNS -29.3 ns, 1,001 endpoints), the same with the flow's extraction and in `signoff run`; run 07 after global routing (estimate): -40.5 ps, TNS -1.66 ns | run 06; run 07 |
 | hold slack, all corners and modes | 0 or more after routing | func: -2.1 ps at TT, -4.8 ps at FF (`m_axi_wready`); shift: down to -33.4 ps at FF | run 06, `signoff run` |
-| insertion delay, SS | 350 ps core, 420 ps divided | 531.7 ps core, 535.3 ps port, 482.0 ps register (misses) | run 06, `make clock-tree-report` |
+| insertion delay, SS | 350 ps core, 420 ps divided | 531.7 ps core, 535.3 ps port, 482.0 ps register (misses); run 07 after global routing: 502.5, 483.2, 467.6 ps (misses) | run 06, run 07, `make clock-tree-report` |
 | insertion delay, FF | 350 ps core, 420 ps divided | 342.3, 330.4, 276.9 ps | run 06, `make clock-tree-report` |
 | skew within a domain | at most 80 ps | 48.0, 38.5, 3.8 ps at SS; 50.5, 34.1, 3.7 ps at FF | run 06, `make clock-tree-report` |
 | crossing-pair skew, SS and FF | at most 80 ps | 46.2 ps at SS, 41.8 ps at FF; no untimed endpoint | run 06, `make crossing-report` |
-| crossing means against the core tree | within 20 ps | port 10.3 ps at SS, -0.5 ps at FF | run 06, `make clock-tree-report` |
+| crossing means against the core tree | within 20 ps | run 06: port 10.3 ps at SS, -0.5 ps at FF; run 07 after global routing: port -5.5 and register -4.6 ps at SS, port -12.8 and register -21.1 ps at FF (miss) | run 06, run 07, `make clock-tree-report` |
 | scan chains | 16, one domain each, within 10% of the mean | 16, one domain each; 0.1% within a domain, 93.4% across all | run 06 |
 | SLVT share | at most 28% | 0% (LVT only) of 155,860 cells | run 06, `make vt-share` |
 | static IR drop per rail | at most 3% | VDD 0.89%, VSS 0.84% at 74 mW (TT) | run 06, `signoff run`, an estimate (SRAM power from Liberty only) |
