@@ -82,7 +82,9 @@ Findings
        clock tree and after routing
      - run 06 after routing: every crossing pair within 46.2 ps of skew at
        SS and 41.8 ps at FF; port mean 10.3 ps late at SS and 0.5 ps early
-       at FF, both within 20 ps
+       at FF, both within 20 ps. Run 07 after global routing: every pair
+       within 54.4 ps, but the register mean is 21.1 ps early at FF, since
+       the matching is made at SS only (open)
    * - R7
      - In a time-slotted table an ERDY's AR waited up to 15 cycles for its
        slot, so the 13-cycle target held at only 4 of the 16 slot phases.
