@@ -23,12 +23,14 @@ hand-off views (`runs/06_routed.rst`). The whole `signoff run` on it, in both
 modes at SS, TT and FF, finished in 3 h 17 min with SIGNOFF FAIL: 19 checks
 pass, gatesim, rtl, routing, drc, lvs, slack, clocks and electrical are open,
 and ir and record failed only on pending rows that nothing fails under any
-more. Each open item is in `signoff/pending` with its figures. The causes were
-found and fixed in the RTL, the bench and the flow (commits 235b80b to
-e052387). Run 06b, the same routing through the current ECO and final
-stages, passes the routing, DRC and LVS checks. Run 07 takes those fixes through the flow and had reached global
-routing when these figures were written (`runs/07_second_pass.rst`); no
-sign-off has run on it. The figures below name their run.
+more. Each open item is in `signoff/pending` with its figures and cause.
+Fixes for most of them are in the RTL, the bench and the flow (commits
+235b80b to e052387), while setup after routing and clock insertion are still
+open. Run 06b, the same routing through the current ECO and final stages,
+passes the routing, DRC and LVS checks. Run 07 takes the fixes through the
+flow and had reached detailed routing when these figures were written
+(`runs/07_second_pass.rst`); no whole sign-off has run on it. The figures
+below name their run.
 
 ## Targets and results
 
@@ -52,7 +54,7 @@ sign-off has run on it. The figures below name their run.
 | insertion delay, SS | 350 ps core, 420 ps divided | 531.7 ps core, 535.3 ps port, 482.0 ps register (misses); run 07 after global routing: 502.5, 483.2, 467.6 ps (misses) | run 06, run 07, `make clock-tree-report` |
 | insertion delay, FF | 350 ps core, 420 ps divided | 342.3, 330.4, 276.9 ps | run 06, `make clock-tree-report` |
 | skew within a domain | at most 80 ps | 48.0, 38.5, 3.8 ps at SS; 50.5, 34.1, 3.7 ps at FF | run 06, `make clock-tree-report` |
-| crossing-pair skew, SS and FF | at most 80 ps | 46.2 ps at SS, 41.8 ps at FF; no untimed endpoint | run 06, `make crossing-report` |
+| crossing-pair skew, SS and FF | at most 80 ps | 46.2 ps at SS, 41.8 ps at FF; run 07 after global routing: 54.4 ps at both; no untimed endpoint | run 06, run 07, `make crossing-report` |
 | crossing means against the core tree | within 20 ps | run 06: port 10.3 ps at SS, -0.5 ps at FF; run 07 after global routing: port -5.5 and register -4.6 ps at SS, port -12.8 and register -21.1 ps at FF (miss) | run 06, run 07, `make clock-tree-report` |
 | scan chains | 16, one domain each, within 10% of the mean | 16, one domain each; 0.1% within a domain, 93.4% across all | run 06 |
 | SLVT share | at most 28% | 0% (LVT only) of 155,860 cells | run 06, `make vt-share` |
