@@ -1,5 +1,5 @@
 Run 06: SRAM pins on the routing tracks, and the first routed database
-=====================================================================
+======================================================================
 
 This run takes the frozen RTL (commit 63e3e7f) from the floorplan through
 detailed routing with the stage scripts of commit 689f6cc, through the ECO,

@@ -76,8 +76,7 @@ buffers with that endpoint still at -5.0 ps.
 ========================= =========== ========== ======== ========== ==============
 stage                     setup WNS   TNS        hold     cells      time
 ========================= =========== ========== ======== ========== ==============
-global route, before      -110.8 ps   -19.6 ns   -61.6 ps n/a        n/a
-repair
+before global repairs     -110.8 ps   -19.6 ns   -61.6 ps n/a        n/a
 global route              -40.5 ps    -1.66 ns   -4.8 ps  159,808    3,880 s
 run 06, global route      -39.8 ps    -5.19 ns   +2.5 ps  155,860    3,219 s
 ========================= =========== ========== ======== ========== ==============
