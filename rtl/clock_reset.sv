@@ -26,6 +26,7 @@ module clock_reset #(
     output logic reg_crossing_enable
 );
 
+    logic divider_load;
     logic port_divider;
     logic reg_divider;
     logic reg_divider_lag;
@@ -41,12 +42,20 @@ module clock_reset #(
     logic port_reset_request;
     logic reg_reset_request;
 
+    // sample divider_sync on the core tree
+    // The dividers are clocked ahead of the core tree, so the pin is taken
+    // into a core register first and loads them one core edge later.
+    always_ff @(posedge clk_core_root) begin
+        divider_load <= divider_sync;
+    end
+
     // divide by 2 and by 4 from the pin clock, never reset
-    // The load value is the steady-state phase, so a repeated divider_sync
-    // leaves dividers that are already in phase untouched.
-    assign port_divider_next = divider_sync ? 1'b0 : ~port_divider;
-    assign reg_divider_next = divider_sync ? 1'b1 : ~reg_divider_lag;
-    assign reg_divider_lag_next = divider_sync ? 1'b1 : reg_divider;
+    // The load values are the phase one edge after divider_sync was sampled,
+    // and equal the steady state, so a repeated divider_sync leaves dividers
+    // that are already in phase untouched.
+    assign port_divider_next = divider_load ? 1'b1 : ~port_divider;
+    assign reg_divider_next = divider_load ? 1'b0 : ~reg_divider_lag;
+    assign reg_divider_lag_next = divider_load ? 1'b1 : reg_divider;
 
     always_ff @(posedge clk_core) begin
         port_divider <= port_divider_next;
@@ -77,11 +86,11 @@ module clock_reset #(
     );
 
     // track the divider phases on the core tree
-    assign reg_shadow_next = divider_sync ? 1'b1 : ~reg_shadow_lag;
-    assign reg_shadow_lag_next = divider_sync ? 1'b1 : reg_shadow;
+    assign reg_shadow_next = divider_load ? 1'b0 : ~reg_shadow_lag;
+    assign reg_shadow_lag_next = divider_load ? 1'b1 : reg_shadow;
 
     always_ff @(posedge clk_core_root) begin
-        clk_port_phase <= divider_sync ? 1'b1 : ~clk_port_phase;
+        clk_port_phase <= divider_load ? 1'b0 : ~clk_port_phase;
         reg_shadow <= reg_shadow_next;
         reg_shadow_lag <= reg_shadow_lag_next;
         clk_reg_phase <= ~reg_shadow_next & ~reg_shadow_lag_next;
@@ -93,7 +102,7 @@ module clock_reset #(
     // the same value whether the divided clock arrives with the core clock or
     // a delta after it.
     always_ff @(posedge clk_core_root) begin
-        port_crossing_enable <= divider_sync ? 1'b0 : ~port_crossing_enable;
+        port_crossing_enable <= divider_load ? 1'b1 : ~port_crossing_enable;
         reg_crossing_enable <= reg_shadow_next | reg_shadow_lag_next;
     end
 
