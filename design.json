@@ -4,6 +4,7 @@
   "rtl/axi_manager.sv",
   "rtl/buffer_arbiter.sv",
   "rtl/byte_rotator.sv",
+  "rtl/clock_gate.sv",
   "rtl/clock_mux.sv",
   "rtl/clock_reset.sv",
   "rtl/context_resolver.sv",

@@ -6,15 +6,15 @@ set_clock_uncertainty -setup 38 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # Divided clocks
-# clk_port is defined on its test mux output and not on the divider flop, because the tree
-# builder crashes on a generated clock at a register output. The dividers are clocked from the
-# pin, so the source latency runs through the divider flop and the mux.
-create_generated_clock -name clk_port -source [get_ports clk_core] -divide_by 2 [get_pins clocks.port_mux.select_gate/Y]
+# clk_port is the pin clock through a clock gate that passes every second rising edge, so it is
+# high for half a core period. It is defined on its test mux output, where the tree starts, and
+# its source latency runs from the pin through the clock gate and the mux.
+create_generated_clock -name clk_port -source [get_ports clk_core] -edges {1 2 5} [get_pins clocks.port_mux.select_gate/Y]
 set_clock_uncertainty -setup 75 [get_clocks clk_port]
 set_clock_uncertainty -hold 10 [get_clocks clk_port]
 
-# clk_reg is defined on its test mux output for the same reason as clk_port.
-create_generated_clock -name clk_reg -source [get_ports clk_core] -divide_by 4 [get_pins clocks.reg_mux.select_gate/Y]
+# clk_reg passes every fourth rising edge, and is defined on its test mux output like clk_port.
+create_generated_clock -name clk_reg -source [get_ports clk_core] -edges {1 2 9} [get_pins clocks.reg_mux.select_gate/Y]
 set_clock_uncertainty -setup 150 [get_clocks clk_reg]
 set_clock_uncertainty -hold 10 [get_clocks clk_reg]
 

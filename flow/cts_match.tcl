@@ -10,7 +10,7 @@ set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set clock_cells [get_cells clocks.*_mux.*]
+set clock_cells [get_cells {clocks.*_mux.* clocks.*_clock_gate.*}]
 
 # Clock pins of the registers at the ends of paths between two clocks
 proc instance_clock_pin {instance} {
@@ -151,17 +151,44 @@ if {[info exists ::env(CTS_MATCH_CASE)]} {
     return
 }
 
+# Put delay buffers on the test leg of a divided clock's mux, between the buffered pin and the
+# mux input that shift mode selects
+proc add_leg_buffers {clock count} {
+    global leg_driver added_leg_buffers
+    set mux [$::block findInst [dict get {clk_port clocks.port_mux.select_gate clk_reg clocks.reg_mux.select_gate} $clock]]
+    set leg [$mux findITerm B1]
+    for {set index 0} {$index < $count} {incr index} {
+        set feed [$leg getNet]
+        set name ${clock}_test_delay_[dict get $added_leg_buffers $clock]
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::match_cell] $name]
+        set net [odb::dbNet_create $::block ${name}_out]
+        $net setSigType CLOCK
+        $leg disconnect
+        $leg connect $net
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[$mux getLocation]
+        $buffer setPlacementStatus PLACED
+        dict incr added_leg_buffers $clock
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Match the trees at the crossing registers
 # The crossing means of the divided trees go within 5 ps of the core tree's, at the slow corner.
-# A divided tree that arrives late is met by delay at the core root, and an early one gets
-# delay at its own root. The buffers go in after the muxes, which odb refuses on dont_touch cells.
+# The core root takes no delay, so that its insertion stays the tree's own: a divided tree that
+# arrives more than the 20 ps limit after the core stops the stage, and needs a shallower tree.
+# An early one gets delay at its own root. The buffers go in after the muxes, which odb refuses
+# on dont_touch cells.
 # The delay buffers take the tree buffers' flavour: LVT buffers at an SLVT tree's root scale
 # differently between corners, and left the register domain 25.6 ps early at FF (limit 20 ps).
 set match_cell BUFx4_ASAP7_75t_[lindex [split [lindex $::env(CTS_BUFFERS) 0] _] end]
 unset_dont_touch $clock_cells
-set root_driver [dict create clk_core clocks.core_mux.select_gate clk_port clocks.port_mux.select_gate \
-    clk_reg clocks.reg_mux.select_gate]
-set added_buffers [dict create clk_core 0 clk_port 0 clk_reg 0]
+set root_driver [dict create clk_port clocks.port_mux.select_gate clk_reg clocks.reg_mux.select_gate]
+set added_buffers [dict create clk_port 0 clk_reg 0]
+set added_leg_buffers [dict create clk_port 0 clk_reg 0]
 set crossing [crossing_registers]
 set means [dict create]
 foreach clock {clk_core clk_port clk_reg} {
@@ -169,17 +196,47 @@ foreach clock {clk_core clk_port clk_reg} {
     puts [format "%s: %d crossing registers, mean latency %.1f ps" $clock \
         [llength [dict get $crossing $clock]] [dict get $means $clock]]
 }
-set latest [expr {max([dict get $means clk_port], [dict get $means clk_reg])}]
-if {$latest > [dict get $means clk_core] + 5.0} {
-    dict set means clk_core [raise_mean clk_core [dict get $crossing clk_core] $latest]
-}
 foreach clock {clk_port clk_reg} {
+    set late [expr {[dict get $means $clock] - [dict get $means clk_core]}]
+    if {$late > 20.0} {
+        error [format "%s crossing mean is %.1f ps after the core's, and the core root takes no delay" $clock $late]
+    }
     dict set means $clock [raise_mean $clock [dict get $crossing $clock] [dict get $means clk_core]]
 }
 foreach clock {clk_core clk_port clk_reg} {
     puts [format "%s: crossing mean %.1f ps after %d matching buffers" $clock [dict get $means $clock] \
-        [dict get $added_buffers $clock]]
+        [expr {$clock eq "clk_core" ? 0 : [dict get $added_buffers $clock]}]]
 }
+
+# Match the test legs for shift mode
+# With test_mode high the divided trees take the pin clock through their muxes' test legs and
+# skip the divider branch, so each leg gets delay until its crossing mean meets the core's again.
+set_case_analysis 1 [get_ports test_mode]
+set core_shift [mean_latency [dict get $crossing clk_core]]
+foreach clock {clk_port clk_reg} {
+    set mean [mean_latency [dict get $crossing $clock]]
+    puts [format "%s with test_mode high: crossing mean %.1f ps, core %.1f ps" $clock $mean $core_shift]
+    set step 0.0
+    while {$mean < $core_shift - 5.0} {
+        if {[dict get $added_leg_buffers $clock] >= 12} {
+            error [format "%s test leg is still %.1f ps early after 12 buffers" $clock [expr {$core_shift - $mean}]]
+        }
+        set count 1
+        if {$step > 1.0} {
+            set count [expr {max(1, int(0.67 * ($core_shift - 5.0 - $mean) / $step))}]
+        }
+        add_leg_buffers $clock $count
+        set previous $mean
+        set mean [mean_latency [dict get $crossing $clock]]
+        set step [expr {($mean - $previous) / $count}]
+        puts [format "%s: %d buffers on the test leg, crossing mean %.1f ps with test_mode high" $clock \
+            [dict get $added_leg_buffers $clock] $mean]
+    }
+    if {$mean > $core_shift + 20.0} {
+        error [format "%s test leg overshot the core by %.1f ps" $clock [expr {$mean - $core_shift}]]
+    }
+}
+unset_case_analysis [get_ports test_mode]
 
 set_dont_touch $clock_cells
 

@@ -32,21 +32,21 @@ foreach pin $root_pins {
     lappend root_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
 }
 puts "tree roots: $root_nets"
-# Fix the test muxes and dividers beside the pin, because the tree builder moves each root's
-# driver to the middle of its tree.
-set clock_cells [get_cells clocks.*_mux.*]
+# Fix the test muxes, clock gates and dividers beside the pin, because the tree builder moves each
+# root's driver to the middle of its tree.
+set clock_cells [get_cells {clocks.*_mux.* clocks.*_clock_gate.*}]
 foreach inst [$block getInsts] {
-    if {[string match clocks.*_mux.* [$inst getName]] || [regexp {^clocks\.\w*divider} [$inst getName]]} {
+    if {[string match clocks.*_mux.* [$inst getName]] || [string match clocks.*_clock_gate.* [$inst getName]] || [regexp {^clocks\.(port|reg)_divider} [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }
-# The test muxes and divider flops take the tree buffers' flavour, the muxes all alike so that the
-# three roots stay matched.
+# The test muxes, clock gates and divider flops take the tree buffers' flavour, the muxes all alike
+# so that the three roots stay matched.
 set tree_tag [lindex [split [lindex $::env(CTS_BUFFERS) 0] _] end]
 unset_dont_touch $clock_cells
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match clocks.*_mux.* $name] && ![regexp {^clocks\.\w*divider} $name]} continue
+    if {![string match clocks.*_mux.* $name] && ![string match clocks.*_clock_gate.* $name] && ![regexp {^clocks\.(port|reg)_divider} $name]} continue
     set master [[$inst getMaster] getName]
     set flavoured [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$tree_tag]
     if {$flavoured ne $master} {
@@ -54,7 +54,65 @@ foreach inst [$block getInsts] {
         puts "clock cell $name: $master to $flavoured"
     }
 }
+
+# Place a cell beside a pin or a group of pins, legalized later
+proc place_beside {inst x y} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Drive the given loads of a net from a new buffer, and return the buffer
+# The buffer sits at the mean of the loads' positions unless a position is given.
+proc insert_driver {net loads master name {position {}}} {
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $::block ${name}_out]
+    $output setSigType CLOCK
+    set total_x 0
+    set total_y 0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set total_x [expr {$total_x + $x}]
+        set total_y [expr {$total_y + $y}]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    if {[llength $position]} {
+        place_beside $buffer {*}$position
+    } else {
+        place_beside $buffer [expr {$total_x / [llength $loads]}] [expr {$total_y / [llength $loads]}]
+    }
+    return $buffer
+}
+
+# Buffer the clock pin beside it
+# Every clock load of the pin, the three mux legs, the two clock gates and the divider flops, hangs
+# on this root buffer, so the pin meets one buffer input.
+set entry_master BUFx12f_ASAP7_75t_$tree_tag
+set clock_bterm [$block findBTerm clk_core]
+set pin_net [$clock_bterm getNet]
+lassign [list [[$clock_bterm getBBox] xMax] [expr {([[$clock_bterm getBBox] yMin] + [[$clock_bterm getBBox] yMax]) / 2}]] pin_x pin_y
+set entry_buffer [insert_driver $pin_net [$pin_net getITerms] $entry_master clkbuf_core_entry \
+    [list [expr {$pin_x + [ord::microns_to_dbu 1.0]}] $pin_y]]
+set entry_net [[$entry_buffer findITerm Y] getNet]
+puts "clk_core pin buffered by [$entry_buffer getName], [llength [$entry_net getITerms]] loads on [$entry_net getName]"
+
+# Give the divider flops a clock buffer of their own
+set divider_clock_pins {}
+foreach iterm [$entry_net getITerms] {
+    if {[regexp {^clocks\.(port|reg)_divider} [[$iterm getInst] getName]] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend divider_clock_pins $iterm
+    }
+}
+if {[llength $divider_clock_pins] != 3} {
+    error "expected three divider flops on the clk_core pin, found [llength $divider_clock_pins]"
+}
+set divider_buffer [insert_driver $entry_net $divider_clock_pins BUFx4_ASAP7_75t_$tree_tag clkbuf_dividers]
+puts "divider flops clocked by [$divider_buffer getName]"
+
 set_dont_touch $clock_cells
+
 clock_tree_synthesis -clk_nets $root_nets -root_buf [lindex $::env(CTS_BUFFERS) 0] -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$::env(CTS_OPTIONS) -repair_clock_nets -apply_ndr none
@@ -109,7 +167,13 @@ dict for {name net} $sram_clock_nets {
     if {$best eq ""} {
         error "no leaf net of [$net getName] for $name"
     }
+    # Feed the SRAM buffer one level above the leaf buffers, because it drives the macro's large
+    # clock pin and arrived about 55 ps after the core mean at the leaf level (run 09).
     set leaf_buffer [[$best getFirstOutput] getInst]
+    set parent_buffer [[[$leaf_buffer findITerm A] getNet] getFirstOutput]
+    if {$parent_buffer ne "NULL" && [string match BUF* [[[$parent_buffer getInst] getMaster] getName]]} {
+        set leaf_buffer [$parent_buffer getInst]
+    }
     set feed [[$leaf_buffer findITerm A] getNet]
     set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$sram_index]
     set sram_net [odb::dbNet_create $block clknet_sram_$sram_index]

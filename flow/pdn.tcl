@@ -39,10 +39,10 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
-# Keep the clock muxes' kit cells as written, once their supplies are connected
-set clock_cells [get_cells clocks.*_mux.*]
+# Keep the clock muxes' and clock gates' kit cells as written, once their supplies are connected
+set clock_cells [get_cells {clocks.*_mux.* clocks.*_clock_gate.*}]
 set_dont_touch $clock_cells
-puts "dont_touch on [llength $clock_cells] clock mux cells"
+puts "dont_touch on [llength $clock_cells] clock mux and clock gate cells"
 
 # Check the grid and every supply pin
 check_supplies

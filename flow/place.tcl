@@ -22,7 +22,7 @@ if {[info exists ::env(PLACE_TIMING_DRIVEN)] && $::env(PLACE_TIMING_DRIVEN)} {
 global_placement {*}$placement_options
 write_db $build/3_1_global.odb
 
-# Move the clock dividers and test muxes next to the clk_core pin
+# Move the clock dividers, clock gates and test muxes next to the clk_core pin
 # Before the trees exist, each mux output carries every register of its domain, so global
 # placement pulls the muxes to the middle of the core, away from the pin and the dividers.
 # Beside the pin the three roots start together, and the divided roots lose the long wire
@@ -33,7 +33,7 @@ set core_x0 [lindex [ord::get_core_area] 0]
 set clock_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match clocks.*_mux.* $name] || [regexp {^clocks\.\w*divider} $name]} {
+    if {[string match clocks.*_mux.* $name] || [string match clocks.*_clock_gate.* $name] || [regexp {^clocks\.(port|reg)_divider} $name]} {
         lappend clock_cells $inst
     }
 }

@@ -20,12 +20,13 @@ cases: model-test
 model-test:
 	$(PYTHON) model/self_test.py
 
-# Verilator needs behaviour for the two kit cells of the clock mux; sign-off brings its own.
+# Verilator needs behaviour for the kit cells of the clock mux and clock gate; sign-off brings its own.
 $(BENCH_CELLS):
 	@mkdir -p $(@D)
 	@printf '%s\n' \
 	  'module INVx2_ASAP7_75t_L (input A, output Y); assign Y = ~A; endmodule' \
 	  'module AO22x2_ASAP7_75t_L (input A1, input A2, input B1, input B2, output Y); assign Y = (A1 & A2) | (B1 & B2); endmodule' \
+	  'module ICGx2_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK); logic latched; always_latch if (!CLK) latched = ENA | SE; assign GCLK = CLK & latched; endmodule' \
 	  > $@
 
 # workload at each staging depth, outside sign-off

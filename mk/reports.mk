@@ -23,12 +23,13 @@ endef
 
 # Run a report script in one session for each corner, with only that corner's Liberty loaded
 # $(1) script, $(2) report name
+# $(3) the mode, func by default; shift holds test_mode high and names its reports _shift
 define each_corner
 	@set -o pipefail; failed=""; \
 	for corner in slow fast; do \
 		if [ $$corner = slow ]; then spef="$(SPEF_SLOW)"; else spef="$(SPEF_FAST)"; fi; \
-		echo "$(2): $$corner corner, $(REPORT_THREADS) threads"; \
-		REPORT_DB=$(abspath $(DB)) REPORT_CORNER=$$corner REPORT_SPEF=$${spef:+$$(realpath $$spef)} \
+		echo "$(2): $(or $(3),func) mode, $$corner corner, $(REPORT_THREADS) threads"; \
+		REPORT_DB=$(abspath $(DB)) REPORT_CORNER=$$corner REPORT_SPEF=$${spef:+$$(realpath $$spef)} REPORT_MODE=$(or $(3),func) \
 		EXTRA_SDC=$(if $(EXTRA_SDC),$(abspath $(EXTRA_SDC))) REPORT_FILE=$(REPORT_DIR)/$(2)_$$corner.rpt \
 		$(REPORT_OPENROAD) $(PROJECT_DIR)/scripts/$(1) 2>&1 | tee $(REPORT_DIR)/$(2)_$$corner.log \
 			|| failed="$$failed $$corner"; \
@@ -45,7 +46,20 @@ crossing-report:
 # Insertion delay, skew and crossing latency of each clock domain
 clock-tree-report:
 	$(need_db)
+	@failed=""; \
+	$(MAKE) --no-print-directory clock-tree-report-func || failed="$$failed func"; \
+	$(MAKE) --no-print-directory clock-tree-report-shift || failed="$$failed shift"; \
+	if [ -n "$$failed" ]; then echo "clock-tree-report: failed in$$failed"; exit 1; fi; \
+	echo "clock-tree-report: passed in both modes"
+
+.PHONY: clock-tree-report-func clock-tree-report-shift
+clock-tree-report-func:
+	$(need_db)
 	$(call each_corner,clock_tree_report.tcl,clock_tree)
+
+clock-tree-report-shift:
+	$(need_db)
+	$(call each_corner,clock_tree_report.tcl,clock_tree_shift,shift)
 
 # Share of SLVT cells
 vt-share:

@@ -33,6 +33,10 @@ module clock_reset #(
     logic port_divider_next;
     logic reg_divider_next;
     logic reg_divider_lag_next;
+    logic port_enable;
+    logic reg_enable;
+    logic port_clock_gated;
+    logic reg_clock_gated;
     logic reg_shadow;
     logic reg_shadow_lag;
     logic reg_shadow_next;
@@ -63,6 +67,25 @@ module clock_reset #(
         reg_divider_lag <= reg_divider_lag_next;
     end
 
+    // pass every second and every fourth pin clock edge
+    // The divided clocks are gated pin clocks, high for half a core period, so they carry
+    // a clock gate's delay where a divider flop would add its clock-to-output and an inverter.
+    // Each enable is high in the core cycle that ends with the divided clock's rising edge.
+    assign port_enable = ~port_divider;
+    assign reg_enable = ~reg_divider & ~reg_divider_lag;
+
+    clock_gate port_clock_gate (
+        .clock       (clk_core),
+        .enable      (port_enable),
+        .clock_gated (port_clock_gated)
+    );
+
+    clock_gate reg_clock_gate (
+        .clock       (clk_core),
+        .enable      (reg_enable),
+        .clock_gated (reg_clock_gated)
+    );
+
     // select the pin clock in test mode
     clock_mux core_mux (
         .clock_functional (clk_core),
@@ -72,14 +95,14 @@ module clock_reset #(
     );
 
     clock_mux port_mux (
-        .clock_functional (port_divider),
+        .clock_functional (port_clock_gated),
         .clock_test       (clk_core),
         .select_test      (test_mode),
         .clock_out        (clk_port_root)
     );
 
     clock_mux reg_mux (
-        .clock_functional (reg_divider),
+        .clock_functional (reg_clock_gated),
         .clock_test       (clk_core),
         .select_test      (test_mode),
         .clock_out        (clk_reg_root)

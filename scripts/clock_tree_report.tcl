@@ -6,17 +6,15 @@ set insertion_limit {clk_core 350.0 clk_port 420.0 clk_reg 420.0}
 set skew_limit 80.0
 set matching_limit 20.0
 
-# Find the divider registers, which drive the divided clocks' sources or feed only each other
+# Find the divider registers, which drive the divided clocks' gate enables or feed only each other
 # They are clocked ahead of the trees by design, so they are no sinks of a tree.
 set dividers {}
-foreach name {clk_port clk_reg} {
-    foreach source [[sta::find_clock $name] sources] {
-        lappend dividers {*}[launching_registers $source]
-    }
+foreach enable [get_pins -quiet clocks.*_clock_gate.gate/ENA] {
+    lappend dividers {*}[launching_registers $enable]
 }
 set dividers [lsort -unique $dividers]
 if {![llength $dividers]} {
-    error "no divider register found behind the sources of clk_port and clk_reg"
+    error "no divider register found behind the enables of the clock gates"
 }
 set grown 1
 while {$grown} {
@@ -134,8 +132,12 @@ foreach name {clk_port clk_reg} {
 
 # Write the tables and the failures
 set lines {}
-lappend lines "Clock insertion and skew, $corner corner" ""
-lappend lines "database     $database" "parasitics   $parasitics" "constraints  constraints/func.sdc, clocks propagated"
+lappend lines "Clock insertion and skew, $corner corner, $mode mode" ""
+set constraints "constraints/func.sdc, clocks propagated"
+if {$mode eq "shift"} {
+    append constraints ", test_mode held high"
+}
+lappend lines "database     $database" "parasitics   $parasitics" "constraints  $constraints"
 lappend lines "latency      from the clk_core pin to each register and SRAM clock pin, midway between early and late arrival"
 lappend lines "limits       insertion clk_core 350 ps, clk_port and clk_reg 420 ps; skew 80 ps; crossing means within 20 ps" ""
 lappend lines [format "%-9s %6s %5s %7s %9s %9s %9s %7s" domain sinks SRAMs levels latest mean earliest skew]
@@ -161,5 +163,5 @@ close $report
 
 puts ""
 puts [join [lrange $lines 8 end] \n]
-puts "clock tree report ($corner): [llength $failures] failures, written to $report_file"
+puts "clock tree report ($mode, $corner): [llength $failures] failures, written to $report_file"
 exit [expr {[llength $failures] ? 1 : 0}]

@@ -96,6 +96,17 @@ progress "parasitics $parasitics"
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 progress "read constraints/func.sdc"
+
+# Hold test_mode high for the shift-mode clock paths
+# The functional constraints keep the three clock names, and with test_mode high each divided
+# tree takes the pin clock through its mux's test leg, as in shift.
+set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : "func"}]
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+    progress "test_mode held high for the shift-mode clock paths"
+} elseif {$mode ne "func"} {
+    error "REPORT_MODE is '$mode', not func or shift"
+}
 if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
     read_sdc $::env(EXTRA_SDC)
     progress "read $::env(EXTRA_SDC)"
