@@ -26,7 +26,7 @@ signal                    dir   width  meaning
 ``rst_core_n``            in    1      block reset, active low, asynchronous at the pin
 ``rst_port_n``            in    1      link-interface reset, active low, asynchronous at the pin
 ``rst_reg_n``             in    1      register-port reset, active low, asynchronous at the pin
-``divider_sync``          in    1      loads both clock dividers to their first phase, on ``clk_core``
+``divider_sync``          in    1      sets the phase of both divided clocks, on ``clk_core``
 ``clk_port_phase``        out   1      high in the core cycle that ends with a rising ``clk_port`` edge
 ``clk_reg_phase``         out   1      high in the core cycle that ends with a rising ``clk_reg`` edge
 ``test_mode``             in    1      selects the pin clock for all three trees and bypasses resets
@@ -505,10 +505,15 @@ Integration rules
 - Drive ``rst_core_n`` to the fabric subordinate's reset as well, and keep it
   low for at least 8 ``clk_core`` cycles.
 - Pulse ``divider_sync`` for one ``clk_core`` cycle at least once after power-up,
-  from the point that loads the top's matched dividers. The edge that samples
-  it loads both dividers. ``clk_port`` then rises on the first rising ``clk_core``
-  edge after that one and on every second edge from there, and ``clk_reg`` on
-  the third and on every fourth from there, so each ``clk_reg`` edge is also a
-  ``clk_port`` edge.
+  from the point that loads the top's matched dividers. Count the rising
+  ``clk_core`` edge that samples it as edge 0. A core register takes the pulse
+  at edge 0 and loads both dividers at edge 1. From edge 3 on, ``clk_port``
+  rises on every odd edge (3, 5, 7 and so on) and ``clk_reg`` on edges 3, 7,
+  11 and so on, so each ``clk_reg`` edge is also a ``clk_port`` edge. Edge 1
+  also carries a ``clk_port`` edge when the dividers were in that phase
+  already. While the phase changes, a divided clock can skip a rising edge
+  but never makes a short pulse, because it is the pin clock through a clock
+  gate. Each divided clock is high for half a core period after each of its
+  rising edges.
 - Check ``clk_port_phase`` and ``clk_reg_phase`` against the top's own dividers.
 - Hold ``test_mode`` and ``scan_en`` low in functional mode.

@@ -78,9 +78,12 @@ clock          source                       period   contents
 
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1 and all three trees are fed from the pin through the test
-muxes. Each divided clock starts at its divider flop and passes a test mux,
-where it is defined as a generated clock. The core branch passes an
-identical mux so that the three trees start alike.
+muxes. Each divided clock is the pin clock through an integrated clock gate,
+which passes every second (``clk_port``) or every fourth (``clk_reg``) rising
+edge, so a divided clock is high for half a core period. Its enable comes
+from the divider flops. The gate's output passes a test mux, where the clock
+is defined as a generated clock. The core branch passes an identical mux so
+that the three trees start alike.
 
 No pair of clocks is asynchronous, and no path has an exception between
 clocks. A core-to-port or port-to-core path is timed at the edge spacing of
@@ -88,13 +91,15 @@ the two clocks, which is one core period (1.25 ns) in both directions, and so
 is a core-to-register or register-to-core path. There are no paths between
 ``clk_port`` and ``clk_reg``.
 
-The divided trees carry the divider flop's clock-to-output delay, about
-65 ps at the slow corner and 33 ps at the fast one in LVT, and are built apart
-from the core tree. After the core tree is built, delay is added at each
-divided root until the mean latency at that domain's crossing flops lies
-within 20 ps of the core tree's mean at its own crossing flops, at both
-corners. That leaves 60 ps of the 80 ps crossing-skew limit for the spread
-of the leaves.
+The divided trees carry the clock gate's delay, about 20 ps at the slow
+corner, and are built apart from the core tree. A divider flop would add its
+clock-to-output delay, an inverter and a clock buffer, about 85 ps at the
+slow corner, which the smaller divided trees could not make up, so the core
+root would need delay and the core insertion would pass its limit. After the
+core tree is built, delay is added at each divided root until the mean
+latency at that domain's crossing flops lies within 20 ps of the core tree's
+mean at its own crossing flops, at both corners. That leaves 60 ps of the
+80 ps crossing-skew limit for the spread of the leaves.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -134,7 +139,8 @@ edges. The clocks run through every reset, so the logic is reset within two
 edges, and logic that keeps running never sees the reset change between
 edges. Every register other than the synchronizers resets synchronously, so
 every register can be a scan flop. The dividers are never reset. Their phase
-is set only by ``divider_sync``. The interface specification
+is set only by ``divider_sync``, which a core register beside the pin samples
+and which loads the dividers one core edge later. The interface specification
 (``doc/interface.rst``) states what each reset does.
 
 Throughput and latency
@@ -242,7 +248,7 @@ three back-to-back gaps and the west column take about 250 um of the core's
 width. The macros are never turned by 90 degrees. The port buffers sit over
 the R pins and links 0 and 1, where the 128-bit R and W buses and the
 narrow link buses meet. The resolver and ring-walker macros sit over the AW
-to AR pins. The register port, the clock root, the dividers and the reset
+to AR pins. The register port, the clock root, the clock gates, the dividers and the reset
 synchronizers sit at the west edge beside their pins. The band under the
 macros, about 40 um deep, holds the pin registers, one stage of R fan-out
 registers and the W mux. Each macro has a halo for the hold buffers that its
@@ -271,33 +277,58 @@ levels add, so the top's share is set apart from it.
 Clock trees
 ~~~~~~~~~~~
 
-The three test muxes and the two dividers sit beside the ``clk_core`` pin on
-the west edge and are fixed there before the trees are built, because the
-tree builder otherwise moves each root's driver to the middle of its sinks
-and leaves a long, unbuffered wire back to the dividers. Each tree starts at
-its mux output and is built apart from the others with SLVT BUFx12 buffers,
-balanced levels and clock wires estimated on M5 (``flow/cts_tree.tcl``). The
-muxes and the divider flops are SLVT as well, the three muxes alike. The rest
-of the design is mapped to LVT, and the later stages may swap a cell to SLVT
-to repair setup, within the limit of 28% of the cells.
+The ``clk_core`` pin meets one SLVT BUFx12f beside it. That buffer drives
+the three test muxes, the two clock gates and a BUFx4 of the divider flops'
+own, all of which are fixed beside the pin before the trees are built,
+because the tree builder otherwise moves each root's driver to the middle of
+its sinks. Each tree starts at its mux output and is built apart from the
+others with SLVT BUFx12 buffers, balanced levels and clock wires estimated on
+M5 (``flow/cts_tree.tcl``). The muxes, the clock gates and the divider flops
+are SLVT as well, the three muxes alike. The rest of the design is mapped to
+LVT, and the later stages may swap a cell to SLVT to repair setup, within the
+limit of 28% of the cells.
 
 The SRAM clock pins are taken off their nets while the trees are built. Each
-SRAM then gets a tree buffer of its own beside its clock pin, fed from the
-net that feeds the nearest leaf buffer of the core tree, so the macros are
-clocked at the flops' level without loading a leaf, instead of from a macro
-tree of their own.
+SRAM then gets a tree buffer of its own beside its clock pin, fed one level
+above the leaf buffers of the core tree, because the macro's clock pin is a
+large load and a buffer at the leaf level arrived about 55 ps after the core
+mean in run 09.
 
 Each divided tree is then matched to the core tree at the crossing
 registers (``flow/cts_match.tcl``). The crossing registers of a domain are
 the launch and capture flops of every timed path between that clock and
 ``clk_core``. The mean late latency of the rising edge at each domain's
-crossing registers is measured at the slow corner. If a divided tree arrives
-more than 5 ps after the core tree, SLVT BUFx4 buffers go in after the core
-mux until the core mean is within 5 ps of the latest divided mean; then each
-divided tree gets SLVT BUFx4 buffers after its mux until its mean is within
-5 ps of the core's. The delay buffers share the tree's flavour so that all
-three trees scale alike between corners. The fast corner is checked
-afterwards by ``make clock-tree-report``, one corner to a session.
+crossing registers is measured at the slow corner, and each divided tree
+gets SLVT BUFx4 buffers after its mux until its mean is within 5 ps of the
+core's. The core root takes no delay, so a divided tree that arrives more
+than 20 ps after the core stops the stage. The delay buffers share the
+tree's flavour so that all three trees scale alike between corners.
+
+In ``shift`` the test muxes pass the buffered pin clock, so the divided trees
+lose the clock gate's delay. The test leg of each divided mux therefore gets
+SLVT BUFx4 buffers, measured with ``test_mode`` held high, until its crossing
+mean is again within 5 ps of the core's. ``make clock-tree-report`` measures
+both modes at both corners, one corner to a session.
+
+The latency budget below divides the insertion limits between the parts of
+each tree. The core aims at 330 ps at the slow corner, 20 ps inside its
+limit, and the divided trees follow the core at their crossing registers.
+The fast corner takes about 0.7 of each figure (run 09's trees).
+
+======================================= ========= ========= =========
+part, slow corner (ps)                  core      port      register
+======================================= ========= ========= =========
+pin and its buffer                      25        25        25
+clock gate                              n/a       20        20
+test mux                                25        25        25
+trunk to the tree's root buffer         90        90        20
+distribution levels                     125       95        30
+leaf buffers and SRAM buffers           40        40        30
+matching delay after the mux            0         up to 35  up to 180
+spread of the leaves above the mean     25        25        10
+insertion, latest sink                  330       355       340
+limit                                   350       420       420
+======================================= ========= ========= =========
 
 Scan
 ~~~~
