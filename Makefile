@@ -22,13 +22,31 @@ check-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/bench
 
 # What CI runs on every landing, with a count of the steps that passed
-CI_STEPS := lint check-eco-swap check-eco-wires check-bench check-coverage fourstate fourstate-bad place check-floorplan stitch scan-check early
+# The function checks and the flow share no file, so the flow steps run beside them with their
+# own log, which is printed once both are done.
+CI_FUNCTION_STEPS := lint check-eco-swap check-eco-wires check-bench check-coverage fourstate fourstate-bad
+CI_FLOW_STEPS := place check-floorplan stitch scan-check early
+CI_LOG := build/ci
+
+# $(1) steps; prints 'ci: step NAME passed' or 'failed' for each and stops at the first failure
+define ci_steps
+	for step in $(1); do \
+		echo "ci: step $$step"; \
+		if $(MAKE) --no-print-directory $$step; then echo "ci: step $$step passed"; else echo "ci: step $$step failed"; exit 1; fi; \
+	done
+endef
 
 ci:
-	@passed=0; \
-	for step in $(CI_STEPS); do \
-		echo "ci: step $$step"; \
-		$(MAKE) --no-print-directory $$step || { echo "ci: $$passed passed, 1 failed"; exit 1; }; \
-		passed=$$((passed + 1)); \
-	done; \
-	echo "ci: $$passed passed, 0 failed"
+	@mkdir -p $(CI_LOG)
+	@echo "ci: flow steps in the background, log $(CI_LOG)/flow.log"
+	@( $(call ci_steps,$(CI_FLOW_STEPS)) ) > $(CI_LOG)/flow.log 2>&1 & flow=$$!; \
+	( $(call ci_steps,$(CI_FUNCTION_STEPS)) ) 2>&1 | tee $(CI_LOG)/function.log; \
+	echo "ci: waiting for the flow steps"; \
+	wait $$flow; \
+	cat $(CI_LOG)/flow.log; \
+	passed=$$(grep -ch '^ci: step .* passed$$' $(CI_LOG)/function.log $(CI_LOG)/flow.log | awk '{ total += $$1 } END { print total }'); \
+	failed=$$(grep -ch '^ci: step .* failed$$' $(CI_LOG)/function.log $(CI_LOG)/flow.log | awk '{ total += $$1 } END { print total }'); \
+	total=$$(echo $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS) | wc -w); \
+	missing=$$((total - passed - failed)); \
+	echo "ci: $$passed passed, $$((failed + missing)) failed"; \
+	[ $$passed -eq $$total ]

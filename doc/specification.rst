@@ -7,7 +7,11 @@ a 128-bit AXI4 manager port, and four USB 3.2 Gen 2 link layers. For each
 transfer it resolves the stream ID to a stream context, walks the stream's
 transfer ring, schedules the endpoints and links, and writes completion
 events. It is one flat block in ASAP7, closed at 800 MHz at the slow corner
-(SS, 0.63 V, 100 C), with about 50,000 instances and eight SRAM macros.
+(SS, 0.63 V, 100 C), with eight SRAM macros. The hand-off sheet estimated
+about 50,000 instances. With every unit at full function and
+``STAGING_DEPTH`` 3, synthesis maps the block to about 140,600 ASAP7 cells
+(20,600 flops), and that figure is the planned size. Synthesis must stay
+within the sign-off size check's ceiling of 150,000 cells.
 
 What you see at the ports, in the registers and in memory is specified in
 the interface specification (``doc/interface.rst``). The boundary between the control and data parts is in
@@ -219,7 +223,7 @@ one ``fakeram7_128x64``         16.72 x 21.6 um = 361.2 um²
 macros                          9,490.3 um²
 =============================== =============================================
 
-The plan estimated about 8,100 um² of cells, which gives a core of about
+The first estimate of about 8,100 um² of cells gave a core of about
 260 x 130 um. The outline is derived again from each synthesis by
 ``flow/floorplan.tcl``, which prints the derivation. At ``STAGING_DEPTH`` 3
 synthesis gives 17,126 um² of cells (run 03), so the core needs 51,185 um²
