@@ -352,12 +352,18 @@ whose type, endpoint or direction does not match an enabled endpoint of that
 link, or whose layout is wrong (a TP that is not three words, a DP whose
 length does not match its words), is dropped.
 
+A packet that arrives with ``linkN_rx_error`` is dropped as well. A TP with
+the error changes no state in the engine, as if it had never been sent, so an
+ERDY, NRDY or ACK with a CRC error neither selects, deselects nor
+acknowledges anything. A DP with the error is dropped, and on the selected
+IN stream it is also answered with a retry (see `IN endpoints`_).
+
 =========== ============== ================================================================
 packet      direction      meaning
 =========== ============== ================================================================
 PRIME       engine to link the stream has new TRBs (one per doorbell)
-ERDY        link to engine the device selects the stream and grants ``NUMP`` packets (OUT) or
-                           asks to send (IN)
+ERDY        link to engine the device selects the stream, gives the sequence number of its next
+                           DP, and grants ``NUMP`` packets (OUT) or asks to send (IN)
 NRDY        link to engine the device deselects the stream
 DP          both           a data packet of up to 1,024 bytes
 ACK         both           OUT: the device accepted every DP before ``seq``;
@@ -373,8 +379,18 @@ The engine keeps two positions for every stream that it has seen: the
 acknowledged position, which the device has confirmed, and the fetch
 position, up to which data has been read from memory (OUT) or requested from
 the device (IN). A position is a TRB address, a byte offset within that TRB
-and a cycle state. Sequence numbers count modulo 32 and restart at 0 each
-time a stream is selected.
+and a cycle state.
+
+A DP's sequence number is its packet count in the stream modulo 32, counted
+from the stream's first DP. It does not restart when the stream is selected
+again, so a DP left on the link from an earlier selection never matches a
+number the receiver expects for other data. The engine does not keep the count
+while a stream is not selected. The device gives it in the sequence number of
+every ERDY, which is that of the stream's next DP and equals the engine's
+acknowledged position. On an OUT stream it is the DP that the device expects
+next. On an IN stream it is the DP that the device sends next, so an IN device
+sends ERDY for a stream only once it has the engine's answer to every DP it
+sent on that stream.
 
 An endpoint has at most one selected stream. A link serves at most one
 selected OUT stream and one selected IN stream at a time. An ERDY for a second
@@ -390,13 +406,14 @@ OUT endpoints
 ~~~~~~~~~~~~~
 
 1. A doorbell sends PRIME(stream).
-2. ERDY(stream, ``NUMP``) selects the stream, with ``NUMP`` packets of credit.
-   If another stream of the endpoint was selected, that stream is deselected
-   first as by NRDY.
-3. The engine sends DPs in order from the fetch position, with sequence
-   numbers from 0. A DP carries the bytes of one TRB only, 1,024 of them
-   unless the TRB ends sooner. At most ``NUMP`` DPs, and at most four, are
-   sent beyond the last acknowledged one.
+2. ERDY(stream, ``seq``, ``NUMP``) selects the stream, with ``NUMP`` packets
+   of credit from ``seq``. If another stream of the endpoint was selected,
+   that stream is deselected first as by NRDY.
+3. The engine sends DPs in order from the fetch position. The first DP of the
+   selection carries the ``seq`` of the ERDY, and each further DP the next
+   number. A DP carries the bytes of one TRB only, 1,024 of them unless the
+   TRB ends sooner. At most ``NUMP`` DPs, and at most four, are sent beyond
+   the last acknowledged one.
 4. ACK(``seq``, ``NUMP``) from the device acknowledges every DP before ``seq``
    and renews the credit from ``seq``. The acknowledged position advances
    by those DPs. When every byte of a TRB is acknowledged, the TRB completes.
@@ -412,24 +429,32 @@ IN endpoints
 ~~~~~~~~~~~~
 
 1. A doorbell sends PRIME(stream).
-2. ERDY(stream) selects the stream. Once the TRB at the stream's position is
-   known to belong to the engine, the engine sends ACK(0, ``NUMP``) with
+2. ERDY(stream, ``seq``) selects the stream, and ``seq`` is the sequence
+   number the engine expects. Once the TRB at the stream's position is known
+   to belong to the engine, the engine sends ACK(``seq``, ``NUMP``) with
    ``NUMP`` the number of free packet buffers of the link (0 to 2), and at
    most 1 while that TRB has 1,024 bytes or fewer left.
 3. The device sends DP(``seq``) with consecutive sequence numbers, at most
    ``NUMP`` of them from the ``seq`` of the last ACK.
-4. A DP with the expected sequence number and without ``rx_error`` is
-   accepted: its payload is written from the fetch position, and the engine
-   sends ACK(``seq``+1, ``NUMP``). A DP with ``rx_error``, or one that finds no
-   free packet buffer, is dropped and answered with ACK(``seq``, retry set).
-   A DP with another sequence number is dropped without an answer.
-5. A DP shorter than 1,024 bytes that leaves bytes of its TRB unwritten
+4. The engine accepts a DP only inside its current grant. The grant is empty
+   when the stream is selected, and each ACK of the selection moves its end
+   to the ACK's ``seq`` plus ``NUMP`` if that is further. A DP is judged
+   against the grant as the engine takes it from the link, so a DP that
+   arrives before the ACK granting it has been sent is outside.
+5. A DP with the expected sequence number, inside the grant, held in a
+   receive buffer and without ``rx_error`` is accepted: its payload is
+   written from the fetch position, and the engine sends ACK(``seq``+1,
+   ``NUMP``). A DP with ``rx_error``, a DP that finds no free packet buffer,
+   and a DP with the expected sequence number outside the grant are dropped
+   and answered with ACK(``seq``, retry set). A DP with another sequence
+   number is dropped without an answer.
+6. A DP shorter than 1,024 bytes that leaves bytes of its TRB unwritten
    ends the TRB with code 13. A TRB whose bytes are all written completes
    with code 1 if ``IOC`` is set. Payload beyond the end of the TRB is
    dropped.
-6. Every accepted DP is acknowledged, the last one of a stream too, before
+7. Every accepted DP is acknowledged, the last one of a stream too, before
    the END that deselects the stream. That last ACK carries ``NUMP`` 0.
-7. NRDY deselects the stream, as for OUT. When the next TRB does not belong
+8. NRDY deselects the stream, as for OUT. When the next TRB does not belong
    to the engine, the engine sends END(stream) and deselects the stream.
 
 ``NUMP`` in an IN ERDY is not used. ``NUMP`` in an ACK with retry counts from
@@ -452,6 +477,17 @@ two ERDYs for streams that map to one cache set  served in arrival order; a way 
                                                  stream selected on a link is never evicted
 NRDY for stream 3, then ERDY for stream 4 of the stream 3 is rewound and its unsent packets freed before
 same endpoint                                    stream 4 is resolved; the link never waits for stream 3
+two ERDYs for one endpoint while its link is     the newer ERDY replaces the older one with its stream,
+busy                                             credit and sequence number
+an OUT DP sent before NRDY reaches the device    the device takes it if its sequence number is the one it
+after the ERDY that selects its stream again     expects; the copy sent again after the rewind then carries
+                                                 a number already taken, and the device drops it
+IN DP under an ACK of an earlier selection,      dropped and answered with ACK(``seq``, retry set) if its
+taken before the new selection's first ACK       sequence number is the expected one, else dropped
+IN DP and the engine's ACK that grants it cross  the DP is inside the grant if the ACK was sent before the
+inside the engine                                engine took the DP from the link
+TP with ``rx_error``, in any state and with any  dropped; no selection, waiting ERDY, credit or position
+ERDY waiting                                     changes
 register write and doorbell                      carried out in the order the register port received them
 two doorbells on one link                        PRIMEs in doorbell order; among links the order is free
 events of different streams                      free

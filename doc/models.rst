@@ -128,8 +128,9 @@ The IN model has the same software, doorbell and ring walker. On ERDY the
 engine asks for data with ACK(``seq``, ``NUMP``) and renews the grant with a
 further ACK whenever it can extend it. The device sends DPs inside the window
 of the last ACK it received and restarts from ``seq`` on a retry. The engine
-accepts a DP with the expected sequence number, drops a DP that fails its CRC
-and answers it with a retry, and sends END when the next TRB does not belong
+accepts a DP with the expected sequence number inside its grant, drops a DP
+that fails its CRC or comes outside the grant and answers it with a retry,
+and sends END when the next TRB does not belong
 to it and every TRB it has found is filled. Sequence numbers are stream
 positions, as in the fix for OUT below. The model checks that every accepted
 DP is the stream's next data and lands in a TRB that belongs to the engine,
@@ -246,7 +247,10 @@ Sequence numbers restart at every selection (OUT)
   tell the copies apart. The fix: a DP's sequence number is its packet count
   in the stream modulo 32, counted from the stream's first DP, and it does not
   restart at a selection. ERDY carries the sequence number that the device
-  expects next, which equals the engine's acknowledged position.
+  expects next, which equals the engine's acknowledged position. The
+  specification states this rule, and the design carries it: the OUT unit
+  numbers its first DP of a selection with the ERDY's sequence number, and the
+  waiting ERDY list keeps that number with the stream.
 
   Testbench case: on an OUT stream, hold ``tx_ready`` low with a DP queued,
   send NRDY and ERDY for the same stream twice, then release the DPs. The
@@ -299,9 +303,13 @@ A grant from an earlier selection (IN)
   DP under the old grant, before the engine has granted anything in the new
   selection. The model catches the DP as accepted outside the grant. In the
   RTL the grant is the reserved receive slots, so such a DP may find no slot,
-  and the specification does not say how the engine answers it. The fix: the engine accepts a DP only inside its current grant.
-  A DP with the expected sequence number outside the grant, or one that
-  finds no free receive slot, is dropped and answered with ACK(``seq``, retry).
+  and the specification does not say how the engine answers it. The fix: the
+  engine accepts a DP only inside its current grant. A DP with the expected
+  sequence number outside the grant, or one that finds no free receive slot,
+  is dropped and answered with ACK(``seq``, retry). The specification states
+  this rule, and the design carries it: the IN unit keeps the end of its
+  grant, empty at a selection, and judges each DP against it as it takes the
+  DP from the link.
 
   Testbench case: on an IN stream, NRDY and ERDY with an ACK still in the
   transmit path, then a DP at once. The engine must answer it with a retry
@@ -316,6 +324,11 @@ What the models leave out
 - A TRB is one DP. Short packets, chained and link TRBs, the cycle bit,
   events and completion codes are left out. TRB ownership is the count of
   posted TRBs.
+- The IN model's engine keeps each stream's packet count itself, so the
+  sequence number of an IN ERDY, and the rule that an IN device sends ERDY
+  only once every DP it sent has its answer, are not modelled. A packet with
+  a CRC error other than an IN DP is not modelled, since the engine drops it
+  without a change of state.
 - The sequence number does not wrap. At most four DPs are beyond the
   acknowledged position and the link is in order, so a stale DP cannot meet
   a number that has wrapped.

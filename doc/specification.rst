@@ -55,8 +55,10 @@ not match. It never reads a ring before the resolver holds the stream's
 context.
 
 The scheduler holds the protocol state of 32 endpoints and the transfer
-state of one OUT and one IN stream on each link. The fabric table decides
-which requester starts the next burst, separately for AR and AW.
+state of one OUT and one IN stream on each link. It keeps no sequence number
+for a stream that is not selected, because every ERDY carries the number of
+the stream's next DP. The fabric table decides which requester starts the
+next burst, separately for AR and AW.
 
 A port engine owns one 4 KB buffer, split into a transmit half and a receive
 half of two 1,024-byte packet slots each. Fabric reads land in the transmit

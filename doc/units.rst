@@ -66,7 +66,7 @@ signal                           width   meaning
 ``rx_packet_header``             96      its three header words
 ``rx_packet_stored``             1       its payload is in ``rx_packet_slot``
 ``rx_packet_slot``               1       receive slot holding the payload
-``rx_packet_error``              1       ``rx_error`` was set with ``eop``
+``rx_packet_error``              1       ``rx_error`` was set with the ``eop`` of a DP
 ``rx_free_slots``                2       receive slots free now (0 to 2)
 ``tx_filled``                    pulse   the slot named by the oldest ``tx_fill`` is full
 ``tx_sent``                      pulse   a DP has left the buffer and its slot is free
@@ -76,8 +76,10 @@ signal                           width   meaning
 ================================ ======= ============================================================
 
 The port engine drops a malformed packet (a TP that is not three words, a DP
-whose length disagrees with its words) and passes only well-formed ones. A
-DP that finds no free receive slot is passed with ``rx_packet_stored`` low.
+whose length disagrees with its words) and a TP that arrives with
+``rx_error``, and passes only well-formed ones. A DP with ``rx_error`` is
+passed with ``rx_packet_error`` high, because the IN unit answers it. A DP
+that finds no free receive slot is passed with ``rx_packet_stored`` low.
 The payload in a slot is packed from byte 0: the engine rotates R beats into
 place on the way in, and rotates slot bytes to the destination alignment on
 the way out, with strobes on the first and last beat.
@@ -134,6 +136,16 @@ While a stream is selected both of its positions live in the link unit,
 which writes the acknowledged position back to the dequeue-state word when
 the stream is deselected. For IN the fetch position always equals the
 acknowledged one, since a DP advances both when it is written.
+
+Sequence numbers are not stored with the stream. The scheduler keeps one
+waiting ERDY per endpoint with its stream, credit and sequence number, and a
+link unit takes the ERDY's sequence number as the number of its acknowledged
+position when it selects the stream. The OUT unit numbers its DPs from there
+and rewinds its next number to the acknowledged one with the fetch position.
+The IN unit keeps the end of its grant beside the expected number. It judges
+each DP against the grant when it takes the DP from the link stage into its
+one-DP holding register, and it answers a refused DP with a retry ACK and
+frees its receive slot.
 
 A lookup that meets a pending way, or a miss that finds no victim, is
 retried by its requester after 8 core cycles (16 for a doorbell prefetch).
