@@ -62,7 +62,7 @@ module receive_collector (
     // decide what the head entry needs
     assign is_payload = (entry_kind == KIND_PAYLOAD) | (entry_kind == KIND_PAYLOAD_LAST);
     assign needs_write = is_payload & stored & ~word[6];
-    assign makes_packet = (entry_kind == KIND_TRANSACTION)
+    assign makes_packet = ((entry_kind == KIND_TRANSACTION) & ~entry_error)
                         | ((entry_kind == KIND_PAYLOAD_LAST) & entry_well_formed);
     assign takes_header = (entry_kind == KIND_TRANSACTION) | (entry_kind == KIND_DATA_HEADER);
     assign output_ready = ~(makes_packet | takes_header) | packet_in_ready;
