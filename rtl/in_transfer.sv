@@ -9,6 +9,7 @@ module in_transfer (
     input  logic            select_valid,
     input  logic [4:0]      select_endpoint,
     input  logic [15:0]     select_stream,
+    input  logic [4:0]      select_seq,
     input  logic [3:0]      select_device_ep,
     input  logic            stop_valid,
     input  logic            doorbell_valid,
@@ -434,6 +435,11 @@ module in_transfer (
 
     always_ff @(posedge clk) begin
         case (main)
+            IDLE: begin
+                if (select_valid) begin
+                    expected_seq <= select_seq;
+                end
+            end
             FAST: begin
                 position_address <= fast_position[43:0];
                 position_offset <= fast_position[60:44];
@@ -441,7 +447,6 @@ module in_transfer (
                 current_address <= fast_address;
                 current_remaining <= fast_remaining;
                 current_ioc <= fast_ioc;
-                expected_seq <= 5'd0;
                 moved <= 1'b0;
                 retry <= 1'b0;
             end

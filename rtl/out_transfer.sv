@@ -10,6 +10,7 @@ module out_transfer (
     input  logic [4:0]      select_endpoint,
     input  logic [15:0]     select_stream,
     input  logic [4:0]      select_nump,
+    input  logic [4:0]      select_seq,
     input  logic [3:0]      select_device_ep,
     input  logic            stop_valid,
     input  logic            doorbell_valid,
@@ -219,6 +220,7 @@ module out_transfer (
     logic           dp_command;
     logic [4:0]     start_seq;
     logic [4:0]     select_nump_held;
+    logic [4:0]     select_seq_held;
 
     assign endpoint = lookup_key[20:16];
     assign stream = lookup_key[15:0];
@@ -271,7 +273,7 @@ module out_transfer (
             start = (main == RUN) && (trb_state == TRB_VALID) && (prepare == 3'd0) && !issuing
                 && slot_available && ({2'b00, credit} > in_flight) && !stop_pending && !rewind_pending && !abort_request && !abort_seen;
         end
-        start_seq = start_fast ? 5'd0 : next_seq;
+        start_seq = start_fast ? select_seq_held : next_seq;
     end
 
     // walk the selection, transfer and deselection steps
@@ -441,6 +443,7 @@ module out_transfer (
             lookup_key <= {select_endpoint, select_stream};
             device_ep <= select_device_ep;
             select_nump_held <= select_nump;
+            select_seq_held <= select_seq;
         end
         if (main == RESULT && result_valid) begin
             loc <= result_loc;
@@ -472,7 +475,7 @@ module out_transfer (
                 ack_address <= fast_position[43:0];
                 ack_offset <= fast_position[60:44];
                 ack_cycle <= fast_position[61];
-                ack_next <= 5'd0;
+                ack_next <= select_seq_held;
                 credit <= (select_nump_held > 5'd4) ? 3'd4 : select_nump_held[2:0];
                 moved <= 1'b0;
                 ack_busy <= 1'b0;
@@ -629,9 +632,7 @@ module out_transfer (
 
     // record each DP as it starts
     always_ff @(posedge clk) begin
-        if (main == FAST && fast_done) begin
-            next_seq <= 5'd0;
-        end else if (main == FLUSH && !leave) begin
+        if (main == FLUSH && !leave) begin
             next_seq <= ack_next;
         end else if (start) begin
             next_seq <= next_seq + 5'd1;
@@ -646,7 +647,7 @@ module out_transfer (
             end
         end
         if (main == FAST && fast_done) begin
-            next_seq <= start ? 5'd1 : 5'd0;
+            next_seq <= select_seq_held + {4'd0, start};
         end
         if (reset) begin
             next_seq <= 5'd0;

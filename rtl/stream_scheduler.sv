@@ -144,6 +144,7 @@ module stream_scheduler #(
     logic [7:0][15:0]       unit_select_stream;
     logic [7:0][4:0]        unit_select_endpoint;
     logic [7:0][4:0]        unit_select_nump;
+    logic [7:0][4:0]        unit_select_seq;
     logic [7:0]             unit_stop;
     logic [7:0]             unit_doorbell;
     logic [7:0]             dispatch_stop;
@@ -167,6 +168,7 @@ module stream_scheduler #(
     logic [4:0]             wait_endpoint;
     logic [15:0]            wait_stream;
     logic [2:0]             wait_nump;
+    logic [4:0]             wait_seq;
     logic [3:0]             stage_taken;
     logic [7:0]             unit_lookup_request;
     logic [7:0][20:0]       unit_lookup_key;
@@ -234,6 +236,7 @@ module stream_scheduler #(
     logic [31:0]            pending;
     logic [31:0][15:0]      pending_stream;
     logic [31:0][2:0]       pending_nump;
+    logic [31:0][4:0]       pending_seq;
     logic [31:0]            pending_set;
     logic [31:0]            pending_clear;
     logic [7:0][31:0]       pending_candidates;
@@ -245,6 +248,7 @@ module stream_scheduler #(
     logic [4:0]             pick_index;
     logic [15:0]            picked_stream;
     logic [2:0]             picked_nump;
+    logic [4:0]             picked_seq;
     logic [3:0]             picked_device_ep;
     logic [7:0][3:0]        unit_select_device_ep;
     logic [3:0][3:0]        stage_device_ep;
@@ -454,6 +458,7 @@ module stream_scheduler #(
         wait_stream = stage_stream[wait_link];
         // keep a credit of at most four, the most DPs a unit sends ahead
         wait_nump = (stage_nump[wait_link] > 5'd4) ? 3'd4 : stage_nump[wait_link][2:0];
+        wait_seq = stage_seq[wait_link];
     end
 
     // compare the stream of an NRDY once, after one link is picked
@@ -491,6 +496,7 @@ module stream_scheduler #(
             if (pending_set[i]) begin
                 pending_stream[i] <= wait_stream;
                 pending_nump[i] <= wait_nump;
+                pending_seq[i] <= wait_seq;
             end
         end
     end
@@ -537,6 +543,7 @@ module stream_scheduler #(
     // start a selection, straight from the packet or from the waiting list
     assign picked_stream = pending_stream[pick_index];
     assign picked_nump = pending_nump[pick_index];
+    assign picked_seq = pending_seq[pick_index];
     assign picked_device_ep = ep_device_ep[pick_index];
 
     for (genvar unit = 0; unit < 8; unit++) begin : g_select
@@ -550,16 +557,19 @@ module stream_scheduler #(
                 unit_select_endpoint[unit] = match_index[unit % 4];
                 unit_select_stream[unit] = rx_packet_header[unit % 4][15:0];
                 unit_select_nump[unit] = rx_packet_header[unit % 4][41:37];
+                unit_select_seq[unit] = rx_packet_header[unit % 4][36:32];
                 unit_select_device_ep[unit] = rx_packet_header[unit % 4][27:24];
             end else if (direct[unit]) begin
                 unit_select_endpoint[unit] = stage_endpoint[unit % 4];
                 unit_select_stream[unit] = stage_stream[unit % 4];
                 unit_select_nump[unit] = stage_nump[unit % 4];
+                unit_select_seq[unit] = stage_seq[unit % 4];
                 unit_select_device_ep[unit] = stage_device_ep[unit % 4];
             end else begin
                 unit_select_endpoint[unit] = pick_index;
                 unit_select_stream[unit] = picked_stream;
                 unit_select_nump[unit] = {2'd0, picked_nump};
+                unit_select_seq[unit] = picked_seq;
                 unit_select_device_ep[unit] = picked_device_ep;
             end
         end
@@ -585,6 +595,7 @@ module stream_scheduler #(
             .select_endpoint    (unit_select_endpoint[link]),
             .select_stream      (unit_select_stream[link]),
             .select_nump        (unit_select_nump[link]),
+            .select_seq         (unit_select_seq[link]),
             .select_device_ep   (unit_select_device_ep[link]),
             .stop_valid         (unit_stop[link]),
             .doorbell_valid     (unit_doorbell[link]),
@@ -669,6 +680,7 @@ module stream_scheduler #(
             .select_valid       (unit_select[link + 4]),
             .select_endpoint    (unit_select_endpoint[link + 4]),
             .select_stream      (unit_select_stream[link + 4]),
+            .select_seq         (unit_select_seq[link + 4]),
             .select_device_ep   (unit_select_device_ep[link + 4]),
             .stop_valid         (unit_stop[link + 4]),
             .doorbell_valid     (unit_doorbell[link + 4]),
