@@ -145,6 +145,8 @@ module in_transfer (
     logic [16:0]    current_remaining;
     logic           current_ioc;
     logic [4:0]     expected_seq;
+    logic [4:0]     grant_end;
+    logic [4:0]     grant_room;
     logic [47:4]    next_trb;
     logic [16:0]    written_left;
 
@@ -175,6 +177,8 @@ module in_transfer (
     logic           next_stored;
     logic           next_slot;
     logic           next_error;
+    logic           next_inside;
+    logic           next_refused;
 
     assign endpoint = lookup_key[20:16];
     assign stream = lookup_key[15:0];
@@ -281,7 +285,7 @@ module in_transfer (
                     if (abort_request || abort_seen) begin
                         main <= LOCATE;
                     end else if (next_valid) begin
-                        if (next_error || !next_stored) begin
+                        if (next_refused) begin
                             main <= GRANT;
                         end else if (next_seq == expected_seq) begin
                             main <= SIZE;
@@ -477,7 +481,7 @@ module in_transfer (
             end
             WAIT_DP: begin
                 if (next_valid) begin
-                    retry <= next_error || !next_stored;
+                    retry <= next_refused;
                 end
             end
             ADVANCE: begin
@@ -545,6 +549,19 @@ module in_transfer (
         end
     end
 
+    // keep the end of the grant, empty at a selection and never moved back
+    assign grant_room = grant_end - expected_seq;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            grant_end <= 5'd0;
+        end else if (main == IDLE && select_valid) begin
+            grant_end <= select_seq;
+        end else if (main == GRANT && cmd_request && cmd_accept && ({3'd0, grant} > grant_room)) begin
+            grant_end <= expected_seq + {3'd0, grant};
+        end
+    end
+
     // hold one more DP, so the link's stage is free for other packets while a
     // DP is written; two receive slots bound the DPs that can arrive
     assign accepting = (main != IDLE) && (main != FINISH) && (main != STOPPED) && (main != INVALID) && (main != SAVE) && (main != FREE);
@@ -565,8 +582,12 @@ module in_transfer (
             next_stored <= dp_stored;
             next_slot <= dp_slot;
             next_error <= dp_error;
+            next_inside <= (dp_seq - expected_seq) < grant_room;
         end
     end
+
+    // refuse a DP that failed its CRC, has no slot, or comes outside the grant
+    assign next_refused = next_error || !next_stored || (!next_inside && next_seq == expected_seq);
 
     assign write_request = (main == CLAIM) && !abort_request && !abort_seen;
     assign rx_write_slot = held_slot;
@@ -583,7 +604,7 @@ module in_transfer (
         rx_release_slot = held_slot;
         if (main == RELEASE) begin
             rx_release_valid = 1'b1;
-        end else if (next_take && next_stored && (next_error || next_seq != expected_seq)) begin
+        end else if (next_take && next_stored && (next_error || !next_inside || next_seq != expected_seq)) begin
             rx_release_valid = 1'b1;
             rx_release_slot = next_slot;
         end else if (main == FREE && release_accept && next_valid && next_stored && !abort_request && !abort_seen) begin
