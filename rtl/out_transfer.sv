@@ -149,6 +149,8 @@ module out_transfer (
     logic           ack_cycle;
     logic           moved;
     logic [4:0]     ack_next;
+    logic [1:0]     ack_slot;
+    logic           ack_step;
     logic [2:0]     credit;
     logic [4:0]     next_seq;
     logic [4:0]     in_flight;
@@ -498,13 +500,13 @@ module out_transfer (
                 end else if (!ack_event || event_accept) begin
                     ack_next <= ack_next + 5'd1;
                     moved <= 1'b1;
-                    ack_cycle <= record_cycle[ack_next[1:0]];
-                    if (record_done[ack_next[1:0]]) begin
-                        ack_address <= record_address[ack_next[1:0]] + 44'd1;
+                    ack_cycle <= record_cycle[ack_slot];
+                    if (record_done[ack_slot]) begin
+                        ack_address <= record_address[ack_slot] + 44'd1;
                         ack_offset <= 17'd0;
                     end else begin
-                        ack_address <= record_address[ack_next[1:0]];
-                        ack_offset <= record_offset[ack_next[1:0]];
+                        ack_address <= record_address[ack_slot];
+                        ack_offset <= record_offset[ack_slot];
                     end
                 end
             end
@@ -517,7 +519,23 @@ module out_transfer (
         && !stop_pending && !rewind_pending && !abort_request && !abort_seen;
 
     assign ack_ready = !ack_busy;
-    assign ack_event = ack_busy && (ack_target != ack_next) && record_done[ack_next[1:0]] && record_ioc[ack_next[1:0]];
+    assign ack_event = ack_busy && (ack_target != ack_next) && record_done[ack_slot] && record_ioc[ack_slot];
+    assign ack_step = ack_busy && (ack_target != ack_next) && (!ack_event || event_accept);
+
+    // copy the low bits of ack_next for the DP record reads
+    // The record reads load these bits with about two hundred gates, so they
+    // come from a copy kept apart in synthesis, and the credit arithmetic on
+    // ack_next stays off that fan-out.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            ack_slot <= 2'd0;
+        end else if (main == FAST && fast_done) begin
+            ack_slot <= select_seq_held[1:0];
+        end else if (ack_step) begin
+            ack_slot <= ack_slot + 2'd1;
+        end
+    end
 
     // keep the fetch position, the current TRB and the next DP's size
     always_ff @(posedge clk) begin
@@ -806,7 +824,7 @@ module out_transfer (
             event_code = 8'd5;
         end else if (ack_event) begin
             event_request = 1'b1;
-            event_trb = {record_address[ack_next[1:0]], 4'h0};
+            event_trb = {record_address[ack_slot], 4'h0};
         end
     end
 
