@@ -9,8 +9,8 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from case_builder import Case, Ring
-from stream_model import (CODE_INVALID, CODE_SHORT, CODE_STOPPED, CODE_SUCCESS, CODE_TRB_ERROR,
-                          normal_trb, other_trb)
+from stream_model import (ACCEPT, CODE_INVALID, CODE_SHORT, CODE_STOPPED, CODE_SUCCESS, CODE_TRB_ERROR, DROP,
+                          RETRY, Engine, normal_trb, other_trb)
 
 failures = []
 
@@ -123,6 +123,49 @@ def main():
     expect(codes(case, endpoint, 7)[-1] == (ring.trbs[1], 3072, CODE_STOPPED), "stopped at TRB 1 with 3,072 left")
     session = case.engine.out_session(0, 7)
     expect(session.ended and session.acked == 7, "the rest follows after the reset")
+
+    # sequence numbers count the stream's DPs across selections and resets of the link
+    print("sequence numbers")
+    case = Case("self_sequence")
+    endpoint = case.endpoint(0, 0, 1, False)
+    ring = case.stream(endpoint, 3, Ring(case))
+    case.add_trbs(ring, [1024] * 40, False)
+    case.engine.run = True
+    session = case.engine.out_session(0, 3, limit=3)
+    expect(session.sequence == 0, "first selection starts at sequence number 0")
+    session = case.engine.out_session(0, 3, retry_at=1, limit=4)
+    expect(session.sequence == 3, "a reselection carries on at the acknowledged DP count")
+    session = case.engine.out_session(0, 3, stall_at=2)
+    expect(session.sequence == 7, "a retry does not advance the sequence number")
+    case.engine.port_reset()
+    session = case.engine.out_session(0, 3, limit=25)
+    expect(session.sequence == 9, "a link reset keeps the sequence number at the acknowledged position")
+    session = case.engine.out_session(0, 3)
+    expect(session.sequence == (9 + 25) % 32 and session.ended, "sequence numbers count modulo 32")
+    case.engine.core_reset()
+    case.engine.add_endpoint(endpoint)
+    expect(case.engine.sequence_number(endpoint, 3) == 0, "a core reset starts every stream again at 0")
+
+    # IN answers: a retry for rx_error and for a DP outside the grant or without a free buffer
+    print("IN answers")
+    expect(Engine.in_answer(5, 5, True, True, False) == ACCEPT, "expected DP inside the grant is accepted")
+    expect(Engine.in_answer(5, 5, False, True, False) == RETRY, "expected DP outside the grant gets a retry")
+    expect(Engine.in_answer(5, 5, True, False, False) == RETRY, "expected DP without a free buffer gets a retry")
+    expect(Engine.in_answer(5, 5, True, True, True) == RETRY, "DP with rx_error gets a retry")
+    expect(Engine.in_answer(4, 5, True, True, False) == DROP, "DP with another sequence number is dropped")
+    expect(not Engine.takes_transaction(True) and Engine.takes_transaction(False),
+           "a transaction packet with rx_error is dropped")
+    case = Case("self_regrant")
+    endpoint = case.endpoint(0, 1, 1, True)
+    ring = case.stream(endpoint, 1, Ring(case))
+    case.add_trbs(ring, [4096], True)
+    case.engine.run = True
+    payloads = [bytes([n]) * 1024 for n in range(4)]
+    accepted, ended = case.engine.in_session(0, 1, payloads, regrant_at=2, error_at=1)
+    buffer = case.memory.word(ring.trbs[0]) & (2 ** 48 - 1)
+    expect(accepted == 4 and ended and case.memory.read(buffer, 4096) == b"".join(payloads),
+           "a DP resent after a retry lands once")
+    expect(case.engine.sequence_number(endpoint, 1) == 4, "IN sequence number after four DPs")
 
     # doorbells
     print("doorbells")

@@ -9,12 +9,18 @@ TRB_LINK = 6
 PACKET_BYTES = 1024
 MAX_AHEAD = 4
 MAX_LINKS = 3
+SEQUENCE_MODULO = 32
 
 CODE_SUCCESS = 1
 CODE_TRB_ERROR = 5
 CODE_SHORT = 13
 CODE_STOPPED = 26
 CODE_INVALID = 34
+
+# answers to an IN DP
+ACCEPT = "accept"
+RETRY = "retry"
+DROP = "drop"
 
 
 class ModelError(Exception):
@@ -118,11 +124,12 @@ class Packet:
 
 
 class Session:
-    def __init__(self, offered, seen, acked, ended):
+    def __init__(self, offered, seen, acked, ended, sequence=0):
         self.offered = offered
         self.seen = seen
         self.acked = acked
         self.ended = ended
+        self.sequence = sequence
 
 
 class Engine:
@@ -136,6 +143,7 @@ class Engine:
         self.primes = [[] for _ in range(4)]
         self.irq_status = 0
         self.positions = {}
+        self.sequences = {}
         self.sent = []
 
     # configuration
@@ -146,7 +154,33 @@ class Engine:
         self.endpoints = {}
         self.run = False
         self.positions = {}
+        self.sequences = {}
         self.irq_status = 0
+
+    # A DP's sequence number is its packet count in the stream, from the stream's first DP, and
+    # does not restart at a selection. ERDY carries the number at the acknowledged position.
+    def sequence_number(self, endpoint, stream):
+        return self.sequences.get((endpoint.index, stream), 0) % SEQUENCE_MODULO
+
+    def advance_sequence(self, endpoint, stream):
+        key = (endpoint.index, stream)
+        self.sequences[key] = self.sequences.get(key, 0) + 1
+
+    @staticmethod
+    def takes_transaction(rx_error):
+        """A transaction packet that arrives with rx_error is dropped with no effect."""
+        return not rx_error
+
+    @staticmethod
+    def in_answer(sequence, expected, inside_grant, buffer_free, rx_error):
+        """The engine's answer to an IN DP of the selected stream."""
+        if rx_error:
+            return RETRY
+        if sequence != expected:
+            return DROP
+        if not inside_grant or not buffer_free:
+            return RETRY
+        return ACCEPT
 
     # stream ID resolution
     def resolve(self, endpoint, stream):
@@ -284,12 +318,14 @@ class Engine:
         retry_at: answer this DP of the session with retry once.
         stall_at: stop acknowledging at this DP of the session.
         Returns the DPs on offer from the acknowledged position, the DPs the device takes in
-        order (with resends), how many it acknowledged, and whether END follows."""
+        order (with resends), how many it acknowledged, whether END follows, and the sequence
+        number that the ERDY carries."""
         endpoint = self.endpoints[index]
+        sequence = self.sequence_number(endpoint, stream)
         position = self.position(endpoint, stream)
         if position is None:
             self.event(endpoint, stream, 0, 0, CODE_INVALID)
-            return Session([], [], 0, True)
+            return Session([], [], 0, True, sequence)
         endpoint.selected = stream
         window = min(credit, MAX_AHEAD)
         if window == 0:
@@ -301,30 +337,34 @@ class Engine:
         while acked < len(packets):
             if stall_at is not None and acked >= stall_at:
                 seen.append(packets[acked])
-                return Session(packets, seen, acked, False)
+                return Session(packets, seen, acked, False, sequence)
             seen.append(packets[acked])
             if retry_at is not None and acked == retry_at and not retried:
                 retried = True
                 continue
             self.acknowledge_out(endpoint, stream, position, packets[acked])
+            self.advance_sequence(endpoint, stream)
             acked += 1
             if limit is not None and acked >= limit:
                 self.deselect(endpoint)
-                return Session(packets, seen, acked, False)
+                return Session(packets, seen, acked, False, sequence)
         # every DP acknowledged and the next TRB not owned: skip bad TRBs for their events
         self.owned_trb(endpoint, stream, position)
         self.deselect(endpoint)
-        return Session(packets, seen, acked, True)
+        return Session(packets, seen, acked, True, sequence)
 
     def deselect(self, endpoint):
         endpoint.selected = None
 
     # IN: the device's DPs land from the acknowledged position
-    def in_session(self, index, stream, payloads, limit=None, error_at=None, hold=False):
+    def in_session(self, index, stream, payloads, limit=None, error_at=None, hold=False, regrant_at=None):
         """The device selects an IN stream and sends its DPs.
 
         payloads: the device's DP payloads for this session, in order.
         limit: NRDY after this many DPs are accepted, or with hold, stop sending and keep the stream selected.
+        error_at: this DP of the session arrives once with rx_error.
+        regrant_at: the device sends this DP of the session under the grant of an earlier
+        selection, before the engine grants it again.
         Returns how many DPs were accepted and whether END follows."""
         endpoint = self.endpoints[index]
         position = self.position(endpoint, stream)
@@ -333,7 +373,11 @@ class Engine:
             return 0, True
         endpoint.selected = stream
         accepted = 0
-        for number, payload in enumerate(payloads):
+        number = 0
+        errored = False
+        regranted = False
+        while number < len(payloads):
+            payload = payloads[number]
             if limit is not None and accepted >= limit:
                 if not hold:
                     self.deselect(endpoint)
@@ -343,6 +387,17 @@ class Engine:
                 raise ModelError(f"IN stream {stream} has no TRB for DP {number}")
             if not 1 <= len(payload) <= PACKET_BYTES:
                 raise ModelError("DP length out of range")
+
+            # answer the DP; the device sends it again after a retry
+            expected = self.sequence_number(endpoint, stream)
+            inside_grant = not (number == regrant_at and not regranted)
+            rx_error = number == error_at and not errored
+            answer = self.in_answer(expected, expected, inside_grant, True, rx_error)
+            regranted = regranted or number == regrant_at
+            errored = errored or rx_error
+            if answer != ACCEPT:
+                continue
+
             length = field(trb, 80, 64) or 65536
             buffer = field(trb, 47, 0)
             room = length - position.offset
@@ -361,7 +416,9 @@ class Engine:
                     self.event(endpoint, stream, position.trb, 0, CODE_SUCCESS)
                 position.trb += 16
                 position.offset = 0
+            self.advance_sequence(endpoint, stream)
             accepted += 1
+            number += 1
         if limit is not None and accepted >= limit:
             if not hold:
                 self.deselect(endpoint)
