@@ -84,7 +84,8 @@
    "+test=flood",
    "+test=stalls +seed=1",
    "+test=stalls +seed=2",
-   "+test=protocol"
+   "+test=protocol",
+   "+test=reselect"
   ]
  },
  "spec": "doc/specification.rst",

@@ -44,13 +44,17 @@ bench-depths: $(BENCH_CELLS)
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-depths: workload failed at STAGING_DEPTH$$failed"; exit 1; fi
 
-# Cases that fail on the current RTL, each with the text of its recorded ERROR line.
-# They stay outside sign-off until the design is fixed, then move into its runs.
-OPEN_CASES ?= reselect
-OPEN_MESSAGE_reselect ?= DP seq_number
+# Cases that fail on the current RTL, each with the text of its recorded ERROR line
+# (OPEN_MESSAGE_name). They stay outside sign-off until the design is fixed, then move
+# into its runs. The list is empty now.
+OPEN_CASES ?=
 OPEN_SECONDS ?= 120
 
 # each open case must still fail with its recorded message, and with no other
+ifeq ($(strip $(OPEN_CASES)),)
+open-cases:
+	@echo "open-cases: the list of open cases is empty, nothing to check"
+else
 open-cases: $(BENCH_CELLS)
 	@echo "open cases: building"
 	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -82,3 +86,4 @@ open-cases: $(BENCH_CELLS)
 	done; \
 	if [ -n "$$changed" ]; then echo "open-cases: update the list for$$changed"; exit 1; fi; \
 	echo "open-cases: every open case fails as recorded"
+endif

@@ -2,8 +2,8 @@
 
 import random
 
-from stream_model import (WINDOW, WINDOW_BYTES, Engine, Endpoint, Memory, ModelError, link_trb,
-                          normal_trb, stream_context)
+from stream_model import (SEQUENCE_MODULO, WINDOW, WINDOW_BYTES, Engine, Endpoint, Memory, ModelError,
+                          link_trb, normal_trb, stream_context)
 
 MAGIC = 0x53454331
 NONE = 0xFFFF
@@ -64,7 +64,15 @@ L_WAIT_CORE_RESET = 0x0B
 L_RATE = 0x0C
 L_ERDY = 0x0D
 L_RAW = 0x0E
+L_TRANSACTION = 0x0F
+L_WAIT_HELD = 0x10
 L_END = 0xFF
+
+# link packet types
+PACKET_DP = 1
+PACKET_ACK = 2
+PACKET_NRDY = 3
+PACKET_ERDY = 4
 
 # memory model knobs
 def READ_LATENCY(fabric_id):
@@ -311,9 +319,14 @@ class Case:
         self.link(link, thread, [(L_WAIT_PRIME << 24) | (endpoint.device_ep << 8) | int(endpoint.direction_in), stream])
 
     def out_transfer(self, thread, endpoint, stream, credit=4, limit=None, retry_at=None, stall_at=None,
-            measure=False, need_stopped=None, ack_delay=0, killed=False, waiting=False):
+            measure=False, need_stopped=None, ack_delay=0, killed=False, waiting=False, errored_at=None):
+        """The device's program for one OUT selection.
+
+        errored_at: after acknowledging this DP of the session, the device sends an ACK that
+        would skip two DPs and an NRDY, both with rx_error."""
         slot = self.slot(endpoint, stream)
         base = slot.position
+        sequence = self.engine.sequence_number(endpoint, stream)
         if killed:
             packets, _ = self.engine.out_packets(endpoint, stream, self.engine.position(endpoint, stream))
             for number, packet in enumerate(packets):
@@ -321,10 +334,16 @@ class Case:
             end_at = NONE
         else:
             session = self.engine.out_session(endpoint.index, stream, credit, limit, retry_at, stall_at)
+            sequence = session.sequence
             for number, packet in enumerate(session.offered):
                 self.add_packet(slot, base + number, packet.payload)
             slot.position = base + session.acked
             end_at = slot.position if session.ended else NONE
+            if errored_at is not None and not errored_at + 3 <= session.acked:
+                raise ModelError("the packets with rx_error go two acknowledged DPs before the last")
+        # the session goes on as modelled only because the engine drops the packets with rx_error
+        if errored_at is not None and self.engine.takes_transaction(True):
+            raise ModelError("packets with rx_error taken")
         options = (int(need_stopped is not None) | (int(measure) << 1) | (int(killed) << 2) | (int(waiting) << 4)
                    | ((need_stopped or 0) << 8))
         self.link(endpoint.link, thread, [
@@ -333,29 +352,43 @@ class Case:
             ((NONE if limit is None else base + limit) << 16) | end_at,
             ((NONE if stall_at is None else base + stall_at) << 16) | (NONE if retry_at is None else base + retry_at),
             options,
-            ack_delay])
+            ack_delay,
+            ((NONE if errored_at is None else base + errored_at) << 16) | sequence])
 
     def in_transfer(self, thread, endpoint, stream, lengths, limit=None, error_at=None, need_stopped=None, killed=False,
-                    hold=False):
+                    hold=False, regrant=False, errored_at=None):
+        """The device's program for one IN selection.
+
+        regrant: the device selects the stream with tx_ready held low, waits until the engine's
+        first ACK is held at the link, sends NRDY and ERDY, then the first DP at once under that
+        ACK's grant, and lets the ACK go.
+        errored_at: after the ACK of this DP of the session, the device sends an NRDY with rx_error."""
         slot = self.slot(endpoint, stream)
         base = slot.position
+        sequence = self.engine.sequence_number(endpoint, stream)
         payloads = [bytes(self.random.getrandbits(8) for _ in range(length)) for length in lengths]
         for number, payload in enumerate(payloads):
             self.add_packet(slot, base + number, payload)
         if killed:
             end_at = NONE
         else:
-            accepted, ended = self.engine.in_session(endpoint.index, stream, payloads, limit, error_at, hold)
+            accepted, ended = self.engine.in_session(endpoint.index, stream, payloads, limit, error_at, hold,
+                                                     0 if regrant else None)
             slot.position = base + accepted
             end_at = slot.position if ended else NONE
-        options = (int(need_stopped is not None) | (int(killed) << 2) | (int(hold) << 3)
+            if errored_at is not None and not errored_at + 1 < accepted:
+                raise ModelError("the NRDY with rx_error goes between two accepted DPs")
+        if errored_at is not None and self.engine.takes_transaction(True):
+            raise ModelError("packets with rx_error taken")
+        options = (int(need_stopped is not None) | (int(killed) << 2) | (int(hold) << 3) | (int(regrant) << 5)
                    | ((need_stopped or 0) << 8))
         self.link(endpoint.link, thread, [
             (L_IN << 24) | slot.number,
             (endpoint.device_ep << 24) | stream,
             ((NONE if limit is None else base + limit) << 16) | end_at,
             NONE if error_at is None else base + error_at,
-            options])
+            options,
+            ((NONE if errored_at is None else base + errored_at) << 16) | sequence])
 
     def link_delay(self, link, thread, port_cycles):
         self.link(link, thread, [(L_DELAY << 24) | port_cycles])
@@ -372,8 +405,27 @@ class Case:
     def link_stall(self, link, percent):
         self.link(link, 0, [(L_TX_STALL << 24) | percent])
 
-    def link_erdy(self, link, thread, device_ep, direction_in, stream):
-        self.link(link, thread, [(L_ERDY << 24) | int(direction_in), (device_ep << 24) | stream])
+    def link_erdy(self, link, thread, device_ep, direction_in, stream, sequence=0, credit=1):
+        self.link(link, thread, [(L_ERDY << 24) | int(direction_in), (device_ep << 24) | stream,
+                                 (credit << 8) | sequence])
+
+    def link_transaction(self, link, thread, packet_type, endpoint, stream, sequence=0, credit=0, retry=False,
+                         rx_error=False):
+        """A transaction packet from the device outside a transfer program, optionally with rx_error.
+
+        The caller's transfers account for the effect of a packet that the engine takes."""
+        if packet_type not in (PACKET_ACK, PACKET_NRDY, PACKET_ERDY):
+            raise ModelError(f"a device sends no transaction packet of type {packet_type}")
+        if sequence >= SEQUENCE_MODULO:
+            raise ModelError("sequence numbers are five bits")
+        header0 = (packet_type << 28) | (endpoint.device_ep << 24) | (int(endpoint.direction_in) << 23) | stream
+        header1 = (int(retry) << 10) | (credit << 5) | sequence
+        self.link(link, thread, [(L_TRANSACTION << 24) | int(rx_error), header0, header1])
+
+    def link_wait_held(self, link, thread, packet_type, endpoint, stream):
+        """Wait until the engine holds a packet of this type and stream at the link, not taken."""
+        self.link(link, thread, [(L_WAIT_HELD << 24) | packet_type,
+                                 (endpoint.device_ep << 24) | (int(endpoint.direction_in) << 23) | stream])
 
     def link_raw(self, link, thread, kind, packet_type, device_ep, direction_in, stream):
         """A packet that the engine drops, by layout or because no enabled endpoint matches."""

@@ -11,9 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from case_builder import (AR_TABLE_HI, AR_TABLE_LO, AW_TABLE_HI, AW_TABLE_LO, CONTROL, DOORBELL,
                           ENDPOINT_BASE, ERROR_HIGH, ERROR_LOW, EVENT_DEQUEUE, EVENT_ENQUEUE,
                           H_CHECK_EVENTS, H_CORE_RESET, H_PORT_RESET, H_REG_RESET, H_WAIT_EVENTS,
-                          H_WAIT_LINKS, ID, INTERLEAVE, IRQ_ENABLE, IRQ_STATUS, L_ERDY, L_QUIET,
-                          L_WAIT_CORE_RESET, L_WAIT_PORT_RESET, READ_LATENCY, REORDER, STALL_AR, STALL_AW,
-                          STALL_W, STATUS, WRITE_LATENCY, Case, Ring)
+                          H_WAIT_LINKS, ID, INTERLEAVE, IRQ_ENABLE, IRQ_STATUS, L_WAIT_CORE_RESET,
+                          L_WAIT_PORT_RESET, PACKET_DP, PACKET_ERDY, PACKET_NRDY, READ_LATENCY, REORDER,
+                          STALL_AR, STALL_AW, STALL_W, STATUS, WRITE_LATENCY, Case, Ring)
 from stream_model import WINDOW, Endpoint, link_trb, normal_trb, other_trb, stream_context
 
 BLOCK_ID = 0x58534501
@@ -24,10 +24,6 @@ SPARE_CONFIG = 0x00090532
 # context fill latencies of the ERDY rounds after a fill
 FILL_LATENCY = 2
 FILL_ROUNDS = 16
-
-# link packet types
-PACKET_DP = 1
-PACKET_ERDY = 4
 
 
 def reset_values(case):
@@ -202,7 +198,8 @@ def reset_core():
     case.engine.core_reset()
     for link in (0, 1):
         case.link(link, 0, [L_WAIT_CORE_RESET << 24])
-    case.link(0, 0, [(L_ERDY << 24) | 0, (1 << 24) | 1, (L_QUIET << 24) | 400])
+    case.link_erdy(0, 0, 1, False, 1)
+    case.link_quiet(0, 0, 400)
     reset_values(case)
     case.read(spare, 0)
 
@@ -856,6 +853,29 @@ def protocol():
     case.wait(done)
     case.wait_events()
 
+    # Transaction packets with rx_error are dropped with no effect: ERDYs for primed streams
+    # get no answer, and an ACK past the next DPs and an NRDY during a transfer change nothing.
+    case.name_scenario("rx_error TPs")
+    sender = case.endpoint(16, 2, 10, False)
+    receiver = case.endpoint(17, 2, 10, True)
+    case.add_trbs(case.stream(sender, 1, Ring(case)), [4096, 2048], False)
+    case.add_trbs(case.stream(receiver, 1, Ring(case)), [4096, 4096], True)
+    case.doorbell(sender.index, 1)
+    case.doorbell(receiver.index, 1)
+    case.wait_prime(2, 0, sender, 1)
+    case.wait_prime(2, 0, receiver, 1)
+    case.link_transaction(2, 0, PACKET_ERDY, sender, 1, case.engine.sequence_number(sender, 1), credit=4,
+                          rx_error=True)
+    case.link_transaction(2, 0, PACKET_ERDY, receiver, 1, case.engine.sequence_number(receiver, 1), credit=1,
+                          rx_error=True)
+    case.link_quiet(2, 0, 600)
+    case.out_transfer(0, sender, 1, errored_at=1)
+    case.in_transfer(0, receiver, 1, [1024] * 8, errored_at=2)
+    done = case.flag()
+    case.link_signal(2, 0, done)
+    case.wait(done)
+    case.wait_events()
+
     case.host.append(H_WAIT_LINKS << 24)
     case.check_memory()
     return case
@@ -940,22 +960,61 @@ def ring_corners(case, faulty_device_ep):
 
 
 def reselect():
-    case = Case("reselect", watchdog=40000)
+    case = Case("reselect", watchdog=80000)
     latencies(case, 20, 20)
     case.event_ring(64)
     case.run()
-
-    # the link 1 OUT NRDY scenario of the protocol case, reselected after 100 port cycles
-    case.name_scenario("OUT reselect")
     resend = case.endpoint(10, 1, 3, False)
-    case.add_trbs(case.stream(resend, 7, Ring(case)), [2048] * 4, False)
-    case.doorbell(resend.index, 7)
-    case.wait_prime(1, 0, resend, 7)
-    case.out_transfer(0, resend, 7, limit=3)
-    # Reselect while a DP filled ahead can still be on the wire. It then arrives after
-    # the ERDY and is taken for the new selection, because sequence numbers restart at 0.
+    receiver = case.endpoint(11, 1, 4, True)
+
+    # The link 1 OUT NRDY scenario of the protocol case, reselected 400, 100 and 0 port cycles
+    # after the NRDY. At the shorter delays a DP of the earlier selection can still be on the
+    # wire after the new ERDY, and the device then takes it by its sequence number.
+    for delay, stream in ((400, 7), (100, 8), (0, 9)):
+        case.name_scenario(f"OUT reselect {delay}")
+        case.add_trbs(case.stream(resend, stream, Ring(case)), [2048] * 4, False)
+        case.doorbell(resend.index, stream)
+        case.wait_prime(1, 0, resend, stream)
+        case.out_transfer(0, resend, stream, limit=3)
+        if delay:
+            case.link_delay(1, 0, delay)
+        case.out_transfer(0, resend, stream, retry_at=1)
+        done = case.flag()
+        case.link_signal(1, 0, done)
+        case.wait(done)
+
+    # A DP held at the link with tx_ready low while the device deselects and reselects the stream
+    # twice, then lets the DPs go. It must see every TRB's data exactly once.
+    case.name_scenario("OUT reselect held")
+    stream = 10
+    case.add_trbs(case.stream(resend, stream, Ring(case)), [2048] * 3, False)
+    case.doorbell(resend.index, stream)
+    case.wait_prime(1, 0, resend, stream)
+    case.out_transfer(0, resend, stream, limit=2)
+    case.link_delay(1, 0, 400)
+    case.link_stall(1, 100)
+    sequence = case.engine.sequence_number(resend, stream)
+    case.link_erdy(1, 0, resend.device_ep, False, stream, sequence, credit=4)
+    case.link_wait_held(1, 0, PACKET_DP, resend, stream)
+    for _ in range(2):
+        case.link_transaction(1, 0, PACKET_NRDY, resend, stream)
+        case.link_erdy(1, 0, resend.device_ep, False, stream, sequence, credit=4)
     case.link_delay(1, 0, 100)
-    case.out_transfer(0, resend, 7, retry_at=1)
+    case.link_stall(1, 0)
+    case.out_transfer(0, resend, stream, credit=4, waiting=True)
+    done = case.flag()
+    case.link_signal(1, 0, done)
+    case.wait(done)
+
+    # An IN reselection with the engine's ACK held at the link, and a DP sent at once under that
+    # earlier grant. The engine answers it with a retry unless it has granted it again in the
+    # new selection.
+    case.name_scenario("IN earlier grant")
+    case.add_trbs(case.stream(receiver, 3, Ring(case)), [4096] * 3, True)
+    case.doorbell(receiver.index, 3)
+    case.wait_prime(1, 0, receiver, 3)
+    case.in_transfer(0, receiver, 3, [1024] * 3, limit=3)
+    case.in_transfer(0, receiver, 3, [1024] * 9, regrant=True)
     done = case.flag()
     case.link_signal(1, 0, done)
     case.wait(done)

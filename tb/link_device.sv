@@ -65,7 +65,14 @@ module link_device #(
   localparam int OP_RATE = 'h0C;
   localparam int OP_ERDY = 'h0D;
   localparam int OP_RAW = 'h0E;
+  localparam int OP_TRANSACTION = 'h0F;
+  localparam int OP_WAIT_HELD = 'h10;
   localparam int OP_END = 'hFF;
+
+  // DPs the engine may still send from an earlier selection, and may send again after a reselection
+  localparam int MAX_AHEAD = 4;
+  localparam int STALE_LIMIT = 2;
+  localparam int NONE = 'hFFFF;
 
   localparam int TIMEOUT = 20000;
   localparam int PRIME_TIMEOUT = 60000;
@@ -334,13 +341,19 @@ module link_device #(
   // packets to the engine
   task automatic send_transaction(input int kind, input int endpoint, input int direction, input int stream,
                                   input int seq_number, input int credit, input logic retry,
-                                  input logic measure);
+                                  input logic measure, input logic bad_crc = 0);
     logic [31:0] header [0:2];
     header[0] = {4'(kind), 4'(endpoint), 1'(direction), 7'd0, 16'(stream)};
     header[1] = {5'd0, 11'd0, 5'd0, retry, 5'(credit), 5'(seq_number)};
     header[2] = 0;
-    for (int i = 0; i < 3; i++)
-      send_queue.push_back({1'b0, measure, 2'd0, i == 0, i == 2, header[i]});
+    send_header(header[0], header[1], measure, bad_crc);
+  endtask
+
+  task automatic send_header(input logic [31:0] header0, input logic [31:0] header1, input logic measure,
+                             input logic bad_crc);
+    send_queue.push_back({1'b0, measure, 2'd0, 1'b1, 1'b0, header0});
+    send_queue.push_back({1'b0, measure, 2'd0, 1'b0, 1'b0, header1});
+    send_queue.push_back({bad_crc, measure, 2'd0, 1'b0, 1'b1, 32'd0});
   endtask
 
   task automatic send_data(input int endpoint, input int stream, input int seq_number, input int packet,
@@ -439,23 +452,72 @@ module link_device #(
     end
   endtask
 
+  // wait until the engine holds a packet at the link with its first word not taken
+  task automatic wait_held(input logic [31:0] header0);
+    int unsigned waited;
+    waited = 0;
+    while (!(tx_valid && tx_sop && !tx_ready && tx_data[31:23] == header0[31:23]
+             && tx_data[15:0] == header0[15:0])) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > TIMEOUT) begin
+        fail($sformatf("timed out waiting for the engine to hold packet %h at the link", header0));
+        return;
+      end
+    end
+    $display("link%0d engine holds packet %h at the link", LINK, header0);
+  endtask
+
+  // the case's sequence number must be the device's own count of the stream's acknowledged DPs
+  task automatic check_sequence(input int unsigned stream, input int unsigned base, input int unsigned first_seq);
+    if (first_seq != base % 32)
+      fail($sformatf("case gives stream %0d sequence number %0d at packet %0d", stream, first_seq, base));
+  endtask
+
+  // payload of a received DP against a packet of the case
+  task automatic check_payload(input int unsigned stream, input int unsigned slot, input int unsigned packet,
+                               input int unsigned slot_index, input logic [31:0] header1);
+    int unsigned length, offset, mismatches;
+    length = program_words[packet_table() + 2 * (slot_first(slot) + packet)];
+    offset = program_words[packet_table() + 2 * (slot_first(slot) + packet) + 1];
+    if (header1[26:16] != length) begin
+      fail($sformatf("stream %0d packet %0d length %0d, expected %0d", stream, packet, header1[26:16], length));
+      return;
+    end
+    mismatches = 0;
+    for (int i = 0; i < length; i++)
+      if (inbox_payload[0][slot_index][i / 4][8 * (i % 4) +: 8] != payload_bytes[offset + i]) begin
+        if (mismatches < 4)
+          fail($sformatf("stream %0d packet %0d byte %0d is %h, expected %h", stream, packet, i,
+                         inbox_payload[0][slot_index][i / 4][8 * (i % 4) +: 8], payload_bytes[offset + i]));
+        mismatches++;
+      end
+  endtask
+
   // OUT endpoint: select, take DPs, acknowledge
+  // Sequence numbers are the stream's packet counts modulo 32. After the device has deselected
+  // the stream, a DP of that earlier selection can still arrive after the new ERDY, and the
+  // engine then sends the DPs from the acknowledged position again, so up to STALE_LIMIT DPs
+  // ahead of the expected one and repeats of the DPs taken in this selection are dropped.
   task automatic run_out(input int unsigned slot, input int unsigned endpoint, input int unsigned credit,
                          input int unsigned stream, input int unsigned limit, input int unsigned end_at,
                          input int unsigned retry_at, input int unsigned stall_at, input int unsigned options,
-                         input int unsigned ack_delay);
-    int unsigned base, expect_seq, acked_seq, packet, length, offset, slot_index, kind, seq_number;
-    int unsigned window;
-    logic retry_pending, retry_done, got;
+                         input int unsigned ack_delay, input int unsigned errored_at, input int unsigned first_seq);
+    int unsigned base, expect_seq, acked_seq, packet, slot_index, kind, seq_number, expected;
+    int unsigned window, behind, ahead, stale_left;
+    logic retry_pending, retry_done, reselected, got;
     logic [31:0] header [0:2];
+    reselected = (deselected_stream[0] == stream);
     // a stream selected by an earlier ERDY may have its first DPs waiting already
     if (!options[4]) drop_stale(0, stream);
     base = acked_packet[slot];
+    check_sequence(stream, base, first_seq);
     expect_seq = 0;
     acked_seq = 0;
     retry_pending = 0;
     retry_done = 0;
-    window = (credit < 4) ? credit : 4;
+    stale_left = reselected ? STALE_LIMIT : 0;
+    window = (credit < MAX_AHEAD) ? credit : MAX_AHEAD;
     need_stopped = options[0] ? options[15:8] : 0;
     abortable = options[2];
     if (options[4]) begin
@@ -463,7 +525,7 @@ module link_device #(
                credit);
     end else begin
       $display("link%0d OUT ERDY ep %0d stream %0d credit %0d from packet %0d", LINK, endpoint, stream, credit, base);
-      send_transaction(ERDY, endpoint, 0, stream, 0, credit, 0, options[1]);
+      send_transaction(ERDY, endpoint, 0, stream, base % 32, credit, 0, options[1]);
     end
     forever begin
       wait_packet(0, $sformatf("a DP or END of OUT stream %0d", stream), got);
@@ -495,34 +557,33 @@ module link_device #(
         fail($sformatf("packet type %0d on an OUT endpoint", kind));
         continue;
       end
-      if (retry_pending && seq_number != expect_seq % 32) continue;
+      expected = (base + expect_seq) % 32;
+      if (retry_pending && seq_number != expected) continue;
       retry_pending = 0;
-      if (seq_number != expect_seq % 32) begin
-        fail($sformatf("stream %0d DP seq_number %0d, expected %0d", stream, seq_number, expect_seq % 32));
+      if (seq_number != expected) begin
+        behind = (expected - seq_number) % 32;
+        ahead = (seq_number - expected) % 32;
+        if (reselected && behind >= 1 && behind <= MAX_AHEAD && behind <= expect_seq) begin
+          $display("link%0d drops a repeat of stream %0d packet %0d", LINK, stream, base + expect_seq - behind);
+          check_payload(stream, slot, base + expect_seq - behind, slot_index, header[1]);
+        end else if (stale_left > 0 && ahead >= 1 && ahead < MAX_AHEAD) begin
+          $display("link%0d drops stream %0d DP seq_number %0d of the earlier selection, expected %0d", LINK,
+                   stream, seq_number, expected);
+          stale_left--;
+        end else begin
+          fail($sformatf("stream %0d DP seq_number %0d, expected %0d", stream, seq_number, expected));
+        end
         continue;
       end
       if (expect_seq >= acked_seq + window)
-        fail($sformatf("stream %0d DP %0d beyond the credit of %0d from %0d", stream, expect_seq, window, acked_seq));
+        fail($sformatf("stream %0d DP %0d beyond the credit of %0d from %0d", stream, base + expect_seq, window,
+                       base + acked_seq));
       packet = base + expect_seq;
       if (packet >= slot_packets(slot)) begin
         fail($sformatf("stream %0d DP beyond its data (packet %0d)", stream, packet));
         continue;
       end
-      length = program_words[packet_table() + 2 * (slot_first(slot) + packet)];
-      offset = program_words[packet_table() + 2 * (slot_first(slot) + packet) + 1];
-      if (header[1][26:16] != length)
-        fail($sformatf("stream %0d packet %0d length %0d, expected %0d", stream, packet, header[1][26:16], length));
-      else begin
-        int unsigned mismatches;
-        mismatches = 0;
-        for (int i = 0; i < length; i++)
-          if (inbox_payload[0][slot_index][i / 4][8 * (i % 4) +: 8] != payload_bytes[offset + i]) begin
-            if (mismatches < 4)
-              fail($sformatf("stream %0d packet %0d byte %0d is %h, expected %h", stream, packet, i,
-                             inbox_payload[0][slot_index][i / 4][8 * (i % 4) +: 8], payload_bytes[offset + i]));
-            mismatches++;
-          end
-      end
+      check_payload(stream, slot, packet, slot_index, header[1]);
       expect_seq++;
       if (packet == retry_at && !retry_done) begin
         retry_done = 1;
@@ -531,7 +592,7 @@ module link_device #(
         acked_seq = expect_seq;
         acked_packet[slot] = base + acked_seq;
         $display("link%0d asks stream %0d to retry from packet %0d", LINK, stream, packet);
-        send_transaction(ACK, endpoint, 0, stream, expect_seq % 32, credit, 1, 0);
+        send_transaction(ACK, endpoint, 0, stream, (base + expect_seq) % 32, credit, 1, 0);
         continue;
       end
       if (packet >= stall_at) begin
@@ -541,7 +602,14 @@ module link_device #(
       if (ack_delay != 0) port_cycles(ack_delay);
       acked_seq = expect_seq;
       acked_packet[slot] = base + acked_seq;
-      send_transaction(ACK, endpoint, 0, stream, expect_seq % 32, credit, 0, 0);
+      send_transaction(ACK, endpoint, 0, stream, (base + expect_seq) % 32, credit, 0, 0);
+      if (packet == errored_at) begin
+        // both would stop or skip the stream if the engine took them
+        $display("link%0d sends an ACK past packet %0d and an NRDY of stream %0d, both with rx_error", LINK,
+                 packet + 2, stream);
+        send_transaction(ACK, endpoint, 0, stream, (base + expect_seq + 2) % 32, credit, 0, 0, 1);
+        send_transaction(NRDY, endpoint, 0, stream, 0, 0, 0, 0, 1);
+      end
       if (acked_packet[slot] >= limit) begin
         $display("link%0d NRDY stream %0d after packet %0d", LINK, stream, packet);
         send_transaction(NRDY, endpoint, 0, stream, 0, 0, 0, 0);
@@ -554,21 +622,31 @@ module link_device #(
   // IN endpoint: select, send DPs on the engine's credit
   task automatic run_in(input int unsigned slot, input int unsigned endpoint, input int unsigned stream,
                         input int unsigned limit, input int unsigned end_at, input int unsigned error_at,
-                        input int unsigned options);
+                        input int unsigned options, input int unsigned errored_at, input int unsigned first_seq);
     int unsigned base, next_seq, acked_seq, window_end, last, slot_index, kind, seq_number, credit;
+    // reselection: 0 none, 1 the ACK held at the link comes next, 2 waiting for a new grant, 3 granted again
+    int unsigned regrant_state;
     logic error_done, got;
     logic [31:0] header [0:2];
     drop_stale(1, stream);
     base = acked_packet[slot];
+    check_sequence(stream, base, first_seq);
     last = (limit < end_at) ? limit : end_at;
     need_stopped = options[0] ? options[15:8] : 0;
     abortable = options[2];
     error_done = 0;
-    $display("link%0d IN ERDY ep %0d stream %0d from packet %0d", LINK, endpoint, stream, base);
-    send_transaction(ERDY, endpoint, 1, stream, 0, (last - base > 31) ? 31 : last - base, 0, options[1]);
+    regrant_state = 0;
     next_seq = 0;
     acked_seq = 0;
     window_end = 0;
+    $display("link%0d IN ERDY ep %0d stream %0d from packet %0d", LINK, endpoint, stream, base);
+    if (options[5]) begin
+      reselect_in(slot, endpoint, stream, base, (last - base > 31) ? 31 : last - base);
+      next_seq = 1;
+      regrant_state = 1;
+    end else begin
+      send_transaction(ERDY, endpoint, 1, stream, base % 32, (last - base > 31) ? 31 : last - base, 0, options[1]);
+    end
     forever begin
       while (next_seq < window_end && base + next_seq < last) begin
         logic bad;
@@ -577,7 +655,7 @@ module link_device #(
           error_done = 1;
           $display("link%0d sends stream %0d packet %0d with a CRC error", LINK, stream, base + next_seq);
         end
-        send_data(endpoint, stream, next_seq % 32, slot_first(slot) + base + next_seq, bad);
+        send_data(endpoint, stream, (base + next_seq) % 32, slot_first(slot) + base + next_seq, bad);
         next_seq++;
       end
       wait_packet(1, $sformatf("an ACK or END of IN stream %0d", stream), got);
@@ -596,6 +674,16 @@ module link_device #(
         fail($sformatf("packet %h %h for another endpoint or stream during stream %0d", header[0], header[1], stream));
         continue;
       end
+      if (regrant_state == 1) begin
+        regrant_state = 2;
+        if (kind != ACK || header[1][10] || seq_number != base % 32) begin
+          fail($sformatf("IN stream %0d: packet %h %h where the ACK held at the link was expected", stream,
+                         header[0], header[1]));
+        end else begin
+          window_end = credit;
+          continue;
+        end
+      end
       if (kind == END) begin
         // the order of the last ACK and END is free: collect ACKs still owed for DPs sent
         if (base + next_seq == end_at && acked_seq < next_seq) begin
@@ -609,7 +697,7 @@ module link_device #(
               for (int i = 0; i < 3; i++) late[i] = inbox_header[1][inbox_head[1] % 64][i];
               inbox_head[1]++;
               if (late[0][31:28] == ACK && late[0][15:0] == stream && !late[1][10]
-                  && late[1][4:0] == (acked_seq + 1) % 32)
+                  && late[1][4:0] == (base + acked_seq + 1) % 32)
                 acked_seq++;
               else
                 fail($sformatf("packet %h %h after END of IN stream %0d", late[0], late[1], stream));
@@ -631,28 +719,48 @@ module link_device #(
       end
       if (credit > 2) fail($sformatf("IN stream %0d ACK grants %0d packets, more than two buffers", stream, credit));
       if (header[1][10]) begin
-        if (seq_number != acked_seq % 32)
-          fail($sformatf("retry ACK of IN stream %0d for seq_number %0d, expected %0d", stream, seq_number, acked_seq % 32));
+        if (seq_number != (base + acked_seq) % 32)
+          fail($sformatf("retry ACK of IN stream %0d for seq_number %0d, expected %0d", stream, seq_number,
+                         (base + acked_seq) % 32));
+        if (regrant_state == 2) begin
+          $display("link%0d IN stream %0d packet %0d answered with a retry after the reselection", LINK, stream,
+                   base + acked_seq);
+          if (credit != 0) regrant_state = 3;
+        end
         next_seq = acked_seq;
         window_end = acked_seq + credit;
         continue;
       end
       if (window_end == 0 && acked_seq == 0 && next_seq == 0) begin
-        if (seq_number != 0) fail($sformatf("first ACK of IN stream %0d has seq_number %0d", stream, seq_number));
+        if (seq_number != base % 32)
+          fail($sformatf("first ACK of IN stream %0d has seq_number %0d, expected %0d", stream, seq_number, base % 32));
         window_end = credit;
         continue;
       end
-      if (seq_number == acked_seq % 32) begin
+      if (seq_number == (base + acked_seq) % 32) begin
+        if (regrant_state == 2 && credit != 0) begin
+          $display("link%0d IN stream %0d granted again from packet %0d", LINK, stream, base + acked_seq);
+          regrant_state = 3;
+        end
         window_end = acked_seq + credit;
         continue;
       end
-      if (seq_number != (acked_seq + 1) % 32 || acked_seq + 1 > next_seq) begin
-        fail($sformatf("IN stream %0d ACK seq_number %0d after %0d accepted, %0d sent", stream, seq_number, acked_seq, next_seq));
+      if (seq_number != (base + acked_seq + 1) % 32 || acked_seq + 1 > next_seq) begin
+        fail($sformatf("IN stream %0d ACK seq_number %0d after %0d accepted, %0d sent", stream, seq_number,
+                       base + acked_seq, base + next_seq));
         continue;
       end
+      if (regrant_state == 2)
+        fail($sformatf("IN stream %0d packet %0d accepted before the engine granted it after the reselection",
+                       stream, base + acked_seq));
       acked_seq++;
       acked_packet[slot] = base + acked_seq;
       window_end = acked_seq + credit;
+      if (base + acked_seq - 1 == errored_at) begin
+        // the engine would deselect the stream, and the DPs after it would find no selection
+        $display("link%0d sends an NRDY of IN stream %0d with rx_error", LINK, stream);
+        send_transaction(NRDY, endpoint, 1, stream, 0, 0, 0, 0, 1);
+      end
       if (base + acked_seq >= limit && options[3]) begin
         $display("link%0d holds IN stream %0d after packet %0d", LINK, stream, base + acked_seq - 1);
         acked_packet[slot] = base + acked_seq;
@@ -667,6 +775,31 @@ module link_device #(
         return;
       end
     end
+  endtask
+
+  // Select the stream with tx_ready held low and wait until the engine's first ACK is held at
+  // the link. Then NRDY, ERDY and the first DP at once, under that ACK's grant, which the device
+  // cannot tell from one of the new selection. tx_ready rises once the engine has taken the ERDY
+  // and the DP's header, so the engine judges the DP with the earlier ACK still in its transmit path.
+  task automatic reselect_in(input int unsigned slot, input int unsigned endpoint, input int unsigned stream,
+                             input int unsigned packet, input int unsigned credit);
+    int unsigned waited, payload_words;
+    stall_percent = 100;
+    port_cycles(2);
+    send_transaction(ERDY, endpoint, 1, stream, packet % 32, credit, 0, 0);
+    wait_held({4'(ACK), 4'(endpoint), 1'b1, 7'd0, 16'(stream)});
+    $display("link%0d reselects IN stream %0d and sends packet %0d at once", LINK, stream, packet);
+    send_transaction(NRDY, endpoint, 1, stream, 0, 0, 0, 0);
+    send_transaction(ERDY, endpoint, 1, stream, packet % 32, credit, 0, 0);
+    send_data(endpoint, stream, packet % 32, slot_first(slot) + packet, 0);
+    payload_words = (program_words[packet_table() + 2 * (slot_first(slot) + packet)] + 3) / 4;
+    waited = 0;
+    while (send_queue.size() > payload_words && waited < TIMEOUT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (send_queue.size() > payload_words) fail("the engine did not take the ERDY and the DP header");
+    stall_percent = 0;
   endtask
 
   // wait for a PRIME, in order among the PRIMEs of its endpoint
@@ -717,14 +850,15 @@ module link_device #(
         OP_OUT: begin
           run_out(argument, program_words[pc + 1][31:24], program_words[pc + 1][23:16], program_words[pc + 1][15:0],
                   program_words[pc + 2][31:16], program_words[pc + 2][15:0], program_words[pc + 3][15:0],
-                  program_words[pc + 3][31:16], program_words[pc + 4], program_words[pc + 5]);
-          pc += 6;
+                  program_words[pc + 3][31:16], program_words[pc + 4], program_words[pc + 5],
+                  program_words[pc + 6][31:16], program_words[pc + 6][15:0]);
+          pc += 7;
         end
         OP_IN: begin
           run_in(argument, program_words[pc + 1][31:24], program_words[pc + 1][15:0],
                  program_words[pc + 2][31:16], program_words[pc + 2][15:0], program_words[pc + 3][15:0],
-                 program_words[pc + 4]);
-          pc += 5;
+                 program_words[pc + 4], program_words[pc + 5][31:16], program_words[pc + 5][15:0]);
+          pc += 6;
         end
         OP_DELAY: begin
           port_cycles(argument);
@@ -779,13 +913,27 @@ module link_device #(
           pc += 1;
         end
         OP_ERDY: begin
-          $display("link%0d ERDY ep %0d dir %0d stream %0d", LINK, program_words[pc + 1][31:24], argument[0],
-                   program_words[pc + 1][15:0]);
-          send_transaction(ERDY, program_words[pc + 1][31:24], argument[0], program_words[pc + 1][15:0], 0, 1, 0, 0);
-          pc += 2;
+          $display("link%0d ERDY ep %0d dir %0d stream %0d seq_number %0d credit %0d", LINK,
+                   program_words[pc + 1][31:24], argument[0], program_words[pc + 1][15:0],
+                   program_words[pc + 2][7:0], program_words[pc + 2][15:8]);
+          send_transaction(ERDY, program_words[pc + 1][31:24], argument[0], program_words[pc + 1][15:0],
+                           program_words[pc + 2][7:0], program_words[pc + 2][15:8], 0, 0);
+          pc += 3;
         end
         OP_RAW: begin
           send_raw(argument, program_words[pc + 1]);
+          pc += 2;
+        end
+        OP_TRANSACTION: begin
+          $display("link%0d sends transaction packet %h %h%s", LINK, program_words[pc + 1], program_words[pc + 2],
+                   argument[0] ? " with rx_error" : "");
+          send_header(program_words[pc + 1], program_words[pc + 2], 0, argument[0]);
+          if (program_words[pc + 1][31:28] == NRDY && !argument[0])
+            deselected_stream[program_words[pc + 1][23]] = program_words[pc + 1][15:0];
+          pc += 3;
+        end
+        OP_WAIT_HELD: begin
+          wait_held({4'(argument), program_words[pc + 1][27:0]});
           pc += 2;
         end
         OP_END: begin
