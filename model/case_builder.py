@@ -47,6 +47,7 @@ H_CORE_RESET = 0x17
 H_PORT_RESET = 0x18
 H_WAIT_LINKS = 0x1B
 H_AW_ORDER = 0x1C
+H_TEST_MODE = 0x1D
 H_END = 0xFF
 
 # link opcodes
@@ -222,6 +223,11 @@ class Case:
         if not 0 < len(ids) <= 8:
             raise ModelError("an AW order check covers one to eight AWs")
         self.host += [(H_AW_ORDER << 24) | len(ids), sum(fabric_id << (4 * i) for i, fabric_id in enumerate(ids))]
+
+    def test_mode(self, on):
+        """Raise or lower test_mode, with scan_en low; the bench then takes every clk_core edge as a
+        clk_port and clk_reg edge."""
+        self.host += [(H_TEST_MODE << 24) | int(on)]
 
     def run(self, on=True):
         self.engine.run = on

@@ -162,7 +162,7 @@ def erdy():
 
 
 def reset_core():
-    case = Case("reset_core", watchdog=40000)
+    case = Case("reset_core", watchdog=70000)
     case.name_scenario("core reset")
     latencies(case, 60, 30)
     out_ep = case.endpoint(0, 0, 1, False)
@@ -177,6 +177,10 @@ def reset_core():
     later_in = Ring(case)
     out_array = case.allocate(16 << 4, 64)
     in_array = case.allocate(16 << 4, 64)
+    test_out = Endpoint(4, 0, 5, False, 3, case.allocate(16 << 4, 64))
+    test_in = Endpoint(5, 1, 5, True, 3, case.allocate(16 << 4, 64))
+    test_out_ring = Ring(case)
+    test_in_ring = Ring(case)
     case.event_ring(16)
     case.run()
     case.doorbell(0, 1)
@@ -225,6 +229,50 @@ def reset_core():
     case.wait_prime(3, 0, in_ep, 2)
     case.out_transfer(0, out_ep, 2)
     case.in_transfer(0, in_ep, 2, [1024] * 6)
+    moved = [case.flag() for _ in range(2)]
+    for link, flag in zip((2, 3), moved):
+        case.link_signal(link, 0, flag)
+    for flag in moved:
+        case.wait(flag)
+    case.wait_events()
+
+    # After a functional reset, test mode with scan_en low runs every tree from clk_core, so
+    # the register port and the links move one word in each core cycle, and the bench takes
+    # every core edge as an edge of both. Traffic at that rate shows that each test mux selects
+    # the pin clock. The traffic is on links 0 and 1, which the first core reset left idle.
+    case.name_scenario("test mode")
+    case.host += [(H_CORE_RESET << 24) | 16, ID, BLOCK_ID]
+    case.engine.core_reset()
+    for link in (0, 1):
+        case.link(link, 0, [L_WAIT_CORE_RESET << 24])
+    case.test_mode(True)
+    reset_values(case)
+    for endpoint in (test_out, test_in):
+        case.engine.add_endpoint(endpoint)
+        base = ENDPOINT_BASE + 16 * endpoint.index
+        case.write(base + 4, endpoint.array & 0xFFFFFFF0)
+        case.write(base + 8, endpoint.array >> 32)
+        case.write(base, endpoint.config_word())
+    case.stream(test_out, 3, test_out_ring)
+    case.stream(test_in, 3, test_in_ring)
+    case.add_trbs(test_out_ring, [3000, 2048], False)
+    case.add_trbs(test_in_ring, [2048, 1500], True)
+    case.event_ring(16)
+    case.run()
+    case.doorbell(test_out.index, 3)
+    case.doorbell(test_in.index, 3)
+    case.wait_prime(0, 0, test_out, 3)
+    case.wait_prime(1, 0, test_in, 3)
+    case.out_transfer(0, test_out, 3)
+    case.in_transfer(0, test_in, 3, in_packets([2048, 1500], 5))
+    moved = [case.flag() for _ in range(2)]
+    for link, flag in zip((0, 1), moved):
+        case.link_signal(link, 0, flag)
+    for flag in moved:
+        case.wait(flag)
+    case.wait_events()
+    case.test_mode(False)
+    case.read(ID, BLOCK_ID)
     finish_data(case)
     return case
 

@@ -10,6 +10,7 @@ module link_device #(
   input  logic               port_reset_pin,
   input  logic               check_reset,
   input  logic               core_reset_pin,
+  input  logic               test_clocks,
 
   input  logic               tx_valid,
   output logic               tx_ready,
@@ -252,9 +253,11 @@ module link_device #(
       if (check_reset && tx_valid) fail("tx_valid high while the link is in reset");
       if (held_valid && (!tx_valid || held_word != {tx_sop, tx_eop, tx_empty, tx_data}))
         fail("tx word changed or withdrawn before it was taken");
-      if (packet_is_data && packet_length > 0 && !tx_valid)
+      // the gapless data packet is a property of the functional clocks
+      if (packet_is_data && packet_length > 0 && !tx_valid && !test_clocks)
         fail("tx_valid dropped inside a data packet");
-      if (packet_length > 0 && !tx_ready) ready_dropped <= 1;
+      // leave out of the span figure a packet that waited for ready, or ran on the test clocks
+      if (packet_length > 0 && (!tx_ready || test_clocks)) ready_dropped <= 1;
       held_valid <= tx_valid && !tx_ready;
       held_word <= {tx_sop, tx_eop, tx_empty, tx_data};
       if (tx_valid && tx_ready) take_word();

@@ -34,6 +34,7 @@ module stream_engine_tb
   localparam int OP_PORT_RESET = 'h18;
   localparam int OP_WAIT_LINKS = 'h1B;
   localparam int OP_AW_ORDER = 'h1C;
+  localparam int OP_TEST_MODE = 'h1D;
   localparam int OP_END = 'hFF;
 
   localparam int TIMEOUT = 60000;
@@ -49,7 +50,7 @@ module stream_engine_tb
   logic divider_sync;
   logic clk_port_phase;
   logic clk_reg_phase;
-  logic test_mode;
+  logic test_mode = 1'b0;
   logic scan_en;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
@@ -120,6 +121,9 @@ module stream_engine_tb
   int unsigned since_sync;
   logic        port_edge;
   logic        reg_edge;
+  logic        divided_port_edge;
+  logic        divided_reg_edge;
+  logic        test_mode_request;
   logic        check_core;
   logic        check_port;
   logic        check_reg;
@@ -333,6 +337,7 @@ module stream_engine_tb
       .port_reset_pin(rst_port_n && rst_core_n),
       .check_reset(check_port),
       .core_reset_pin(rst_core_n),
+      .test_clocks(test_mode),
       .tx_valid(tx_valid[n]),
       .tx_ready(tx_ready[n]),
       .tx_data(tx_data[n]),
@@ -398,15 +403,27 @@ module stream_engine_tb
       since_sync <= since_sync + 1;
     end
     if (synced && since_sync >= 4) begin
-      if (clk_port_phase !== port_edge) fail($sformatf("clk_port_phase %b, bench divider %b", clk_port_phase, port_edge));
-      if (clk_reg_phase !== reg_edge) fail($sformatf("clk_reg_phase %b, bench divider %b", clk_reg_phase, reg_edge));
+      if (clk_port_phase !== divided_port_edge)
+        fail($sformatf("clk_port_phase %b, bench divider %b", clk_port_phase, divided_port_edge));
+      if (clk_reg_phase !== divided_reg_edge)
+        fail($sformatf("clk_reg_phase %b, bench divider %b", clk_reg_phase, divided_reg_edge));
     end
   end
 
   // mark the coming edge as a clk_port or clk_reg edge
+  // In test mode every tree runs from clk_core, so every edge is one. test_mode changes only
+  // while clk_core is low, and falls only in a core cycle that ends with a rising edge of both
+  // divided clocks, when both are low, so the test muxes never make an extra edge.
   always @(negedge clk_core) begin
-    port_edge <= synced && (since_sync % 2 == 0);
-    reg_edge <= synced && (since_sync % 4 == 2);
+    logic next_test_mode;
+    next_test_mode = test_mode;
+    if (test_mode_request && !test_mode) next_test_mode = 1;
+    if (!test_mode_request && test_mode && clk_port_phase && clk_reg_phase) next_test_mode = 0;
+    test_mode <= next_test_mode;
+    divided_port_edge <= synced && (since_sync % 2 == 0);
+    divided_reg_edge <= synced && (since_sync % 4 == 2);
+    port_edge <= next_test_mode || (synced && (since_sync % 2 == 0));
+    reg_edge <= next_test_mode || (synced && (since_sync % 4 == 2));
   end
 
   // reset windows in which outputs of a domain must be low
@@ -741,6 +758,17 @@ module stream_engine_tb
           $display("host expects the next %0d AW IDs to be %h, lowest digit first", argument, aw_order_ids);
           pc += 2;
         end
+        OP_TEST_MODE: begin
+          test_mode_request = argument[0];
+          waited = 0;
+          while (test_mode !== argument[0] && waited < 100) begin
+            @(negedge clk_core);
+            waited++;
+          end
+          if (test_mode !== argument[0]) fail($sformatf("test_mode did not change to %0d", argument[0]));
+          else $display("host sets test_mode %0d at %0.3f ns, scan_en %b", test_mode, $realtime, scan_en);
+          pc += 1;
+        end
         OP_END: break;
         default: begin
           fail($sformatf("bad host program word %h at %0d", program_words[pc], pc));
@@ -779,6 +807,8 @@ module stream_engine_tb
     since_sync = 0;
     port_edge = 0;
     reg_edge = 0;
+    divided_port_edge = 0;
+    divided_reg_edge = 0;
     core_low_edges = 0;
     port_low_edges = 0;
     reg_low_edges = 0;
@@ -801,7 +831,7 @@ module stream_engine_tb
     rst_port_n = 0;
     rst_reg_n = 0;
     divider_sync = 0;
-    test_mode = 0;
+    test_mode_request = 0;
     scan_en = 0;
     scan_in = '0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
