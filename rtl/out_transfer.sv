@@ -10,6 +10,7 @@ module out_transfer (
     input  logic [4:0]      select_endpoint,
     input  logic [15:0]     select_stream,
     input  logic [4:0]      select_nump,
+    input  logic [4:0]      select_seq,
     input  logic [3:0]      select_device_ep,
     input  logic            stop_valid,
     input  logic            doorbell_valid,
@@ -148,6 +149,8 @@ module out_transfer (
     logic           ack_cycle;
     logic           moved;
     logic [4:0]     ack_next;
+    logic [1:0]     ack_slot;
+    logic           ack_step;
     logic [2:0]     credit;
     logic [4:0]     next_seq;
     logic [4:0]     in_flight;
@@ -219,6 +222,7 @@ module out_transfer (
     logic           dp_command;
     logic [4:0]     start_seq;
     logic [4:0]     select_nump_held;
+    logic [4:0]     select_seq_held;
 
     assign endpoint = lookup_key[20:16];
     assign stream = lookup_key[15:0];
@@ -271,7 +275,7 @@ module out_transfer (
             start = (main == RUN) && (trb_state == TRB_VALID) && (prepare == 3'd0) && !issuing
                 && slot_available && ({2'b00, credit} > in_flight) && !stop_pending && !rewind_pending && !abort_request && !abort_seen;
         end
-        start_seq = start_fast ? 5'd0 : next_seq;
+        start_seq = start_fast ? select_seq_held : next_seq;
     end
 
     // walk the selection, transfer and deselection steps
@@ -441,6 +445,7 @@ module out_transfer (
             lookup_key <= {select_endpoint, select_stream};
             device_ep <= select_device_ep;
             select_nump_held <= select_nump;
+            select_seq_held <= select_seq;
         end
         if (main == RESULT && result_valid) begin
             loc <= result_loc;
@@ -472,7 +477,7 @@ module out_transfer (
                 ack_address <= fast_position[43:0];
                 ack_offset <= fast_position[60:44];
                 ack_cycle <= fast_position[61];
-                ack_next <= 5'd0;
+                ack_next <= select_seq_held;
                 credit <= (select_nump_held > 5'd4) ? 3'd4 : select_nump_held[2:0];
                 moved <= 1'b0;
                 ack_busy <= 1'b0;
@@ -495,13 +500,13 @@ module out_transfer (
                 end else if (!ack_event || event_accept) begin
                     ack_next <= ack_next + 5'd1;
                     moved <= 1'b1;
-                    ack_cycle <= record_cycle[ack_next[1:0]];
-                    if (record_done[ack_next[1:0]]) begin
-                        ack_address <= record_address[ack_next[1:0]] + 44'd1;
+                    ack_cycle <= record_cycle[ack_slot];
+                    if (record_done[ack_slot]) begin
+                        ack_address <= record_address[ack_slot] + 44'd1;
                         ack_offset <= 17'd0;
                     end else begin
-                        ack_address <= record_address[ack_next[1:0]];
-                        ack_offset <= record_offset[ack_next[1:0]];
+                        ack_address <= record_address[ack_slot];
+                        ack_offset <= record_offset[ack_slot];
                     end
                 end
             end
@@ -514,7 +519,23 @@ module out_transfer (
         && !stop_pending && !rewind_pending && !abort_request && !abort_seen;
 
     assign ack_ready = !ack_busy;
-    assign ack_event = ack_busy && (ack_target != ack_next) && record_done[ack_next[1:0]] && record_ioc[ack_next[1:0]];
+    assign ack_event = ack_busy && (ack_target != ack_next) && record_done[ack_slot] && record_ioc[ack_slot];
+    assign ack_step = ack_busy && (ack_target != ack_next) && (!ack_event || event_accept);
+
+    // copy the low bits of ack_next for the DP record reads
+    // The record reads load these bits with about two hundred gates, so they
+    // come from a copy kept apart in synthesis, and the credit arithmetic on
+    // ack_next stays off that fan-out.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            ack_slot <= 2'd0;
+        end else if (main == FAST && fast_done) begin
+            ack_slot <= select_seq_held[1:0];
+        end else if (ack_step) begin
+            ack_slot <= ack_slot + 2'd1;
+        end
+    end
 
     // keep the fetch position, the current TRB and the next DP's size
     always_ff @(posedge clk) begin
@@ -629,9 +650,7 @@ module out_transfer (
 
     // record each DP as it starts
     always_ff @(posedge clk) begin
-        if (main == FAST && fast_done) begin
-            next_seq <= 5'd0;
-        end else if (main == FLUSH && !leave) begin
+        if (main == FLUSH && !leave) begin
             next_seq <= ack_next;
         end else if (start) begin
             next_seq <= next_seq + 5'd1;
@@ -646,7 +665,7 @@ module out_transfer (
             end
         end
         if (main == FAST && fast_done) begin
-            next_seq <= start ? 5'd1 : 5'd0;
+            next_seq <= select_seq_held + {4'd0, start};
         end
         if (reset) begin
             next_seq <= 5'd0;
@@ -805,7 +824,7 @@ module out_transfer (
             event_code = 8'd5;
         end else if (ack_event) begin
             event_request = 1'b1;
-            event_trb = {record_address[ack_next[1:0]], 4'h0};
+            event_trb = {record_address[ack_slot], 4'h0};
         end
     end
 
