@@ -1033,7 +1033,7 @@ def reselect():
 
     # A DP held at the link with tx_ready low while the device deselects and reselects the stream
     # twice, then lets the DPs go. It must see every TRB's data exactly once.
-    case.name_scenario("OUT reselect held")
+    case.name_scenario("OUT DP held")
     stream = 10
     case.add_trbs(case.stream(resend, stream, Ring(case)), [2048] * 3, False)
     case.doorbell(resend.index, stream)
@@ -1056,16 +1056,19 @@ def reselect():
 
     # An IN reselection with the engine's ACK held at the link, and a DP sent at once under that
     # earlier grant. The engine answers it with a retry unless it has granted it again in the
-    # new selection.
+    # new selection. A full DP reaches the engine after its new grant, and a DP of 4 bytes
+    # before it, so both answers are reached.
     case.name_scenario("IN earlier grant")
     case.add_trbs(case.stream(receiver, 3, Ring(case)), [4096] * 3, True)
-    case.doorbell(receiver.index, 3)
-    case.wait_prime(1, 0, receiver, 3)
-    case.in_transfer(0, receiver, 3, [1024] * 3, limit=3)
-    case.in_transfer(0, receiver, 3, [1024] * 9, regrant=True)
-    done = case.flag()
-    case.link_signal(1, 0, done)
-    case.wait(done)
+    case.add_trbs(case.stream(receiver, 4, Ring(case)), [2048, 100, 2048], True)
+    for stream, first, rest in ((3, [1024] * 3, [1024] * 9), (4, [1024] * 2, [4, 1024, 1024])):
+        case.doorbell(receiver.index, stream)
+        case.wait_prime(1, 0, receiver, stream)
+        case.in_transfer(0, receiver, stream, first, limit=len(first))
+        case.in_transfer(0, receiver, stream, rest, regrant=True)
+        done = case.flag()
+        case.link_signal(1, 0, done)
+        case.wait(done)
     finish_data(case)
     return case
 

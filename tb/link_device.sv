@@ -220,9 +220,12 @@ module link_device #(
       if (check_reset && rx_ready) fail("rx_ready high while the link is in reset");
       if (rx_valid && rx_ready && send_queue.size() > 0) begin
         if (send_queue[0][33]) sending_word0 <= send_queue[0][31:0];
-        if (send_queue[0][32] && !send_queue[0][33] && (sending_word0[31:28] == ERDY || sending_word0[31:28] == NRDY))
-          $display("link%0d %s of stream %0d accepted at %0.3f ns", LINK,
-                   sending_word0[31:28] == ERDY ? "ERDY" : "NRDY", sending_word0[15:0], $realtime);
+        if (send_queue[0][32] && !send_queue[0][33] && (sending_word0[31:28] == ERDY || sending_word0[31:28] == NRDY)) begin
+          string kind;
+          kind = (sending_word0[31:28] == ERDY) ? "ERDY" : "NRDY";
+          if (send_queue[0][37]) kind = {kind, " with rx_error"};
+          $display("link%0d %s of stream %0d accepted at %0.3f ns", LINK, kind, sending_word0[15:0], $realtime);
+        end
         if (send_queue[0][36] && send_queue[0][32]) begin
           erdy_armed <= 1;
           erdy_start <= core_edges;
@@ -608,8 +611,8 @@ module link_device #(
       send_transaction(ACK, endpoint, 0, stream, (base + expect_seq) % 32, credit, 0, 0);
       if (packet == errored_at) begin
         // both would stop or skip the stream if the engine took them
-        $display("link%0d sends an ACK past packet %0d and an NRDY of stream %0d, both with rx_error", LINK,
-                 packet + 2, stream);
+        $display("link%0d sends ACK(%0d) past packets %0d and %0d, and an NRDY of stream %0d, both with rx_error",
+                 LINK, (base + expect_seq + 2) % 32, packet + 1, packet + 2, stream);
         send_transaction(ACK, endpoint, 0, stream, (base + expect_seq + 2) % 32, credit, 0, 0, 1);
         send_transaction(NRDY, endpoint, 0, stream, 0, 0, 0, 0, 1);
       end
@@ -725,11 +728,10 @@ module link_device #(
         if (seq_number != (base + acked_seq) % 32)
           fail($sformatf("retry ACK of IN stream %0d for seq_number %0d, expected %0d", stream, seq_number,
                          (base + acked_seq) % 32));
-        if (regrant_state == 2) begin
+        if (regrant_state != 0)
           $display("link%0d IN stream %0d packet %0d answered with a retry after the reselection", LINK, stream,
                    base + acked_seq);
-          if (credit != 0) regrant_state = 3;
-        end
+        if (regrant_state == 2 && credit != 0) regrant_state = 3;
         next_seq = acked_seq;
         window_end = acked_seq + credit;
         continue;
@@ -928,8 +930,11 @@ module link_device #(
           pc += 2;
         end
         OP_TRANSACTION: begin
-          $display("link%0d sends transaction packet %h %h%s", LINK, program_words[pc + 1], program_words[pc + 2],
-                   argument[0] ? " with rx_error" : "");
+          if (argument[0])
+            $display("link%0d sends transaction packet %h %h with rx_error", LINK, program_words[pc + 1],
+                     program_words[pc + 2]);
+          else
+            $display("link%0d sends transaction packet %h %h", LINK, program_words[pc + 1], program_words[pc + 2]);
           send_header(program_words[pc + 1], program_words[pc + 2], 0, argument[0]);
           if (program_words[pc + 1][31:28] == NRDY && !argument[0])
             deselected_stream[program_words[pc + 1][23]] = program_words[pc + 1][15:0];
