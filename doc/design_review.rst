@@ -162,8 +162,10 @@ Findings
        the engine wrote corrupt data and reported success.
      - high
      - ``linkN_rx_error``, valid with ``eop``. The packet is dropped and
-       answered with ACK with retry, and the stream position is kept.
-     - ``protocol`` (IN DP with ``rx_error``); ``stream_protocol_in`` model
+       answered with ACK with retry, and the stream position is kept. A TP
+       with ``rx_error`` is dropped with no effect.
+     - ``protocol`` (IN DP with ``rx_error``, and ERDY, NRDY and ACK with
+       ``rx_error``); ``stream_protocol_in`` model
      - passes
    * - S5
      - Links reopened after a link reset before the streams were rewound,
@@ -194,8 +196,9 @@ carry each fix.
        stream is taken as the first DP of the new selection, so a TRB is
        delivered twice, because sequence numbers restart at 0.
      - Sequence numbers that count the stream's packets and do not restart.
-     - open, in ``signoff/pending``; the case ``reselect`` of ``make
-       open-cases`` fails on it
+     - in the RTL; the ``reselect`` run (OUT stream reselected 400, 100 and
+       0 port cycles after NRDY, and a DP held at the link through two
+       reselections)
    * - M2
      - A doorbell that arrives after the walker found no TRB, while the
        stream is still selected, is lost.
@@ -216,4 +219,5 @@ carry each fix.
      - An ACK of an earlier selection reaches the device after its new
        ERDY, and the device sends a DP the engine has not granted.
      - Accept a DP only inside the current grant.
-     - open, in ``signoff/pending``
+     - in the RTL; the ``reselect`` run (IN reselection with the engine's
+       ACK held at the link and a DP sent at once)

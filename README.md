@@ -39,7 +39,7 @@ and cause. The figures below name their run.
 | 1,024-byte packet on a link | at most 256 port cycles | 256 | testbench `workload`, run 09 `signoff run` |
 | fabric stalls (R refused, W gaps) | 0 | 0 | testbench `workload`, run 09 `signoff run` |
 | line and branch coverage, all runs | at least 90% each | 96.9% lines, 94.9% branches | run 09, `signoff run`; `make check-coverage` in CI |
-| mutants caught | at least 26 of 30 and 14 of 20 in control logic | 28 of 30, and 19 of 20 in control logic, with the bench of commit 002875c; 27 of 30 and 16 of 20 with run 09's bench | `signoff run --only lock,design,bench,mutants` on the bench of commit 002875c; run 09, `signoff run` |
+| mutants caught | at least 26 of 30 and 14 of 20 in control logic | 29 of 30, and 19 of 20 in control logic, with the bench of commit 9e29523; 27 of 30 and 16 of 20 with run 09's bench | `signoff run --only lock,design,bench,mutants` on commit 9e29523; run 09, `signoff run` |
 | bench on the netlists, from random starts | all pass | 22 of 22 items pass, on the synthesized and the final netlist | run 09, `signoff run` |
 | no control output unknown after reset | none | none on run 09's final netlist (508 core cycles) | run 09, `make fourstate NETLIST=...` in `make signoff` |
 | instances | about 50,000 (ceiling 100,000) | 140,646 synthesized, 156,410 after routing | run 09 |
@@ -166,28 +166,20 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   the register domain has 85 scan flops.
 - The synthesized block is about three times the planned size. No function
   was cut to reach the plan's figure.
-- Two findings of the protocol models are not yet in the design: sequence
-  numbers that restart at each selection can deliver a packet twice, and an
-  IN grant from an earlier selection can be used after a new ERDY
-  (`doc/models.rst`).
-- Three mutants survive the bench. Each was read and judged unobservable
-  at the ports, so no test was added for it: bit 2 of a staging FIFO's
-  write count (`rtl/staging_fifo.sv`), which at depth 3 can be set only
-  while the core reset is applied; the core clock mux's test select at the
-  port mux (`rtl/clock_mux.sv`), which acts only in test mode, and the bench
-  holds `test_mode` low; and the OUT unit's start condition on `prepare`
-  (`rtl/out_transfer.sv`), since `prepare` is back at 0 long before the next
-  start can come. A monitor in a scratch bench saw no start with `prepare`
-  nonzero in any of the 11 bench runs.
+- Two mutants survive the bench of commit 9e29523 (29 of 30 and 19 of 20
+  in control logic caught, `signoff run --only lock,design,bench,mutants`).
+  Each was read and judged unobservable at the ports, so no test was added
+  for it: bit 2 of a staging FIFO's write count (`rtl/staging_fifo.sv`),
+  which at depth 3 can be set only while the core reset is applied, and the
+  OUT unit's start condition on `prepare` (`rtl/out_transfer.sv`), since a
+  start keeps `issuing` high until the DP's last burst is accepted, long
+  after `prepare` is back at 0. A monitor in a scratch bench saw the other
+  start conditions met with `prepare` nonzero in none of the 12 bench runs.
 - The GDS target is remade only when the final database changes, not when
   its own recipe does.
 - The global route's hold repair stops about 3.6 ps short of its 10 ps
   margin on the scan input of `control.resolver.fill_key[10]`, after adding
   over 600 buffers (runs 08 and 09).
-- The interface specification drops a transaction packet that arrives with
-  `rx_error`, but the scheduler appears to take the receive-error flag only
-  on the IN unit's DP path. This was found by reading the RTL, and the
-  testbench cannot yet send such a packet, so it has not been simulated.
 - The stage scripts repeat their timing-report block, and the four-state
   bench repeats the main bench's port connections; neither is factored out.
 
