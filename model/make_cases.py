@@ -11,9 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from case_builder import (AR_TABLE_HI, AR_TABLE_LO, AW_TABLE_HI, AW_TABLE_LO, CONTROL, DOORBELL,
                           ENDPOINT_BASE, ERROR_HIGH, ERROR_LOW, EVENT_DEQUEUE, EVENT_ENQUEUE,
                           H_CHECK_EVENTS, H_CORE_RESET, H_PORT_RESET, H_REG_RESET, H_WAIT_EVENTS,
-                          H_WAIT_LINKS, ID, INTERLEAVE, IRQ_ENABLE, IRQ_STATUS, L_ERDY, L_QUIET,
-                          L_WAIT_CORE_RESET, L_WAIT_PORT_RESET, READ_LATENCY, REORDER, STALL_AR, STALL_AW,
-                          STALL_W, STATUS, WRITE_LATENCY, Case, Ring)
+                          H_WAIT_LINKS, ID, INTERLEAVE, IRQ_ENABLE, IRQ_STATUS, L_WAIT_CORE_RESET,
+                          L_WAIT_PORT_RESET, PACKET_DP, PACKET_ERDY, PACKET_NRDY, READ_LATENCY, REORDER,
+                          STALL_AR, STALL_AW, STALL_W, STATUS, WRITE_LATENCY, Case, Ring)
 from stream_model import WINDOW, Endpoint, link_trb, normal_trb, other_trb, stream_context
 
 BLOCK_ID = 0x58534501
@@ -24,10 +24,6 @@ SPARE_CONFIG = 0x00090532
 # context fill latencies of the ERDY rounds after a fill
 FILL_LATENCY = 2
 FILL_ROUNDS = 16
-
-# link packet types
-PACKET_DP = 1
-PACKET_ERDY = 4
 
 
 def reset_values(case):
@@ -166,7 +162,7 @@ def erdy():
 
 
 def reset_core():
-    case = Case("reset_core", watchdog=40000)
+    case = Case("reset_core", watchdog=70000)
     case.name_scenario("core reset")
     latencies(case, 60, 30)
     out_ep = case.endpoint(0, 0, 1, False)
@@ -181,6 +177,10 @@ def reset_core():
     later_in = Ring(case)
     out_array = case.allocate(16 << 4, 64)
     in_array = case.allocate(16 << 4, 64)
+    test_out = Endpoint(4, 0, 5, False, 3, case.allocate(16 << 4, 64))
+    test_in = Endpoint(5, 1, 5, True, 3, case.allocate(16 << 4, 64))
+    test_out_ring = Ring(case)
+    test_in_ring = Ring(case)
     case.event_ring(16)
     case.run()
     case.doorbell(0, 1)
@@ -202,7 +202,8 @@ def reset_core():
     case.engine.core_reset()
     for link in (0, 1):
         case.link(link, 0, [L_WAIT_CORE_RESET << 24])
-    case.link(0, 0, [(L_ERDY << 24) | 0, (1 << 24) | 1, (L_QUIET << 24) | 400])
+    case.link_erdy(0, 0, 1, False, 1)
+    case.link_quiet(0, 0, 400)
     reset_values(case)
     case.read(spare, 0)
 
@@ -228,6 +229,50 @@ def reset_core():
     case.wait_prime(3, 0, in_ep, 2)
     case.out_transfer(0, out_ep, 2)
     case.in_transfer(0, in_ep, 2, [1024] * 6)
+    moved = [case.flag() for _ in range(2)]
+    for link, flag in zip((2, 3), moved):
+        case.link_signal(link, 0, flag)
+    for flag in moved:
+        case.wait(flag)
+    case.wait_events()
+
+    # After a functional reset, test mode with scan_en low runs every tree from clk_core, so
+    # the register port and the links move one word in each core cycle, and the bench takes
+    # every core edge as an edge of both. Traffic at that rate shows that each test mux selects
+    # the pin clock. The traffic is on links 0 and 1, which the first core reset left idle.
+    case.name_scenario("test mode")
+    case.host += [(H_CORE_RESET << 24) | 16, ID, BLOCK_ID]
+    case.engine.core_reset()
+    for link in (0, 1):
+        case.link(link, 0, [L_WAIT_CORE_RESET << 24])
+    case.test_mode(True)
+    reset_values(case)
+    for endpoint in (test_out, test_in):
+        case.engine.add_endpoint(endpoint)
+        base = ENDPOINT_BASE + 16 * endpoint.index
+        case.write(base + 4, endpoint.array & 0xFFFFFFF0)
+        case.write(base + 8, endpoint.array >> 32)
+        case.write(base, endpoint.config_word())
+    case.stream(test_out, 3, test_out_ring)
+    case.stream(test_in, 3, test_in_ring)
+    case.add_trbs(test_out_ring, [3000, 2048], False)
+    case.add_trbs(test_in_ring, [2048, 1500], True)
+    case.event_ring(16)
+    case.run()
+    case.doorbell(test_out.index, 3)
+    case.doorbell(test_in.index, 3)
+    case.wait_prime(0, 0, test_out, 3)
+    case.wait_prime(1, 0, test_in, 3)
+    case.out_transfer(0, test_out, 3)
+    case.in_transfer(0, test_in, 3, in_packets([2048, 1500], 5))
+    moved = [case.flag() for _ in range(2)]
+    for link, flag in zip((0, 1), moved):
+        case.link_signal(link, 0, flag)
+    for flag in moved:
+        case.wait(flag)
+    case.wait_events()
+    case.test_mode(False)
+    case.read(ID, BLOCK_ID)
     finish_data(case)
     return case
 
@@ -856,6 +901,29 @@ def protocol():
     case.wait(done)
     case.wait_events()
 
+    # Transaction packets with rx_error are dropped with no effect: ERDYs for primed streams
+    # get no answer, and an ACK past the next DPs and an NRDY during a transfer change nothing.
+    case.name_scenario("rx_error TPs")
+    sender = case.endpoint(16, 2, 10, False)
+    receiver = case.endpoint(17, 2, 10, True)
+    case.add_trbs(case.stream(sender, 1, Ring(case)), [4096, 2048], False)
+    case.add_trbs(case.stream(receiver, 1, Ring(case)), [4096, 4096], True)
+    case.doorbell(sender.index, 1)
+    case.doorbell(receiver.index, 1)
+    case.wait_prime(2, 0, sender, 1)
+    case.wait_prime(2, 0, receiver, 1)
+    case.link_transaction(2, 0, PACKET_ERDY, sender, 1, case.engine.sequence_number(sender, 1), credit=4,
+                          rx_error=True)
+    case.link_transaction(2, 0, PACKET_ERDY, receiver, 1, case.engine.sequence_number(receiver, 1), credit=1,
+                          rx_error=True)
+    case.link_quiet(2, 0, 600)
+    case.out_transfer(0, sender, 1, errored_at=1)
+    case.in_transfer(0, receiver, 1, [1024] * 8, errored_at=2)
+    done = case.flag()
+    case.link_signal(2, 0, done)
+    case.wait(done)
+    case.wait_events()
+
     case.host.append(H_WAIT_LINKS << 24)
     case.check_memory()
     return case
@@ -940,25 +1008,67 @@ def ring_corners(case, faulty_device_ep):
 
 
 def reselect():
-    case = Case("reselect", watchdog=40000)
+    case = Case("reselect", watchdog=80000)
     latencies(case, 20, 20)
     case.event_ring(64)
     case.run()
-
-    # the link 1 OUT NRDY scenario of the protocol case, reselected after 100 port cycles
-    case.name_scenario("OUT reselect")
     resend = case.endpoint(10, 1, 3, False)
-    case.add_trbs(case.stream(resend, 7, Ring(case)), [2048] * 4, False)
-    case.doorbell(resend.index, 7)
-    case.wait_prime(1, 0, resend, 7)
-    case.out_transfer(0, resend, 7, limit=3)
-    # Reselect while a DP filled ahead can still be on the wire. It then arrives after
-    # the ERDY and is taken for the new selection, because sequence numbers restart at 0.
+    receiver = case.endpoint(11, 1, 4, True)
+
+    # The link 1 OUT NRDY scenario of the protocol case, reselected 400, 100 and 0 port cycles
+    # after the NRDY. At the shorter delays a DP of the earlier selection can still be on the
+    # wire after the new ERDY, and the device then takes it by its sequence number.
+    for delay, stream in ((400, 7), (100, 8), (0, 9)):
+        case.name_scenario(f"OUT reselect {delay}")
+        case.add_trbs(case.stream(resend, stream, Ring(case)), [2048] * 4, False)
+        case.doorbell(resend.index, stream)
+        case.wait_prime(1, 0, resend, stream)
+        case.out_transfer(0, resend, stream, limit=3)
+        if delay:
+            case.link_delay(1, 0, delay)
+        case.out_transfer(0, resend, stream, retry_at=1)
+        done = case.flag()
+        case.link_signal(1, 0, done)
+        case.wait(done)
+
+    # A DP held at the link with tx_ready low while the device deselects and reselects the stream
+    # twice, then lets the DPs go. It must see every TRB's data exactly once.
+    case.name_scenario("OUT DP held")
+    stream = 10
+    case.add_trbs(case.stream(resend, stream, Ring(case)), [2048] * 3, False)
+    case.doorbell(resend.index, stream)
+    case.wait_prime(1, 0, resend, stream)
+    case.out_transfer(0, resend, stream, limit=2)
+    case.link_delay(1, 0, 400)
+    case.link_stall(1, 100)
+    sequence = case.engine.sequence_number(resend, stream)
+    case.link_erdy(1, 0, resend.device_ep, False, stream, sequence, credit=4)
+    case.link_wait_held(1, 0, PACKET_DP, resend, stream)
+    for _ in range(2):
+        case.link_transaction(1, 0, PACKET_NRDY, resend, stream)
+        case.link_erdy(1, 0, resend.device_ep, False, stream, sequence, credit=4)
     case.link_delay(1, 0, 100)
-    case.out_transfer(0, resend, 7, retry_at=1)
+    case.link_stall(1, 0)
+    case.out_transfer(0, resend, stream, credit=4, waiting=True)
     done = case.flag()
     case.link_signal(1, 0, done)
     case.wait(done)
+
+    # An IN reselection with the engine's ACK held at the link, and a DP sent at once under that
+    # earlier grant. The engine answers it with a retry unless it has granted it again in the
+    # new selection. A full DP reaches the engine after its new grant, and a DP of 4 bytes
+    # before it, so both answers are reached.
+    case.name_scenario("IN earlier grant")
+    case.add_trbs(case.stream(receiver, 3, Ring(case)), [4096] * 3, True)
+    case.add_trbs(case.stream(receiver, 4, Ring(case)), [2048, 100, 2048], True)
+    for stream, first, rest in ((3, [1024] * 3, [1024] * 9), (4, [1024] * 2, [4, 1024, 1024])):
+        case.doorbell(receiver.index, stream)
+        case.wait_prime(1, 0, receiver, stream)
+        case.in_transfer(0, receiver, stream, first, limit=len(first))
+        case.in_transfer(0, receiver, stream, rest, regrant=True)
+        done = case.flag()
+        case.link_signal(1, 0, done)
+        case.wait(done)
     finish_data(case)
     return case
 
