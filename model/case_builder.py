@@ -328,11 +328,16 @@ class Case:
             measure=False, need_stopped=None, ack_delay=0, killed=False, waiting=False, errored_at=None):
         """The device's program for one OUT selection.
 
-        errored_at: after acknowledging this DP of the session, the device sends an ACK that
-        would skip two DPs and an NRDY, both with rx_error."""
+        errored_at: the device takes this DP of the session and the next, acknowledges both in one ACK
+        and then deselects the stream with NRDY. Both arrive with rx_error first, and the link layer
+        delivers each again."""
         slot = self.slot(endpoint, stream)
         base = slot.position
         sequence = self.engine.sequence_number(endpoint, stream)
+        if errored_at is not None:
+            if limit is not None or credit < 2:
+                raise ModelError("the ACK with rx_error covers two DPs and ends the session")
+            limit = errored_at + 2
         if killed:
             packets, _ = self.engine.out_packets(endpoint, stream, self.engine.position(endpoint, stream))
             for number, packet in enumerate(packets):
@@ -345,8 +350,8 @@ class Case:
                 self.add_packet(slot, base + number, packet.payload)
             slot.position = base + session.acked
             end_at = slot.position if session.ended else NONE
-            if errored_at is not None and not errored_at + 3 <= session.acked:
-                raise ModelError("the packets with rx_error go two acknowledged DPs before the last")
+            if errored_at is not None and session.acked != limit:
+                raise ModelError("the ACK with rx_error must come before the stream's last DP")
         # the session goes on as modelled only because the engine drops the packets with rx_error
         if errored_at is not None and self.engine.takes_transaction(True):
             raise ModelError("packets with rx_error taken")
@@ -362,13 +367,19 @@ class Case:
             ((NONE if errored_at is None else base + errored_at) << 16) | sequence])
 
     def in_transfer(self, thread, endpoint, stream, lengths, limit=None, error_at=None, need_stopped=None, killed=False,
-                    hold=False, regrant=False, errored_at=None):
+                    hold=False, regrant=False, errored_at=None, waiting=False):
         """The device's program for one IN selection.
 
         regrant: the device selects the stream with tx_ready held low, waits until the engine's
         first ACK is held at the link, sends NRDY and ERDY, then the first DP at once under that
         ACK's grant, and lets the ACK go.
-        errored_at: after the ACK of this DP of the session, the device sends an NRDY with rx_error."""
+        errored_at: after the ACK of this DP of the session, the device deselects the stream with an
+        NRDY that arrives with rx_error first and then again from the link layer.
+        waiting: an ERDY sent before has selected the stream already."""
+        if errored_at is not None:
+            if limit is not None:
+                raise ModelError("the NRDY with rx_error ends the session")
+            limit = errored_at + 1
         slot = self.slot(endpoint, stream)
         base = slot.position
         sequence = self.engine.sequence_number(endpoint, stream)
@@ -382,12 +393,12 @@ class Case:
                                                      0 if regrant else None)
             slot.position = base + accepted
             end_at = slot.position if ended else NONE
-            if errored_at is not None and not errored_at + 1 < accepted:
-                raise ModelError("the NRDY with rx_error goes between two accepted DPs")
+            if errored_at is not None and accepted != limit:
+                raise ModelError("the NRDY with rx_error must come before the stream's last DP")
         if errored_at is not None and self.engine.takes_transaction(True):
             raise ModelError("packets with rx_error taken")
-        options = (int(need_stopped is not None) | (int(killed) << 2) | (int(hold) << 3) | (int(regrant) << 5)
-                   | ((need_stopped or 0) << 8))
+        options = (int(need_stopped is not None) | (int(killed) << 2) | (int(hold) << 3) | (int(waiting) << 4)
+                   | (int(regrant) << 5) | ((need_stopped or 0) << 8))
         self.link(endpoint.link, thread, [
             (L_IN << 24) | slot.number,
             (endpoint.device_ep << 24) | stream,

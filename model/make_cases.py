@@ -901,8 +901,10 @@ def protocol():
     case.wait(done)
     case.wait_events()
 
-    # Transaction packets with rx_error are dropped with no effect: ERDYs for primed streams
-    # get no answer, and an ACK past the next DPs and an NRDY during a transfer change nothing.
+    # A transaction packet with rx_error is dropped, and the link layer delivers it again intact.
+    # The errored copies carry a wrong sequence number, which would show if the engine took one.
+    # The OUT device takes two DPs and acknowledges both in one ACK, then deselects the stream.
+    # Every byte must arrive once and in order after the next ERDY.
     case.name_scenario("rx_error TPs")
     sender = case.endpoint(16, 2, 10, False)
     receiver = case.endpoint(17, 2, 10, True)
@@ -912,13 +914,14 @@ def protocol():
     case.doorbell(receiver.index, 1)
     case.wait_prime(2, 0, sender, 1)
     case.wait_prime(2, 0, receiver, 1)
-    case.link_transaction(2, 0, PACKET_ERDY, sender, 1, case.engine.sequence_number(sender, 1), credit=4,
+    case.link_transaction(2, 0, PACKET_ERDY, sender, 1, case.engine.sequence_number(sender, 1), credit=2,
                           rx_error=True)
     case.link_transaction(2, 0, PACKET_ERDY, receiver, 1, case.engine.sequence_number(receiver, 1), credit=1,
                           rx_error=True)
-    case.link_quiet(2, 0, 600)
-    case.out_transfer(0, sender, 1, errored_at=1)
-    case.in_transfer(0, receiver, 1, [1024] * 8, errored_at=2)
+    case.out_transfer(0, sender, 1, credit=2, waiting=True, errored_at=1)
+    case.out_transfer(0, sender, 1)
+    case.in_transfer(0, receiver, 1, [1024] * 3, waiting=True, errored_at=2)
+    case.in_transfer(0, receiver, 1, [1024] * 5)
     done = case.flag()
     case.link_signal(2, 0, done)
     case.wait(done)

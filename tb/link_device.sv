@@ -355,11 +355,19 @@ module link_device #(
     send_header(header[0], header[1], measure, bad_crc);
   endtask
 
+  // A header packet sent with rx_error carries its sequence number two ahead as the damage, so that
+  // taking it shows. The link layer then delivers the packet again intact, before any later packet.
   task automatic send_header(input logic [31:0] header0, input logic [31:0] header1, input logic measure,
                              input logic bad_crc);
+    if (bad_crc) begin
+      send_queue.push_back({1'b0, 1'b0, 2'd0, 1'b1, 1'b0, header0});
+      send_queue.push_back({1'b0, 1'b0, 2'd0, 1'b0, 1'b0, header1[31:5], 5'(header1[4:0] + 5'd2)});
+      send_queue.push_back({1'b1, 1'b0, 2'd0, 1'b0, 1'b1, 32'd0});
+      $display("link%0d delivers packet %h %h again after its rx_error", LINK, header0, header1);
+    end
     send_queue.push_back({1'b0, measure, 2'd0, 1'b1, 1'b0, header0});
     send_queue.push_back({1'b0, measure, 2'd0, 1'b0, 1'b0, header1});
-    send_queue.push_back({bad_crc, measure, 2'd0, 1'b0, 1'b1, 32'd0});
+    send_queue.push_back({1'b0, measure, 2'd0, 1'b0, 1'b1, 32'd0});
   endtask
 
   task automatic send_data(input int endpoint, input int stream, input int seq_number, input int packet,
@@ -511,7 +519,7 @@ module link_device #(
                          input int unsigned ack_delay, input int unsigned errored_at, input int unsigned first_seq);
     int unsigned base, expect_seq, acked_seq, packet, slot_index, kind, seq_number, expected;
     int unsigned window, behind, ahead, stale_left;
-    logic retry_pending, retry_done, reselected, got;
+    logic retry_pending, retry_done, reselected, got, bad;
     logic [31:0] header [0:2];
     reselected = (deselected_stream[0] == stream);
     // a stream selected by an earlier ERDY may have its first DPs waiting already
@@ -605,20 +613,23 @@ module link_device #(
         $display("link%0d holds the acknowledge of stream %0d packet %0d", LINK, stream, packet);
         return;
       end
+
+      // acknowledge the errored-at DP together with the next one, in one ACK with rx_error
+      if (packet == errored_at) begin
+        $display("link%0d holds the acknowledge of stream %0d packet %0d for the next", LINK, stream, packet);
+        continue;
+      end
+      bad = (packet == errored_at + 1);
+      if (bad)
+        $display("link%0d sends ACK(%0d) of stream %0d packets %0d and %0d with rx_error", LINK,
+                 (base + expect_seq) % 32, stream, packet - 1, packet);
       if (ack_delay != 0) port_cycles(ack_delay);
       acked_seq = expect_seq;
       acked_packet[slot] = base + acked_seq;
-      send_transaction(ACK, endpoint, 0, stream, (base + expect_seq) % 32, credit, 0, 0);
-      if (packet == errored_at) begin
-        // both would stop or skip the stream if the engine took them
-        $display("link%0d sends ACK(%0d) past packets %0d and %0d, and an NRDY of stream %0d, both with rx_error",
-                 LINK, (base + expect_seq + 2) % 32, packet + 1, packet + 2, stream);
-        send_transaction(ACK, endpoint, 0, stream, (base + expect_seq + 2) % 32, credit, 0, 0, 1);
-        send_transaction(NRDY, endpoint, 0, stream, 0, 0, 0, 0, 1);
-      end
+      send_transaction(ACK, endpoint, 0, stream, (base + expect_seq) % 32, credit, 0, 0, bad);
       if (acked_packet[slot] >= limit) begin
-        $display("link%0d NRDY stream %0d after packet %0d", LINK, stream, packet);
-        send_transaction(NRDY, endpoint, 0, stream, 0, 0, 0, 0);
+        $display("link%0d NRDY stream %0d after packet %0d%s", LINK, stream, packet, bad ? ", with rx_error" : "");
+        send_transaction(NRDY, endpoint, 0, stream, 0, 0, 0, 0, bad);
         deselected_stream[0] = stream;
         return;
       end
@@ -634,7 +645,7 @@ module link_device #(
     int unsigned regrant_state;
     logic error_done, got;
     logic [31:0] header [0:2];
-    drop_stale(1, stream);
+    if (!options[4]) drop_stale(1, stream);
     base = acked_packet[slot];
     check_sequence(stream, base, first_seq);
     last = (limit < end_at) ? limit : end_at;
@@ -650,6 +661,8 @@ module link_device #(
       reselect_in(slot, endpoint, stream, base, (last - base > 31) ? 31 : last - base);
       next_seq = 1;
       regrant_state = 1;
+    end else if (options[4]) begin
+      $display("link%0d IN stream %0d of ep %0d, selected by its waiting ERDY", LINK, stream, endpoint);
     end else begin
       send_transaction(ERDY, endpoint, 1, stream, base % 32, (last - base > 31) ? 31 : last - base, 0, options[1]);
     end
@@ -761,11 +774,6 @@ module link_device #(
       acked_seq++;
       acked_packet[slot] = base + acked_seq;
       window_end = acked_seq + credit;
-      if (base + acked_seq - 1 == errored_at) begin
-        // the engine would deselect the stream, and the DPs after it would find no selection
-        $display("link%0d sends an NRDY of IN stream %0d with rx_error", LINK, stream);
-        send_transaction(NRDY, endpoint, 1, stream, 0, 0, 0, 0, 1);
-      end
       if (base + acked_seq >= limit && options[3]) begin
         $display("link%0d holds IN stream %0d after packet %0d", LINK, stream, base + acked_seq - 1);
         acked_packet[slot] = base + acked_seq;
@@ -773,8 +781,9 @@ module link_device #(
       end
       if (base + acked_seq >= limit) begin
         wait_sent();
-        $display("link%0d NRDY IN stream %0d after packet %0d", LINK, stream, base + acked_seq - 1);
-        send_transaction(NRDY, endpoint, 1, stream, 0, 0, 0, 0);
+        $display("link%0d NRDY IN stream %0d after packet %0d%s", LINK, stream, base + acked_seq - 1,
+                 (base + acked_seq - 1 == errored_at) ? ", with rx_error" : "");
+        send_transaction(NRDY, endpoint, 1, stream, 0, 0, 0, 0, base + acked_seq - 1 == errored_at);
         deselected_stream[1] = stream;
         rate_last[1] = port_edges;
         return;
@@ -936,7 +945,7 @@ module link_device #(
           else
             $display("link%0d sends transaction packet %h %h", LINK, program_words[pc + 1], program_words[pc + 2]);
           send_header(program_words[pc + 1], program_words[pc + 2], 0, argument[0]);
-          if (program_words[pc + 1][31:28] == NRDY && !argument[0])
+          if (program_words[pc + 1][31:28] == NRDY)
             deselected_stream[program_words[pc + 1][23]] = program_words[pc + 1][15:0];
           pc += 3;
         end
