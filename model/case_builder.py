@@ -325,12 +325,14 @@ class Case:
         self.link(link, thread, [(L_WAIT_PRIME << 24) | (endpoint.device_ep << 8) | int(endpoint.direction_in), stream])
 
     def out_transfer(self, thread, endpoint, stream, credit=4, limit=None, retry_at=None, stall_at=None,
-            measure=False, need_stopped=None, ack_delay=0, killed=False, waiting=False, errored_at=None):
+            measure=False, need_stopped=None, ack_delay=0, killed=False, waiting=False, errored_at=None,
+            again=False):
         """The device's program for one OUT selection.
 
         errored_at: the device takes this DP of the session and the next, acknowledges both in one ACK
         and then deselects the stream with NRDY. Both arrive with rx_error first, and the link layer
-        delivers each again."""
+        delivers each again.
+        again: at the limit the device sends the next ERDY without an NRDY before it."""
         slot = self.slot(endpoint, stream)
         base = slot.position
         sequence = self.engine.sequence_number(endpoint, stream)
@@ -355,8 +357,10 @@ class Case:
         # the session goes on as modelled only because the engine drops the packets with rx_error
         if errored_at is not None and self.engine.takes_transaction(True):
             raise ModelError("packets with rx_error taken")
+        if again and limit is None:
+            raise ModelError("the ERDY without NRDY follows the limit")
         options = (int(need_stopped is not None) | (int(measure) << 1) | (int(killed) << 2) | (int(waiting) << 4)
-                   | ((need_stopped or 0) << 8))
+                   | (int(again) << 5) | ((need_stopped or 0) << 8))
         self.link(endpoint.link, thread, [
             (L_OUT << 24) | slot.number,
             (endpoint.device_ep << 24) | (credit << 16) | stream,
@@ -367,7 +371,8 @@ class Case:
             ((NONE if errored_at is None else base + errored_at) << 16) | sequence])
 
     def in_transfer(self, thread, endpoint, stream, lengths, limit=None, error_at=None, need_stopped=None, killed=False,
-                    hold=False, regrant=False, errored_at=None, waiting=False):
+                    hold=False, regrant=False, errored_at=None, waiting=False, error_count=1, overrun=False,
+                    payloads=None):
         """The device's program for one IN selection.
 
         regrant: the device selects the stream with tx_ready held low, waits until the engine's
@@ -375,7 +380,11 @@ class Case:
         ACK's grant, and lets the ACK go.
         errored_at: after the ACK of this DP of the session, the device deselects the stream with an
         NRDY that arrives with rx_error first and then again from the link layer.
-        waiting: an ERDY sent before has selected the stream already."""
+        waiting: an ERDY sent before has selected the stream already.
+        error_count: the DPs from error_at on that arrive once with rx_error.
+        overrun: the device sends every DP under its grant, also past the stream's last TRB; the
+        engine answers those with END alone.
+        payloads: the DPs' bytes, in place of random ones, for a DP sent again in a later selection."""
         if errored_at is not None:
             if limit is not None:
                 raise ModelError("the NRDY with rx_error ends the session")
@@ -383,14 +392,17 @@ class Case:
         slot = self.slot(endpoint, stream)
         base = slot.position
         sequence = self.engine.sequence_number(endpoint, stream)
-        payloads = [bytes(self.random.getrandbits(8) for _ in range(length)) for length in lengths]
+        if payloads is None:
+            payloads = [bytes(self.random.getrandbits(8) for _ in range(length)) for length in lengths]
         for number, payload in enumerate(payloads):
             self.add_packet(slot, base + number, payload)
         if killed:
             end_at = NONE
         else:
             accepted, ended = self.engine.in_session(endpoint.index, stream, payloads, limit, error_at, hold,
-                                                     0 if regrant else None)
+                                                     0 if regrant else None, error_count, overrun)
+            if overrun and (limit is not None or not ended or accepted == len(payloads)):
+                raise ModelError("an overrun sends DPs past the stream's last TRB")
             slot.position = base + accepted
             end_at = slot.position if ended else NONE
             if errored_at is not None and accepted != limit:
@@ -398,12 +410,14 @@ class Case:
         if errored_at is not None and self.engine.takes_transaction(True):
             raise ModelError("packets with rx_error taken")
         options = (int(need_stopped is not None) | (int(killed) << 2) | (int(hold) << 3) | (int(waiting) << 4)
-                   | (int(regrant) << 5) | ((need_stopped or 0) << 8))
+                   | (int(regrant) << 5) | (int(overrun) << 6) | ((need_stopped or 0) << 8))
+        if overrun:
+            limit = len(payloads)
         self.link(endpoint.link, thread, [
             (L_IN << 24) | slot.number,
             (endpoint.device_ep << 24) | stream,
             ((NONE if limit is None else base + limit) << 16) | end_at,
-            NONE if error_at is None else base + error_at,
+            NONE if error_at is None else (error_count << 16) | (base + error_at),
             options,
             ((NONE if errored_at is None else base + errored_at) << 16) | sequence])
 

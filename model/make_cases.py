@@ -1011,7 +1011,7 @@ def ring_corners(case, faulty_device_ep):
 
 
 def reselect():
-    case = Case("reselect", watchdog=80000)
+    case = Case("reselect", watchdog=160000)
     latencies(case, 20, 20)
     case.event_ring(64)
     case.run()
@@ -1072,6 +1072,81 @@ def reselect():
         done = case.flag()
         case.link_signal(1, 0, done)
         case.wait(done)
+
+    # Two IN DPs in a row arrive with rx_error under a grant of two. Only the first has the
+    # expected number and gets the retry ACK, which restates the grant, and both are sent again.
+    case.name_scenario("IN errored pair")
+    case.add_trbs(case.stream(receiver, 5, Ring(case)), [4096], True)
+    case.doorbell(receiver.index, 5)
+    case.wait_prime(1, 0, receiver, 5)
+    case.in_transfer(0, receiver, 5, [1024] * 4, error_at=0, error_count=2)
+    done = case.flag()
+    case.link_signal(1, 0, done)
+    case.wait(done)
+
+    # A short DP ends the only TRB of an IN stream while the next DP of its grant of two is on the
+    # way. The next TRB's slot holds a TRB of software's, its cycle bit not yet flipped, whose
+    # buffer must stay untouched. END answers the second DP, which lands in the TRB posted later.
+    case.name_scenario("IN short, no TRB")
+    ring = case.stream(receiver, 6, Ring(case))
+    case.add_trbs(ring, [2048], True)
+    stale = case.in_buffer(1024)
+    case.store(ring.address(), normal_trb(stale, 1024, 0, True))
+    posted = case.in_buffer(1024)
+    payloads = [bytes(case.random.getrandbits(8) for _ in range(length)) for length in (300, 1024)]
+    # slow ring reads, so that the second DP arrives while the next TRB is fetched
+    case.knob(READ_LATENCY(4), 200)
+    case.doorbell(receiver.index, 6)
+    case.wait_prime(1, 0, receiver, 6)
+    case.in_transfer(0, receiver, 6, None, payloads=payloads, overrun=True)
+    ended = case.flag()
+    case.link_signal(1, 0, ended)
+    case.wait(ended)
+    case.knob(READ_LATENCY(4), 20)
+    case.live = True
+    ring.push(normal_trb(posted, 1024, 0, True))
+    case.live = False
+    case.doorbell(receiver.index, 6)
+    case.wait_prime(1, 0, receiver, 6)
+    case.in_transfer(0, receiver, 6, None, payloads=payloads[1:])
+    done = case.flag()
+    case.link_signal(1, 0, done)
+    case.wait(done)
+
+    # An OUT stream selected again by an ERDY without NRDY, with DPs fetched ahead
+    case.name_scenario("OUT ERDY again")
+    case.add_trbs(case.stream(resend, 12, Ring(case)), [4096] * 2, False)
+    case.doorbell(resend.index, 12)
+    case.wait_prime(1, 0, resend, 12)
+    case.out_transfer(0, resend, 12, limit=3, again=True)
+    case.out_transfer(0, resend, 12)
+    done = case.flag()
+    case.link_signal(1, 0, done)
+    case.wait(done)
+
+    # Streams whose sequence count passes 31, one each way at once. Each is selected again at 30
+    # and at 31, so that its credit or grant window ends past the wrap.
+    case.name_scenario("sequence wrap")
+    case.add_trbs(case.stream(resend, 11, Ring(case)), [30 * 1024, 4096, 4096], False, ioc=False)
+    case.add_trbs(case.stream(receiver, 7, Ring(case)), [30 * 1024, 4096, 4096], True, ioc=False)
+    case.doorbell(resend.index, 11)
+    case.doorbell(receiver.index, 7)
+    case.wait_prime(1, 0, resend, 11)
+    case.wait_prime(1, 0, receiver, 7)
+    primed = case.flag()
+    case.link_signal(1, 0, primed)
+    case.link_wait(1, 1, primed)
+    for limit in (30, 1):
+        case.out_transfer(0, resend, 11, limit=limit)
+        case.link_delay(1, 0, 400)
+    case.out_transfer(0, resend, 11)
+    for limit in (30, 1):
+        case.in_transfer(1, receiver, 7, [1024] * limit, limit=limit)
+    case.in_transfer(1, receiver, 7, [1024] * 7)
+    done = [case.flag() for _ in range(2)]
+    for thread, flag in enumerate(done):
+        case.link_signal(1, thread, flag)
+        case.wait(flag)
     finish_data(case)
     return case
 

@@ -357,12 +357,14 @@ class Engine:
         endpoint.selected = None
 
     # IN: the device's DPs land from the acknowledged position
-    def in_session(self, index, stream, payloads, limit=None, error_at=None, hold=False, regrant_at=None):
+    def in_session(self, index, stream, payloads, limit=None, error_at=None, hold=False, regrant_at=None,
+                   error_count=1, overrun=False):
         """The device selects an IN stream and sends its DPs.
 
         payloads: the device's DP payloads for this session, in order.
         limit: NRDY after this many DPs are accepted, or with hold, stop sending and keep the stream selected.
-        error_at: this DP of the session arrives once with rx_error.
+        error_at: this DP of the session, and the error_count - 1 after it, arrive once with rx_error.
+        overrun: the DPs after the stream's last TRB are refused, and END follows.
         regrant_at: the device sends this DP of the session under the grant of an earlier
         selection, before the engine grants it again.
         Returns how many DPs were accepted and whether END follows."""
@@ -374,7 +376,7 @@ class Engine:
         endpoint.selected = stream
         accepted = 0
         number = 0
-        errored = False
+        errored = set()
         regranted = False
         while number < len(payloads):
             payload = payloads[number]
@@ -383,6 +385,8 @@ class Engine:
                     self.deselect(endpoint)
                 return accepted, False
             trb = self.owned_trb(endpoint, stream, position)
+            if trb is None and overrun:
+                break
             if trb is None:
                 raise ModelError(f"IN stream {stream} has no TRB for DP {number}")
             if not 1 <= len(payload) <= PACKET_BYTES:
@@ -391,10 +395,11 @@ class Engine:
             # answer the DP; the device sends it again after a retry
             expected = self.sequence_number(endpoint, stream)
             inside_grant = not (number == regrant_at and not regranted)
-            rx_error = number == error_at and not errored
+            rx_error = error_at is not None and 0 <= number - error_at < error_count and number not in errored
             answer = self.in_answer(expected, expected, inside_grant, True, rx_error)
             regranted = regranted or number == regrant_at
-            errored = errored or rx_error
+            if rx_error:
+                errored.add(number)
             if answer != ACCEPT:
                 continue
 

@@ -627,8 +627,14 @@ module link_device #(
       acked_seq = expect_seq;
       acked_packet[slot] = base + acked_seq;
       send_transaction(ACK, endpoint, 0, stream, (base + expect_seq) % 32, credit, 0, 0, bad);
+      if (acked_packet[slot] >= limit && options[5]) begin
+        $display("link%0d selects stream %0d again after packet %0d, without NRDY", LINK, stream, packet);
+        deselected_stream[0] = stream;
+        return;
+      end
       if (acked_packet[slot] >= limit) begin
-        $display("link%0d NRDY stream %0d after packet %0d%s", LINK, stream, packet, bad ? ", with rx_error" : "");
+        if (bad) $display("link%0d NRDY stream %0d after packet %0d, with rx_error", LINK, stream, packet);
+        else $display("link%0d NRDY stream %0d after packet %0d", LINK, stream, packet);
         send_transaction(NRDY, endpoint, 0, stream, 0, 0, 0, 0, bad);
         deselected_stream[0] = stream;
         return;
@@ -642,16 +648,21 @@ module link_device #(
                         input int unsigned options, input int unsigned errored_at, input int unsigned first_seq);
     int unsigned base, next_seq, acked_seq, window_end, last, slot_index, kind, seq_number, credit;
     // reselection: 0 none, 1 the ACK held at the link comes next, 2 waiting for a new grant, 3 granted again
-    int unsigned regrant_state;
-    logic error_done, got;
+    int unsigned regrant_state, first_error, error_count, retries;
+    logic [3:0] error_done;
+    logic got;
     logic [31:0] header [0:2];
     if (!options[4]) drop_stale(1, stream);
     base = acked_packet[slot];
     check_sequence(stream, base, first_seq);
-    last = (limit < end_at) ? limit : end_at;
+    // with overrun the device sends on to its limit past the stream's last TRB
+    last = (limit < end_at || options[6]) ? limit : end_at;
     need_stopped = options[0] ? options[15:8] : 0;
     abortable = options[2];
+    first_error = error_at[15:0];
+    error_count = (error_at[31:16] == 0) ? 1 : error_at[31:16];
     error_done = 0;
+    retries = 0;
     regrant_state = 0;
     next_seq = 0;
     acked_seq = 0;
@@ -669,11 +680,15 @@ module link_device #(
     forever begin
       while (next_seq < window_end && base + next_seq < last) begin
         logic bad;
-        bad = (base + next_seq == error_at) && !error_done;
+        int unsigned error_index;
+        error_index = base + next_seq - first_error;
+        bad = (base + next_seq >= first_error) && error_index < error_count && !error_done[error_index % 4];
         if (bad) begin
-          error_done = 1;
+          error_done[error_index % 4] = 1;
           $display("link%0d sends stream %0d packet %0d with a CRC error", LINK, stream, base + next_seq);
         end
+        if (base + next_seq >= end_at)
+          $display("link%0d sends stream %0d packet %0d past its last TRB", LINK, stream, base + next_seq);
         send_data(endpoint, stream, (base + next_seq) % 32, slot_first(slot) + base + next_seq, bad);
         next_seq++;
       end
@@ -725,7 +740,7 @@ module link_device #(
           if (acked_seq < next_seq)
             fail($sformatf("IN stream %0d: END without the ACK of its last %0d DPs", stream, next_seq - acked_seq));
         end
-        if (base + acked_seq != end_at || next_seq != acked_seq)
+        if (base + acked_seq != end_at || (next_seq != acked_seq && !options[6]))
           fail($sformatf("END of IN stream %0d after packet %0d, expected after %0d", stream, base + acked_seq, end_at));
         $display("link%0d END stream %0d after %0d packets", LINK, stream, base + acked_seq);
         acked_packet[slot] = base + acked_seq;
@@ -738,9 +753,21 @@ module link_device #(
       end
       if (credit > 2) fail($sformatf("IN stream %0d ACK grants %0d packets, more than two buffers", stream, credit));
       if (header[1][10]) begin
+        retries++;
+        $display("link%0d IN stream %0d: retry ACK(%0d, NUMP %0d)", LINK, stream, seq_number, credit);
         if (seq_number != (base + acked_seq) % 32)
           fail($sformatf("retry ACK of IN stream %0d for seq_number %0d, expected %0d", stream, seq_number,
                          (base + acked_seq) % 32));
+        // a retry ACK restates the rest of the grant
+        if (regrant_state == 0 && credit < window_end - acked_seq)
+          fail($sformatf("retry ACK of IN stream %0d at packet %0d grants %0d, the rest of the grant is %0d", stream,
+                         base + acked_seq, credit, window_end - acked_seq));
+        // only the first of a row of errored DPs has the expected number and an answer
+        if (error_count > 1 && retries > 1)
+          fail($sformatf("IN stream %0d: %0d retry ACKs for a row of %0d errored DPs", stream, retries, error_count));
+        // END alone answers a DP past the stream's last TRB
+        if (options[6] && base + acked_seq == end_at)
+          fail($sformatf("IN stream %0d: retry ACK for packet %0d past its last TRB", stream, base + acked_seq));
         if (regrant_state != 0)
           $display("link%0d IN stream %0d packet %0d answered with a retry after the reselection", LINK, stream,
                    base + acked_seq);
@@ -781,8 +808,10 @@ module link_device #(
       end
       if (base + acked_seq >= limit) begin
         wait_sent();
-        $display("link%0d NRDY IN stream %0d after packet %0d%s", LINK, stream, base + acked_seq - 1,
-                 (base + acked_seq - 1 == errored_at) ? ", with rx_error" : "");
+        if (base + acked_seq - 1 == errored_at)
+          $display("link%0d NRDY IN stream %0d after packet %0d, with rx_error", LINK, stream, base + acked_seq - 1);
+        else
+          $display("link%0d NRDY IN stream %0d after packet %0d", LINK, stream, base + acked_seq - 1);
         send_transaction(NRDY, endpoint, 1, stream, 0, 0, 0, 0, base + acked_seq - 1 == errored_at);
         deselected_stream[1] = stream;
         rate_last[1] = port_edges;
@@ -870,7 +899,7 @@ module link_device #(
         end
         OP_IN: begin
           run_in(argument, program_words[pc + 1][31:24], program_words[pc + 1][15:0],
-                 program_words[pc + 2][31:16], program_words[pc + 2][15:0], program_words[pc + 3][15:0],
+                 program_words[pc + 2][31:16], program_words[pc + 2][15:0], program_words[pc + 3],
                  program_words[pc + 4], program_words[pc + 5][31:16], program_words[pc + 5][15:0]);
           pc += 6;
         end
