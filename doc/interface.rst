@@ -352,11 +352,15 @@ whose type, endpoint or direction does not match an enabled endpoint of that
 link, or whose layout is wrong (a TP that is not three words, a DP whose
 length does not match its words), is dropped.
 
-A packet that arrives with ``linkN_rx_error`` is dropped as well. A TP with
-the error changes no state in the engine, as if it had never been sent, so an
-ERDY, NRDY or ACK with a CRC error neither selects, deselects nor
-acknowledges anything. A DP with the error is dropped, and on the selected
-IN stream it is also answered with a retry (see `IN endpoints`_).
+A packet that arrives with ``linkN_rx_error`` is dropped as well. The link
+layer retries every header packet that fails its check, as in the link-level
+header packet retry of USB 3.2. It therefore delivers again every TP that it
+reported with ``rx_error``, and the good copy arrives ahead of any later
+packet of that link. A TP with the error changes no state in the engine, so
+an ERDY, NRDY or ACK with a CRC error neither selects, deselects nor
+acknowledges anything until its copy arrives. A DP with ``rx_error`` failed
+the check of its payload and is not delivered again. It is dropped, and on
+the selected IN stream it can be answered with a retry (see `IN endpoints`_).
 
 =========== ============== ================================================================
 packet      direction      meaning
@@ -392,6 +396,14 @@ next. On an IN stream it is the DP that the device sends next, so an IN device
 sends ERDY for a stream only once it has the engine's answer to every DP it
 sent on that stream.
 
+Sequence numbers are compared as distances modulo 32. The distance of
+``x`` from a reference ``r`` is (``x`` - ``r``) mod 32, from 0 to 31. Of two
+numbers, the one with the larger distance from the same reference is further,
+and ``x`` lies in the window from ``r`` up to but not including ``e`` when its
+distance from ``r`` is below that of ``e``. No window is longer than four
+packets, so a distance of 28 to 31 stands for a number 1 to 4 behind the
+reference. A stream whose count passes 31 goes on at 0.
+
 An endpoint has at most one selected stream. A link serves at most one
 selected OUT stream and one selected IN stream at a time. An ERDY for a second
 endpoint of the same direction on that link waits until the first stream is
@@ -418,12 +430,19 @@ OUT endpoints
    and renews the credit from ``seq``. The acknowledged position advances
    by those DPs. When every byte of a TRB is acknowledged, the TRB completes.
    With retry set, the engine rewinds the fetch position to the acknowledged
-   position and sends again from ``seq``.
+   position and sends again from ``seq``. An ACK whose ``seq`` is further from
+   the acknowledged number than the number of the next DP the engine will
+   start is dropped.
 5. NRDY(stream) deselects the stream. Packets not yet sent are freed, and the
    fetch position goes back to the acknowledged position, so the data is read
    again after the next ERDY.
 6. When the next TRB does not belong to the engine and every DP is
    acknowledged, the engine sends END(stream) and deselects the stream.
+7. The device takes only the DP with the number it expects. It answers a DP
+   whose number is 1 to 4 behind that one, a copy of a DP it has taken
+   already, with ACK(expected, ``NUMP``) and drops its payload. The engine
+   can send such a copy after an ACK of the device was dropped because the
+   stream was not selected when it arrived.
 
 IN endpoints
 ~~~~~~~~~~~~
@@ -431,31 +450,47 @@ IN endpoints
 1. A doorbell sends PRIME(stream).
 2. ERDY(stream, ``seq``) selects the stream, and ``seq`` is the sequence
    number the engine expects. Once the TRB at the stream's position is known
-   to belong to the engine, the engine sends ACK(``seq``, ``NUMP``) with
-   ``NUMP`` the number of free packet buffers of the link (0 to 2), and at
-   most 1 while that TRB has 1,024 bytes or fewer left.
+   to belong to the engine, the engine sends ACK(``seq``, ``NUMP``). The
+   free count is the number of free packet buffers of the link (0 to 2), and
+   at most 1 while that TRB has 1,024 bytes or fewer left.
 3. The device sends DP(``seq``) with consecutive sequence numbers, at most
    ``NUMP`` of them from the ``seq`` of the last ACK.
 4. The engine accepts a DP only inside its current grant. The grant is empty
    when the stream is selected, and each ACK of the selection moves its end
-   to the ACK's ``seq`` plus ``NUMP`` if that is further. A DP is judged
-   against the grant as the engine takes it from the link, so a DP that
-   arrives before the ACK granting it has been sent is outside.
-5. A DP with the expected sequence number, inside the grant, held in a
+   to the ACK's ``seq`` plus ``NUMP`` if that is further from the expected
+   number. The end never moves back. A DP is inside the grant when its number
+   lies in the window from the expected number to the grant end. For a DP
+   that arrives while the ACK granting it is still inside the engine, the
+   outcome is free: the DP is accepted, or refused as outside the grant.
+5. The engine also accepts a DP only while the TRB at its position is known
+   to belong to the engine. A DP that arrives while that TRB is being
+   fetched, for example after a short packet ended the TRB before it, waits
+   in the engine until the fetch returns. If the TRB belongs to the engine,
+   the DP is then judged as in step 6. If it does not, the DP is dropped,
+   and the END of step 10 answers it, since END answers every DP after the
+   last ACK.
+6. A DP with the expected sequence number, inside the grant, held in a
    receive buffer and without ``rx_error`` is accepted: its payload is
    written from the fetch position, and the engine sends ACK(``seq``+1,
-   ``NUMP``). A DP with ``rx_error``, a DP that finds no free packet buffer,
-   and a DP with the expected sequence number outside the grant are dropped
-   and answered with ACK(``seq``, retry set). A DP with another sequence
-   number is dropped without an answer.
-6. A DP shorter than 1,024 bytes that leaves bytes of its TRB unwritten
+   ``NUMP``). A DP with the expected number that has ``rx_error``, finds no
+   free packet buffer or comes outside the grant is dropped and answered
+   with ACK(expected, retry set). A DP with any other sequence number is
+   dropped without an answer, with or without ``rx_error``, so a retry ACK
+   always carries the number the engine expects and never acknowledges a DP
+   it has not taken.
+7. The ``NUMP`` of every ACK of steps 2 and 6 is the larger of the rest of
+   the current grant, (grant end - ``seq``) mod 32, and the free count of
+   step 2. So an ACK, a retry ACK too, restates the current grant and never
+   withdraws it, and it extends the grant only as far as the free count
+   allows.
+8. A DP shorter than 1,024 bytes that leaves bytes of its TRB unwritten
    ends the TRB with code 13. A TRB whose bytes are all written completes
    with code 1 if ``IOC`` is set. Payload beyond the end of the TRB is
    dropped.
-7. Every accepted DP is acknowledged, the last one of a stream too, before
+9. Every accepted DP is acknowledged, the last one of a stream too, before
    the END that deselects the stream. That last ACK carries ``NUMP`` 0.
-8. NRDY deselects the stream, as for OUT. When the next TRB does not belong
-   to the engine, the engine sends END(stream) and deselects the stream.
+10. NRDY deselects the stream, as for OUT. When the next TRB does not belong
+    to the engine, the engine sends END(stream) and deselects the stream.
 
 ``NUMP`` in an IN ERDY is not used. ``NUMP`` in an ACK with retry counts from
 its ``seq``, as in any other ACK.
@@ -479,15 +514,29 @@ NRDY for stream 3, then ERDY for stream 4 of the stream 3 is rewound and its uns
 same endpoint                                    stream 4 is resolved; the link never waits for stream 3
 two ERDYs for one endpoint while its link is     the newer ERDY replaces the older one with its stream,
 busy                                             credit and sequence number
+ERDY for the stream that is already selected,    handled as NRDY followed by ERDY: the stream is rewound to
+without NRDY                                     its acknowledged position, its unsent packets are freed,
+                                                 and it is selected again with the ERDY's sequence number
+                                                 and credit
+OUT ACK for a stream that is not selected, with  dropped; the engine sends the DP again after the next
+or without its ERDY waiting, or while the        selection, and the device's answer to that copy,
+selection is being looked up                     ACK(expected, ``NUMP``), acknowledges it
 an OUT DP sent before NRDY reaches the device    the device takes it if its sequence number is the one it
 after the ERDY that selects its stream again     expects; the copy sent again after the rewind then carries
                                                  a number already taken, and the device drops it
 IN DP under an ACK of an earlier selection,      dropped and answered with ACK(``seq``, retry set) if its
 taken before the new selection's first ACK       sequence number is the expected one, else dropped
-IN DP and the engine's ACK that grants it cross  the DP is inside the grant if the ACK was sent before the
-inside the engine                                engine took the DP from the link
+IN DP and the engine's ACK that grants it cross  free: the DP is accepted, or dropped and answered with
+inside the engine                                ACK(expected, retry set)
+IN DP inside the grant after a short packet      waits until the next TRB is fetched; accepted into it if
+ended the TRB                                    it belongs to the engine, else dropped and answered by END
+two IN DPs in a row with ``rx_error``, the first only the first is answered, with ACK(expected, retry set);
+with the expected number                         the second is dropped without an answer
+IN DP refused while the packet buffers are full  the retry ACK restates the rest of the current grant as
+                                                 its ``NUMP``
 TP with ``rx_error``, in any state and with any  dropped; no selection, waiting ERDY, credit or position
-ERDY waiting                                     changes
+ERDY waiting                                     changes until its good copy arrives, which is then acted
+                                                 on as any other packet
 register write and doorbell                      carried out in the order the register port received them
 two doorbells on one link                        PRIMEs in doorbell order; among links the order is free
 events of different streams                      free
@@ -507,9 +556,15 @@ Resets
 ------
 
 Each reset pin is synchronized to its domain on both edges, since the clocks
-run through every reset. A reset therefore takes effect on the second rising
-edge of the domain's clock after the pin falls, and ends on the second edge
-after it rises. The dividers are never reset.
+run through every reset. Count the first rising edge of the domain's clock
+after the pin changes as edge 1, or edge 2 if the pin changes close to edge
+1. The synchronizer's first stage samples the pin at edge 1 and its output
+changes at edge 2, so the registers of ``clk_port`` and ``clk_reg`` take
+their reset value at edge 3 after the pin falls and act on their inputs again
+from edge 3 after it rises. The core logic takes its reset through one more
+core register, so for ``rst_core_n`` these are core edges 4. Every valid and
+ready output is forced low straight from the pin, without that latency. The
+dividers are never reset.
 
 =============== ===================================================================================
 reset           effect
@@ -538,8 +593,11 @@ served normally, once the valid or ready output it needs is high.
 Integration rules
 -----------------
 
-- Drive ``rst_core_n`` to the fabric subordinate's reset as well, and keep it
-  low for at least 8 ``clk_core`` cycles.
+- Drive ``rst_core_n`` to the fabric subordinate's reset as well.
+- Keep each reset pin low for at least 8 ``clk_core`` cycles, two ``clk_reg``
+  periods, so that a rising edge of its domain's clock samples it. A shorter
+  pulse on ``rst_reg_n`` or ``rst_port_n`` can fall between two edges of the
+  divided clock and be missed.
 - Pulse ``divider_sync`` for one ``clk_core`` cycle at least once after power-up,
   from the point that loads the top's matched dividers. Count the rising
   ``clk_core`` edge that samples it as edge 0. A core register takes the pulse
@@ -547,9 +605,15 @@ Integration rules
   rises on every odd edge (3, 5, 7 and so on) and ``clk_reg`` on edges 3, 7,
   11 and so on, so each ``clk_reg`` edge is also a ``clk_port`` edge. Edge 1
   also carries a ``clk_port`` edge when the dividers were in that phase
-  already. While the phase changes, a divided clock can skip a rising edge
-  but never makes a short pulse, because it is the pin clock through a clock
-  gate. Each divided clock is high for half a core period after each of its
-  rising edges.
+  already. While the phase changes, a divided clock can skip a rising edge or
+  give one short period. ``clk_reg`` can, for example, rise at edges 1 and 3,
+  a period of 2.5 ns. Its high pulses are never short, because it is the pin
+  clock through a clock gate. Each divided clock is high for half a core
+  period after each of its rising edges.
+- Pulse ``divider_sync`` while ``rst_port_n`` and ``rst_reg_n`` are low, and
+  release them no earlier than edge 11 of that pulse, so the short period
+  falls inside their reset. A later pulse, with those resets high, must find
+  the dividers already in the phase it sets, which holds for a pulse sampled
+  a multiple of 4 core edges after the first.
 - Check ``clk_port_phase`` and ``clk_reg_phase`` against the top's own dividers.
 - Hold ``test_mode`` and ``scan_en`` low in functional mode.
