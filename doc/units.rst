@@ -144,8 +144,12 @@ position when it selects the stream. The OUT unit numbers its DPs from there
 and rewinds its next number to the acknowledged one with the fetch position.
 The IN unit keeps the end of its grant beside the expected number. It judges
 each DP against the grant when it takes the DP from the link stage into its
-one-DP holding register, and it answers a refused DP with a retry ACK and
-frees its receive slot.
+one-DP holding register. It takes the DP out of that register only while the
+TRB at its position is known to be its own, so a DP that follows a short
+packet waits there for the next TRB's fetch. A refused DP with the expected
+number gets a retry ACK, and one with any other number none. Either way its
+receive slot is freed. Every ACK's ``NUMP`` is the larger of the rest of the
+grant and the free count, from a register that holds the rest of the grant.
 
 A lookup that meets a pending way, or a miss that finds no victim, is
 retried by its requester after 8 core cycles (16 for a doorbell prefetch).

@@ -147,6 +147,9 @@ module in_transfer (
     logic [4:0]     expected_seq;
     logic [4:0]     grant_end;
     logic [4:0]     grant_room;
+    logic [4:0]     grant_rest;
+    logic           grant_grows;
+    logic [4:0]     ack_nump;
     logic [47:4]    next_trb;
     logic [16:0]    written_left;
 
@@ -557,10 +560,25 @@ module in_transfer (
             grant_end <= 5'd0;
         end else if (main == IDLE && select_valid) begin
             grant_end <= select_seq;
-        end else if (main == GRANT && cmd_request && cmd_accept && ({3'd0, grant} > grant_room)) begin
+        end else if (main == GRANT && cmd_request && cmd_accept && grant_grows) begin
             grant_end <= expected_seq + {3'd0, grant};
         end
     end
+
+    // register the rest of the grant for the next ACK
+    // Every state that enters GRANT leaves the grant and the expected number
+    // alone, except ADVANCE, which takes one DP off the rest.
+    always_ff @(posedge clk) begin
+        if (main == ADVANCE) begin
+            grant_rest <= grant_room - 5'd1;
+        end else begin
+            grant_rest <= grant_room;
+        end
+    end
+
+    // restate the rest of the grant in every ACK, and grow it by the free count
+    assign grant_grows = {3'd0, grant} > grant_rest;
+    assign ack_nump = grant_grows ? {3'd0, grant} : grant_rest;
 
     // hold one more DP, so the link's stage is free for other packets while a
     // DP is written; two receive slots bound the DPs that can arrive
@@ -586,8 +604,9 @@ module in_transfer (
         end
     end
 
-    // refuse a DP that failed its CRC, has no slot, or comes outside the grant
-    assign next_refused = next_error || !next_stored || (!next_inside && next_seq == expected_seq);
+    // refuse a DP with the expected number that failed its CRC, has no slot,
+    // or comes outside the grant; any other number is dropped unanswered
+    assign next_refused = (next_seq == expected_seq) && (next_error || !next_stored || !next_inside);
 
     assign write_request = (main == CLAIM) && !abort_request && !abort_seen;
     assign rx_write_slot = held_slot;
@@ -632,7 +651,7 @@ module in_transfer (
             cmd_request = 1'b1;
             cmd_header[31:28] = 4'd2;
             cmd_header[36:32] = expected_seq;
-            cmd_header[41:37] = {3'd0, grant};
+            cmd_header[41:37] = ack_nump;
             cmd_header[42] = retry;
         end else if (main == FINISH && !abort_request && !abort_seen) begin
             cmd_request = 1'b1;
