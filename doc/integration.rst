@@ -34,11 +34,14 @@ to 100 MHz on ``clk_core``. All three trees then run from the pin.
 Resets
 ------
 
-Drive ``rst_core_n`` to the fabric subordinate as well. The engine resets its
-synchronizers on two ``clk_core`` edges, so its AXI valid outputs fall two
-cycles after the pin, while a subordinate reset by the same pin has already
-stopped sampling them. The other two resets can be used alone at any time,
-with the results given in the interface specification (``doc/interface.rst``).
+Drive ``rst_core_n`` to the fabric subordinate as well. The engine forces its
+AXI valid outputs low straight from the pin, and its logic resets a few
+``clk_core`` edges later, while a subordinate reset by the same pin has
+already stopped sampling them. The other two resets can be used alone at any
+time, with the results given in the interface specification
+(``doc/interface.rst``). Hold the link and register resets while you pulse
+``divider_sync`` for the first time, and keep every reset pin low for the
+minimum time that the interface specification's integration rules give.
 
 Power
 -----

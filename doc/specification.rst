@@ -141,9 +141,9 @@ Resets
 
 Each reset pin passes a two-flop synchronizer on its own domain's clock. The
 pin is sampled as data, so assertion and release both take effect at clock
-edges. The clocks run through every reset, so the logic is reset within two
-edges, and logic that keeps running never sees the reset change between
-edges. Every register other than the synchronizers resets synchronously, so
+edges. The clocks run through every reset, so the synchronizer output
+changes at the second edge and the logic takes its reset at the third, and
+logic that keeps running never sees the reset change between edges. Every register other than the synchronizers resets synchronously, so
 every register can be a scan flop. The dividers are never reset. Their phase
 is set only by ``divider_sync``, which a core register beside the pin samples
 and which loads the dividers one core edge later. The interface specification
