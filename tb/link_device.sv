@@ -355,13 +355,14 @@ module link_device #(
     send_header(header[0], header[1], measure, bad_crc);
   endtask
 
-  // A header packet sent with rx_error carries its sequence number two ahead as the damage, so that
-  // taking it shows. The link layer then delivers the packet again intact, before any later packet.
+  // A header packet sent with rx_error arrives damaged into an ERDY for the next stream ID, which
+  // the cases leave without a context, so that taking it writes an unexpected event. The link layer
+  // then delivers the packet again intact, before any later packet.
   task automatic send_header(input logic [31:0] header0, input logic [31:0] header1, input logic measure,
                              input logic bad_crc);
     if (bad_crc) begin
-      send_queue.push_back({1'b0, 1'b0, 2'd0, 1'b1, 1'b0, header0});
-      send_queue.push_back({1'b0, 1'b0, 2'd0, 1'b0, 1'b0, header1[31:5], 5'(header1[4:0] + 5'd2)});
+      send_queue.push_back({1'b0, 1'b0, 2'd0, 1'b1, 1'b0, 4'(ERDY), header0[27:16], 16'(header0[15:0] + 1)});
+      send_queue.push_back({1'b0, 1'b0, 2'd0, 1'b0, 1'b0, header1});
       send_queue.push_back({1'b1, 1'b0, 2'd0, 1'b0, 1'b1, 32'd0});
       $display("link%0d delivers packet %h %h again after its rx_error", LINK, header0, header1);
     end
