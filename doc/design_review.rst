@@ -221,3 +221,136 @@ carry each fix.
      - Accept a DP only inside the current grant.
      - in the RTL; the ``reselect`` run (IN reselection with the engine's
        ACK held at the link and a DP sent at once)
+
+Review of the clock gates and the stream protocol changes
+---------------------------------------------------------
+
+The divided clocks were changed from divider flops to clock gates, and the
+sequence-number, IN grant and receive-error rules were changed, after the
+RTL freeze. A reading that had only the requirements and the changed
+sections of the specification worked cases through them and found these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - C1
+     - The core and divided trees share only the pin and its buffer, so the
+       5% derate on about 300 ps of each tree adds about 28 ps to the skew
+       of a crossing pair, which the budget left out.
+     - high
+     - The budget keeps the crossing means within 20 ps and takes the
+       derate into the 80 ps. The crossing report measures every pair with
+       the SDC's derates.
+     - ``make crossing-report`` at SS and FF on the final database
+     - see the README
+   * - C2
+     - A ``divider_sync`` pulse that moves the phase can give ``clk_reg``
+       one period of 2.5 ns (rising edges on core edges 1 and 3).
+     - medium
+     - Integration rule: pulse ``divider_sync`` while ``rst_port_n`` and
+       ``rst_reg_n`` are low, release them no earlier than 11 core edges
+       after it, and pulse it later only in phase.
+     - none; the rule is in the interface specification
+     - not simulated
+   * - C3
+     - The divider flops are clocked ahead of the trees, so a path from one
+       of them into a core flop would miss hold by about 250 ps.
+     - medium
+     - None needed: the divider flops feed only each other and the clock
+       gates' enables, and they stay out of the scan chains.
+     - ``signoff run`` slack in ``func`` and ``shift``; ``make scan-check``
+     - see the README
+   * - C4
+     - A 5 ps window around the core mean is narrower than one matching
+       buffer, about 20 ps.
+     - low
+     - The matching adds buffers while the mean is more than half a step
+       early, and stops the stage on a mean more than 20 ps late.
+     - ``flow/cts_match.tcl`` log of the run in the README
+     - see the README
+   * - C5
+     - The reset latency was given as two edges, where a register with a
+       synchronous reset takes its value on the third, and only
+       ``rst_core_n`` had a minimum low time.
+     - low
+     - Latency stated in edges of each domain's clock; every reset pin low
+       for at least 8 core cycles.
+     - ``reset_core``, ``reset_port``, ``reset_reg``
+     - passes
+   * - P1
+     - A transaction packet dropped for ``rx_error`` (an ACK) leaves the
+       acknowledged position behind, so a later reselection sends the same
+       data again, or the link waits for an ACK that never comes.
+     - high
+     - The link layer delivers again every header packet that it reported
+       with ``rx_error``, as USB 3.2 header packet retry does, and the
+       interface specification states it. Reconciling the sequence number
+       on ERDY is not in the design.
+     - ``protocol`` (errored ACK for two DPs, its good copy, then a
+       reselection)
+     - passes
+   * - P2
+     - An OUT ACK for a stream that is waiting, not selected, is dropped,
+       and the stream can hang on a copy of a DP the device already took.
+     - medium
+     - The device answers a copy of a DP that it has already taken with
+       ACK(expected, NUMP), which the specification now requires. The
+       engine still drops the ACK.
+     - no testbench case; the link device model drops such copies without
+       an answer
+     - open
+   * - P3
+     - Sequence comparisons were not defined modulo 32, so a grant that
+       crosses 31 could refuse its own DP forever.
+     - medium
+     - Every comparison is a distance modulo 32 with a window of at most 4.
+       The RTL already compared 5-bit differences.
+     - ``reselect`` (OUT and IN streams of 38 DPs, reselected at 30 and 31)
+     - passes
+   * - P4
+     - After a short IN DP ends its TRB, the next DP inside the grant could
+       be written into a TRB that the engine does not own.
+     - high
+     - A DP is accepted only while the TRB at its position is the engine's.
+       Otherwise it is dropped and END answers it.
+     - ``reselect`` (300-byte DP, then a full DP before the next TRB is
+       posted)
+     - passes; the case also passes on the RTL before the change, so it may
+       not reach the hazard
+   * - P5
+     - A retry ACK could carry the errored DP's own number and so
+       acknowledge a DP that was never taken.
+     - high
+     - A retry ACK carries the expected number, and an errored DP with
+       another number is dropped without an answer.
+     - ``reselect`` (two errored DPs under one grant)
+     - passes; fails on the RTL before the change
+   * - P6
+     - The NUMP of a retry ACK was undefined, and either natural value could
+       grant too early or leave both sides waiting.
+     - medium
+     - Every grant or retry ACK carries the larger of the rest of the grant
+       and the free receive slots.
+     - every IN run checks that a retry ACK never shrinks the grant
+     - passes; fails on the RTL before the change
+   * - P7
+     - Whether a DP that arrives while its granting ACK is still inside the
+       engine is inside the grant cannot be seen at the ports.
+     - low
+     - The outcome is free: accepted, or refused with ACK(expected, retry).
+     - the ``reselect`` IN earlier-grant case accepts either
+     - passes
+   * - P8
+     - An ERDY for the stream already selected was undefined, and could
+       number a fetched-ahead DP with an older sequence number.
+     - low
+     - It is handled as NRDY followed by ERDY.
+     - ``reselect`` (ERDY without NRDY while DPs are fetched ahead)
+     - passes
