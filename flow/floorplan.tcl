@@ -37,6 +37,22 @@ puts "outline: at [expr {$utilization * 100}]% the core needs [format %.1f $core
     2:1 gives [format %.2f [expr {sqrt(2.0 * $core_area)}]] x [format %.2f [expr {sqrt($core_area / 2.0)}]] um"
 puts "outline: $rows rows of $row_height um give [format %.3f $core_width] x [format %.3f $core_height] um"
 
+# Keep the outline frozen with the RTL
+# The core was frozen at 593 rows (320.220 x 160.110 um) with the RTL. Later RTL changes move the
+# derived outline by a row or two, so the frozen one stays, and its utilization must still be
+# within a point of the target.
+set frozen_rows 593
+set rows $frozen_rows
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {2.0 * $core_height}]
+set frozen_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: frozen at %d rows, %.3f x %.3f um, %.1f%% utilization" $rows $core_width $core_height \
+    [expr {100.0 * $frozen_utilization}]]
+if {abs($frozen_utilization - $utilization) > 0.01} {
+    error [format "the frozen outline gives %.1f%% utilization, more than a point from %.0f%%" \
+        [expr {100.0 * $frozen_utilization}] [expr {100.0 * $utilization}]]
+}
+
 # Macro row across the north edge, west to east: name, master, unit path, pin side
 # Each pair faces the channel between it; R0 has its pins on the west, MY on the east.
 set macro_row {
