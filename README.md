@@ -92,6 +92,13 @@ Changes after the freeze:
 | 235b80b | every ready and valid output gate also takes the reset pins, bypassed in shift | the architecture asks for the gates to act from the asynchronous side of each synchronizer, and the RTL took only the synchronized reset, so an output could stay high for two edges after its pin fell (found while reading run 06's gatesim failure, which itself came from the bench) |
 | 235b80b | the write strobes' end bits, the IN unit's completion code and the event type field are constants outside the registers | `signoff run` rtl on run 06: synthesis tied those register bits off, and the check left what they feed unproved |
 | bb5b7e5 | `next_seq` and `ack_next` in the OUT unit are reset | `make fourstate` on run 07's synthesized netlist: `m_axi_arvalid` unknown from core cycle 330 after release, through those two registers; the same run on a synthesis of this change passes |
+| 578fdf1 | `divider_sync` is sampled by a core register beside its pin, which loads the dividers one core edge later with load values shifted by one edge | the clocks check on run 09: the divider flops took `divider_sync` straight from the pin while clocked ahead of the core tree, 385.8 ps of port skew at SS against 62.5 ps |
+| d697017 | the divided clocks are the pin clock through an integrated clock gate (wrapper `clock_gate`) whose enable comes from the divider flops, in place of the divider flops' outputs | trial trees on run 09's placement: with no delay at the core root, `clk_port` came 59.5 ps after the core tree, because a divider flop adds its clock-to-output, an inverter and a buffer (about 85 ps at SS); run 09 had met it with three delay buffers at the core root and missed the core insertion limit (424.5 ps against 350 ps) |
+| 29337c4 | the receive collector passes no transaction packet that arrives with `rx_error` | reading the RTL: the scheduler took the receive-error flag only on the IN unit's DP path, so an errored ERDY, NRDY or ACK was acted on, against the interface specification |
+| 3ab7d41 | the waiting ERDY list keeps the ERDY's sequence number, and the OUT and IN units number from it | protocol model finding on sequence numbers that restart at each selection; the case `reselect` failed with 'stream 7 DP seq_number 3, expected 0' |
+| 1848625 | the IN unit keeps the end of its grant and accepts a DP only inside it | protocol model finding on an IN grant from an earlier selection |
+| 0a139aa | the OUT unit's DP record reads use `ack_slot`, a copy of `ack_next[1:0]` kept apart in synthesis | run 09's worst setup path after the ECO, `ack_next[1]` through four BUFx2 on its fan-out to `tx_fill_length[5]` (-52.6 ps before the threshold swaps) |
+| fe4e2b1 | the IN unit sends a retry ACK only for a DP with the expected number, and every grant or retry ACK carries the larger of the rest of the grant and the free slots | review findings P5 and P6 (`doc/design_review.rst`) |
 
 ## Size
 
