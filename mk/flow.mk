@@ -260,21 +260,6 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 
 gds: $(FLOW_BUILD)/6_final.gds
 
-# Hand-off views: LEF and netlist from the final stage, SPEF from the ECO stage and one Liberty
-# view a corner, each written in a session of its own
-VIEWS := $(FLOW_BUILD)/views/stream_engine_slow.lib $(FLOW_BUILD)/views/stream_engine_fast.lib
-
-$(FLOW_BUILD)/views/stream_engine_%.lib: $(FLOW_BUILD)/6_final.odb $(PROJECT_DIR)/flow/views.tcl
-	$(call run_stage,$(PROJECT_DIR)/flow/views.tcl,6_views_$*,FLOW_CORNERS=$*)
-
-views: $(VIEWS) $(FLOW_BUILD)/6_final.gds
-	@mkdir -p $(FLOW_BUILD)/views
-	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/stream_engine.lef $(FLOW_BUILD)/views/
-	cp $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/views/stream_engine.v
-	cp $(FLOW_BUILD)/6_1_eco.spef $(FLOW_BUILD)/views/stream_engine.spef
-	cp $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc $(FLOW_BUILD)/views/
-	ls -l $(FLOW_BUILD)/views
-
 # Constraints of both modes on the placed design
 check-sdc: $(FLOW_BUILD)/3_place.odb
 	@for mode in func shift; do \
