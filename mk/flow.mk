@@ -248,14 +248,25 @@ final: $(FLOW_BUILD)/6_final.odb
 # LEF list repeats the synthesis settings', which the command line replaces.
 GDS_OTHER_TAGS := $(filter-out $(firstword $(FLOW_VT_TAGS)),$(FLOW_VT_TAGS))
 GDS_MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_ALLOW_EMPTY := fakeram.*
+GDS_ADDITIONAL_GDS := $(foreach tag,$(GDS_OTHER_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_ADDITIONAL_LEFS := $(GDS_MACRO_LEFS) $(foreach tag,$(GDS_OTHER_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+# The merge's recipe: the kit's technology, layer table and every flavour's cell layouts and LEF,
+# the macro LEF, the flow's merge scripts and the settings above
+GDS_INPUTS = $(STAMPS)/final.inputs $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(foreach tag,$(FLOW_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
+	$(GDS_MACRO_LEFS) $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/scripts/klayout.sh
+GDS_SETTINGS = allow_empty=$(GDS_ALLOW_EMPTY) gds=$(GDS_ADDITIONAL_GDS) lefs=$(GDS_ADDITIONAL_LEFS)
+
+$(STAMPS)/gds.inputs: FORCE | $(FLOW_BUILD)/6_final.odb
+	$(call stamp,$@,$(GDS_INPUTS),$(GDS_SETTINGS))
+
+$(FLOW_BUILD)/6_final.gds: $(STAMPS)/gds.inputs
 	@mkdir -p $(ORFS_RESULTS) $(FLOW_BUILD)/logs $(ORFS_WORK)/logs/asap7/stream_engine/base
 	cp $(FLOW_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
-	set -o pipefail; $(ORFS) GDS_ALLOW_EMPTY='fakeram.*' \
-		ADDITIONAL_GDS="$(foreach tag,$(GDS_OTHER_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)" \
-		ADDITIONAL_LEFS="$(GDS_MACRO_LEFS) $(foreach tag,$(GDS_OTHER_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)" \
-		do-gds 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
+	set -o pipefail; $(ORFS) GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' ADDITIONAL_GDS="$(GDS_ADDITIONAL_GDS)" \
+		ADDITIONAL_LEFS="$(GDS_ADDITIONAL_LEFS)" do-gds 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 gds: $(FLOW_BUILD)/6_final.gds
