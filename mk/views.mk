@@ -17,7 +17,7 @@ VIEW_FILES := $(VIEWS_DIR)/stream_engine.gds $(VIEWS_DIR)/stream_engine.lef \
 	$(VIEWS_DIR)/stream_engine_pins.tcl \
 	$(VIEWS_DIR)/stream_engine_crossing_ss.rpt $(VIEWS_DIR)/stream_engine_crossing_ff.rpt
 
-.PHONY: views
+.PHONY: views views-check views-cases
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEWS_DIR)
@@ -93,3 +93,58 @@ $(VIEWS_DIR)/stream_engine_crossing_ss.rpt $(VIEWS_DIR)/stream_engine_crossing_f
 		REPORT_DIR=$(VIEWS_WORK)/crossing REPORT_THREADS=$(VIEWS_THREADS)
 	cp $(VIEWS_WORK)/crossing/crossing_slow.rpt $(VIEWS_DIR)/stream_engine_crossing_ss.rpt
 	cp $(VIEWS_WORK)/crossing/crossing_fast.rpt $(VIEWS_DIR)/stream_engine_crossing_ff.rpt
+
+# Read-back of every view in the tool that uses it
+VIEWS_CHECK_DIR = $(VIEWS_WORK)/check
+VIEWS_LEF ?= $(VIEWS_DIR)/stream_engine.lef
+VIEWS_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR)
+VIEWS_CHECK_STEPS := abstract-models netlist-func netlist-shift netlist-physical parasitics gds
+
+# Each step runs, and the target fails when any of them failed
+views-check: views
+	@passed=0; failed=""; \
+	for step in $(VIEWS_CHECK_STEPS); do \
+		echo "views-check: $$step"; \
+		if $(MAKE) --no-print-directory views-check-$$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	done; \
+	echo "views-check: $$passed passed, failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+.PHONY: $(foreach step,$(VIEWS_CHECK_STEPS),views-check-$(step))
+
+views-check-abstract-models:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	set -o pipefail; $(VIEWS_CHECK_ENV) VIEWS_LEF=$(abspath $(VIEWS_LEF)) openroad -no_init -no_splash $(VIEWS_SESSION) \
+		-exit $(PROJECT_DIR)/scripts/views_check.tcl 2>&1 | tee $(VIEWS_CHECK_DIR)/abstract_models.log \
+		| grep -v '^\[INFO\|^\[WARNING \(IFP\|PPL\|DRT\)\|^  \|^$$\|^Layer\|^Units\|^Number'
+
+views-check-netlist-func views-check-netlist-shift: views-check-netlist-%:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	set -o pipefail; $(VIEWS_CHECK_ENV) VIEW_MODE=$* sta -no_init -no_splash $(VIEWS_SESSION) \
+		-exit $(PROJECT_DIR)/scripts/views_timing.tcl 2>&1 | tee $(VIEWS_CHECK_DIR)/netlist_$*.log | grep -v 'STA-1212'
+
+views-check-netlist-physical:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	set -o pipefail; $(VIEWS_CHECK_ENV) openroad -no_init -no_splash $(VIEWS_SESSION) \
+		-exit $(PROJECT_DIR)/scripts/views_netlist.tcl 2>&1 | tee $(VIEWS_CHECK_DIR)/netlist_physical.log | grep -v '^\[INFO'
+
+# The three corners' parasitics are one extraction, so they must be equal
+views-check-parasitics:
+	@for corner in $(filter-out ss,$(VIEW_CORNERS)); do \
+		cmp -s $(VIEWS_DIR)/stream_engine_ss.spef $(VIEWS_DIR)/stream_engine_$$corner.spef \
+			|| { echo "FAIL stream_engine_$$corner.spef differs from stream_engine_ss.spef"; exit 1; }; \
+	done; \
+	echo "parasitics: $(VIEW_CORNERS) equal, $$(grep -c '^\*D_NET' $(VIEWS_DIR)/stream_engine_ss.spef) nets"
+
+views-check-gds:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	set -o pipefail; klayout -b -r $(PROJECT_DIR)/scripts/views_gds.py -rd gds=$(VIEWS_DIR)/stream_engine.gds \
+		-rd lef=$(VIEWS_DIR)/stream_engine.lef 2>&1 | tee $(VIEWS_CHECK_DIR)/gds.log
+
+# Each read-back fails on its bad input
+views-cases: views
+	$(call expect_failure,views_lef_missing_pin,link2_rx_valid of the pin file is not in the abstract,\
+		tclsh $(PROJECT_DIR)/tests/cases/views_lef_missing_pin.tcl $(VIEWS_DIR)/stream_engine.lef $(CASE_DIR)/missing_pin.lef \
+		&& $(MAKE) --no-print-directory views-check-abstract-models VIEWS_LEF=$(CASE_DIR)/missing_pin.lef \
+			VIEWS_CHECK_DIR=$(CASE_DIR)/views_check)
+	@echo "views-cases: every read-back fails on its bad input"
