@@ -17,7 +17,7 @@ VIEW_FILES := $(VIEWS_DIR)/stream_engine.gds $(VIEWS_DIR)/stream_engine.lef \
 	$(VIEWS_DIR)/stream_engine_pins.tcl \
 	$(VIEWS_DIR)/stream_engine_crossing_ss.rpt $(VIEWS_DIR)/stream_engine_crossing_ff.rpt
 
-.PHONY: views views-check views-cases
+.PHONY: views views-check views-cases port-budgets
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEWS_DIR)
@@ -98,7 +98,7 @@ $(VIEWS_DIR)/stream_engine_crossing_ss.rpt $(VIEWS_DIR)/stream_engine_crossing_f
 VIEWS_CHECK_DIR = $(VIEWS_WORK)/check
 VIEWS_LEF ?= $(VIEWS_DIR)/stream_engine.lef
 VIEWS_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR)
-VIEWS_CHECK_STEPS := abstract-models netlist-func netlist-shift netlist-physical parasitics gds
+VIEWS_CHECK_STEPS := abstract-models netlist-func netlist-shift netlist-physical parasitics gds port-budgets
 
 # Each step runs, and the target fails when any of them failed
 views-check: views
@@ -141,10 +141,20 @@ views-check-gds:
 	set -o pipefail; klayout -b -r $(PROJECT_DIR)/scripts/views_gds.py -rd gds=$(VIEWS_DIR)/stream_engine.gds \
 		-rd lef=$(VIEWS_DIR)/stream_engine.lef 2>&1 | tee $(VIEWS_CHECK_DIR)/gds.log
 
+# Port timing of the models against the port budgets
+VIEWS_MODELS ?= $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/stream_engine_$(corner).lib)
+
+views-check-port-budgets port-budgets:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	set -o pipefail; python3 $(PROJECT_DIR)/scripts/port_budgets.py $(VIEWS_MODELS) 2>&1 | tee $(VIEWS_CHECK_DIR)/port_budgets.log
+
 # Each read-back fails on its bad input
 views-cases: views
 	$(call expect_failure,views_lef_missing_pin,link2_rx_valid of the pin file is not in the abstract,\
 		tclsh $(PROJECT_DIR)/tests/cases/views_lef_missing_pin.tcl $(VIEWS_DIR)/stream_engine.lef $(CASE_DIR)/missing_pin.lef \
 		&& $(MAKE) --no-print-directory views-check-abstract-models VIEWS_LEF=$(CASE_DIR)/missing_pin.lef \
 			VIEWS_CHECK_DIR=$(CASE_DIR)/views_check)
+	$(call expect_failure,port_budget_late_input,links: setup,\
+		tclsh $(PROJECT_DIR)/tests/cases/port_budget_late_input.tcl $(VIEWS_DIR)/stream_engine_ss.lib $(CASE_DIR)/late_input_ss.lib \
+		&& python3 $(PROJECT_DIR)/scripts/port_budgets.py $(CASE_DIR)/late_input_ss.lib)
 	@echo "views-cases: every read-back fails on its bad input"
