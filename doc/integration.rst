@@ -1,50 +1,240 @@
-Integration notes
+Integration guide
 =================
 
-These notes are for you if you place the stream engine in a host
-controller. The ports and their behaviour are in the interface specification (``doc/interface.rst``), and the
-clocking and floorplan in the specification (``doc/specification.rst``).
+The stream engine is one hardened block of 324.54 x 164.43 um in ASAP7, with
+one clock pin (``clk_core``), three reset pins, the fabric and link pins on
+its south edge and the register port, clock, resets and test pins on its
+west edge. This guide is for you if you place it in a host controller. The
+ports and their behaviour are in the interface specification, and the
+clocking and floorplan in the specification. Figures that name run 09 come
+from that run's final database, which is not signed off.
 
 Views
 -----
 
-The flow stops after placement for now, so there are no hand-off views yet.
-The timing views will be written in a session with one corner loaded each,
-because a view written with several corners loaded takes the slow
-clock-to-output at every corner and hides hold misses at the top. The
-constraints you need today are ``constraints/func.sdc`` and
-``constraints/shift.sdc``, and the pin placement is ``flow/pins.tcl``.
+``make views`` writes the hand-off views from the final database into
+``build/stream_engine/views``. Each view is written again when the content of
+one of its inputs changes, and ``make`` builds the whole flow and then the
+views.
+
+================================= ==================================================================
+file                              contents
+================================= ==================================================================
+``stream_engine.gds``             merged layout; the three SRAM macros are empty cells, since the kit
+                                  has no layout for them
+``stream_engine.lef``             abstract: every signal pin, supply pins on M9, obstructions
+``stream_engine_ss.lib``,         timing models at SS (0.63 V, 100 C), TT and FF, each written in a
+``_tt.lib``, ``_ff.lib``          session with that corner's Liberty alone
+``stream_engine.v``               netlist without taps, fill and decap cells
+``stream_engine_physical.v``      netlist with every physical cell and the supply connections
+``stream_engine_ss.spef``,        parasitics of the routed wires; the three files are equal, because
+``_tt.spef``, ``_ff.spef``        the kit's extraction rules hold one RC corner
+``stream_engine_func.sdc``,       constraints of each mode as after the clock tree: clocks propagated,
+``stream_engine_shift.sdc``       port delays through a register at each clock's mean arrival
+``stream_engine_pins.tcl``        the pin file the floorplan placed the pins from
+``stream_engine_crossing_ss.rpt`` setup, hold and skew of every register pair between ``clk_core``
+``stream_engine_crossing_ff.rpt`` and a divided clock, at SS and FF
+================================= ==================================================================
+
+``make views-check`` reads each view back into the tool that uses it: the
+abstract and the three models into a small OpenROAD top that places the
+block, routes to its pins and times one arc of each interface, each netlist
+with its constraints and SS parasitics into OpenSTA, the physical netlist
+into OpenROAD, and the GDS into KLayout. It also holds the models to the
+port budgets. ``make views-cases`` shows the read-back failing on an abstract
+with a pin missing and on a model with a link input over its budget. On run
+09 the netlist, its constraints and the SS parasitics gave sign-off's worst
+slack at SS in both modes: +0.7 ps setup and +22.3 ps hold in ``func``, and
++1,155.3 ps and +15.2 ps in ``shift``.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models were written from the functional constraints without their
+``set_driving_cell``. With the driving cell, ``write_timing_model`` counts
+its delay into every arc, even after ``set_drive 0``: on run 09 the clock
+pin's latest insertion read 431.9 ps at SS in a model written so, and
+421.7 ps without the driving cell. Each library's ``comment``
+gives the mean clock arrival at the block's registers at that corner, which
+is where the port budgets count from:
+
+======== ============ ============ ============
+corner   ``clk_core`` ``clk_port`` ``clk_reg``
+======== ============ ============ ============
+SS       383.7 ps     377.2 ps     382.4 ps
+TT       302.2 ps     290.1 ps     291.4 ps
+FF       258.6 ps     243.1 ps     240.6 ps
+======== ============ ============ ============
+
+These are run 09's, with an ideal edge at the ``clk_core`` pin. The model's
+``min_clock_tree_path`` on ``clk_core`` is the divider flops, which take the
+pin clock directly, so balance your tree to the means and not to that
+figure. Time the block with the clock propagated: with an ideal clock,
+OpenSTA takes the clock tree paths off the model's arcs.
+
+Every arc is related to ``clk_core``, the block's only clock pin. The link
+and register ports are timed inside on ``clk_port`` and ``clk_reg``, and
+their arcs count from the ``clk_core`` edge on which that clock rises. Time
+them at the top from your matched divided clocks, with these multicycle
+paths in ``clk_core`` cycles:
+
+================================== ========= ======
+path                               setup     hold
+================================== ========= ======
+your ``clk_port`` to ``link*``     2, -end   1, -end
+``link*`` to your ``clk_port``     2, -start 1, -start
+your ``clk_reg`` to ``reg_*``      4, -end   3, -end
+``reg_*`` to your ``clk_reg``      4, -start 3, -start
+================================== ========= ======
+
+The models give one clock-to-output delay, the late one, so output hold is
+not in them. The 42 constant fabric outputs (fixed AXI request fields) have
+no arc. The reset pins have arcs of their own to the ready and valid outputs,
+since they force those low directly, and setup arcs to ``clk_core``. On run
+09 every interface met its port budget at each corner, counted from its
+clock's mean arrival (``make port-budgets``). At SS the closest were the
+outputs, ``m_axi_rready`` at 405.1 ps after the core mean against 587 ps and
+``link0_tx_valid`` at 415.3 ps against 1,425 ps.
 
 Clocks
 ------
 
-Drive ``clk_core`` from the SoC PLL at 800 MHz. The link layers and the
-controller's register block run from dividers of the same clock that you
-build at the top. Load them with the same pulse that drives
-``divider_sync``, so that their edges line up with the block's ``clk_port``
-and ``clk_reg``, and compare ``clk_port_phase`` and ``clk_reg_phase`` with
-them if you want a check in silicon. The link ports are timed against
-``clk_port`` with 1.0 ns outside the block, and the register port against
-``clk_reg`` with 2.25 ns, so the top's dividers must match the block's
-insertion delay of the divided trees.
+Drive ``clk_core`` from the SoC PLL at 800 MHz. ``clk_port`` (400 MHz) and
+``clk_reg`` (200 MHz) are made in the block by two dividers beside the clock
+pin, and each divided tree is matched to the core tree at the registers that
+cross between them. The link layers and the controller's register block run
+from dividers of the same clock that you build at the top, matched to the
+block's divided trees.
 
-In shift mode hold ``test_mode`` and ``scan_en`` at 1 and run ``scan_clk`` at up
-to 100 MHz on ``clk_core``. All three trees then run from the pin.
+============ ====== ========= ======= ========== =======
+clock        corner latest    mean    earliest   skew
+============ ====== ========= ======= ========== =======
+``clk_core`` SS     424.5     393.4   375.2      49.4
+``clk_port`` SS     416.8     388.5   376.0      40.8
+``clk_reg``  SS     396.5     393.8   391.1      5.4
+``clk_core`` FF     295.8     263.4   248.6      47.2
+``clk_port`` FF     279.0     248.8   237.9      41.0
+``clk_reg``  FF     249.1     246.3   243.6      5.4
+============ ====== ========= ======= ========== =======
+
+The table is run 09's clock-tree report in ps, from the ``clk_core`` pin
+with the constraints' BUFx4 driving it, to every register and SRAM clock
+pin. The ``clk_core`` insertion is over its limit of 350 ps at SS.
+
+Divider load
+~~~~~~~~~~~~
+
+Pulse ``divider_sync`` for one ``clk_core`` cycle at least once after
+power-up, from the point that loads your matched dividers. The dividers are
+never reset, and a repeated pulse in the same phase leaves them as they
+are. Call E0 the ``clk_core`` edge at which ``divider_sync`` is high.
+
+In run 09's design the three divider flops sample ``divider_sync`` at E0
+themselves, clocked from the pin with no tree, and load at once.
+``clk_port`` then rises at E1 and every second edge after it, and
+``clk_reg`` at E3 and every fourth edge after it, so each ``clk_reg`` edge
+is also a ``clk_port`` edge.
+
+In the next design ``divider_sync`` is sampled at E0 by a core register on
+the balanced core tree, beside its pin, and that register loads the dividers
+at E1. The load comes one core cycle later at the divider flops, and its
+values are shifted by one cycle, so the divided clocks keep their phase to
+the ``divider_sync`` pulse:
+
+=========== ========================================== ==========================================
+edge        run 09                                     next design
+=========== ========================================== ==========================================
+E0          the divider flops sample and load          the core register samples ``divider_sync``
+E1          ``clk_port`` rises                         the dividers load; ``clk_port`` rises
+E3          ``clk_port`` and ``clk_reg`` rise          ``clk_port`` and ``clk_reg`` rise
+=========== ========================================== ==========================================
+
+Your dividers load at E0 as before. ``divider_sync`` is then timed like a
+fabric input, 625 ps from the core tree's mean arrival, and no longer meets
+flops clocked from the pin. Run 09's views still carry the old timing.
+
+``clk_port_phase`` is high in the core cycle that ends with a rising
+``clk_port`` edge, and ``clk_reg_phase`` in the one that ends with a rising
+``clk_reg`` edge. Both come from core-tree flops and are timed like fabric
+outputs. Compare them with your own dividers if you want a check in silicon.
 
 Resets
 ------
 
-Drive ``rst_core_n`` to the fabric subordinate as well. The engine resets its
-synchronizers on two ``clk_core`` edges, so its AXI valid outputs fall two
-cycles after the pin, while a subordinate reset by the same pin has already
-stopped sampling them. The other two resets can be used alone at any time,
-with the results given in the interface specification (``doc/interface.rst``).
+``rst_core_n`` resets the whole block and is the fabric interface's reset.
+Reset the fabric's subordinate side with the same pin, since no AXI
+transaction stays open across a core reset, and keep it low for at least 8
+``clk_core`` cycles. The block forces its ready and valid outputs low from
+the pin at once, and its own synchronizer holds them low from the second
+``clk_core`` edge. Release takes effect on the second rising edge after the
+pin rises, and the engine then clears its context cache for 130 core cycles,
+with every ready output low. ``rst_port_n`` and ``rst_reg_n`` can be used
+alone at any time, with the effects given in the interface specification,
+section Resets.
+
+The reset pins are asynchronous. Bound their delay from your reset source
+to one core period and leave them without a hold check, as the block's own
+constraints do, and do not time the paths from them to the block's outputs.
+
+Scan
+----
+
+In shift mode hold ``test_mode`` and ``scan_en`` at 1 and run the scan clock
+at up to 100 MHz on ``clk_core``. The test muxes then feed all three trees
+from the pin, the dividers are bypassed and so are the reset synchronizers.
+The scan ports are timed at 4.0 ns each way, 40% of the scan period, from
+the scan clock's mean arrival, and so are the functional ports during shift.
+Hold ``test_mode`` and ``scan_en`` low in functional mode, where each
+``scan_out`` is held low.
+
+There are 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, each in one clock
+domain and balanced within it:
+
+========== ============ ========= ==============
+chains     domain       flops     length
+========== ============ ========= ==============
+0 to 8     ``clk_core`` 13,005    1,445
+9 to 11    ``clk_core`` 4,332     1,444
+12         ``clk_port`` 1,046     1,046
+13, 14     ``clk_port`` 2,090     1,045
+15         ``clk_reg``  85        85
+========== ============ ========= ==============
+
+These are run 09's chains. The scan flops have only an inverted output, so
+each flop passes its bit on inverted, and a chain of odd length returns the
+complement of what entered it.
 
 Power
 -----
 
-The block's supply pins are on M9. The static drop inside the block is held
-to 3% of the supply on each rail, with the SRAMs counted at 3 mW for each
-256x128 macro and 1.5 mW for each smaller one. The drop of the grid above
-the block comes on top, so give the top its own share of the supply
-budget.
+The supply pins ``VDD`` and ``VSS`` are 15 straps each on M9, 1.6 um wide,
+running north to south from y = 2.151 to 162.279 um at a pitch of 21.6 um,
+with ``VSS`` from x = 6.76 um and ``VDD`` from x = 8.76 um. The block's own M8
+straps are obstructions in the abstract, and the abstract covers M1 to M7,
+so the top's signals route around the block.
+
+The static drop inside the block is held to 3% of the supply on each rail,
+with the SRAMs counted at 3 mW for each 256x128 macro and 1.5 mW for each
+smaller one. Run 09 reached 0.96% (6.7 mV) at 76.3 mW at TT, an estimate,
+since the SRAMs' power comes from their Liberty alone. The drop of your grid
+comes on top of the block's, so keep your own share of the supply budget
+apart from its 3%.
+
+Pins
+----
+
+The 748 fabric and link pins sit on the south edge, west to east in the
+order AW, W, B, AR, R, then links 0 to 3, transmit before receive, bit 0
+westmost. They alternate between M5 and M7 and are spread from x = 12.160 um
+at 0.415 um pitch. The 126 pins of the register port, clock, resets, phase
+outputs and test ports sit on the west edge, north to south, alternating
+between M4 and M6 at 1.271 um pitch. Each pin is 0.4 um deep, 24 nm wide on
+M4 and M5 and 32 nm on M6 and M7, on the layer's track. Run 09's floorplan
+gave these figures.
+
+The pin file, ``stream_engine_pins.tcl``, is written from the interface
+specification's port tables by ``scripts/make_pins.py``, and the views are
+made only while it matches them. The abstract has every pin where the pin
+file puts it. Its obstructions on M1 to M7 leave one track pitch clear
+round each pin and are declared at the layer's minimum width, so that your
+router keeps only minimum spacing to them.
