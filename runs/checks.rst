@@ -80,7 +80,16 @@ fail. This page records how.
    * - ``flow/cts_match.tcl`` overshoot stop (``make cts-match-cases``)
      - ``tests/cases/cts_match_overshoot.tcl``: the register root asked for a target 40 ps below its crossing mean, on run 09's tree database
      - ``clk_reg crossing mean overshot the target by 40.0 ps``; a copy of the script with the stop taken out let the case through, exit 1
+   * - ``scripts/views_check.tcl``, abstract and models (``make views-cases``)
+     - ``tests/cases/views_lef_missing_pin.tcl``: run 09's abstract without ``link2_rx_valid``; and the abstract that ``write_abstract_lef -bloat_occupied_layers`` wrote for run 09
+     - ``pin link2_rx_valid of the pin file is not in the abstract`` and the pin left in each model, exit 1; all 874 signal pins under an obstruction and a cover on M9, exit 1
+   * - ``scripts/views_gds.py``
+     - run 09's GDS against an abstract 4.43 um shorter
+     - ``the die area differs from the abstract's size``, exit 1
+   * - ``scripts/port_budgets.py`` (``make views-cases``)
+     - ``tests/cases/port_budget_late_input.tcl``: run 09's SS model with a 1,500 ps setup arc on ``link2_rx_data[7]``
+     - ``links: setup 1877.2 ps at link2_rx_data[7], over the limit of 1425 ps``, exit 1
 
-The scan, four-state and report cases are make targets and can be run again.
+The scan, four-state, report and views cases are make targets and can be run again.
 The rest were run once by hand while the checks were written. ``make
 fourstate-bad``, ``make check-eco-swap`` and ``make check-eco-wires`` run in CI; the others do not.

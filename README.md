@@ -126,6 +126,14 @@ Closed:
   synthesis to GDS and the hand-off views, each saving a database. Run 09
   took the whole design through them with `make signoff` from an empty build
   folder in 2 h 6 min (`runs/09_whole_signoff.rst`).
+- The hand-off views of run 09's final database (`doc/integration.rst`):
+  GDS, an abstract whose pins a router at a small top reached all 874 of,
+  timing models at SS, TT and FF with arcs on every link and register port,
+  both netlists, SPEF, the constraints of both modes after the tree, the pin
+  file and the crossing report. `make views-check` reads each back; the
+  netlist with its constraints and SPEF gives sign-off's slack at SS (func
+  +0.7 and +22.3 ps, shift +1,155.3 and +15.2 ps, setup and hold), and the
+  models meet every port budget at each corner.
 - The macros' pins on the M4 and M5 tracks, which detailed routing needs, and
   a floorplan check for it.
 - Scan stitching by location into 16 chains, one domain each, with its checks
@@ -179,8 +187,6 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   (`rtl/out_transfer.sv`), since `prepare` is back at 0 long before the next
   start can come. A monitor in a scratch bench saw no start with `prepare`
   nonzero in any of the 11 bench runs.
-- The GDS target is remade only when the final database changes, not when
-  its own recipe does.
 - The global route's hold repair stops about 3.6 ps short of its 10 ps
   margin on the scan input of `control.resolver.fill_key[10]`, after adding
   over 600 buffers (runs 08 and 09).
@@ -203,6 +209,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 |---|---|
 | `make ci` | the test command: lint, testbench and mutant checks, coverage, the four-state run and its bad case, the ECO checks, the flow through placement, the floorplan check, the scan stitch and its checks, and early sign-off |
 | `make` | the whole flow to GDS and the hand-off views in `build/stream_engine/views` |
+| `make views`, `make views-check` | the hand-off views of the final database in `build/stream_engine/views`, and their read-back in the tools that use them (`VIEWS_THREADS`, 4 by default) |
+| `make port-budgets` | the timing models' port arcs against the port budgets |
 | `make signoff` | the views, then `signoff run` on every check beside the project's own checks on the final database (`SIGNOFF_CORES`, 8 by default, for the command; the own checks take up to 4 threads) |
 | `make check-bench`, `make check-coverage` | `signoff run --only` the bench and mutants, or coverage |
 | `make place`, `stitch`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow up to that stage in `build/stream_engine` |
@@ -210,14 +218,14 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make scan-shift NETLIST=...` | shifts a pattern through every chain of a netlist |
 | `make fourstate [NETLIST=...]` | four-state Icarus run of the RTL or a netlist |
 | `make reports DB=... [SPEF_SLOW=... SPEF_FAST=...]` | crossing, clock-tree, SLVT and utilization reports on a database |
-| `make report-cases`, `scan-check-broken`, `scan-shift-broken`, `fourstate-bad` | each own check on its bad inputs, expected to fail |
+| `make report-cases`, `views-cases`, `scan-check-broken`, `scan-shift-broken`, `fourstate-bad` | each own check on its bad inputs, expected to fail |
 | `make check-eco-swap` | the ECO stage's swap check on one good and six bad edits |
 | `make cts-match-cases` | the clock-tree matching's overshoot stop on a target below the register root's mean, on the tree database |
 | `make check-eco-wires` | the ECO stage's lost-wire stop on a small block, with an unchanged, a swapped and a lost wire |
 | `make cases`, `make open-cases`, `make model` | test cases from the reference model, the cases that fail on an open item, the Murphi models |
 
 Each flow stage saves a database and is redone only when the content of its
-inputs changes. Runs use 8 threads, and detailed routing 14 (12 up to run 08). Synthesis maps
+inputs changes, and so is the GDS merge and each hand-off view. Runs use 8 threads, and detailed routing 14 (12 up to run 08). Synthesis maps
 to LVT; the stages after it also read the SLVT cells (`FLOW_VT`), for the
 clock trees and for timing repair. The ECO stage extracts the routed wires
 and repairs setup by threshold swaps alone (`ECO_VT_SWAP=1`), which leave
