@@ -285,9 +285,11 @@ The ``clk_core`` pin meets one SLVT BUFx12f beside it. That buffer drives
 the three test muxes, the two clock gates and a BUFx4 of the divider flops'
 own, all of which are fixed beside the pin before the trees are built,
 because the tree builder otherwise moves each root's driver to the middle of
-its sinks. Each tree starts at its mux output and is built apart from the
-others with SLVT BUFx12 buffers, balanced levels and clock wires estimated on
-M5 (``flow/cts_tree.tcl``). The muxes, the clock gates and the divider flops
+its sinks. Each mux drives its tree through a BUFx16f beside it, since the
+mux's AO22x2 driving the trunk wire itself took 57 ps. Each tree is built
+apart from the others with SLVT BUFx16f and BUFx12 buffers, clusters of at
+most 24 sinks within 30 um, balanced levels and clock wires estimated on M5
+(``flow/cts_tree.tcl``). The muxes, the clock gates and the divider flops
 are SLVT as well, the three muxes alike. The rest of the design is mapped to
 LVT, and the later stages may swap a cell to SLVT to repair setup, within the
 limit of 28% of the cells.

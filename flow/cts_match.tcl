@@ -114,13 +114,15 @@ proc add_root_buffers {clock count} {
     estimate_parasitics -placement
 }
 
-# Add buffers at a root until its crossing mean reaches the target, less 5 ps
+# Add buffers at a root until its crossing mean is within half a buffer step of the target, and
+# at least within 5 ps
+# One buffer moves the mean by about 20 ps at the slow corner, so a closer target would overshoot.
 # The first buffer also unloads the mux, so the step is measured from the second on, and only
 # two thirds of the remaining estimate goes in at once.
 proc raise_mean {clock pins target} {
     set mean [mean_latency $pins]
     set step 0.0
-    while {$mean < $target - 5.0} {
+    while {$mean < $target - max(5.0, 0.5 * ($step > 1.0 ? $step : 20.0))} {
         if {[dict get $::added_buffers $clock] >= 30} {
             error "$clock crossing mean is still [format %.1f [expr {$target - $mean}]] ps short after 30 buffers"
         }
@@ -217,7 +219,7 @@ foreach clock {clk_port clk_reg} {
     set mean [mean_latency [dict get $crossing $clock]]
     puts [format "%s with test_mode high: crossing mean %.1f ps, core %.1f ps" $clock $mean $core_shift]
     set step 0.0
-    while {$mean < $core_shift - 5.0} {
+    while {$mean < $core_shift - max(5.0, 0.5 * ($step > 1.0 ? $step : 20.0))} {
         if {[dict get $added_leg_buffers $clock] >= 12} {
             error [format "%s test leg is still %.1f ps early after 12 buffers" $clock [expr {$core_shift - $mean}]]
         }

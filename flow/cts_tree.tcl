@@ -27,11 +27,6 @@ puts "unhooked [dict size $sram_clock_nets] SRAM clock pins"
 # The core tree starts at the core test mux and each divided tree at its own mux, so each is
 # built apart and the divided roots are matched to the core tree below.
 set root_pins {clocks.core_mux.select_gate/Y clocks.port_mux.select_gate/Y clocks.reg_mux.select_gate/Y}
-set root_nets {}
-foreach pin $root_pins {
-    lappend root_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
-}
-puts "tree roots: $root_nets"
 # Fix the test muxes, clock gates and dividers beside the pin, because the tree builder moves each
 # root's driver to the middle of its tree.
 set clock_cells [get_cells {clocks.*_mux.* clocks.*_clock_gate.*}]
@@ -110,6 +105,30 @@ if {[llength $divider_clock_pins] != 3} {
 }
 set divider_buffer [insert_driver $entry_net $divider_clock_pins BUFx4_ASAP7_75t_$tree_tag clkbuf_dividers]
 puts "divider flops clocked by [$divider_buffer getName]"
+
+# Drive each tree from a strong buffer beside its mux
+# The mux's AO22x2 drove the trunk wire itself, about 19 fF, and took 57 ps at SS with a 106 ps
+# slew on the core tree in a trial; the three buffers are alike so that the roots stay matched.
+set root_master $::env(CTS_ROOT_DRIVER)
+set root_nets {}
+set root_drivers {}
+foreach pin $root_pins {
+    set mux [$block findInst [lindex [split $pin /] 0]]
+    set mux_net [[$mux findITerm Y] getNet]
+    set loads [lmap iterm [$mux_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    lassign [$mux getLocation] mux_x mux_y
+    set driver [insert_driver $mux_net $loads $root_master [string map {. _} [$mux getName]]_driver \
+        [list [expr {$mux_x + [ord::microns_to_dbu 1.0]}] $mux_y]]
+    lappend root_drivers $driver
+    lappend root_nets [[[$driver findITerm Y] getNet] getName]
+}
+puts "tree roots after the mux drivers: $root_nets"
+
+# Legalize the new clock cells, then fix the mux drivers where they are
+detailed_placement
+foreach driver $root_drivers {
+    $driver setPlacementStatus FIRM
+}
 
 set_dont_touch $clock_cells
 
@@ -194,4 +213,5 @@ detailed_placement
 check_placement -verbose
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
 write_db $build/4_1_cts_tree.odb

@@ -138,16 +138,22 @@ $(FLOW_BUILD)/3_3_stitch.odb: $(STAMPS)/stitch.inputs
 stitch: $(FLOW_BUILD)/3_3_stitch.odb
 
 # Clock trees, built and then matched at the slow corner alone
+# Clusters of 24 sinks within 30 um and BUFx16f buffers gave the core tree 322 ps of mean and
+# 363 ps of latest insertion in trial trees on the stitched database, against 360 and 404 ps with
+# clusters of 20 within 50 um and BUFx12 alone: wide clusters along a macro's pins made the latest
+# leaves.
 export CTS_INPUT := 3_3_stitch.odb
 
-CTS_CLUSTER_SIZE ?= 20
-CTS_CLUSTER_DIAMETER ?= 50
-CTS_BUFFERS ?= BUFx12_ASAP7_75t_SL
+CTS_CLUSTER_SIZE ?= 24
+CTS_CLUSTER_DIAMETER ?= 30
+CTS_BUFFERS ?= BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 CTS_OPTIONS ?= -balance_levels
-export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFERS CTS_OPTIONS
+# The buffer beside each test mux that drives its tree's trunk
+CTS_ROOT_DRIVER ?= BUFx16f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFERS CTS_OPTIONS CTS_ROOT_DRIVER
 
 $(STAMPS)/cts_tree.inputs: FORCE | $(FLOW_BUILD)/3_3_stitch.odb
-	$(call stamp,$@,$(STAMPS)/stitch.inputs $(PROJECT_DIR)/flow/cts_tree.tcl,cluster=$(CTS_CLUSTER_SIZE)/$(CTS_CLUSTER_DIAMETER) buffers=$(CTS_BUFFERS) options=$(CTS_OPTIONS))
+	$(call stamp,$@,$(STAMPS)/stitch.inputs $(PROJECT_DIR)/flow/cts_tree.tcl,cluster=$(CTS_CLUSTER_SIZE)/$(CTS_CLUSTER_DIAMETER) buffers=$(CTS_BUFFERS) options=$(CTS_OPTIONS) root=$(CTS_ROOT_DRIVER))
 
 $(FLOW_BUILD)/4_1_cts_tree.odb: $(STAMPS)/cts_tree.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/cts_tree.tcl,4_1_cts_tree,FLOW_CORNERS=slow)
