@@ -114,15 +114,16 @@ proc add_root_buffers {clock count} {
     estimate_parasitics -placement
 }
 
-# Add buffers at a root until its crossing mean is within half a buffer step of the target, and
-# at least within 5 ps
-# One buffer moves the mean by about 20 ps at the slow corner, so a closer target would overshoot.
+# Add buffers at a root until its crossing mean is no more than 5 ps early
+# The delay buffers shrink more than the tree from SS to FF: in run 10, eight of them left the
+# register domain 5.5 ps early at SS and 20.2 ps early at FF. So the slow-corner mean may end up
+# to one buffer step, about 22 ps, late, which the overshoot stop at 20 ps still bounds.
 # The first buffer also unloads the mux, so the step is measured from the second on, and only
 # two thirds of the remaining estimate goes in at once.
 proc raise_mean {clock pins target} {
     set mean [mean_latency $pins]
     set step 0.0
-    while {$mean < $target - max(5.0, 0.5 * ($step > 1.0 ? $step : 20.0))} {
+    while {$mean < $target - 5.0} {
         if {[dict get $::added_buffers $clock] >= 30} {
             error "$clock crossing mean is still [format %.1f [expr {$target - $mean}]] ps short after 30 buffers"
         }
