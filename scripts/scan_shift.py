@@ -101,10 +101,14 @@ def write_cells(netlist_text, platform, build):
     subprocess.run(["yosys", "-q", "-p", script + f"write_verilog -noattr {cells}"], check=True)
     defined = set(re.findall(r"^module (\w+)", cells.read_text(), re.M))
 
-    # Cells without signal pins (taps) get empty modules; any other cell without a model stops the run.
+    # Cells without signal pins (taps) get empty modules, and clock gates, which Yosys's Liberty
+    # reader leaves out, a latch model; any other cell without a model stops the run.
     empty = []
+    gates = []
     for master in sorted(used - defined):
-        if re.search(re.escape(master) + r"\s+\S+\s*\(\s*\)\s*;", netlist_text) and \
+        if re.match(r"ICGx\w+_ASAP7_75t_(SL|L|R)$", master):
+            gates.append(master)
+        elif re.search(re.escape(master) + r"\s+\S+\s*\(\s*\)\s*;", netlist_text) and \
                 not re.search(re.escape(master) + r"\s+\S+\s*\(\s*\.", netlist_text):
             empty.append(master)
         else:
@@ -112,7 +116,14 @@ def write_cells(netlist_text, platform, build):
     with cells.open("a") as out:
         for master in empty:
             out.write(f"module {master} ();\nendmodule\n")
-    say(f"{len(used)} kit cells modelled from {len(libraries)} Liberty files ({len(empty)} without pins)")
+        for master in gates:
+            out.write(f"module {master} (input CLK, input ENA, input SE, output GCLK);\n"
+                      "    reg enable_latched;\n"
+                      "    always_latch if (!CLK) enable_latched = ENA | SE;\n"
+                      "    assign GCLK = CLK & enable_latched;\n"
+                      "endmodule\n")
+    say(f"{len(used)} kit cells modelled from {len(libraries)} Liberty files ({len(empty)} without pins, "
+        f"{len(gates)} clock gates)")
     return cells
 
 
