@@ -6,7 +6,7 @@ one clock pin (``clk_core``), three reset pins, the fabric and link pins on
 its south edge and the register port, clock, resets and test pins on its
 west edge. This guide is for you if you place it in a host controller. The
 ports and their behaviour are in the interface specification, and the
-clocking and floorplan in the specification. Figures that name run 09 come
+clocking and floorplan in the specification. Figures that name a run come
 from that run's final database, which is not signed off.
 
 Views
@@ -61,15 +61,15 @@ is where the port budgets count from:
 ======== ============ ============ ============
 corner   ``clk_core`` ``clk_port`` ``clk_reg``
 ======== ============ ============ ============
-SS       383.7 ps     377.2 ps     382.4 ps
-TT       302.2 ps     290.1 ps     291.4 ps
-FF       258.6 ps     243.1 ps     240.6 ps
+SS       329.2 ps     321.1 ps     323.1 ps
+TT       268.5 ps     261.9 ps     251.7 ps
+FF       238.2 ps     231.3 ps     213.0 ps
 ======== ============ ============ ============
 
-These are run 09's, with an ideal edge at the ``clk_core`` pin. The model's
-``min_clock_tree_path`` on ``clk_core`` is the divider flops, which take the
-pin clock directly, so balance your tree to the means and not to that
-figure. Time the block with the clock propagated: with an ideal clock,
+These are run 10's, with an ideal edge at the ``clk_core`` pin. The model's
+``min_clock_tree_path`` on ``clk_core`` is the divider flops, which are
+clocked ahead of the trees, so balance your tree to the means and not to
+that figure. Time the block with the clock propagated: with an ideal clock,
 OpenSTA takes the clock tree paths off the model's arcs.
 
 Every arc is related to ``clk_core``, the block's only clock pin. The link
@@ -100,8 +100,10 @@ Clocks
 ------
 
 Drive ``clk_core`` from the SoC PLL at 800 MHz. ``clk_port`` (400 MHz) and
-``clk_reg`` (200 MHz) are made in the block by two dividers beside the clock
-pin, and each divided tree is matched to the core tree at the registers that
+``clk_reg`` (200 MHz) are made in the block by two clock gates on the pin
+clock, beside the clock pin, whose enables come from two dividers. Each
+divided clock is high for half a core period after each of its rising
+edges. Each divided tree is matched to the core tree at the registers that
 cross between them. The link layers and the controller's register block run
 from dividers of the same clock that you build at the top, matched to the
 block's divided trees.
@@ -109,17 +111,19 @@ block's divided trees.
 ============ ====== ========= ======= ========== =======
 clock        corner latest    mean    earliest   skew
 ============ ====== ========= ======= ========== =======
-``clk_core`` SS     424.5     393.4   375.2      49.4
-``clk_port`` SS     416.8     388.5   376.0      40.8
-``clk_reg``  SS     396.5     393.8   391.1      5.4
-``clk_core`` FF     295.8     263.4   248.6      47.2
-``clk_port`` FF     279.0     248.8   237.9      41.0
-``clk_reg``  FF     249.1     246.3   243.6      5.4
+``clk_core`` SS     387.6     336.6   305.4      82.2
+``clk_port`` SS     362.0     328.5   314.1      47.9
+``clk_reg``  SS     332.3     330.4   328.2      4.1
+``clk_core`` FF     291.2     241.9   219.9      71.3
+``clk_port`` FF     270.5     235.0   219.5      51.0
+``clk_reg``  FF     218.3     216.7   214.6      3.8
 ============ ====== ========= ======= ========== =======
 
-The table is run 09's clock-tree report in ps, from the ``clk_core`` pin
+The table is run 10's clock-tree report in ps, from the ``clk_core`` pin
 with the constraints' BUFx4 driving it, to every register and SRAM clock
-pin. The ``clk_core`` insertion is over its limit of 350 ps at SS.
+pin, with the extracted wires. The ``clk_core`` insertion is over its limit
+of 350 ps at SS, and so is its skew over 80 ps, because the SRAM clock pins
+come early (the earliest sink is an SRAM).
 
 Divider load
 ~~~~~~~~~~~~
@@ -129,29 +133,17 @@ power-up, from the point that loads your matched dividers. The dividers are
 never reset, and a repeated pulse in the same phase leaves them as they
 are. Call E0 the ``clk_core`` edge at which ``divider_sync`` is high.
 
-In run 09's design the three divider flops sample ``divider_sync`` at E0
-themselves, clocked from the pin with no tree, and load at once.
-``clk_port`` then rises at E1 and every second edge after it, and
-``clk_reg`` at E3 and every fourth edge after it, so each ``clk_reg`` edge
-is also a ``clk_port`` edge.
-
-In the next design ``divider_sync`` is sampled at E0 by a core register on
-the balanced core tree, beside its pin, and that register loads the dividers
-at E1. The load comes one core cycle later at the divider flops, and its
-values are shifted by one cycle, so the divided clocks keep their phase to
-the ``divider_sync`` pulse:
-
-=========== ========================================== ==========================================
-edge        run 09                                     next design
-=========== ========================================== ==========================================
-E0          the divider flops sample and load          the core register samples ``divider_sync``
-E1          ``clk_port`` rises                         the dividers load; ``clk_port`` rises
-E3          ``clk_port`` and ``clk_reg`` rise          ``clk_port`` and ``clk_reg`` rise
-=========== ========================================== ==========================================
-
-Your dividers load at E0 as before. ``divider_sync`` is then timed like a
-fabric input, 625 ps from the core tree's mean arrival, and no longer meets
-flops clocked from the pin. Run 09's views still carry the old timing.
+``divider_sync`` is sampled at E0 by a core register on the balanced core
+tree, beside its pin, and that register loads the dividers at E1, with load
+values shifted by one edge. ``clk_port`` rises at E3 and every second edge
+after it, and ``clk_reg`` at E3 and every fourth edge after it, so each
+``clk_reg`` edge is also a ``clk_port`` edge. E1 carries a ``clk_port`` edge
+too when the dividers were in that phase already. While the phase changes
+a divided clock can skip an edge or have one short period, so pulse
+``divider_sync`` the first time while ``rst_port_n`` and ``rst_reg_n`` are
+low, and release them no earlier than E11. Your dividers load at E0.
+``divider_sync`` is timed like a fabric input, 625 ps from the core tree's
+mean arrival.
 
 ``clk_port_phase`` is high in the core cycle that ends with a rising
 ``clk_port`` edge, and ``clk_reg_phase`` in the one that ends with a rising
@@ -195,14 +187,14 @@ domain and balanced within it:
 ========== ============ ========= ==============
 chains     domain       flops     length
 ========== ============ ========= ==============
-0 to 8     ``clk_core`` 13,005    1,445
-9 to 11    ``clk_core`` 4,332     1,444
+0          ``clk_core`` 1,466     1,466
+1 to 11    ``clk_core`` 16,115    1,465
 12         ``clk_port`` 1,046     1,046
 13, 14     ``clk_port`` 2,090     1,045
 15         ``clk_reg``  85        85
 ========== ============ ========= ==============
 
-These are run 09's chains. The scan flops have only an inverted output, so
+These are run 10's chains. The scan flops have only an inverted output, so
 each flop passes its bit on inverted, and a chain of odd length returns the
 complement of what entered it.
 
