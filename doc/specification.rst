@@ -336,7 +336,17 @@ matching delay after the mux            0         up to 35  up to 180
 spread of the leaves above the mean     25        25        10
 insertion, latest sink                  330       355       340
 limit                                   350       420       420
+run 10, mean (extracted)                336.6     328.5     330.4
+run 10, latest sink (extracted)         387.6     362.0     332.3
 ======================================= ========= ========= =========
+
+Run 10 kept the core mean within 7 ps of its budget but not the spread: its
+latest core sink, ``control.resolver.fill_read[30]``, came 51 ps after the
+mean, against 25 ps budgeted, and the SRAMs fed a level above the leaves came
+31 ps before it, so the core skew was 82.2 ps. The placement estimate had
+put the core mean 16 ps lower and the latest sink 21 ps lower than the
+extracted wires, so the trees are built against an estimate that is low on
+the long core trunk.
 
 Scan
 ~~~~
