@@ -1,6 +1,7 @@
 # Timing repair after the clock trees
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 read_stage 4_1_cts.odb
 
@@ -15,6 +16,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# Buffer the scan ports again, since the stitch gave them new drivers and loads
+buffer_signal_ports
 estimate_parasitics -placement
 
 puts "before repair"

@@ -1,6 +1,7 @@
 # Placement
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 read_stage 2_floorplan.odb
 read_constraints constraints/func.sdc
@@ -74,6 +75,10 @@ foreach blockage [$block getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
 }
+
+# Buffer the ports beside their pins, after the clock cells have moved, so that no port buffer
+# goes along with them
+buffer_signal_ports
 
 # Give every tie load its own tie cell beside it
 # Synthesis leaves one TIELO for the fixed AXI fields along the whole south edge, and its wire

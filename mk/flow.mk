@@ -116,7 +116,7 @@ PLACE_REPAIR_TIMING ?= 1
 export PLACE_TIMING_DRIVEN PLACE_REPAIR_TIMING
 
 $(STAMPS)/place.inputs: FORCE | $(FLOW_BUILD)/2_floorplan.odb
-	$(call stamp,$@,$(STAMPS)/pdn.inputs $(PROJECT_DIR)/flow/place.tcl,timing_driven=$(PLACE_TIMING_DRIVEN) repair_timing=$(PLACE_REPAIR_TIMING))
+	$(call stamp,$@,$(STAMPS)/pdn.inputs $(PROJECT_DIR)/flow/place.tcl $(PROJECT_DIR)/flow/repair.tcl,timing_driven=$(PLACE_TIMING_DRIVEN) repair_timing=$(PLACE_REPAIR_TIMING))
 
 $(FLOW_BUILD)/3_place.odb: $(STAMPS)/place.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/place.tcl,3_place)
@@ -179,7 +179,7 @@ export SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENT REPAIR_TNS REPAIR_ITERATIONS
 REPAIR_SETTINGS = setup_margin=$(SETUP_MARGIN) hold_margin=$(HOLD_MARGIN) tns=$(REPAIR_TNS)
 
 $(STAMPS)/cts_repair.inputs: FORCE | $(FLOW_BUILD)/4_1_cts.odb
-	$(call stamp,$@,$(STAMPS)/cts.inputs $(PROJECT_DIR)/flow/cts_repair.tcl,$(REPAIR_SETTINGS))
+	$(call stamp,$@,$(STAMPS)/cts.inputs $(PROJECT_DIR)/flow/cts_repair.tcl $(PROJECT_DIR)/flow/repair.tcl,$(REPAIR_SETTINGS))
 
 $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/cts_repair.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/cts_repair.tcl,4_2_cts_repair)
