@@ -15,6 +15,7 @@ unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
+correct_wire_capacitance placement
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
 # Buffer the scan ports again, since the stitch gave them new drivers and loads
@@ -27,8 +28,8 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Repair slew and capacitance left by the tree, then setup, then hold at both corners
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
+repair_electrical
+repair_timing -setup -setup_margin $::env(ESTIMATED_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 
 # Repair hold with the test muxes passing the pin clock, as in shift

@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 # Routing layers and wire models
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
+correct_wire_capacitance placement
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
 # Global placement
@@ -96,7 +97,7 @@ foreach inst [$block getInsts] {
 
 # Repair slew, capacitance and fanout, then join the new cells to the supplies
 estimate_parasitics -placement
-repair_design
+repair_electrical
 global_connect
 check_supplies
 
@@ -108,7 +109,7 @@ check_placement -verbose
 # Repair the worst setup paths, then legalize again
 if {![info exists ::env(PLACE_REPAIR_TIMING)] || $::env(PLACE_REPAIR_TIMING)} {
     estimate_parasitics -placement
-    repair_timing -setup -repair_tns 0 -verbose
+    repair_timing -setup -setup_margin $::env(ESTIMATED_SETUP_MARGIN) -repair_tns 0 -verbose
     global_connect
     check_supplies
     detailed_placement

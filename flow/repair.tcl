@@ -63,3 +63,32 @@ proc buffer_signal_ports {} {
     }
     puts "port buffers: $inserted inserted, $kept kept and moved to their pins"
 }
+
+# Scale the slow corner's signal wire capacitance to the extracted figures
+# The placement estimate takes set_wire_rc, the global route's estimate the layer table. The clock
+# wires of the placement estimate keep the M5 values that set_wire_rc -clock took. The fast corner
+# keeps the table, whose hold slack already matched the extracted one within a few ps.
+proc correct_wire_capacitance {estimate} {
+    if {"slow" ni $::corners} return
+    set scene [sta::find_scene slow]
+    if {$estimate eq "placement"} {
+        set resistance [expr {[est::wire_signal_resistance $scene] * 1e-9}]
+        set capacitance [expr {[est::wire_signal_capacitance $scene] * 1e9 * $::env(PLACE_WIRE_CAP_SCALE)}]
+        set_wire_rc -signal -corner slow -resistance $resistance -capacitance $capacitance
+        puts [format "slow signal wires: %.4f kohm/um, %.4f fF/um" $resistance $capacitance]
+        return
+    }
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        set resistance [expr {[est::layer_resistance $tech_layer $scene] * 1e-9}]
+        set capacitance [expr {[est::layer_capacitance $tech_layer $scene] * 1e9 * $::env(GRT_WIRE_CAP_SCALE)}]
+        set_layer_rc -layer $layer -corner slow -resistance $resistance -capacitance $capacitance
+    }
+    puts "slow layer capacitance on M2 to M7 scaled by $::env(GRT_WIRE_CAP_SCALE)"
+}
+
+# Repair slew and capacitance with the margins for the extracted wires
+proc repair_electrical {} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+        -max_wire_length $::env(MAX_WIRE_LENGTH)
+}

@@ -108,6 +108,22 @@ $(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/pdn.inputs
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 
+# Repair on estimated wires
+# Run 09's extracted wires carried more capacitance than either estimate, mostly coupling, so the
+# slow corner's estimate is scaled: 1.20 times the signal wire capacitance after placement and
+# 1.10 times the layer capacitance after global routing matched the extracted setup slack near
+# the limit. The margins cover the spread that is left, and the wire length bounds the nets of
+# the scan flops, which the resizer never sizes. Margins in ps and percent, lengths in um.
+PLACE_WIRE_CAP_SCALE ?= 1.20
+GRT_WIRE_CAP_SCALE ?= 1.10
+ESTIMATED_SETUP_MARGIN ?= 20
+SLEW_MARGIN ?= 20
+CAP_MARGIN ?= 20
+MAX_WIRE_LENGTH ?= 80
+export PLACE_WIRE_CAP_SCALE GRT_WIRE_CAP_SCALE ESTIMATED_SETUP_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH
+ESTIMATE_SETTINGS = place_cap=$(PLACE_WIRE_CAP_SCALE) grt_cap=$(GRT_WIRE_CAP_SCALE) setup_margin=$(ESTIMATED_SETUP_MARGIN) \
+	slew_margin=$(SLEW_MARGIN) cap_margin=$(CAP_MARGIN) wire_length=$(MAX_WIRE_LENGTH)
+
 # Placement
 # Timing-driven global placement and setup repair after detailed placement, 1 or 0
 # Timing-driven placement spent over 70 minutes in its first pass at 170,000 cells, so it is off.
@@ -116,7 +132,7 @@ PLACE_REPAIR_TIMING ?= 1
 export PLACE_TIMING_DRIVEN PLACE_REPAIR_TIMING
 
 $(STAMPS)/place.inputs: FORCE | $(FLOW_BUILD)/2_floorplan.odb
-	$(call stamp,$@,$(STAMPS)/pdn.inputs $(PROJECT_DIR)/flow/place.tcl $(PROJECT_DIR)/flow/repair.tcl,timing_driven=$(PLACE_TIMING_DRIVEN) repair_timing=$(PLACE_REPAIR_TIMING))
+	$(call stamp,$@,$(STAMPS)/pdn.inputs $(PROJECT_DIR)/flow/place.tcl $(PROJECT_DIR)/flow/repair.tcl,timing_driven=$(PLACE_TIMING_DRIVEN) repair_timing=$(PLACE_REPAIR_TIMING) $(ESTIMATE_SETTINGS))
 
 $(FLOW_BUILD)/3_place.odb: $(STAMPS)/place.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/place.tcl,3_place)
@@ -167,8 +183,10 @@ cts-match-cases: $(FLOW_BUILD)/4_1_cts_tree.odb
 		$(OPENROAD) $(PROJECT_DIR)/flow/cts_match.tcl 2>&1 | tee $(FLOW_BUILD)/cases/cts_match_overshoot.log
 
 # Repair margins in ps
-# A repair of every failing endpoint took about 6 s an endpoint after the tree at 140,000 cells,
-# so setup repair works on the worst endpoints only (REPAIR_TNS percent of them).
+# SETUP_MARGIN is the ECO stage's, on extracted wires; the stages before routing take
+# ESTIMATED_SETUP_MARGIN. A repair of every failing endpoint took about 6 s an endpoint after the
+# tree at 140,000 cells, so setup repair works on the worst endpoints only (REPAIR_TNS percent of
+# them).
 SETUP_MARGIN ?= 0
 HOLD_MARGIN ?= 10
 REPAIR_TNS ?= 0
@@ -179,7 +197,7 @@ export SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENT REPAIR_TNS REPAIR_ITERATIONS
 REPAIR_SETTINGS = setup_margin=$(SETUP_MARGIN) hold_margin=$(HOLD_MARGIN) tns=$(REPAIR_TNS)
 
 $(STAMPS)/cts_repair.inputs: FORCE | $(FLOW_BUILD)/4_1_cts.odb
-	$(call stamp,$@,$(STAMPS)/cts.inputs $(PROJECT_DIR)/flow/cts_repair.tcl $(PROJECT_DIR)/flow/repair.tcl,$(REPAIR_SETTINGS))
+	$(call stamp,$@,$(STAMPS)/cts.inputs $(PROJECT_DIR)/flow/cts_repair.tcl $(PROJECT_DIR)/flow/repair.tcl,$(REPAIR_SETTINGS) $(ESTIMATE_SETTINGS))
 
 $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/cts_repair.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/cts_repair.tcl,4_2_cts_repair)
