@@ -1,6 +1,7 @@
 # Global routing
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 read_stage 4_cts.odb
 set ::clock_tree_built 1
@@ -26,24 +27,35 @@ if {[catch {global_route -congestion_iterations 100 \
 }
 
 # Repair slew and timing with the global route's parasitics
+correct_wire_capacitance global_routing
 estimate_parasitics -global_routing
 puts "after global route"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-repair_design
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
+repair_timing -setup -setup_margin $::env(ESTIMATED_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
     -max_iterations $::env(REPAIR_ITERATIONS) -verbose
-# Cap the hold repair: in run 07 it took the worst endpoint from -30.5 to -5.0 ps in 60
-# passes, then added a buffer a pass for over 700 passes without changing the slack, and
-# -max_iterations did not stop it. The buffer cap is 1% of the instances.
+
+# Repair hold in both modes, with the delay cells as after the tree
+# Each endpoint below the margin costs about half a second with the global route's parasitics.
+# Shift hold is repaired again, since the routed clock wires and the setup repair above move the
+# divided trees' crossings (run 09 missed by 17.6 ps at FF in shift after routing).
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_passes 200 -max_buffer_percent 1 -verbose
+set_case_analysis 1 [get_ports test_mode]
+puts "hold with test_mode high"
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_passes 200 -max_buffer_percent 1 -verbose
+set_case_analysis 0 [get_ports test_mode]
+set_dont_use $delay_cells
 global_connect
 check_supplies
 global_route -start_incremental

@@ -206,7 +206,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 
 # Global route
 $(STAMPS)/grt.inputs: FORCE | $(FLOW_BUILD)/4_cts.odb
-	$(call stamp,$@,$(STAMPS)/cts_repair.inputs $(PROJECT_DIR)/flow/grt.tcl,$(REPAIR_SETTINGS) iterations=$(REPAIR_ITERATIONS) adjustment=$(GRT_ADJUSTMENT))
+	$(call stamp,$@,$(STAMPS)/cts_repair.inputs $(PROJECT_DIR)/flow/grt.tcl $(PROJECT_DIR)/flow/repair.tcl,$(REPAIR_SETTINGS) $(ESTIMATE_SETTINGS) iterations=$(REPAIR_ITERATIONS) adjustment=$(GRT_ADJUSTMENT))
 
 $(FLOW_BUILD)/5_1_grt.odb: $(STAMPS)/grt.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/grt.tcl,5_1_grt)
