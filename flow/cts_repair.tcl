@@ -1,6 +1,7 @@
 # Timing repair after the clock trees
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 read_stage 4_1_cts.odb
 
@@ -14,7 +15,11 @@ unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
+correct_wire_capacitance placement
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# Buffer the scan ports again, since the stitch gave them new drivers and loads
+buffer_signal_ports
 estimate_parasitics -placement
 
 puts "before repair"
@@ -23,8 +28,14 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Repair slew and capacitance left by the tree, then setup, then hold at both corners
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
+repair_electrical
+repair_timing -setup -setup_margin $::env(ESTIMATED_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
+
+# Let hold repair take the kit's delay cells, which the platform's *xp* pattern bars
+# An SRAM input needs about 80 ps at the fast corner (50 ps of hold in the macro model), four or
+# five BUFx2. On run 09's tree the repair took 11,260 BUFx2, or 5,489 delay cells.
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 
 # Repair hold with the test muxes passing the pin clock, as in shift
@@ -36,6 +47,7 @@ puts "hold with test_mode high"
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 set_case_analysis 0 [get_ports test_mode]
+set_dont_use $delay_cells
 global_connect
 check_supplies
 

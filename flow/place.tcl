@@ -1,6 +1,7 @@
 # Placement
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 read_stage 2_floorplan.odb
 read_constraints constraints/func.sdc
@@ -12,6 +13,7 @@ set block [ord::get_db_block]
 # Routing layers and wire models
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
+correct_wire_capacitance placement
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
 # Global placement
@@ -75,6 +77,10 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# Buffer the ports beside their pins, after the clock cells have moved, so that no port buffer
+# goes along with them
+buffer_signal_ports
+
 # Give every tie load its own tie cell beside it
 # Synthesis leaves one TIELO for the fixed AXI fields along the whole south edge, and its wire
 # gave over 1 ns of slew at the slow corner.
@@ -91,7 +97,7 @@ foreach inst [$block getInsts] {
 
 # Repair slew, capacitance and fanout, then join the new cells to the supplies
 estimate_parasitics -placement
-repair_design
+repair_electrical
 global_connect
 check_supplies
 
@@ -103,7 +109,7 @@ check_placement -verbose
 # Repair the worst setup paths, then legalize again
 if {![info exists ::env(PLACE_REPAIR_TIMING)] || $::env(PLACE_REPAIR_TIMING)} {
     estimate_parasitics -placement
-    repair_timing -setup -repair_tns 0 -verbose
+    repair_timing -setup -setup_margin $::env(ESTIMATED_SETUP_MARGIN) -repair_tns 0 -verbose
     global_connect
     check_supplies
     detailed_placement
