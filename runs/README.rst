@@ -8,7 +8,8 @@ scripts of commit 8decbac, and the routing stage of 85d285c, on run 04's
 RTL, run 06 those of commits 689f6cc to a05f87d on the same RTL, and run 07
 those of commits 0282f71 to e052387 on the RTL of 235b80b, run 08 those of
 commits e7055f8 to c081f3f and run 09 those of commit 6951478, both on the
-RTL of bb5b7e5. The DRC
+RTL of bb5b7e5, and run 10 those of commits 70ae84f to 6a880a7 on the RTL of
+fe4e2b1, with clock trees chosen by the trials of ``10_clock_trees.rst``. The DRC
 column counts the detailed router's violations; the sign-off deck's markers
 are in the record.
 
@@ -45,6 +46,12 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
              route
 09  bb5b7e5  ECO        +0.7      0         +2.0     n/a       0     20,481.5 um² ``09_whole_signoff.rst``
                                                                                     (extracted)
+10  fe4e2b1  placement  -3.9      -0.03     -17.3    n/a       n/a   19,196.9 um² ``10_whole_signoff.rst``
+10  fe4e2b1  clock tree +1.9      0         -0.3     n/a       n/a   20,461.2 um² ``10_whole_signoff.rst``
+10  fe4e2b1  global     -6.9      -0.01     -7.1     none      n/a   20,588.3 um² ``10_whole_signoff.rst``
+             route
+10  fe4e2b1  ECO        -71.2     -1.03     -6.4     n/a       0     20,588.3 um² ``10_whole_signoff.rst``
+                                                                                    (extracted)
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
 ``place.png`` is the placed database of run 03, ``05_congestion.png`` and
@@ -52,8 +59,9 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
 routing, ``06_grt.png`` run 06's design after global routing, and
 ``07_grt.png`` and ``07_congestion.png`` the same for run 07, and
 ``08_grt.png``, ``08_congestion.png``, ``09_grt.png`` and
-``09_congestion.png`` for runs 08 and 09. ``09_final.png`` is run 09's final
-database.
+``09_congestion.png`` for runs 08 and 09, and ``10_grt.png`` and
+``10_congestion.png`` for run 10. ``09_final.png`` and ``10_final.png`` are
+the final databases of runs 09 and 10.
 ``checks.rst`` records how each of the project's own checks was seen to fail.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote at the end
-of the whole sign-off run on run 09; the sign-off command generated it.
+of the whole sign-off run on run 10; the sign-off command generated it.
