@@ -1,6 +1,7 @@
 # Floorplan
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] outline.tcl]
 
 # Read the synthesized netlist
 read_design_db $::env(FLOW_NETLIST_DB)
@@ -45,13 +46,9 @@ set frozen_rows 593
 set rows $frozen_rows
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {2.0 * $core_height}]
-set frozen_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set frozen_utilization [frozen_outline_utilization $cell_area $macro_area $rows $row_height $utilization]
 puts [format "outline: frozen at %d rows, %.3f x %.3f um, %.1f%% utilization" $rows $core_width $core_height \
     [expr {100.0 * $frozen_utilization}]]
-if {abs($frozen_utilization - $utilization) > 0.01} {
-    error [format "the frozen outline gives %.1f%% utilization, more than a point from %.0f%%" \
-        [expr {100.0 * $frozen_utilization}] [expr {100.0 * $utilization}]]
-}
 
 # Macro row across the north edge, west to east: name, master, unit path, pin side
 # Each pair faces the channel between it; R0 has its pins on the west, MY on the east.

@@ -83,7 +83,7 @@ $(FLOW_BUILD)/1_synth.done: $(STAMPS)/synth.inputs
 synth: $(FLOW_BUILD)/1_synth.done
 
 # Floorplan: outline, macros, pins and taps
-FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(PROJECT_DIR)/flow/setup.tcl $(PROJECT_DIR)/flow/floorplan.tcl \
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(PROJECT_DIR)/flow/setup.tcl $(PROJECT_DIR)/flow/floorplan.tcl $(PROJECT_DIR)/flow/outline.tcl \
 	$(PROJECT_DIR)/flow/pins.tcl $(PROJECT_DIR)/constraints/func.sdc
 
 $(STAMPS)/floorplan.inputs: FORCE | $(FLOW_BUILD)/1_synth.done
@@ -245,6 +245,11 @@ $(FLOW_BUILD)/6_1_eco.odb: $(STAMPS)/eco.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/eco.tcl,6_1_eco)
 
 eco: $(FLOW_BUILD)/6_1_eco.odb
+
+# The floorplan's frozen-outline stop on run 10's areas and two that leave the 52% band
+.PHONY: check-outline
+check-outline:
+	tclsh tests/cases/outline_check.tcl
 
 # The ECO stage's swap check on one good and six bad edits
 .PHONY: check-eco-swap check-eco-wires

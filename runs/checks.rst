@@ -89,6 +89,16 @@ fail. This page records how.
    * - ``scripts/port_budgets.py`` (``make views-cases``)
      - ``tests/cases/port_budget_late_input.tcl``: run 09's SS model with a 1,500 ps setup arc on ``link2_rx_data[7]``
      - ``links: setup 1877.2 ps at link2_rx_data[7], over the limit of 1425 ps``, exit 1
+   * - ``flow/outline.tcl`` frozen-outline stop, used by ``flow/floorplan.tcl`` (``make check-outline``)
+     - ``tests/cases/outline_check.tcl``: run 10's synthesized areas, and cell areas that put the frozen core at 53.8% and 50.7%
+     - ``the frozen outline gives 53.8% utilization, more than a point from 52%``; a copy with the stop taken out let both bad cases through, exit 1
+   * - ``make ci`` step count
+     - a run with a target that does not exist among the function steps
+     - ``ci: 2 passed, 1 failed``, exit 2
+
+The stops that ``flow/cts_match.tcl`` gained in run 10, a divided tree more
+than 20 ps after the core and a test leg still early after 12 buffers or
+more than 20 ps late, have not been seen to fail.
 
 The scan, four-state, report and views cases are make targets and can be run again.
 The rest were run once by hand while the checks were written. ``make
