@@ -228,6 +228,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make fourstate [NETLIST=...]` | four-state Icarus run of the RTL or a netlist |
 | `make reports DB=... [SPEF_SLOW=... SPEF_FAST=...]` | crossing, clock-tree (in `func` and `shift`), SLVT and utilization reports on a database |
 | `make report-cases`, `views-cases`, `scan-check-broken`, `scan-shift-broken`, `fourstate-bad` | each own check on its bad inputs, expected to fail |
+| `make check-outline` | the floorplan's frozen-outline stop on run 10's areas and two outside the 52% band |
 | `make check-eco-swap` | the ECO stage's swap check on one good and six bad edits |
 | `make cts-match-cases` | the clock-tree matching's overshoot stop on a target below the register root's mean, on the tree database |
 | `make check-eco-wires` | the ECO stage's lost-wire stop on a small block, with an unchanged, a swapped and a lost wire |
