@@ -88,24 +88,36 @@ proc crossing_registers {} {
     return [dict map {clock pins} $crossing {lsort -unique $pins}]
 }
 
+# Put a delay buffer between a pin and its net, on the pin's side, placed at the location given
+# An output pin then drives the buffer, which drives the old net; an input pin is driven by the
+# buffer, which the old net drives.
+proc splice_buffer {iterm name location} {
+    set old_net [$iterm getNet]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::match_cell] $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    if {[$iterm isOutputSignal]} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $old_net
+    } else {
+        [$buffer findITerm A] connect $old_net
+        [$buffer findITerm Y] connect $net
+    }
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 # Put delay buffers between a root driver and its tree, keeping the tree's net
 # The chain grows after the last buffer added to that root, and the buffers are legalized.
 proc add_root_buffers {clock count} {
     global root_driver added_buffers
     for {set index 0} {$index < $count} {incr index} {
         set driver [$::block findInst [dict get $root_driver $clock]]
-        set output [$driver findITerm Y]
-        set tree_net [$output getNet]
         set name ${clock}_delay_[dict get $added_buffers $clock]
-        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::match_cell] $name]
-        set net [odb::dbNet_create $::block ${name}_in]
-        $net setSigType CLOCK
-        $output disconnect
-        $output connect $net
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $tree_net
-        $buffer setLocation {*}[$driver getLocation]
-        $buffer setPlacementStatus PLACED
+        splice_buffer [$driver findITerm Y] $name [$driver getLocation]
         dict set root_driver $clock $name
         dict incr added_buffers $clock
     }
@@ -157,21 +169,10 @@ if {[info exists ::env(CTS_MATCH_CASE)]} {
 # Put delay buffers on the test leg of a divided clock's mux, between the buffered pin and the
 # mux input that shift mode selects
 proc add_leg_buffers {clock count} {
-    global leg_driver added_leg_buffers
+    global added_leg_buffers
     set mux [$::block findInst [dict get {clk_port clocks.port_mux.select_gate clk_reg clocks.reg_mux.select_gate} $clock]]
-    set leg [$mux findITerm B1]
     for {set index 0} {$index < $count} {incr index} {
-        set feed [$leg getNet]
-        set name ${clock}_test_delay_[dict get $added_leg_buffers $clock]
-        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::match_cell] $name]
-        set net [odb::dbNet_create $::block ${name}_out]
-        $net setSigType CLOCK
-        $leg disconnect
-        $leg connect $net
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation {*}[$mux getLocation]
-        $buffer setPlacementStatus PLACED
+        splice_buffer [$mux findITerm B1] ${clock}_test_delay_[dict get $added_leg_buffers $clock] [$mux getLocation]
         dict incr added_leg_buffers $clock
     }
     global_connect
