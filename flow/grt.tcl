@@ -43,6 +43,10 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(ESTIMATED_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
     -max_iterations $::env(REPAIR_ITERATIONS) -verbose
 
+# Repair the slew that the setup repair and the reroute moved, ahead of hold, whose margin a
+# resized driver would take back
+repair_electrical
+
 # Repair hold in both modes, with the delay cells as after the tree
 # Each endpoint below the margin costs about half a second with the global route's parasitics.
 # Shift hold is repaired again, since the routed clock wires and the setup repair above move the
