@@ -348,6 +348,34 @@ put the core mean 16 ps lower and the latest sink 21 ps lower than the
 extracted wires, so the trees are built against an estimate that is low on
 the long core trunk.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+Repair before detailed routing works on estimated wires, so its margins are
+set from the extracted wires of run 09's routed database, compared at SS in
+``func`` with the global route's estimate of the same netlist. The
+estimate's wire resistance was not the problem: extraction gave 0.84 of it,
+with the same via resistance. Its capacitance was low, because about half
+of the extracted wire capacitance is coupling, so the slow corner's estimate
+is scaled by 1.20 on the wire model after placement and by 1.10 on the layer
+capacitance after global routing. That moves the median setup error of the
+endpoints within 150 ps of the limit from +36 and +60 ps to +1 and -3 ps.
+
+What is left is spread: the 90th percentile of the setup error is 25 ps
+after global routing and 17 ps after placement, so setup repair before
+routing aims at +20 ps. After the scaling 0.3% of the pins over 150 ps read
+more than 20% slower once extracted, so slew and capacitance are repaired to
+80% of their limits, which flags 389 of the 395 pins that failed after
+extraction in run 09. The scan flop (SDFHx1) is never resized, and its slew
+reaches the limit at about 88 um of routed wire, so wires are cut at 80 um.
+The fast corner is not scaled, since its hold slack already agreed with
+extraction (median -0.5 ps), and the hold margin stays at 10 ps. Neither
+Liberty nor the constraints limit fanout. These settings are in
+``mk/flow.mk`` and ``flow/repair.tcl``. They were judged on run 09's
+databases through global routing (+20.4 ps of setup on the scaled estimate,
++10.0 ps of hold in both modes, no pin over 256 ps of slew) and have not yet
+been routed.
+
 Scan
 ~~~~
 
