@@ -179,7 +179,13 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   d0ef0cd) was judged on run 09's databases through global routing
   (+22.3 ps with the scaled estimate) and has not yet been routed.
 - Hold misses by 6.4 ps at FF on 7 endpoints at one scan input, where the
-  global route's hold repair looped until its buffer cap.
+  global route's hold repair stayed stuck until its buffer cap: the net, fed
+  from a scan port through a buffer that the same pass added, had no global
+  route yet. The scan ports are now buffered after the tree, which met the
+  margin on run 09's databases (`runs/10_repair_margins.rst`).
+- `make scan-check` runs on the stitched database, so it does not yet
+  follow a chain through the buffer that the repair after the tree puts
+  after each `scan_out` gate.
 - The ECO stage still repairs by threshold swaps alone; its repair with new
   cells and incremental routing has not finished on this design.
 - Clock insertion on `clk_core` is 387.6 ps at SS against 350 ps, and its
