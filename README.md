@@ -66,7 +66,7 @@ their run.
 | LVS | clean | every item passes (7 of 7; the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 10, `signoff run` |
 | routing rules on the database | none | every item passes (6 of 6), no open, no short | run 10, `signoff run` |
 | port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF | run 10, `make port-budgets` |
-| CI time | about 20 minutes | 12 of 12 steps in about 20 minutes on a clean clone with an empty HOME | rehearsal of commit cfd38ac |
+| CI time | about 20 minutes | 12 of 12 steps in about 21 minutes on a clean clone with an empty HOME | rehearsal of commit bd476bc |
 
 Figures marked with `signoff run` come from the whole sign-off run on run 10's
 final database (commit 6a880a7 for the configuration), whose figures are in
