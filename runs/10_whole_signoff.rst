@@ -128,7 +128,9 @@ configuration of commit 6a880a7, beside the own checks above. It took 4,437 s, a
     open: slack, electrical; not applicable: lock, frozen, antenna,
     rebuilt, levels, faults, record
 
-The run wrote ``runs/signoff.csv``.
+The run wrote ``runs/signoff.csv``. With the stale row of run 09 removed,
+``signoff run --only clocks`` on the same database passed 16 of 16 items in
+2,840 s.
 
 ============ ======= ==============================================================
 check        verdict what it found

@@ -23,7 +23,8 @@ commits 70ae84f to 6a880a7, sign-off configuration of 6a880a7) is the latest
 routed database, built from an empty build folder, and the whole
 `signoff run` in `func` and `shift` at SS, TT and FF ran on it
 (`runs/10_whole_signoff.rst`). Its verdict is SIGNOFF FAIL: 24 checks pass, `clocks` fails only on run
-09's pending row, which had nothing left under it (now removed), and `slack`
+09's pending row, which had nothing left under it (now removed; `signoff run
+--only clocks` then passes 16 of 16 items on the same database), and `slack`
 and `electrical` are open. Setup misses by 71.2 ps at SS, hold by 6.4 ps at
 FF on one scan input, and 514 pins are over the slew limit at SS. The
 project's own clock-tree report fails on the core insertion (387.6 ps) and
