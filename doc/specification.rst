@@ -320,10 +320,11 @@ registers (``flow/cts_match.tcl``). The crossing registers of a domain are
 the launch and capture flops of every timed path between that clock and
 ``clk_core``. The mean late latency of the rising edge at each domain's
 crossing registers is measured at the slow corner, and each divided tree
-gets SLVT BUFx4 buffers after its mux until its mean is no more than 5 ps
-before its target, and the last of those buffers is then sized, from BUFx2
-to BUFx12f, to bring the mean nearest the target, since a whole buffer
-moves it by about 22 ps. The target is the core's mean plus 16 ps, the
+gets BUFx4 buffers after its mux, alternately SLVT and LVT from an SLVT
+first, until its mean is no more than 5 ps before its target. The last of
+those buffers is then sized, from BUFx2 to BUFx12f in either flavour, to
+bring the mean nearest the target, since a whole buffer moves it by about
+22 ps. The target is the core's mean plus 16 ps, the
 estimate's error found in run 10 (its extracted divided trees came out 15
 to 17 ps earlier against the core tree than the estimate that matched
 them), plus a centring offset of 12 ps for the register domain and 4 ps for
@@ -335,8 +336,10 @@ puts the slow corner a little more than half of that move late, so that
 both corners fall within the 20 ps limit. Runs 11 and 12 matched to the
 16 ps target alone, with no sizing. The core root
 takes no delay, so a divided tree that arrives more than 20 ps after the
-core stops the stage. The delay buffers share the tree's flavour so that
-all three trees scale alike between corners.
+core stops the stage. The LVT buffers of a long chain let the ECO stage
+move its mean either way once the wires are extracted (below). A chain of
+LVT buffers alone scales differently between corners from the SLVT trees:
+run 10's register root, all LVT, ended 25.6 ps early at FF.
 
 In ``shift`` the test muxes pass the buffered pin clock, so the divided trees
 lose the clock gate's delay. The test leg of each divided mux therefore gets
@@ -344,6 +347,24 @@ SLVT BUFx4 buffers, measured with ``test_mode`` held high, until its crossing
 mean again meets the same target, and its last buffer is sized in the same
 way. ``make clock-tree-report`` measures
 both modes at both corners, one corner to a session.
+
+The matching works on estimated wires, and its error moves from run to run.
+Run 13 and a second build of main at commit 9c1d708 ended with the port
+domain's crossing mean at +7.9 and +24.0 ps at SS in ``func``, and the
+register domain's at +13.2 and +26.9 ps, so the extracted means are trimmed
+in the ECO stage (``flow/eco_trim.tcl``). It measures each divided domain's
+crossing mean against the core's at SS and FF in both modes, one corner to
+a session, on the extracted wires. Where any of a domain's four means lies
+more than 12 ps from the core's, it measures how far each matching buffer,
+test-leg buffer and root driver moves them when swapped between SLVT and
+LVT, chooses the set of swaps that brings the largest of the four nearest
+zero, makes them on the routed database and measures again. A threshold
+swap keeps the cell's outline and pins, so no wire changes. The stage stops
+if a mean is still more than 17 ps from the core's, which leaves 3 ps of the
+20 ps limit. One BUFx4 swap moves a mean by about 3.3 ps at SS, so a
+register chain of nine buffers can move about 13 ps each way, while the
+port domain, with one buffer and its root driver, can move only a few ps
+and relies on the matching.
 
 The latency budget below divides the insertion limits between the parts of
 each tree. The core aims at 330 ps at the slow corner, 20 ps inside its
@@ -437,6 +458,22 @@ hold repair, ran with no setup margin; extraction read -25.6 ps on four endpoint
 +2.9 ps. Hold was +5.5 ps extracted, against +14.4 ps after global routing.
 The hold repairs after the tree and after global routing therefore keep the
 setup repair's 20 ps margin since release 1.0.
+
+A second build of main at commit 9c1d708 missed hold in ``shift`` at
+sign-off, by 12.4 ps at FF and 5.2 ps at TT on link inputs, while every
+stage of the flow had read hold met. The repairs had judged ``shift`` with
+the functional constraints and ``test_mode`` high, where each link input
+counts from ``clk_port``'s mean arrival. In ``constraints/shift.sdc`` every
+functional input counts from the mean arrival of ``scan_clk`` over all
+three trees, and the port tree's late leaves sit about 50 ps after it at
+FF. Hold in ``shift`` is therefore repaired against ``constraints/shift.sdc``
+in a session of its own after each repair stage (``flow/shift_hold.tcl``),
+with the 15 ps hold margin, at SS, TT and FF together. ``shift`` has no
+generated clock, so its three corners can share a session without mixing
+latencies. After each of those stages the flow also reports ``func`` at
+SS, TT and FF, one corner to a session as sign-off reads it
+(``flow/stage_timing.tcl``), and the ECO stage ends with both modes at all
+three corners on the extracted wires and stops on any setup or hold miss.
 
 Scan
 ~~~~

@@ -74,4 +74,4 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format full_cloc
 report_design_area
 report_cell_counts $build/reports/4_cts_cells.txt
 
-write_db $build/4_cts.odb
+write_db $build/4_2_cts_func.odb

@@ -3,14 +3,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_check.tcl]
 
-read_stage 5_2_route.odb
+read_stage $::env(ECO_APPLY_IN)
 set block [ord::get_db_block]
 
 # Note the nets that have wires
 set routed [nets_to_route $block]
 
 # Swap each cell to the master that the timing session chose
-set file [open $build/6_1_eco_swaps.txt]
+set file [open $build/$::env(ECO_APPLY_SWAPS)]
 set count 0
 while {[gets $file line] >= 0} {
     lassign $line name master_name

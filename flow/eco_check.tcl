@@ -211,3 +211,98 @@ proc route_changes {input output tries {pins {}}} {
         lappend pins {*}$found
     }
 }
+
+# Read the crossing-mean tables that eco_trim.tcl wrote for each corner
+# Returns {base {corner mode domain ps} swaps {domain {name {master other {corner mode ps}}}}}.
+proc read_trim_tables {files} {
+    set tables [dict create base {} swaps {}]
+    foreach {corner path} $files {
+        set file [open $path]
+        set lines [split [string trim [read $file]] \n]
+        close $file
+        if {![llength $lines]} {
+            error "ECO: $path holds no crossing means"
+        }
+        foreach line $lines {
+            switch [lindex $line 0] {
+                base {
+                    lassign $line kind mode values
+                    dict for {domain value} $values {
+                        dict set tables base $corner $mode $domain $value
+                    }
+                }
+                swap {
+                    lassign $line kind mode domain name master other delta
+                    dict set tables swaps $domain $name master $master
+                    dict set tables swaps $domain $name other $other
+                    dict set tables swaps $domain $name delta $corner $mode $delta
+                }
+                default {
+                    error "ECO: unparsed line in $path: $line"
+                }
+            }
+        }
+    }
+    return $tables
+}
+
+# The largest distance of a domain's crossing means from the core's over every corner and mode,
+# with the swaps of $chosen added
+proc trim_distance {tables domain chosen} {
+    set worst 0.0
+    dict for {corner modes} [dict get $tables base] {
+        dict for {mode domains} $modes {
+            set value [dict get $domains $domain]
+            foreach name $chosen {
+                set value [expr {$value + [dict get $tables swaps $domain $name delta $corner $mode]}]
+            }
+            set worst [expr {max($worst, abs($value))}]
+        }
+    }
+    return $worst
+}
+
+# Choose each domain's set of swaps that brings its crossing means nearest the core's
+# A domain whose means all lie within $aim keeps its buffers. Every subset of a domain's buffers is
+# tried, with the measured moves added, and the fewest swaps win among equal distances.
+proc choose_trim {tables aim limit} {
+    set swaps {}
+    foreach domain {clk_port clk_reg} {
+        set names [lsort -dictionary [dict keys [dict get $tables swaps $domain]]]
+        set now [trim_distance $tables $domain {}]
+        if {$now <= $aim} {
+            puts [format "ECO: %s crossing means within %.1f ps of the core's, aim %.1f ps: no swap" $domain $now $aim]
+            continue
+        }
+        if {[llength $names] > 16} {
+            error "ECO: $domain has [llength $names] matching buffers, too many to try every set"
+        }
+        set best {}
+        set best_distance $now
+        for {set mask 1} {$mask < (1 << [llength $names])} {incr mask} {
+            set chosen {}
+            for {set bit 0} {$bit < [llength $names]} {incr bit} {
+                if {$mask & (1 << $bit)} {
+                    lappend chosen [lindex $names $bit]
+                }
+            }
+            set distance [trim_distance $tables $domain $chosen]
+            if {$distance < $best_distance - 0.05 ||
+                    ($distance < $best_distance + 0.05 && [llength $chosen] < [llength $best])} {
+                set best $chosen
+                set best_distance $distance
+            }
+        }
+        puts [format "ECO: %s crossing means up to %.1f ps from the core's; %d swaps bring them to %.1f ps (estimate)" \
+            $domain $now [llength $best] $best_distance]
+        if {$best_distance > $limit} {
+            error [format "ECO: %s crossing means cannot come within %.1f ps of the core's by threshold swaps (best %.1f ps)" \
+                $domain $limit $best_distance]
+        }
+        foreach name $best {
+            puts "ECO: $name to [dict get $tables swaps $domain $name other]"
+            lappend swaps [list $name [dict get $tables swaps $domain $name other]]
+        }
+    }
+    return $swaps
+}

@@ -15,7 +15,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Take the extracted wires, with estimates for the nets that the repair makes or changes
 # The estimates go first, since reading the SPEF replaces them.
 estimate_parasitics -placement
-foreach corner {slow fast} {
+foreach corner $corners {
     read_spef -corner $corner $build/6_1_eco_before.spef
 }
 puts "shift mode before the repair"

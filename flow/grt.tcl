@@ -85,5 +85,4 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format full_cloc
     -fields {slew cap fanout} -digits 1 > $build/reports/5_1_grt_hold_fast.rpt
 report_design_area
 report_cell_counts $build/reports/5_1_grt_cells.txt
-write_guides $build/5_1_grt.guide
-write_db $build/5_1_grt.odb
+write_db $build/5_1_grt_func.odb

@@ -5,7 +5,7 @@ set build $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
 cd $project
 
-# Liberty at the slow and fast corners
+# Liberty at the slow and fast corners, and the typical one where a stage names it
 # A stage that measures generated-clock latency loads one corner (FLOW_CORNERS), because with
 # both loaded a divided clock takes the slow delay up to its divider at the fast corner too.
 set corners {slow fast}
@@ -37,7 +37,7 @@ proc add_flavour_lefs {} {
 }
 
 proc read_libraries {} {
-    foreach {corner suffix} {slow SS fast FF} {
+    foreach {corner suffix} {slow SS typical TT fast FF} {
         if {$corner ni $::corners} continue
         foreach vt $::env(FLOW_VT) {
             set libs [lsort [glob -nocomplain $::platform/lib/NLDM/asap7sc7p5t_*_${vt}_${suffix}_nldm_2*]]

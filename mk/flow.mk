@@ -64,6 +64,10 @@ endef
 .PHONY: synth floorplan place stitch cts grt route eco final gds views check-sdc check-floorplan early picture congestion FORCE
 FORCE:
 
+# Delete a stage's database when a later step of its recipe fails, such as its timing check, so
+# that the next make runs the stage again
+.DELETE_ON_ERROR:
+
 # Synthesis
 SYNTH_INPUTS = $(RTL_FILES) $(PROJECT_DIR)/flow/config.mk
 SYNTH_SETTINGS = vt=$(ASAP7_USE_VT) dont_use=$(DONT_USE_CELLS) orfs=$(FLOW_HOME)
@@ -211,20 +215,48 @@ GRT_ADJUSTMENT ?= 0.25
 export SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENT REPAIR_TNS REPAIR_ITERATIONS
 REPAIR_SETTINGS = setup_margin=$(SETUP_MARGIN) hold_margin=$(HOLD_MARGIN) tns=$(REPAIR_TNS)
 
+# Repair in func, then shift hold against the shift constraints at every corner that sign-off
+# judges, then report func at each corner in a session of its own, as sign-off reads it
+SHIFT_HOLD_SCRIPTS = $(PROJECT_DIR)/flow/shift_hold.tcl $(PROJECT_DIR)/flow/stage_timing.tcl $(PROJECT_DIR)/constraints/shift.sdc
+STAGE_CORNERS := slow typical fast
+CTS_SHIFT_HOLD_ENV = FLOW_CORNERS="$(STAGE_CORNERS)" SHIFT_HOLD_IN=4_2_cts_func.odb SHIFT_HOLD_OUT=4_cts.odb \
+	SHIFT_HOLD_NAME=4_3_cts_shift SHIFT_HOLD_PARASITICS=placement
+GRT_SHIFT_HOLD_ENV = FLOW_CORNERS="$(STAGE_CORNERS)" SHIFT_HOLD_IN=5_1_grt_func.odb SHIFT_HOLD_OUT=5_1_grt.odb \
+	SHIFT_HOLD_NAME=5_1_grt_shift SHIFT_HOLD_PARASITICS=global_routing
+
+# $(1) stage database without .odb, $(2) parasitics, $(3) modes, $(4) more settings, $(5) a file
+# to delete on a failure
+define stage_timing
+	@for mode in $(3); do for corner in $(STAGE_CORNERS); do \
+		$(MAKE) --no-print-directory stage-timing-one STAGE_NAME=$(1) STAGE_PARASITICS=$(2) STAGE_MODE=$$mode \
+			STAGE_CORNER=$$corner $(4) || { $(if $(5),rm -f $(5);) exit 1; }; \
+	done; done
+endef
+
+.PHONY: stage-timing-one
+STAGE_TIMING_ENV = FLOW_CORNERS=$(STAGE_CORNER) STAGE_NAME=$(STAGE_NAME) STAGE_MODE=$(STAGE_MODE) \
+	STAGE_PARASITICS=$(STAGE_PARASITICS) STAGE_SPEF=$(STAGE_SPEF) STAGE_STRICT=$(STAGE_STRICT) STAGE_EXTRA_SDC=$(STAGE_EXTRA_SDC)
+stage-timing-one:
+	$(call run_stage,$(PROJECT_DIR)/flow/stage_timing.tcl,$(STAGE_NAME)_timing_$(STAGE_MODE)_$(STAGE_CORNER),$(STAGE_TIMING_ENV))
+
 $(STAMPS)/cts_repair.inputs: FORCE | $(FLOW_BUILD)/4_1_cts.odb
-	$(call stamp,$@,$(STAMPS)/cts.inputs $(PROJECT_DIR)/flow/cts_repair.tcl $(PROJECT_DIR)/flow/repair.tcl,$(REPAIR_SETTINGS) $(ESTIMATE_SETTINGS))
+	$(call stamp,$@,$(STAMPS)/cts.inputs $(PROJECT_DIR)/flow/cts_repair.tcl $(PROJECT_DIR)/flow/repair.tcl $(SHIFT_HOLD_SCRIPTS),$(REPAIR_SETTINGS) $(ESTIMATE_SETTINGS))
 
 $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/cts_repair.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/cts_repair.tcl,4_2_cts_repair)
+	$(call run_stage,$(PROJECT_DIR)/flow/shift_hold.tcl,4_3_cts_shift_hold,$(CTS_SHIFT_HOLD_ENV))
+	$(call stage_timing,4_cts,placement,func)
 
 cts: $(FLOW_BUILD)/4_cts.odb
 
 # Global route
 $(STAMPS)/grt.inputs: FORCE | $(FLOW_BUILD)/4_cts.odb
-	$(call stamp,$@,$(STAMPS)/cts_repair.inputs $(PROJECT_DIR)/flow/grt.tcl $(PROJECT_DIR)/flow/repair.tcl,$(REPAIR_SETTINGS) $(ESTIMATE_SETTINGS) iterations=$(REPAIR_ITERATIONS) adjustment=$(GRT_ADJUSTMENT))
+	$(call stamp,$@,$(STAMPS)/cts_repair.inputs $(PROJECT_DIR)/flow/grt.tcl $(PROJECT_DIR)/flow/repair.tcl $(SHIFT_HOLD_SCRIPTS),$(REPAIR_SETTINGS) $(ESTIMATE_SETTINGS) iterations=$(REPAIR_ITERATIONS) adjustment=$(GRT_ADJUSTMENT))
 
 $(FLOW_BUILD)/5_1_grt.odb: $(STAMPS)/grt.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/grt.tcl,5_1_grt)
+	$(call run_stage,$(PROJECT_DIR)/flow/shift_hold.tcl,5_1_grt_shift_hold,$(GRT_SHIFT_HOLD_ENV))
+	$(call stage_timing,5_1_grt,global_routing,func)
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 
@@ -254,12 +286,22 @@ ECO_ELECTRICAL_MARGIN ?= 5
 # Each detailed route that stops on DRT-1231 is tried again with the named nets' wires taken off.
 ECO_ROUTE_TRIES ?= 4
 export ECO_REPAIR ECO_VT_SWAP ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ELECTRICAL_MARGIN ECO_ROUTE_TRIES
-ECO_SCRIPTS = $(foreach script,eco eco_check eco_swap eco_apply eco_shift eco_repair eco_route eco_report extract repair,$(PROJECT_DIR)/flow/$(script).tcl)
+# The trim swaps the matching buffers where a divided domain's crossing mean lies more than
+# CLOCK_TRIM_AIM from the core's at SS or FF in either mode, and stops the stage beyond
+# CLOCK_TRIM_LIMIT, which leaves 3 ps of the 20 ps limit to spare (ps).
+CLOCK_TRIM_AIM ?= 12
+CLOCK_TRIM_LIMIT ?= 17
+export CLOCK_TRIM_AIM CLOCK_TRIM_LIMIT
+ECO_SCRIPTS = $(foreach script,eco eco_check eco_swap eco_apply eco_shift eco_repair eco_route eco_report eco_trim extract repair,$(PROJECT_DIR)/flow/$(script).tcl) \
+	$(PROJECT_DIR)/scripts/timing_session.tcl $(PROJECT_DIR)/flow/stage_timing.tcl
 $(STAMPS)/eco.inputs: FORCE | $(FLOW_BUILD)/5_2_route.odb
-	$(call stamp,$@,$(STAMPS)/route.inputs $(ECO_SCRIPTS) $(PROJECT_DIR)/constraints/shift.sdc,$(REPAIR_SETTINGS) iterations=$(REPAIR_ITERATIONS) repair=$(ECO_REPAIR) vt_swap=$(ECO_VT_SWAP) eco_setup=$(ECO_SETUP_MARGIN) eco_hold=$(ECO_HOLD_MARGIN) eco_electrical=$(ECO_ELECTRICAL_MARGIN) tries=$(ECO_ROUTE_TRIES) place_cap=$(PLACE_WIRE_CAP_SCALE))
+	$(call stamp,$@,$(STAMPS)/route.inputs $(ECO_SCRIPTS) $(PROJECT_DIR)/constraints/shift.sdc,$(REPAIR_SETTINGS) iterations=$(REPAIR_ITERATIONS) repair=$(ECO_REPAIR) vt_swap=$(ECO_VT_SWAP) eco_setup=$(ECO_SETUP_MARGIN) eco_hold=$(ECO_HOLD_MARGIN) eco_electrical=$(ECO_ELECTRICAL_MARGIN) tries=$(ECO_ROUTE_TRIES) place_cap=$(PLACE_WIRE_CAP_SCALE) trim=$(CLOCK_TRIM_AIM)/$(CLOCK_TRIM_LIMIT))
 
+# The stage ends with every mode at every corner that sign-off judges, one session each, and
+# stops on any setup or hold miss.
 $(FLOW_BUILD)/6_1_eco.odb: $(STAMPS)/eco.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/eco.tcl,6_1_eco)
+	$(call stage_timing,6_1_eco,spef,func shift,STAGE_SPEF=6_1_eco.spef STAGE_STRICT=1,$@)
 
 eco: $(FLOW_BUILD)/6_1_eco.odb
 
@@ -269,9 +311,14 @@ check-outline:
 	tclsh tests/cases/outline_check.tcl
 
 # The ECO stage's swap check on one good and six bad edits
-.PHONY: check-eco-swap check-eco-wires check-eco-access
+.PHONY: check-eco-swap check-eco-wires check-eco-access check-eco-trim
 check-eco-swap:
 	tclsh tests/cases/eco_swap_check.tcl
+
+# The ECO stage's choice of crossing-mean trims on measured tables, and its stops on tables that
+# no swap can bring within the limit or that it cannot parse
+check-eco-trim:
+	tclsh tests/cases/eco_trim_check.tcl
 
 # The ECO stage's lost-wire stop on a small block with a kept, a swapped and a lost wire
 check-eco-wires:

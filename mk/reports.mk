@@ -120,4 +120,8 @@ report-cases:
 		$(REPORT_OPENROAD) $(PROJECT_DIR)/tests/cases/utilization_small_core.tcl \
 		&& REPORT_DB=$(abspath $(DB)) FLOORPLAN_DB=$(CASE_DIR)/small_core.odb REPORT_FILE=$(CASE_DIR)/utilization_small_core.rpt \
 		$(REPORT_OPENROAD) $(PROJECT_DIR)/scripts/utilization.tcl)
+	$(call expect_failure,stage_timing_hold,timing missed,\
+		$(MAKE) --no-print-directory stage-timing-one STAGE_NAME=$(basename $(notdir $(DB))) STAGE_MODE=func STAGE_CORNER=fast \
+		STAGE_PARASITICS=$(if $(SPEF_FAST),spef,placement) STAGE_SPEF=$(if $(SPEF_FAST),$(notdir $(SPEF_FAST))) STAGE_STRICT=1 \
+		STAGE_EXTRA_SDC=$(PROJECT_DIR)/tests/cases/stage_timing_hold.sdc)
 	@echo "report-cases: every report fails on its bad input"

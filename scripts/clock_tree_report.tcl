@@ -6,32 +6,8 @@ set insertion_limit {clk_core 350.0 clk_port 420.0 clk_reg 420.0}
 set skew_limit 80.0
 set matching_limit 20.0
 
-# Find the divider registers, which drive the divided clocks' gate enables or feed only each other
-# They are clocked ahead of the trees by design, so they are no sinks of a tree.
-set dividers {}
-foreach enable [get_pins -quiet clocks.*_clock_gate.gate/ENA] {
-    lappend dividers {*}[launching_registers $enable]
-}
-set dividers [lsort -unique $dividers]
-if {![llength $dividers]} {
-    error "no divider register found behind the enables of the clock gates"
-}
-set grown 1
-while {$grown} {
-    set grown 0
-    set divider_pins [dict keys [dict filter $data_pins script {name inst} {expr {$inst in $dividers}}]]
-    foreach name $divider_pins {
-        foreach launch [launching_registers [dict get $data_pin_objects $name]] {
-            if {$launch in $dividers} continue
-            set captured [captured_pins [dict get $output_pins $launch]]
-            set outside [lmap pin $captured {expr {$pin in $divider_pins ? [continue] : $pin}}]
-            if {[llength $captured] && ![llength $outside]} {
-                lappend dividers $launch
-                set grown 1
-            }
-        }
-    }
-}
+# Find the divider registers, which are no sinks of a tree
+set dividers [find_dividers]
 progress "divider registers left out of the sinks: [join $dividers {, }]"
 
 # Measure the latency and tree depth at every other register and SRAM clock pin
@@ -48,19 +24,7 @@ dict for {inst pin} $clock_pin {
 progress "latency measured at [dict size $latency] clock pins"
 
 # Find the registers of each divided domain that cross to the core, and their core partners
-set crossings [find_crossings]
-set crossing_registers [dict create]
-dict for {direction endpoints} $crossings {
-    if {"clk_core" ni $direction} continue
-    set divided [lsearch -inline -not $direction clk_core]
-    dict for {name launches} $endpoints {
-        foreach inst [list [dict get $data_pins $name] {*}$launches] {
-            if {$inst in $dividers} continue
-            set side [expr {[dict get $register_clock $inst] eq "clk_core" ? "core" : "own"}]
-            dict set crossing_registers $divided $side $inst 1
-        }
-    }
-}
+set crossing_registers [find_crossing_registers $dividers]
 
 # Mean of a list, empty for none
 proc mean {values} {
