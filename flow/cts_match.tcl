@@ -91,9 +91,9 @@ proc crossing_registers {} {
 # Put a delay buffer between a pin and its net, on the pin's side, placed at the location given
 # An output pin then drives the buffer, which drives the old net; an input pin is driven by the
 # buffer, which the old net drives.
-proc splice_buffer {iterm name location index} {
+proc splice_buffer {iterm name location} {
     set old_net [$iterm getNet]
-    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster [match_cell $index]] $name]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::match_cell] $name]
     set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     $iterm disconnect
@@ -117,7 +117,7 @@ proc add_root_buffers {clock count} {
     for {set index 0} {$index < $count} {incr index} {
         set driver [$::block findInst [dict get $root_driver $clock]]
         set name ${clock}_delay_[dict get $added_buffers $clock]
-        splice_buffer [$driver findITerm Y] $name [$driver getLocation] [dict get $added_buffers $clock]
+        splice_buffer [$driver findITerm Y] $name [$driver getLocation]
         dict set root_driver $clock $name
         dict incr added_buffers $clock
     }
@@ -165,28 +165,26 @@ proc raise_mean {clock pins target} {
 # Size the last delay buffer of a chain so that the crossing mean comes nearest the target
 # A whole buffer moves the mean by about 22 ps at SS, so the loops above leave it anywhere from 5 ps
 # early to one step late. The chain's last buffer drives the tree's root buffer alone, and its drive
-# strength and flavour move the mean by a few ps a step, which brings it within a few ps of the
-# target.
+# strength moves the mean by a few ps a size, which brings it within a few ps of the target.
 proc trim_buffer {name pins target} {
-    set best_cell ""
+    set vt [lindex [split $::match_cell _] end]
+    set best_size ""
     set best_error 1e9
     foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f} {
-        foreach vt {SL L} {
-            if {![replace_cell $name ${size}_ASAP7_75t_$vt]} {
-                error "$name cannot take ${size}_ASAP7_75t_$vt"
-            }
-            set error [expr {abs([mean_latency $pins] - $target)}]
-            if {$error < $best_error} {
-                set best_error $error
-                set best_cell ${size}_ASAP7_75t_$vt
-            }
+        if {![replace_cell $name ${size}_ASAP7_75t_$vt]} {
+            error "$name cannot take ${size}_ASAP7_75t_$vt"
+        }
+        set error [expr {abs([mean_latency $pins] - $target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best_size $size
         }
     }
-    replace_cell $name $best_cell
+    replace_cell $name ${best_size}_ASAP7_75t_$vt
     detailed_placement
     estimate_parasitics -placement
     set mean [mean_latency $pins]
-    puts [format "%s sized to %s: crossing mean %.1f ps, target %.1f ps" $name $best_cell $mean $target]
+    puts [format "%s sized to %s: crossing mean %.1f ps, target %.1f ps" $name $best_size $mean $target]
     return $mean
 }
 
@@ -203,8 +201,7 @@ proc add_leg_buffers {clock count} {
     global added_leg_buffers
     set mux [$::block findInst [dict get {clk_port clocks.port_mux.select_gate clk_reg clocks.reg_mux.select_gate} $clock]]
     for {set index 0} {$index < $count} {incr index} {
-        splice_buffer [$mux findITerm B1] ${clock}_test_delay_[dict get $added_leg_buffers $clock] [$mux getLocation] \
-            [dict get $added_leg_buffers $clock]
+        splice_buffer [$mux findITerm B1] ${clock}_test_delay_[dict get $added_leg_buffers $clock] [$mux getLocation]
         dict incr added_leg_buffers $clock
     }
     global_connect
@@ -218,13 +215,11 @@ proc add_leg_buffers {clock count} {
 # arrives more than the 20 ps limit after the core stops the stage, and needs a shallower tree.
 # An early one gets delay at its own root. The buffers go in after the muxes, which odb refuses
 # on dont_touch cells.
-# The delay buffers alternate between SLVT and LVT, the first in SLVT, so that the ECO stage can
-# move a long chain's crossing mean either way by threshold swaps once the wires are extracted.
-# LVT buffers alone scale differently between corners from the SLVT tree: at a register root of
-# LVT buffers, run 10 ended 25.6 ps early at FF (limit 20 ps).
-proc match_cell {index} {
-    return BUFx4_ASAP7_75t_[expr {$index % 2 ? "L" : "SL"}]
-}
+# The delay buffers take the tree buffers' flavour: LVT buffers at an SLVT tree's root scale
+# differently between corners, and left the register domain 25.6 ps early at FF (limit 20 ps) in
+# run 10. In run 14, four LVT buffers in the register root's nine widened that domain's move from
+# SS to FF by about 11 ps.
+set match_cell BUFx4_ASAP7_75t_[lindex [split [lindex $::env(CTS_BUFFERS) 0] _] end]
 
 # Calibration of the estimate against extraction
 # Run 10 matched on these estimates and was then extracted after routing. At SS in func the port and

@@ -2,6 +2,7 @@
 # target 40 ps below its crossing mean, which a root already that late overshoots.
 # Sourced by flow/cts_match.tcl through CTS_MATCH_CASE on a tree database (make cts-match-cases).
 
+set match_cell BUFx4_ASAP7_75t_[lindex [split [lindex $::env(CTS_BUFFERS) 0] _] end]
 set root_driver [dict create clk_core clocks.core_mux.select_gate clk_port clocks.port_mux.select_gate \
     clk_reg clocks.reg_mux.select_gate]
 set added_buffers [dict create clk_core 0 clk_port 0 clk_reg 0]
