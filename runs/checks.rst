@@ -110,3 +110,9 @@ The scan, four-state, report and views cases are make targets and can be run aga
 The rest were run once by hand while the checks were written. ``make
 fourstate-bad``, ``make check-eco-swap``, ``make check-eco-wires`` and ``make
 check-eco-access`` run in CI; the others do not.
+   * - ECO stage's crossing-mean trim (``make check-eco-trim``)
+     - measured tables with the register domain 40 ps late, which two buffer swaps cannot bring within 17 ps; a table with the unfinished mark of a session that stopped; a table with an unknown line
+     - "cannot come within 17.0 ps", "unparsed line" (twice); all five cases as expected
+   * - ``flow/eco_trim.tcl``, the undone-swap check
+     - run of commit 9c1d708's matched trees (``4_1_cts.odb``) on placement estimates, which re-estimate a net's wires when its driver is swapped
+     - stopped: "func: clk_port crossing mean moved by -0.6 ps over the trial swaps, which were undone"
