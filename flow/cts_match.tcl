@@ -85,7 +85,14 @@ proc crossing_registers {} {
             dict lappend crossing $to {*}[dict values [dict get $pins to]]
         }
     }
-    return [dict map {clock pins} $crossing {lsort -unique $pins}]
+    # Sort the pins by name, because their handles sort by address
+    return [dict map {clock pins} $crossing {
+        set named [dict create]
+        foreach pin $pins {
+            dict set named [get_full_name $pin] $pin
+        }
+        lmap name [lsort [dict keys $named]] {dict get $named $name}
+    }]
 }
 
 # Put a delay buffer between a pin and its net, on the pin's side, placed at the location given
