@@ -320,11 +320,10 @@ registers (``flow/cts_match.tcl``). The crossing registers of a domain are
 the launch and capture flops of every timed path between that clock and
 ``clk_core``. The mean late latency of the rising edge at each domain's
 crossing registers is measured at the slow corner, and each divided tree
-gets BUFx4 buffers after its mux, alternately SLVT and LVT from an SLVT
-first, until its mean is no more than 5 ps before its target. The last of
-those buffers is then sized, from BUFx2 to BUFx12f in either flavour, to
-bring the mean nearest the target, since a whole buffer moves it by about
-22 ps. The target is the core's mean plus 16 ps, the
+gets SLVT BUFx4 buffers after its mux until its mean is no more than 5 ps
+before its target, and the last of those buffers is then sized, from BUFx2
+to BUFx12f, to bring the mean nearest the target, since a whole buffer
+moves it by about 22 ps. The target is the core's mean plus 16 ps, the
 estimate's error found in run 10 (its extracted divided trees came out 15
 to 17 ps earlier against the core tree than the estimate that matched
 them), plus a centring offset of 12 ps for the register domain and 4 ps for
@@ -336,10 +335,11 @@ puts the slow corner a little more than half of that move late, so that
 both corners fall within the 20 ps limit. Runs 11 and 12 matched to the
 16 ps target alone, with no sizing. The core root
 takes no delay, so a divided tree that arrives more than 20 ps after the
-core stops the stage. The LVT buffers of a long chain let the ECO stage
-move its mean either way once the wires are extracted (below). A chain of
-LVT buffers alone scales differently between corners from the SLVT trees:
-run 10's register root, all LVT, ended 25.6 ps early at FF.
+core stops the stage. The delay buffers share the tree's flavour so that
+all three trees scale alike between corners. Each LVT buffer in a chain
+moves its domain's mean by about 3.6 ps at SS and 0.85 ps at FF more than
+an SLVT one, so run 14's register root, with four LVT buffers in nine,
+moved 37.9 ps from SS to FF against 28.5 ps in run 13.
 
 In ``shift`` the test muxes pass the buffered pin clock, so the divided trees
 lose the clock gate's delay. The test leg of each divided mux therefore gets

@@ -240,8 +240,11 @@ set match_bias 16.0
 # moved the register domain by 20 to 23 ps and the port domain by 3 to 8 ps from SS to FF, and
 # the core tree trials of run 10's database estimated 27 and 8 ps on the present trees. Each target
 # sits that much more than half of the move late at SS, so that both corners land within the
-# 20 ps limit: 12 ps for the register domain and 4 ps for the port domain.
-set corner_centre [dict create clk_port 4.0 clk_reg 12.0]
+# 20 ps limit: 12 ps for the register domain. The port domain's target is 6 ps early instead:
+# run 13, a second build of 9c1d708 and run 14 put its extracted mean midway between SS and FF
+# at +3.6, +19.2 and +10.7 ps in func against the 4 ps that they aimed at, and 10 ps earlier puts
+# each of their means that was kept, in both modes at both corners, within the ECO trim's 17 ps.
+set corner_centre [dict create clk_port -6.0 clk_reg 12.0]
 unset_dont_touch $clock_cells
 set root_driver [dict create clk_port clocks.port_mux.select_gate clk_reg clocks.reg_mux.select_gate]
 set added_buffers [dict create clk_port 0 clk_reg 0]
