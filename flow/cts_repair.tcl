@@ -52,9 +52,8 @@ set_dont_use $delay_cells
 global_connect
 check_supplies
 
-# Legalize the new cells
+# Legalize the new cells, mirrored in a session of its own
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Report timing with propagated clocks at both corners

@@ -60,14 +60,17 @@ foreach inst $clock_cells {
         }
     }
 }
+
+# Sort the cells by name, since their handles sort by address
+set clock_cells [lmap name [lsort -unique [lmap inst $clock_cells {$inst getName}]] {$block findInst $name}]
 set offset 0
-foreach inst [lsort -unique $clock_cells] {
+foreach inst $clock_cells {
     set x [ord::microns_to_dbu [expr {$core_x0 + 3.0 + 0.6 * ($offset % 4)}]]
     set y [expr {$pin_y + [ord::microns_to_dbu [expr {0.27 * ($offset / 4 - 1)}]]}]
     $inst setLocation $x $y
     incr offset
 }
-puts "moved [llength [lsort -unique $clock_cells]] clock cells beside the clk_core pin"
+puts "moved [llength $clock_cells] clock cells beside the clk_core pin"
 
 # Drop the partial blockages beside the macro pins once they have shaped global placement,
 # because the detailed placer treats them as hard and would keep the hold buffers out.
@@ -101,9 +104,8 @@ repair_electrical
 global_connect
 check_supplies
 
-# Detailed placement
+# Detailed placement, mirrored in a session of its own
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Repair the worst setup paths, then legalize again
@@ -138,4 +140,4 @@ foreach clock {clk_core clk_port clk_reg} {
 report_design_area
 report_cell_counts $build/reports/3_place_cells.txt
 
-write_db $build/3_place.odb
+write_db $build/3_2_place.odb

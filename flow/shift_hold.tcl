@@ -62,7 +62,6 @@ if {$parasitics eq "global_routing"} {
     estimate_parasitics -global_routing
 } else {
     detailed_placement
-    optimize_mirroring
     estimate_parasitics -placement
 }
 check_placement -verbose

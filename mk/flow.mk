@@ -136,10 +136,13 @@ PLACE_REPAIR_TIMING ?= 1
 export PLACE_TIMING_DRIVEN PLACE_REPAIR_TIMING
 
 $(STAMPS)/place.inputs: FORCE | $(FLOW_BUILD)/2_floorplan.odb
-	$(call stamp,$@,$(STAMPS)/pdn.inputs $(PROJECT_DIR)/flow/place.tcl $(PROJECT_DIR)/flow/repair.tcl,timing_driven=$(PLACE_TIMING_DRIVEN) repair_timing=$(PLACE_REPAIR_TIMING) $(ESTIMATE_SETTINGS))
+	$(call stamp,$@,$(STAMPS)/pdn.inputs $(PROJECT_DIR)/flow/place.tcl $(PROJECT_DIR)/flow/repair.tcl $(PROJECT_DIR)/flow/mirror.tcl,timing_driven=$(PLACE_TIMING_DRIVEN) repair_timing=$(PLACE_REPAIR_TIMING) $(ESTIMATE_SETTINGS))
 
+# Cells are mirrored in a session of their own, on the saved database: optimize_mirroring breaks
+# ties in address order, which repeats only in a session that reads the database afresh.
 $(FLOW_BUILD)/3_place.odb: $(STAMPS)/place.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/place.tcl,3_place)
+	$(call run_stage,$(PROJECT_DIR)/flow/mirror.tcl,3_2_mirror,MIRROR_IN=3_2_place.odb MIRROR_OUT=3_place.odb)
 
 place: $(FLOW_BUILD)/3_place.odb
 
@@ -217,9 +220,10 @@ REPAIR_SETTINGS = setup_margin=$(SETUP_MARGIN) hold_margin=$(HOLD_MARGIN) tns=$(
 
 # Repair in func, then shift hold against the shift constraints at every corner that sign-off
 # judges, then report func at each corner in a session of its own, as sign-off reads it
-SHIFT_HOLD_SCRIPTS = $(PROJECT_DIR)/flow/shift_hold.tcl $(PROJECT_DIR)/flow/stage_timing.tcl $(PROJECT_DIR)/constraints/shift.sdc
+SHIFT_HOLD_SCRIPTS = $(PROJECT_DIR)/flow/shift_hold.tcl $(PROJECT_DIR)/flow/stage_timing.tcl $(PROJECT_DIR)/flow/mirror.tcl \
+	$(PROJECT_DIR)/constraints/shift.sdc
 STAGE_CORNERS := slow typical fast
-CTS_SHIFT_HOLD_ENV = FLOW_CORNERS="$(STAGE_CORNERS)" SHIFT_HOLD_IN=4_2_cts_func.odb SHIFT_HOLD_OUT=4_cts.odb \
+CTS_SHIFT_HOLD_ENV = FLOW_CORNERS="$(STAGE_CORNERS)" SHIFT_HOLD_IN=4_2_cts_func.odb SHIFT_HOLD_OUT=4_3_cts_shift.odb \
 	SHIFT_HOLD_NAME=4_3_cts_shift SHIFT_HOLD_PARASITICS=placement
 GRT_SHIFT_HOLD_ENV = FLOW_CORNERS="$(STAGE_CORNERS)" SHIFT_HOLD_IN=5_1_grt_func.odb SHIFT_HOLD_OUT=5_1_grt.odb \
 	SHIFT_HOLD_NAME=5_1_grt_shift SHIFT_HOLD_PARASITICS=global_routing
@@ -245,6 +249,7 @@ $(STAMPS)/cts_repair.inputs: FORCE | $(FLOW_BUILD)/4_1_cts.odb
 $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/cts_repair.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/cts_repair.tcl,4_2_cts_repair)
 	$(call run_stage,$(PROJECT_DIR)/flow/shift_hold.tcl,4_3_cts_shift_hold,$(CTS_SHIFT_HOLD_ENV))
+	$(call run_stage,$(PROJECT_DIR)/flow/mirror.tcl,4_4_cts_mirror,MIRROR_IN=4_3_cts_shift.odb MIRROR_OUT=4_cts.odb)
 	$(call stage_timing,4_cts,placement,func)
 
 cts: $(FLOW_BUILD)/4_cts.odb
