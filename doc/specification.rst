@@ -349,22 +349,31 @@ way. ``make clock-tree-report`` measures
 both modes at both corners, one corner to a session.
 
 The matching works on estimated wires, and its error moves from run to run.
-Run 13 and a second build of main at commit 9c1d708 ended with the port
-domain's crossing mean at +7.9 and +24.0 ps at SS in ``func``, and the
-register domain's at +13.2 and +26.9 ps, so the extracted means are trimmed
-in the ECO stage (``flow/eco_trim.tcl``). It measures each divided domain's
-crossing mean against the core's at SS and FF in both modes, one corner to
-a session, on the extracted wires. Where any of a domain's four means lies
-more than 12 ps from the core's, it measures how far each matching buffer,
-test-leg buffer and root driver moves them when swapped between SLVT and
-LVT, chooses the set of swaps that brings the largest of the four nearest
-zero, makes them on the routed database and measures again. A threshold
-swap keeps the cell's outline and pins, so no wire changes. The stage stops
-if a mean is still more than 17 ps from the core's, which leaves 3 ps of the
-20 ps limit. One BUFx4 swap moves a mean by about 3.3 ps at SS, so a
-register chain of nine buffers can move about 13 ps each way, while the
-port domain, with one buffer and its root driver, can move only a few ps
-and relies on the matching.
+Run 13, a second build of main at commit 9c1d708 and run 14 ended with the
+port domain's crossing mean at +7.9, +24.0 and +15.1 ps at SS in ``func``,
+and the register domain's at +13.2, +26.9 and +35.0 ps (run 14 with LVT
+buffers in its register chain). The first two built the same inputs and
+ended 16.1 ps apart on the port domain and 13.7 ps apart on the register
+domain. The port domain moves only 9 to 10 ps from
+SS to FF, so it is aimed at -6 ps, which puts each of those runs' means
+within 17 ps in both modes at both corners. The register domain moves 28 to
+31 ps with SLVT buffers, which leaves about 10 ps of the window for the
+matching's error, so it can miss.
+
+The ECO stage therefore trims the extracted means (``flow/eco_trim.tcl``).
+It measures each divided domain's crossing mean against the core's at SS
+and FF in both modes, one corner to a session. Where any of a domain's four
+means lies more than 12 ps from the core's, it measures how far each
+matching buffer, test-leg buffer and root driver moves them when swapped
+between SLVT and LVT, chooses the set of swaps that brings the largest of
+the four nearest zero, makes them on the routed database and measures
+again. A threshold swap keeps the cell's outline and pins, so no wire
+changes. The stage stops if a mean is still more than 17 ps from the
+core's, which leaves 3 ps of the 20 ps limit. In run 14 a BUFx4 swap moved
+a mean by 3.6 ps at SS and 0.85 ps at FF, a root driver by 3.7 and 1.0 ps.
+With SLVT buffers a swap can only make a domain later, and it widens the
+move from SS to FF, so the trim corrects a mean that is early at SS by a
+few ps and cannot correct one that is late.
 
 The latency budget below divides the insertion limits between the parts of
 each tree. The core aims at 330 ps at the slow corner, 20 ps inside its
@@ -474,6 +483,13 @@ latencies. After each of those stages the flow also reports ``func`` at
 SS, TT and FF, one corner to a session as sign-off reads it
 (``flow/stage_timing.tcl``), and the ECO stage ends with both modes at all
 three corners on the extracted wires and stops on any setup or hold miss.
+
+Runs of one commit are not yet shown to give one database. Placement
+repeats across checkouts since the clock cells beside the pin are sorted by
+name, and the cells are mirrored in a session of their own after placement
+and after the repair after the tree, because ``optimize_mirroring`` breaks
+ties in the order of the nets' addresses. Global and detailed routing have
+not been run twice, so the margins above are meant to cover what is left.
 
 Scan
 ~~~~

@@ -8,7 +8,7 @@ FLOW_BUILD ?= $(PROJECT_DIR)/build/stream_engine
 override FLOW_BUILD := $(abspath $(FLOW_BUILD))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# Runs repeat exactly only at one thread count
+# Results change with the thread count, so it is fixed
 override NUM_CORES := 8
 
 # Threshold flavours: synthesis maps to ASAP7_USE_VT alone; the stages from the floorplan on also

@@ -74,6 +74,11 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
              route
 13  e6368ae  ECO        +19.8     0         +7.1     n/a       0     21,572.2 um² ``13_closure.rst``
                                                                                     (extracted)
+14  c8488ea  clock tree +22.9     0         +8.9     n/a       n/a   21,481.5 um² ``14_shift_hold_trim.rst``
+14  c8488ea  global     +21.9     0         +15.0    none      n/a   21,603.4 um² ``14_shift_hold_trim.rst``
+             route
+14  c8488ea  ECO        +8.8      0         +8.5     n/a       0     21,603.4 um² ``14_shift_hold_trim.rst``
+                                                                                    (extracted)
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
 ``place.png`` is the placed database of run 03, ``05_congestion.png`` and
@@ -88,4 +93,6 @@ routing, ``06_grt.png`` run 06's design after global routing, and
 ``checks.rst`` records how each of the project's own checks was seen to fail.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote at the end
 of the whole sign-off run on run 13; the sign-off command generated it.
-``13_final.png`` is run 13's final database.
+``13_final.png`` is run 13's final database, and ``14_final.png`` run 14's.
+From run 14 on, hold in the table is the worst of both modes at FF, each
+stage's ``func`` figures coming from a session with one corner loaded.

@@ -116,3 +116,6 @@ check-eco-access`` run in CI; the others do not.
    * - ``flow/eco_trim.tcl``, the undone-swap check
      - run of commit 9c1d708's matched trees (``4_1_cts.odb``) on placement estimates, which re-estimate a net's wires when its driver is swapped
      - stopped: "func: clk_port crossing mean moved by -0.6 ps over the trial swaps, which were undone"
+   * - ``flow/stage_timing.tcl`` with ``STAGE_STRICT=1`` (a case of ``make report-cases``)
+     - the tree database of 2cd6596 with ``tests/cases/stage_timing_hold.sdc``, a hold uncertainty of 300 ps
+     - stopped: "timing missed: 4_cts func fast: setup 311.3 ps, hold -279.7 ps", exit 2

@@ -37,20 +37,22 @@ item stays open in `signoff/pending` with its cause. The ECO stage's repair
 with new cells is the other open item. The figures below are run 12's
 unless the table names another run.
 
-**Main after release 1.0: every check passes.** Run 13
-(`runs/13_closure.rst`) built commit e6368ae, whose RTL, constraints and
-stage scripts equal main's from cb9e79a on, from an empty build folder:
+**Main after release 1.0: not yet repeatable, not released.** Run 13
+(`runs/13_closure.rst`) built commit e6368ae and passed every check:
 `make signoff` gave `SIGNOFF PASS stream_engine: 28 passed` and `signoff: 8
-passed, failed: none`, so the project's own clock-tree report passes too,
-with the `clk_core` insertion at 343.7 ps at SS, skew 58.4 ps and every
-crossing mean within 20 ps in both modes at SS and FF; setup +19.8 ps and
-hold +1.3 ps. The release run was not made on it, so it is not a release.
+passed, failed: none`, with the `clk_core` insertion at 343.7 ps at SS,
+setup +19.8 ps and hold +1.3 ps. A second build of main at commit 9c1d708,
+whose build inputs equal run 13's, did not repeat it: sign-off failed on
+hold in `shift` (-12.4 ps at FF and -5.2 ps at TT on link inputs), and the
+clock-tree report on the register and port crossing means at SS (+26.9 and
++24.0 ps against 20 ps).
 
-The commits on main after release 1.0 change the OUT unit's RTL at the cause
-of the worst setup paths, the core clock tree at the cause of its insertion,
-the clock matching and the hold repair's setup margin, and bring in the ECO
-stage's repair with new cells (off by default). They pass CI (rehearsal of cb9e79a) and run 13 (see "Since release 1.0"
-below).
+Main now repairs `shift` hold against the shift constraints at SS, TT and FF
+after the tree and after global routing, reports every stage at every corner
+in both modes, stops the ECO stage on any timing miss, trims the crossing
+means on the extracted wires, and mirrors cells in sessions of their own so
+that placement repeats. Run 14 (`runs/14_shift_hold_trim.rst`) tried these
+changes on the design: RUN14_SUMMARY
 
 ## Targets and results
 
@@ -203,9 +205,9 @@ Open:
 - In release 1.0 the `clk_core` insertion is 369.3 ps at SS against
   350 ps (run 12), after three attempts (delay at the core root in run 09,
   new trees with no root delay in run 10, the matching biased against the
-  extracted wires in runs 11 and 12). Main since release 1.0 meets it at
-  343.7 ps (run 13), with the tree changes of `runs/11_core_tree.rst`; a
-  release of main has not been made.
+  extracted wires in runs 11 and 12). Main since release 1.0 meets it:
+  343.7 ps in run 13 and CORE_INSERTION in run 14, with the tree changes of
+  `runs/11_core_tree.rst`.
 - The ECO stage repairs by threshold swaps alone in the release. Its repair
   with new and resized cells (on main since release 1.0, `ECO_REPAIR=1`, off
   by default) met setup and hold on a copy of run 10's routed database with
@@ -214,10 +216,33 @@ Open:
   finished: it stopped on DRT-1231 at an untouched scan-enable pin, then
   ran out of memory, then was stopped at 1,545 violations. It needs about
   23 GB. Listed in `signoff/pending`.
-- The hold repair after global routing ran in run 12 with no setup margin
-  and left +3.8 ps of setup, which extraction read as -25.6 ps. Main since
-  release 1.0 gives it the setup repair's 20 ps margin: run 13 kept
-  +21.7 ps there and +19.8 ps after one threshold swap.
+- Release 1.1 has not been made. Main's changes since run 13 (shift hold
+  against the shift constraints, the stage timing at every corner, the
+  crossing-mean trim, the mirroring in sessions of its own, the port
+  domain's new aim and the name-sorted clock cells) have not been built in
+  one run from an empty build folder: run 14 built the first three with the
+  matching buffers then alternating between SLVT and LVT.
+- The register domain's crossing mean can still miss its window. Its
+  extracted mean moves 28 to 31 ps from SS to FF with SLVT matching buffers,
+  which leaves about 10 ps of the 40 ps window for the matching's error on
+  estimated wires, and three runs landed 13.2, 26.9 and 35.0 ps after the
+  core's at SS. The ECO stage's threshold swaps move it 3.6 ps at SS and
+  0.85 ps at FF a buffer, only later with SLVT buffers, and widen the move
+  from SS to FF as they go. In run 14 the trim reached 22.0 ps, and the
+  committed flow stops the ECO stage there (limit 17 ps). A smaller move
+  from SS to FF needs less cell delay at the register root.
+- Runs repeat only in part. Synthesis through placement gave byte-equal
+  databases (placement as DEF) in two checkouts at different paths, and the
+  trees and the matching repeated on one input. The repair after the tree
+  differed by a few mirrored cells until the mirroring moved to a session of
+  its own; REPEAT_CTS. Global and detailed routing have not been run twice.
+  The mirroring's order rests on the allocator: with changed malloc
+  settings, a session read afresh mirrored four cells differently.
+- Three BUFx2 that the repair after the tree hangs on scan nets
+  (`rebuffer5580`, `rebuffer5600`, `rebuffer5606` in run 14) drive nothing.
+  They, the tree's dummy loads and 119 unread SRAM read-data bits are the
+  238 drivers that the final SPEF leaves unannotated; no timing path runs
+  through any of them.
 - `make scan-check` runs on the stitched database, so it does not yet
   follow a chain through the buffer that the repair after the tree puts
   after each `scan_out` gate; the scan shift on the final netlist does.
@@ -270,7 +295,19 @@ Commits after d9ce750 on main:
   means; the hold repair keeps the setup repair's 20 ps margin.
 
 Run 13 routed them all and passed (`runs/13_closure.rst`); the ECO
-stage's repair with new cells stayed off in it.
+stage's repair with new cells stayed off in it. After run 13:
+
+- c8488ea: `shift` hold repaired against `constraints/shift.sdc` at SS, TT
+  and FF after the tree and after global routing (`flow/shift_hold.tcl`);
+  `func` reported at each corner in a session of its own after each stage
+  (`flow/stage_timing.tcl`); the ECO stage's crossing-mean trim
+  (`flow/eco_trim.tcl`, `make check-eco-trim`) and its stop on any setup or
+  hold miss in either mode at any corner. Run 14 tried it.
+- 3815771, 467a688: the matching buffers in SLVT alone again, and the port
+  domain aimed 10 ps earlier, from run 14.
+- abefe5d, 2cd6596: the crossing pins and the clock cells beside the pin
+  sorted by name, and the mirroring in sessions of its own, so that runs
+  repeat.
 
 ## Building and testing
 
@@ -296,6 +333,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make report-cases`, `views-cases`, `scan-check-broken`, `scan-shift-broken`, `fourstate-bad` | each own check on its bad inputs, expected to fail |
 | `make check-outline` | the floorplan's frozen-outline stop on run 10's areas and two outside the 52% band |
 | `make check-eco-swap` | the ECO stage's swap check on one good and six bad edits |
+| `make check-eco-trim` | the ECO stage's choice of crossing-mean trims on measured tables, and its stops on tables that it cannot trim or parse |
 | `make cts-match-cases` | the clock-tree matching's overshoot stop on a target below the register root's mean, on the tree database |
 | `make check-eco-wires` | the ECO stage's lost-wire stop on a small block, with an unchanged, a swapped and a lost wire |
 | `make check-eco-access` | the ECO route's retry on DRT-1231 and its stop on a net without wires or guides, on a small block |
@@ -304,7 +342,14 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 Each flow stage saves a database and is redone only when the content of its
 inputs changes, and so is the GDS merge and each hand-off view. Runs use 8
-threads, and detailed routing 14. Synthesis maps to LVT; the stages after it
+threads, and detailed routing 14. Cells are mirrored in a session of their
+own after placement and after the repair after the tree, since
+`optimize_mirroring` breaks ties in the order of the nets' addresses, which
+repeats only on a database read afresh. After the repairs in `func`, each of
+those two stages repairs hold in `shift` against `constraints/shift.sdc` at
+SS, TT and FF in one session (`shift` has no generated clock, so its corners
+do not mix latencies), and then reports `func` at each corner in a session
+of its own, as sign-off reads it (`build/stream_engine/reports/*_timing_*`). Synthesis maps to LVT; the stages after it
 also read the SLVT cells (`FLOW_VT`), for the clock trees and for timing
 repair. The stages before routing repair on estimated wires scaled to run
 09's extraction, with margins (`flow/repair.tcl`, settings in
@@ -317,7 +362,12 @@ database, places the new and resized cells with every other cell locked,
 and routes the changed nets in an incremental detailed route. A route that
 stops on DRT-1231 is tried again with the named nets' wires taken off
 (`ECO_ROUTE_TRIES`), and the stage stops if any net is left without wires.
-It extracts the result again and reports both modes. The repair stays off
+It extracts the result again. It then measures each divided domain's
+crossing mean against the core's at SS and FF in both modes and, where one
+lies more than `CLOCK_TRIM_AIM` (12 ps) from it, swaps matching buffers and
+root drivers between SLVT and LVT, measures again and stops beyond
+`CLOCK_TRIM_LIMIT` (17 ps). The stage ends with both modes at SS, TT and FF,
+one corner to a session, and stops on any setup or hold miss. The repair stays off
 by default until its route has finished on this design, which needs about
 23 GB. `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to
 `runs/signoff.csv`.
