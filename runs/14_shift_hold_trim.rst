@@ -91,6 +91,25 @@ and 35.0 ps (here) after the core's at SS, so with a move of 28 to 31 ps
 from SS to FF its window has room for about 10 ps of the matching's error,
 less than the runs spread over.
 
+Sign-off
+--------
+
+``make signoff CLOCK_TRIM_LIMIT=40`` ran the whole sign-off on the final
+database::
+
+    SIGNOFF PASS stream_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: 7 passed, failed: clock-tree-report
+
+The command read setup +8.8 ps at SS and hold +8.5 ps at FF, +16.7 ps at TT
+and +30.8 ps at SS in both modes, the figures of the ECO stage's own
+sessions to 0.1 ps, with 161,788 cells, 21,603 um² of cell area and
+78.2 mW. The clock-tree report failed only on the register domain's
+crossing mean at SS (+20.5 ps in ``func``, +22.0 ps in ``shift``). The
+``clk_core`` insertion was 332.2 ps at SS and 247.6 ps at FF, with a core
+skew of 59.1 ps. The crossing report, the SLVT share, utilization (60.6% with the macros),
+the scan check, the scan shift and the four-state run passed. The run was
+not recorded (no ``--record``), so ``runs/signoff.csv`` stays run 13's.
+
 Repeatability
 -------------
 

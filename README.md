@@ -52,7 +52,17 @@ after the tree and after global routing, reports every stage at every corner
 in both modes, stops the ECO stage on any timing miss, trims the crossing
 means on the extracted wires, and mirrors cells in sessions of their own so
 that placement repeats. Run 14 (`runs/14_shift_hold_trim.rst`) tried these
-changes on the design: RUN14_SUMMARY
+changes on the design, from the synthesis of 9c1d708. `signoff run` passed:
+
+    SIGNOFF PASS stream_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +8.8 ps, hold +8.5 ps at FF and +16.7 ps at TT in both modes,
+equal to the ECO stage's own sessions, and a `clk_core` insertion of
+332.2 ps at SS. `make signoff` ended `signoff: 7 passed, failed:
+clock-tree-report`: after the trim the register domain's crossing mean was
+still 20.5 ps (`func`) and 22.0 ps (`shift`) after the core's at SS. Run 14
+went past the trim's stop with a trial setting and used LVT matching
+buffers that main no longer uses, so it is a trial and not a release.
 
 ## Targets and results
 
@@ -206,7 +216,7 @@ Open:
   350 ps (run 12), after three attempts (delay at the core root in run 09,
   new trees with no root delay in run 10, the matching biased against the
   extracted wires in runs 11 and 12). Main since release 1.0 meets it:
-  343.7 ps in run 13 and CORE_INSERTION in run 14, with the tree changes of
+  343.7 ps in run 13 and 332.2 ps in run 14, with the tree changes of
   `runs/11_core_tree.rst`.
 - The ECO stage repairs by threshold swaps alone in the release. Its repair
   with new and resized cells (on main since release 1.0, `ECO_REPAIR=1`, off
