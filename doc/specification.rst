@@ -484,12 +484,14 @@ SS, TT and FF, one corner to a session as sign-off reads it
 (``flow/stage_timing.tcl``), and the ECO stage ends with both modes at all
 three corners on the extracted wires and stops on any setup or hold miss.
 
-Runs of one commit are not yet shown to give one database. Placement
-repeats across checkouts since the clock cells beside the pin are sorted by
-name, and the cells are mirrored in a session of their own after placement
-and after the repair after the tree, because ``optimize_mirroring`` breaks
-ties in the order of the nets' addresses. Global and detailed routing have
-not been run twice, so the margins above are meant to cover what is left.
+Runs of one commit are not yet shown to give one database. The clock
+cells beside the pin are sorted by name, and cells are mirrored in a
+session of their own after placement and after the repair after the tree,
+because ``optimize_mirroring`` breaks ties in the order of the nets'
+addresses. With that, two checkouts at different paths gave equal DEFs
+through the clock-tree stage (run 14's record). Global and detailed
+routing and the ECO stage have not been run twice, so the margins above
+are meant to cover what is left.
 
 Scan
 ~~~~

@@ -123,9 +123,13 @@ repair after the tree did not: four runs of one input mirrored 68,430 to
 address, and one of the flipped cells was the register root's delay buffer
 ``clk_reg_delay_6``. On a database read afresh the mirroring repeated in
 six sessions. Commit 2cd6596 sorts the clock cells by name and mirrors in a
-session of its own after the placement and after the repair. Its placement,
-built in ``/work/wt/fix2`` and in a second checkout with a longer path, wrote
-DEFs equal byte for byte (``write_def`` of ``3_place.odb``).
+session of its own after the placement and after the repair. Built in two
+checkouts at different paths, 2cd6596 wrote DEFs equal byte for byte
+(``write_def`` of each saved database) at every step from placement through
+the clock-tree stage: ``3_place``, ``4_1_cts_tree``, ``4_1_cts``,
+``4_2_cts_func``, ``4_3_cts_shift`` and ``4_cts``. Both mirrored 68,483
+cells after the tree, and both shift repairs took 179 buffers, which brought
+shift hold from -10.3 ps at FF and -4.2 ps at TT to +15.0 ps at each.
 
 The final SPEF leaves 238 drivers unannotated: 116 outputs of the tree's
 dummy loads (``clkload*``), 119 SRAM read-data bits that nothing reads, and
@@ -137,6 +141,6 @@ buffers are left in place.
 Not run
 -------
 
-Global and detailed routing were not run twice, so their repeatability is
-not shown. The trees of 2cd6596 and of the port's new aim have not been
-routed.
+Global and detailed routing and the ECO stage were not run twice, so their
+repeatability is not shown. The trees of 2cd6596, with the port's new aim,
+have not been routed.

@@ -241,11 +241,12 @@ Open:
   from SS to FF as they go. In run 14 the trim reached 22.0 ps, and the
   committed flow stops the ECO stage there (limit 17 ps). A smaller move
   from SS to FF needs less cell delay at the register root.
-- Runs repeat only in part. Synthesis through placement gave byte-equal
-  databases (placement as DEF) in two checkouts at different paths, and the
-  trees and the matching repeated on one input. The repair after the tree
-  differed by a few mirrored cells until the mirroring moved to a session of
-  its own; REPEAT_CTS. Global and detailed routing have not been run twice.
+- Runs repeat only in part. With commit 2cd6596, two checkouts at
+  different paths wrote equal DEFs from synthesis through the clock-tree
+  stage (placement, trees, matching, the repair after the tree, the shift
+  hold repair and the mirroring), where the repair after the tree had
+  differed by a few mirrored cells before. Global and detailed routing and
+  the ECO stage have not been run twice.
   The mirroring's order rests on the allocator: with changed malloc
   settings, a session read afresh mirrored four cells differently.
 - Three BUFx2 that the repair after the tree hangs on scan nets
