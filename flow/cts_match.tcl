@@ -98,9 +98,12 @@ proc crossing_registers {} {
 # Put a delay buffer between a pin and its net, on the pin's side, placed at the location given
 # An output pin then drives the buffer, which drives the old net; an input pin is driven by the
 # buffer, which the old net drives.
-proc splice_buffer {iterm name location} {
+proc splice_buffer {iterm name location {master {}}} {
+    if {$master eq ""} {
+        set master $::match_cell
+    }
     set old_net [$iterm getNet]
-    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::match_cell] $name]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     $iterm disconnect
@@ -123,14 +126,60 @@ proc add_root_buffers {clock count} {
     global root_driver added_buffers
     for {set index 0} {$index < $count} {incr index} {
         set driver [$::block findInst [dict get $root_driver $clock]]
-        set name ${clock}_delay_[dict get $added_buffers $clock]
-        splice_buffer [$driver findITerm Y] $name [$driver getLocation]
-        dict set root_driver $clock $name
-        dict incr added_buffers $clock
+        add_stage $clock [$driver getLocation] $::match_cell
     }
     global_connect
     detailed_placement
     estimate_parasitics -placement
+}
+
+# Put one delay buffer of the given master after the last buffer of a root's chain, at a location
+proc add_stage {clock location master} {
+    global root_driver added_buffers
+    set driver [$::block findInst [dict get $root_driver $clock]]
+    set name ${clock}_delay_[dict get $added_buffers $clock]
+    splice_buffer [$driver findITerm Y] $name $location $master
+    dict set root_driver $clock $name
+    dict incr added_buffers $clock
+}
+
+# Delay stages that drive wire, for a root that needs more than one pair's delay
+# The register domain's chain of BUFx4 beside its mux was all cell delay, which shrinks by about a
+# third from SS to FF, while the core tree carries about 95 ps of wire delay at SS, which does not:
+# the register domain's crossing mean moved 28 to 33 ps earlier against the core's from SS to FF in
+# runs 13 to 16. Here a tree buffer beside the mux leads, and pairs of tree buffers follow, one
+# PAIR_REACH east of the mux and one beside it, so that each drives that length of wire, while the
+# delay still missing exceeds a pair's. On run 15's tree database two pairs at 80 um took the
+# estimated move of the chain against the core from 31.0 ps to under 1 ps, and the register
+# domain's to about 10 ps with one BUFx4 after them.
+proc add_wire_pairs {clock pins target reach} {
+    set mux [$::block findInst [dict get {clk_port clocks.port_mux.select_gate clk_reg clocks.reg_mux.select_gate} $clock]]
+    lassign [$mux getLocation] mux_x mux_y
+    set beside [list $mux_x $mux_y]
+    set far [list [expr {$mux_x + [ord::microns_to_dbu $reach]}] $mux_y]
+    set mean [mean_latency $pins]
+    set step 80.0
+    set pairs 0
+    while {$target - 5.0 - $mean > $step} {
+        if {$pairs == 0} {
+            add_stage $clock $beside $::pair_cell
+        }
+        add_stage $clock $far $::pair_cell
+        add_stage $clock $beside $::pair_cell
+        incr pairs
+        global_connect
+        detailed_placement
+        estimate_parasitics -placement
+        set previous $mean
+        set mean [mean_latency $pins]
+        if {$pairs > 1} {
+            set step [expr {$mean - $previous}]
+        }
+        puts [format "%s: %d wire pairs at %.0f um, crossing mean %.1f ps, target %.1f ps" \
+            $clock $pairs $reach $mean $target]
+        if {$pairs >= 6} break
+    }
+    return $mean
 }
 
 # Add buffers at a root until its crossing mean is no more than 5 ps early
@@ -217,34 +266,29 @@ proc add_leg_buffers {clock count} {
 }
 
 # Match the trees at the crossing registers
-# The crossing means of the divided trees go within 5 ps of the core tree's, at the slow corner.
-# The core root takes no delay, so that its insertion stays the tree's own: a divided tree that
-# arrives more than the 20 ps limit after the core stops the stage, and needs a shallower tree.
-# An early one gets delay at its own root. The buffers go in after the muxes, which odb refuses
-# on dont_touch cells.
+# The crossing means of the divided trees go within 5 ps of their targets, at the slow corner.
+# A divided tree that arrives late gets delay at the core root, within CORE_DELAY_LIMIT, and one
+# that is still more than the 20 ps limit after the core then stops the stage. An early one gets
+# delay at its own root. The buffers go in after the muxes, which odb refuses on dont_touch cells.
 # The delay buffers take the tree buffers' flavour: LVT buffers at an SLVT tree's root scale
 # differently between corners, and left the register domain 25.6 ps early at FF (limit 20 ps) in
 # run 10. In run 14, four LVT buffers in the register root's nine widened that domain's move from
 # SS to FF by about 11 ps.
-set match_cell BUFx4_ASAP7_75t_[lindex [split [lindex $::env(CTS_BUFFERS) 0] _] end]
+set tree_flavour [lindex [split [lindex $::env(CTS_BUFFERS) 0] _] end]
+set match_cell BUFx4_ASAP7_75t_$tree_flavour
+set pair_cell BUFx16f_ASAP7_75t_$tree_flavour
 
-# Calibration of the estimate against extraction
-# Run 10 matched on these estimates and was then extracted after routing. At SS in func the port and
-# register crossing means, estimated 9.1 and 11.4 ps after the core's, came out 7.5 and 3.4 ps before
-# it, and in shift the port leg, estimated 5.1 ps early, came out 20.7 ps early: the divided trees
-# lose 15 to 17 ps against the core tree from the estimate to extraction. Each target is the core's
-# estimated mean plus this bias, so that the extracted means land near the core's.
-set match_bias 16.0
-# Each divided domain's crossing mean moves against the core's from SS to FF, since the core tree
-# carries more of its delay in wire, which shrinks less at FF than the buffers do. Runs 11 and 12
-# moved the register domain by 20 to 23 ps and the port domain by 3 to 8 ps from SS to FF, and
-# the core tree trials of run 10's database estimated 27 and 8 ps on the present trees. Each target
-# sits that much more than half of the move late at SS, so that both corners land within the
-# 20 ps limit: 12 ps for the register domain. The port domain's target is 6 ps early instead:
-# run 13, a second build of 9c1d708 and run 14 put its extracted mean midway between SS and FF
-# at +3.6, +19.2 and +10.7 ps in func against the 4 ps that they aimed at, and 10 ps earlier puts
-# each of their means that was kept, in both modes at both corners, within the ECO trim's 17 ps.
-set corner_centre [dict create clk_port -6.0 clk_reg 12.0]
+# Targets against the core's estimated crossing mean, in ps
+# Run 16 routed run 15's trees with the clock-trunk rule of global routing, and its extracted
+# crossing means came out later against the core's than the estimate that matched them, at SS in
+# func, by 7.0 ps (port) and 1.8 ps (register), and at FF by 7.4 and -0.6 ps. With the core root's
+# delay buffer and the register root's wire pairs, each domain's estimated mean moves by no more
+# than about 6 ps from SS to FF and between the modes. The port domain aims at the core's mean,
+# which puts its extracted means near +7 ps. The register domain aims 5 ps early: no run has
+# extracted its wire pairs, and the ECO stage's trim can make a domain later but never earlier.
+set target_offset [dict create clk_port 0.0 clk_reg -5.0]
+# The register root's wire pairs reach this far east of its mux (um)
+set pair_reach 80.0
 unset_dont_touch $clock_cells
 set root_driver [dict create clk_port clocks.port_mux.select_gate clk_reg clocks.reg_mux.select_gate]
 set added_buffers [dict create clk_port 0 clk_reg 0]
@@ -256,27 +300,84 @@ foreach clock {clk_core clk_port clk_reg} {
     puts [format "%s: %d crossing registers, mean latency %.1f ps" $clock \
         [llength [dict get $crossing $clock]] [dict get $means $clock]]
 }
+
+# Delay at the core root for a late port tree
+# The port tree alone came 12.4 ps after the core's mean on run 15's trees (estimated), and 21.5 ps
+# once extracted in run 16, with no buffer of its own to take out. One buffer between the core mux
+# and the core root driver moves every core sink alike; it is sized to bring the port domain
+# nearest its target, of the sizes that move the core's crossing mean by no more than
+# CORE_DELAY_LIMIT, since the core's latest sink must stay within the 350 ps insertion limit
+# (331.8 ps extracted in run 16). On run 15's trees the sizes moved the core by 10.4 (BUFx6f) to
+# 18.3 ps (BUFx4) at SS and by about two thirds of that at FF.
+set core_delay_limit $::env(CORE_DELAY_LIMIT)
+set core_delay_size none
+set port_late [expr {[dict get $means clk_port] - [dict get $means clk_core] - [dict get $target_offset clk_port]}]
+if {$port_late > 5.0} {
+    set core_driver [$block findInst clocks_core_mux_select_gate_driver]
+    set core_mux [$block findInst clocks.core_mux.select_gate]
+    set buffer [splice_buffer [$core_driver findITerm A] clk_core_delay [$core_mux getLocation] \
+        BUFx2_ASAP7_75t_$tree_flavour]
+    global_connect
+    detailed_placement
+    set best_error $port_late
+    foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {
+        set master ${size}_ASAP7_75t_$tree_flavour
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set core [mean_latency [dict get $crossing clk_core]]
+        set port [mean_latency [dict get $crossing clk_port]]
+        set error [expr {$port - $core - [dict get $target_offset clk_port]}]
+        set moved [expr {$core - [dict get $means clk_core]}]
+        puts [format "core root delay %s: core mean %+.1f ps, port %+.1f ps from its target" $size $moved $error]
+        if {$moved <= $core_delay_limit && abs($error) < abs($best_error)} {
+            set best_error $error
+            set core_delay_size $master
+        }
+    }
+    if {$core_delay_size eq "none"} {
+        set net [[$buffer findITerm Y] getNet]
+        [$core_driver findITerm A] disconnect
+        [$core_driver findITerm A] connect [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    } else {
+        $buffer swapMaster [[ord::get_db] findMaster $core_delay_size]
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    foreach clock {clk_core clk_port clk_reg} {
+        dict set means $clock [mean_latency [dict get $crossing $clock]]
+    }
+    puts [format "core root delay: %s, crossing means core %.1f, port %+.1f, register %+.1f ps" $core_delay_size \
+        [dict get $means clk_core] [expr {[dict get $means clk_port] - [dict get $means clk_core]}] \
+        [expr {[dict get $means clk_reg] - [dict get $means clk_core]}]]
+}
+
 foreach clock {clk_port clk_reg} {
     set late [expr {[dict get $means $clock] - [dict get $means clk_core]}]
     if {$late > 20.0} {
-        error [format "%s crossing mean is %.1f ps after the core's, and the core root takes no delay" $clock $late]
+        error [format "%s crossing mean is %.1f ps after the core's, with the core root's delay at its limit" $clock $late]
     }
-    dict set means $clock [raise_mean $clock [dict get $crossing $clock] \
-        [expr {[dict get $means clk_core] + $match_bias + [dict get $corner_centre $clock]}]]
+    set target [expr {[dict get $means clk_core] + [dict get $target_offset $clock]}]
+    if {$clock eq "clk_reg"} {
+        add_wire_pairs $clock [dict get $crossing $clock] $target $pair_reach
+    }
+    dict set means $clock [raise_mean $clock [dict get $crossing $clock] $target]
 }
 foreach clock {clk_core clk_port clk_reg} {
     puts [format "%s: crossing mean %.1f ps after %d matching buffers" $clock [dict get $means $clock] \
-        [expr {$clock eq "clk_core" ? 0 : [dict get $added_buffers $clock]}]]
+        [expr {$clock eq "clk_core" ? ($core_delay_size ne "none") : [dict get $added_buffers $clock]}]]
 }
 
 # Match the test legs for shift mode
 # With test_mode high the divided trees take the pin clock through their muxes' test legs and
 # skip the divider branch, so each leg gets delay until its crossing mean meets the core's again.
 set_case_analysis 1 [get_ports test_mode]
-# The leg targets carry the same bias, and take the roots' rule: no more than 5 ps early.
-set core_shift [expr {[mean_latency [dict get $crossing clk_core]] + $match_bias}]
+# The legs take the same offsets, and the roots' rule: no more than 5 ps early.
+set core_shift [mean_latency [dict get $crossing clk_core]]
 foreach clock {clk_port clk_reg} {
-    set leg_target [expr {$core_shift + [dict get $corner_centre $clock]}]
+    set leg_target [expr {$core_shift + [dict get $target_offset $clock]}]
     set mean [mean_latency [dict get $crossing $clock]]
     puts [format "%s with test_mode high: crossing mean %.1f ps, target %.1f ps" $clock $mean $leg_target]
     set step 0.0

@@ -188,8 +188,13 @@ $(STAMPS)/cts_tree.inputs: FORCE | $(FLOW_BUILD)/3_3_stitch.odb
 $(FLOW_BUILD)/4_1_cts_tree.odb: $(STAMPS)/cts_tree.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/cts_tree.tcl,4_1_cts_tree,FLOW_CORNERS=slow)
 
+# The most delay that the matching may put at the core root for a late port tree (ps at SS): the
+# core's latest sink was 331.8 ps extracted in run 16, and its limit is 350 ps.
+CORE_DELAY_LIMIT ?= 15
+export CORE_DELAY_LIMIT
+
 $(STAMPS)/cts.inputs: FORCE | $(FLOW_BUILD)/4_1_cts_tree.odb
-	$(call stamp,$@,$(STAMPS)/cts_tree.inputs $(PROJECT_DIR)/flow/cts_match.tcl,)
+	$(call stamp,$@,$(STAMPS)/cts_tree.inputs $(PROJECT_DIR)/flow/cts_match.tcl,core_delay=$(CORE_DELAY_LIMIT))
 
 $(FLOW_BUILD)/4_1_cts.odb: $(STAMPS)/cts.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/cts_match.tcl,4_1_cts_match,FLOW_CORNERS=slow)
