@@ -365,24 +365,6 @@ def check_layers(checker, block, limits_file, place_script, pdn_script):
         checker.check({"M1", "M2", "M5", "M6", "M8", "M9"} <= used, f"{name} grid layers {sorted(used)}")
 
 
-def source(net, limit=64):
-    """Follow buffers back from a net to the port name or instance that drives it."""
-    for _ in range(limit):
-        if net is None:
-            return None
-        if net.getBTerms():
-            return net.getBTerms()[0].getName()
-        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if len(drivers) != 1:
-            return None
-        inst = drivers[0].getInst()
-        if not inst.getMaster().getName().startswith("BUF"):
-            return inst
-        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
-        net = inputs[0].getNet() if inputs else None
-    return None
-
-
 def clock_sources(sdc):
     """Clock definition points in a constraints file, keyed by port name or instance/pin."""
     sources = {}
@@ -451,71 +433,169 @@ def plain_name(inst):
     return inst.getName().replace("\\", "")
 
 
+def repeater(inst):
+    """1 for an inverter, 0 for a buffer, None for any other cell."""
+    master = inst.getMaster().getName()
+    if master.startswith("INV"):
+        return 1
+    if master.startswith(("BUF", "HB")):
+        return 0
+    return None
+
+
 def scan_driver(net, limit=64):
-    """Follow buffers back from a scan input to the scan flop or input port that drives it."""
+    """Follow buffers and inverters back from a scan net to the scan flop or input port that drives it.
+    Returns the kind, the flop, port name or reason, and the number of inverters passed."""
+    inversions = 0
     for _ in range(limit):
         if net is None:
-            return "open", "no net"
+            return "open", "no net", inversions
         ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
         if ports:
-            return "port", ports[0]
+            return "port", ports[0], inversions
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
         if len(drivers) != 1:
-            return "open", f"{len(drivers)} drivers on {net.getName()}"
+            return "open", f"{len(drivers)} drivers on {net.getName()}", inversions
         inst = drivers[0].getInst()
         master = inst.getMaster().getName()
         if master.startswith("SDFH") and drivers[0].getMTerm().getName() == "QN":
-            return "flop", inst
-        if not master.startswith(("BUF", "HB")):
-            return "open", f"{inst.getName()} ({master})"
+            return "flop", inst, inversions
+        step = repeater(inst)
+        if step is None:
+            return "open", f"{inst.getName()} ({master})", inversions
+        inversions += step
         inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
         net = inputs[0].getNet() if inputs else None
-    return "open", "buffer chain too long"
+    return "open", "repeater chain too long", inversions
 
 
-def through_output_gate(net):
-    """The chain's net behind the AND gate that holds scan_out low while scan_en is low."""
-    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-    if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("AND2"):
-        return net
-    gate = drivers[0].getInst()
-    if scan_driver(gate.findITerm("B").getNet()) != ("port", "scan_en"):
-        return net
-    return gate.findITerm("A").getNet()
+def enabled_by_scan_en(net):
+    kind, found, inversions = scan_driver(net)
+    return kind == "port" and found == "scan_en" and inversions % 2 == 0
+
+
+def through_output_gate(net, limit=64):
+    """The chain's net behind the AND gate that holds scan_out low while scan_en is low, and the
+    inverters between that gate and the port. The repair after the clock tree buffers the port side."""
+    start = net
+    inversions = 0
+    for _ in range(limit):
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+        if len(drivers) != 1:
+            break
+        inst = drivers[0].getInst()
+        if inst.getMaster().getName().startswith("AND2"):
+            if enabled_by_scan_en(inst.findITerm("B").getNet()):
+                return inst.findITerm("A").getNet(), inversions
+            break
+        step = repeater(inst)
+        if step is None:
+            break
+        inversions += step
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if inputs else None
+    return start, 0
 
 
 def trace_chain(block, index):
-    """The flops from scan_in[index] to scan_out[index], first flop first, and why it breaks if it does."""
+    """The flops from scan_in[index] to scan_out[index], first flop first, why it breaks if it does,
+    and the links that pass an odd number of inverters."""
     port = block.findBTerm(f"scan_out[{index}]")
     if port is None or port.getNet() is None:
-        return [], "scan_out port unconnected"
+        return [], "scan_out port unconnected", []
     members = []
     names = set()
-    net = through_output_gate(port.getNet())
+    odd = []
+    net, inversions = through_output_gate(port.getNet())
+    if inversions % 2:
+        odd.append(f"chain {index}: gate to scan_out[{index}]")
+    load = f"scan_out[{index}]"
     while True:
-        kind, found = scan_driver(net)
+        kind, found, inversions = scan_driver(net)
+        if inversions % 2:
+            odd.append(f"chain {index}: into {load}")
         if kind == "port":
             start = f"scan_in[{index}]"
-            return members[::-1], None if found == start else f"starts at {found}, not {start}"
+            return members[::-1], None if found == start else f"starts at {found}, not {start}", odd
         if kind == "open":
-            return members[::-1], f"broken {len(members)} flops before scan_out: {found}"
+            return members[::-1], f"broken {len(members)} flops before scan_out: {found}", odd
         if found.getName() in names:
-            return members[::-1], f"loops at {plain_name(found)}"
+            return members[::-1], f"loops at {plain_name(found)}", odd
         names.add(found.getName())
         members.append(found)
+        load = plain_name(found)
         net = found.findITerm("SI").getNet()
 
 
-def check_chains(checker, block, scan, sdc, balance_scope):
+def read_chains(path):
+    """The chains that the stitch stage lists, by index: domain and flop names, first flop first."""
+    chains = {}
+    current = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        header = re.fullmatch(r"chain (\d+) (\w+) (\d+)", line)
+        flop = re.fullmatch(r"    (\S+)", line)
+        if header:
+            current = int(header[1])
+            if current in chains:
+                raise ValueError(f"line {number}: chain {current} listed twice")
+            chains[current] = (header[2], int(header[3]), [])
+        elif flop and current is not None:
+            chains[current][2].append(flop[1])
+        else:
+            raise ValueError(f"line {number}: unparsed: {line!r}")
+    for index, (_, length, names) in chains.items():
+        if length != len(names):
+            raise ValueError(f"chain {index} gives length {length} and lists {len(names)} flops")
+    return chains
+
+
+def compare_chains(checker, traced, domains, order):
+    """Hold each traced chain to the chains report, flop for flop."""
+    try:
+        listed = read_chains(order)
+    except (OSError, ValueError) as error:
+        checker.check(False, f"chains match the chains report: {order} cannot be read ({error})")
+        return
+    differ = []
+    for index, (members, _, _) in enumerate(traced):
+        if index not in listed:
+            differ.append(f"chain {index}: not in the report")
+            continue
+        domain, _, names = listed[index]
+        found = [plain_name(inst) for inst in members]
+        if domain != domains[index]:
+            differ.append(f"chain {index}: domain {domains[index]}, report {domain}")
+        elif found != names:
+            position = next((step for step, pair in enumerate(zip(found, names)) if pair[0] != pair[1]), None)
+            if position is None:
+                differ.append(f"chain {index}: {len(found)} flops, report {len(names)}")
+            else:
+                differ.append(f"chain {index}: flop {position + 1} from scan_in is {found[position]}, "
+                              f"report {names[position]}")
+    equal = len(traced) - len(differ)
+    extra = sorted(set(listed) - set(range(len(traced))))
+    if extra:
+        differ.append(f"chains {extra} only in the report")
+    checker.check(not differ, f"chains match the chains report flop for flop: {equal} of {len(traced)} "
+                  f"({order}; differ: {differ[:3]})")
+
+
+def check_chains(checker, block, scan, sdc, balance_scope, order):
     sources = clock_sources(sdc)
     memo = {}
     traced = [trace_chain(block, index) for index in range(CHAIN_COUNT)]
-    broken = [f"chain {index}: {reason}" for index, (_, reason) in enumerate(traced) if reason]
+    broken = [f"chain {index}: {reason}" for index, (_, reason, _) in enumerate(traced) if reason]
     checker.check(not broken, f"chains join scan_in[i] to scan_out[i]: {CHAIN_COUNT - len(broken)} of {CHAIN_COUNT} "
                   f"(broken: {broken[:3]})")
 
+    # Keep each link's polarity, since the shift bench takes one inversion per flop and none between
+    odd = [link for _, _, links in traced for link in links]
+    checker.check(not odd, f"every link passes an even number of inverters ({len(odd)} do not: {odd[:3]})")
+
     membership = {}
-    for index, (members, _) in enumerate(traced):
+    for index, (members, _, _) in enumerate(traced):
         for inst in members:
             membership.setdefault(inst.getName(), []).append(index)
     outside = [plain_name(inst) for inst in scan if inst.getName() not in membership]
@@ -525,7 +605,7 @@ def check_chains(checker, block, scan, sdc, balance_scope):
 
     domains = []
     mixed = []
-    for index, (members, _) in enumerate(traced):
+    for index, (members, _, _) in enumerate(traced):
         clocks = set()
         for inst in members:
             clocks |= clocks_reaching(inst.findITerm("CLK").getNet(), sources, memo)
@@ -534,7 +614,7 @@ def check_chains(checker, block, scan, sdc, balance_scope):
             mixed.append(f"chain {index}: {domains[-1]}")
     checker.check(not mixed, f"every chain stays in one clock domain ({len(mixed)} do not: {mixed[:3]})")
 
-    lengths = [len(members) for members, _ in traced]
+    lengths = [len(members) for members, _, _ in traced]
     mean = sum(lengths) / len(lengths)
     spread = max(abs(length - mean) / mean for length in lengths) if mean else 1.0
     by_domain = {}
@@ -545,6 +625,8 @@ def check_chains(checker, block, scan, sdc, balance_scope):
         group_mean = sum(group) / len(group)
         if group_mean:
             domain_spread = max([domain_spread] + [abs(length - group_mean) / group_mean for length in group])
+        else:
+            domain_spread = 1.0
         print(f"     {domain}: {len(group)} chains, lengths {sorted(group)}")
     print(f"     spread {100 * spread:.1f}% from the mean of all chains, {100 * domain_spread:.1f}% within a domain")
     if balance_scope == "domain":
@@ -561,8 +643,11 @@ def check_chains(checker, block, scan, sdc, balance_scope):
     chained = sorted(name.replace("\\", "") for name in named if name in membership)
     checker.check(not chained, f"no synchronizer first stage in a chain ({chained})")
 
+    if order is not None:
+        compare_chains(checker, traced, domains, order)
 
-def check_scan(checker, block, chains, sdc, balance_scope):
+
+def check_scan(checker, block, chains, sdc, balance_scope, order=None):
     print("-- scan")
     plain = []
     scan = []
@@ -581,20 +666,19 @@ def check_scan(checker, block, chains, sdc, balance_scope):
         enable = inst.findITerm("SE").getNet()
         key = enable.getName() if enable else None
         if key not in sources:
-            sources[key] = source(enable)
-        previous = source(inst.findITerm("SI").getNet())
-        if isinstance(previous, str) and previous.startswith("scan_in"):
+            sources[key] = enabled_by_scan_en(enable)
+        kind, previous, _ = scan_driver(inst.findITerm("SI").getNet())
+        if kind == "port" and previous.startswith("scan_in"):
             stitched += 1
-        elif previous is not None and not isinstance(previous, str) and previous.getName() != inst.getName() \
-                and previous.getMaster().getName().startswith("SDFH"):
+        elif kind == "flop" and previous.getName() != inst.getName():
             stitched += 1
-    wrong = [key for key, source in sources.items() if source != "scan_en"]
+    wrong = [key for key, reached in sources.items() if not reached]
     checker.check(not wrong, f"every SE reaches the scan_en pin through buffers ({len(wrong)} nets do not)")
     if chains == "pending":
         print(f"PENDING chains: {stitched} of {len(scan)} scan inputs stitched; chain stitching is not built yet")
     else:
         checker.check(stitched == len(scan), f"chains stitched: {stitched} of {len(scan)} scan inputs")
-        check_chains(checker, block, scan, sdc, balance_scope)
+        check_chains(checker, block, scan, sdc, balance_scope, order)
 
 
 def check_flavours(checker, block):
@@ -612,7 +696,7 @@ def check_flavours(checker, block):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--odb", type=pathlib.Path, required=True, help="placed database")
+    parser.add_argument("--odb", type=pathlib.Path, required=True, help="placed, stitched or final database")
     parser.add_argument("--synth", type=pathlib.Path, help="synthesized database, for the starting utilization")
     parser.add_argument("--pins", type=pathlib.Path, default=ROOT / "flow" / "pins.tcl")
     parser.add_argument("--limits", type=pathlib.Path, default=ROOT / "signoff" / "stream_engine.limits.toml")
@@ -622,17 +706,21 @@ def main():
     parser.add_argument("--balance-scope", choices=("all", "domain"),
                         default=os.environ.get("SCAN_BALANCE_SCOPE") or "all",
                         help="balance chains across all chains or within each clock domain")
+    parser.add_argument("--order", type=pathlib.Path,
+                        help="chains report of the stitch stage, which every chain must match flop for flop")
     parser.add_argument("--scan-only", action="store_true", help="run the scan checks alone")
     arguments = parser.parse_args()
 
     checker = Checker()
-    for path in (arguments.odb, arguments.pins, arguments.limits, arguments.sdc):
+    for path in (arguments.odb, arguments.pins, arguments.limits, arguments.sdc, arguments.order):
+        if path is None:
+            continue
         if not path.exists():
             print(f"FAIL missing {path}")
             return 1
     _, block = load(arguments.odb)
     if arguments.scan_only:
-        check_scan(checker, block, arguments.chains, arguments.sdc, arguments.balance_scope)
+        check_scan(checker, block, arguments.chains, arguments.sdc, arguments.balance_scope, arguments.order)
         print(f"check_floorplan: {checker.failures} failed")
         return 1 if checker.failures else 0
     synth_block = load(arguments.synth)[1] if arguments.synth and arguments.synth.exists() else None
@@ -645,7 +733,7 @@ def main():
         check_buffer_position(checker, block, engines)
     check_pins(checker, block, arguments.pins)
     check_layers(checker, block, arguments.limits, ROOT / "flow" / "place.tcl", ROOT / "flow" / "pdn.tcl")
-    check_scan(checker, block, arguments.chains, arguments.sdc, arguments.balance_scope)
+    check_scan(checker, block, arguments.chains, arguments.sdc, arguments.balance_scope, arguments.order)
     check_flavours(checker, block)
 
     print(f"check_floorplan: {checker.failures} failed")
