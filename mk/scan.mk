@@ -4,12 +4,19 @@ SCAN_BUILD ?= $(FLOW_BUILD)/scan
 SCAN_NETLIST = $(if $(NETLIST),$(NETLIST),$(FLOW_BUILD)/6_final.v)
 CHAINS ?= $(FLOW_BUILD)/reports/scan_chains.txt
 STITCH_DB ?= $(FLOW_BUILD)/3_3_stitch.odb
+FINAL_DB ?= $(FLOW_BUILD)/6_final.odb
 SCAN_THREADS ?= 4
 SCAN_MARGIN ?= 128
 
 SCAN_SHIFT = python3 $(PROJECT_DIR)/scripts/scan_shift.py --chains $(CHAINS) --netlist $(SCAN_NETLIST) \
 	--threads $(SCAN_THREADS) --margin $(SCAN_MARGIN)
-SCAN_CHECK = openroad -python -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.py --scan-only --chains required
+SCAN_CHECK = openroad -python -no_splash -threads $(SCAN_THREADS) -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
+	--scan-only --chains required --order $(CHAINS)
+
+# The final database is checked once it has been built. FINAL_DB on the command line or
+# SCAN_CHECK_FINAL=1 asks for it, and then a missing one fails.
+SCAN_CHECK_FINAL ?= $(if $(filter command environment,$(origin FINAL_DB)),1,auto)
+SCAN_FINAL_WANTED = [ "$(SCAN_CHECK_FINAL)" = 1 ] || [ -e $(FINAL_DB) ]
 
 .PHONY: scan-shift scan-shift-broken scan-check scan-check-broken
 
@@ -34,9 +41,21 @@ scan-shift-broken:
 	done; \
 	echo "scan-shift-broken: every case fails the shift"
 
-# Scan checks of the stitched database
+# Scan checks of the stitched and the final database
+# Both run, so that one failure does not hide the other.
 scan-check:
-	$(SCAN_CHECK) --odb $(STITCH_DB)
+	@checked=stitched; failed=""; \
+	echo "scan-check: stitched database $(STITCH_DB)"; \
+	$(SCAN_CHECK) --odb $(STITCH_DB) || failed=stitched; \
+	if $(SCAN_FINAL_WANTED); then \
+		checked="stitched final"; \
+		echo "scan-check: final database $(FINAL_DB)"; \
+		$(SCAN_CHECK) --odb $(FINAL_DB) || failed="$${failed:+$$failed }final"; \
+	else \
+		echo "scan-check: no final database at $(FINAL_DB), so the stitched database alone is checked"; \
+	fi; \
+	echo "scan-check: databases checked: $$checked; failed: $${failed:-none}"; \
+	[ -z "$$failed" ]
 
 # Each case edits a copy of the stitched database and must fail its own check
 SCAN_CHECK_CASES ?= scan_check_broken_link scan_check_merged_chains scan_check_cross_domain \

@@ -1,6 +1,6 @@
 # Whole sign-off of the final database and the project's own target checks
 
-FINAL_DB := $(FLOW_BUILD)/6_final.odb
+FINAL_DB ?= $(FLOW_BUILD)/6_final.odb
 FINAL_SPEF := $(FLOW_BUILD)/6_1_eco.spef
 SIGNOFF_STEPS := signoff-run crossing-report clock-tree-report vt-share utilization scan-check scan-shift fourstate
 
@@ -25,7 +25,7 @@ signoff: views
 	for step in $(SIGNOFF_OWN_STEPS); do \
 		echo "signoff: step $$step"; \
 		if $(MAKE) --no-print-directory $$step DB=$(FINAL_DB) SPEF_SLOW=$(FINAL_SPEF) SPEF_FAST=$(FINAL_SPEF) \
-			NETLIST=$(FLOW_BUILD)/6_final.v; then \
+			NETLIST=$(FLOW_BUILD)/6_final.v SCAN_CHECK_FINAL=1; then \
 			passed=$$((passed + 1)); \
 		else \
 			failed="$$failed $$step"; \
