@@ -57,33 +57,48 @@ scan-check:
 	echo "scan-check: databases checked: $$checked; failed: $${failed:-none}"; \
 	[ -z "$$failed" ]
 
-# Each case edits a copy of the stitched database and must fail its own check
+# Each case edits a copy of a database and must fail its own check. The cases run on the stitched
+# database, and on the final one when scan-check would check it.
 SCAN_CHECK_CASES ?= scan_check_broken_link scan_check_merged_chains scan_check_cross_domain \
-	scan_check_unbalanced scan_check_synchronizer
+	scan_check_unbalanced scan_check_synchronizer scan_check_inverted_link scan_check_reordered
 SCAN_CHECK_MESSAGE_scan_check_broken_link ?= every scan flop in exactly one chain
 SCAN_CHECK_MESSAGE_scan_check_merged_chains ?= chains join scan_in
 SCAN_CHECK_MESSAGE_scan_check_cross_domain ?= every chain stays in one clock domain
 SCAN_CHECK_MESSAGE_scan_check_unbalanced ?= chain lengths within
 SCAN_CHECK_MESSAGE_scan_check_synchronizer ?= no synchronizer first stage in a chain
+SCAN_CHECK_MESSAGE_scan_check_inverted_link ?= every link passes an even number of inverters
+SCAN_CHECK_MESSAGE_scan_check_reordered ?= chains match the chains report
 
 scan-check-broken:
-	@mkdir -p $(SCAN_BUILD)/cases
-	@echo "scan-check-broken: stitched database"
-	@$(SCAN_CHECK) --odb $(STITCH_DB) > $(SCAN_BUILD)/cases/stitched.log 2>&1 || \
-		{ grep FAIL $(SCAN_BUILD)/cases/stitched.log; echo "scan-check-broken: the stitched database fails already"; exit 1; }
-	@for entry in $(foreach name,$(SCAN_CHECK_CASES),'$(name):$(SCAN_CHECK_MESSAGE_$(name))'); do \
-		name=$${entry%%:*}; \
-		message=$${entry#*:}; \
-		log=$(SCAN_BUILD)/cases/$$name.log; \
-		echo "scan-check-broken: $$name"; \
-		CASE_INPUT=$(STITCH_DB) CASE_OUTPUT=$(SCAN_BUILD)/cases/$$name.odb \
-			openroad -no_init -no_splash -threads $(SCAN_THREADS) -exit $(PROJECT_DIR)/tests/cases/$$name.tcl \
-			> $$log 2>&1 || { tail -5 $$log; echo "scan-check-broken: $$name did not apply"; exit 1; }; \
-		grep '^case' $$log | sed 's/^/  /'; \
-		$(SCAN_CHECK) --odb $(SCAN_BUILD)/cases/$$name.odb >> $$log 2>&1; \
-		status=$$?; \
-		grep '^FAIL' $$log | sed 's/^/  /'; \
-		if [ $$status -eq 0 ]; then echo "scan-check-broken: $$name passed"; exit 1; fi; \
-		grep -q "^FAIL $$message" $$log || { echo "scan-check-broken: $$name did not fail on '$$message'"; exit 1; }; \
+	@databases="stitched=$(STITCH_DB)"; checked=""; \
+	if $(SCAN_FINAL_WANTED); then \
+		databases="$$databases final=$(FINAL_DB)"; \
+	else \
+		echo "scan-check-broken: no final database at $(FINAL_DB), so the cases run on the stitched database alone"; \
+	fi; \
+	for database in $$databases; do \
+		label=$${database%%=*}; \
+		input=$${database#*=}; \
+		folder=$(SCAN_BUILD)/cases/$$label; \
+		mkdir -p $$folder; \
+		echo "scan-check-broken: $$label database $$input"; \
+		$(SCAN_CHECK) --odb $$input > $$folder/unedited.log 2>&1 || \
+			{ grep FAIL $$folder/unedited.log; echo "scan-check-broken: the $$label database fails already"; exit 1; }; \
+		for entry in $(foreach name,$(SCAN_CHECK_CASES),'$(name):$(SCAN_CHECK_MESSAGE_$(name))'); do \
+			name=$${entry%%:*}; \
+			message=$${entry#*:}; \
+			log=$$folder/$$name.log; \
+			echo "scan-check-broken: $$name on the $$label database"; \
+			CASE_INPUT=$$input CASE_OUTPUT=$$folder/$$name.odb \
+				openroad -no_init -no_splash -threads $(SCAN_THREADS) -exit $(PROJECT_DIR)/tests/cases/$$name.tcl \
+				> $$log 2>&1 || { tail -5 $$log; echo "scan-check-broken: $$name did not apply"; exit 1; }; \
+			grep '^case' $$log | sed 's/^/  /'; \
+			$(SCAN_CHECK) --odb $$folder/$$name.odb >> $$log 2>&1; \
+			status=$$?; \
+			grep '^FAIL' $$log | sed 's/^/  /'; \
+			if [ $$status -eq 0 ]; then echo "scan-check-broken: $$name passed"; exit 1; fi; \
+			grep -q "^FAIL $$message" $$log || { echo "scan-check-broken: $$name did not fail on '$$message'"; exit 1; }; \
+		done; \
+		checked="$$checked $$label"; \
 	done; \
-	echo "scan-check-broken: every case fails its check"
+	echo "scan-check-broken: every case fails its check, databases:$$checked"

@@ -3,7 +3,7 @@
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
 
-# Return the scan flop or port behind a scan input, through buffers
+# Return the scan flop or port behind a scan input, through buffers and inverters
 proc scan_driver {net} {
     while {[llength [$net getBTerms]] == 0} {
         foreach iterm [$net getITerms] {
@@ -11,7 +11,7 @@ proc scan_driver {net} {
                 set inst [$iterm getInst]
             }
         }
-        if {![string match BUF* [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
             return $inst
         }
         set net [[$inst findITerm A] getNet]

@@ -3,14 +3,24 @@
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
 
-# Clock the last flop of chain 0 from the clk_port root
-set gate [$block findInst scan_out0_gate]
-set net [[$gate findITerm A] getNet]
-foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set flop [$iterm getInst]
+# Return the scan flop or port behind a scan input, through buffers and inverters
+proc scan_driver {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
     }
+    return port
 }
+
+# Clock the last flop of chain 0 from the clk_port root
+set flop [scan_driver [[[$block findInst scan_out0_gate] findITerm A] getNet]]
 set port_clock [[[$block findInst clocks.port_mux.select_gate] findITerm Y] getNet]
 set clock_pin [$flop findITerm CLK]
 $clock_pin disconnect
