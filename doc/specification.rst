@@ -536,5 +536,8 @@ register domain has only 85 scan flops against a mean chain of about 1,290,
 so no chain of that domain can come within 10% of the mean, and the stitch
 stage runs with ``SCAN_BALANCE_SCOPE=domain``. Within a domain, chains are
 ordered by location, and SDFH has only an inverted output, so every link
-inverts. ``make scan-shift`` shifts a pattern through every chain of the
-final netlist.
+inverts. The stages after the stitch may put buffers, or inverters in pairs,
+on a link, but they keep every chain's order and each link's one inversion.
+``make scan-check`` holds the stitched and the final database to the stitch
+stage's chains report, and ``make scan-shift`` shifts a pattern through every
+chain of the final netlist.

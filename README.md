@@ -270,9 +270,13 @@ Open:
   They, the tree's dummy loads and 119 unread SRAM read-data bits are the
   238 drivers that the final SPEF leaves unannotated; no timing path runs
   through any of them.
-- `make scan-check` runs on the stitched database, so it does not yet
-  follow a chain through the buffer that the repair after the tree puts
-  after each `scan_out` gate; the scan shift on the final netlist does.
+- `make scan-check` follows each chain through buffers and inverters on
+  the stitched and the final database and holds both to the chains report.
+  Its final-database check has run on one development build's database
+  only, not on a release's or a recorded run's. There it passed, through the
+  8,364 hold buffers and 71 other buffers on chain links and one to six
+  buffers between each `scan_out` gate and its pin, and each of the seven
+  `make scan-check-broken` cases failed on its own message.
 - Three mutants survive the bench. Bit 2 of a staging FIFO's write count
   (`rtl/staging_fifo.sv`) can be set only while the core reset is applied
   at depth 3. The OUT unit's start condition on `prepare`
@@ -360,7 +364,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make signoff` | the views, then `signoff run` on every check beside the project's own checks on the final database (`SIGNOFF_CORES`, 8 by default, for the command; the own checks take up to 4 threads) |
 | `make check-bench`, `make check-coverage` | `signoff run --only` the bench and mutants, or coverage |
 | `make place`, `stitch`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow up to that stage in `build/stream_engine` |
-| `make check-floorplan`, `make scan-check` | hold the placed or stitched design to the floorplan and scan targets |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make scan-check [FINAL_DB=...]` | holds the stitched and the final database to the scan targets and the chains report |
 | `make scan-shift NETLIST=...` | shifts a pattern through every chain of a netlist |
 | `make fourstate [NETLIST=...]` | four-state Icarus run of the RTL or a netlist |
 | `make reports DB=... [SPEF_SLOW=... SPEF_FAST=...]` | crossing, clock-tree (in `func` and `shift`), SLVT and utilization reports on a database |
@@ -407,6 +412,17 @@ one corner to a session, and stops on any setup or hold miss. The repair stays o
 by default until its route has finished on this design, which needs about
 23 GB. `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to
 `runs/signoff.csv`.
+
+`make scan-check` traces every chain from `scan_in` to `scan_out` through
+buffers and inverters and compares it with `reports/scan_chains.txt` flop
+for flop, first on the stitched database and then on the final one, since
+the repairs after the stitch add buffers to the chains. The final database
+is checked whenever the flow has written it. From a clean checkout, as in
+CI, only the stitched database exists, and the target says that it checked
+that one alone. Give `FINAL_DB=...` or `SCAN_CHECK_FINAL=1` to require the
+final database, as `make signoff` does, and a missing one then fails.
+`make scan-check-broken` runs its cases on each database that
+`make scan-check` would check.
 
 ## Layout of the repository
 
