@@ -148,8 +148,8 @@ proc add_stage {clock location master} {
 # third from SS to FF, while the core tree carries about 95 ps of wire delay at SS, which does not:
 # the register domain's crossing mean moved 28 to 33 ps earlier against the core's from SS to FF in
 # runs 13 to 16. Here a tree buffer beside the mux leads, and pairs of tree buffers follow, one
-# PAIR_REACH east of the mux and one beside it, so that each drives that length of wire, while the
-# delay still missing exceeds a pair's. On run 15's tree database two pairs at 80 um took the
+# the given reach east of the mux and one beside it, so that each drives that length of wire, while a
+# pair would end no more than 5 ps after the target. On run 15's tree database two pairs at 80 um took the
 # estimated move of the chain against the core from 31.0 ps to under 1 ps, and the register
 # domain's to about 10 ps with one BUFx4 after them.
 proc add_wire_pairs {clock pins target reach} {
@@ -160,7 +160,7 @@ proc add_wire_pairs {clock pins target reach} {
     set mean [mean_latency $pins]
     set step 80.0
     set pairs 0
-    while {$target - 5.0 - $mean > $step} {
+    while {$target - $mean > $step - 5.0} {
         if {$pairs == 0} {
             add_stage $clock $beside $::pair_cell
         }
