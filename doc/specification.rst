@@ -319,68 +319,77 @@ Each divided tree is then matched to the core tree at the crossing
 registers (``flow/cts_match.tcl``). The crossing registers of a domain are
 the launch and capture flops of every timed path between that clock and
 ``clk_core``. The mean late latency of the rising edge at each domain's
-crossing registers is measured at the slow corner, and each divided tree
-gets SLVT BUFx4 buffers after its mux until its mean is no more than 5 ps
-before its target, and the last of those buffers is then sized, from BUFx2
-to BUFx12f, to bring the mean nearest the target, since a whole buffer
-moves it by about 22 ps. The target is the core's mean plus 16 ps, the
-estimate's error found in run 10 (its extracted divided trees came out 15
-to 17 ps earlier against the core tree than the estimate that matched
-them), plus a centring offset of 12 ps for the register domain and 4 ps for
-the port domain. A divided domain's crossing mean moves against the core's
-from SS to FF, since the core tree carries more of its delay in wire: by 20
-to 23 ps for the register domain and 3 to 8 ps for the port domain in runs
-11 and 12, and by an estimated 27 and 8 ps on the trees above. The offset
-puts the slow corner a little more than half of that move late, so that
-both corners fall within the 20 ps limit. Runs 11 and 12 matched to the
-16 ps target alone, with no sizing. The core root
-takes no delay, so a divided tree that arrives more than 20 ps after the
-core stops the stage. The delay buffers share the tree's flavour so that
-all three trees scale alike between corners. Each LVT buffer in a chain
-moves its domain's mean by about 3.6 ps at SS and 0.85 ps at FF more than
-an SLVT one, so run 14's register root, with four LVT buffers in nine,
-moved 37.9 ps from SS to FF against 28.5 ps in run 13.
+crossing registers is measured at the slow corner on estimated wires, and
+each domain is brought to a target offset from the core's mean: 0 ps for
+the port domain and -5 ps for the register domain.
+
+A divided domain's crossing mean moves against the core's from SS to FF
+whenever the two paths split their delay differently between cells and
+wire, because cell delay shrinks by about a third at FF and wire delay does
+not. The core tree carries about 95 ps of wire delay at SS down to its
+level 4 buffers, so a register root made of BUFx4 beside its mux moved the
+register domain 28 to 33 ps earlier against the core from SS to FF (runs 13
+to 16), most of the 40 ps that the 20 ps limit leaves. The matching
+therefore builds delay of both kinds:
+
+- The port tree arrives after the core by itself (12.4 ps on run 15's trees,
+  estimated). One SLVT buffer goes between the core mux and the core root
+  driver, sized from BUFx2 to BUFx12f to bring the port domain nearest its
+  target, among the sizes that move the core's crossing mean by no more
+  than 15 ps (``CORE_DELAY_LIMIT``), since the core's latest sink must stay
+  within its 350 ps insertion limit. Since that delay is a cell's, it also
+  takes most of the port domain's own move away.
+- The register root leads with a BUFx16f beside its mux, followed by pairs
+  of BUFx16f, one 80 um east of the mux and one beside it, while the delay
+  still missing exceeds a pair's. Each of these buffers drives 80 um of
+  wire, so the chain scales between corners as the core tree does.
+- SLVT BUFx4 buffers then follow until the mean is no more than 5 ps before
+  its target, and the last buffer of the chain is sized, from BUFx2 to
+  BUFx12f, to bring the mean nearest the target.
+
+On run 15's tree database the register domain's estimated move from SS to
+FF fell from 31.0 ps to 5.1 ps in ``func`` and 6.1 ps in ``shift``, and the
+port domain's from 6.2 and 7.2 ps to 1.5 and 2.4 ps. The core root took a
+BUFx3, which moved the core's crossing mean by 13.1 ps, and the register
+root two pairs, with the last pair's second buffer sized to BUFx4. A divided tree that still arrives more than 20 ps after the core
+stops the stage. The delay buffers share the tree's flavour so that all
+three trees scale alike between corners. Each LVT buffer in a chain moves
+its domain's mean by about 3.6 ps at SS and 0.85 ps at FF more than an SLVT
+one, so run 14's register root, with four LVT buffers in nine, moved
+37.9 ps from SS to FF against 28.5 ps in run 13.
 
 In ``shift`` the test muxes pass the buffered pin clock, so the divided trees
 lose the clock gate's delay. The test leg of each divided mux therefore gets
 SLVT BUFx4 buffers, measured with ``test_mode`` held high, until its crossing
 mean again meets the same target, and its last buffer is sized in the same
-way. ``make clock-tree-report`` measures
-both modes at both corners, one corner to a session.
+way. ``make clock-tree-report`` measures both modes at both corners, one
+corner to a session.
 
-The matching works on estimated wires, and its error moves from run to run
-and from tree to tree. In run 15 the port domain came out 17.8 ps later
-against the core than its estimate, at SS in ``func``, and the register
-domain 5.2 ps earlier. The port trunk's second net, 119 um on M4 beside
-dense signal wires, carried 26.3 fF where the estimate, which takes every
-clock wire at M5's 0.172 fF/um, gave it about 20 fF; the long clock nets of
-that run carried 0.09 to 0.22 fF/um on every layer. Global routing
-therefore gives every clock net that drives no register or macro, 141 nets
-in all, a rule with one free track each side (``clock_trunk``: spacing of
-0.072 um on M4 and M5, 0.096 um on M6 and M7). In run 16, a trial of it on
-run 15's tree database, the errors were +7.0 ps (port) and +1.8 ps
-(register) at SS and +7.4 and -0.6 ps at FF. The 16 ps that the targets
-add was measured without the rule, so with it the register domain lands
-late, and the target is yet to be set again from routed runs with the
-rule. The port tree takes no matching buffer, since it alone came 2.4 ps
-after its target on run 15's estimate, so its mean can't be moved earlier
-at its root.
+The matching works on estimated wires, and its error moves from tree to
+tree. In run 15 the port domain came out 17.8 ps later against the core
+than its estimate, at SS in ``func``, and the register domain 5.2 ps
+earlier. The port trunk's second net, 119 um on M4 beside dense signal
+wires, carried 26.3 fF where the estimate, which takes every clock wire at
+M5's 0.172 fF/um, gave it about 20 fF; the long clock nets of that run
+carried 0.09 to 0.22 fF/um on every layer. Global routing therefore gives
+every clock net that drives no register or macro a rule with one free track
+each side (``clock_trunk``: spacing of 0.072 um on M4 and M5, 0.096 um on
+M6 and M7). In run 16, a trial of it on run 15's tree database, the errors
+were +7.0 ps (port) and +1.8 ps (register) at SS and +7.4 and -0.6 ps at FF.
+The targets above are set from those errors. The port domain aims at the
+core's mean, which puts its extracted means near +7 ps. The register
+domain aims 5 ps early, because no run before run 17 had extracted its wire
+pairs and the ECO stage's trim can make a domain later but never earlier.
 
-Before the rule, run 13, a second build of main at commit 9c1d708, run 14
-and run 15 ended with the port domain's crossing mean at +7.9, +24.0, +15.1
-and +32.3 ps at SS in ``func``, and the register domain's at +13.2, +26.9,
-+35.0 and +22.3 ps (run 14 with LVT buffers in its register chain). The
-first two built the same inputs, before runs repeated, and ended 16.1 ps
-apart on the port domain and 13.7 ps apart on the register domain. The
-port domain moves 6 to 10 ps from SS to FF, and was aimed at -6 ps from
-the first three runs, which run 15 then missed by 38 ps. The register
-domain moves 28 to 33 ps with SLVT buffers, which leaves under 12 ps of
-the window for the matching's error, so it can miss. Wire in its delay
-stages would take some of that move away: probes on run 15's tree database
-(run 15's record) took 4 to 9 ps off it on the estimate, with the chain's
-buffers in pairs driving 80 um of wire each, but were not routed.
+Before the rule and the present matching, run 13, a second build of main at
+commit 9c1d708, run 14 and run 15 ended with the port domain's crossing
+mean at +7.9, +24.0, +15.1 and +32.3 ps at SS in ``func``, and the register
+domain's at +13.2, +26.9, +35.0 and +22.3 ps (run 14 with LVT buffers in
+its register chain). The first two built the same inputs, before runs
+repeated, and ended 16.1 ps apart on the port domain and 13.7 ps apart on
+the register domain.
 
-The ECO stage therefore trims the extracted means (``flow/eco_trim.tcl``).
+The ECO stage trims the extracted means (``flow/eco_trim.tcl``).
 It measures each divided domain's crossing mean against the core's at SS
 and FF in both modes, one corner to a session. Where any of a domain's four
 means lies more than 12 ps from the core's, it measures how far each
@@ -409,7 +418,7 @@ test mux                                25        25        25
 trunk to the tree's root buffer         90        90        20
 distribution levels                     125       95        30
 leaf buffers and SRAM buffers           40        40        30
-matching delay after the mux            0         up to 35  up to 180
+matching delay after the mux            up to 15  up to 35  up to 180
 spread of the leaves above the mean     25        25        10
 insertion, latest sink                  330       355       340
 limit                                   350       420       420
