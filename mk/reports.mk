@@ -13,7 +13,7 @@ CASE_DIR = $(REPORT_DIR)/cases
 REPORT_OPENROAD := openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit
 REPORT_PYTHON := openroad -python -no_splash -threads $(REPORT_THREADS) -exit
 
-.PHONY: reports crossing-report clock-tree-report vt-share utilization report-cases
+.PHONY: reports crossing-report clock-tree-report vt-share utilization report-cases hold-buffers hold-buffers-cases
 
 # Stop unless DB names an existing database
 define need_db
@@ -73,6 +73,21 @@ utilization:
 	@set -o pipefail; REPORT_DB=$(abspath $(DB)) FLOORPLAN_DB=$(abspath $(FLOORPLAN_DB)) \
 		REPORT_FILE=$(REPORT_DIR)/utilization.rpt \
 		$(REPORT_OPENROAD) $(PROJECT_DIR)/scripts/utilization.tcl 2>&1 | tee $(REPORT_DIR)/utilization.log
+
+# Hold buffers of each repair by endpoint class, with their area and their share of the sign-off
+# power at TT. STAGE_DIR holds the stage databases and their logs/ (DB's folder by default), and
+# SIGNOFF_DIR a sign-off run of DB, whose power table gives each instance's power.
+STAGE_DIR ?=
+SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/stream_engine
+HOLD_BUFFER_STAGES = $(abspath $(or $(STAGE_DIR),$(dir $(DB))))
+HOLD_BUFFER_SESSION = REPORT_DB=$(abspath $(DB)) REPORT_CORNER=fast REPORT_SPEF=$(if $(SPEF_FAST),$(abspath $(SPEF_FAST))) \
+	SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) $(REPORT_OPENROAD) $(PROJECT_DIR)/scripts/hold_buffers.tcl
+
+hold-buffers:
+	$(need_db)
+	@echo "hold-buffers: func constraints, fast corner, $(REPORT_THREADS) threads"
+	@set -o pipefail; STAGE_DIR=$(HOLD_BUFFER_STAGES) REPORT_FILE=$(REPORT_DIR)/hold_buffers.rpt \
+		$(HOLD_BUFFER_SESSION) 2>&1 | tee $(REPORT_DIR)/hold_buffers.log
 
 # Every report on DB, with a count of the ones that passed
 REPORT_TARGETS := crossing-report clock-tree-report vt-share utilization
