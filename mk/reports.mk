@@ -140,3 +140,12 @@ report-cases:
 		STAGE_PARASITICS=$(if $(SPEF_FAST),spef,placement) STAGE_SPEF=$(if $(SPEF_FAST),$(notdir $(SPEF_FAST))) STAGE_STRICT=1 \
 		STAGE_EXTRA_SDC=$(PROJECT_DIR)/tests/cases/stage_timing_hold.sdc)
 	@echo "report-cases: every report fails on its bad input"
+
+# The hold buffer report on a stage folder that lacks the global route's functional repair
+hold-buffers-cases:
+	$(need_db)
+	$(call expect_failure,hold_buffers_missing_stage,missing .*5_1_grt_func.odb,\
+		CASE_INPUT=$(HOLD_BUFFER_STAGES) CASE_OUTPUT=$(CASE_DIR)/missing_stage \
+		tclsh $(PROJECT_DIR)/tests/cases/hold_buffers_missing_stage.tcl \
+		&& STAGE_DIR=$(CASE_DIR)/missing_stage REPORT_FILE=$(CASE_DIR)/hold_buffers_missing_stage.rpt $(HOLD_BUFFER_SESSION))
+	@echo "hold-buffers-cases: the report fails on its bad input"
