@@ -364,6 +364,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make scan-shift NETLIST=...` | shifts a pattern through every chain of a netlist |
 | `make fourstate [NETLIST=...]` | four-state Icarus run of the RTL or a netlist |
 | `make reports DB=... [SPEF_SLOW=... SPEF_FAST=...]` | crossing, clock-tree (in `func` and `shift`), SLVT and utilization reports on a database |
+| `make hold-buffers DB=... [STAGE_DIR=... SIGNOFF_DIR=... SPEF_FAST=...]` | the hold buffers that each repair left in a final database, by the endpoint class they serve, with their area and their share of the sign-off power at TT (`hold-buffers-cases`: its stop on a missing stage database) |
 | `make report-cases`, `views-cases`, `scan-check-broken`, `scan-shift-broken`, `fourstate-bad` | each own check on its bad inputs, expected to fail |
 | `make check-outline` | the floorplan's frozen-outline stop on run 10's areas and two outside the 52% band |
 | `make check-eco-swap` | the ECO stage's swap check on one good and six bad edits |
