@@ -13,7 +13,7 @@ CASE_DIR = $(REPORT_DIR)/cases
 REPORT_OPENROAD := openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit
 REPORT_PYTHON := openroad -python -no_splash -threads $(REPORT_THREADS) -exit
 
-.PHONY: reports crossing-report clock-tree-report vt-share utilization report-cases
+.PHONY: reports crossing-report clock-tree-report vt-share utilization report-cases hold-buffers hold-buffers-cases
 
 # Stop unless DB names an existing database
 define need_db
@@ -74,6 +74,21 @@ utilization:
 		REPORT_FILE=$(REPORT_DIR)/utilization.rpt \
 		$(REPORT_OPENROAD) $(PROJECT_DIR)/scripts/utilization.tcl 2>&1 | tee $(REPORT_DIR)/utilization.log
 
+# Hold buffers of each repair by endpoint class, with their area and their share of the sign-off
+# power at TT. STAGE_DIR holds the stage databases and their logs/ (DB's folder by default), and
+# SIGNOFF_DIR a sign-off run of DB, whose power table gives each instance's power.
+STAGE_DIR ?=
+SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/stream_engine
+HOLD_BUFFER_STAGES = $(abspath $(or $(STAGE_DIR),$(dir $(DB))))
+HOLD_BUFFER_SESSION = REPORT_DB=$(abspath $(DB)) REPORT_CORNER=fast REPORT_SPEF=$(if $(SPEF_FAST),$(abspath $(SPEF_FAST))) \
+	SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) $(REPORT_OPENROAD) $(PROJECT_DIR)/scripts/hold_buffers.tcl
+
+hold-buffers:
+	$(need_db)
+	@echo "hold-buffers: func constraints, fast corner, $(REPORT_THREADS) threads"
+	@set -o pipefail; STAGE_DIR=$(HOLD_BUFFER_STAGES) REPORT_FILE=$(REPORT_DIR)/hold_buffers.rpt \
+		$(HOLD_BUFFER_SESSION) 2>&1 | tee $(REPORT_DIR)/hold_buffers.log
+
 # Every report on DB, with a count of the ones that passed
 REPORT_TARGETS := crossing-report clock-tree-report vt-share utilization
 
@@ -125,3 +140,12 @@ report-cases:
 		STAGE_PARASITICS=$(if $(SPEF_FAST),spef,placement) STAGE_SPEF=$(if $(SPEF_FAST),$(notdir $(SPEF_FAST))) STAGE_STRICT=1 \
 		STAGE_EXTRA_SDC=$(PROJECT_DIR)/tests/cases/stage_timing_hold.sdc)
 	@echo "report-cases: every report fails on its bad input"
+
+# The hold buffer report on a stage folder that lacks the global route's functional repair
+hold-buffers-cases:
+	$(need_db)
+	$(call expect_failure,hold_buffers_missing_stage,missing .*5_1_grt_func.odb,\
+		CASE_INPUT=$(HOLD_BUFFER_STAGES) CASE_OUTPUT=$(CASE_DIR)/missing_stage \
+		tclsh $(PROJECT_DIR)/tests/cases/hold_buffers_missing_stage.tcl \
+		&& STAGE_DIR=$(CASE_DIR)/missing_stage REPORT_FILE=$(CASE_DIR)/hold_buffers_missing_stage.rpt $(HOLD_BUFFER_SESSION))
+	@echo "hold-buffers-cases: the report fails on its bad input"
