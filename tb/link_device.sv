@@ -513,7 +513,9 @@ module link_device #(
   // Sequence numbers are the stream's packet counts modulo 32. After the device has deselected
   // the stream, a DP of that earlier selection can still arrive after the new ERDY, and the
   // engine then sends the DPs from the acknowledged position again, so up to STALE_LIMIT DPs
-  // ahead of the expected one and repeats of the DPs taken in this selection are dropped.
+  // ahead of the expected one are dropped. A copy of a DP already taken, 1 to 4 behind the
+  // expected number, is dropped and answered with ACK(expected, NUMP), as the interface
+  // specification requires of the device.
   task automatic run_out(input int unsigned slot, input int unsigned endpoint, input int unsigned credit,
                          input int unsigned stream, input int unsigned limit, input int unsigned end_at,
                          input int unsigned retry_at, input int unsigned stall_at, input int unsigned options,
@@ -555,7 +557,7 @@ module link_device #(
                        stream, stopped_events, need_stopped));
       need_stopped = 0;
       if (kind == DP && header[0][15:0] == deselected_stream[0] && header[0][15:0] != stream) begin
-        $display("link%0d drops a DP of deselected stream %0d", LINK, deselected_stream[0]);
+        $display("link%0d drops a DP of deselected stream %0d, seq_number %0d", LINK, deselected_stream[0], seq_number);
         continue;
       end
       if (header[0][27:24] != endpoint || header[0][15:0] != stream) begin
@@ -579,8 +581,12 @@ module link_device #(
         behind = (expected - seq_number) % 32;
         ahead = (seq_number - expected) % 32;
         if (reselected && behind >= 1 && behind <= MAX_AHEAD && behind <= expect_seq) begin
-          $display("link%0d drops a repeat of stream %0d packet %0d", LINK, stream, base + expect_seq - behind);
+          $display("link%0d answers a copy of stream %0d packet %0d with ACK(%0d)", LINK, stream,
+                   base + expect_seq - behind, expected);
           check_payload(stream, slot, base + expect_seq - behind, slot_index, header[1]);
+          acked_seq = expect_seq;
+          acked_packet[slot] = base + acked_seq;
+          send_transaction(ACK, endpoint, 0, stream, expected, credit, 0, 0);
         end else if (stale_left > 0 && ahead >= 1 && ahead < MAX_AHEAD) begin
           $display("link%0d drops stream %0d DP seq_number %0d of the earlier selection, expected %0d", LINK,
                    stream, seq_number, expected);
