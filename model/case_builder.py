@@ -130,6 +130,8 @@ class Slot:
         self.number = number
         self.packets = []
         self.position = 0
+        # DPs the device took whose ACK the engine dropped
+        self.dropped = 0
 
 
 class Case:
@@ -326,15 +328,20 @@ class Case:
 
     def out_transfer(self, thread, endpoint, stream, credit=4, limit=None, retry_at=None, stall_at=None,
             measure=False, need_stopped=None, ack_delay=0, killed=False, waiting=False, errored_at=None,
-            again=False):
+            again=False, copy=False):
         """The device's program for one OUT selection.
 
         errored_at: the device takes this DP of the session and the next, acknowledges both in one ACK
         and then deselects the stream with NRDY. Both arrive with rx_error first, and the link layer
         delivers each again.
-        again: at the limit the device sends the next ERDY without an NRDY before it."""
+        again: at the limit the device sends the next ERDY without an NRDY before it.
+        copy: the engine must send a copy of a DP in this session, because the device's ACK of that
+        DP reaches the engine while the stream is not selected, here or in out_dropped.
+        The session starts at the engine's acknowledged position, so DPs taken in out_dropped arrive
+        again as copies."""
         slot = self.slot(endpoint, stream)
-        base = slot.position
+        taken = slot.dropped
+        base = slot.position - taken
         sequence = self.engine.sequence_number(endpoint, stream)
         if errored_at is not None:
             if limit is not None or credit < 2:
@@ -350,7 +357,10 @@ class Case:
             sequence = session.sequence
             for number, packet in enumerate(session.offered):
                 self.add_packet(slot, base + number, packet.payload)
+            if session.acked < taken:
+                raise ModelError("the copies of the DPs whose ACK was dropped must be acknowledged")
             slot.position = base + session.acked
+            slot.dropped = 0
             end_at = slot.position if session.ended else NONE
             if errored_at is not None and session.acked != limit:
                 raise ModelError("the ACK with rx_error must come before the stream's last DP")
@@ -359,8 +369,10 @@ class Case:
             raise ModelError("packets with rx_error taken")
         if again and limit is None:
             raise ModelError("the ERDY without NRDY follows the limit")
+        if taken and (killed or retry_at is not None or errored_at is not None):
+            raise ModelError("a session with copies of DPs whose ACK was dropped is an ordinary one")
         options = (int(need_stopped is not None) | (int(measure) << 1) | (int(killed) << 2) | (int(waiting) << 4)
-                   | (int(again) << 5) | ((need_stopped or 0) << 8))
+                   | (int(again) << 5) | (int(copy) << 6) | ((need_stopped or 0) << 8) | (taken << 16))
         self.link(endpoint.link, thread, [
             (L_OUT << 24) | slot.number,
             (endpoint.device_ep << 24) | (credit << 16) | stream,
@@ -369,6 +381,33 @@ class Case:
             options,
             ack_delay,
             ((NONE if errored_at is None else base + errored_at) << 16) | sequence])
+
+    def out_dropped(self, thread, endpoint, stream, count=1, credit=4):
+        """The device takes the next DPs of an OUT stream that the engine has not selected, one of them
+        held at the link from an earlier selection, and acknowledges each. The engine drops those ACKs,
+        so its acknowledged position stays, and the device answers the copies that the next selection
+        sends (out_transfer). The device sends no ERDY or NRDY here."""
+        slot = self.slot(endpoint, stream)
+        position = self.engine.position(endpoint, stream)
+        if position is None or not 1 <= count <= 4 - slot.dropped:
+            raise ModelError("at most four DPs of a resolved stream are taken ahead of the engine")
+        packets, _ = self.engine.out_packets(endpoint, stream, position)
+        base = slot.position - slot.dropped
+        if len(packets) < slot.dropped + count:
+            raise ModelError("the stream has fewer DPs than the device takes")
+        for number in range(slot.dropped + count):
+            self.add_packet(slot, base + number, packets[number].payload)
+        options = (1 << 3) | (1 << 4) | (slot.dropped << 16)
+        self.link(endpoint.link, thread, [
+            (L_OUT << 24) | slot.number,
+            (endpoint.device_ep << 24) | (credit << 16) | stream,
+            ((slot.position + count) << 16) | NONE,
+            (NONE << 16) | NONE,
+            options,
+            0,
+            (NONE << 16) | self.engine.sequence_number(endpoint, stream)])
+        slot.position += count
+        slot.dropped += count
 
     def in_transfer(self, thread, endpoint, stream, lengths, limit=None, error_at=None, need_stopped=None, killed=False,
                     hold=False, regrant=False, errored_at=None, waiting=False, error_count=1, overrun=False,

@@ -1015,6 +1015,7 @@ def reselect():
     latencies(case, 20, 20)
     case.event_ring(64)
     case.run()
+    dropped_acks(case)
     resend = case.endpoint(10, 1, 3, False)
     receiver = case.endpoint(11, 1, 4, True)
 
@@ -1149,6 +1150,115 @@ def reselect():
         case.wait(flag)
     finish_data(case)
     return case
+
+
+def dropped_acks(case):
+    """OUT ACKs that reach the engine while their stream is not selected, on links 0, 2 and 3."""
+    # Each stream runs one selection to its END, so its sequence count is 1, and gets more TRBs.
+    # The device selects it again with tx_ready held low until the engine holds DP 1 at the link,
+    # deselects it and lets DP 1 go, and takes and acknowledges DP 1 while the stream is not
+    # selected. The engine drops that ACK and sends DP 1 again in the next selection, and the
+    # device answers the copy with ACK(2, NUMP). In the first two scenarios the copy is all that
+    # the engine may send, under a credit of 1 or as the stream's last DP, so only the answer
+    # moves the stream on.
+    waiting = case.endpoint(0, 0, 1, False)
+    other = case.endpoint(1, 0, 2, False)
+    alone = case.endpoint(2, 3, 1, False)
+    lookup = case.endpoint(3, 2, 1, False, max_pstreams=9)
+    rings = {}
+    for endpoint, stream in ((waiting, 1), (alone, 1), (lookup, 5)):
+        rings[endpoint.index] = case.stream(endpoint, stream, Ring(case))
+        case.add_trbs(rings[endpoint.index], [256], False)
+    case.add_trbs(case.stream(other, 2, Ring(case)), [256] * 2, False)
+    # streams of the lookup stream's cache set, with no TRB
+    evicting = (261, 517, 773)
+    for stream in evicting:
+        case.stream(lookup, stream, Ring(case))
+    later = {index: [case.out_buffer(256) for _ in range(1 if index == alone.index else 3)] for index in rings}
+
+    def first_selection(endpoint, stream):
+        case.doorbell(endpoint.index, stream)
+        case.wait_prime(endpoint.link, 0, endpoint, stream)
+        case.out_transfer(0, endpoint, stream)
+        done = case.flag()
+        case.link_signal(endpoint.link, 0, done)
+        case.wait(done)
+        case.live = True
+        for buffer in later[endpoint.index]:
+            rings[endpoint.index].push(normal_trb(buffer, 256, 0, True))
+        case.live = False
+        case.doorbell(endpoint.index, stream)
+        case.wait_prime(endpoint.link, 0, endpoint, stream)
+
+    def hold_first_dp(endpoint, stream):
+        case.link_stall(endpoint.link, 100)
+        case.link_erdy(endpoint.link, 0, endpoint.device_ep, False, stream,
+                       case.engine.sequence_number(endpoint, stream), credit=2)
+        case.link_wait_held(endpoint.link, 0, PACKET_DP, endpoint, stream)
+        case.link_transaction(endpoint.link, 0, PACKET_NRDY, endpoint, stream)
+
+    def finish(link):
+        done = case.flag()
+        case.link_signal(link, 0, done)
+        case.wait(done)
+
+    # The ACK arrives while another endpoint of the link is selected and the stream's ERDY waits.
+    # That endpoint is selected once DP 1 has left, before the stream's ERDY is sent, because the
+    # order in which two waiting ERDYs are served is not the question here.
+    case.name_scenario("ACK, ERDY waits")
+    case.doorbell(other.index, 2)
+    case.wait_prime(0, 0, other, 2)
+    first_selection(waiting, 1)
+    hold_first_dp(waiting, 1)
+    case.link_erdy(0, 0, other.device_ep, False, 2, case.engine.sequence_number(other, 2), credit=2)
+    case.link_delay(0, 0, 100)
+    case.link_stall(0, 0)
+    case.link_delay(0, 0, 200)
+    case.link_erdy(0, 0, waiting.device_ep, False, 1, case.engine.sequence_number(waiting, 1), credit=1)
+    case.out_dropped(0, waiting, 1, credit=1)
+    case.out_transfer(0, other, 2, credit=2, waiting=True)
+    case.out_transfer(0, waiting, 1, credit=1, waiting=True, copy=True)
+    finish(0)
+
+    # The ACK arrives after NRDY, with no ERDY, and DP 1 is the stream's last. The next ERDY
+    # carries the engine's number, since the device knows that the engine dropped the ACK.
+    case.name_scenario("ACK, no ERDY")
+    first_selection(alone, 1)
+    hold_first_dp(alone, 1)
+    case.link_delay(3, 0, 100)
+    case.link_stall(3, 0)
+    case.out_dropped(0, alone, 1, credit=2)
+    case.out_transfer(0, alone, 1, credit=2, copy=True)
+    finish(3)
+
+    # The ACK arrives while the ERDY's context fetch is outstanding. Doorbells for three streams
+    # of the same cache set evict the stream's context after its NRDY, and the refetch is slow.
+    case.name_scenario("ACK in lookup")
+    first_selection(lookup, 5)
+    hold_first_dp(lookup, 5)
+    deselected = case.flag()
+    evicted = case.flag()
+    fetching = case.flag()
+    case.link_delay(2, 0, 50)
+    case.link_signal(2, 0, deselected)
+    case.wait(deselected)
+    for stream in evicting:
+        case.doorbell(lookup.index, stream)
+    case.delay(800)
+    case.knob(READ_LATENCY(5), 1200)
+    case.arm_ar(5, lookup.array + 16 * 5)
+    case.signal(evicted)
+    case.link_wait(2, 0, evicted)
+    case.link_erdy(2, 0, lookup.device_ep, False, 5, case.engine.sequence_number(lookup, 5), credit=2)
+    case.wait_ar()
+    case.knob(READ_LATENCY(5), 20)
+    case.signal(fetching)
+    case.link_wait(2, 0, fetching)
+    case.link_stall(2, 0)
+    case.out_transfer(0, lookup, 5, credit=2, waiting=True, copy=True)
+    for stream in evicting:
+        case.wait_prime(2, 0, lookup, stream)
+    finish(2)
 
 
 def main():

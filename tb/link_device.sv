@@ -509,6 +509,12 @@ module link_device #(
       end
   endtask
 
+  // a session whose ACK reached the engine while the stream was not selected must see a copy
+  task automatic check_copies(input int unsigned stream, input logic wanted, input int unsigned copies);
+    if (wanted && copies == 0)
+      fail($sformatf("stream %0d: no copy of the DP whose ACK the engine had to drop", stream));
+  endtask
+
   // OUT endpoint: select, take DPs, acknowledge
   // Sequence numbers are the stream's packet counts modulo 32. After the device has deselected
   // the stream, a DP of that earlier selection can still arrive after the new ERDY, and the
@@ -516,20 +522,25 @@ module link_device #(
   // ahead of the expected one are dropped. A copy of a DP already taken, 1 to 4 behind the
   // expected number, is dropped and answered with ACK(expected, NUMP), as the interface
   // specification requires of the device.
+  // The engine drops an ACK that arrives while the stream is not selected, so the device may have
+  // taken DPs that the engine still counts as unacknowledged (options[18:16]). The session then
+  // starts at the engine's number, which its ERDY carries, and the first DPs are copies.
   task automatic run_out(input int unsigned slot, input int unsigned endpoint, input int unsigned credit,
                          input int unsigned stream, input int unsigned limit, input int unsigned end_at,
                          input int unsigned retry_at, input int unsigned stall_at, input int unsigned options,
                          input int unsigned ack_delay, input int unsigned errored_at, input int unsigned first_seq);
     int unsigned base, expect_seq, acked_seq, packet, slot_index, kind, seq_number, expected;
-    int unsigned window, behind, ahead, stale_left;
+    int unsigned window, behind, ahead, stale_left, taken, copies;
     logic retry_pending, retry_done, reselected, got, bad;
     logic [31:0] header [0:2];
     reselected = (deselected_stream[0] == stream);
     // a stream selected by an earlier ERDY may have its first DPs waiting already
     if (!options[4]) drop_stale(0, stream);
-    base = acked_packet[slot];
+    taken = options[18:16];
+    copies = 0;
+    base = acked_packet[slot] - taken;
     check_sequence(stream, base, first_seq);
-    expect_seq = 0;
+    expect_seq = taken;
     acked_seq = 0;
     retry_pending = 0;
     retry_done = 0;
@@ -568,6 +579,7 @@ module link_device #(
         if (acked_packet[slot] != end_at)
           fail($sformatf("END of stream %0d after packet %0d, expected after %0d", stream, acked_packet[slot], end_at));
         $display("link%0d END stream %0d after %0d packets", LINK, stream, acked_packet[slot]);
+        check_copies(stream, options[6], copies);
         return;
       end
       if (kind != DP) begin
@@ -584,6 +596,7 @@ module link_device #(
           $display("link%0d answers a copy of stream %0d packet %0d with ACK(%0d)", LINK, stream,
                    base + expect_seq - behind, expected);
           check_payload(stream, slot, base + expect_seq - behind, slot_index, header[1]);
+          copies++;
           acked_seq = expect_seq;
           acked_packet[slot] = base + acked_seq;
           send_transaction(ACK, endpoint, 0, stream, expected, credit, 0, 0);
@@ -618,6 +631,7 @@ module link_device #(
       end
       if (packet >= stall_at) begin
         $display("link%0d holds the acknowledge of stream %0d packet %0d", LINK, stream, packet);
+        check_copies(stream, options[6], copies);
         return;
       end
 
@@ -637,6 +651,12 @@ module link_device #(
       if (acked_packet[slot] >= limit && options[5]) begin
         $display("link%0d selects stream %0d again after packet %0d, without NRDY", LINK, stream, packet);
         deselected_stream[0] = stream;
+        check_copies(stream, options[6], copies);
+        return;
+      end
+      if (acked_packet[slot] >= limit && options[3]) begin
+        $display("link%0d leaves OUT stream %0d after packet %0d, without NRDY", LINK, stream, packet);
+        check_copies(stream, options[6], copies);
         return;
       end
       if (acked_packet[slot] >= limit) begin
@@ -644,6 +664,7 @@ module link_device #(
         else $display("link%0d NRDY stream %0d after packet %0d", LINK, stream, packet);
         send_transaction(NRDY, endpoint, 0, stream, 0, 0, 0, 0, bad);
         deselected_stream[0] = stream;
+        check_copies(stream, options[6], copies);
         return;
       end
     end
