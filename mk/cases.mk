@@ -88,3 +88,40 @@ open-cases: $(BENCH_CELLS)
 	if [ -n "$$changed" ]; then echo "open-cases: update the list for$$changed"; exit 1; fi; \
 	echo "open-cases: every open case fails as recorded"
 endif
+
+# The reselect run with link devices that mishandle a copy of a DP they have taken: one takes the
+# copy as the next DP, one leaves it without an answer. Each must fail with its recorded first ERROR.
+DEVICE_BAD_PATCHES := device_copy_taken device_copy_unanswered
+DEVICE_BAD_MESSAGE_device_copy_taken := stream 1 DP 2 beyond the credit of 1 from 1
+DEVICE_BAD_MESSAGE_device_copy_unanswered := timed out waiting for a DP or END of OUT stream 1
+
+.PHONY: device-copy-bad
+device-copy-bad: $(BENCH_CELLS)
+	@changed=""; \
+	for entry in $(foreach name,$(DEVICE_BAD_PATCHES),'$(name):$(DEVICE_BAD_MESSAGE_$(name))'); do \
+	  name=$${entry%%:*}; \
+	  message=$${entry#*:}; \
+	  copy=$(BENCH_BUILD)/bad/$$name; \
+	  rm -rf $$copy; \
+	  mkdir -p $$copy; \
+	  cp -r tb $$copy/tb; \
+	  patch -s -p1 -d $$copy < tests/cases/$$name.patch || { echo "$$name: the patch does not apply"; exit 1; }; \
+	  echo "device-copy-bad: building $$name"; \
+	  $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -j $(BENCH_THREADS) --top-module stream_engine_tb -Mdir $$copy/obj $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) \
+	    $(foreach source,$(BENCH_SOURCES),$$copy/$(source)) > $$copy/build.log 2>&1 \
+	    || { echo "$$name: build failed, see $$copy/build.log"; exit 1; }; \
+	  timeout $(OPEN_SECONDS) $$copy/obj/Vstream_engine_tb +test=reselect +period_ns=1.25 > $$copy/reselect.log 2>&1; \
+	  first=$$(grep -m1 '^ERROR' $$copy/reselect.log); \
+	  if grep -q '^BENCH PASS' $$copy/reselect.log; then \
+	    echo "$$name: the reselect run passes"; changed="$$changed $$name"; \
+	  elif ! grep -q '^BENCH FAIL' $$copy/reselect.log; then \
+	    echo "$$name: the reselect run gives no verdict"; changed="$$changed $$name"; \
+	  elif [ -n "$$first" ] && [ -z "$${first##*$$message*}" ]; then \
+	    echo "$$name: fails as recorded: $$first"; \
+	  else \
+	    echo "$$name: fails first with another error: $$first"; changed="$$changed $$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$changed" ]; then echo "device-copy-bad: not as recorded for$$changed"; exit 1; fi; \
+	echo "device-copy-bad: every bad device fails as recorded"
