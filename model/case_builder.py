@@ -48,6 +48,7 @@ H_PORT_RESET = 0x18
 H_WAIT_LINKS = 0x1B
 H_AW_ORDER = 0x1C
 H_TEST_MODE = 0x1D
+H_DIVIDER_LOAD = 0x1E
 H_END = 0xFF
 
 # link opcodes
@@ -230,6 +231,14 @@ class Case:
         """Raise or lower test_mode, with scan_en low; the bench then takes every clk_core edge as a
         clk_port and clk_reg edge."""
         self.host += [(H_TEST_MODE << 24) | int(on)]
+
+    def load_dividers(self, offset, address, expected):
+        """Pulse divider_sync while rst_port_n and rst_reg_n are low, offset core edges past the last
+        load modulo 4, raise both resets after edge 11 of the pulse, then read a register in the
+        first clk_reg cycle after the reset ends."""
+        if not 0 <= offset <= 3:
+            raise ModelError("the offset of a divider load is taken modulo 4")
+        self.host += [(H_DIVIDER_LOAD << 24) | offset, address, expected]
 
     def run(self, on=True):
         self.engine.run = on

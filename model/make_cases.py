@@ -316,7 +316,7 @@ def reset_port():
 
 
 def reset_reg():
-    case = Case("reset_reg", watchdog=30000)
+    case = Case("reset_reg", watchdog=50000)
     case.name_scenario("register reset")
     latencies(case, 30, 20)
     out_ep = case.endpoint(0, 0, 1, False)
@@ -338,6 +338,8 @@ def reset_reg():
     case.read(CONTROL, 1)
     case.read(ENDPOINT_BASE, out_ep.config_word())
     case.read(ENDPOINT_BASE + 16, in_ep.config_word())
+    case.wait_events()
+    divider_loads(case)
     finish_data(case)
     return case
 
@@ -1259,6 +1261,51 @@ def dropped_acks(case):
     for stream in evicting:
         case.wait_prime(2, 0, lookup, stream)
     finish(2)
+
+
+def divider_loads(case):
+    """The start-up sequence of the integration rules on a running core, with divider_sync in phase,
+    then two and three core edges out of phase; endpoints 8 to 15 and a new event ring."""
+    endpoints = []
+    for link in range(4):
+        endpoints.append((case.endpoint(8 + 2 * link, link, 5 + link, False),
+                          case.endpoint(9 + 2 * link, link, 5 + link, True)))
+    offsets = (0, 2, 3)
+    for stream in range(1, len(offsets) + 1):
+        for out_ep, in_ep in endpoints:
+            case.add_trbs(case.stream(out_ep, stream, Ring(case)), [2048, 700], False)
+            case.add_trbs(case.stream(in_ep, stream, Ring(case)), [2048, 1024], True)
+    case.event_ring(64)
+    begin = case.flag()
+    case.signal(begin)
+    for link in range(4):
+        for thread in range(2):
+            case.link_wait(link, thread, begin)
+    for stream, offset in enumerate(offsets, 1):
+        case.name_scenario(f"divider load {offset}")
+        waiting = [case.flag() for _ in range(8)]
+        done = [case.flag() for _ in range(8)]
+        for link, (out_ep, in_ep) in enumerate(endpoints):
+            case.doorbell(out_ep.index, stream)
+            case.doorbell(in_ep.index, stream)
+            # each thread sends its ERDY as the link reset ends
+            for thread, endpoint in enumerate((out_ep, in_ep)):
+                case.wait_prime(link, thread, endpoint, stream)
+                case.link_signal(link, thread, waiting[2 * link + thread])
+                case.link(link, thread, [L_WAIT_PORT_RESET << 24, stream])
+            case.out_transfer(0, out_ep, stream)
+            case.in_transfer(1, in_ep, stream, [1024] * 3)
+            for thread in range(2):
+                case.link_signal(link, thread, done[2 * link + thread])
+        for flag in waiting:
+            case.wait(flag)
+        case.load_dividers(offset, ID, BLOCK_ID)
+        case.read(CONTROL, 1)
+        for out_ep, in_ep in endpoints:
+            case.read(ENDPOINT_BASE + 16 * out_ep.index, out_ep.config_word())
+        for flag in done:
+            case.wait(flag)
+        case.wait_events()
 
 
 def main():

@@ -35,6 +35,7 @@ module stream_engine_tb
   localparam int OP_WAIT_LINKS = 'h1B;
   localparam int OP_AW_ORDER = 'h1C;
   localparam int OP_TEST_MODE = 'h1D;
+  localparam int OP_DIVIDER_LOAD = 'h1E;
   localparam int OP_END = 'hFF;
 
   localparam int TIMEOUT = 60000;
@@ -119,6 +120,7 @@ module stream_engine_tb
   int unsigned core_edges;
   logic        synced;
   int unsigned since_sync;
+  int unsigned phase_from;
   logic        port_edge;
   logic        reg_edge;
   logic        divided_port_edge;
@@ -402,7 +404,7 @@ module stream_engine_tb
     end else begin
       since_sync <= since_sync + 1;
     end
-    if (synced && since_sync >= 4) begin
+    if (synced && since_sync >= phase_from) begin
       if (clk_port_phase !== divided_port_edge)
         fail($sformatf("clk_port_phase %b, bench divider %b", clk_port_phase, divided_port_edge));
       if (clk_reg_phase !== divided_reg_edge)
@@ -541,6 +543,39 @@ module stream_engine_tb
       if (kind == 0 || (kind == 1 && port_edge) || (kind == 2 && reg_edge)) edges++;
     end
     @(negedge clk_core);
+  endtask
+
+  // Divider load of the start-up sequence, offset core edges past the last load modulo 4. A pulse
+  // in phase must leave the phase outputs unchanged on every edge. Out of phase a divided clock
+  // may skip an edge or give a short period up to edge 3, so they are checked from there.
+  task automatic load_dividers(input int unsigned offset, input logic [15:0] address, input logic [31:0] expected);
+    logic got, error;
+    logic [31:0] data;
+    @(negedge clk_core);
+    rst_port_n = 0;
+    rst_reg_n = 0;
+    $display("host lowers rst_port_n and rst_reg_n at %0.3f ns", $realtime);
+    core_cycles(16);
+
+    // pulse so that edge 0 lies offset edges past a multiple of 4 from the last load
+    while (since_sync % 4 != (offset + 3) % 4) @(negedge clk_core);
+    phase_from = (offset % 4 == 0) ? 0 : 2;
+    divider_sync = 1;
+    @(negedge clk_core);
+    divider_sync = 0;
+    if (offset % 4 == 0) $display("host pulses divider_sync in phase at %0.3f ns", $realtime);
+    else $display("host pulses divider_sync %0d edges out of phase at %0.3f ns", offset, $realtime);
+    core_cycles(11);
+    rst_port_n = 1;
+    rst_reg_n = 1;
+    $display("host raises rst_port_n and rst_reg_n after edge 11 of the pulse, at %0.3f ns", $realtime);
+
+    wait_reset_end(2);
+    registers.present(0, address, 0);
+    registers.wait_ack(got, data, error);
+    if (!got || error || data != expected)
+      fail($sformatf("first read after the divider load: acknowledged %b, data %h, expected %h", got, data, expected));
+    else $display("host read %h in the first clk_reg cycle after the divider load", data);
   endtask
 
   int unsigned host_pc;
@@ -769,6 +804,10 @@ module stream_engine_tb
           else $display("host sets test_mode %0d at %0.3f ns, scan_en %b", test_mode, $realtime, scan_en);
           pc += 1;
         end
+        OP_DIVIDER_LOAD: begin
+          load_dividers(argument, program_words[pc + 1], program_words[pc + 2]);
+          pc += 3;
+        end
         OP_END: break;
         default: begin
           fail($sformatf("bad host program word %h at %0d", program_words[pc], pc));
@@ -805,6 +844,7 @@ module stream_engine_tb
     core_edges = 0;
     synced = 0;
     since_sync = 0;
+    phase_from = 4;
     port_edge = 0;
     reg_edge = 0;
     divided_port_edge = 0;
