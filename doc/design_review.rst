@@ -258,8 +258,20 @@ sections of the specification worked cases through them and found these.
      - Integration rule: pulse ``divider_sync`` while ``rst_port_n`` and
        ``rst_reg_n`` are low, release them no earlier than 11 core edges
        after it, and pulse it later only in phase.
-     - none; the rule is in the interface specification
-     - not simulated
+     - ``reset_reg`` (the start-up sequence three times on a running core:
+       ``divider_sync`` in phase, then two and three core edges out of
+       phase, with ``rst_port_n`` and ``rst_reg_n`` low and raised just
+       after edge 11; both phase outputs checked from edge 3, and on every
+       edge for the pulse in phase; a register read in the first
+       ``clk_reg`` cycle after the reset and an ERDY waiting on both
+       endpoints of every link)
+     - passes. A trial with the phase check from edge 1 failed at edge 1
+       of both pulses out of phase: ``clk_reg_phase`` was high there two
+       edges out, so ``clk_reg`` rose at edges 1 and 3, and
+       ``clk_port_phase`` was low three edges out. Outside reset that
+       short ``clk_reg`` period is a timing hazard which RTL simulation
+       cannot show, because a path that needs most of the 5 ns period
+       still completes in 2.5 ns there. The integration rule stands for it
    * - C3
      - The divider flops are clocked ahead of the trees, so a path from one
        of them into a core flop would miss hold by about 250 ps.
@@ -314,9 +326,14 @@ sections of the specification worked cases through them and found these.
      - The device answers a copy of a DP that it has already taken with
        ACK(expected, NUMP), which the specification now requires. The
        engine still drops the ACK.
-     - no testbench case; the link device model drops such copies without
-       an answer
-     - open
+     - ``reselect`` (an OUT ACK that reaches the engine with the stream's
+       ERDY waiting behind another endpoint of the link, with no ERDY, and
+       during the context fetch of the ERDY that selects it; the device
+       model answers each copy); ``make device-copy-bad``
+     - passes. With credit 1, and with the copy as the stream's last DP,
+       only the answer moves the stream on: a device model that leaves the
+       copy unanswered times out there, and one that takes the copy as its
+       next DP fails at the first copy (``make device-copy-bad``)
    * - P3
      - Sequence comparisons were not defined modulo 32, so a grant that
        crosses 31 could refuse its own DP forever.

@@ -187,10 +187,20 @@ Closed:
   current grant. A transaction packet with `rx_error` is dropped.
 - A self-checking testbench written from the specification, whose cases
   come from the reference model in `model/`, in 12 runs: the reselect run
-  (three reselection delays, the IN earlier grant, errored DPs, a short IN
+  (OUT ACKs that the engine drops while their stream is not selected,
+  three reselection delays, the IN earlier grant, errored DPs, a short IN
   packet, an ERDY without NRDY and sequence numbers that wrap), errored
-  transaction packets with the link's retry, and a test-mode run in the
-  core reset run.
+  transaction packets with the link's retry, a test-mode run in the core
+  reset run, and the start-up sequence's `divider_sync` pulse in and out of
+  phase in the register reset run. The link device model answers a copy of
+  a DP that it has already taken with ACK(expected, NUMP).
+- Review findings P2 and C2 (`doc/design_review.rst`): the reselect run
+  covers the dropped OUT ACK and the register reset run the divider load,
+  and both pass. `make device-copy-bad` shows the P2 scenarios failing on
+  a link device that takes the copy as new data or leaves it unanswered.
+  The short `clk_reg` period of a pulse out of phase outside reset is a
+  timing hazard that RTL simulation cannot show, so the integration rule
+  stays its fix.
 - Timing: setup +2.9 ps at SS and hold +5.5 ps over every corner and mode
   on the routed and extracted database, with the repair on scaled estimates
   and margins (`doc/specification.rst`, "Repair margins") and three
@@ -281,10 +291,6 @@ Open:
   functional leg (`rtl/clock_mux.sv`) no longer changes any clock since the
   divided clocks became clock gates: in test mode the mux then passes the
   gated clock and the pin clock together, which is the pin clock.
-- Review findings P2 (an ACK for a waiting stream is dropped, and the
-  testbench's device model does not yet answer a copy of a DP it took) and
-  C2 (a `divider_sync` pulse that moves the phase can give `clk_reg` one
-  short period; an integration rule, not simulated) have no test.
 - The SRAMs have a typical timing view only, so timing through them, power
   and IR drop are estimates.
 - The stage scripts repeat their timing-report block, and the four-state
@@ -365,6 +371,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make fourstate [NETLIST=...]` | four-state Icarus run of the RTL or a netlist |
 | `make reports DB=... [SPEF_SLOW=... SPEF_FAST=...]` | crossing, clock-tree (in `func` and `shift`), SLVT and utilization reports on a database |
 | `make report-cases`, `views-cases`, `scan-check-broken`, `scan-shift-broken`, `fourstate-bad` | each own check on its bad inputs, expected to fail |
+| `make device-copy-bad` | the reselect run with a link device that takes a copy of a DP as new data, and with one that leaves the copy unanswered, each expected to fail with its recorded first error |
 | `make check-outline` | the floorplan's frozen-outline stop on run 10's areas and two outside the 52% band |
 | `make check-eco-swap` | the ECO stage's swap check on one good and six bad edits |
 | `make check-eco-trim` | the ECO stage's choice of crossing-mean trims on measured tables, and its stops on tables that it cannot trim or parse |
