@@ -1,23 +1,7 @@
 # Scan link through one inverter
 
-read_db $::env(CASE_INPUT)
-set block [ord::get_db_block]
-
-# Return the scan flop or port behind a scan input, through buffers and inverters
-proc scan_driver {net} {
-    while {[llength [$net getBTerms]] == 0} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set inst [$iterm getInst]
-            }
-        }
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-            return $inst
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return port
-}
+# Open the case database
+source [file join [file dirname [info script]] scan_case_open.tcl]
 
 # Walk chain 7 back 200 flops from its scan_out gate
 set flop [scan_driver [[[$block findInst scan_out7_gate] findITerm A] getNet]]

@@ -1,23 +1,7 @@
 # Two neighbouring flops of a scan chain swapped
 
-read_db $::env(CASE_INPUT)
-set block [ord::get_db_block]
-
-# Return the scan flop or port behind a scan input, through buffers and inverters
-proc scan_driver {net} {
-    while {[llength [$net getBTerms]] == 0} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set inst [$iterm getInst]
-            }
-        }
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-            return $inst
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return port
-}
+# Open the case database
+source [file join [file dirname [info script]] scan_case_open.tcl]
 
 # Walk chain 5 back 50 flops from its scan_out gate
 set later [scan_driver [[[$block findInst scan_out5_gate] findITerm A] getNet]]
