@@ -84,7 +84,10 @@ Findings
        SS and 41.8 ps at FF; port mean 10.3 ps late at SS and 0.5 ps early
        at FF, both within 20 ps. Run 07 after global routing: every pair
        within 54.4 ps, but the register mean is 21.1 ps early at FF, since
-       the matching is made at SS only (open)
+       the matching is made at SS only. Run 17 (release 1.1): every
+       crossing pair within 35.5 ps of skew at SS and 39.6 ps at FF, and
+       every domain's mean within 5.1 ps of the core's at SS and FF in both
+       modes, so passes
    * - R7
      - In a time-slotted table an ERDY's AR waited up to 15 cycles for its
        slot, so the 13-cycle target held at only 4 of the 16 slot phases.
@@ -297,7 +300,10 @@ sections of the specification worked cases through them and found these.
        1.0 the last matching buffer is sized to the target, within a few ps
        on the estimate. Routed, run 13 passed; runs 14 to 16 missed at SS
        (run 15, main at 2cbc4b3: port +32.3 ps, register +22.3 ps; run 16,
-       with the clock-trunk rule: +21.5 and +29.3 ps), so open
+       with the clock-trunk rule: +21.5 and +29.3 ps). Passes on run 17
+       (release 1.1), with the core root's sized buffer and the register
+       root's wire pairs: every crossing mean within 5.1 ps of the core's
+       in both modes at SS and FF, with no trim
    * - C5
      - The reset latency was given as two edges, where a register with a
        synchronous reset takes its value on the third, and only

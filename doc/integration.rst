@@ -114,27 +114,24 @@ block's divided trees.
 ============ ====== ========= ======= ========== =======
 clock        corner latest    mean    earliest   skew
 ============ ====== ========= ======= ========== =======
-``clk_core`` SS     369.3     332.9   n/a        62.7
-``clk_port`` SS     380.0     n/a     n/a        n/a
-``clk_reg``  SS     335.1     n/a     n/a        n/a
-``clk_core`` FF     279.8     n/a     n/a        59.6
-``clk_port`` FF     281.9     n/a     n/a        n/a
-``clk_reg``  FF     220.7     n/a     n/a        n/a
+``clk_core`` SS     342.3     311.6   284.3      58.0
+``clk_port`` SS     326.1     300.4   273.5      52.6
+``clk_reg``  SS     314.8     312.7   311.3      3.5
+``clk_core`` FF     258.4     227.6   200.7      57.8
+``clk_port`` FF     243.4     216.9   196.6      46.8
+``clk_reg``  FF     225.1     223.2   221.9      3.2
 ============ ====== ========= ======= ========== =======
 
-The table is run 12's (release 1.0) clock-tree report in ps, from the
+The table is release 1.1's clock-tree report (run 17) in ps, from the
 ``clk_core`` pin with the constraints' BUFx4 driving it, to every register
-and SRAM clock pin, with the extracted wires, in ``func``. The cells marked
-n/a were not copied out of the report before its build folder was lost;
-``make clock-tree-report`` on the release's database gives them. Against
-the core tree, each divided domain's mean at its crossing registers is
-+16.2 ps (port) and +2.1 ps (register) at SS and +8.5 and -18.1 ps at FF in
-``func``, and +2.9, +10.8, +0.2 and -12.1 ps in ``shift``. Build your
-divided clocks to these insertions: at most 380.0 ps at SS and 281.9 ps at
-FF to the block's ``clk_port`` registers, and 335.1 and 220.7 ps to its
-``clk_reg`` registers. The ``clk_core`` insertion is over its limit of
-350 ps at SS (369.3 ps at ``g_link[2].engine.arbiter.buffer_write_data[103]``),
-an open item; its skew is within 80 ps.
+and SRAM clock pin, with the extracted wires, in ``func``. Against the core
+tree, each divided domain's mean at its crossing registers is -3.8 ps
+(port) and +0.1 ps (register) at SS and -4.1 and -5.1 ps at FF in
+``func``, and -0.3, +3.4, -1.9 and -3.0 ps in ``shift``. Build your divided
+clocks to these insertions: at most 326.1 ps at SS and 243.4 ps at FF to
+the block's ``clk_port`` registers, and 314.8 and 225.1 ps to its
+``clk_reg`` registers. Every tree is within its insertion limit (350 ps for
+``clk_core``, 420 ps for the divided clocks) and its 80 ps skew limit.
 
 Divider load
 ~~~~~~~~~~~~

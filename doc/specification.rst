@@ -380,6 +380,10 @@ The targets above are set from those errors. The port domain aims at the
 core's mean, which puts its extracted means near +7 ps. The register
 domain aims 5 ps early, because no run before run 17 had extracted its wire
 pairs and the ECO stage's trim can make a domain later but never earlier.
+In run 17 (release 1.1) the extracted crossing means came within 5.1 ps of
+the core's in both modes at SS and FF: the port domain 5.7 ps earlier than
+its estimate at SS in ``func`` and the register domain 1.7 ps later, and
+the register domain moved 5.2 ps from SS to FF.
 
 Before the rule and the present matching, run 13, a second build of main at
 commit 9c1d708, run 14 and run 15 ended with the port domain's crossing
@@ -521,8 +525,10 @@ addresses. With that, run 15 and a second checkout of the same code at
 another path wrote equal DEFs for placement, the clock tree, global
 routing and detailed routing, an equal extracted SPEF but for its date
 line, and equal crossing measurements at the ECO stage (run 15's record).
-No run of that code went past the trim, so the stages after it have not
-been run twice.
+With the present matching, run 17 in a fresh clone and a trial in another
+checkout, from the same placement, wrote equal ``4_1_cts`` DEFs. The stages
+after the trim (the ECO stage's changes, the final report, the views) have
+been run once on this code, in run 17, so their repeatability is not shown.
 
 Scan
 ~~~~

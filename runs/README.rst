@@ -11,7 +11,8 @@ commits e7055f8 to c081f3f and run 09 those of commit 6951478, both on the
 RTL of bb5b7e5, and run 10 those of commits 70ae84f to 6a880a7 on the RTL of
 fe4e2b1, with clock trees chosen by the trials of ``10_clock_trees.rst``;
 runs 11 and 12 use the stage scripts of commits 392c30a and d9ce750 on the
-RTL of fe4e2b1, and run 12 is release 1.0. The DRC
+RTL of fe4e2b1, and run 12 is release 1.0. Run 17 is release 1.1, commit
+e8e134a. The DRC
 column counts the detailed router's violations; the sign-off deck's markers
 are in the record.
 
@@ -90,6 +91,12 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
 16  trial    ECO        +14.1     0         n/a      n/a       0     21,597.3 um² ``16_trunk_rule.rst``
                                                                                     (extracted; stopped at
                                                                                     the crossing trim)
+17  e8e134a  clock tree +22.8     0         +10.3    n/a       n/a   21,419.0 um² ``17_release.rst``
+17  e8e134a  global     +23.1     0         +15.0    none      n/a   21,604.8 um² ``17_release.rst``
+             route
+17  e8e134a  ECO        +0.6      0         +7.8     n/a       0     21,604.8 um² ``17_release.rst``
+                                                                                    (extracted; release
+                                                                                    1.1)
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
 ``place.png`` is the placed database of run 03, ``05_congestion.png`` and
@@ -103,11 +110,14 @@ routing, ``06_grt.png`` run 06's design after global routing, and
 ``12_final.png`` are the final databases of runs 09, 10 and 12.
 ``checks.rst`` records how each of the project's own checks was seen to fail.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote at the end
-of the whole sign-off run on run 13; the sign-off command generated it.
+of the whole sign-off run on run 17 (release 1.1); the sign-off command
+generated it.
 ``13_final.png`` is run 13's final database, and ``14_final.png`` run 14's.
 ``15_route.png`` and ``16_route.png`` are the routed databases of runs 15
 and 16, neither of which got past the ECO stage's trim. Run 16 is run 15's
 code with the clock-trunk rule in ``flow/grt.tcl`` (committed after it),
-from run 15's tree database.
+from run 15's tree database. ``17_final.png``, ``17_grt.png`` and
+``17_congestion.png`` are run 17's final database, its design after global
+routing and its congestion map.
 From run 14 on, hold in the table is the worst of both modes at FF, each
 stage's ``func`` figures coming from a session with one corner loaded.

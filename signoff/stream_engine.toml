@@ -2,7 +2,7 @@
 include = "signoff/stream_engine.limits.toml"
 design = "design.json"
 
-# A flat block of about 50,000 cells with eight macros
+# A flat block of about 161,700 cells after routing (143,215 synthesized), with eight macros
 patience = 4
 
 # The flow's build folder; -D build=FOLDER judges another one

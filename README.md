@@ -11,110 +11,76 @@ eight SRAM macros, to be closed at 800 MHz on `clk_core` at the slow corner
 (SS, 0.63 V, 100 C). `clk_port` (divide by 2) and `clk_reg` (divide by 4)
 are made on the block by clock gates on the pin clock.
 
-![Stream engine, final layout of run 12, release 1.0](runs/12_final.png)
+![Stream engine, final layout of run 17, release 1.1](runs/17_final.png)
 
-The picture is run 12's final database, release 1.0: the eight macros in one
+The picture is run 17's final database, release 1.1: the eight macros in one
 row along the north edge, the fabric and link pins along the south edge. Its
-design after global routing is `runs/12_grt.png` and the congestion map
-`runs/12_congestion.png`.
+design after global routing is `runs/17_grt.png` and the congestion map
+`runs/17_congestion.png`.
 
-**Status: release 1.0, signed off by the sign-off command.** Release 1.0 is
-commit d9ce750. Run 12 built it from an empty build folder in a clean
-checkout of that commit (`runs/12_release.rst`): `make signoff` gave
+**Status: release 1.1, signed off by the sign-off command, with every own
+check passing.** Release 1.1 is commit e8e134a. Run 17 built it from an
+empty build folder in a fresh clone of that commit (`runs/17_release.rst`):
+`make signoff SIGNOFF_FLAGS=--record` gave
 
     SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: 8 passed, failed: none
 
 and `signoff run signoff/stream_engine.toml --release` on the same results
 gave
 
-    SIGNOFF PASS stream_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    RELEASE_VERDICT
 
-One of the project's own checks still fails on that database: the
-clock-tree report reads the `clk_core` insertion at 369.3 ps at SS against
-the 350 ps of the clock plan, so `make signoff` ends with 7 of its 8 own
-steps passed. The sign-off command has no limit on insertion delay, and the
-item stays open in `signoff/pending` with its cause. The ECO stage's repair
-with new cells is the other open item. The figures below are run 12's
-unless the table names another run.
+The figures below are run 17's. Its setup slack at SS is +0.6 ps, so the
+release meets its clock with almost nothing to spare. The ECO stage's repair
+with new cells stays open (`signoff/pending`).
 
-**Main after release 1.0: repeatable to the ECO stage, not released.** Run
-13 (`runs/13_closure.rst`) built commit e6368ae and passed every check:
-`make signoff` gave `SIGNOFF PASS stream_engine: 28 passed` and `signoff: 8
-passed, failed: none`, with the `clk_core` insertion at 343.7 ps at SS,
-setup +19.8 ps and hold +1.3 ps. A second build of main at commit 9c1d708,
-whose build inputs equal run 13's, did not repeat it: sign-off failed on
-hold in `shift` (-12.4 ps at FF and -5.2 ps at TT on link inputs), and the
-clock-tree report on the register and port crossing means at SS (+26.9 and
-+24.0 ps against 20 ps).
+## Releases
 
-Main now repairs `shift` hold against the shift constraints at SS, TT and FF
-after the tree and after global routing, reports every stage at every corner
-in both modes, stops the ECO stage on any timing miss, trims the crossing
-means on the extracted wires, and mirrors cells in sessions of their own so
-that placement repeats. Run 14 (`runs/14_shift_hold_trim.rst`) tried the
-first of these changes from the synthesis of 9c1d708: `signoff run` gave
-`SIGNOFF PASS stream_engine: 29 passed`, but the register domain's crossing
-mean stayed 20.5 ps (`func`) and 22.0 ps (`shift`) after the core's at SS,
-and run 14 went past the trim's stop with a trial setting.
-
-Run 15 (`runs/15_release_attempt.rst`) was to be release 1.1: `make
-signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 2cbc4b3 with an
-empty build folder. It stopped at the ECO stage's crossing trim, before any
-`signoff run`: the port domain's crossing mean came 32.3 ps after the
-core's at SS in `func` (35.7 ps in `shift`), which threshold swaps cannot
-make earlier. A second checkout of the same code built the same databases,
-byte for byte, from synthesis to that stop, so runs now repeat that far.
-The port domain's error sits in its 250 um trunk, whose extracted
-capacitance was 30% over the estimate where signal wires ran beside it.
-Run 16 (`runs/16_trunk_rule.rst`), a trial from run 15's tree database,
-kept one free track beside each clock trunk: the extracted means then
-followed the estimate within 7 ps, but the trim still stopped (port
-+21.5 ps, register +29.3 ps at SS), since the matching's allowance for the
-old error now makes the register domain late and the port tree is late by
-itself. That rule is on main; release 1.1 has not been made.
+| release | commit | `make signoff` | `--release` | own checks | what changed |
+|---|---|---|---|---|---|
+| 1.0 | d9ce750 | `SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | `SIGNOFF PASS stream_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | 7 of 8 passed; the clock-tree report failed on the `clk_core` insertion, 369.3 ps at SS against 350 ps | first release (run 12, `runs/12_release.rst`) |
+| 1.1 | e8e134a | `SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | `RELEASE_VERDICT` | 8 of 8 passed; after the run `make views-check` 7 of 7 and `make scan-check-broken` 7 of 7 cases on both databases | the OUT unit's copies of its state (RTL freeze table); the core tree's branch buffers and SRAM feeds; `shift` hold repaired against the shift constraints; stage reports at every corner; the ECO stage's crossing trim and its stop on any miss; runs that repeat; the clock-trunk routing rule; the matching's core root delay, register wire pairs and targets; the scan check on the final database (run 17, `runs/17_release.rst`) |
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| testbench runs on the RTL | all pass | 15 of 15 bench items (12 runs) pass | run 12, `signoff run` |
-| ERDY to first AR on a hit | at most 13 core cycles | 12 | testbench `erdy`, run 12 `signoff run` |
-| 1,024-byte packet on a link | at most 256 port cycles | 256 | testbench `workload`, run 12 `signoff run` |
-| fabric stalls (R refused, W gaps) | 0 | 0 | testbench `workload`, run 12 `signoff run` |
-| line and branch coverage, all runs | at least 90% each | 96.98% lines, 95.16% branches; run 12 passes 8 of 8 coverage items on the same RTL and bench | run 10, `signoff run`; `make check-coverage` in CI |
-| mutants caught | at least 26 of 30 and 14 of 20 in control logic | 28 of 30, and 19 of 20 in control logic; run 12 passes 2 of 2 mutant items on the same RTL and bench | run 10, `signoff run` |
-| bench on the netlists, from random starts | all pass | 24 of 24 items pass, on the synthesized and the final netlist | run 12, `signoff run` |
-| no control output unknown after reset | none | none on the final netlist | run 12, `make fourstate NETLIST=...` in `make signoff` |
-| instances | about 140,600 planned, at most 150,000 | 142,023 synthesized, 161,564 after routing | run 12 |
-| macro area | at least 9,490 um² | 9,490.3 um² | run 12, `signoff run` |
-| die area | at most 53,400 um² | 53,364.1 um² (324.54 x 164.43 um) | run 12, `signoff run` |
-| starting utilization | 52% | 52.3%; 60.7% with macros after routing | run 12, `make utilization` |
-| outline | 2:1, long edge south | core 320.2 x 160.1 um | run 12, `signoff run` |
-| routing violations | none | none after detailed routing | run 12 |
-| setup slack, `clk_core`, SS | 0 or more after routing | +2.9 ps after three threshold swaps (-25.6 ps on 4 endpoints before them) | run 12, `signoff run` |
-| hold slack, all corners and modes | 0 or more after routing | +5.5 ps | run 12, `signoff run` |
-| insertion delay, SS | 350 ps core, 420 ps divided | 369.3 ps core (miss; 368.0 ps in `shift`), 380.0 ps port, 335.1 ps register | run 12, `make clock-tree-report` with extracted wires |
-| insertion delay, FF | 350 ps core, 420 ps divided | 279.8, 281.9, 220.7 ps | run 12, `make clock-tree-report` |
-| skew within a domain | at most 80 ps | core 62.7 ps at SS, 59.6 ps at FF; every domain passes | run 12, `make clock-tree-report`; `signoff run` clocks 16 of 16 |
-| crossing-pair skew, SS and FF | at most 80 ps | 61.6 ps at SS, 55.7 ps at FF; every pair's setup and hold met, no untimed endpoint | run 12, `make crossing-report` |
-| crossing means against the core tree | within 20 ps | `func`: port +16.2 and register +2.1 ps at SS, +8.5 and -18.1 ps at FF; `shift`: +2.9 and +10.8 ps at SS, +0.2 and -12.1 ps at FF | run 12, `make clock-tree-report` |
-| port skew at port registers, `divider_sync` included | at most 62.5 ps or 30 ps from the mean | every port passes | run 12, `signoff run` clocks |
-| slew, capacitance, fanout | at most 0.32 ns at SS | every item passes (13 of 13) | run 12, `signoff run` electrical |
-| scan chains | 16, one domain each, within 10% of their domain's mean | 16, one domain each | run 12, `make scan-check`; the scan shift passes all 16 |
-| SLVT share | at most 28% | 1.8% (2,920 cells) | run 12, `make vt-share` |
-| static IR drop per rail | at most 3% | passes (2 of 2 items) at 78.6 mW (TT) | run 12, `signoff run`, an estimate (SRAM power from Liberty only); run 10 read 0.90% |
-| DRC | clean | no marker in the judged rules on 113 of 561 windows (69,119 markers in 17 rules that the command does not judge) | run 12, `signoff run` |
-| LVS | clean | every item passes (7 of 7; the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 12, `signoff run` |
-| routing rules on the database | none | every item passes (6 of 6), no open, no short | run 12, `signoff run` |
-| port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF | run 12, `make views-check` (7 of 7 steps) |
-| CI time | about 20 minutes | 14 of 14 steps in 13 min 27 s on a clean clone with an empty HOME | rehearsal of commit d062dcd (the same code and checks as main; the commit after it changes only this row) |
+| testbench runs on the RTL | all pass | 15 of 15 bench items (12 runs) pass | run 17, `signoff run` |
+| ERDY to first AR on a hit | at most 13 core cycles | 12 | testbench `erdy`, run 17 `signoff run` |
+| 1,024-byte packet on a link | at most 256 port cycles | 256 | testbench `workload`, run 17 `signoff run` |
+| fabric stalls (R refused, W gaps) | 0 | 0 | testbench `workload`, run 17 `signoff run` |
+| line and branch coverage, all runs | at least 90% each | 96.99% lines, 95.43% branches (8 of 8 items) | run 17, `signoff run` |
+| mutants caught | at least 85% of all and 70% in control logic | 28 of 30, and 20 of 20 in control logic | run 17, `signoff run` |
+| bench on the netlists, from random starts | all pass | 24 of 24 items pass, on the synthesized and the final netlist | run 17, `signoff run` |
+| no control output unknown after reset | none | none on the final netlist | run 17, `make fourstate` in `make signoff` |
+| instances | about 140,600 planned, at most 150,000 | 143,215 synthesized, 161,661 after routing | run 17 |
+| macro area | at least 9,490 um² | 9,490.3 um² | run 17, `signoff run` |
+| die area | at most 53,400 um² | 53,364.1 um² (324.54 x 164.43 um) | run 17, `signoff run` |
+| starting utilization | 52% | 52.5%; 60.6% with macros after routing | run 17, `make utilization` |
+| outline | 2:1, long edge south | core 320.2 x 160.1 um | run 17, `signoff run` |
+| routing violations | none | none after detailed routing; no open or short over 162,829 signal nets | run 17, `signoff run` routing 6 of 6 |
+| setup slack, `clk_core`, SS | 0 or more after routing | +0.6 ps, with no threshold swap in the ECO stage | run 17, `signoff run` |
+| hold slack, all corners and modes | 0 or more after routing | +7.8 ps | run 17, `signoff run` |
+| insertion delay, SS | 350 ps core, 420 ps divided | 342.3 ps core (341.0 ps in `shift`), 326.1 ps port, 314.8 ps register | run 17, `make clock-tree-report` with extracted wires |
+| insertion delay, FF | 350 ps core, 420 ps divided | 258.4, 243.4, 225.1 ps | run 17, `make clock-tree-report` |
+| skew within a domain | at most 80 ps | core 58.0 ps at SS, 57.8 ps at FF; port 52.6 and 46.8 ps; register 3.5 and 3.2 ps | run 17, `make clock-tree-report`; `signoff run` clocks 16 of 16 |
+| crossing-pair skew, SS and FF | at most 80 ps | 35.5 ps at SS, 39.6 ps at FF; every pair's setup and hold met, no untimed endpoint | run 17, `make crossing-report` |
+| crossing means against the core tree | within 20 ps | `func`: port -3.8 and register +0.1 ps at SS, -4.1 and -5.1 ps at FF; `shift`: -0.3 and +3.4 ps at SS, -1.9 and -3.0 ps at FF | run 17, `make clock-tree-report` |
+| port skew at port registers, `divider_sync` included | at most 62.5 ps or 30 ps from the mean | every port passes (worst 13.8 ps at SS in `func`) | run 17, `signoff run` clocks |
+| slew, capacitance, fanout | at most 0.32 ns at SS | every item passes (13 of 13); worst slew 0.282 ns | run 17, `signoff run` electrical |
+| scan chains | 16, one domain each, within 10% of their domain's mean | 16, one domain each, equal on the stitched and the final database | run 17, `make scan-check`; the scan shift passes all 16 |
+| SLVT share | at most 28% | 1.2% (1,886 cells) | run 17, `make vt-share` |
+| static IR drop per rail | at most 3% | 0.90% (VDD), 0.84% (VSS) at 78.1 mW (TT) | run 17, `signoff run`, an estimate (SRAM power from Liberty and the limits only) |
+| DRC | clean | no marker in the judged rules on 113 of 561 windows (68,570 markers in 18 rules that the command does not judge) | run 17, `signoff run` |
+| LVS | clean | every item passes (7 of 7; the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 17, `signoff run` |
+| port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF | run 17, `make views-check` (7 of 7 steps) |
+| CI time | about 20 minutes | 14 of 14 steps in 15 min 51 s on a clean clone with an empty HOME | rehearsal of commit f592f78 beside run 17's global routing |
 
-Figures marked with `signoff run` come from the whole sign-off run on run
-12's final database (commit d9ce750), whose figures are in
-`runs/signoff.csv`. Run 12 ran on the RTL and bench of run 10, so the
-coverage and mutant percentages of run 10 stand for it. The SRAMs have only
-a typical timing view, derated in the SDC, so every timing figure that
-passes through an SRAM is an estimate.
+Figures marked with `signoff run` come from `make signoff`'s sign-off run
+on run 17's final database (commit e8e134a), whose figures are in
+`runs/signoff.csv`. The SRAMs have only a typical timing view, derated in
+the SDC, so every timing figure that passes through an SRAM is an estimate.
 
 ## RTL freeze
 
@@ -201,42 +167,55 @@ Closed:
   The short `clk_reg` period of a pulse out of phase outside reset is a
   timing hazard that RTL simulation cannot show, so the integration rule
   stays its fix.
-- Timing: setup +2.9 ps at SS and hold +5.5 ps over every corner and mode
+- Timing: setup +0.6 ps at SS and hold +7.8 ps over every corner and mode
   on the routed and extracted database, with the repair on scaled estimates
-  and margins (`doc/specification.rst`, "Repair margins") and three
-  threshold swaps in the ECO stage (run 12).
+  and margins (`doc/specification.rst`, "Repair margins"); `shift` hold is
+  repaired against `constraints/shift.sdc` at SS, TT and FF after the tree
+  and after global routing, every stage reports both modes at every corner,
+  and the ECO stage stops on any miss (run 17).
 - Electrical: no pin over the slew, capacitance or fanout limits, with every
   signal port buffered beside its pin and `test_mode` set free while slew is
-  repaired (run 12).
+  repaired (run 17).
 - The clock structure: the divided clocks are clock gates on the buffered
-  pin clock, the divider flops have a clock buffer of their own,
-  `divider_sync` is sampled on the core tree, and the core root takes no
-  delay. The matching puts each domain's crossing mean within 20 ps of the
-  core's in both modes at SS and FF, the core skew is 62.7 ps, and the
-  clocks check passes 16 of 16 (run 12).
+  pin clock, the divider flops have a clock buffer of their own, and
+  `divider_sync` is sampled on the core tree. The matching puts a sized
+  buffer at the core root for the late port tree and builds the register
+  root from buffers that drive 80 um of wire, so that each divided domain
+  moves with the core from SS to FF; global routing keeps a free track
+  beside every clock trunk; the ECO stage measures the extracted crossing
+  means and trims them by threshold swaps. In run 17 every crossing mean
+  lies within 5.1 ps of the core's in both modes at SS and FF, with no trim
+  needed, the core insertion is 342.3 ps at SS and the core skew 58.0 ps,
+  and the clocks check passes 16 of 16.
 - Constraints for `func` and `shift`, the pin file, and the flow stages from
-  synthesis to GDS and the hand-off views, each saving a database; run 12
+  synthesis to GDS and the hand-off views, each saving a database; run 17
   took the whole design through them from an empty build folder.
-- The hand-off views of run 12's final database (`make views`,
+- Runs repeat. Run 15 and a second checkout of its code wrote equal DEFs for
+  placement, the clock tree, global routing and detailed routing, and an
+  equal extracted SPEF but for its date line. Run 17's matching, in a fresh
+  clone, wrote a `4_1_cts` DEF equal to that of a trial of the same code in
+  another checkout.
+- The hand-off views of run 17's final database (`make views`,
   `doc/integration.rst`): GDS, an abstract, timing models at SS, TT and FF,
   each written in a session with one corner loaded, both netlists, SPEF, the
   constraints of both modes after the tree, the pin file and the crossing
   report. `make views-check` read each back (7 of 7 steps pass), and the
   models meet every port budget.
-- Scan stitching by location into 16 chains with its checks in CI;
-  `make scan-check`, the scan shift and `make fourstate` pass on run 12's
-  final netlist.
-- Routing, DRC and LVS on run 12's final database and GDS.
-- Release 1.0, below.
+- Scan stitching by location into 16 chains with its checks in CI.
+  `make scan-check` follows each chain through buffers and inverters on the
+  stitched and the final database and holds both to the chains report; on
+  run 17 both passed, and each of the seven `make scan-check-broken` cases
+  failed on its own message on both databases. The scan shift and
+  `make fourstate` pass on run 17's final netlist.
+- Routing, DRC and LVS on run 17's final database and GDS.
+- The hold buffers of run 17 counted by endpoint class and repair
+  (`make hold-buffers`, `runs/17_release.rst`): 10,321 cells, 4.9% of the
+  cell area and 0.17% of the power at TT, three quarters of them on
+  scan-data inputs.
+- Releases 1.0 and 1.1, above.
 
 Open:
 
-- In release 1.0 the `clk_core` insertion is 369.3 ps at SS against
-  350 ps (run 12), after three attempts (delay at the core root in run 09,
-  new trees with no root delay in run 10, the matching biased against the
-  extracted wires in runs 11 and 12). Main since release 1.0 meets it:
-  343.7 ps in run 13 and 332.2 ps in run 14, with the tree changes of
-  `runs/11_core_tree.rst`.
 - The ECO stage repairs by threshold swaps alone in the release. Its repair
   with new and resized cells (on main since release 1.0, `ECO_REPAIR=1`, off
   by default) met setup and hold on a copy of run 10's routed database with
@@ -245,53 +224,26 @@ Open:
   finished: it stopped on DRT-1231 at an untouched scan-enable pin, then
   ran out of memory, then was stopped at 1,545 violations. It needs about
   23 GB. Listed in `signoff/pending`.
-- Release 1.1 has not been made. Run 15, from a fresh clone of 2cbc4b3,
-  stopped at the ECO stage's crossing trim (`runs/15_release_attempt.rst`),
-  and no run of main's code since has reached sign-off.
-- The divided domains' crossing means miss their window after routing.
-  Three things are left, each measured in runs 15 and 16. (1) The matching
-  adds 16 ps to every divided target for the estimate's error of run 10;
-  with the clock-trunk rule that error is +2 to +7 ps the other way, so the
-  register domain lands late (+29.3 ps at SS in run 16). (2) The port tree
-  alone arrives 2.4 ps after its target on the estimate and takes no
-  matching buffer, so neither the matching nor the trim can make it
-  earlier; it came +21.5 ps at SS in run 16. (3) The register domain moves
-  28 to 33 ps earlier against the core from SS to FF, since its path is
-  cell delay (nine BUFx4 at its root) and the core tree carries about
-  95 ps of wire delay at SS. Delay stages that drive H-tree lengths of wire
-  took 4 to 9 ps off that move on the estimate, and a register clock taken
-  from the core tree found no core net near the register tree that arrives
-  early enough (both probes in `runs/15_release_attempt.rst`, not kept).
-  The ECO stage's threshold swaps only make a domain later.
-- The clock-trunk rule (`flow/grt.tcl`) has been routed once, in run 16,
-  which stopped at the trim; sign-off (DRC and the rest) has not read a
-  layout with it. The core tree's skew at SS rose from 56.0 to 61.7 ps with
-  it.
-- Runs repeat up to the ECO stage's trim. Run 15 and a second checkout of
-  the same code at another path wrote equal DEFs for placement, the clock
-  tree, global routing and detailed routing, an equal extracted SPEF but
-  for its date line, and equal crossing measurements with the same stop.
-  No run of this code has gone past the trim, so the stages after it have
-  not been run twice. The mirroring's order rests on the allocator: with
-  changed malloc settings, a session read afresh mirrored four cells
-  differently.
+- Setup at SS is +0.6 ps in release 1.1, 22.5 ps below the global route's
+  +23.1 ps: the 20 ps that setup repair aims for before routing was all
+  used by extraction. A run whose extraction reads a little worse would fail setup
+  and then lean on the ECO stage's threshold swaps.
+- The stages after the ECO stage's trim (the ECO itself, the final report,
+  the views and sign-off) have been run once on this code, in run 17.
+  The mirroring's order rests on the allocator: with changed malloc
+  settings, a session read afresh mirrored four cells differently.
+- The port domain's extracted crossing mean came 5.7 ps earlier than its
+  estimate in run 17 and 7.0 ps later in run 16, so the matching's error on
+  it is not of one sign; the window held it either way.
 - Three BUFx2 that the repair after the tree hangs on scan nets
   (`rebuffer5580`, `rebuffer5600`, `rebuffer5606` in run 14) drive nothing.
   They, the tree's dummy loads and 119 unread SRAM read-data bits are the
-  238 drivers that the final SPEF leaves unannotated; no timing path runs
-  through any of them.
-- `make scan-check` follows each chain through buffers and inverters on
-  the stitched and the final database and holds both to the chains report.
-  Its final-database check has run on one development build's database
-  only, not on a release's or a recorded run's. There it passed, through the
-  8,364 hold buffers and 71 other buffers on chain links and one to six
-  buffers between each `scan_out` gate and its pin, and each of the seven
-  `make scan-check-broken` cases failed on its own message.
-- Three mutants survive the bench. Bit 2 of a staging FIFO's write count
-  (`rtl/staging_fifo.sv`) can be set only while the core reset is applied
-  at depth 3. The OUT unit's start condition on `prepare`
-  (`rtl/out_transfer.sv`) is redundant, since a start keeps `issuing` high
-  until `prepare` is back at 0. The port mux's test select stuck at the
+  238 drivers that run 14's final SPEF left unannotated; no timing path
+  runs through any of them. Run 17's SPEF leaves 223 unannotated, which
+  were not sorted by kind.
+- Two mutants survive the bench in run 17's draw. Bit 2 of a staging
+  FIFO's write count (`rtl/staging_fifo.sv`) can be set only while the core
+  reset is applied at depth 3. The port mux's test select stuck at the
   functional leg (`rtl/clock_mux.sv`) no longer changes any clock since the
   divided clocks became clock gates: in test mode the mux then passes the
   gated clock and the pin clock together, which is the pin clock.
@@ -300,58 +252,40 @@ Open:
 - The stage scripts repeat their timing-report block, and the four-state
   bench repeats the main bench's port connections; neither is factored out.
 
-## Release 1.0
+## Release runs
 
-Release 1.0 is commit d9ce750. From a clean checkout of it with an empty
-build folder, `make signoff SIGNOFF_FLAGS=--record` built the design from
-the RTL to the hand-off views and ran the whole sign-off, and `signoff run
-signoff/stream_engine.toml --release` ran on its results (run 12,
-`runs/12_release.rst`). Both gave SIGNOFF PASS, with the verdict lines
-above; the release run's lock check passed and its record check compared
-the figures that `--record` wrote to `runs/signoff.csv`. The project's own
-clock-tree report fails on the core insertion in that run, as listed
-above. The hand-off views are those that `make views` writes from run 12's
-final database into `build/stream_engine/views`.
+Each release is built from a clean checkout of its commit with an empty
+build folder: `make signoff SIGNOFF_FLAGS=--record` once, which builds the
+design from the RTL to the hand-off views, runs the whole sign-off and
+writes its figures to `runs/signoff.csv`, and then `signoff run
+signoff/stream_engine.toml --release` with its own `--out` on the same
+results, whose record check compares those figures. The hand-off views are
+those that `make views` writes from the release's final database into
+`build/stream_engine/views`.
 
-## Since release 1.0
+Release 1.0 (run 12) reached the `clk_core` insertion of 369.3 ps at SS
+against 350 ps after three attempts, so its own clock-tree report failed.
+Runs 13 to 16 on the way to release 1.1 met the insertion but not, every
+time, the crossing means or `shift` hold: runs of one commit differed by up
+to 16 ps, the port tree came late by itself, and the register domain moved
+28 to 33 ps against the core from SS to FF. Release 1.1 (run 17) has each
+of these at its cause: runs repeat, `shift` hold is repaired against the
+constraints that sign-off reads, and the matching of commits 66e44ec and
+e8e134a puts delay of the kind the core tree has into the divided roots
+(`doc/specification.rst`, "Clock trees").
 
-Commits after d9ce750 on main:
+## Since release 1.1
 
-- 20f31f3, a1bbeba: the OUT unit's state and event copies (RTL freeze table
-  above). The bench passes 15 of 15 items on them, with 28 of 30 and 20 of
-  20 mutants and 96.99% line and 95.43% branch coverage; a trial placement
-  took the failing link-unit endpoints before setup repair from 2,417 to 49.
-- b19bc70: the core tree's branch buffers centred on far leaf buffers, each
-  SRAM on two buffers, and the buffers of two core H-tree levels removed
-  (`runs/11_core_tree.rst`, estimated only).
-- c9c208c to 8331646: the ECO stage in sessions of its own, with repair by
-  new cells and an incremental route that is retried on DRT-1231
-  (`ECO_REPAIR=1`, off by default), and `make check-eco-access`.
-- e6368ae: the clock matching sizes the last delay buffer of each chain to
-  its target, and aims each divided domain between its SS and FF crossing
-  means; the hold repair keeps the setup repair's 20 ps margin.
+Commits after e8e134a on main change no flow stage's inputs:
 
-Run 13 routed them all and passed (`runs/13_closure.rst`); the ECO
-stage's repair with new cells stayed off in it. After run 13:
-
-- c8488ea: `shift` hold repaired against `constraints/shift.sdc` at SS, TT
-  and FF after the tree and after global routing (`flow/shift_hold.tcl`);
-  `func` reported at each corner in a session of its own after each stage
-  (`flow/stage_timing.tcl`); the ECO stage's crossing-mean trim
-  (`flow/eco_trim.tcl`, `make check-eco-trim`) and its stop on any setup or
-  hold miss in either mode at any corner. Run 14 tried it.
-- 3815771, 467a688: the matching buffers in SLVT alone again, and the port
-  domain aimed 10 ps earlier, from run 14.
-- abefe5d, 2cd6596: the crossing pins and the clock cells beside the pin
-  sorted by name, and the mirroring in sessions of its own, so that runs
-  repeat.
-
-Run 15 built 2cbc4b3, the code of those commits, and stopped at the ECO
-stage's trim. After run 15:
-
-- the clock-trunk rule: every clock net that drives no register or macro is
-  routed with one free track each side (`flow/grt.tcl`). Run 16 tried it
-  from run 15's tree database.
+- the specification's matching paragraphs, the integration notes' clock
+  table from run 17, and the release record;
+- `make hold-buffers` and its bad case;
+- the bench cases for review findings P2 and C2 in the reselect and
+  register reset runs, with the link device model's answer to a copy of a
+  DP and `make device-copy-bad`. The bench still passes 12 of 12 runs;
+  release 1.1 was judged on the bench before them;
+- the scan check cases sharing one script to open the database.
 
 ## Building and testing
 
