@@ -195,8 +195,8 @@ domain and balanced within it:
 ========== ============ ========= ==============
 chains     domain       flops     length
 ========== ============ ========= ==============
-0          ``clk_core`` 1,466     1,466
-1 to 11    ``clk_core`` 16,115    1,465
+0          ``clk_core`` 1,471     1,471
+1 to 11    ``clk_core`` 16,170    1,470
 12         ``clk_port`` 1,046     1,046
 13, 14     ``clk_port`` 2,090     1,045
 15         ``clk_reg``  85        85

@@ -541,13 +541,13 @@ flops stay out of the chains.
 ============ =========== ======== ===============
 domain       scan flops  chains   chain length
 ============ =========== ======== ===============
-``clk_core`` 17,391      12       1,449 or 1,450
+``clk_core`` 17,641      12       1,470 or 1,471
 ``clk_port`` 3,136       3        1,045 or 1,046
 ``clk_reg``  85          1        85
 ============ =========== ======== ===============
 
 The chains are balanced within each domain and not across all sixteen. The
-register domain has only 85 scan flops against a mean chain of about 1,290,
+register domain has only 85 scan flops against a mean chain of about 1,300,
 so no chain of that domain can come within 10% of the mean, and the stitch
 stage runs with ``SCAN_BALANCE_SCOPE=domain``. Within a domain, chains are
 ordered by location, and SDFH has only an inverted output, so every link

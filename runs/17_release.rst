@@ -67,7 +67,7 @@ session (estimated wires before routing, ``6_1_eco.spef`` after it):
 ========================= =========== ======== ======== ========== =======
 stage                     setup SS    hold TT  hold FF  cells      time
 ========================= =========== ======== ======== ========== =======
-synthesis                 n/a         n/a      n/a      143,215    n/a
+synthesis                 n/a         n/a      n/a      143,215    281 s
 placement and stitch      n/a         n/a      n/a      148,822    339 + 88 s
 clock tree and matching   n/a         n/a      n/a      149,959    50 + 494 s
 tree, after its repairs   +22.8 ps    +20.6 ps +10.3 ps 160,243    748 + 135 s
