@@ -104,15 +104,6 @@ fail. This page records how.
    * - ``make ci`` step count
      - a run with a target that does not exist among the function steps
      - ``ci: 2 passed, 1 failed``, exit 2
-
-The stops that ``flow/cts_match.tcl`` gained in run 10, a divided tree more
-than 20 ps after the core and a test leg still early after 12 buffers or
-more than 20 ps late, have not been seen to fail.
-
-The scan, four-state, report and views cases are make targets and can be run again.
-The rest were run once by hand while the checks were written. ``make
-fourstate-bad``, ``make check-eco-swap``, ``make check-eco-wires`` and ``make
-check-eco-access`` run in CI; the others do not.
    * - ECO stage's crossing-mean trim (``make check-eco-trim``)
      - measured tables with the register domain 40 ps late, which two buffer swaps cannot bring within 17 ps; a table with the unfinished mark of a session that stopped; a table with an unknown line
      - "cannot come within 17.0 ps", "unparsed line" (twice); all five cases as expected
@@ -122,3 +113,19 @@ check-eco-access`` run in CI; the others do not.
    * - ``flow/stage_timing.tcl`` with ``STAGE_STRICT=1`` (a case of ``make report-cases``)
      - the tree database of 2cd6596 with ``tests/cases/stage_timing_hold.sdc``, a hold uncertainty of 300 ps
      - stopped: "timing missed: 4_cts func fast: setup 311.3 ps, hold -279.7 ps", exit 2
+   * - ``scripts/hold_buffers.tcl`` (``make hold-buffers-cases``)
+     - ``tests/cases/hold_buffers_missing_stage.tcl``: a copy of a build's stage folder without ``5_1_grt_func.odb``
+     - ``hold buffers: missing .../5_1_grt_func.odb``, exit 1
+   * - the link device model's answer to a copy of a DP (``make device-copy-bad``)
+     - two patches of ``tb/link_device.sv``: one takes the copy as its next DP, one leaves it unanswered
+     - ``stream 1 DP 2 beyond the credit of 1 from 1`` and ``timed out waiting for a DP or END of OUT stream 1``, each the recorded first error
+
+The stops that ``flow/cts_match.tcl`` gained in run 10, a divided tree more
+than 20 ps after the core (since e8e134a, after the core root's delay) and
+a test leg still early after 12 buffers or more than 20 ps late, have not
+been seen to fail.
+
+The scan, four-state, report and views cases are make targets and can be run again.
+The rest were run once by hand while the checks were written. ``make
+fourstate-bad``, ``make check-eco-swap``, ``make check-eco-wires`` and ``make
+check-eco-access`` run in CI; the others do not.
