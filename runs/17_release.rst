@@ -54,9 +54,10 @@ is estimated at 340.9 ps at SS.
 
 The release run's matching repeated the trial's above to the last figure
 (the same buffers, sizes and crossing means in its log), and the DEF of its
-``4_1_cts.odb`` equals the trial's byte for byte. The trial ran from a copy
-of run 16's build, so a second checkout built the matching of this code
-from the same placement to the same database.
+``4_1_cts.odb`` equals the trial's byte for byte. The trial ran in another
+checkout from a copy of run 16's tree database (run 15's trees), while run
+17 built its placement and trees afresh, so run 17 repeated run 15 up to
+the tree and the trial's matching after it.
 
 Flow
 ----
