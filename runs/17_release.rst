@@ -236,3 +236,22 @@ FF: at SS the fabric's worst setup is 377.6 ps against 587 ps, the links'
 ``make scan-check-broken`` on the release's stitched and final databases
 failed each of its seven cases with its own message, among them a chain cut
 in the final database (``FAIL every scan flop in exactly one chain``).
+
+Sign-off
+--------
+
+``make signoff``'s ``signoff run``::
+
+    SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release run::
+
+    SIGNOFF PASS stream_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In the release run the lock check passed 2 of 2 items and the record check
+18 of 18; every other group passed as in ``make signoff``'s run, among
+them ``slack`` 36 of 36, ``clocks`` 16 of 16, ``drc`` 3 of 3 on 113 of
+561 windows, ``lvs`` 7 of 7, ``routing`` 6 of 6 and ``ir`` 2 of 2.
+Figures that ``--record`` wrote (``runs/signoff.csv``): cell area
+21,604.8 um², setup slack +0.6 ps, hold slack +7.8 ps, power 78.1 mW,
+143,215 synthesized cells, 86,286 timed endpoints, 1.292 m of wire.
