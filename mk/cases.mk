@@ -17,6 +17,7 @@ BENCH_CELLS = $(BENCH_BUILD)/kit_cells.v
 cases: model-test
 	$(PYTHON) model/make_cases.py --out tests/cases
 	$(PYTHON) model/order_cases.py --out tests/cases
+	$(PYTHON) model/release_cases_link.py --out tests/cases
 
 model-test:
 	$(PYTHON) model/self_test.py
@@ -30,7 +31,7 @@ $(BENCH_CELLS):
 	  'module ICGx2_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK); logic latched; always_latch if (!CLK) latched = ENA | SE; assign GCLK = CLK & latched; endmodule' \
 	  > $@
 
-# workload at each staging depth, outside sign-off
+# workload at each staging depth, outside sign-off, with each link's sustained rate in both directions
 bench-depths: $(BENCH_CELLS)
 	@failed=""; \
 	for depth in $(BENCH_DEPTHS); do \
@@ -42,6 +43,8 @@ bench-depths: $(BENCH_CELLS)
 	  $(BENCH_BUILD)/depth$$depth/Vstream_engine_tb +test=workload +period_ns=1.25 \
 	    > $(BENCH_BUILD)/depth$$depth.log 2>&1; \
 	  echo "STAGING_DEPTH $$depth: $$(grep '^FIGURE' $(BENCH_BUILD)/depth$$depth.log | tr '\n' ' ')$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/depth$$depth.log | tail -n 1)"; \
+	  grep -E '^rate:|^idle check:' $(BENCH_BUILD)/depth$$depth.log | sed 's/^/  /'; \
+	  grep '^ERROR' $(BENCH_BUILD)/depth$$depth.log | head -n 3 | sed 's/^/  /'; \
 	  grep -q '^BENCH PASS' $(BENCH_BUILD)/depth$$depth.log || failed="$$failed $$depth"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-depths: workload failed at STAGING_DEPTH$$failed"; exit 1; fi

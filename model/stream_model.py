@@ -410,9 +410,7 @@ class Engine:
             self.memory.write(buffer + position.offset, kept)
             position.offset += len(kept)
             short = len(payload) < PACKET_BYTES
-            if short and position.offset == length:
-                raise ModelError("a short DP that fills its TRB exactly is left open by the specification")
-            if short:
+            if short and position.offset < length:
                 self.event(endpoint, stream, position.trb, length - position.offset, CODE_SHORT)
                 position.trb += 16
                 position.offset = 0

@@ -905,6 +905,222 @@ module link_device #(
                  (rate_bytes[d] * 100 / (rate_last[d] - rate_first[d])) % 100);
   endtask
 
+  // Release 1.2 link checks: OUT credit, sustained rate, a credit that shrinks
+  // Every OUT ERDY and ACK that the engine takes is a grant. A DP must lie within the last grant
+  // taken before it was first presented, or within one taken in the GRANT_MARGIN port cycles before,
+  // since the engine may have started it on the grant before an ACK that it had not yet applied.
+  localparam int OP_CREDIT_SHRINK = 'h40;
+  localparam int GRANT_HISTORY = 64;
+  localparam int GRANT_MARGIN = 32;
+  localparam int HEADER_WORDS = 3;
+  localparam int RATE_SKIP = 4;
+  localparam int RATE_PACKETS = 256;
+
+  logic [31:0] grant_word0 [0:GRANT_HISTORY - 1];
+  logic [31:0] grant_word1 [0:GRANT_HISTORY - 1];
+  int unsigned grant_edge [0:GRANT_HISTORY - 1];
+  int unsigned grant_count = 0;
+
+  // words at the pins, as the checks below count them
+  logic [31:0] check_rx_word0;
+  int unsigned check_rx_index = 0;
+  int unsigned check_rx_sop_edge;
+  logic [31:0] check_tx_word0;
+  int unsigned check_tx_index = 0;
+  int unsigned check_tx_sop_edge;
+  int unsigned check_tx_presented_edge;
+  logic        check_tx_held = 0;
+
+  // sop edges of 1,024-byte DPs per direction (0 tx, 1 rx), and of transaction packets
+  int unsigned rate_dp_edge [0:1][0:RATE_PACKETS - 1];
+  int unsigned rate_dp_count [0:1] = '{0, 0};
+  int unsigned rate_tp_edge [0:1][0:RATE_PACKETS - 1];
+  int unsigned rate_tp_count [0:1] = '{0, 0};
+
+  // distance of a DP's number from a grant's: within its NUMP (at most four), or one to four behind
+  function automatic logic in_grant(input logic [31:0] word1, input logic [4:0] seq_number);
+    int unsigned credit, distance;
+    credit = (word1[9:5] > MAX_AHEAD) ? MAX_AHEAD : word1[9:5];
+    distance = 5'(seq_number - word1[4:0]);
+    return distance < credit || distance >= 32 - MAX_AHEAD;
+  endfunction
+
+  task automatic check_credit(input logic [31:0] word0, input logic [31:0] word1, input int unsigned presented);
+    int last;
+    logic allowed;
+    last = -1;
+    allowed = 0;
+    for (int i = grant_count - 1; i >= 0 && i + GRANT_HISTORY >= grant_count; i--) begin
+      int unsigned entry;
+      entry = i % GRANT_HISTORY;
+      if (grant_word0[entry][27:24] != word0[27:24] || grant_word0[entry][15:0] != word0[15:0]) continue;
+      if (grant_edge[entry] > presented) continue;
+      if (last < 0) last = entry;
+      if (in_grant(grant_word1[entry], word1[4:0])) allowed = 1;
+      if (grant_edge[entry] + GRANT_MARGIN <= presented) break;
+    end
+    if (last >= 0 && !allowed)
+    begin
+      string kind;
+      if (grant_word0[last][31:28] == ERDY) kind = "ERDY";
+      else kind = "ACK";
+      fail($sformatf("OUT DP seq_number %0d of ep %0d stream %0d starts beyond the credit of %s(%0d, NUMP %0d)",
+                     word1[4:0], word0[27:24], word0[15:0], kind, grant_word1[last][4:0], grant_word1[last][9:5]));
+    end
+  endtask
+
+  // receive pins: grants and DPs
+  always @(posedge clk_core) begin
+    if (!port_reset_pin) begin
+      check_rx_index = 0;
+    end else if (port_edge && rx_valid && rx_ready) begin
+      if (rx_sop) begin
+        check_rx_word0 = rx_data;
+        check_rx_index = 1;
+        check_rx_sop_edge = port_edges;
+      end else if (check_rx_index == 1) begin
+        check_rx_index = 2;
+        if (check_rx_word0[31:28] == DP && rx_data[26:16] == 1024 && rate_dp_count[1] < RATE_PACKETS) begin
+          rate_dp_edge[1][rate_dp_count[1]] = check_rx_sop_edge;
+          rate_dp_count[1]++;
+        end
+        if (check_rx_word0[31:28] != DP && rate_tp_count[1] < RATE_PACKETS) begin
+          rate_tp_edge[1][rate_tp_count[1]] = check_rx_sop_edge;
+          rate_tp_count[1]++;
+        end
+        if (!check_rx_word0[23] && (check_rx_word0[31:28] == ACK || check_rx_word0[31:28] == ERDY)) begin
+          grant_word0[grant_count % GRANT_HISTORY] = check_rx_word0;
+          grant_word1[grant_count % GRANT_HISTORY] = rx_data;
+        end
+      end else begin
+        check_rx_index++;
+      end
+      // a grant counts once its packet is taken whole and without rx_error
+      if (rx_eop && check_rx_index == HEADER_WORDS && !rx_error && !check_rx_word0[23]
+          && (check_rx_word0[31:28] == ACK || check_rx_word0[31:28] == ERDY)) begin
+        grant_edge[grant_count % GRANT_HISTORY] = port_edges;
+        grant_count++;
+      end
+      if (rx_eop) check_rx_index = 0;
+    end
+  end
+
+  // transmit pins: OUT DPs against the grants, and the packets for the rate
+  always @(posedge clk_core) begin
+    if (!port_reset_pin) begin
+      check_tx_index = 0;
+      check_tx_held = 0;
+    end else if (port_edge) begin
+      if (tx_valid && tx_sop && !check_tx_held) check_tx_presented_edge = port_edges;
+      check_tx_held = tx_valid && !tx_ready;
+      if (tx_valid && tx_ready) begin
+        if (tx_sop) begin
+          check_tx_word0 = tx_data;
+          check_tx_index = 1;
+          check_tx_sop_edge = port_edges;
+        end else if (check_tx_index == 1) begin
+          check_tx_index = 2;
+          if (check_tx_word0[31:28] == DP && !check_tx_word0[23])
+            check_credit(check_tx_word0, tx_data, check_tx_presented_edge);
+          if (check_tx_word0[31:28] == DP && tx_data[26:16] == 1024 && rate_dp_count[0] < RATE_PACKETS) begin
+            rate_dp_edge[0][rate_dp_count[0]] = check_tx_sop_edge;
+            rate_dp_count[0]++;
+          end
+          if (check_tx_word0[31:28] != DP && rate_tp_count[0] < RATE_PACKETS) begin
+            rate_tp_edge[0][rate_tp_count[0]] = check_tx_sop_edge;
+            rate_tp_count[0]++;
+          end
+        end
+        if (tx_eop) check_tx_index = 0;
+      end
+    end
+  end
+
+  // Sustained rate of one direction over the window in which both directions run: from the later
+  // of the two directions' DP RATE_SKIP to the earlier of their RATE_SKIP-th DPs before the last.
+  // It counts port cycles between the sops of the first and last of this direction's 1,024-byte DPs
+  // in the window, against the link rate of the DPs between and the transaction packets that
+  // started among them.
+  task automatic sustained_rate(input int direction, output int unsigned span, output int unsigned packets,
+                                output int unsigned limit, output logic both);
+    int unsigned opening, closing, first, last, transactions;
+    int other, first_index, last_index;
+    span = 0;
+    packets = 0;
+    limit = 0;
+    both = 0;
+    other = 1 - direction;
+    if (rate_dp_count[direction] < 2 * RATE_SKIP + 2 || rate_dp_count[other] < 2 * RATE_SKIP + 2) return;
+    opening = rate_dp_edge[direction][RATE_SKIP];
+    if (rate_dp_edge[other][RATE_SKIP] > opening) opening = rate_dp_edge[other][RATE_SKIP];
+    closing = rate_dp_edge[direction][rate_dp_count[direction] - 1 - RATE_SKIP];
+    if (rate_dp_edge[other][rate_dp_count[other] - 1 - RATE_SKIP] < closing)
+      closing = rate_dp_edge[other][rate_dp_count[other] - 1 - RATE_SKIP];
+    $display("link%0d %s: %0d DPs of 1,024 bytes from port cycle %0d to %0d, window of both directions %0d to %0d", LINK,
+             direction == 0 ? "tx" : "rx", rate_dp_count[direction], rate_dp_edge[direction][0],
+             rate_dp_edge[direction][rate_dp_count[direction] - 1], opening, closing);
+    first_index = -1;
+    last_index = -1;
+    for (int i = 0; i < rate_dp_count[direction]; i++)
+      if (rate_dp_edge[direction][i] >= opening && rate_dp_edge[direction][i] <= closing) begin
+        if (first_index < 0) first_index = i;
+        last_index = i;
+      end
+    if (first_index < 0 || last_index <= first_index) return;
+    both = 1;
+    first = rate_dp_edge[direction][first_index];
+    last = rate_dp_edge[direction][last_index];
+    span = last - first;
+    packets = last_index - first_index;
+    transactions = 0;
+    for (int i = 0; i < rate_tp_count[direction]; i++)
+      if (rate_tp_edge[direction][i] >= first && rate_tp_edge[direction][i] < last) transactions++;
+    limit = packets * (256 + HEADER_WORDS) + transactions * HEADER_WORDS;
+  endtask
+
+  // ERDY(seq, NUMP 4), the four DPs, then ACK(seq + 1, NUMP 1) alone: no DP may start for quiet
+  // port cycles. Then ACK(seq + 1, NUMP 4) with retry, after which OP_OUT goes on from DP 1.
+  task automatic run_out_shrink(input int unsigned slot, input int unsigned endpoint, input int unsigned stream,
+                                input int unsigned quiet, input int unsigned first_seq);
+    int unsigned base, slot_index;
+    logic got;
+    logic [31:0] header [0:2];
+    base = acked_packet[slot];
+    check_sequence(stream, base, first_seq);
+    $display("link%0d OUT ERDY ep %0d stream %0d credit 4 from packet %0d, to be answered by ACK(%0d, NUMP 1)", LINK,
+             endpoint, stream, base, base + 1);
+    send_transaction(ERDY, endpoint, 0, stream, base % 32, 4, 0, 0);
+    for (int k = 0; k < 4; k++) begin
+      wait_packet(0, $sformatf("DP %0d of OUT stream %0d", base + k, stream), got);
+      if (!got) return;
+      slot_index = inbox_head[0] % 64;
+      for (int i = 0; i < 3; i++) header[i] = inbox_header[0][slot_index][i];
+      inbox_head[0]++;
+      if (header[0][31:28] != DP || header[0][27:24] != endpoint || header[0][15:0] != stream
+          || header[1][4:0] != 5'(base + k)) begin
+        fail($sformatf("packet %h %h where DP %0d of OUT stream %0d was expected", header[0], header[1], base + k,
+                       stream));
+        return;
+      end
+      check_payload(stream, slot, base + k, slot_index, header[1]);
+    end
+    $display("link%0d takes DP %0d of stream %0d, drops the three after it and sends ACK(%0d, NUMP 1)", LINK, base,
+             stream, base + 1);
+    send_transaction(ACK, endpoint, 0, stream, (base + 1) % 32, 1, 0, 0);
+    acked_packet[slot] = base + 1;
+    for (int i = 0; i < 2 * quiet; i++) begin
+      @(negedge clk_core);
+      if (inbox_head[0] != inbox_tail[0]) begin
+        for (int w = 0; w < 3; w++) header[w] = inbox_header[0][inbox_head[0] % 64][w];
+        inbox_head[0]++;
+        fail($sformatf("packet %h %h of OUT stream %0d after ACK(%0d, NUMP 1), before a further ACK", header[0],
+                       header[1], stream, base + 1));
+      end
+    end
+    $display("link%0d asks stream %0d to retry from packet %0d with NUMP 4", LINK, stream, base + 1);
+    send_transaction(ACK, endpoint, 0, stream, (base + 1) % 32, 4, 1, 0);
+  endtask
+
   // program interpreter
   task automatic run_program(input int unsigned thread);
     int unsigned pc, op, argument, waited;
@@ -1009,6 +1225,11 @@ module link_device #(
         OP_WAIT_HELD: begin
           wait_held({4'(argument), program_words[pc + 1][27:0]});
           pc += 2;
+        end
+        OP_CREDIT_SHRINK: begin
+          run_out_shrink(argument, program_words[pc + 1][31:24], program_words[pc + 1][15:0], program_words[pc + 2],
+                         program_words[pc + 3]);
+          pc += 4;
         end
         OP_END: begin
           status[thread] = "done";

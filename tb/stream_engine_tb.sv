@@ -948,6 +948,335 @@ module stream_engine_tb
                      order_doorbells, order_held_at_doorbell, order_first_ack[0], order_doorbell_edge[2]));
   endtask
 
+  // Release 1.2 link checks
+  // Every run holds linkN_tx_valid and linkN_rx_ready to change only at clk_port edges, and
+  // reg_irq, reg_ack and reg_error only at clk_reg edges, reset pins included; after rst_port_n or
+  // rst_reg_n falls, its outputs are low from the second edge of their clock. The outputs are
+  // sampled a quarter core period after each core edge, which no pin change of the bench reaches.
+  localparam int OP_RESET_BETWEEN = 'h40;
+
+  logic [7:0] edge_port_after;
+  logic [7:0] edge_port_middle;
+  logic [2:0] edge_reg_after;
+  logic [2:0] edge_reg_middle;
+  logic       edge_armed = 0;
+
+  function automatic logic [7:0] port_outputs();
+    return {rx_ready[3], rx_ready[2], rx_ready[1], rx_ready[0], tx_valid[3], tx_valid[2], tx_valid[1], tx_valid[0]};
+  endfunction
+
+  function automatic logic [2:0] reg_outputs();
+    return {reg_error, reg_ack, reg_irq};
+  endfunction
+
+  // name the outputs that differ between two samples
+  function automatic string changed_outputs(input logic [7:0] port_before, input logic [7:0] port_now,
+                                            input logic [2:0] reg_before, input logic [2:0] reg_now);
+    string names, name, change;
+    names = "";
+    for (int b = 0; b < 11; b++) begin
+      logic before_bit, now_bit;
+      if (b < 8) begin
+        before_bit = port_before[b];
+        now_bit = port_now[b];
+        if (b < 4) name = $sformatf("link%0d_tx_valid", b);
+        else name = $sformatf("link%0d_rx_ready", b - 4);
+      end else begin
+        before_bit = reg_before[b - 8];
+        now_bit = reg_now[b - 8];
+        if (b == 8) name = "reg_irq";
+        else if (b == 9) name = "reg_ack";
+        else name = "reg_error";
+      end
+      if (before_bit === now_bit) continue;
+      if (now_bit) change = "rises";
+      else change = "falls";
+      if (names != "") names = {names, ", "};
+      names = {names, name, " ", change};
+    end
+    return names;
+  endfunction
+
+  function automatic string pins_low();
+    string names;
+    names = "";
+    if (!rst_core_n) names = {names, " rst_core_n"};
+    if (!rst_port_n) names = {names, " rst_port_n"};
+    if (!rst_reg_n) names = {names, " rst_reg_n"};
+    if (names == "") return "";
+    return {", with", names, " low"};
+  endfunction
+
+  // a core edge that is not an edge of the output's clock leaves it as it was
+  always @(posedge clk_core) begin
+    logic at_port, at_reg;
+    at_port = port_edge;
+    at_reg = reg_edge;
+    #(period_ns / 4.0);
+    if (start) begin
+      if (edge_armed) begin
+        logic [7:0] port_now;
+        logic [2:0] reg_now;
+        port_now = port_outputs();
+        reg_now = reg_outputs();
+        if (!at_port && port_now !== edge_port_middle)
+          fail($sformatf("%s at a core edge without a clk_port edge%s",
+                         changed_outputs(edge_port_middle, port_now, 3'b000, 3'b000), pins_low()));
+        if (!at_reg && reg_now !== edge_reg_middle)
+          fail($sformatf("%s at a core edge without a clk_reg edge%s",
+                         changed_outputs(8'h00, 8'h00, edge_reg_middle, reg_now), pins_low()));
+      end
+      edge_port_after = port_outputs();
+      edge_reg_after = reg_outputs();
+    end
+  end
+
+  // nothing changes between core edges
+  always @(negedge clk_core) begin
+    #(period_ns / 4.0);
+    if (start) begin
+      edge_port_middle = port_outputs();
+      edge_reg_middle = reg_outputs();
+      if (edge_armed && (edge_port_middle !== edge_port_after || edge_reg_middle !== edge_reg_after))
+        fail($sformatf("%s between clock edges%s", changed_outputs(edge_port_after, edge_port_middle, edge_reg_after,
+                                                                   edge_reg_middle), pins_low()));
+      edge_armed = 1;
+      if (!rst_port_n && port_low_edges >= 2 && edge_port_middle != 0)
+        fail($sformatf("link outputs %b (rx_ready, tx_valid of links 3 to 0) high after the second clk_port edge of rst_port_n",
+                       edge_port_middle));
+      if (!rst_reg_n && reg_low_edges >= 2 && edge_reg_middle != 0)
+        fail($sformatf("register outputs %b (reg_error, reg_ack, reg_irq) high after the second clk_reg edge of rst_reg_n",
+                       edge_reg_middle));
+    end
+  end
+
+  // A reset pin falls in a core cycle that ends without an edge of its domain's clock (clk_port for
+  // rst_core_n) while the output named by the case is high, then a register read follows the reset.
+  task automatic reset_between_edges(input int unsigned kind, input int unsigned cycles, input logic [15:0] address,
+                                     input logic [31:0] expected);
+    logic got, error, high;
+    logic [31:0] data;
+    string watched, pin;
+    @(posedge clk_core);
+    while (!(kind == 2 ? reg_edge : port_edge)) @(posedge clk_core);
+    @(negedge clk_core);
+    high = (kind == 2) ? reg_irq : rx_ready[0];
+    if (kind == 2) watched = "reg_irq";
+    else watched = "link0_rx_ready";
+    if (kind == 0) pin = "rst_core_n";
+    else if (kind == 1) pin = "rst_port_n";
+    else pin = "rst_reg_n";
+    if (!high) fail($sformatf("%s did not reach its case: %s low as the reset pin falls", test_name, watched));
+    case (kind)
+      0: rst_core_n = 0;
+      1: rst_port_n = 0;
+      default: rst_reg_n = 0;
+    endcase
+    $display("host lowers %s between clock edges at %0.3f ns, %s %b", pin, $realtime, watched, high);
+    core_cycles(cycles);
+    case (kind)
+      0: rst_core_n = 1;
+      1: rst_port_n = 1;
+      default: rst_reg_n = 1;
+    endcase
+    if (kind == 0) begin
+      ring_size = 0;
+      ring_index = 0;
+      ring_cycle = 1;
+      events_seen = 0;
+      events_released = 0;
+    end
+    wait_reset_end(kind);
+    if (kind == 0) core_release_edge = core_edges;
+    registers.next_cycle();
+    registers.present(0, address, 0);
+    registers.wait_ack(got, data, error);
+    if (!got || error || data != expected)
+      fail($sformatf("first read after the reset: acknowledged %b, data %h, expected %h", got, data, expected));
+    else $display("host read %h after the reset", data);
+  endtask
+
+  // Transmit side after an IN ACK, in the runs below: an OUT DP that waits with its data read and
+  // its credit given IDLE_MARGIN core cycles before the ACK was presented follows the ACK at once.
+  // The DPs of each link's OUT stream are counted from its first, so these runs neither rewind
+  // nor read a DP twice, and their buffers are 16-byte aligned.
+  localparam int IDLE_MARGIN = 64;
+  localparam int IDLE_PACKETS = 256;
+  localparam int IDLE_GRANTS = 16;
+
+  logic        idle_run = 0;
+  int unsigned idle_read_bytes [0:3];
+  int unsigned idle_ready_edge [0:3][0:IDLE_PACKETS - 1];
+  int unsigned idle_ready_count [0:3];
+  int unsigned idle_dps [0:3];
+  logic [31:0] idle_tx_word0 [0:3];
+  int unsigned idle_tx_index [0:3];
+  int unsigned idle_presented [0:3];
+  logic        idle_held [0:3];
+  int unsigned idle_ack_edge [0:3];
+  logic        idle_after_ack [0:3];
+  int unsigned idle_gap [0:3];
+  int unsigned idle_judged [0:3];
+  int unsigned idle_worst [0:3];
+  logic [31:0] idle_rx_word0 [0:3];
+  logic [31:0] idle_rx_word1 [0:3];
+  int unsigned idle_rx_index [0:3];
+  logic [31:0] idle_grant [0:3][0:IDLE_GRANTS - 1];
+  int unsigned idle_grant_edge [0:3][0:IDLE_GRANTS - 1];
+  int unsigned idle_grants [0:3];
+
+  initial begin
+    for (int n = 0; n < 4; n++) begin
+      idle_read_bytes[n] = 0;
+      idle_ready_count[n] = 0;
+      idle_dps[n] = 0;
+      idle_tx_index[n] = 0;
+      idle_held[n] = 0;
+      idle_after_ack[n] = 0;
+      idle_gap[n] = 0;
+      idle_judged[n] = 0;
+      idle_worst[n] = 0;
+      idle_rx_index[n] = 0;
+      idle_grants[n] = 0;
+    end
+    wait (start);
+    idle_run = (test_name == "tx_after_ack" || test_name == "workload");
+  end
+
+  // a waiting DP counts as ready when its data and a grant of its number came before the ACK
+  function automatic logic idle_ready(input int n, input int unsigned packet, input int unsigned ack_edge);
+    logic granted;
+    if (packet >= idle_ready_count[n] || idle_ready_edge[n][packet] + IDLE_MARGIN > ack_edge) return 0;
+    granted = 0;
+    for (int i = 0; i < idle_grants[n] && i < IDLE_GRANTS; i++) begin
+      int unsigned credit, distance;
+      credit = (idle_grant[n][i][9:5] > 4) ? 4 : idle_grant[n][i][9:5];
+      distance = 5'(packet - idle_grant[n][i][4:0]);
+      if (idle_grant_edge[n][i] + IDLE_MARGIN <= ack_edge && distance < credit) granted = 1;
+    end
+    return granted;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (idle_run && rst_core_n && rst_port_n) begin
+      if (m_axi_rvalid && m_axi_rready && m_axi_rid < 4) begin
+        idle_read_bytes[m_axi_rid] += 16;
+        if (idle_read_bytes[m_axi_rid] == 1024 * (idle_ready_count[m_axi_rid] + 1)
+            && idle_ready_count[m_axi_rid] < IDLE_PACKETS) begin
+          idle_ready_edge[m_axi_rid][idle_ready_count[m_axi_rid]] = core_edges;
+          idle_ready_count[m_axi_rid]++;
+        end
+      end
+      if (port_edge)
+        for (int n = 0; n < 4; n++) begin
+          // OUT grants from the device
+          if (rx_valid[n] && rx_ready[n]) begin
+            if (rx_sop[n]) begin
+              idle_rx_word0[n] = rx_data[n];
+              idle_rx_index[n] = 1;
+            end else begin
+              if (idle_rx_index[n] == 1) idle_rx_word1[n] = rx_data[n];
+              idle_rx_index[n]++;
+            end
+            if (rx_eop[n] && !rx_error[n] && idle_rx_index[n] == 3 && !idle_rx_word0[n][23]
+                && (idle_rx_word0[n][31:28] == 4'd2 || idle_rx_word0[n][31:28] == 4'd4)) begin
+              idle_grant[n][idle_grants[n] % IDLE_GRANTS] = idle_rx_word1[n];
+              idle_grant_edge[n][idle_grants[n] % IDLE_GRANTS] = core_edges;
+              idle_grants[n]++;
+            end
+          end
+
+          // the first packet presented after an IN ACK
+          if (tx_valid[n] && tx_sop[n] && !idle_held[n]) begin
+            idle_presented[n] = core_edges;
+            if (idle_after_ack[n]) begin
+              idle_after_ack[n] = 0;
+              if (tx_data[n][31:28] == 4'd1 && !tx_data[n][23] && idle_ready(n, idle_dps[n], idle_ack_edge[n])) begin
+                idle_judged[n]++;
+                if (idle_gap[n] > idle_worst[n]) idle_worst[n] = idle_gap[n];
+                if (idle_gap[n] != 0)
+                  fail($sformatf("link%0d transmit side idles %0d port cycles after an IN ACK before OUT DP %0d, whose data and credit were ready",
+                                 n, idle_gap[n], idle_dps[n]));
+              end
+            end
+          end else if (idle_after_ack[n] && !tx_valid[n]) begin
+            idle_gap[n]++;
+          end
+          idle_held[n] = tx_valid[n] && !tx_ready[n];
+          if (tx_valid[n] && tx_ready[n]) begin
+            if (tx_sop[n]) begin
+              idle_tx_word0[n] = tx_data[n];
+              if (tx_data[n][31:28] == 4'd1 && !tx_data[n][23]) idle_dps[n]++;
+            end
+            if (tx_eop[n] && idle_tx_word0[n][31:28] == 4'd2 && idle_tx_word0[n][23]) begin
+              idle_after_ack[n] = 1;
+              idle_gap[n] = 0;
+              idle_ack_edge[n] = idle_presented[n];
+            end
+          end
+        end
+    end
+  end
+
+  task automatic idle_verdict(inout int unsigned total);
+    if (!idle_run) return;
+    for (int n = 0; n < 4; n++)
+      if (idle_judged[n] != 0)
+        $display("idle check: link%0d, %0d IN ACKs followed by a ready OUT DP, longest idle %0d port cycles", n,
+                 idle_judged[n], idle_worst[n]);
+    if (test_name == "tx_after_ack" && idle_judged[0] < 4) begin
+      $display("ERROR bench: tx_after_ack did not reach its case: %0d IN ACKs on link0 were followed by a ready OUT DP",
+               idle_judged[0]);
+      total++;
+    end
+  endtask
+
+  // Sustained rate of each link and direction, from the link device's window after warm-up
+  task automatic link_rate(input int n, input int direction, output int unsigned span, output int unsigned packets,
+                           output int unsigned limit, output logic both);
+    case (n)
+      0: link[0].device.sustained_rate(direction, span, packets, limit, both);
+      1: link[1].device.sustained_rate(direction, span, packets, limit, both);
+      2: link[2].device.sustained_rate(direction, span, packets, limit, both);
+      default: link[3].device.sustained_rate(direction, span, packets, limit, both);
+    endcase
+  endtask
+
+  localparam int RATE_LEAST = 2;
+
+  task automatic rate_verdict(inout int unsigned total);
+    real worst [0:1];
+    worst = '{0.0, 0.0};
+    for (int d = 0; d < 2; d++)
+      for (int n = 0; n < 4; n++) begin
+        int unsigned span, packets, limit;
+        logic both;
+        real per_packet;
+        string side;
+        if (d == 0) side = "tx";
+        else side = "rx";
+        link_rate(n, d, span, packets, limit, both);
+        if (packets < RATE_LEAST || !both) begin
+          $display("ERROR bench: link%0d %s sustained rate not measured: %0d DPs in the window, other direction active %b",
+                   n, side, packets, both);
+          total++;
+          continue;
+        end
+        per_packet = real'(span) / packets;
+        if (per_packet > worst[d]) worst[d] = per_packet;
+        $display("rate: link%0d %s %0d DPs of 1,024 bytes in %0d port cycles, %0.2f per DP; link rate %0d port cycles, %0.2f per DP",
+                 n, side, packets, span, per_packet, limit, real'(limit) / packets);
+        $display("FIGURE link%0d_%s_port_cycles_per_dp %0.2f", n, side, per_packet);
+        if (span > limit) begin
+          $display("ERROR bench: link%0d %s sustained rate %0.2f port cycles per 1,024-byte DP, over the link rate of %0.2f",
+                   n, side, per_packet, real'(limit) / packets);
+          total++;
+        end
+      end
+    $display("FIGURE tx_port_cycles_per_dp %0.2f", worst[0]);
+    $display("FIGURE rx_port_cycles_per_dp %0.2f", worst[1]);
+  endtask
+
   // event scoreboard
   always @(posedge clk_core) begin
     if (event_valid) check_event(event_address, event_data);
@@ -1306,6 +1635,10 @@ module stream_engine_tb
           load_dividers(argument, program_words[pc + 1], program_words[pc + 2]);
           pc += 3;
         end
+        OP_RESET_BETWEEN: begin
+          reset_between_edges(argument[1:0], argument[23:8], program_words[pc + 1], program_words[pc + 2]);
+          pc += 3;
+        end
         OP_END: break;
         default: begin
           fail($sformatf("bad host program word %h at %0d", program_words[pc], pc));
@@ -1419,7 +1752,9 @@ module stream_engine_tb
       end
       $display("FIGURE packet_port_cycles %0d", packet_cycles);
       $display("FIGURE fabric_stall_cycles %0d", stall_cycles);
+      rate_verdict(total);
     end
+    idle_verdict(total);
     if (program_words[13][1]) begin
       $display("ERDY measurements %0d, table phases seen %b", link_erdy_count[0], link_erdy_phases[0]);
       if (link_erdy_count[0] < 16 || link_erdy_phases[0] != 16'hFFFF) begin
