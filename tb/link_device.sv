@@ -68,6 +68,7 @@ module link_device #(
   localparam int OP_RAW = 'h0E;
   localparam int OP_TRANSACTION = 'h0F;
   localparam int OP_WAIT_HELD = 'h10;
+  localparam int OP_DESELECTED = 'h40;
   localparam int OP_END = 'hFF;
 
   // DPs the engine may still send from an earlier selection, and may send again after a reselection
@@ -129,6 +130,34 @@ module link_device #(
   string       status [0:1];
   string       waiting [0:1];
   int unsigned random_state;
+
+  // Release cases
+  // An IN session of a release case can end when rst_port_n falls (option bit 24), and the
+  // engine's first ACK of a selection must then grant a packet, since a link reset frees every
+  // receive slot (option bit 25).
+  logic release_port_abort = 0;
+  logic release_grant_check = 0;
+
+  task automatic release_in_options(input int unsigned options);
+    release_port_abort = options[24];
+    release_grant_check = options[25];
+  endtask
+
+  // An OUT session of a release case that follows a reselection while the END of the earlier
+  // selection waited in the engine (option bit 26) must move the TRB posted meanwhile.
+  task automatic release_out_end(input int unsigned stream, input int unsigned acked, input int unsigned end_at,
+                                 input int unsigned options);
+    if (options[26] && acked != end_at)
+      fail($sformatf("the END of the earlier selection of OUT stream %0d reaches the device as the end of its new selection, after packet %0d where the posted TRBs end after %0d",
+                     stream, acked, end_at));
+  endtask
+
+  task automatic release_first_grant(input int unsigned stream, input int unsigned seq_number, input int unsigned credit);
+    if (release_grant_check && credit == 0)
+      fail($sformatf("IN stream %0d: the ERDY after a link reset is answered with ACK(%0d, NUMP 0), though every receive slot is free",
+                     stream, seq_number));
+  endtask
+
 
   // random numbers
   function automatic int unsigned next_random();
@@ -442,6 +471,10 @@ module link_device #(
         waiting[direction] = "";
         return;
       end
+      if (!port_reset_pin && release_port_abort) begin
+        waiting[direction] = "";
+        return;
+      end
       if (waited > TIMEOUT) begin
         fail({"timed out waiting for ", what});
         return;
@@ -576,6 +609,7 @@ module link_device #(
         continue;
       end
       if (kind == END) begin
+        release_out_end(stream, acked_packet[slot], end_at, options);
         if (acked_packet[slot] != end_at)
           fail($sformatf("END of stream %0d after packet %0d, expected after %0d", stream, acked_packet[slot], end_at));
         $display("link%0d END stream %0d after %0d packets", LINK, stream, acked_packet[slot]);
@@ -688,6 +722,7 @@ module link_device #(
     need_stopped = options[0] ? options[15:8] : 0;
     abortable = options[2];
     first_error = error_at[15:0];
+    release_in_options(options);
     error_count = (error_at[31:16] == 0) ? 1 : error_at[31:16];
     error_done = 0;
     retries = 0;
@@ -805,6 +840,7 @@ module link_device #(
         continue;
       end
       if (window_end == 0 && acked_seq == 0 && next_seq == 0) begin
+        release_first_grant(stream, seq_number, credit);
         if (seq_number != base % 32)
           fail($sformatf("first ACK of IN stream %0d has seq_number %0d, expected %0d", stream, seq_number, base % 32));
         window_end = credit;
@@ -1005,6 +1041,11 @@ module link_device #(
           if (program_words[pc + 1][31:28] == NRDY)
             deselected_stream[program_words[pc + 1][23]] = program_words[pc + 1][15:0];
           pc += 3;
+        end
+        OP_DESELECTED: begin
+          deselected_stream[argument[0]] = program_words[pc + 1];
+          $display("link%0d takes %s stream %0d as deselected", LINK, argument[0] ? "IN" : "OUT", program_words[pc + 1]);
+          pc += 2;
         end
         OP_WAIT_HELD: begin
           wait_held({4'(argument), program_words[pc + 1][27:0]});

@@ -948,6 +948,352 @@ module stream_engine_tb
                      order_doorbells, order_held_at_doorbell, order_first_ack[0], order_doorbell_edge[2]));
   endtask
 
+  // Release cases
+  // A run named release_* watches the pins for the rules that release 1.1 broke: W beats in AW
+  // order (release_write_order), the receive slots after a link reset (release_port_reset_in),
+  // the old stream of a deselected endpoint (release_deselect_*) and the TRB reads of a link that
+  // waits behind others (release_fetch_share). The checks that need the whole run give their
+  // verdict when the host program raises flag 63.
+  localparam int RELEASE_FLAG = 63;
+
+  // core cycles that link 3 may wait for the completion of its next TRB
+  localparam int RELEASE_TRB_WAIT = 5000;
+  localparam int RELEASE_SHARE_TRBS = 20;
+
+  // core cycles after an AW hold ends in which the bench looks for the event and the write-back
+  localparam int RELEASE_RELEASE_WINDOW = 256;
+
+  // Port cycles after the deselecting packet's last word from which no DP or END of the old
+  // selection may start; +deselect_bound=N sets another.
+  int unsigned release_deselect_bound = 64;
+
+  logic        release_run = 0;
+  logic        release_judged = 0;
+  int unsigned release_port_edges = 0;
+
+  // AW bursts in handshake order, for the W beats that follow them
+  logic [3:0]   release_aw_id [$];
+  logic [47:0]  release_aw_address [$];
+  int unsigned  release_aw_beats [$];
+  logic [127:0] release_aw_before [$];
+  logic [127:0] release_w_data [$];
+  int unsigned  release_w_beat = 0;
+  logic         release_w_reported = 0;
+
+  // AW holds: the order of the first ID 4 and ID 5 starts after each hold ends
+  int unsigned  release_hold_cycles = 0;
+  int unsigned  release_after_hold = 0;
+  int           release_first_id = -1;
+  logic         release_payload_first = 0;
+  int unsigned  release_orders [0:1];
+  int unsigned  release_behind_payload [0:1];
+
+  // link resets of release_port_reset_in: the round's payload AWs and DPs at each reset
+  int unsigned  release_round_bursts = 0;
+  int unsigned  release_round_dps = 0;
+  int unsigned  release_resets = 0;
+  int unsigned  release_resets_writing = 0;
+  logic         release_port_low = 0;
+
+  // selections seen at the pins, by link, direction and DEVICE_EP
+  logic [31:0]  release_rx_first [0:3];
+  logic [31:0]  release_rx_second [0:3];
+  int unsigned  release_rx_words [0:3];
+  logic         release_tx_held [0:3];
+  int           release_selected [0:3][0:1][0:15];
+  int           release_deselected [0:3][0:1][0:15];
+  int unsigned  release_deselect_edge [0:3][0:1][0:15];
+  logic [3:0]   release_deselect_kind [0:3][0:1][0:15];
+  logic         release_bound_reported [0:3][0:1][0:15];
+  int unsigned  release_deselections = 0;
+  int unsigned  release_full_deselections = 0;
+
+  // release_fetch_share: link 3's TRBs and the polls of links 0 and 1
+  int unsigned  release_share_erdy = 0;
+  int unsigned  release_share_progress = 0;
+  int unsigned  release_share_done = 0;
+  int unsigned  release_share_polls [0:1];
+  int unsigned  release_share_polls_after [0:1];
+  logic         release_share_reported = 0;
+
+  initial begin
+    release_orders = '{0, 0};
+    release_behind_payload = '{0, 0};
+    release_share_polls = '{0, 0};
+    release_share_polls_after = '{0, 0};
+    for (int n = 0; n < 4; n++) begin
+      release_rx_words[n] = 0;
+      release_tx_held[n] = 0;
+      for (int d = 0; d < 2; d++)
+        for (int e = 0; e < 16; e++) begin
+          release_selected[n][d][e] = -1;
+          release_deselected[n][d][e] = -1;
+          release_deselect_edge[n][d][e] = 0;
+          release_deselect_kind[n][d][e] = 0;
+          release_bound_reported[n][d][e] = 0;
+        end
+    end
+    if ($value$plusargs("deselect_bound=%d", release_deselect_bound))
+      $display("release: deselect bound %0d port cycles", release_deselect_bound);
+    wait (start);
+    release_run = (test_name.len() > 8 && test_name.substr(0, 7) == "release_");
+    if (release_run) $display("release checks of %s on, deselect bound %0d port cycles", test_name, release_deselect_bound);
+  end
+
+  always @(posedge clk_core) begin
+    if (release_run) begin
+      release_fabric();
+      if (test_name == "release_port_reset_in") release_link_reset();
+      if (!rst_port_n || !rst_core_n) release_forget_selections();
+      if (port_edge) begin
+        release_port_edges++;
+        for (int n = 0; n < 4; n++) begin
+          if (tx_valid[n] && tx_sop[n] && !release_tx_held[n]) release_tx_start(n, tx_data[n]);
+          release_tx_held[n] = tx_valid[n] && !tx_ready[n];
+          if (rx_valid[n] && rx_ready[n]) release_rx_word(n);
+        end
+      end
+      if (event_valid) release_event(event_data);
+      if (test_name == "release_fetch_share") release_share_wait();
+      if (all_flags[RELEASE_FLAG] && !release_judged) begin
+        release_judged = 1;
+        release_verdict();
+      end
+    end
+  end
+
+  // a run that ends before its verdict fails
+  final begin
+    if (release_run && !release_judged) begin
+      $display("ERROR bench: %s ended before the host program asked for the release verdict", test_name);
+      $display("BENCH FAIL");
+    end
+  end
+
+  // Check each W beat of an event or a context write-back against the AW that it follows
+  task automatic release_fabric();
+    if (!rst_core_n) begin
+      release_aw_id.delete();
+      release_aw_address.delete();
+      release_aw_beats.delete();
+      release_aw_before.delete();
+      release_w_data.delete();
+      release_w_beat = 0;
+      return;
+    end
+    if (m_axi_awvalid && m_axi_awready) begin
+      release_aw_id.push_back(m_axi_awid);
+      release_aw_address.push_back(m_axi_awaddr);
+      release_aw_beats.push_back(m_axi_awlen + 1);
+      release_aw_before.push_back(memory.read_word(m_axi_awaddr[19:4]));
+      if (m_axi_awid == 4'd1 && test_name == "release_port_reset_in") release_round_bursts++;
+    end
+    // W beats may come ahead of their AW, so they wait for it in a queue of their own
+    if (m_axi_wvalid && m_axi_wready) release_w_data.push_back(m_axi_wdata);
+    while (release_w_data.size() != 0 && release_aw_id.size() != 0) begin
+      logic [3:0] id;
+      logic [47:0] address;
+      logic [127:0] data;
+      id = release_aw_id[0];
+      address = release_aw_address[0] + 48'(16 * release_w_beat);
+      data = release_w_data.pop_front();
+      if (id == 4'd4 && data[111:106] != 6'd32 && !release_w_reported) begin
+        release_w_reported = 1;
+        fail($sformatf("W beat out of AW order: the beat of the event write (ID 4) to %h is not an event TRB (type %0d, SCT field %0d)",
+                       address, data[111:106], data[3:1]));
+      end
+      if (id == 4'd5 && !release_w_reported) begin
+        if (data[111:106] == 6'd32) begin
+          release_w_reported = 1;
+          fail($sformatf("W beat out of AW order: the beat of the context write-back (ID 5) to %h is an event TRB of endpoint %0d with code %0d",
+                         address, data[116:112], data[95:88]));
+        end else if (data[127:81] != 0 || data[3:1] != release_aw_before[0][3:1]) begin
+          release_w_reported = 1;
+          fail($sformatf("W beat out of AW order: the beat of the context write-back (ID 5) to %h has SCT %0d where the context has %0d",
+                         address, data[3:1], release_aw_before[0][3:1]));
+        end
+      end
+      release_w_beat++;
+      if (release_w_beat == release_aw_beats[0]) begin
+        release_w_beat = 0;
+        void'(release_aw_id.pop_front());
+        void'(release_aw_address.pop_front());
+        void'(release_aw_beats.pop_front());
+        void'(release_aw_before.pop_front());
+      end
+    end
+
+    // the first ID 4 and ID 5 starts after an AW hold of 100 core cycles or more
+    if (test_name != "release_write_order") return;
+    if (memory.stall_aw >= 100) begin
+      release_hold_cycles++;
+      release_after_hold = 0;
+      release_first_id = -1;
+      release_payload_first = 0;
+    end else if (release_hold_cycles >= 100) begin
+      release_after_hold++;
+      if (m_axi_awvalid && m_axi_awready) begin
+        if (m_axi_awid < 4 && release_first_id == -1) release_payload_first = 1;
+        if ((m_axi_awid == 4 || m_axi_awid == 5) && release_first_id == -1) release_first_id = m_axi_awid;
+        else if ((m_axi_awid == 4 || m_axi_awid == 5) && m_axi_awid != release_first_id) begin
+          $display("release: after an AW hold of %0d cycles, ID %0d starts, then ID %0d %0d core cycles after the hold%s",
+                   release_hold_cycles, release_first_id, m_axi_awid, release_after_hold,
+                   release_payload_first ? ", behind a payload burst" : "");
+          release_orders[release_first_id - 4]++;
+          if (release_payload_first) release_behind_payload[release_first_id - 4]++;
+          release_hold_cycles = 0;
+        end
+      end
+      if (release_after_hold >= RELEASE_RELEASE_WINDOW) release_hold_cycles = 0;
+    end else begin
+      release_hold_cycles = 0;
+    end
+  endtask
+
+  // release_port_reset_in: what the link's round had reached when rst_port_n fell
+  task automatic release_link_reset();
+    if (!rst_port_n && !release_port_low) begin
+      release_resets++;
+      if (release_round_dps >= 1 && release_round_bursts >= 2 && release_round_bursts < 8) release_resets_writing++;
+      $display("release: link reset %0d with %0d DPs received and %0d payload bursts issued since the ERDY",
+               release_resets, release_round_dps, release_round_bursts);
+    end
+    release_port_low = !rst_port_n;
+  endtask
+
+  // collect the header words of a packet that the engine takes
+  task automatic release_rx_word(input int link);
+    if (rx_sop[link]) begin
+      release_rx_first[link] = rx_data[link];
+      release_rx_words[link] = 1;
+    end else if (release_rx_words[link] == 1) begin
+      release_rx_second[link] = rx_data[link];
+      release_rx_words[link] = 2;
+    end
+    if (rx_eop[link] && !rx_error[link] && release_rx_words[link] == 2)
+      release_received(link, release_rx_first[link], release_rx_second[link]);
+  endtask
+
+  // ERDY and NRDY select and deselect, from the port cycle of their last word
+  task automatic release_received(input int link, input logic [31:0] first, input logic [31:0] second);
+    int unsigned kind, direction, device, stream;
+    kind = first[31:28];
+    direction = first[23];
+    device = first[27:24];
+    stream = first[15:0];
+    if (test_name == "release_port_reset_in" && link == 1) begin
+      if (kind == 4) begin
+        release_round_bursts = 0;
+        release_round_dps = 0;
+      end
+      if (kind == 1) release_round_dps++;
+    end
+    if (link == 3 && kind == 4 && test_name == "release_fetch_share" && release_share_erdy == 0) begin
+      release_share_erdy = core_edges;
+      release_share_progress = core_edges;
+    end
+    if (kind == 4) begin
+      if (release_deselected[link][direction][device] == int'(stream)) release_deselected[link][direction][device] = -1;
+      if (release_selected[link][direction][device] != -1 && release_selected[link][direction][device] != int'(stream))
+        release_deselect(link, direction, device, release_selected[link][direction][device], kind);
+      release_selected[link][direction][device] = stream;
+    end
+    if (kind == 3 && release_selected[link][direction][device] == int'(stream)) begin
+      release_deselect(link, direction, device, stream, kind);
+      release_selected[link][direction][device] = -1;
+    end
+  endtask
+
+  // a link reset deselects every stream
+  task automatic release_forget_selections();
+    for (int n = 0; n < 4; n++) begin
+      release_rx_words[n] = 0;
+      for (int d = 0; d < 2; d++)
+        for (int e = 0; e < 16; e++) begin
+          release_selected[n][d][e] = -1;
+          release_deselected[n][d][e] = -1;
+        end
+    end
+  endtask
+
+  task automatic release_deselect(input int link, input int unsigned direction, input int unsigned device,
+                                  input int stream, input int unsigned kind);
+    release_deselected[link][direction][device] = stream;
+    release_deselect_edge[link][direction][device] = release_port_edges;
+    release_deselect_kind[link][direction][device] = kind;
+    release_bound_reported[link][direction][device] = 0;
+    release_deselections++;
+    if (ring_size != 0 && events_seen - events_released >= ring_size - 1) release_full_deselections++;
+    $display("release: link %0d %s deselects %s stream %0d of DEVICE_EP %0d at port cycle %0d, event ring %s", link,
+             kind == 4 ? "ERDY" : "NRDY", direction ? "IN" : "OUT", stream, device, release_port_edges,
+             (ring_size != 0 && events_seen - events_released >= ring_size - 1) ? "full" : "not full");
+  endtask
+
+  // a DP or END that the engine starts to present
+  task automatic release_tx_start(input int link, input logic [31:0] first);
+    int unsigned kind, direction, device, late;
+    kind = first[31:28];
+    direction = first[23];
+    device = first[27:24];
+    if (test_name == "release_fetch_share" && link < 2 && kind == 6) begin
+      release_share_polls[link]++;
+      if (release_share_done == RELEASE_SHARE_TRBS) release_share_polls_after[link]++;
+    end
+    if (kind == 6 && release_selected[link][direction][device] == int'(first[15:0]))
+      release_selected[link][direction][device] = -1;
+    if ((kind != 1 && kind != 6) || release_deselected[link][direction][device] != int'(first[15:0])) return;
+    late = release_port_edges - release_deselect_edge[link][direction][device];
+    $display("release: link %0d starts %s of deselected %s stream %0d %0d port cycles after its deselection", link,
+             kind == 1 ? "a DP" : "END", direction ? "IN" : "OUT", first[15:0], late);
+    if (late > release_deselect_bound && !release_bound_reported[link][direction][device]) begin
+      release_bound_reported[link][direction][device] = 1;
+      fail($sformatf("%s of %s stream %0d of DEVICE_EP %0d on link %0d starts after the bound of %0d port cycles from the %s that deselected it (%0d port cycles)",
+                     kind == 1 ? "a DP" : "END", direction ? "IN" : "OUT", first[15:0], device, link,
+                     release_deselect_bound, release_deselect_kind[link][direction][device] == 4 ? "ERDY" : "NRDY", late));
+    end
+  endtask
+
+  task automatic release_event(input logic [127:0] data);
+    if (test_name == "release_fetch_share" && data[116:112] == 3 && release_share_done < RELEASE_SHARE_TRBS) begin
+      release_share_done++;
+      release_share_progress = core_edges;
+    end
+  endtask
+
+  // release_fetch_share: link 3's next TRB within its bound
+  task automatic release_share_wait();
+    if (release_share_reported || release_share_erdy == 0 || release_share_done == RELEASE_SHARE_TRBS) return;
+    if (core_edges - release_share_progress > RELEASE_TRB_WAIT) begin
+      release_share_reported = 1;
+      fail($sformatf("link 3's IN stream waits more than %0d core cycles for TRB %0d of %0d while links 0 and 1 poll (%0d and %0d ENDs)",
+                     RELEASE_TRB_WAIT, release_share_done + 1, RELEASE_SHARE_TRBS, release_share_polls[0],
+                     release_share_polls[1]));
+    end
+  endtask
+
+  // what the run must have reached
+  task automatic release_verdict();
+    $display("release verdict: %0d deselections, %0d of them with the event ring full, %0d link resets",
+             release_deselections, release_full_deselections, release_resets);
+    if (test_name == "release_write_order") begin
+      $display("release: ID 5 then ID 4 after %0d holds (%0d behind a payload burst), ID 4 then ID 5 after %0d (%0d)",
+               release_orders[1], release_behind_payload[1], release_orders[0], release_behind_payload[0]);
+      if (release_behind_payload[0] == 0 || release_behind_payload[1] == 0)
+        fail("release_write_order did not reach its case: the event and the write-back did not start in both orders behind a payload burst");
+    end
+    if (test_name == "release_port_reset_in" && release_resets_writing == 0)
+      fail("release_port_reset_in did not reach its case: no link reset came while a received DP was being written");
+    if ((test_name == "release_deselect_erdy" || test_name == "release_deselect_nrdy") && release_full_deselections == 0)
+      fail($sformatf("%s did not reach its case: no deselection came with the event ring full", test_name));
+    if (test_name == "release_fetch_share") begin
+      $display("release: link 3 did %0d of %0d TRBs in %0d core cycles after its ERDY; links 0 and 1 ended %0d and %0d polls, %0d and %0d after link 3's last TRB",
+               release_share_done, RELEASE_SHARE_TRBS, release_share_progress - release_share_erdy, release_share_polls[0],
+               release_share_polls[1], release_share_polls_after[0], release_share_polls_after[1]);
+      if (release_share_done != RELEASE_SHARE_TRBS || release_share_polls_after[0] == 0 || release_share_polls_after[1] == 0)
+        fail("release_fetch_share did not reach its case: links 0 and 1 were not still polling when link 3's stream had moved");
+    end
+  endtask
+
   // event scoreboard
   always @(posedge clk_core) begin
     if (event_valid) check_event(event_address, event_data);

@@ -1,0 +1,53 @@
+# Release cases at each staging depth
+
+RELEASE_LIST := tests/cases/release_cases.list
+RELEASE_CASES ?= $(shell awk '!/^\#/ && NF { print $$1 }' $(RELEASE_LIST) 2>/dev/null)
+RELEASE_DEPTHS ?= 3 4 5
+RELEASE_SECONDS ?= 60
+RELEASE_DESELECT_BOUND ?= 64
+
+# Build the bench at STAGING_DEPTH $$depth in $$folder for target $(1)
+define build_release_bench
+$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -j $(BENCH_THREADS) --top-module stream_engine_tb -DBENCH_DEPTH_SWEEP -GSTAGING_DEPTH=$$depth \
+  -Mdir $$folder $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) $(2) \
+  > $$folder.build.log 2>&1 || { echo "$(1): build at STAGING_DEPTH $$depth failed, see $$folder.build.log"; exit 1; }
+endef
+
+# Run case $$name on $$folder into $$log and set $$verdict to PASS, FAIL or the reason there is none
+define run_release_case
+timeout $(RELEASE_SECONDS) $$folder/Vstream_engine_tb +test=$$name +period_ns=1.25 \
+  +deselect_bound=$(RELEASE_DESELECT_BOUND) > $$log 2>&1; \
+status=$$?; \
+verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1 | cut -d' ' -f2); \
+if [ $$status -eq 124 ]; then verdict="no verdict, stopped after $(RELEASE_SECONDS) s"; \
+elif [ -z "$$verdict" ]; then verdict="no verdict (exit $$status)"; \
+elif grep -q '^BENCH FAIL$$' $$log; then verdict=FAIL; fi
+endef
+
+.PHONY: release-cases
+release-cases: $(BENCH_CELLS)
+	@[ -n "$(strip $(RELEASE_CASES))" ] || { echo "release-cases: $(RELEASE_LIST) names no case"; exit 1; }
+	@failed=""; \
+	for depth in $(RELEASE_DEPTHS); do \
+	  folder=$(BENCH_BUILD)/release$$depth; \
+	  echo "release cases: building at STAGING_DEPTH $$depth"; \
+	  $(call build_release_bench,release-cases,$(BENCH_SOURCES)); \
+	  for name in $(RELEASE_CASES); do \
+	    log=$(BENCH_BUILD)/release$$depth.$$name.log; \
+	    if [ ! -f tests/cases/$$name.cmd ]; then echo "$$name at STAGING_DEPTH $$depth: no case file"; failed="$$failed $$name@$$depth"; continue; fi; \
+	    $(call run_release_case); \
+	    echo "$$name at STAGING_DEPTH $$depth: $$verdict"; \
+	    if [ "$$verdict" != PASS ]; then \
+	      grep -m1 '^ERROR' $$log | sed 's/^/  first: /'; \
+	      failed="$$failed $$name@$$depth"; \
+	    fi; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release-cases: failed:$$failed"; exit 1; fi; \
+	echo "release-cases: $(words $(RELEASE_CASES)) cases pass at STAGING_DEPTH $(RELEASE_DEPTHS)"
+
+# regenerate the release cases in tests/cases
+.PHONY: release-cases-files
+release-cases-files:
+	$(PYTHON) model/release_cases.py --out tests/cases

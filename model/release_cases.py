@@ -1,0 +1,342 @@
+#!/usr/bin/env python3
+"""Generate the bench's release cases."""
+
+import argparse
+import os
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from case_builder import (AW_TABLE_HI, AW_TABLE_LO, H_PORT_RESET, H_WAIT_EVENTS, H_WAIT_LINKS, L_TX_STALL, L_WAIT_PORT_RESET, PACKET_ERDY,
+                          PACKET_NRDY, READ_LATENCY, STALL_AW, STALL_W, Case, Ring)
+from make_cases import finish_data, latencies
+from stream_model import normal_trb
+
+# The bench gives the verdict of a release case when the host program raises this flag.
+JUDGE = 63
+
+# link device options of the release cases
+LEAVE_WITHOUT_NRDY = 1 << 3
+PORT_ABORT = 1 << 24
+GRANT_AFTER_RESET = 1 << 25
+AFTER_HELD_END = 1 << 26
+
+# link opcode: mark a stream of one direction as deselected without an NRDY
+L_DESELECTED = 0x40
+
+
+def judge(case):
+    case.host.append(H_WAIT_LINKS << 24)
+    case.signal(JUDGE)
+
+
+def set_option(case, link, thread, back, bits):
+    """Set option bits in the word `back` places from the end of a link thread's program."""
+    case.threads[link][thread][-back] |= bits
+
+
+def deselected(case, link, thread, direction_in, stream):
+    case.link(link, thread, [(L_DESELECTED << 24) | int(direction_in), stream])
+
+
+def free_one_at_a_time(case, first, count):
+    """Hand the event ring to the waiting events one entry at a time."""
+    for number in range(first + 1, first + count + 1):
+        case.host += [(H_WAIT_EVENTS << 24) | number]
+
+
+def release_write_order():
+    """Context write-backs and events whose AWs start in a row behind payload bursts of link 2.
+
+    Link 2 owns every AW slot, so its IN stream's payload bursts start first and the event and
+    the write-back go round-robin behind them. Each round holds AW until link 2 has a burst
+    waiting, link 0's device acknowledges an OUT TRB with IOC, and a doorbell on link 1 evicts a
+    dirty context, then releases AW. Before the hold, a lone event makes the write-back start
+    first, and a lone write-back makes the event start first."""
+    case = Case("release_write_order", watchdog=400000)
+    case.name_scenario("W order")
+    latencies(case, 20, 20)
+    case.event_ring(256)
+    rounds = 6
+    out_ep = case.endpoint(0, 0, 1, False)
+    owner = case.endpoint(1, 1, 2, False, max_pstreams=9)
+    in_ep = case.endpoint(2, 2, 3, True)
+    case.add_trbs(case.stream(out_ep, 1, Ring(case)), [256] * (2 * rounds), False)
+    case.add_trbs(case.stream(in_ep, 1, Ring(case)), [16384] * 6, True, ioc=False)
+
+    # two dirty contexts in each of the sets 2 to 13 of endpoint 1, and a stream that misses there
+    sets = 2 * rounds
+    victims = [(6 + number, 262 + number) for number in range(sets)]
+    missing = [518 + number for number in range(sets)]
+    for pair in victims:
+        for stream in pair:
+            case.add_trbs(case.stream(owner, stream, Ring(case)), [64], False, ioc=False)
+    for stream in missing:
+        case.stream(owner, stream, Ring(case))
+    case.run()
+    case.doorbell(out_ep.index, 1)
+    case.wait_prime(0, 0, out_ep, 1)
+    case.doorbell(in_ep.index, 1)
+    case.wait_prime(2, 0, in_ep, 1)
+    for pair in victims:
+        for stream in pair:
+            case.doorbell(owner.index, stream)
+            case.wait_prime(1, 0, owner, stream)
+            case.out_transfer(0, owner, stream)
+    prepared = case.flag()
+    case.link_signal(1, 0, prepared)
+    case.wait(prepared)
+
+    # link 2 owns every AW slot and moves data through every round
+    case.write(AW_TABLE_LO, 0x22222222)
+    case.write(AW_TABLE_HI, 0x22222222)
+    case.in_transfer(0, in_ep, 1, [1024] * 96)
+    case.delay(3000)
+
+    def acknowledge():
+        start = case.flag()
+        acked = case.flag()
+        case.link_wait(0, 0, start)
+        case.out_transfer(0, out_ep, 1, limit=1)
+        case.link_signal(0, 0, acked)
+        case.signal(start)
+        case.wait(acked)
+
+    def evict(stream):
+        case.doorbell(owner.index, stream)
+        case.wait_prime(1, 0, owner, stream)
+
+    used = 0
+    for number in range(rounds):
+        if number % 2 == 0:
+            acknowledge()
+        else:
+            evict(missing[used])
+            used += 1
+        case.delay(300)
+        case.knob(STALL_AW, 100)
+        case.delay(300)
+        evict(missing[used])
+        used += 1
+        acknowledge()
+        case.delay(200)
+        case.knob(STALL_AW, 0)
+        case.delay(1500)
+    case.write(AW_TABLE_LO, 0x210F3210)
+    case.write(AW_TABLE_HI, 0xFF3210F3)
+    case.out_transfer(0, out_ep, 1)
+    finish_data(case)
+    judge(case)
+    return case
+
+
+def release_port_reset_in():
+    """Link resets while an IN DP is written and the next one waits in the other receive slot.
+
+    Each round selects the IN stream of link 1, whose device sends the two DPs of its grant, and
+    resets the link at a later point of the DPs' writes. The W channel is slowed so that the four
+    bursts of a DP take long. After the last round the stream moves its 3,000-byte TRB."""
+    case = Case("release_port_reset_in", watchdog=200000)
+    case.name_scenario("IN port reset")
+    latencies(case, 20, 20)
+    case.event_ring(64)
+    receiver = case.endpoint(1, 1, 2, True)
+    case.add_trbs(case.stream(receiver, 9, Ring(case)), [3000], True)
+    case.run()
+    case.doorbell(receiver.index, 9)
+    case.wait_prime(1, 0, receiver, 9)
+    case.knob(STALL_W, 80)
+    payloads = [bytes(case.random.getrandbits(8) for _ in range(1024)) for _ in range(3)]
+    offsets = list(range(500, 1700, 60))
+    lengths = (8, 19, 30)
+    for number, offset in enumerate(offsets):
+        go = case.flag()
+        case.link_wait(1, 0, go)
+        case.in_transfer(0, receiver, 9, [1024] * 3, killed=True, payloads=payloads)
+        set_option(case, 1, 0, 2, PORT_ABORT | GRANT_AFTER_RESET)
+        receiver.selected = 9
+        case.engine.port_reset()
+        case.link(1, 0, [L_WAIT_PORT_RESET << 24, 9])
+        case.signal(go)
+        case.delay(offset)
+        case.host += [(H_PORT_RESET << 24) | lengths[number % len(lengths)]]
+        case.delay(300)
+    case.knob(STALL_W, 0)
+    case.in_transfer(0, receiver, 9, [1024] * 3, payloads=payloads)
+    set_option(case, 1, 0, 2, GRANT_AFTER_RESET)
+    finish_data(case)
+    judge(case)
+    return case
+
+
+def deselect(name, by_nrdy):
+    """The event ring is full while OUT stream 1 of endpoint 0 on link 0 runs with IOC TRBs.
+
+    The device acknowledges DP 5 and 7 port cycles later deselects stream 1, by ERDY for stream 2
+    of the same endpoint or by NRDY. An IN stream of link 0 and a second OUT endpoint of link 0
+    have no IOC TRBs, and their devices select them while stream 1's events wait. Software
+    frees the ring only once the bench has judged that those streams moved."""
+    case = Case(name, watchdog=200000)
+    case.name_scenario("ring full")
+    latencies(case, 20, 20)
+    case.event_ring(4)
+    endpoint = case.endpoint(0, 0, 1, False)
+    other = case.endpoint(1, 0, 2, False)
+    beside = case.endpoint(2, 0, 1, True)
+    case.add_trbs(case.stream(endpoint, 1, Ring(case)), [1024] * 10, False, ioc=lambda number: number >= 1)
+    case.add_trbs(case.stream(endpoint, 2, Ring(case)), [1024] * 3, False, ioc=False)
+    case.add_trbs(case.stream(other, 5, Ring(case)), [1024] * 3, False, ioc=False)
+    case.add_trbs(case.stream(beside, 4, Ring(case)), [1024] * 3, True, ioc=False)
+    case.run()
+    for ep, stream, thread in ((endpoint, 1, 0), (endpoint, 2, 0), (other, 5, 0), (beside, 4, 1)):
+        case.doorbell(ep.index, stream)
+        case.wait_prime(0, thread, ep, stream)
+
+    # stream 1 fills the ring, and its device leaves it after DP 5 with the link stalling
+    late = case.flag()
+    case.link_stall(0, 60)
+    case.out_transfer(0, endpoint, 1, limit=6)
+    if not by_nrdy:
+        set_option(case, 0, 0, 3, LEAVE_WITHOUT_NRDY)
+        case.link_delay(0, 0, 7)
+        case.link_erdy(0, 0, endpoint.device_ep, False, 2, case.engine.sequence_number(endpoint, 2), credit=4)
+        deselected(case, 0, 0, False, 1)
+    case.link_signal(0, 0, late)
+    case.link_delay(0, 0, 20)
+    case.link_stall(0, 0)
+    if not by_nrdy:
+        case.out_transfer(0, endpoint, 2, waiting=True)
+    case.out_transfer(0, other, 5)
+    case.link_wait(0, 1, late)
+    case.in_transfer(1, beside, 4, [1024] * 3)
+    case.host.append(H_WAIT_LINKS << 24)
+    case.signal(JUDGE)
+    free_one_at_a_time(case, 0, len(case.engine.events))
+    case.check_memory()
+    case.host.append(H_WAIT_LINKS << 24)
+    return case
+
+
+def release_deselect_erdy():
+    return deselect("release_deselect_erdy", False)
+
+
+def release_deselect_nrdy():
+    return deselect("release_deselect_nrdy", True)
+
+
+def release_deselect_end():
+    """The END of OUT stream 1 waits in link 0's transmit side behind a PRIME that the link
+    holds, when software posts a new TRB for the stream without a doorbell and the device
+    sends NRDY and ERDY for it. The new selection must move the new TRB."""
+    case = Case("release_deselect_end", watchdog=80000)
+    case.name_scenario("END held")
+    latencies(case, 20, 20)
+    case.event_ring(16)
+    endpoint = case.endpoint(0, 0, 1, False)
+    other = case.endpoint(1, 0, 2, False)
+    ring = case.stream(endpoint, 1, Ring(case))
+    case.add_trbs(ring, [1024], False)
+    case.stream(other, 9, Ring(case))
+    posted = case.out_buffer(1024)
+    case.run()
+    case.doorbell(endpoint.index, 1)
+    case.wait_prime(0, 0, endpoint, 1)
+    begin = case.flag()
+    stalled = case.flag()
+    queued = case.flag()
+    reselected = case.flag()
+
+    # the link holds tx_ready low with the PRIME of stream 9 presented
+    case.link_wait(0, 1, begin)
+    case.link_delay(0, 1, 600)
+    case.link(0, 1, [(L_TX_STALL << 24) | 100])
+    case.link_signal(0, 1, stalled)
+    case.link_wait(0, 1, reselected)
+    case.link_delay(0, 1, 200)
+    case.link(0, 1, [L_TX_STALL << 24])
+    case.wait_prime(0, 1, other, 9)
+
+    # the device acknowledges DP 0 while the PRIME is held, so the END waits behind it
+    case.link_wait(0, 0, begin)
+    case.out_transfer(0, endpoint, 1, limit=1, ack_delay=1000)
+    set_option(case, 0, 0, 3, LEAVE_WITHOUT_NRDY)
+    case.link_delay(0, 0, 200)
+    case.link_signal(0, 0, queued)
+    case.signal(begin)
+    case.wait(stalled)
+    case.doorbell(other.index, 9)
+    case.wait(queued)
+    case.live = True
+    ring.push(normal_trb(posted, 1024, 0, True))
+    case.live = False
+    case.delay(100)
+    case.signal(reselected)
+    case.link_wait(0, 0, reselected)
+    case.link_transaction(0, 0, PACKET_NRDY, endpoint, 1)
+    case.link_transaction(0, 0, PACKET_ERDY, endpoint, 1, sequence=case.engine.sequence_number(endpoint, 1),
+                          credit=4)
+    case.out_transfer(0, endpoint, 1, waiting=True)
+    set_option(case, 0, 0, 3, AFTER_HELD_END)
+    finish_data(case)
+    judge(case)
+    return case
+
+
+def release_fetch_share():
+    """Links 0 and 1 select OUT streams without TRBs again as soon as each END comes, so each
+    selection needs a TRB read, while the IN stream of link 3 has 20 TRBs. TRB reads take 300
+    core cycles."""
+    case = Case("release_fetch_share", watchdog=400000)
+    case.name_scenario("TRB read share")
+    latencies(case, 20, 20)
+    case.event_ring(64)
+    polls = 120
+    pollers = [case.endpoint(link, link, 1, False) for link in (0, 1)]
+    late = case.endpoint(3, 3, 1, True)
+    for endpoint in pollers:
+        case.stream(endpoint, 1, Ring(case))
+    case.add_trbs(case.stream(late, 1, Ring(case)), [1024] * 20, True)
+    case.run()
+    case.knob(READ_LATENCY(4), 300)
+    case.doorbell(late.index, 1)
+    case.wait_prime(3, 0, late, 1)
+    begin = case.flag()
+    for endpoint in pollers:
+        case.link_wait(endpoint.link, 0, begin)
+        for _ in range(polls):
+            case.out_transfer(0, endpoint, 1)
+    case.signal(begin)
+    case.link_wait(3, 0, begin)
+    case.link_delay(3, 0, 1000)
+    case.in_transfer(0, late, 1, [1024] * 20)
+    finish_data(case)
+    judge(case)
+    return case
+
+
+BUILDERS = {
+    "release_write_order": release_write_order,
+    "release_port_reset_in": release_port_reset_in,
+    "release_deselect_erdy": release_deselect_erdy,
+    "release_deselect_nrdy": release_deselect_nrdy,
+    "release_deselect_end": release_deselect_end,
+    "release_fetch_share": release_fetch_share,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("cases", nargs="*")
+    arguments = parser.parse_args()
+    for name in arguments.cases or list(BUILDERS):
+        case = BUILDERS[name]()
+        case.write_files(arguments.out, "model/release_cases.py")
+        print(f"case {name}: {len(case.engine.events)} events, {len(case.slots)} streams, "
+              f"{len(case.data)} payload bytes")
+
+
+if __name__ == "__main__":
+    main()
