@@ -46,7 +46,7 @@ def free_one_at_a_time(case, first, count):
         case.host += [(H_WAIT_EVENTS << 24) | number]
 
 
-def release_write_order():
+def release_write_order(name="release_write_order", held=True):
     """Context write-backs and events whose AWs start in a row behind payload bursts of link 2.
 
     Link 2 owns every AW slot, so its IN stream's payload bursts start first and the event and
@@ -54,7 +54,7 @@ def release_write_order():
     waiting, link 0's device acknowledges an OUT TRB with IOC, and a doorbell on link 1 evicts a
     dirty context, then releases AW. Before the hold, a lone event makes the write-back start
     first, and a lone write-back makes the event start first."""
-    case = Case("release_write_order", watchdog=400000)
+    case = Case(name, watchdog=400000)
     case.name_scenario("W order")
     latencies(case, 20, 20)
     case.event_ring(256)
@@ -115,7 +115,7 @@ def release_write_order():
             evict(missing[used])
             used += 1
         case.delay(300)
-        case.knob(STALL_AW, 100)
+        case.knob(STALL_AW, 100 if held else 0)
         case.delay(300)
         evict(missing[used])
         used += 1
@@ -131,13 +131,13 @@ def release_write_order():
     return case
 
 
-def release_port_reset_in():
+def release_port_reset_in(name="release_port_reset_in", offsets=range(500, 1700, 60)):
     """Link resets while an IN DP is written and the next one waits in the other receive slot.
 
     Each round selects the IN stream of link 1, whose device sends the two DPs of its grant, and
     resets the link at a later point of the DPs' writes. The W channel is slowed so that the four
     bursts of a DP take long. After the last round the stream moves its 3,000-byte TRB."""
-    case = Case("release_port_reset_in", watchdog=200000)
+    case = Case(name, watchdog=200000)
     case.name_scenario("IN port reset")
     latencies(case, 20, 20)
     case.event_ring(64)
@@ -148,7 +148,6 @@ def release_port_reset_in():
     case.wait_prime(1, 0, receiver, 9)
     case.knob(STALL_W, 80)
     payloads = [bytes(case.random.getrandbits(8) for _ in range(1024)) for _ in range(3)]
-    offsets = list(range(500, 1700, 60))
     lengths = (8, 19, 30)
     for number, offset in enumerate(offsets):
         go = case.flag()
@@ -170,7 +169,7 @@ def release_port_reset_in():
     return case
 
 
-def deselect(name, by_nrdy):
+def deselect(name, by_nrdy, ring_size=4):
     """The event ring is full while OUT stream 1 of endpoint 0 on link 0 runs with IOC TRBs.
 
     The device acknowledges DP 5 and 7 port cycles later deselects stream 1, by ERDY for stream 2
@@ -180,7 +179,7 @@ def deselect(name, by_nrdy):
     case = Case(name, watchdog=200000)
     case.name_scenario("ring full")
     latencies(case, 20, 20)
-    case.event_ring(4)
+    case.event_ring(ring_size)
     endpoint = case.endpoint(0, 0, 1, False)
     other = case.endpoint(1, 0, 2, False)
     beside = case.endpoint(2, 0, 1, True)
@@ -284,15 +283,14 @@ def release_deselect_end():
     return case
 
 
-def release_fetch_share():
+def release_fetch_share(name="release_fetch_share", polls=120):
     """Links 0 and 1 select OUT streams without TRBs again as soon as each END comes, so each
     selection needs a TRB read, while the IN stream of link 3 has 20 TRBs. TRB reads take 300
     core cycles."""
-    case = Case("release_fetch_share", watchdog=400000)
+    case = Case(name, watchdog=400000)
     case.name_scenario("TRB read share")
     latencies(case, 20, 20)
     case.event_ring(64)
-    polls = 120
     pollers = [case.endpoint(link, link, 1, False) for link in (0, 1)]
     late = case.endpoint(3, 3, 1, True)
     for endpoint in pollers:
@@ -316,6 +314,25 @@ def release_fetch_share():
     return case
 
 
+# Copies that miss what their case must reach, each expected to fail on the check of its reach:
+# no AW hold, link resets before any DP, a ring with room for every event, and polls that stop
+# before link 3's stream has moved.
+def release_write_order_unheld():
+    return release_write_order("release_write_order_unheld", held=False)
+
+
+def release_port_reset_in_early():
+    return release_port_reset_in("release_port_reset_in_early", offsets=(500, 560))
+
+
+def release_deselect_erdy_roomy():
+    return deselect("release_deselect_erdy_roomy", False, ring_size=64)
+
+
+def release_fetch_share_brief():
+    return release_fetch_share("release_fetch_share_brief", polls=5)
+
+
 BUILDERS = {
     "release_write_order": release_write_order,
     "release_port_reset_in": release_port_reset_in,
@@ -323,6 +340,10 @@ BUILDERS = {
     "release_deselect_nrdy": release_deselect_nrdy,
     "release_deselect_end": release_deselect_end,
     "release_fetch_share": release_fetch_share,
+    "release_write_order_unheld": release_write_order_unheld,
+    "release_port_reset_in_early": release_port_reset_in_early,
+    "release_deselect_erdy_roomy": release_deselect_erdy_roomy,
+    "release_fetch_share_brief": release_fetch_share_brief,
 }
 
 

@@ -1043,7 +1043,7 @@ module stream_engine_tb
   always @(posedge clk_core) begin
     if (release_run) begin
       release_fabric();
-      if (test_name == "release_port_reset_in") release_link_reset();
+      if (release_case("release_port_reset_in")) release_link_reset();
       if (!rst_port_n || !rst_core_n) release_forget_selections();
       if (port_edge) begin
         release_port_edges++;
@@ -1054,7 +1054,7 @@ module stream_engine_tb
         end
       end
       if (event_valid) release_event(event_data);
-      if (test_name == "release_fetch_share") release_share_wait();
+      if (release_case("release_fetch_share")) release_share_wait();
       if (all_flags[RELEASE_FLAG] && !release_judged) begin
         release_judged = 1;
         release_verdict();
@@ -1069,6 +1069,11 @@ module stream_engine_tb
       $display("BENCH FAIL");
     end
   end
+
+  // a run of the case or of a copy of it, named with a suffix
+  function automatic logic release_case(input string name);
+    return test_name == name || (test_name.len() > name.len() && test_name.substr(0, name.len()) == {name, "_"});
+  endfunction
 
   // Check each W beat of an event or a context write-back against the AW that it follows
   task automatic release_fabric();
@@ -1086,7 +1091,7 @@ module stream_engine_tb
       release_aw_address.push_back(m_axi_awaddr);
       release_aw_beats.push_back(m_axi_awlen + 1);
       release_aw_before.push_back(memory.read_word(m_axi_awaddr[19:4]));
-      if (m_axi_awid == 4'd1 && test_name == "release_port_reset_in") release_round_bursts++;
+      if (m_axi_awid == 4'd1 && release_case("release_port_reset_in")) release_round_bursts++;
     end
     // W beats may come ahead of their AW, so they wait for it in a queue of their own
     if (m_axi_wvalid && m_axi_wready) release_w_data.push_back(m_axi_wdata);
@@ -1124,7 +1129,7 @@ module stream_engine_tb
     end
 
     // the first ID 4 and ID 5 starts after an AW hold of 100 core cycles or more
-    if (test_name != "release_write_order") return;
+    if (!release_case("release_write_order")) return;
     if (memory.stall_aw >= 100) begin
       release_hold_cycles++;
       release_after_hold = 0;
@@ -1181,14 +1186,14 @@ module stream_engine_tb
     direction = first[23];
     device = first[27:24];
     stream = first[15:0];
-    if (test_name == "release_port_reset_in" && link == 1) begin
+    if (release_case("release_port_reset_in") && link == 1) begin
       if (kind == 4) begin
         release_round_bursts = 0;
         release_round_dps = 0;
       end
       if (kind == 1) release_round_dps++;
     end
-    if (link == 3 && kind == 4 && test_name == "release_fetch_share" && release_share_erdy == 0) begin
+    if (link == 3 && kind == 4 && release_case("release_fetch_share") && release_share_erdy == 0) begin
       release_share_erdy = core_edges;
       release_share_progress = core_edges;
     end
@@ -1235,7 +1240,7 @@ module stream_engine_tb
     kind = first[31:28];
     direction = first[23];
     device = first[27:24];
-    if (test_name == "release_fetch_share" && link < 2 && kind == 6) begin
+    if (release_case("release_fetch_share") && link < 2 && kind == 6) begin
       release_share_polls[link]++;
       if (release_share_done == RELEASE_SHARE_TRBS) release_share_polls_after[link]++;
     end
@@ -1254,7 +1259,7 @@ module stream_engine_tb
   endtask
 
   task automatic release_event(input logic [127:0] data);
-    if (test_name == "release_fetch_share" && data[116:112] == 3 && release_share_done < RELEASE_SHARE_TRBS) begin
+    if (release_case("release_fetch_share") && data[116:112] == 3 && release_share_done < RELEASE_SHARE_TRBS) begin
       release_share_done++;
       release_share_progress = core_edges;
     end
@@ -1275,22 +1280,22 @@ module stream_engine_tb
   task automatic release_verdict();
     $display("release verdict: %0d deselections, %0d of them with the event ring full, %0d link resets",
              release_deselections, release_full_deselections, release_resets);
-    if (test_name == "release_write_order") begin
+    if (release_case("release_write_order")) begin
       $display("release: ID 5 then ID 4 after %0d holds (%0d behind a payload burst), ID 4 then ID 5 after %0d (%0d)",
                release_orders[1], release_behind_payload[1], release_orders[0], release_behind_payload[0]);
       if (release_behind_payload[0] == 0 || release_behind_payload[1] == 0)
         fail("release_write_order did not reach its case: the event and the write-back did not start in both orders behind a payload burst");
     end
-    if (test_name == "release_port_reset_in" && release_resets_writing == 0)
+    if (release_case("release_port_reset_in") && release_resets_writing == 0)
       fail("release_port_reset_in did not reach its case: no link reset came while a received DP was being written");
-    if ((test_name == "release_deselect_erdy" || test_name == "release_deselect_nrdy") && release_full_deselections == 0)
+    if ((release_case("release_deselect_erdy") || release_case("release_deselect_nrdy")) && release_full_deselections == 0)
       fail($sformatf("%s did not reach its case: no deselection came with the event ring full", test_name));
-    if (test_name == "release_fetch_share") begin
+    if (release_case("release_fetch_share")) begin
       $display("release: link 3 did %0d of %0d TRBs in %0d core cycles after its ERDY; links 0 and 1 ended %0d and %0d polls, %0d and %0d after link 3's last TRB",
                release_share_done, RELEASE_SHARE_TRBS, release_share_progress - release_share_erdy, release_share_polls[0],
                release_share_polls[1], release_share_polls_after[0], release_share_polls_after[1]);
       if (release_share_done != RELEASE_SHARE_TRBS || release_share_polls_after[0] == 0 || release_share_polls_after[1] == 0)
-        fail("release_fetch_share did not reach its case: links 0 and 1 were not still polling when link 3's stream had moved");
+        fail("release_fetch_share did not reach its case: links 0 and 1 were not still polling when the stream of link 3 had moved");
     end
   endtask
 
