@@ -8,8 +8,8 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from case_builder import (AW_TABLE_HI, AW_TABLE_LO, H_PORT_RESET, H_WAIT_EVENTS, H_WAIT_LINKS, L_TX_STALL, L_WAIT_PORT_RESET, PACKET_ERDY,
-                          PACKET_NRDY, READ_LATENCY, STALL_AW, STALL_W, Case, Ring)
+from case_builder import (AW_TABLE_HI, AW_TABLE_LO, H_PORT_RESET, H_WAIT_EVENTS, H_WAIT_LINKS, L_TX_STALL,
+                          L_WAIT_PORT_RESET, PACKET_ERDY, PACKET_NRDY, READ_LATENCY, STALL_AW, STALL_W, Case, Ring)
 from make_cases import finish_data, latencies
 from stream_model import normal_trb
 
@@ -175,7 +175,8 @@ def deselect(name, by_nrdy, ring_size=4):
     The device acknowledges DP 5 and 7 port cycles later deselects stream 1, by ERDY for stream 2
     of the same endpoint or by NRDY. An IN stream of link 0 and a second OUT endpoint of link 0
     have no IOC TRBs, and their devices select them while stream 1's events wait. Software
-    frees the ring only once the bench has judged that those streams moved."""
+    frees the ring only once every link program has finished, so those streams must move while
+    it is full."""
     case = Case(name, watchdog=200000)
     case.name_scenario("ring full")
     latencies(case, 20, 20)
