@@ -13,7 +13,7 @@ from make_cases import BLOCK_ID, dropped_ack_row, finish_data, latencies
 
 # bench opcodes of these cases
 H_RESET_BETWEEN = 0x40
-L_CREDIT_SHRINK = 0x40
+L_CREDIT_SHRINK = 0x41
 
 # reset kinds of H_RESET_BETWEEN
 RESET_CORE = 0
