@@ -23,6 +23,7 @@ module axi_manager (
     input  logic [127:0]        cw_data,
     input  logic [15:0]         cw_strb,
     input  logic                cw_last,
+    output logic                cw_context,
     output logic                cr_valid,
     output logic [3:0]          cr_id,
     output logic [127:0]        cr_data,
@@ -161,6 +162,9 @@ module axi_manager (
         .not_empty (order_not_empty),
         .head      (order_head)
     );
+
+    // name the control source at the head, since IDs 4 and 5 share cw
+    assign cw_context = order_head[0];
 
     // take W beats in AW order
     always_comb begin

@@ -70,6 +70,7 @@ module stream_control (
     output logic [127:0]        cw_data,
     output logic [15:0]         cw_strb,
     output logic                cw_last,
+    input  logic                cw_context,
     input  logic                cr_valid,
     input  logic [3:0]          cr_id,
     input  logic [127:0]        cr_data,
@@ -208,9 +209,6 @@ module stream_control (
     logic [5:0]             aw_grant;
     logic [5:0]             aw_taken;
 
-    // one beat owed on cw, by ID 4 or ID 5
-    logic                   cw_owed;
-    logic                   cw_owner;
     logic                   unused_read_last;
 
     register_port registers (
@@ -285,7 +283,7 @@ module stream_control (
         .aw_address         (context_aw_address),
         .aw_taken           (aw_taken[5]),
         .cw_valid           (context_cw_valid),
-        .cw_ready           (cw_ready && cw_owed && cw_owner),
+        .cw_ready           (cw_ready && cw_context),
         .cw_data            (context_cw_data),
         .b_context          (b_valid && (b_id == 4'd5)),
         .ds_read_valid      (ds_read_valid),
@@ -482,7 +480,7 @@ module stream_control (
         .aw_address         (event_aw_address),
         .aw_taken           (aw_taken[4]),
         .cw_valid           (event_cw_valid),
-        .cw_ready           (cw_ready && cw_owed && !cw_owner),
+        .cw_ready           (cw_ready && !cw_context),
         .cw_data            (event_cw_data),
         .b_event            (b_valid && (b_id == 4'd4)),
         .enqueue_index      (event_enqueue),
@@ -498,7 +496,7 @@ module stream_control (
     // start bursts through the slot tables; the granted requester's index is
     // the AXI ID, and its fields are held until the start is taken
     assign ar_request = {context_ar_request, walker_ar_request, link_ar_request};
-    assign aw_request = {context_aw_request && !cw_owed, event_aw_request && !cw_owed, link_aw_request};
+    assign aw_request = {context_aw_request, event_aw_request, link_aw_request};
 
     fabric_table #(
         .REQUESTERS (6)
@@ -564,22 +562,10 @@ module stream_control (
 
 
     // send the single write beat of an event or a write-back in AW order
-    always_ff @(posedge clk_core) begin
-        if (core_reset) begin
-            cw_owed <= 1'b0;
-            cw_owner <= 1'b0;
-        end else begin
-            if (aw_taken[4] || aw_taken[5]) begin
-                cw_owed <= 1'b1;
-                cw_owner <= aw_taken[5];
-            end else if (cw_valid && cw_ready) begin
-                cw_owed <= 1'b0;
-            end
-        end
-    end
-
-    assign cw_valid = cw_owed && (cw_owner ? context_cw_valid : event_cw_valid);
-    assign cw_data = cw_owner ? context_cw_data : event_cw_data;
+    // The fabric manager names the source at the head of its write order, since
+    // starts of IDs 4 and 5 can be taken in consecutive cycles.
+    assign cw_valid = cw_context ? context_cw_valid : event_cw_valid;
+    assign cw_data = cw_context ? context_cw_data : event_cw_data;
     assign cw_strb = 16'hFFFF;
     assign cw_last = 1'b1;
 

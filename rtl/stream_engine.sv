@@ -182,6 +182,7 @@ module stream_engine #(
     logic [127:0]        cw_data;
     logic [15:0]         cw_strb;
     logic                cw_last;
+    logic                cw_context;
     logic                cr_valid;
     logic [3:0]          cr_id;
     logic [127:0]        cr_data;
@@ -309,6 +310,7 @@ module stream_engine #(
         .cw_data          (cw_data),
         .cw_strb          (cw_strb),
         .cw_last          (cw_last),
+        .cw_context       (cw_context),
         .cr_valid         (cr_valid),
         .cr_id            (cr_id),
         .cr_data          (cr_data),
@@ -406,6 +408,7 @@ module stream_engine #(
         .cw_data       (cw_data),
         .cw_strb       (cw_strb),
         .cw_last       (cw_last),
+        .cw_context    (cw_context),
         .cr_valid      (cr_valid),
         .cr_id         (cr_id),
         .cr_data       (cr_data),
