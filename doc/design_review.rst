@@ -419,12 +419,14 @@ Review of the order where requests meet
 
 The RTL of release 1.1 was read for every resource that two requests can
 share, to state each outcome in the interface specification
-(``doc/interface.rst``, Where requests meet). Four of the outcomes are fixed
-orders that can hold a request back for as long as the requests ahead of it
-keep coming. Release 1.1 is frozen, so none is fixed. Each has an open run
-in ``signoff/pending`` that expects the requests to take turns and fails,
-and a run that passes on the order as stated. ``make open-cases`` checks
-that each open run still fails with its recorded error.
+(``doc/interface.rst``, Where requests meet). Four of the outcomes were
+fixed orders that can hold a request back for as long as the requests ahead
+of it keep coming. O1 to O3 are not fixed. Each has an open run in
+``signoff/pending`` that expects the requests to take turns and fails, and a
+run that passes on the order as stated. ``make open-cases`` checks that
+each open run still fails with its recorded error. TRB reads take turns
+(O4), and both of its runs pass. O5, the order of the single write beats
+of IDs 4 and 5, is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -479,14 +481,33 @@ that each open run still fails with its recorded error.
        after four events of link 0 whose TRBs completed after its own.
        ``order_events`` passes
    * - O4
-     - TRB reads of the selected streams are made one at a time in link
+     - TRB reads of the selected streams were made one at a time in link
        order, ahead of doorbell prefetches. Links 0 and 1 with 64-byte TRBs
-       and 300-cycle TRB reads keep link 3 from its first TRB until both of
-       their rings run dry.
+       and 300-cycle TRB reads kept link 3 from its first TRB until both of
+       their rings ran dry.
      - medium
-     - None in release 1.1. The interface specification states the order.
-       A round-robin pick among the waiting links would bound the wait.
-     - ``order_fetch_turns`` (open: link 3's first DP within 1,500 core
-       cycles of its ERDY); ``order_fetch`` (the link order)
-     - ``order_fetch_turns`` fails as recorded: link 3's first DP comes
-       9,676 core cycles after its ERDY. ``order_fetch`` passes
+     - The fetch turn goes round the eight link units and then the
+       prefetch queue, from the one after the last served, so a TRB read
+       waits for at most eight others. The interface specification states
+       the order and the bound.
+     - ``order_fetch_turns`` (link 3's first DP within 1,500 core cycles
+       of its ERDY); ``order_fetch`` (link 3's TRB read before link 0 or
+       1 runs out of TRBs) in ``make order-runs``
+     - both pass: link 3's first DP comes 946 core cycles after its ERDY,
+       with 3 DPs each of links 0 and 1 sent
+   * - O5
+     - A payload burst of link 2 is still on W when the AW starts of a
+       context write-back (ID 5) and an event (ID 4) are taken in
+       consecutive core cycles. The single beats of the two bursts were
+       swapped, so the event was written over the stream context and the
+       context into the event ring. The mask that held back a second start
+       of ID 4 or 5 acted only from the edge after the first was taken,
+       and the beat's source was chosen by the last start.
+     - high
+     - The fabric manager's write order gives the ID at its head, and the
+       control part takes each single beat from that source. Starts of IDs
+       4 and 5 no longer wait for each other's beat. Every other pair of
+       write requesters has its own W source.
+     - a directed run with the two starts in consecutive cycles, in both
+       orders, behind a 16-beat payload burst
+     - not yet run in the testbench

@@ -503,7 +503,7 @@ outcome or says that the order is free. Where it names a fixed order among
 the streams of several links, that is the link order: the OUT streams of
 links 0 to 3, then the IN streams of links 0 to 3. A fixed order can hold a
 request back for as long as the requests ahead of it keep coming. The design
-review (``doc/design_review.rst``) lists these cases as findings O1 to O4.
+review (``doc/design_review.rst``) lists these cases as findings O1 to O3.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +516,7 @@ review (``doc/design_review.rst``) lists these cases as findings O1 to O4.
    * - doorbell while a TRB fetch of the stream is outstanding
      - the fetch is marked; if the TRB it returns does not belong to the engine, the TRB is fetched once more before the stream stops
    * - TRB reads for the selected streams of several links
-     - made one at a time. When several wait, they go in link order, and a doorbell's prefetch goes only when no selected stream waits. Links whose streams keep needing TRBs hold back the TRB reads of later links for as long as they do (finding O4)
+     - made one at a time, in turns. The turn goes round the OUT streams of links 0 to 3, the IN streams of links 0 to 3 and then the doorbells' prefetches, starting after the one served last and passing over those that do not wait. A selected stream's TRB read therefore waits for at most eight others, one of each other stream and one prefetch, where each may read up to four TRBs as it follows link TRBs. Prefetches are read in doorbell order, one in each turn, and also whenever no selected stream waits
    * - ERDY that selects a stream while the TRB read of its doorbell's prefetch is out
      - the prefetch's result is dropped and the link reads the TRB itself, so the TRB is read twice. Data, position and events are as for any selection
    * - doorbell for a stream whose END waits for the link's transmit side, which still holds an earlier packet
@@ -568,7 +568,7 @@ review (``doc/design_review.rst``) lists these cases as findings O1 to O4.
    * - reads with different IDs
      - at most one read is outstanding for each ID (a link's payload burst, the TRB read, the context read), so no read waits for another of its ID. R beats of different IDs may come in any order and interleaved
    * - write bursts of different requesters
-     - the W beats follow the AW order, every beat of one burst before those of the next, never interleaved. B responses of different IDs may come in any order
+     - the W beats follow the AW order, every beat of one burst before those of the next, never interleaved. This holds for every pair of requesters, an event (ID 4) and a context write-back (ID 5) too, whatever core cycles their AW starts are taken in. B responses of different IDs may come in any order
    * - payload read and write bursts of one link
      - one burst is in flight per link, read or write. Which of a waiting read and write starts first is free
    * - packet slots of the OUT and IN streams of one link, and of different links
@@ -591,7 +591,7 @@ The testbench runs below show these outcomes. A run is named by its
    * - doorbell during a context fill or a TRB read; ERDY during a write-back; two streams of one set; NRDY then ERDY
      - ``cache``
    * - TRB reads of several links
-     - ``order_fetch``; ``order_fetch_turns`` is open (finding O4)
+     - ``order_fetch`` and ``order_fetch_turns``
    * - prefetch met by a selection
      - ``order_prefetch``
    * - doorbell met by END

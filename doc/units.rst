@@ -96,6 +96,7 @@ signal                                            width         meaning
 ``aw_id``, ``aw_addr``, ``aw_len``                4, 48, 8      as on the fabric
 ``cw_valid/ready``                                1             write data for IDs 4 and 5
 ``cw_data``, ``cw_strb``, ``cw_last``             128, 16, 1    as on the fabric
+``cw_context``                                    1             the next ``cw`` beat is owed to ID 5, else to ID 4
 ``cr_valid``                                      1             read beat for IDs 4 and 5; always taken
 ``cr_id``, ``cr_data``, ``cr_resp``, ``cr_last``  4, 128, 2, 1  as on the fabric
 ``b_valid``                                       1             write response, every ID; always taken
@@ -106,7 +107,10 @@ signal                                            width         meaning
 The fabric manager forwards R beats with IDs 0 to 3 to the port engines
 (``r_valid``, ``r_data``, ``r_last``, no ready) and takes W beats from them
 (``w_valid/ready``, ``w_data``, ``w_strb``, ``w_last``) in AW order. W beats for
-IDs 4 and 5 come from ``cw``.
+IDs 4 and 5 come from ``cw``. The write order keeps the ID of every AW start,
+and ``cw_context`` gives the one at its head. The control part takes each
+single beat from the event writer or the context resolver by that bit, in the
+order their starts were taken.
 
 Inside the control part
 -----------------------

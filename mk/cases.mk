@@ -190,7 +190,7 @@ dropped-acks-bad: $(BENCH_CELLS)
 
 # Order runs that pass: where two requests meet on one resource (doc/interface.rst). The order
 # runs that fail on the RTL are open cases in signoff/pending.
-ORDER_RUNS := order_erdy order_prime order_events order_fetch order_cache order_fabric order_prefetch order_doorbell_end
+ORDER_RUNS := order_erdy order_prime order_events order_fetch order_fetch_turns order_cache order_fabric order_prefetch order_doorbell_end
 
 .PHONY: order-runs
 order-runs: $(BENCH_CELLS)

@@ -300,6 +300,19 @@ module stream_scheduler #(
     logic                   hint_push;
     logic                   hint_lookup_accept;
 
+    // TRB fetch turns: the eight units, then the walker's prefetch queue
+    logic [8:0]             fetch_waiting;
+    logic [8:0]             fetch_above;
+    logic [8:0]             fetch_masked;
+    logic [8:0]             fetch_turn;
+    logic [8:0]             fetch_first_masked;
+    logic [8:0]             fetch_first_any;
+    logic [8:0]             fetch_next_above;
+    logic                   fetch_seen_masked;
+    logic                   fetch_seen_any;
+    logic                   fetch_seen_turn;
+    logic [2:0]             prefetch_queued;
+
     // each transfer unit has its own copy of the link reset
     assign port_reset = port_reset_copies[8];
 
@@ -818,36 +831,76 @@ module stream_scheduler #(
         end
     end
 
-    // share the walker's fetch and dequeue-state ports
+    // count the prefetches queued in the walker, which starts one only in a
+    // cycle without a fetch
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            prefetch_queued <= '0;
+        end else begin
+            prefetch_queued <= prefetch_queued + {2'd0, prefetch_valid} - {2'd0, fetch_turn[8] && fetch_ready};
+        end
+    end
+
+    // give the fetch turn to the first waiter after the last one served
     always_comb begin
-        fetch_valid = 1'b0;
+        fetch_waiting = {prefetch_queued != 3'd0, unit_fetch_request};
+        fetch_masked = fetch_waiting & fetch_above;
+        fetch_seen_masked = 1'b0;
+        fetch_seen_any = 1'b0;
+        for (int i = 0; i < 9; i++) begin
+            fetch_first_masked[i] = fetch_masked[i] && !fetch_seen_masked;
+            fetch_first_any[i] = fetch_waiting[i] && !fetch_seen_any;
+            fetch_seen_masked = fetch_seen_masked || fetch_masked[i];
+            fetch_seen_any = fetch_seen_any || fetch_waiting[i];
+        end
+        fetch_turn = (|fetch_masked) ? fetch_first_masked : fetch_first_any;
+        fetch_seen_turn = 1'b0;
+        for (int i = 0; i < 9; i++) begin
+            fetch_next_above[i] = fetch_seen_turn;
+            fetch_seen_turn = fetch_seen_turn || fetch_turn[i];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            fetch_above <= '0;
+        end else if (fetch_ready && (|fetch_waiting)) begin
+            fetch_above <= fetch_next_above;
+        end
+    end
+
+    // present the unit whose turn it is; a prefetch's turn presents nothing
+    always_comb begin
+        fetch_valid = |fetch_turn[7:0];
         fetch_tag = 3'd0;
-        fetch_address = unit_fetch_address[0];
-        fetch_offset = unit_fetch_offset[0];
-        fetch_cycle = unit_fetch_cycle[0];
-        fetch_key = unit_lookup_key[0];
-        unit_fetch_accept = '0;
+        fetch_address = '0;
+        fetch_offset = '0;
+        fetch_cycle = 1'b0;
+        fetch_key = '0;
+        for (int unit = 0; unit < 8; unit++) begin
+            if (fetch_turn[unit]) begin
+                fetch_tag = fetch_tag | 3'(unit);
+                fetch_address = fetch_address | unit_fetch_address[unit];
+                fetch_offset = fetch_offset | unit_fetch_offset[unit];
+                fetch_cycle = fetch_cycle | unit_fetch_cycle[unit];
+                fetch_key = fetch_key | unit_lookup_key[unit];
+            end
+        end
+        unit_fetch_accept = fetch_turn[7:0] & {8{fetch_ready}};
+    end
+
+    // share the walker's dequeue-state port
+    always_comb begin
         ds_write_valid = 1'b0;
         ds_write_loc = unit_ds_loc[0];
         ds_write_data = unit_ds_data[0];
         unit_ds_accept = '0;
         for (int unit = 7; unit >= 0; unit--) begin
-            if (unit_fetch_request[unit]) begin
-                fetch_valid = 1'b1;
-                fetch_tag = 3'(unit);
-                fetch_address = unit_fetch_address[unit];
-                fetch_offset = unit_fetch_offset[unit];
-                fetch_cycle = unit_fetch_cycle[unit];
-                fetch_key = unit_lookup_key[unit];
-            end
             if (unit_ds_request[unit]) begin
                 ds_write_valid = 1'b1;
                 ds_write_loc = unit_ds_loc[unit];
                 ds_write_data = unit_ds_data[unit];
             end
-        end
-        if (fetch_valid && fetch_ready) begin
-            unit_fetch_accept[fetch_tag] = 1'b1;
         end
         for (int unit = 0; unit < 8; unit++) begin
             if (unit_ds_request[unit] && ds_write_ready && (unit_ds_accept == '0)) begin
