@@ -714,8 +714,8 @@ module stream_engine_tb
       if (link == 0 && order_dps[0] == 8) order_eighth_dp_edge = edge_number;
       if (link == 3 && order_late_dp_edge == 0) begin
         order_late_dp_edge = edge_number;
-        if (test_name == "order_fetch" && (order_dps[0] < 16 || order_dps[1] < 16))
-          fail($sformatf("link 3 got a TRB read while links 0 and 1 had TRBs left (%0d and %0d of 16 DPs sent)",
+        if (test_name == "order_fetch" && !(order_dps[0] < 16 && order_dps[1] < 16))
+          fail($sformatf("link 3 waited for its TRB read until link 0 or 1 had no TRBs left (%0d and %0d of 16 DPs sent)",
                          order_dps[0], order_dps[1]));
       end
     end
