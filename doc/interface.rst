@@ -516,7 +516,7 @@ review (``doc/design_review.rst``) lists these cases as findings O1 to O3.
    * - doorbell while a TRB fetch of the stream is outstanding
      - the fetch is marked; if the TRB it returns does not belong to the engine, the TRB is fetched once more before the stream stops
    * - TRB reads for the selected streams of several links
-     - made one at a time, in turns. The turn goes round the OUT streams of links 0 to 3, the IN streams of links 0 to 3 and then the doorbells' prefetches, starting after the one served last and passing over those that do not wait. A selected stream's TRB read therefore waits for at most eight others, one of each other stream and one prefetch, where each may read up to four TRBs as it follows link TRBs. Prefetches are read in doorbell order, one in each turn, and also whenever no selected stream waits
+     - made one at a time, in turns. The turn goes round the OUT streams of links 0 to 3, the IN streams of links 0 to 3 and then the doorbells' prefetches, starting after the one served last and passing over those that do not wait. A selected stream's TRB read therefore waits for at most eight others, one for each other link and direction and one prefetch. Each of them can read up to four TRBs, as it follows link TRBs. Prefetches are read in doorbell order, one in each round, and whenever no selected stream waits
    * - ERDY that selects a stream while the TRB read of its doorbell's prefetch is out
      - the prefetch's result is dropped and the link reads the TRB itself, so the TRB is read twice. Data, position and events are as for any selection
    * - doorbell for a stream whose END waits for the link's transmit side, which still holds an earlier packet
