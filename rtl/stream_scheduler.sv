@@ -302,15 +302,20 @@ module stream_scheduler #(
 
     // TRB fetch turns: the eight units, then the walker's prefetch queue
     logic [8:0]             fetch_waiting;
+    logic [8:0]             fetch_active;
     logic [8:0]             fetch_above;
     logic [8:0]             fetch_masked;
-    logic [8:0]             fetch_turn;
     logic [8:0]             fetch_first_masked;
     logic [8:0]             fetch_first_any;
+    logic [8:0]             fetch_pick;
     logic [8:0]             fetch_next_above;
+    logic [8:0]             fetch_choice;
     logic                   fetch_seen_masked;
     logic                   fetch_seen_any;
-    logic                   fetch_seen_turn;
+    logic                   fetch_seen_pick;
+    logic                   fetch_free;
+    logic                   prefetch_start;
+    logic                   prefetch_unturned;
     logic [2:0]             prefetch_queued;
 
     // each transfer unit has its own copy of the link reset
@@ -831,54 +836,73 @@ module stream_scheduler #(
         end
     end
 
-    // count the prefetches queued in the walker, which starts one only in a
-    // cycle without a fetch
+    // count the prefetches queued in the walker, which starts one in a cycle
+    // without a fetch
+    assign prefetch_start = fetch_ready && !fetch_valid && (prefetch_queued != 3'd0);
+
     always_ff @(posedge clk) begin
         if (reset) begin
             prefetch_queued <= '0;
-        end else begin
-            prefetch_queued <= prefetch_queued + {2'd0, prefetch_valid} - {2'd0, fetch_turn[8] && fetch_ready};
+        end else if (prefetch_valid && !prefetch_start) begin
+            prefetch_queued <= prefetch_queued + 3'd1;
+        end else if (prefetch_start && !prefetch_valid) begin
+            prefetch_queued <= prefetch_queued - 3'd1;
         end
     end
 
-    // give the fetch turn to the first waiter after the last one served
+    // pick the next turn, leaving out the one presented
     always_comb begin
         fetch_waiting = {prefetch_queued != 3'd0, unit_fetch_request};
-        fetch_masked = fetch_waiting & fetch_above;
+        fetch_active = fetch_waiting & ~fetch_choice;
+        fetch_masked = fetch_active & fetch_above;
         fetch_seen_masked = 1'b0;
         fetch_seen_any = 1'b0;
         for (int i = 0; i < 9; i++) begin
             fetch_first_masked[i] = fetch_masked[i] && !fetch_seen_masked;
-            fetch_first_any[i] = fetch_waiting[i] && !fetch_seen_any;
+            fetch_first_any[i] = fetch_active[i] && !fetch_seen_any;
             fetch_seen_masked = fetch_seen_masked || fetch_masked[i];
-            fetch_seen_any = fetch_seen_any || fetch_waiting[i];
+            fetch_seen_any = fetch_seen_any || fetch_active[i];
         end
-        fetch_turn = (|fetch_masked) ? fetch_first_masked : fetch_first_any;
-        fetch_seen_turn = 1'b0;
+        fetch_pick = (|fetch_masked) ? fetch_first_masked : fetch_first_any;
+        fetch_seen_pick = 1'b0;
         for (int i = 0; i < 9; i++) begin
-            fetch_next_above[i] = fetch_seen_turn;
-            fetch_seen_turn = fetch_seen_turn || fetch_turn[i];
+            fetch_next_above[i] = fetch_seen_pick;
+            fetch_seen_pick = fetch_seen_pick || fetch_pick[i];
         end
     end
+
+    // present the chosen turn from registers until the walker takes it
+    // The walker also starts a prefetch when nothing is presented, for example
+    // in the first cycle of a request. That start counts as the prefetches'
+    // turn, so the next pick starts again from the OUT stream of link 0.
+    assign fetch_free = !(|fetch_choice) || fetch_ready;
+    assign prefetch_unturned = prefetch_start && !fetch_choice[8];
 
     always_ff @(posedge clk) begin
         if (reset) begin
+            fetch_choice <= '0;
             fetch_above <= '0;
-        end else if (fetch_ready && (|fetch_waiting)) begin
-            fetch_above <= fetch_next_above;
+        end else if (prefetch_unturned) begin
+            fetch_choice <= '0;
+            fetch_above <= '0;
+        end else if (fetch_free) begin
+            fetch_choice <= fetch_pick;
+            if (|fetch_active) begin
+                fetch_above <= fetch_next_above;
+            end
         end
     end
 
-    // present the unit whose turn it is; a prefetch's turn presents nothing
+    // drive the chosen unit's fields; the prefetches' turn presents nothing
     always_comb begin
-        fetch_valid = |fetch_turn[7:0];
+        fetch_valid = |(fetch_choice[7:0] & unit_fetch_request);
         fetch_tag = 3'd0;
         fetch_address = '0;
         fetch_offset = '0;
         fetch_cycle = 1'b0;
         fetch_key = '0;
         for (int unit = 0; unit < 8; unit++) begin
-            if (fetch_turn[unit]) begin
+            if (fetch_choice[unit]) begin
                 fetch_tag = fetch_tag | 3'(unit);
                 fetch_address = fetch_address | unit_fetch_address[unit];
                 fetch_offset = fetch_offset | unit_fetch_offset[unit];
@@ -886,7 +910,7 @@ module stream_scheduler #(
                 fetch_key = fetch_key | unit_lookup_key[unit];
             end
         end
-        unit_fetch_accept = fetch_turn[7:0] & {8{fetch_ready}};
+        unit_fetch_accept = fetch_choice[7:0] & unit_fetch_request & {8{fetch_ready}};
     end
 
     // share the walker's dequeue-state port
