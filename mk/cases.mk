@@ -193,7 +193,7 @@ dropped-acks-bad: $(BENCH_CELLS)
 
 # Order runs that pass: where two requests meet on one resource (doc/interface.rst). The order
 # runs that fail on the RTL are open cases in signoff/pending.
-ORDER_RUNS := order_erdy order_prime order_events order_fetch order_cache order_fabric order_prefetch order_doorbell_end
+ORDER_RUNS := order_erdy order_prime order_events order_fetch order_fetch_turns order_cache order_fabric order_prefetch order_doorbell_end
 
 .PHONY: order-runs
 order-runs: $(BENCH_CELLS)
@@ -221,7 +221,7 @@ ORDER_BAD := order_reversed:order_erdy order_reversed:order_prime order_reversed
 ORDER_BAD_MESSAGE_order_reversed_order_erdy := link 0 selects OUT endpoint 7 while endpoint 9, with a lower index, waits
 ORDER_BAD_MESSAGE_order_reversed_order_prime := the PRIME of doorbell 2, for link 1, leaves before link 0 takes the PRIME it holds
 ORDER_BAD_MESSAGE_order_reversed_order_events := event 0 is of endpoint 7 stream 1, where endpoint 4 stream 1 comes first
-ORDER_BAD_MESSAGE_order_reversed_order_fetch := link 3 got a TRB read while links 0 and 1 had TRBs left
+ORDER_BAD_MESSAGE_order_reversed_order_fetch := link 3 waited for its TRB read until link 0 or 1 had no TRBs left
 ORDER_BAD_MESSAGE_order_reversed_order_cache := later ERDY is read before that of link 2
 ORDER_BAD_MESSAGE_order_reversed_order_fabric := AR starts before link 2
 ORDER_BAD_MESSAGE_order_trb_reads_open_order_prefetch := AR ID 4 at
