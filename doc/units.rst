@@ -193,6 +193,12 @@ that loads only at those edges.
 The buffer serves R writes first, then W reads, then transmit refills, then
 receive drains. The DP header travels beside the transmit staging FIFO, so
 the FIFO carries payload only, and a DP starts on the link once its first
-``min(STAGING_DEPTH, payload entries)`` entries are staged. A beat reaches the
-buffer 4 core cycles after it is sampled at the R pins, and a W beat reaches
-the pins 4 core cycles after its buffer read.
+``min(STAGING_DEPTH, payload entries)`` entries are staged. The port engine
+holds a second header for a DP. It takes a TP once the link side has taken the
+header before it, and a DP once the payload before it has been read, even
+while a header still waits for the link. The DP's payload is then staged
+while the waiting packet goes out, so a DP that follows a TP or a short DP
+starts without a gap. A DP offered while a header waits is taken one core
+cycle after it is first offered. A beat reaches the buffer 4 core cycles
+after it is sampled at the R pins, and a W beat reaches the pins 4 core
+cycles after its buffer read.

@@ -38,9 +38,16 @@ module transmit_sender #(
 );
 
     logic        command_take;
+    logic [3:0]  command_start_entries;
     logic        header_toggle;
     logic        header_toggle_next;
     logic        header_pending;
+    logic        header_load;
+    logic        dp_offered;
+    logic        spare_valid;
+    logic        spare_load;
+    logic [95:0] spare_header;
+    logic [3:0]  spare_start_entries;
     logic        busy;
     logic        slot;
     logic [3:0]  length_minus_one;
@@ -58,10 +65,23 @@ module transmit_sender #(
     logic [1:0]  entry_words;
     logic [1:0]  entry_empty;
 
-    // take a command once the previous one has drained and its header is sent
+    // take a command once the previous payload has been read
+    // While a header waits for the link, only a DP goes into the spare header,
+    // so that its payload is staged behind the waiting packet. The DP is judged
+    // from the cycle before, since the port holds a command that it offered.
     assign header_pending = header_toggle ^ header_taken_toggle;
-    assign command_ready = ~busy & (stage_valid == 2'b00) & ~header_pending;
+    assign command_ready = ~busy & (stage_valid == 2'b00) & ~spare_valid & (~header_pending | dp_offered);
     assign command_take = command_valid & command_ready;
+    assign spare_load = command_take & header_pending;
+    assign header_load = ~header_pending & (spare_valid | command_take);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            dp_offered <= 1'b0;
+        end else begin
+            dp_offered <= command_valid & command_data & ~command_take;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -73,23 +93,49 @@ module transmit_sender #(
         end
     end
 
+    // size the payload reads
+    assign command_start_entries = (command_header[58:48] > 11'(16 * STAGING_DEPTH))
+                                 ? 4'(STAGING_DEPTH)
+                                 : 4'((command_header[58:48] + 11'd15) >> 4);
+
     always_ff @(posedge clk) begin
         if (command_take) begin
-            header <= command_header;
-            header_data <= command_data;
             slot <= command_slot;
             length_minus_one <= 4'(command_header[58:48] - 11'd1);
             token_last <= 6'(10'(command_header[58:48] - 11'd1) >> 4);
-            header_start_entries <= (command_header[58:48] > 11'(16 * STAGING_DEPTH))
-                                  ? 4'(STAGING_DEPTH)
-                                  : 4'((command_header[58:48] + 11'd15) >> 4);
+        end
+    end
+
+    // hold the next DP's header while the link side sends the current one
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            spare_valid <= 1'b0;
+        end else if (spare_load) begin
+            spare_valid <= 1'b1;
+        end else if (header_load) begin
+            spare_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (spare_load) begin
+            spare_header <= command_header;
+            spare_start_entries <= command_start_entries;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (header_load) begin
+            header <= spare_valid ? spare_header : command_header;
+            header_data <= spare_valid | command_data;
+            header_start_entries <= spare_valid ? spare_start_entries : command_start_entries;
         end
     end
 
     // hand the header over by toggling a flag
     // The link side reads the header registers only after the shown flag
     // changes, which happens between link edges and after the registers load.
-    assign header_toggle_next = reset ? 1'b0 : header_toggle ^ command_take;
+    assign header_toggle_next = reset ? 1'b0 : header_toggle ^ header_load;
 
     always_ff @(posedge clk) begin
         header_toggle <= header_toggle_next;
