@@ -44,10 +44,11 @@ module transmit_sender #(
     logic        header_pending;
     logic        header_load;
     logic        dp_offered;
-    logic        spare_valid;
-    logic        spare_load;
-    logic [95:0] spare_header;
-    logic [3:0]  spare_start_entries;
+    logic        dp_waiting;
+    logic        head;
+    logic [95:0] stored_header [2];
+    logic        stored_data [2];
+    logic [3:0]  stored_start_entries [2];
     logic        busy;
     logic        slot;
     logic [3:0]  length_minus_one;
@@ -66,14 +67,14 @@ module transmit_sender #(
     logic [1:0]  entry_empty;
 
     // take a command once the previous payload has been read
-    // While a header waits for the link, only a DP goes into the spare header,
-    // so that its payload is staged behind the waiting packet. The DP is judged
-    // from the cycle before, since the port holds a command that it offered.
+    // While a header waits for the link, only a DP is taken, into the other
+    // header store, so that its payload is staged behind the waiting packet.
+    // The DP is judged from the cycle before, since the port holds a command
+    // that it offered.
     assign header_pending = header_toggle ^ header_taken_toggle;
-    assign command_ready = ~busy & (stage_valid == 2'b00) & ~spare_valid & (~header_pending | dp_offered);
+    assign command_ready = ~busy & (stage_valid == 2'b00) & ~dp_waiting & (~header_pending | dp_offered);
     assign command_take = command_valid & command_ready;
-    assign spare_load = command_take & header_pending;
-    assign header_load = ~header_pending & (spare_valid | command_take);
+    assign header_load = ~header_pending & (dp_waiting | command_take);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -106,31 +107,38 @@ module transmit_sender #(
         end
     end
 
-    // hold the next DP's header while the link side sends the current one
+    // store each header in the store that the link side is not reading
+    // The head flips when the next header is handed over, so the link side
+    // sees a selection that is as stable as the stores.
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 2; i++) begin
+            if (command_take & (head != 1'(i))) begin
+                stored_header[i] <= command_header;
+                stored_data[i] <= command_data;
+                stored_start_entries[i] <= command_start_entries;
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
-            spare_valid <= 1'b0;
-        end else if (spare_load) begin
-            spare_valid <= 1'b1;
-        end else if (header_load) begin
-            spare_valid <= 1'b0;
+            dp_waiting <= 1'b0;
+            head <= 1'b0;
+        end else begin
+            if (command_take & header_pending) begin
+                dp_waiting <= 1'b1;
+            end else if (header_load) begin
+                dp_waiting <= 1'b0;
+            end
+            if (header_load) begin
+                head <= ~head;
+            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (spare_load) begin
-            spare_header <= command_header;
-            spare_start_entries <= command_start_entries;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (header_load) begin
-            header <= spare_valid ? spare_header : command_header;
-            header_data <= spare_valid | command_data;
-            header_start_entries <= spare_valid ? spare_start_entries : command_start_entries;
-        end
-    end
+    assign header = head ? stored_header[1] : stored_header[0];
+    assign header_data = head ? stored_data[1] : stored_data[0];
+    assign header_start_entries = head ? stored_start_entries[1] : stored_start_entries[0];
 
     // hand the header over by toggling a flag
     // The link side reads the header registers only after the shown flag
