@@ -141,8 +141,8 @@ module transmit_sender #(
     assign header_start_entries = head ? stored_start_entries[1] : stored_start_entries[0];
 
     // hand the header over by toggling a flag
-    // The link side reads the header registers only after the shown flag
-    // changes, which happens between link edges and after the registers load.
+    // The link side reads the header stores only after the shown flag
+    // changes, which happens between link edges and after the stores load.
     assign header_toggle_next = reset ? 1'b0 : header_toggle ^ header_load;
 
     always_ff @(posedge clk) begin
