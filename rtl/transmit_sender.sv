@@ -38,9 +38,17 @@ module transmit_sender #(
 );
 
     logic        command_take;
+    logic [3:0]  command_start_entries;
     logic        header_toggle;
     logic        header_toggle_next;
     logic        header_pending;
+    logic        header_load;
+    logic        dp_offered;
+    logic        dp_waiting;
+    logic        head;
+    logic [95:0] stored_header [2];
+    logic        stored_data [2];
+    logic [3:0]  stored_start_entries [2];
     logic        busy;
     logic        slot;
     logic [3:0]  length_minus_one;
@@ -58,10 +66,23 @@ module transmit_sender #(
     logic [1:0]  entry_words;
     logic [1:0]  entry_empty;
 
-    // take a command once the previous one has drained and its header is sent
+    // take a command once the previous payload has been read
+    // While a header waits for the link, only a DP is taken, into the other
+    // header store, so that its payload is staged behind the waiting packet.
+    // The DP is judged from the cycle before, since the port holds a command
+    // that it offered.
     assign header_pending = header_toggle ^ header_taken_toggle;
-    assign command_ready = ~busy & (stage_valid == 2'b00) & ~header_pending;
+    assign command_ready = ~busy & (stage_valid == 2'b00) & ~dp_waiting & (~header_pending | dp_offered);
     assign command_take = command_valid & command_ready;
+    assign header_load = ~header_pending & (dp_waiting | command_take);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            dp_offered <= 1'b0;
+        end else begin
+            dp_offered <= command_valid & command_data & ~command_take;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -73,23 +94,56 @@ module transmit_sender #(
         end
     end
 
+    // size the payload reads
+    assign command_start_entries = (command_header[58:48] > 11'(16 * STAGING_DEPTH))
+                                 ? 4'(STAGING_DEPTH)
+                                 : 4'((command_header[58:48] + 11'd15) >> 4);
+
     always_ff @(posedge clk) begin
         if (command_take) begin
-            header <= command_header;
-            header_data <= command_data;
             slot <= command_slot;
             length_minus_one <= 4'(command_header[58:48] - 11'd1);
             token_last <= 6'(10'(command_header[58:48] - 11'd1) >> 4);
-            header_start_entries <= (command_header[58:48] > 11'(16 * STAGING_DEPTH))
-                                  ? 4'(STAGING_DEPTH)
-                                  : 4'((command_header[58:48] + 11'd15) >> 4);
         end
     end
 
+    // store each header in the store that the link side is not reading
+    // The head flips when the next header is handed over, so the link side
+    // sees a selection that is as stable as the stores.
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 2; i++) begin
+            if (command_take & (head != 1'(i))) begin
+                stored_header[i] <= command_header;
+                stored_data[i] <= command_data;
+                stored_start_entries[i] <= command_start_entries;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            dp_waiting <= 1'b0;
+            head <= 1'b0;
+        end else begin
+            if (command_take & header_pending) begin
+                dp_waiting <= 1'b1;
+            end else if (header_load) begin
+                dp_waiting <= 1'b0;
+            end
+            if (header_load) begin
+                head <= ~head;
+            end
+        end
+    end
+
+    assign header = head ? stored_header[1] : stored_header[0];
+    assign header_data = head ? stored_data[1] : stored_data[0];
+    assign header_start_entries = head ? stored_start_entries[1] : stored_start_entries[0];
+
     // hand the header over by toggling a flag
-    // The link side reads the header registers only after the shown flag
-    // changes, which happens between link edges and after the registers load.
-    assign header_toggle_next = reset ? 1'b0 : header_toggle ^ command_take;
+    // The link side reads the header stores only after the shown flag
+    // changes, which happens between link edges and after the stores load.
+    assign header_toggle_next = reset ? 1'b0 : header_toggle ^ header_load;
 
     always_ff @(posedge clk) begin
         header_toggle <= header_toggle_next;
