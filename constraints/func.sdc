@@ -84,11 +84,12 @@ set_max_delay 1250 -ignore_clock_latency -from $reset_pins
 # No hold check on the reset pins: the second synchronizer stage resolves a sample taken at the edge.
 set_false_path -hold -from $reset_pins
 
-# No timing from the reset pins to the outputs
-# A pin only ever forces its ready and valid outputs low, asynchronously, while the logic on the
-# other side is in reset with it. The outputs are released by the synchronizer flops, and those
-# paths are timed.
-set_false_path -from $reset_pins -to [all_outputs]
+# No timing from rst_core_n to the fabric's valid and ready outputs
+# The pin forces these five outputs low through one gate, at once, because the fabric's
+# subordinate is reset by the same pin and samples nothing while it is in reset. The outputs are
+# released by the core synchronizer's flop, and that path is timed. Every other output changes
+# only at an edge of its own clock.
+set_false_path -from [get_ports rst_core_n] -to [get_ports {m_axi_arvalid m_axi_awvalid m_axi_wvalid m_axi_bready m_axi_rready}]
 
 # Scan ports in functional mode
 # scan_in reaches only scan-data inputs, which functional mode never selects, and scan_out is a

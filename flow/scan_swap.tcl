@@ -5,9 +5,20 @@ source [file join [file dirname [info script]] setup.tcl]
 read_stage 2_1_floorplan.odb
 set block [ord::get_db_block]
 
-# The clock and reset unit keeps plain flops: its dividers and reset synchronizers stay out of
-# the chains, and no scan flop has an asynchronous reset.
-set excluded_unit clocks.*
+# Keep the reset synchronizer stages and the dividers as plain flops
+# A synchronizer's first stage samples an asynchronous pin, and the dividers run on the pin clock
+# ahead of the test muxes. Every other flop, in the clock and reset unit too, joins the chains.
+# Names are the RTL registers, without the suffix that synthesis gives each flop.
+set kept_registers {
+    clocks.core_sync.sampled clocks.core_sync.synchronized
+    clocks.port_sync.sampled clocks.port_sync.synchronized
+    clocks.reg_sync.sampled clocks.reg_sync.synchronized
+    clocks.port_divider clocks.reg_divider clocks.reg_divider_lag
+}
+proc register_name {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    return [lindex [split $name {$}] 0]
+}
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
     error "no scan_en net"
@@ -17,15 +28,15 @@ if {$scan_enable eq "NULL"} {
 # SDFH has only QN, like DFFHQN, so the data polarity is unchanged. Until the chains are stitched,
 # each SI takes the flop's own QN, which holds the flop's value in shift.
 set swapped 0
-set kept 0
+set kept {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
         continue
     }
     set name [$inst getName]
-    if {[string match $excluded_unit $name]} {
-        incr kept
+    if {[register_name $inst] in $kept_registers} {
+        lappend kept [register_name $inst]
         continue
     }
     set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
@@ -57,15 +68,25 @@ foreach inst [$block getInsts] {
     }
     incr swapped
 }
-puts "scan swap: $swapped flops swapped to SDFH, $kept kept plain under $excluded_unit"
+puts "scan swap: $swapped flops swapped to SDFH, [llength $kept] kept plain: [join [lsort $kept] {, }]"
 if {$swapped == 0} {
     error "no flop was swapped"
 }
 
-# Stop if any plain flop is left outside the excluded unit
+# Stop unless each kept register is one plain flop
+# A register that synthesis renamed or merged would otherwise leave a synchronizer in the chains.
+foreach register $kept_registers {
+    set count [llength [lsearch -all -exact $kept $register]]
+    if {$count != 1} {
+        error "$count plain flops for $register, 1 expected"
+    }
+}
+
+# Stop if any other flop is left plain
 foreach inst [$block getInsts] {
-    if {[string match DFFHQN* [[$inst getMaster] getName]] && ![string match $excluded_unit [$inst getName]]} {
-        error "plain flop left: [$inst getName]"
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDFL)} $master_name] && [register_name $inst] ni $kept_registers} {
+        error "plain flop left: [$inst getName] ($master_name)"
     }
 }
 

@@ -60,7 +60,8 @@ scan-check:
 # Each case edits a copy of a database and must fail its own check. The cases run on the stitched
 # database, and on the final one when scan-check would check it.
 SCAN_CHECK_CASES ?= scan_check_broken_link scan_check_merged_chains scan_check_cross_domain \
-	scan_check_unbalanced scan_check_synchronizer scan_check_inverted_link scan_check_reordered
+	scan_check_unbalanced scan_check_synchronizer scan_check_inverted_link scan_check_reordered \
+	scan_check_clock_unit_plain
 SCAN_CHECK_MESSAGE_scan_check_broken_link ?= every scan flop in exactly one chain
 SCAN_CHECK_MESSAGE_scan_check_merged_chains ?= chains join scan_in
 SCAN_CHECK_MESSAGE_scan_check_cross_domain ?= every chain stays in one clock domain
@@ -68,6 +69,7 @@ SCAN_CHECK_MESSAGE_scan_check_unbalanced ?= chain lengths within
 SCAN_CHECK_MESSAGE_scan_check_synchronizer ?= no synchronizer first stage in a chain
 SCAN_CHECK_MESSAGE_scan_check_inverted_link ?= every link passes an even number of inverters
 SCAN_CHECK_MESSAGE_scan_check_reordered ?= chains match the chains report
+SCAN_CHECK_MESSAGE_scan_check_clock_unit_plain ?= every flop but the synchronizer stages and the dividers is a scan flop
 
 scan-check-broken:
 	@databases="stitched=$(STITCH_DB)"; checked=""; \

@@ -147,14 +147,18 @@ module clock_reset #(
         .reset         (fabric_reset)
     );
 
-    // force the ready and valid outputs low from the pins as well
-    // A synchronizer starts at any value and asserts only two edges after
-    // its pin, so the gates also take the pins directly, as an asynchronous
-    // assert. Shift mode bypasses them like the synchronizers.
+    // force the fabric outputs low from rst_core_n as well
+    // The fabric's subordinate is reset by the same pin, so its valid and
+    // ready outputs also take the pin directly, as an asynchronous assert.
+    // Shift mode bypasses that like the synchronizers.
     assign pin_core = ~rst_core_n & ~test_mode;
     assign fabric_gate = fabric_reset | pin_core;
-    assign port_gate = port_reset | pin_core | (~rst_port_n & ~test_mode);
-    assign reg_gate = reg_reset | pin_core | (~rst_reg_n & ~test_mode);
+
+    // force the link and register outputs low from the synchronized resets
+    // The link layers and the register block are not reset with these pins
+    // and keep sampling the outputs, so those change only at their own edge.
+    assign port_gate = port_reset;
+    assign reg_gate = reg_reset;
 
     // give the core logic its own copy of the reset
     // The synchronizer output then drives only the fabric pin gates, which

@@ -29,7 +29,13 @@ TOLERANCE = 0.06
 SOUTH_LAYERS = {"M5", "M7"}
 WEST_LAYERS = {"M4", "M6"}
 SLVT_SHARE = 0.28
-CLOCK_UNIT = "clocks."
+# Registers that stay plain flops: the reset synchronizer stages and the dividers
+PLAIN_REGISTERS = (
+    "clocks.core_sync.sampled", "clocks.core_sync.synchronized",
+    "clocks.port_sync.sampled", "clocks.port_sync.synchronized",
+    "clocks.reg_sync.sampled", "clocks.reg_sync.synchronized",
+    "clocks.port_divider", "clocks.reg_divider", "clocks.reg_divider_lag",
+)
 CHAIN_COUNT = 16
 BALANCE = 0.10
 RESET_PINS = ("rst_core_n", "rst_port_n", "rst_reg_n")
@@ -433,6 +439,11 @@ def plain_name(inst):
     return inst.getName().replace("\\", "")
 
 
+def register_name(name):
+    """The RTL register of a flop's instance name, without the suffix that synthesis adds."""
+    return name.replace("\\", "").split("$")[0]
+
+
 def repeater(inst):
     """1 for an inverter, 0 for a buffer, None for any other cell."""
     master = inst.getMaster().getName()
@@ -655,9 +666,21 @@ def check_scan(checker, block, chains, sdc, balance_scope, order=None):
         name = inst.getMaster().getName()
         if name.startswith("SDFH"):
             scan.append(inst)
-        elif name.startswith(("DFF", "SDFL")) and not inst.getName().startswith(CLOCK_UNIT):
-            plain.append(inst.getName())
-    checker.check(not plain, f"every flop outside {CLOCK_UNIT} is a scan flop ({len(plain)} plain: {plain[:5]})")
+        elif name.startswith(("DFF", "SDFL")):
+            plain.append(register_name(inst.getName()))
+    others = sorted(name for name in plain if name not in PLAIN_REGISTERS)
+    checker.check(not others, f"every flop but the synchronizer stages and the dividers is a scan flop "
+                  f"({len(others)} other plain: {others[:5]})")
+    counts = {name: plain.count(name) for name in PLAIN_REGISTERS}
+    wrong = {name: count for name, count in counts.items() if count != 1}
+    checker.check(not wrong, f"the synchronizer stages and the dividers are {len(PLAIN_REGISTERS)} plain flops, "
+                  f"one for each register (other counts: {wrong})")
+
+    # Hold the named first stages to the flops that sample the reset pins
+    sampling = {register_name(name) for names in first_stages(block).values() for name in names}
+    unnamed = sorted(sampling - set(PLAIN_REGISTERS))
+    checker.check(sampling and not unnamed, f"every flop that samples a reset pin stays plain "
+                  f"({len(sampling)} sample one; {len(unnamed)} not named: {unnamed[:3]})")
     checker.check(len(scan) > 0, f"{len(scan)} scan flops")
 
     sources = {}
