@@ -146,10 +146,13 @@ Findings
        resets and output gates, so running logic saw the reset fall between
        clock edges.
      - high
-     - Assertion and release are both synchronized, and every output gate
-       is driven from the synchronized reset.
+     - Assertion and release are both synchronized. The link and register
+       output gates are driven from the synchronized resets alone, so those
+       outputs change only at an edge of their own clock. The fabric's valid
+       and ready outputs also take ``rst_core_n`` at once, since the fabric
+       subordinate is reset by the same pin, and only those paths are false.
      - ``reset_core``, ``reset_port``, ``reset_reg`` (outputs low from the
-       second edge after the pin falls)
+       edges that the interface specification gives in section Resets)
      - passes
    * - S3
      - A doorbell that arrived during a TRB fetch that returned a stale TRB

@@ -92,8 +92,9 @@ your ``clk_reg`` to ``reg_*``      4, -end   3, -end
 
 The models give one clock-to-output delay, the late one, so output hold is
 not in them. The 42 constant fabric outputs (fixed AXI request fields) have
-no arc. The reset pins have arcs of their own to the ready and valid outputs,
-since they force those low directly, and setup arcs to ``clk_core``. On run
+no arc. ``rst_core_n`` has arcs of its own to the fabric's valid and ready
+outputs, since it forces those low directly, and every reset pin has a setup
+arc to ``clk_core``. On run
 09 every interface met its port budget at each corner, counted from its
 clock's mean arrival (``make port-budgets``). At SS the closest were the
 outputs, ``m_axi_rready`` at 405.1 ps after the core mean against 587 ps and
@@ -164,19 +165,28 @@ Resets
 ``rst_core_n`` resets the whole block and is the fabric interface's reset.
 Reset the fabric's subordinate side with the same pin, since no AXI
 transaction stays open across a core reset, and keep it low for at least 8
-``clk_core`` cycles. The block forces its ready and valid outputs low from
-the pin at once, and its own synchronizer holds them low from the second
+``clk_core`` cycles. The block forces its fabric valid and ready outputs low
+from the pin at once, and its own synchronizer holds them low from the second
 ``clk_core`` edge. The logic resets on later edges, given in the interface
 specification, section Resets, and after release the engine clears its
 context cache for 130 core cycles, with every ready output low.
+
 ``rst_port_n`` and ``rst_reg_n`` can be used alone at any time, with the
-effects given there. Hold the link and register resets while you pulse
-``divider_sync`` for the first time, and keep every reset pin low for the
-minimum time that the interface specification's integration rules give.
+effects given there. Your link layers and register block need no reset with
+them. The link and register outputs are forced low by the block's own
+synchronizers, under ``rst_core_n`` too, so they change only at an edge of
+their own clock and you can keep sampling them through a reset. The interface
+specification gives the edge from which each output is low, and what the
+outputs do at power-up. Hold all three reset pins low from power-up, hold the
+link and register resets while you pulse ``divider_sync`` for the first time,
+and keep every reset pin low for the minimum time that the interface
+specification's integration rules give.
 
 The reset pins are asynchronous. Bound their delay from your reset source
 to one core period and leave them without a hold check, as the block's own
-constraints do, and do not time the paths from them to the block's outputs.
+constraints do. Do not time the paths from ``rst_core_n`` to the fabric's
+valid and ready outputs, which the pin forces low directly while the fabric
+subordinate is in reset with it. No other output has a path from a reset pin.
 
 Scan
 ----

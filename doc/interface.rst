@@ -645,9 +645,37 @@ after the pin changes as edge 1, or edge 2 if the pin changes close to edge
 changes at edge 2, so the registers of ``clk_port`` and ``clk_reg`` take
 their reset value at edge 3 after the pin falls and act on their inputs again
 from edge 3 after it rises. The core logic takes its reset through one more
-core register, so for ``rst_core_n`` these are core edges 4. Every valid and
-ready output is forced low straight from the pin, without that latency. The
-dividers are never reset.
+core register, so for ``rst_core_n`` these are core edges 4. ``rst_core_n``
+reaches the link and register synchronizers through a core register as well.
+The dividers are never reset.
+
+The link and register outputs are forced low by their domain's synchronizer,
+so they change only at an edge of their own clock. The fabric's valid and
+ready outputs are also forced low straight from ``rst_core_n``, because the
+fabric subordinate is reset by the same pin. The table gives the edge from
+which each output is low, counted as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - outputs
+     - low
+   * - ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``,
+       ``m_axi_bready``, ``m_axi_rready``
+     - at once while ``rst_core_n`` is low, and until core edge 2 after it
+       rises
+   * - ``linkN_tx_valid``, ``linkN_rx_ready``
+     - from ``clk_port`` edge 2 after ``rst_port_n`` falls, and from
+       ``clk_port`` edge 3 after ``rst_core_n`` falls
+   * - ``reg_ack``, ``reg_error``, ``reg_irq``
+     - from ``clk_reg`` edge 2 after ``rst_reg_n`` or ``rst_core_n`` falls
+
+At power-up every flop starts at any value, and the divided clocks run from
+the first core edge on. With all three pins low from power-up, the fabric's
+valid and ready outputs are low at once, the link outputs from ``clk_port``
+edge 2 and the register outputs from ``clk_reg`` edge 2. Before those edges
+the link and register outputs can take any value.
 
 =============== ===================================================================================
 reset           effect

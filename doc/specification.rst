@@ -536,8 +536,29 @@ Scan
 
 The flops are swapped for scan flops after the floorplan and stitched by
 location after placement into 16 chains. No chain crosses a clock domain or
-ends on a synchronizer's first stage. The reset synchronizers and the divider
-flops stay out of the chains.
+ends on a synchronizer's first stage. Nine flops of the clock and reset unit
+stay plain flops, out of the chains, and every other flop, in that unit too,
+is in a chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - plain flops (``clocks.``)
+     - reason
+   * - ``core_sync.sampled``, ``port_sync.sampled``, ``reg_sync.sampled``
+     - The first stages of the reset synchronizers. Each samples an
+       asynchronous pin and may go metastable.
+   * - ``core_sync.synchronized``, ``port_sync.synchronized``,
+       ``reg_sync.synchronized``
+     - The second stages. A scan multiplexer ahead of them would take its
+       delay from the first stage's time to resolve, and with the test-mode
+       bypass ahead of them they hold every reset inactive in test mode,
+       where a scan flop would take shifted data.
+   * - ``port_divider``, ``reg_divider``, ``reg_divider_lag``
+     - The dividers. They run on the clock pin ahead of the core tree, so a
+       chain link from them would need hold delay for the tree's whole
+       insertion, and test mode bypasses the divided clocks that they make.
 
 ============ =========== ======== ===============
 domain       scan flops  chains   chain length
