@@ -544,13 +544,13 @@ is in a chain.
    :header-rows: 1
    :widths: 35 65
 
-   * - plain flops (``clocks.``)
+   * - plain flops (netlist names under ``clocks.``)
      - reason
    * - ``core_sync.sampled``, ``port_sync.sampled``, ``reg_sync.sampled``
      - The first stages of the reset synchronizers. Each samples an
        asynchronous pin and may go metastable.
-   * - ``core_sync.synchronized``, ``port_sync.synchronized``,
-       ``reg_sync.synchronized``
+   * - ``core_sync.reset``, ``port_sync.reset``,
+       ``reg_sync.reset``
      - The second stages. A scan multiplexer ahead of them would take its
        delay from the first stage's time to resolve, and with the test-mode
        bypass ahead of them they hold every reset inactive in test mode,

@@ -8,11 +8,12 @@ set block [ord::get_db_block]
 # Keep the reset synchronizer stages and the dividers as plain flops
 # A synchronizer's first stage samples an asynchronous pin, and the dividers run on the pin clock
 # ahead of the test muxes. Every other flop, in the clock and reset unit too, joins the chains.
-# Names are the RTL registers, without the suffix that synthesis gives each flop.
+# Names are as synthesis gives them, without the suffix of the flop's type. A synchronizer's second
+# stage takes the name of the synchronizer's output.
 set kept_registers {
-    clocks.core_sync.sampled clocks.core_sync.synchronized
-    clocks.port_sync.sampled clocks.port_sync.synchronized
-    clocks.reg_sync.sampled clocks.reg_sync.synchronized
+    clocks.core_sync.sampled clocks.core_sync.reset
+    clocks.port_sync.sampled clocks.port_sync.reset
+    clocks.reg_sync.sampled clocks.reg_sync.reset
     clocks.port_divider clocks.reg_divider clocks.reg_divider_lag
 }
 proc register_name {inst} {

@@ -29,11 +29,12 @@ TOLERANCE = 0.06
 SOUTH_LAYERS = {"M5", "M7"}
 WEST_LAYERS = {"M4", "M6"}
 SLVT_SHARE = 0.28
-# Registers that stay plain flops: the reset synchronizer stages and the dividers
+# Registers that stay plain flops: the reset synchronizer stages and the dividers, named as synthesis
+# names them, so a synchronizer's second stage takes the name of its output
 PLAIN_REGISTERS = (
-    "clocks.core_sync.sampled", "clocks.core_sync.synchronized",
-    "clocks.port_sync.sampled", "clocks.port_sync.synchronized",
-    "clocks.reg_sync.sampled", "clocks.reg_sync.synchronized",
+    "clocks.core_sync.sampled", "clocks.core_sync.reset",
+    "clocks.port_sync.sampled", "clocks.port_sync.reset",
+    "clocks.reg_sync.sampled", "clocks.reg_sync.reset",
     "clocks.port_divider", "clocks.reg_divider", "clocks.reg_divider_lag",
 )
 CHAIN_COUNT = 16
@@ -440,7 +441,7 @@ def plain_name(inst):
 
 
 def register_name(name):
-    """The RTL register of a flop's instance name, without the suffix that synthesis adds."""
+    """A flop's instance name without its escapes and the suffix of its type."""
     return name.replace("\\", "").split("$")[0]
 
 
