@@ -321,15 +321,15 @@ module in_transfer (
                 end
                 SETTLE: begin
                     if (!link_burst_busy) begin
-                        if ((abort_request || abort_seen)) begin
-                            main <= LOCATE;
-                        end else begin
-                            main <= RELEASE;
-                        end
+                        main <= RELEASE;
                     end
                 end
                 RELEASE: begin
-                    main <= ADVANCE;
+                    if (abort_request || abort_seen) begin
+                        main <= LOCATE;
+                    end else begin
+                        main <= ADVANCE;
+                    end
                 end
                 ADVANCE: begin
                     if (trb_done) begin
@@ -617,7 +617,8 @@ module in_transfer (
     assign aw_address = {write_address[47:4], 4'h0};
     assign aw_length = {4'd0, burst_beats};
 
-    // free a receive slot after its last burst, or when its DP is refused
+    // free a receive slot after its last burst, when its DP is refused, or
+    // when the unit goes idle with a DP still held
     always_comb begin
         rx_release_valid = 1'b0;
         rx_release_slot = held_slot;
@@ -626,7 +627,7 @@ module in_transfer (
         end else if (next_take && next_stored && (next_error || !next_inside || next_seq != expected_seq)) begin
             rx_release_valid = 1'b1;
             rx_release_slot = next_slot;
-        end else if (main == FREE && release_accept && next_valid && next_stored && !abort_request && !abort_seen) begin
+        end else if (main == IDLE && next_valid && next_stored) begin
             rx_release_valid = 1'b1;
             rx_release_slot = next_slot;
         end

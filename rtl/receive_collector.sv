@@ -41,7 +41,6 @@ module receive_collector (
     logic [127:0] entry_payload;
 
     logic [1:0]   slot_busy;
-    logic [1:0]   slot_delivered;
     logic         stored;
     logic         slot;
     logic [6:0]   word;
@@ -55,7 +54,6 @@ module receive_collector (
     logic         allocate;
     logic         finish;
     logic         drop_slot;
-    logic         delivered;
 
     assign {entry_kind, entry_well_formed, entry_error, entry_payload} = entry_data;
 
@@ -97,25 +95,20 @@ module receive_collector (
     end
 
     // own the receive slots until the control part releases them
-    assign delivered = packet_valid & packet_ready & packet_stored;
-
+    // A link reset frees every slot, also those of delivered packets, since
+    // the link stays in reset until the IN unit has let go of its packets.
     always_ff @(posedge clk) begin
         if (core_reset) begin
             slot_busy <= '0;
-            slot_delivered <= '0;
         end else begin
             for (int i = 0; i < 2; i++) begin
                 if (allocate & ~(slot_busy[0] & slot_busy[1]) & (slot_busy[0] == 1'(i))) begin
                     slot_busy[i] <= 1'b1;
-                    slot_delivered[i] <= 1'b0;
                 end else if (drop_slot & (slot == 1'(i))) begin
                     slot_busy[i] <= 1'b0;
                 end else if (release_valid & (release_slot == 1'(i))) begin
                     slot_busy[i] <= 1'b0;
-                    slot_delivered[i] <= 1'b0;
-                end else if (delivered & (packet_slot == 1'(i))) begin
-                    slot_delivered[i] <= 1'b1;
-                end else if (staging_reset & ~slot_delivered[i]) begin
+                end else if (staging_reset) begin
                     slot_busy[i] <= 1'b0;
                 end
             end
