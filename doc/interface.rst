@@ -314,12 +314,15 @@ completion code  hex  when
 ================ ==== ===========================================================
 1 success        0x01 a normal TRB with ``IOC`` has all its bytes transferred
 5 TRB error      0x05 a TRB of a type other than normal or link
-13 short packet  0x0D an IN TRB ended by a data packet shorter than 1,024 bytes
+13 short packet  0x0D an IN TRB ended by a data packet shorter than 1,024 bytes that
+                          leaves bytes of the TRB unwritten
 26 stopped       0x1A the stream was selected on a link when the link was reset
 34 invalid ID    0x22 the stream ID does not resolve (see above)
 ================ ==== ===========================================================
 
-A short packet always writes an event, with or without ``IOC``. An event
+A short packet that leaves bytes of its TRB unwritten always writes an event,
+with or without ``IOC``. A data packet shorter than 1,024 bytes that fills its
+TRB completes it as any other, with code 1 if ``IOC`` is set. An event
 for an IN TRB is written only after the B responses of all of the TRB's data
 writes have returned, so the data is visible before the event. ``IRQ_STATUS``
 bit ``EVENT`` is set, and ``reg_irq`` can rise, only after the event's own B
@@ -485,8 +488,9 @@ IN endpoints
    allows.
 8. A DP shorter than 1,024 bytes that leaves bytes of its TRB unwritten
    ends the TRB with code 13. A TRB whose bytes are all written completes
-   with code 1 if ``IOC`` is set. Payload beyond the end of the TRB is
-   dropped.
+   with code 1 if ``IOC`` is set, and without an event if it is clear,
+   whatever the length of the DP that filled it. Payload beyond the end of
+   the TRB is dropped.
 9. Every accepted DP is acknowledged, the last one of a stream too, before
    the END that deselects the stream. That last ACK carries ``NUMP`` 0.
 10. NRDY deselects the stream, as for OUT. When the next TRB does not belong

@@ -409,16 +409,14 @@ class Engine:
             kept = payload[:room]
             self.memory.write(buffer + position.offset, kept)
             position.offset += len(kept)
-            short = len(payload) < PACKET_BYTES
-            if short and position.offset == length:
-                raise ModelError("a short DP that fills its TRB exactly is left open by the specification")
-            if short:
-                self.event(endpoint, stream, position.trb, length - position.offset, CODE_SHORT)
-                position.trb += 16
-                position.offset = 0
-            elif position.offset == length:
+            # a TRB whose bytes are all written completes, whatever the DP's length
+            if position.offset == length:
                 if field(trb, 101, 101):
                     self.event(endpoint, stream, position.trb, 0, CODE_SUCCESS)
+                position.trb += 16
+                position.offset = 0
+            elif len(payload) < PACKET_BYTES:
+                self.event(endpoint, stream, position.trb, length - position.offset, CODE_SHORT)
                 position.trb += 16
                 position.offset = 0
             self.advance_sequence(endpoint, stream)

@@ -156,6 +156,7 @@ module in_transfer (
     // DP being written
     logic           held_slot;
     logic           held_short;
+    logic           trb_filled;
     logic [10:0]    write_total;
     logic [10:0]    write_left;
     logic [47:0]    write_address;
@@ -439,6 +440,7 @@ module in_transfer (
     // keep the position and the TRB at it
     assign next_trb = position_address + 44'd1;
     assign written_left = current_remaining - {6'd0, write_total};
+    assign trb_filled = ({6'd0, write_total} == current_remaining);
 
     always_ff @(posedge clk) begin
         case (main)
@@ -534,10 +536,11 @@ module in_transfer (
             write_left <= write_left - {2'b00, burst_bytes};
             slot_offset <= slot_offset + {1'b0, burst_bytes};
         end
+        // end the TRB as short only when the DP leaves bytes of it unwritten
         if (main == RELEASE) begin
-            trb_done <= held_short || ({6'd0, write_total} == current_remaining);
-            need_event <= held_short || (current_ioc && ({6'd0, write_total} == current_remaining));
-            pending_short <= held_short;
+            trb_done <= held_short || trb_filled;
+            need_event <= (held_short && !trb_filled) || (current_ioc && trb_filled);
+            pending_short <= held_short && !trb_filled;
             pending_residual <= {7'd0, written_left};
             pending_trb <= position_address;
         end
