@@ -217,9 +217,11 @@ carry each fix.
    * - M4
      - An IN grant larger than the TRBs known to belong to the engine lets
        a DP arrive with nowhere to go.
-     - The grant is at most 1 while the current TRB has 1,024 bytes or
-       fewer left, and no grant is sent before a TRB is known.
-     - in the RTL; the ``flood``, ``unaligned`` and ``protocol`` runs reach it
+     - No grant is sent before a TRB is known. A DP granted past the TRBs
+       known to belong to the engine waits for the TRB fetch, and END
+       answers it if the TRB does not belong to the engine.
+     - in the RTL and the ``stream_protocol_in`` model; the ``flood``,
+       ``unaligned`` and ``protocol`` runs reach it
    * - M5
      - An ACK of an earlier selection reaches the device after its new
        ERDY, and the device sends a DP the engine has not granted.
@@ -372,8 +374,8 @@ sections of the specification worked cases through them and found these.
      - The NUMP of a retry ACK was undefined, and either natural value could
        grant too early or leave both sides waiting.
      - medium
-     - Every grant or retry ACK carries the larger of the rest of the grant
-       and the free receive slots.
+     - Every grant or retry ACK carries the rest of the grant plus the free
+       receive slots, at most 2, so it never shrinks the grant.
      - every IN run checks that a retry ACK never shrinks the grant
      - passes; fails on the RTL before the change
    * - P7

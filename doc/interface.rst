@@ -454,8 +454,7 @@ IN endpoints
 2. ERDY(stream, ``seq``) selects the stream, and ``seq`` is the sequence
    number the engine expects. Once the TRB at the stream's position is known
    to belong to the engine, the engine sends ACK(``seq``, ``NUMP``). The
-   free count is the number of free packet buffers of the link (0 to 2), and
-   at most 1 while that TRB has 1,024 bytes or fewer left.
+   free count is the number of free packet buffers of the link (0 to 2).
 3. The device sends DP(``seq``) with consecutive sequence numbers, at most
    ``NUMP`` of them from the ``seq`` of the last ACK.
 4. The engine accepts a DP only inside its current grant. The grant is empty
@@ -467,11 +466,11 @@ IN endpoints
    outcome is free: the DP is accepted, or refused as outside the grant.
 5. The engine also accepts a DP only while the TRB at its position is known
    to belong to the engine. A DP that arrives while that TRB is being
-   fetched, for example after a short packet ended the TRB before it, waits
-   in the engine until the fetch returns. If the TRB belongs to the engine,
-   the DP is then judged as in step 6. If it does not, the DP is dropped,
-   and the END of step 10 answers it, since END answers every DP after the
-   last ACK.
+   fetched, for example after the DP before it filled its TRB or ended it
+   as a short packet, waits in the engine until the fetch returns. If the
+   TRB belongs to the engine, the DP is then judged as in step 6. If it
+   does not, the DP is dropped, and the END of step 10 answers it, since
+   END answers every DP after the last ACK.
 6. A DP with the expected sequence number, inside the grant, held in a
    receive buffer and without ``rx_error`` is accepted: its payload is
    written from the fetch position, and the engine sends ACK(``seq``+1,
@@ -481,11 +480,16 @@ IN endpoints
    dropped without an answer, with or without ``rx_error``, so a retry ACK
    always carries the number the engine expects and never acknowledges a DP
    it has not taken.
-7. The ``NUMP`` of every ACK of steps 2 and 6 is the larger of the rest of
-   the current grant, (grant end - ``seq``) mod 32, and the free count of
-   step 2. So an ACK, a retry ACK too, restates the current grant and never
-   withdraws it, and it extends the grant only as far as the free count
-   allows.
+7. The ``NUMP`` of every ACK of steps 2 and 6 is the rest of the current
+   grant, (grant end - ``seq``) mod 32, plus the free count of step 2, and
+   at most 2. The engine sends such an ACK only once every DP before ``seq``
+   has left its packet buffer, so the two buffers are free or hold DPs from
+   ``seq`` on, and every DP of the grant finds a buffer. An ACK, a retry ACK
+   too, restates the current grant and never withdraws it. A device that
+   sends 1,024-byte DPs back to back as they are granted receives the ACK
+   of each DP while the next one is still on the link, and that ACK grants
+   the DP after it, so the link carries one DP every 259 port cycles (the
+   payload and the three header words).
 8. A DP shorter than 1,024 bytes that leaves bytes of its TRB unwritten
    ends the TRB with code 13. A TRB whose bytes are all written completes
    with code 1 if ``IOC`` is set, and without an event if it is clear,

@@ -11,6 +11,7 @@ const
 type
   stream_t : scalarset(STREAMS);
   position_t : 0..PACKETS;
+  limit_t : 0..PACKETS + MAX_NUMP;
   nump_t : 0..MAX_NUMP;
   kind_t : enum { PRIME, ERDY, NRDY, DP, ACK, END_TP };
 
@@ -41,7 +42,7 @@ var
   known : array [stream_t] of position_t;
   selected : boolean;
   current : stream_t;
-  granted : position_t;
+  granted : limit_t;
   answer : boolean;
   retry : boolean;
   ring_empty : boolean;
@@ -59,7 +60,7 @@ var
   device_selected : boolean;
   device_stream : stream_t;
   next_send : position_t;
-  limit : position_t;
+  limit : limit_t;
   primed : array [stream_t] of boolean;
   disruptions : 0..DISRUPTIONS;
 
@@ -99,13 +100,23 @@ end;
 
 -- Engine procedures
 
--- Credit covers free buffers and TRBs known to belong to the engine
-function credit_limit() : position_t;
+-- Grant both packet buffers from the written position, whatever TRBs are
+-- known; the last ACK before END grants nothing
+function credit_limit() : limit_t;
 begin
-  if known[current] < written[current] + MAX_NUMP then
-    return known[current];
+  if known[current] = written[current] then
+    return written[current];
   end;
   return written[current] + MAX_NUMP;
+end;
+
+-- A granted DP past the TRBs known to belong to the engine waits until a
+-- TRB is found for it or the stream ends
+function dp_waits(message : message_t) : boolean;
+begin
+  return message.kind = DP & selected & current = message.stream &
+         message.seq = written[current] & written[current] < granted &
+         written[current] = known[current];
 end;
 
 procedure deselect();
@@ -190,10 +201,12 @@ begin
   walk_idle();
 end;
 
--- Engine: ACK asks for data, renews credit or asks again
+-- Engine: ACK asks for data, renews credit or asks again, once the TRB at the
+-- position is known to belong to the engine or the ring is known to be empty
 
 rule "send ACK"
-  selected & room(downlink) & (answer | retry | credit_limit() > granted)
+  selected & room(downlink) & (known[current] > written[current] | ring_empty) &
+  (answer | retry | credit_limit() > granted)
 ==>
 var message : message_t;
 begin
@@ -204,7 +217,9 @@ begin
   message.nump := credit_limit() - written[current];
   message.retry := retry;
   push(downlink, message);
-  granted := credit_limit();
+  if credit_limit() > granted then
+    granted := credit_limit();
+  end;
   answer := false;
   retry := false;
 end;
@@ -220,7 +235,7 @@ end;
 
 ruleset crc_error : boolean do
   rule "engine receives"
-    uplink.count > 0
+    uplink.count > 0 & !dp_waits(uplink.entry[0])
   ==>
   var message : message_t;
   begin
@@ -298,7 +313,7 @@ begin
 end;
 
 rule "device sends DP"
-  device_selected & !isundefined(limit) & next_send < limit & room(uplink)
+  device_selected & !isundefined(limit) & next_send < limit & next_send < PACKETS & room(uplink)
 ==>
 var message : message_t;
 begin
@@ -400,8 +415,8 @@ end;
 invariant "data only into posted TRBs"
   forall s : stream_t do written[s] <= known[s] & known[s] <= posted[s] end;
 
-invariant "grant within known TRBs"
-  selected -> (written[current] <= granted & granted <= known[current]);
+invariant "grant within the two buffers"
+  selected -> (written[current] <= granted & granted <= written[current] + MAX_NUMP);
 
 liveness "quiescence reachable"
   quiescent();

@@ -134,7 +134,6 @@ module in_transfer (
     logic           moved;
     logic           retry;
     logic           ack_owed;
-    logic [1:0]     grant;
     logic [16:0]    stop_residual;
 
     // position and current TRB
@@ -148,7 +147,7 @@ module in_transfer (
     logic [4:0]     grant_end;
     logic [4:0]     grant_room;
     logic [4:0]     grant_rest;
-    logic           grant_grows;
+    logic [4:0]     grant_sum;
     logic [4:0]     ack_nump;
     logic [47:4]    next_trb;
     logic [16:0]    written_left;
@@ -563,8 +562,8 @@ module in_transfer (
             grant_end <= 5'd0;
         end else if (main == IDLE && select_valid) begin
             grant_end <= select_seq;
-        end else if (main == GRANT && cmd_request && cmd_accept && grant_grows) begin
-            grant_end <= expected_seq + {3'd0, grant};
+        end else if (main == GRANT && cmd_request && cmd_accept) begin
+            grant_end <= expected_seq + ack_nump;
         end
     end
 
@@ -579,9 +578,11 @@ module in_transfer (
         end
     end
 
-    // restate the rest of the grant in every ACK, and grow it by the free count
-    assign grant_grows = {3'd0, grant} > grant_rest;
-    assign ack_nump = grant_grows ? {3'd0, grant} : grant_rest;
+    // restate the rest of the grant in every ACK, and add the free buffers
+    // Every ACK is sent once the DPs before its number have left their
+    // buffers, so both buffers are there for the two DPs from that number.
+    assign grant_sum = grant_rest + {3'd0, rx_free_slots};
+    assign ack_nump = (grant_sum > 5'd2) ? 5'd2 : grant_sum;
 
     // hold one more DP, so the link's stage is free for other packets while a
     // DP is written; two receive slots bound the DPs that can arrive
@@ -640,9 +641,6 @@ module in_transfer (
     assign fetch_address = position_address;
     assign fetch_offset = position_offset;
     assign fetch_cycle = position_cycle;
-
-    // grant no more DPs than the current TRB can take
-    assign grant = (rx_free_slots == 2'd2 && current_remaining <= 17'd1024) ? 2'd1 : rx_free_slots;
 
     // ask for the next DP, or end the stream
     always_comb begin
