@@ -314,12 +314,15 @@ completion code  hex  when
 ================ ==== ===========================================================
 1 success        0x01 a normal TRB with ``IOC`` has all its bytes transferred
 5 TRB error      0x05 a TRB of a type other than normal or link
-13 short packet  0x0D an IN TRB ended by a data packet shorter than 1,024 bytes
+13 short packet  0x0D an IN TRB ended by a data packet shorter than 1,024 bytes that
+                          leaves bytes of the TRB unwritten
 26 stopped       0x1A the stream was selected on a link when the link was reset
 34 invalid ID    0x22 the stream ID does not resolve (see above)
 ================ ==== ===========================================================
 
-A short packet always writes an event, with or without ``IOC``. An event
+A short packet that leaves bytes of its TRB unwritten always writes an event,
+with or without ``IOC``. A data packet shorter than 1,024 bytes that fills its
+TRB completes it as any other, with code 1 if ``IOC`` is set. An event
 for an IN TRB is written only after the B responses of all of the TRB's data
 writes have returned, so the data is visible before the event. ``IRQ_STATUS``
 bit ``EVENT`` is set, and ``reg_irq`` can rise, only after the event's own B
@@ -451,8 +454,7 @@ IN endpoints
 2. ERDY(stream, ``seq``) selects the stream, and ``seq`` is the sequence
    number the engine expects. Once the TRB at the stream's position is known
    to belong to the engine, the engine sends ACK(``seq``, ``NUMP``). The
-   free count is the number of free packet buffers of the link (0 to 2), and
-   at most 1 while that TRB has 1,024 bytes or fewer left.
+   free count is the number of free packet buffers of the link (0 to 2).
 3. The device sends DP(``seq``) with consecutive sequence numbers, at most
    ``NUMP`` of them from the ``seq`` of the last ACK.
 4. The engine accepts a DP only inside its current grant. The grant is empty
@@ -464,11 +466,11 @@ IN endpoints
    outcome is free: the DP is accepted, or refused as outside the grant.
 5. The engine also accepts a DP only while the TRB at its position is known
    to belong to the engine. A DP that arrives while that TRB is being
-   fetched, for example after a short packet ended the TRB before it, waits
-   in the engine until the fetch returns. If the TRB belongs to the engine,
-   the DP is then judged as in step 6. If it does not, the DP is dropped,
-   and the END of step 10 answers it, since END answers every DP after the
-   last ACK.
+   fetched, for example after the DP before it filled its TRB or ended it
+   as a short packet, waits in the engine until the fetch returns. If the
+   TRB belongs to the engine, the DP is then judged as in step 6. If it
+   does not, the DP is dropped, and the END of step 10 answers it, since
+   END answers every DP after the last ACK.
 6. A DP with the expected sequence number, inside the grant, held in a
    receive buffer and without ``rx_error`` is accepted: its payload is
    written from the fetch position, and the engine sends ACK(``seq``+1,
@@ -478,15 +480,21 @@ IN endpoints
    dropped without an answer, with or without ``rx_error``, so a retry ACK
    always carries the number the engine expects and never acknowledges a DP
    it has not taken.
-7. The ``NUMP`` of every ACK of steps 2 and 6 is the larger of the rest of
-   the current grant, (grant end - ``seq``) mod 32, and the free count of
-   step 2. So an ACK, a retry ACK too, restates the current grant and never
-   withdraws it, and it extends the grant only as far as the free count
-   allows.
+7. The ``NUMP`` of every ACK of steps 2 and 6 is the rest of the current
+   grant, (grant end - ``seq``) mod 32, plus the free count of step 2, and
+   at most 2. The engine sends such an ACK only once every DP before ``seq``
+   has left its packet buffer, so the two buffers are free or hold DPs from
+   ``seq`` on, and every DP of the grant finds a buffer. An ACK, a retry ACK
+   too, restates the current grant and never withdraws it. A device that
+   sends 1,024-byte DPs back to back as they are granted receives the ACK
+   of each DP while the next one is still on the link, and that ACK grants
+   the DP after it, so the link carries one DP every 259 port cycles (the
+   payload and the three header words).
 8. A DP shorter than 1,024 bytes that leaves bytes of its TRB unwritten
    ends the TRB with code 13. A TRB whose bytes are all written completes
-   with code 1 if ``IOC`` is set. Payload beyond the end of the TRB is
-   dropped.
+   with code 1 if ``IOC`` is set, and without an event if it is clear,
+   whatever the length of the DP that filled it. Payload beyond the end of
+   the TRB is dropped.
 9. Every accepted DP is acknowledged, the last one of a stream too, before
    the END that deselects the stream. That last ACK carries ``NUMP`` 0.
 10. NRDY deselects the stream, as for OUT. When the next TRB does not belong
@@ -688,10 +696,11 @@ reset           effect
 ``rst_port_n``  resets the link interfaces and both sides of the staging FIFOs. The core side aborts
                 the packets in flight on every link, waits for their fabric bursts to finish, rewinds
                 each selected stream to its acknowledged position, writes an event with code 26 for
-                it, and deselects it. The link interfaces stay in reset, with ready and valid low,
-                until every rewind is done and every event write has its B response, so
-                a full event ring holds them in reset until software frees an entry
-                (``STATUS.PORT_ABORT`` is high meanwhile).
+                it, and deselects it. Every receive packet buffer is freed, also those of DPs that
+                were accepted or held, so the link's next IN stream finds both buffers free. The
+                link interfaces stay in reset, with ready and valid low, until every rewind is done
+                and every event write has its B response, so a full event ring holds them in reset
+                until software frees an entry (``STATUS.PORT_ABORT`` is high meanwhile).
 ``rst_reg_n``   drops a register access in flight without an acknowledge and leaves configuration
                 and traffic alone. A write whose acknowledge was dropped may or may not have
                 taken effect.

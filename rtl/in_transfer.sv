@@ -134,7 +134,6 @@ module in_transfer (
     logic           moved;
     logic           retry;
     logic           ack_owed;
-    logic [1:0]     grant;
     logic [16:0]    stop_residual;
 
     // position and current TRB
@@ -148,7 +147,7 @@ module in_transfer (
     logic [4:0]     grant_end;
     logic [4:0]     grant_room;
     logic [4:0]     grant_rest;
-    logic           grant_grows;
+    logic [4:0]     grant_sum;
     logic [4:0]     ack_nump;
     logic [47:4]    next_trb;
     logic [16:0]    written_left;
@@ -156,6 +155,7 @@ module in_transfer (
     // DP being written
     logic           held_slot;
     logic           held_short;
+    logic           trb_filled;
     logic [10:0]    write_total;
     logic [10:0]    write_left;
     logic [47:0]    write_address;
@@ -321,15 +321,15 @@ module in_transfer (
                 end
                 SETTLE: begin
                     if (!link_burst_busy) begin
-                        if ((abort_request || abort_seen)) begin
-                            main <= LOCATE;
-                        end else begin
-                            main <= RELEASE;
-                        end
+                        main <= RELEASE;
                     end
                 end
                 RELEASE: begin
-                    main <= ADVANCE;
+                    if (abort_request || abort_seen) begin
+                        main <= LOCATE;
+                    end else begin
+                        main <= ADVANCE;
+                    end
                 end
                 ADVANCE: begin
                     if (trb_done) begin
@@ -439,6 +439,7 @@ module in_transfer (
     // keep the position and the TRB at it
     assign next_trb = position_address + 44'd1;
     assign written_left = current_remaining - {6'd0, write_total};
+    assign trb_filled = ({6'd0, write_total} == current_remaining);
 
     always_ff @(posedge clk) begin
         case (main)
@@ -534,10 +535,11 @@ module in_transfer (
             write_left <= write_left - {2'b00, burst_bytes};
             slot_offset <= slot_offset + {1'b0, burst_bytes};
         end
+        // end the TRB as short only when the DP leaves bytes of it unwritten
         if (main == RELEASE) begin
-            trb_done <= held_short || ({6'd0, write_total} == current_remaining);
-            need_event <= held_short || (current_ioc && ({6'd0, write_total} == current_remaining));
-            pending_short <= held_short;
+            trb_done <= held_short || trb_filled;
+            need_event <= (held_short && !trb_filled) || (current_ioc && trb_filled);
+            pending_short <= held_short && !trb_filled;
             pending_residual <= {7'd0, written_left};
             pending_trb <= position_address;
         end
@@ -560,8 +562,8 @@ module in_transfer (
             grant_end <= 5'd0;
         end else if (main == IDLE && select_valid) begin
             grant_end <= select_seq;
-        end else if (main == GRANT && cmd_request && cmd_accept && grant_grows) begin
-            grant_end <= expected_seq + {3'd0, grant};
+        end else if (main == GRANT && cmd_request && cmd_accept) begin
+            grant_end <= expected_seq + ack_nump;
         end
     end
 
@@ -576,9 +578,11 @@ module in_transfer (
         end
     end
 
-    // restate the rest of the grant in every ACK, and grow it by the free count
-    assign grant_grows = {3'd0, grant} > grant_rest;
-    assign ack_nump = grant_grows ? {3'd0, grant} : grant_rest;
+    // restate the rest of the grant in every ACK, and add the free buffers
+    // Every ACK is sent once the DPs before its number have left their
+    // buffers, so both buffers are there for the two DPs from that number.
+    assign grant_sum = grant_rest + {3'd0, rx_free_slots};
+    assign ack_nump = (grant_sum > 5'd2) ? 5'd2 : grant_sum;
 
     // hold one more DP, so the link's stage is free for other packets while a
     // DP is written; two receive slots bound the DPs that can arrive
@@ -617,7 +621,8 @@ module in_transfer (
     assign aw_address = {write_address[47:4], 4'h0};
     assign aw_length = {4'd0, burst_beats};
 
-    // free a receive slot after its last burst, or when its DP is refused
+    // free a receive slot after its last burst, when its DP is refused, or
+    // when the unit goes idle with a DP still held
     always_comb begin
         rx_release_valid = 1'b0;
         rx_release_slot = held_slot;
@@ -626,7 +631,7 @@ module in_transfer (
         end else if (next_take && next_stored && (next_error || !next_inside || next_seq != expected_seq)) begin
             rx_release_valid = 1'b1;
             rx_release_slot = next_slot;
-        end else if (main == FREE && release_accept && next_valid && next_stored && !abort_request && !abort_seen) begin
+        end else if (main == IDLE && next_valid && next_stored) begin
             rx_release_valid = 1'b1;
             rx_release_slot = next_slot;
         end
@@ -636,9 +641,6 @@ module in_transfer (
     assign fetch_address = position_address;
     assign fetch_offset = position_offset;
     assign fetch_cycle = position_cycle;
-
-    // grant no more DPs than the current TRB can take
-    assign grant = (rx_free_slots == 2'd2 && current_remaining <= 17'd1024) ? 2'd1 : rx_free_slots;
 
     // ask for the next DP, or end the stream
     always_comb begin
