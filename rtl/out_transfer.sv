@@ -18,7 +18,6 @@ module out_transfer (
     input  logic [4:0]      ack_seq,
     input  logic [4:0]      ack_nump,
     input  logic            ack_retry,
-    output logic            ack_ready,
 
     output logic            idle,
     output logic            selected,
@@ -161,16 +160,28 @@ module out_transfer (
     logic [4:0]     event_next;
     logic [1:0]     ack_slot;
     logic           ack_step;
-    logic [2:0]     credit;
+    logic [4:0]     credit_end;
+    logic [4:0]     credit_left;
+    logic           credit_open;
     logic [4:0]     next_seq;
     logic [4:0]     in_flight;
 
-    // pending acknowledgement
+    // acknowledgement being applied, and the newest one waiting behind it
     logic           ack_busy;
     logic [4:0]     ack_target;
-    logic [2:0]     ack_credit;
     logic           ack_rewind;
     logic           ack_event;
+    logic           ack_held;
+    logic [4:0]     held_seq;
+    logic [2:0]     held_nump;
+    logic           held_retry;
+    logic           ack_take;
+    logic           ack_keep;
+    logic [4:0]     take_seq;
+    logic [2:0]     take_nump;
+    logic           take_retry;
+    logic [4:0]     take_distance;
+    logic [2:0]     valid_nump;
 
     // fetch position and current TRB
     logic [2:0]     trb_state;
@@ -249,6 +260,12 @@ module out_transfer (
         || (main == SAVE) || (main == FREE);
     assign in_flight = next_seq - ack_next;
 
+    // allow a DP before the credit end and within the four DP records
+    // The end is a sequence number, so an ACK limits the next start as soon
+    // as it is taken, while ack_next still steps towards its seq.
+    assign credit_left = credit_end - next_seq;
+    assign credit_open = (credit_left != 5'd0) && !credit_left[4] && (in_flight[4:2] == 3'd0);
+
     // pick a free transmit slot
     always_comb begin
         free_slot = (slot_state[0] != SLOT_FREE);
@@ -290,7 +307,7 @@ module out_transfer (
     assign fast_take = fast_done && fast_trb_valid && !abort_request && !abort_seen;
     assign fast_ready = fast_take && slot_available && (select_nump_held != 5'd0);
     assign run_ready = (trb_state == TRB_VALID) && (prepare == 3'd0) && !issuing && slot_available
-        && ({2'b00, credit} > in_flight) && !stop_pending && !rewind_pending && !abort_request && !abort_seen;
+        && credit_open && !stop_pending && !rewind_pending && !abort_request && !abort_seen;
 
     always_comb begin
         for (int group = 0; group < START_GROUPS; group++) begin
@@ -352,12 +369,12 @@ module out_transfer (
             RUN: begin
                 if (abort_request || abort_seen || stop_pending || rewind_pending) begin
                     main_next = DRAIN;
-                end else if (trb_state == TRB_NONE && !issuing && in_flight == 5'd0 && !ack_busy && order_count == 2'd0) begin
+                end else if (trb_state == TRB_NONE && !issuing && in_flight == 5'd0 && !ack_busy && !ack_held && order_count == 2'd0) begin
                     main_next = FINISH;
                 end
             end
             DRAIN: begin
-                if (!issuing && !link_burst_busy && !ack_busy && trb_state != TRB_WAIT && !burst_request
+                if (!issuing && !link_burst_busy && !ack_busy && !ack_held && trb_state != TRB_WAIT && !burst_request
                     && (aborting || (slot_state[0] != SLOT_FILLING && slot_state[1] != SLOT_FILLING))) begin
                     main_next = FLUSH;
                 end
@@ -400,7 +417,7 @@ module out_transfer (
                     end else begin
                         main_next = IDLE;
                     end
-                end else if (cmd_accept) begin
+                end else if (cmd_accept || stop_pending) begin
                     if (selection_hit) begin
                         main_next = SAVE;
                     end else begin
@@ -516,7 +533,38 @@ module out_transfer (
         end
     end
 
+    // take an ACK at once, and keep the newest one while another is applied
+    // The link's receive stage never waits for this unit, since applying an
+    // ACK can wait for room in the event ring. A retry is kept while the
+    // newer ACK carries the same number, since the device took nothing since.
+    assign ack_take = !ack_busy && (ack_held || ack_valid) && (main == RUN || main == DRAIN);
+    assign ack_keep = ack_valid && (ack_held || !ack_take) && (main == RUN || main == DRAIN || main == FLUSH);
+    assign take_seq = ack_held ? held_seq : ack_seq;
+    assign take_nump = ack_held ? held_nump : valid_nump;
+    assign take_retry = ack_held ? held_retry : ack_retry;
+    assign take_distance = take_seq - ack_next;
+    assign valid_nump = (ack_nump > 5'd4) ? 3'd4 : ack_nump[2:0];
+
+    always_ff @(posedge clk) begin
+        if (reset || main == IDLE || (fast_copy[GROUP_ACK] && fast_done)) begin
+            ack_held <= 1'b0;
+        end else if (ack_keep) begin
+            ack_held <= 1'b1;
+        end else if (ack_take) begin
+            ack_held <= 1'b0;
+        end
+        if (ack_keep) begin
+            held_seq <= ack_seq;
+            held_nump <= valid_nump;
+            held_retry <= ack_retry || (held_retry && ack_held && !ack_take && (held_seq == ack_seq));
+        end
+    end
+
     // track the acknowledged position
+    // An ACK up to four DPs ahead of the acknowledged number is applied, and
+    // its seq and NUMP set the credit end. One further than the next DP to
+    // start answers a copy, so it acknowledges every DP started, and the
+    // copies that follow draw the device's next answers.
     always_ff @(posedge clk) begin
         if (reset) begin
             ack_busy <= 1'b0;
@@ -527,35 +575,36 @@ module out_transfer (
                 ack_offset <= fast_position[60:44];
                 ack_cycle <= fast_position[61];
                 ack_next <= select_seq_held;
-                credit <= (select_nump_held > 5'd4) ? 3'd4 : select_nump_held[2:0];
+                credit_end <= select_seq_held + ((select_nump_held > 5'd4) ? 5'd4 : select_nump_held);
                 moved <= 1'b0;
                 ack_busy <= 1'b0;
-            end else if (skip_event && event_accept) begin
-                ack_address <= current_next_trb;
-                ack_offset <= 17'd0;
-                ack_cycle <= position_cycle;
-                moved <= 1'b1;
-            end else if (ack_valid && !ack_busy && (main == RUN || main == DRAIN)) begin
-                if ((ack_seq - ack_next) <= in_flight) begin
-                    ack_busy <= 1'b1;
-                    ack_target <= ack_seq;
-                    ack_credit <= (ack_nump > 5'd4) ? 3'd4 : ack_nump[2:0];
-                    ack_rewind <= ack_retry;
-                end
-            end else if (ack_busy) begin
-                if (ack_target == ack_next) begin
-                    ack_busy <= 1'b0;
-                    credit <= ack_credit;
-                end else if (!ack_event || event_accept) begin
-                    ack_next <= ack_next + 5'd1;
+            end else begin
+                if (skip_event && event_accept) begin
+                    ack_address <= current_next_trb;
+                    ack_offset <= 17'd0;
+                    ack_cycle <= position_cycle;
                     moved <= 1'b1;
-                    ack_cycle <= record_cycle[ack_slot];
-                    if (record_done[ack_slot]) begin
-                        ack_address <= record_address[ack_slot] + 44'd1;
-                        ack_offset <= 17'd0;
-                    end else begin
-                        ack_address <= record_address[ack_slot];
-                        ack_offset <= record_offset[ack_slot];
+                end
+                if (ack_take && take_distance <= 5'd4) begin
+                    ack_busy <= 1'b1;
+                    ack_target <= (take_distance > in_flight) ? next_seq : take_seq;
+                    credit_end <= take_seq + {2'd0, take_nump};
+                    ack_rewind <= take_retry;
+                end
+                if (ack_busy) begin
+                    if (ack_target == ack_next) begin
+                        ack_busy <= 1'b0;
+                    end else if (!ack_event || event_accept) begin
+                        ack_next <= ack_next + 5'd1;
+                        moved <= 1'b1;
+                        ack_cycle <= record_cycle[ack_slot];
+                        if (record_done[ack_slot]) begin
+                            ack_address <= record_address[ack_slot] + 44'd1;
+                            ack_offset <= 17'd0;
+                        end else begin
+                            ack_address <= record_address[ack_slot];
+                            ack_offset <= record_offset[ack_slot];
+                        end
                     end
                 end
             end
@@ -567,7 +616,6 @@ module out_transfer (
     assign skip_event = run_copy[GROUP_ACK] && (trb_state == TRB_ERROR) && (next_seq == event_next) && !ack_busy && !issuing
         && !stop_pending && !rewind_pending && !abort_request && !abort_seen;
 
-    assign ack_ready = !ack_busy;
     assign ack_event = ack_busy && (ack_target != event_next) && record_done[event_next[1:0]] && record_ioc[event_next[1:0]];
     assign ack_step = ack_busy && (ack_target != ack_next) && (!ack_event || event_accept);
 
@@ -839,7 +887,8 @@ module out_transfer (
     assign tx_flush = (main == FLUSH) && !aborting;
 
     // send filled DPs in order, then END when the ring runs dry
-    assign dp_command = (order_count != 2'd0) && (slot_state[order[0]] == SLOT_FILLED) && (main == RUN || main == FINISH);
+    assign dp_command = (order_count != 2'd0) && (slot_state[order[0]] == SLOT_FILLED) && (main == RUN || main == FINISH)
+        && !stop_pending;
 
     always_comb begin
         cmd_request = 1'b0;
@@ -848,7 +897,8 @@ module out_transfer (
         cmd_header = '0;
         cmd_header[27:24] = device_ep;
         cmd_header[15:0] = lookup_key[15:0];
-        if (main == FINISH && !abort_request && !abort_seen) begin
+        // withdraw an END not yet taken once the stream is deselected, so that it cannot end a new selection
+        if (main == FINISH && !abort_request && !abort_seen && !stop_pending) begin
             cmd_request = 1'b1;
             cmd_header[31:28] = 4'd6;
         end else if (dp_command) begin

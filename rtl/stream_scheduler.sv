@@ -201,7 +201,6 @@ module stream_scheduler #(
     logic [3:0]             out_cmd_data;
     logic [3:0]             out_cmd_slot;
     logic [3:0]             out_ack;
-    logic [3:0]             out_ack_ready;
     logic [3:0]             out_burst_request;
     logic [3:0][47:0]       out_burst_address;
     logic [3:0][7:0]        out_burst_length;
@@ -406,10 +405,7 @@ module stream_scheduler #(
                     link_stop[link] = target_same_stream[link];
                     link_unwait[link] = waiting_endpoint[link];
                 end else if (stage_type[link] == TYPE_ACK && !stage_in[link]) begin
-                    if (target_same_stream[link]) begin
-                        out_ack[link] = out_ack_ready[link];
-                        stage_done[link] = out_ack_ready[link];
-                    end
+                    out_ack[link] = target_same_stream[link];
                 end else if (stage_type[link] == TYPE_DP && stage_in[link]) begin
                     if (target_same_stream[link] && !unit_switching[link + 4]) begin
                         in_dp[link] = in_dp_ready[link];
@@ -603,7 +599,6 @@ module stream_scheduler #(
             .ack_seq            (stage_seq[link]),
             .ack_nump           (stage_nump[link]),
             .ack_retry          (stage_retry[link]),
-            .ack_ready          (out_ack_ready[link]),
             .idle               (unit_idle[link]),
             .selected           (unit_selected[link]),
             .switching          (unit_switching[link]),
