@@ -396,23 +396,39 @@ sections of the specification worked cases through them and found these.
        start. The next ERDY carries the engine's acknowledged number ``k``,
        so the engine sends the copy of ``k``, and the device answers it
        with ACK(``k`` + 2, ``NUMP``), which is past the engine's next DP
-       ``k`` + 1 and dropped as well. With a credit of 1 the stream never
-       moves again. An ERDY that carries the device's own next number
-       instead makes the device take the data of ``k`` twice.
+       ``k`` + 1. With a credit of 1 the stream never moved again. An ERDY
+       that carries the device's own next number instead makes the device
+       take the data of ``k`` twice.
      - high
-     - None in the design yet. The engine drops the answer to every copy
-       until it has started as many copies as ACKs were dropped, so a
-       credit below that count leaves the stream stuck. The ACK rule of the
-       OUT unit is to be changed in a functional ECO.
-     - ``dropped_acks_two_nump1`` and ``dropped_acks_four_nump1``
-       (``make open-cases``); ``dropped_acks_two_nump4`` and
-       ``dropped_acks_four_nump4`` (``make dropped-acks``,
-       ``make dropped-acks-bad``); ``stream_protocol`` model
-       (``make model``, ``model_out_erdy_expected``)
-     - fails: at credit 1 both cases stop with 'timed out waiting for a DP
-       or END of OUT stream 1' after the device answers the first copy,
-       and the model stops on a deadlock (``doc/models.rst``, "ACKs dropped
-       in a row"). At credit 4 both cases pass
+     - An ACK up to four DPs ahead of the acknowledged number is taken. One
+       past the next DP acknowledges every DP started and sets the credit
+       end from its own ``seq``, so the engine sends the next copies and
+       the device answers each of them in turn.
+     - ``dropped_acks_two_nump1``, ``dropped_acks_four_nump1``,
+       ``dropped_acks_two_nump4`` and ``dropped_acks_four_nump4``
+       (``make dropped-acks``, ``make dropped-acks-bad``);
+       ``stream_protocol`` model (``make model``,
+       ``model_out_erdy_expected``)
+     - passes: all four cases complete with every DP taken once and in
+       order, and the model finds no error
+   * - P10
+     - An OUT ACK waited in the link's receive stage until the OUT unit had
+       applied the previous ACK, which waits for room in the event ring when
+       its TRB completes with ``IOC``. With the ring full, every later packet
+       of the link waited behind it, a deselecting ERDY or NRDY among them,
+       and the OUT unit went on starting DPs of the old selection within
+       its credit. An END offered while the stream was deselected was still
+       sent.
+     - high
+     - The OUT unit takes every ACK at once and keeps the newest one while
+       it applies another, so the stage never waits for the event ring. A
+       deselecting ERDY or NRDY stops the hand-over of DPs and END of the
+       old selection within 6 port cycles, and an END that the transmit side
+       has not taken is withdrawn.
+     - the bound of OUT step 5 in the interface specification
+     - an END that the transmit side has already taken when NRDY and ERDY
+       for its stream arrive is still sent ahead of the new selection, since
+       the transmit side cannot withdraw a packet it holds
 
 Review of the order where requests meet
 ---------------------------------------

@@ -424,18 +424,37 @@ OUT endpoints
 3. The engine sends DPs in order from the fetch position. The first DP of the
    selection carries the ``seq`` of the ERDY, and each further DP the next
    number. A DP carries the bytes of one TRB only, 1,024 of them unless the
-   TRB ends sooner. At most ``NUMP`` DPs, and at most four, are sent beyond
-   the last acknowledged one.
+   TRB ends sooner. A DP starts only if its number lies before the credit
+   end, which is ``seq`` + ``NUMP`` of the ERDY or of the last ACK taken,
+   with ``NUMP`` counted up to 4. At most four DPs are sent beyond the last
+   acknowledged one.
 4. ACK(``seq``, ``NUMP``) from the device acknowledges every DP before ``seq``
-   and renews the credit from ``seq``. The acknowledged position advances
-   by those DPs. When every byte of a TRB is acknowledged, the TRB completes.
-   With retry set, the engine rewinds the fetch position to the acknowledged
-   position and sends again from ``seq``. An ACK whose ``seq`` is further from
-   the acknowledged number than the number of the next DP the engine will
-   start is dropped.
+   and moves the credit end to ``seq`` + ``NUMP``. The credit end moves as
+   soon as the engine takes the ACK, so no DP starts beyond it while the
+   acknowledged position advances by those DPs. When every byte of a TRB is
+   acknowledged, the TRB completes. With retry set, the engine rewinds the
+   fetch position to the acknowledged position and sends again from
+   ``seq``. An ACK whose ``seq`` is further from the acknowledged number
+   than the next DP the engine will start answers a copy (step 7). It
+   acknowledges every DP started, and the DPs that follow are copies up to
+   ``seq``, so each draws the device's answer in turn. An ACK behind the
+   acknowledged number, or more than four DPs ahead of it, is dropped.
+   The engine takes every ACK of the selected stream when it arrives. While
+   it applies one, which can wait for room in the event ring, it keeps the
+   newest further ACK and applies that one next.
 5. NRDY(stream) deselects the stream. Packets not yet sent are freed, and the
    fetch position goes back to the acknowledged position, so the data is read
-   again after the next ERDY.
+   again after the next ERDY. The engine acts on a deselecting NRDY or ERDY
+   within 6 port cycles after the packet's last word, whatever the event
+   ring holds. From then on it hands no DP or END of the old selection to
+   the link's transmit side, and it withdraws an END that the transmit side
+   has not taken. The transmit side holds at most one packet that has not
+   started besides the one on the link. If that packet belongs to the old
+   selection, it starts once the link has taken the packet ahead of it, so
+   with ``tx_ready`` high no DP or END of the old selection starts later
+   than 270 port cycles after the deselecting packet's last word. An END
+   that the transmit side holds when NRDY and ERDY for its stream arrive is
+   therefore still sent, ahead of every packet of the new selection.
 6. When the next TRB does not belong to the engine and every DP is
    acknowledged, the engine sends END(stream) and deselects the stream.
 7. The device takes only the DP with the number it expects. It answers a DP
@@ -540,7 +559,9 @@ review (``doc/design_review.rst``) lists these cases as findings O1 to O4.
    * - ERDY for the stream that is already selected, without NRDY
      - handled as NRDY followed by ERDY: the stream is rewound to its acknowledged position, its unsent packets are freed, and it is selected again with the ERDY's sequence number and credit
    * - OUT ACK for a stream that is not selected, with or without its ERDY waiting, or while the selection is being looked up
-     - dropped; the engine sends the DP again after the next selection, and the device's answer to that copy, ACK(expected, ``NUMP``), acknowledges it
+     - dropped; the engine sends the DP again after the next selection, and the device's answer to that copy, ACK(expected, ``NUMP``), acknowledges it and every DP started before it, even when the expected number is further than the next DP
+   * - OUT ACK while the OUT unit applies an earlier ACK of its stream, for example one whose TRB completion waits for room in the event ring
+     - taken at once and kept, the newest replacing an older one, so the link's receive stage never waits for it and packets of other streams, endpoints and the IN direction go on
    * - an OUT DP sent before NRDY reaches the device after the ERDY that selects its stream again
      - the device takes it if its sequence number is the one it expects; the copy sent again after the rewind then carries a number already taken, and the device drops it
    * - IN DP under an ACK of an earlier selection, taken before the new selection's first ACK

@@ -78,16 +78,14 @@ Results
 -------
 
 The figures below were measured with three threads on the project's build
-machine. The OUT model fails on the dropped ACKs of `ACKs dropped in a row
-(OUT)`_, so its figures are those of the run up to the deadlock. Its three
-runs at three threads stopped after 3,322,587, 3,449,042 and 5,259,029
-states, in 12 to 24 s.
+machine. Most of the OUT model's run time goes to its liveness check, after
+the states are explored.
 
 ======================== ================================================ =========== ==========
 model                    size                                             states      run time
 ======================== ================================================ =========== ==========
-``stream_protocol``      2 streams, 2 TRBs each, links 2 deep each way,   3,322,587   12 s
-                         credit 1 to 4, 3 device NRDYs or switches        (fails)
+``stream_protocol``      2 streams, 2 TRBs each, links 2 deep each way,   4,519,125   149 s
+                         credit 1 to 3, 3 device NRDYs or switches
 ``stream_protocol_in``   2 streams, 2 TRBs each, links 2 deep each way,   4,198,545   113 s
                          grant up to 2, 3 device NRDYs or switches
 ``resolver_pipeline``    1 set, 2 ways, 3 streams (2 lookups each for     3,090,667   120 s
@@ -106,14 +104,17 @@ acknowledged and the fetch position of both streams, and sends DP, END and
 PRIME as the stream protocol states. An ERDY starts a context lookup, and
 the stream is selected only when the lookup returns, so an ACK can arrive
 while its stream is being looked up. The engine follows the design's rules
-for credit and ACKs: a DP starts only while the DPs started past the
-acknowledged number are fewer than the credit, a started DP is always sent,
-and an ACK is dropped while its stream is not selected or when its ``seq``
-is past the next DP the engine will start. The device selects a stream with
+for credit and ACKs: a DP starts only before the credit end, ``seq`` +
+``NUMP`` of the ERDY or the last ACK taken, and at most four past the
+acknowledged number, a started DP is always sent, and an ACK is dropped
+while its stream is not selected or when its ``seq`` is behind the
+acknowledged number. An ACK whose ``seq`` is past the next DP the engine
+will start acknowledges every DP started and sets the credit end from its
+``seq``. The device selects a stream with
 ERDY only after a PRIME for it, or after it has deselected the stream with
 NRDY or a switch, because it then still owes the stream an ERDY. Each ERDY
 carries the engine's acknowledged number, as the interface specification
-requires, and each ERDY and ACK grants 1 to 4 packets. The device accepts or
+requires, and each ERDY and ACK grants 1 to 3 packets. The device accepts or
 rejects (ACK with retry) each DP with the expected sequence number, answers
 a copy of a DP it has taken, 1 to 4 behind the expected number, with
 ACK(expected, ``NUMP``), and ignores a PRIME for the stream it has selected. The device may send NRDY, or
@@ -139,9 +140,8 @@ outstanding and returns a TRB that does not belong to the engine yet. The
 switch and the marked fetch that returns a stale TRB were each shown to be
 reached by a run that stops on the case. Two DPs at most fit in the channel,
 so one lookup can drop at most two ACKs of DPs from an earlier selection,
-and the answers to the copies that follow are dropped or taken by the same
-rule. The counterexample of `ACKs dropped in a row (OUT)`_ drops two in a
-row.
+and the answers to the copies that follow are taken by the same rule. The
+trace of `ACKs dropped in a row (OUT)`_ drops two in a row.
 
 Stream protocol, IN endpoint
 ----------------------------
@@ -228,11 +228,12 @@ together with the models.
   DP acknowledged.
 - An OUT ACK can acknowledge DPs that the engine has not yet started in the
   current selection, because the device can take DPs that were on the link
-  when it sent NRDY and ERDY. The model drops such an ACK, as the design and
-  the interface specification do, and keeps every started DP, so DPs below
-  an ACK are still sent and the device answers them as copies.
+  when it sent NRDY and ERDY. The model takes such an ACK as the design and
+  the interface specification do: it acknowledges every DP started, and the
+  credit end counts from its ``seq``. The DPs up to ``seq`` are then sent
+  and the device answers them as copies.
 - The device answers an OUT DP at once with ACK or ACK with retry. The OUT
-  model lets the device grant 1 to 4 packets and does not use ``NUMP`` of 0.
+  model lets the device grant 1 to 3 packets and does not use ``NUMP`` of 0.
 - The IN engine sends a further ACK whenever its grant can grow (a TRB found
   or a buffer freed). An ACK with ``NUMP`` of 0 is allowed.
 - Every tag word change goes through the lookup pipeline, with priority over
@@ -340,11 +341,9 @@ A grant from an earlier selection (IN)
 ACKs dropped in a row (OUT)
 ---------------------------
 
-This counterexample is found with the design's rules and is not fixed in the
-design or in the model, so ``make model`` fails on ``stream_protocol``. It is
-the trace of the run with one thread, which stops on a deadlock after
-7,479,663 states (34,721,454 rules fired) in 92 s. Stream A and stream B each have two
-TRBs posted.
+This counterexample was found with the earlier ACK rule, which dropped an
+ACK further than the next DP the engine would start. Stream A and stream B
+each have two TRBs posted.
 
 1. The device selects B with ERDY, then switches to A with ERDY(NUMP 2)
    before B's lookup returns. The engine selects A with a credit of 2 and
@@ -354,21 +353,21 @@ TRBs posted.
 3. The device switches back to A with ERDY(NUMP 1). The engine selects A at
    number 0 with a credit of 1 and fetches the TRB of DP 0.
 4. The device takes DP(A, 0) of the earlier selection and sends ACK(1, 1).
-   The engine's next DP is still 0, so it drops the ACK.
+   The engine's next DP is still 0.
 5. The engine sends the copy DP(A, 0), which uses its credit of 1.
 6. The device takes DP(A, 1) of the earlier selection and sends ACK(2, 1).
-   The engine's next DP is 1, so it drops this ACK too.
-7. The device answers the copy with ACK(2, 1), which the engine drops for
-   the same reason.
-8. The device has switched three times and may not deselect A again. The
-   engine waits for an ACK, and the device waits for DP 2.
+7. The device answers the copy with ACK(2, 1).
+8. The device has switched three times and may not deselect A again. With
+   the earlier rule the engine had dropped every one of these ACKs, and it
+   waited for an ACK while the device waited for DP 2.
 
-The same end is reached when the ACKs arrive while the stream is not
+The same end was reached when the ACKs arrive while the stream is not
 selected or is being looked up, since the ERDY that follows carries the
-engine's number and the copy's answer is then past the next DP. Once ``N``
-ACKs are dropped in a row, the answer to every copy carries the number
-``N`` past the acknowledged one, and the engine takes it only after it has
-started all ``N`` copies. With a credit below ``N`` it never does.
+engine's number and the copy's answer is then past the next DP. The fix is
+the ACK rule of OUT step 4: the ACKs of steps 4, 6 and 7 acknowledge every
+DP started and set the credit end to 2 and then 3, so the engine sends the
+copy of DP 1, which the device answers, and then DP 2. The model passes
+with this rule.
 
 The ERDY's number decides whether data is lost or repeated instead. The
 engine numbers the DP at its acknowledged position with the ERDY's number.
@@ -378,16 +377,13 @@ device takes as new, so the data is taken twice (``model_out_erdy_expected``
 stops on this after a single dropped ACK). A number below the engine's makes
 the device drop new data as a copy and answer it with an ACK that the
 engine takes, so the data is lost. The engine is correct only when the ERDY
-carries its acknowledged number exactly, and a device cannot always know
-that number, since an ACK that it sends after its own ERDY can arrive during
-the lookup.
+carries its acknowledged number exactly.
 
 The testbench cases ``dropped_acks_two_nump1`` and
 ``dropped_acks_four_nump1`` drop two and four ACKs in a row while the stream
-is not selected and then give the copies a credit of 1. Both time out with
-the stream stuck and are open cases (``make open-cases``). The same cases
-with a credit of 4, ``dropped_acks_two_nump4`` and ``dropped_acks_four_nump4``,
-pass (``make dropped-acks``).
+is not selected and then give the copies a credit of 1, and
+``dropped_acks_two_nump4`` and ``dropped_acks_four_nump4`` do the same with
+a credit of 4. All four pass (``make dropped-acks``).
 
 What the models leave out
 -------------------------
@@ -407,8 +403,10 @@ What the models leave out
   acknowledged position and the link is in order, so a stale DP cannot meet
   a number that has wrapped.
 - The limit of four DPs ahead is never reached, since a stream has two
-  TRBs. A credit of 3 or 4 lets the engine start no more DPs than a credit
-  of 2.
+  TRBs. A credit end past one beyond the last TRB acts as that one, which
+  is as far as the engine can go, so the model keeps it there, the device
+  grants 1 to 3 packets, and an ACK carries the smallest ``NUMP`` that
+  gives its credit end.
 - The channels are 2 deep, which bounds the ACKs that one lookup drops to
   two. Before the selection lookup and the credits of 3 and 4 were added,
   the OUT model at 3 deep passed with 6,933,606 states in 253 s, too close

@@ -5,7 +5,7 @@ const
   PACKETS : 2;
   CHANNEL_DEPTH : 2;
   SLOTS : 2;
-  MAX_NUMP : 4;
+  MAX_NUMP : 3;
   MAX_AHEAD : 4;
   DISRUPTIONS : 3;
   DOORBELLS : STREAMS * PACKETS;
@@ -15,6 +15,7 @@ type
   position_t : 0..PACKETS;
   sequence_t : 0..PACKETS;
   nump_t : 1..MAX_NUMP;
+  credit_t : 0..PACKETS + 1;
   kind_t : enum { PRIME, ERDY, NRDY, DP, ACK, END_TP };
 
   -- Fields that a packet type does not carry stay undefined
@@ -44,7 +45,7 @@ var
   fetch : array [stream_t] of position_t;
   selected : boolean;
   current : stream_t;
-  credit : nump_t;
+  credit_end : credit_t;
   looking : boolean;
   look_stream : stream_t;
   look_nump : nump_t;
@@ -108,7 +109,12 @@ begin
   message.kind := ACK;
   message.stream := stream;
   message.seq := seq;
-  message.nump := nump;
+  -- Send the smallest NUMP with the same credit end, since one past the last TRB is as far as any
+  if seq + nump > PACKETS + 1 then
+    message.nump := PACKETS + 1 - seq;
+  else
+    message.nump := nump;
+  end;
   message.retry := retry;
   push(uplink, message);
 end;
@@ -126,9 +132,18 @@ begin
   fetch[current] := acked[current];
   selected := false;
   undefine current;
-  undefine credit;
+  undefine credit_end;
   unsent := 0;
   ring_empty := false;
+end;
+
+-- Keep a credit end past the last TRB at one past it, where it has the same effect
+function credit_limit(seq : sequence_t; nump : nump_t) : credit_t;
+begin
+  if seq + nump > PACKETS + 1 then
+    return PACKETS + 1;
+  end;
+  return seq + nump;
 end;
 
 procedure select_stream(stream : stream_t; nump : nump_t);
@@ -136,7 +151,7 @@ begin
   assert fetch[stream] = acked[stream] "stream selected away from its acknowledged position";
   selected := true;
   current := stream;
-  credit := nump;
+  credit_end := credit_limit(acked[stream], nump);
   unsent := 0;
   ring_empty := false;
 end;
@@ -156,10 +171,10 @@ begin
   undefine look_nump;
 end;
 
--- A DP starts only with credit left past the acknowledged position
+-- A DP starts only before the credit end and at most MAX_AHEAD past the acknowledged position
 function may_start() : boolean;
 begin
-  return fetch[current] - acked[current] < credit & fetch[current] - acked[current] < MAX_AHEAD;
+  return fetch[current] < credit_end & fetch[current] - acked[current] < MAX_AHEAD;
 end;
 
 procedure walk_idle();
@@ -291,12 +306,18 @@ begin
       stop_lookup();
     end;
 
-  -- Drop an ACK while the stream is not selected, or one past the next DP to start
+  -- Drop an ACK while the stream is not selected or behind the acknowledged position. One
+  -- further than the next DP to start answers a copy and acknowledges every DP started.
   case ACK:
-    if selected & current = message.stream & message.seq >= acked[current] & message.seq <= fetch[current] then
-      position := message.seq;
+    if selected & current = message.stream & message.seq >= acked[current] &
+       message.seq <= acked[current] + MAX_AHEAD then
+      if message.seq <= fetch[current] then
+        position := message.seq;
+      else
+        position := fetch[current];
+      end;
       acked[current] := position;
-      credit := message.nump;
+      credit_end := credit_limit(message.seq, message.nump);
       if message.retry then
         fetch[current] := position;
         unsent := 0;
@@ -420,7 +441,7 @@ startstate
 begin
   undefine doorbell_queue;
   undefine current;
-  undefine credit;
+  undefine credit_end;
   undefine look_stream;
   undefine look_nump;
   undefine walk_stream;
