@@ -563,7 +563,7 @@ is in a chain.
 ============ =========== ======== ===============
 domain       scan flops  chains   chain length
 ============ =========== ======== ===============
-``clk_core`` 17,641      12       1,470 or 1,471
+``clk_core`` 17,665      12       1,472 or 1,473
 ``clk_port`` 3,136       3        1,045 or 1,046
 ``clk_reg``  85          1        85
 ============ =========== ======== ===============
