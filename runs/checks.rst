@@ -44,6 +44,12 @@ fail. This page records how.
    * - ``scripts/check_floorplan.py`` chains (``make scan-check-broken``)
      - edited copies of a database in ``tests/cases/scan_check_*.tcl``: a broken link, two chains merged, a flop of another domain at a chain end, 300 flops moved between chains, a synchronizer first stage in a chain; later an inverter on a link and two neighbouring flops swapped
      - each fails on its own message, exit 1; the first five again on run 07's stitched database, where each ``scan_out`` leaves through an AND with ``scan_en``, with the same result; all seven on a development build's stitched and final databases, the final one with 8,364 hold buffers on its links and one to six buffers after each ``scan_out`` gate, each on its own message on both (the merged chains also fail the balance, since an empty chain no longer passes it); all seven again on run 17's stitched and final databases, each on its own message
+   * - ``scripts/check_floorplan.py`` plain flops (``make check-floorplan``, ``make scan-check``)
+     - ``tests/cases/scan_check_clock_unit_plain.tcl``: the 24 scan flops of the clock and reset unit other than its synchronizer stages and dividers taken back to plain flops and joined around in their chains, as the earlier swap left the whole unit; and a floorplan database before the swap
+     - ``every flop but the synchronizer stages and the dividers is a scan flop`` fails with 24 other plain flops, and the chains report no longer matches, on a development build's stitched database, exit 1; the seven earlier cases fail on their own messages on the same database. Before the swap the check fails with 20,886 other plain flops and 0 scan flops
+   * - ``flow/scan_swap.tcl``, its list of plain flops
+     - the synchronizers' second stages listed by their register name, ``synchronized``, which synthesis replaces by the name of the synchronizer's output
+     - stopped: ``0 plain flops for clocks.core_sync.synchronized, 1 expected``
    * - ``scripts/check_floorplan.py --order``, the chains report
      - copies of a development build's report with a tab in place of one flop line's indent, and with one chain's length one short
      - ``cannot be read``, with the unparsed line and with the chain whose length disagrees, exit 1
