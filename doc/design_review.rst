@@ -492,3 +492,66 @@ that each open run still fails with its recorded error.
        cycles of its ERDY); ``order_fetch`` (the link order)
      - ``order_fetch_turns`` fails as recorded: link 3's first DP comes
        9,676 core cycles after its ERDY. ``order_fetch`` passes
+
+Review of release 1.1 at its ports
+----------------------------------
+
+Release 1.1 was checked at its ports against the requirements, the interface
+specification and the specification. These are the cases that it failed in
+the IN unit and its receive buffers, with the fix now in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - K2
+     - A link reset while an IN DP was written, or while the next DP was
+       held, left the link's receive buffers taken. After the reset the
+       device's ERDY drew ACK(``seq``, ``NUMP`` 0), and no IN stream of
+       that link moved again.
+     - high
+     - A link reset frees every receive buffer of the link, whether its DP
+       was delivered or not. The IN unit also frees the buffer of the DP it
+       was writing and that of a held DP on every path back to idle.
+     - a directed run with a link reset while an IN DP's W beats are
+       stalled and the next DP is held, at three reset times;
+       ``reset_port``
+     - both buffers free after each reset, where release 1.1 left 0, 1 and
+       0. ``reset_port`` passes. The directed run is not yet a testbench
+       run
+   * - K7
+     - An IN DP shorter than 1,024 bytes that filled its TRB exactly ended
+       the TRB with code 13 and residual 0, with or without ``IOC``.
+     - medium
+     - A TRB ends as short only when the DP leaves bytes of it unwritten. A
+       filled TRB completes with code 1 if ``IOC`` is set.
+     - a directed run with a 100-byte TRB and a 500-byte DP, and 1,500-byte
+       TRBs filled by DPs of 1,024 and 476 bytes with and without ``IOC``;
+       the reference model
+     - passes, and fails on release 1.1 with code 13 where code 1 is
+       expected. The directed run is not yet a testbench run
+   * - K8
+     - The ACK of IN DP ``k``, sent once ``k`` had left its buffer, granted
+       only DP ``k`` + 1, which was already on the link. A device that
+       sends 1,024-byte DPs back to back waited after every second DP, 292
+       to 297 port cycles per DP where the link carries one every 259.
+     - medium
+     - ``NUMP`` is the rest of the grant plus the free buffers, at most 2,
+       in an ACK sent once every DP before its number has left its buffer.
+       The grant is no longer cut to 1 at the end of a TRB. A DP granted
+       past the TRBs known to belong to the engine waits for the TRB fetch.
+     - ``stream_protocol_in`` model; directed runs of four IN streams with
+       16 KB and 4 KB TRBs at ``STAGING_DEPTH`` 3, 4 and 5; ``make
+       bench-depths``
+     - the model passes (5,280,218 states). Each link takes one DP every
+       259.0 to 259.1 port cycles at depth 3, 4 and 5, from the time of 32
+       and of 64 DPs (release 1.1: 292 to 302). Beside an OUT stream on the
+       same link (``workload``) an IN DP takes 390 to 397 port cycles,
+       because its ACK waits on the transmit side behind an OUT DP.
+       ``make bench-depths`` passes at all three depths
