@@ -446,7 +446,8 @@ OUT endpoints
    fetch position goes back to the acknowledged position, so the data is read
    again after the next ERDY. The engine acts on a deselecting NRDY or ERDY
    within 6 port cycles after the packet's last word, whatever the event
-   ring holds. From then on it hands no DP or END of the old selection to
+   ring holds. An ACK that arrives after the deselecting packet is dropped,
+   as for a stream that is not selected. From then on it hands no DP or END of the old selection to
    the link's transmit side, and it withdraws an END that the transmit side
    has not taken. The transmit side holds at most one packet that has not
    started besides the one on the link. If that packet belongs to the old

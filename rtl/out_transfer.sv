@@ -537,8 +537,10 @@ module out_transfer (
     // The link's receive stage never waits for this unit, since applying an
     // ACK can wait for room in the event ring. A retry is kept while the
     // newer ACK carries the same number, since the device took nothing since.
-    assign ack_take = !ack_busy && (ack_held || ack_valid) && (main == RUN || main == DRAIN);
-    assign ack_keep = ack_valid && (ack_held || !ack_take) && (main == RUN || main == DRAIN || main == FLUSH);
+    // An ACK that arrives once the stream is deselected is dropped, since the
+    // device sent it after its NRDY or ERDY, whose number it does not move.
+    assign ack_take = !ack_busy && (ack_held || (ack_valid && !stop_pending)) && (main == RUN || main == DRAIN);
+    assign ack_keep = ack_valid && !stop_pending && (ack_held || !ack_take) && (main == RUN || main == DRAIN || main == FLUSH);
     assign take_seq = ack_held ? held_seq : ack_seq;
     assign take_nump = ack_held ? held_nump : valid_nump;
     assign take_retry = ack_held ? held_retry : ack_retry;
