@@ -424,7 +424,9 @@ sections of the specification worked cases through them and found these.
        it applies another, so the stage never waits for the event ring. A
        deselecting ERDY or NRDY stops the hand-over of DPs and END of the
        old selection within 6 port cycles, and an END that the transmit side
-       has not taken is withdrawn.
+       has not taken is withdrawn. An ACK that arrives after the deselecting
+       packet is dropped, so it cannot move the position past the number of
+       the ERDY that waits.
      - the bound of OUT step 5 in the interface specification
      - an END that the transmit side has already taken when NRDY and ERDY
        for its stream arrive is still sent ahead of the new selection, since
