@@ -55,7 +55,7 @@ release-cases-files:
 # Copies of the release cases that miss what their case must reach, each expected to fail first
 # on the check of its reach with the recorded text
 RELEASE_BAD := release_write_order_unheld release_port_reset_in_early release_deselect_erdy_roomy release_fetch_share_brief
-RELEASE_BAD_MESSAGE_release_write_order_unheld := release_write_order did not reach its case: the event and the write-back did not start in both orders behind a payload burst
+RELEASE_BAD_MESSAGE_release_write_order_unheld := release_write_order did not reach its case: the event and the write-back did not start back to back in both orders behind a payload burst
 RELEASE_BAD_MESSAGE_release_port_reset_in_early := release_port_reset_in did not reach its case: no link reset came while a received DP was being written
 RELEASE_BAD_MESSAGE_release_deselect_erdy_roomy := release_deselect_erdy_roomy did not reach its case: no deselection came with the event ring full
 RELEASE_BAD_MESSAGE_release_fetch_share_brief := release_fetch_share did not reach its case: links 0 and 1 were not still polling when the stream of link 3 had moved

@@ -50,10 +50,12 @@ def release_write_order(name="release_write_order", held=True):
     """Context write-backs and events whose AWs start in a row behind payload bursts of link 2.
 
     Link 2 owns every AW slot, so its IN stream's payload bursts start first and the event and
-    the write-back go round-robin behind them. Each round holds AW until link 2 has a burst
-    waiting, link 0's device acknowledges an OUT TRB with IOC, and a doorbell on link 1 evicts a
-    dirty context, then releases AW. Before the hold, a lone event makes the write-back start
-    first, and a lone write-back makes the event start first."""
+    the write-back go round-robin behind them. Each round holds AW for 1,200 core cycles, two DP
+    times of link 2, so that payload bursts fill every place of the AW path. Then a doorbell on
+    link 1 evicts a dirty context and link 0's device acknowledges an OUT TRB with IOC, and AW is
+    released. The two starts then follow the payload bursts in consecutive cycles, while their W
+    beats are still owed. Before the hold, a lone event makes the write-back start first, and a
+    lone write-back makes the event start first."""
     case = Case(name, watchdog=400000)
     case.name_scenario("W order")
     latencies(case, 20, 20)
@@ -116,7 +118,7 @@ def release_write_order(name="release_write_order", held=True):
             used += 1
         case.delay(300)
         case.knob(STALL_AW, 100 if held else 0)
-        case.delay(300)
+        case.delay(1200)
         evict(missing[used])
         used += 1
         acknowledge()

@@ -1289,9 +1289,6 @@ module stream_engine_tb
   localparam int RELEASE_TRB_WAIT = 5000;
   localparam int RELEASE_SHARE_TRBS = 20;
 
-  // core cycles after an AW hold ends in which the bench looks for the event and the write-back
-  localparam int RELEASE_RELEASE_WINDOW = 256;
-
   // Port cycles after the deselecting packet's last word from which no DP or END of the old
   // selection may start; +deselect_bound=N sets another.
   int unsigned release_deselect_bound = 64;
@@ -1309,11 +1306,10 @@ module stream_engine_tb
   int unsigned  release_w_beat = 0;
   logic         release_w_reported = 0;
 
-  // AW holds: the order of the first ID 4 and ID 5 starts after each hold ends
-  int unsigned  release_hold_cycles = 0;
-  int unsigned  release_after_hold = 0;
-  int           release_first_id = -1;
-  logic         release_payload_first = 0;
+  // the last AW handshake, for an event and a write-back started back to back
+  int           release_last_id = -1;
+  int unsigned  release_last_edge = 0;
+  logic         release_last_behind = 0;
   int unsigned  release_orders [0:1];
   int unsigned  release_behind_payload [0:1];
 
@@ -1416,6 +1412,7 @@ module stream_engine_tb
       return;
     end
     if (m_axi_awvalid && m_axi_awready) begin
+      if (release_case("release_write_order")) release_pair(m_axi_awid);
       release_aw_id.push_back(m_axi_awid);
       release_aw_address.push_back(m_axi_awaddr);
       release_aw_beats.push_back(m_axi_awlen + 1);
@@ -1457,31 +1454,27 @@ module stream_engine_tb
       end
     end
 
-    // the first ID 4 and ID 5 starts after an AW hold of 100 core cycles or more
-    if (!release_case("release_write_order")) return;
-    if (memory.stall_aw >= 100) begin
-      release_hold_cycles++;
-      release_after_hold = 0;
-      release_first_id = -1;
-      release_payload_first = 0;
-    end else if (release_hold_cycles >= 100) begin
-      release_after_hold++;
-      if (m_axi_awvalid && m_axi_awready) begin
-        if (m_axi_awid < 4 && release_first_id == -1) release_payload_first = 1;
-        if ((m_axi_awid == 4 || m_axi_awid == 5) && release_first_id == -1) release_first_id = m_axi_awid;
-        else if ((m_axi_awid == 4 || m_axi_awid == 5) && m_axi_awid != release_first_id) begin
-          $display("release: after an AW hold of %0d cycles, ID %0d starts, then ID %0d %0d core cycles after the hold%s",
-                   release_hold_cycles, release_first_id, m_axi_awid, release_after_hold,
-                   release_payload_first ? ", behind a payload burst" : "");
-          release_orders[release_first_id - 4]++;
-          if (release_payload_first) release_behind_payload[release_first_id - 4]++;
-          release_hold_cycles = 0;
-        end
+  endtask
+
+  // Count an event and a write-back whose AWs are taken in consecutive core cycles while the W
+  // channel still owes beats of an earlier payload burst, by the ID that went first
+  task automatic release_pair(input logic [3:0] id);
+    logic behind;
+    string cycles;
+    behind = 0;
+    cycles = (core_edges - release_last_edge == 1) ? "core cycle" : "core cycles";
+    foreach (release_aw_id[i]) if (release_aw_id[i] < 4'd4) behind = 1;
+    if ((id == 4'd4 || id == 4'd5) && (release_last_id == 9 - int'(id))) begin
+      $display("release: ID %0d starts, then ID %0d %0d %s later%s", release_last_id, id,
+               core_edges - release_last_edge, cycles, release_last_behind ? ", with a payload burst still on W" : "");
+      if (core_edges - release_last_edge == 1) begin
+        release_orders[release_last_id - 4]++;
+        if (release_last_behind) release_behind_payload[release_last_id - 4]++;
       end
-      if (release_after_hold >= RELEASE_RELEASE_WINDOW) release_hold_cycles = 0;
-    end else begin
-      release_hold_cycles = 0;
     end
+    release_last_id = id;
+    release_last_edge = core_edges;
+    release_last_behind = behind;
   endtask
 
   // release_port_reset_in: what the link's round had reached when rst_port_n fell
@@ -1610,10 +1603,10 @@ module stream_engine_tb
     $display("release verdict: %0d deselections, %0d of them with the event ring full, %0d link resets",
              release_deselections, release_full_deselections, release_resets);
     if (release_case("release_write_order")) begin
-      $display("release: ID 5 then ID 4 after %0d holds (%0d behind a payload burst), ID 4 then ID 5 after %0d (%0d)",
+      $display("release: ID 5 then ID 4 in consecutive core cycles %0d times (%0d behind a payload burst), ID 4 then ID 5 %0d times (%0d)",
                release_orders[1], release_behind_payload[1], release_orders[0], release_behind_payload[0]);
       if (release_behind_payload[0] == 0 || release_behind_payload[1] == 0)
-        fail("release_write_order did not reach its case: the event and the write-back did not start in both orders behind a payload burst");
+        fail("release_write_order did not reach its case: the event and the write-back did not start back to back in both orders behind a payload burst");
     end
     if (release_case("release_port_reset_in") && release_resets_writing == 0)
       fail("release_port_reset_in did not reach its case: no link reset came while a received DP was being written");
