@@ -25,6 +25,14 @@ AFTER_HELD_END = 1 << 26
 # link opcode: mark a stream of one direction as deselected without an NRDY
 L_DESELECTED = 0x40
 
+# An expected residual with this top byte takes the residual the engine writes, which the
+# case's own check judges.
+ANY_RESIDUAL = 0xFF000000
+
+# the IN TRB of release_port_reset_in: 46 full DPs and one that fills it
+RESET_TRB_BYTES = 48000
+RESET_TRB_PACKETS = 47
+
 
 def judge(case):
     case.host.append(H_WAIT_LINKS << 24)
@@ -136,36 +144,47 @@ def release_write_order(name="release_write_order", held=True):
 def release_port_reset_in(name="release_port_reset_in", offsets=range(500, 1700, 60)):
     """Link resets while an IN DP is written and the next one waits in the other receive slot.
 
-    Each round selects the IN stream of link 1, whose device sends the two DPs of its grant, and
+    Each round selects the IN stream of link 1, whose device sends the DPs of its grant, and
     resets the link at a later point of the DPs' writes. The W channel is slowed so that the four
-    bursts of a DP take long. After the last round the stream moves its 3,000-byte TRB."""
+    bursts of a DP take long. A DP that the engine has written in full before a reset can be kept,
+    so the bench judges each code-26 residual against the ACKs the device holds and the DPs
+    written, and the device resumes the stream where that event says it stopped, as software
+    would tell it. After the last round the stream fills its TRB."""
     case = Case(name, watchdog=200000)
     case.name_scenario("IN port reset")
     latencies(case, 20, 20)
     case.event_ring(64)
     receiver = case.endpoint(1, 1, 2, True)
-    case.add_trbs(case.stream(receiver, 9, Ring(case)), [3000], True)
+    case.add_trbs(case.stream(receiver, 9, Ring(case)), [RESET_TRB_BYTES], True)
     case.run()
     case.doorbell(receiver.index, 9)
     case.wait_prime(1, 0, receiver, 9)
     case.knob(STALL_W, 80)
-    payloads = [bytes(case.random.getrandbits(8) for _ in range(1024)) for _ in range(3)]
+    payloads = [bytes(case.random.getrandbits(8) for _ in range(1024)) for _ in range(RESET_TRB_PACKETS)]
     lengths = (8, 19, 30)
     for number, offset in enumerate(offsets):
         go = case.flag()
         case.link_wait(1, 0, go)
-        case.in_transfer(0, receiver, 9, [1024] * 3, killed=True, payloads=payloads)
+        case.in_transfer(0, receiver, 9, [1024] * RESET_TRB_PACKETS, killed=True, payloads=payloads)
         set_option(case, 1, 0, 2, PORT_ABORT | GRANT_AFTER_RESET)
         receiver.selected = 9
         case.engine.port_reset()
+        endpoint, stream, pointer, residual, code = case.engine.events[-1]
+        case.engine.events[-1] = (endpoint, stream, pointer, ANY_RESIDUAL, code)
         case.link(1, 0, [L_WAIT_PORT_RESET << 24, 9])
         case.signal(go)
         case.delay(offset)
         case.host += [(H_PORT_RESET << 24) | lengths[number % len(lengths)]]
+
+        # let the device go on only once the code-26 event tells where the stream stopped
+        case.host += [(H_WAIT_EVENTS << 24) | (len(case.engine.events) - case.ring_events_base)]
         case.delay(300)
     case.knob(STALL_W, 0)
-    case.in_transfer(0, receiver, 9, [1024] * 3, payloads=payloads)
+    go = case.flag()
+    case.link_wait(1, 0, go)
+    case.in_transfer(0, receiver, 9, [1024] * RESET_TRB_PACKETS, payloads=payloads)
     set_option(case, 1, 0, 2, GRANT_AFTER_RESET)
+    case.signal(go)
     finish_data(case)
     judge(case)
     return case

@@ -134,9 +134,15 @@ module link_device #(
   // Release cases
   // An IN session of a release case can end when rst_port_n falls (option bit 24), and the
   // engine's first ACK of a selection must then grant a packet, since a link reset frees every
-  // receive slot (option bit 25).
+  // receive slot (option bit 25). A session with bit 25 set starts at the packet where the last
+  // code-26 event of the stream says it stopped, once the bench has judged that event.
   logic release_port_abort = 0;
   logic release_grant_check = 0;
+
+  // the ACKs of a session that a link reset ended, and the packet the stream resumes at
+  int unsigned release_acked = 0;
+  int unsigned release_resume = 0;
+  logic release_resume_valid = 0;
 
   task automatic release_in_options(input int unsigned options);
     release_port_abort = options[24];
@@ -716,7 +722,12 @@ module link_device #(
     logic [31:0] header [0:2];
     if (!options[4]) drop_stale(1, stream);
     base = acked_packet[slot];
-    check_sequence(stream, base, first_seq);
+    if (options[25] && release_resume_valid) begin
+      base = release_resume;
+      acked_packet[slot] = base;
+    end else begin
+      check_sequence(stream, base, first_seq);
+    end
     // with overrun the device sends on to its limit past the stream's last TRB
     last = (limit < end_at || options[6]) ? limit : end_at;
     need_stopped = options[0] ? options[15:8] : 0;
@@ -756,7 +767,10 @@ module link_device #(
         next_seq++;
       end
       wait_packet(1, $sformatf("an ACK or END of IN stream %0d", stream), got);
-      if (!got) return;
+      if (!got) begin
+        if (release_port_abort) release_acked = base + acked_seq;
+        return;
+      end
       slot_index = inbox_head[1] % 64;
       for (int i = 0; i < 3; i++) header[i] = inbox_header[1][slot_index][i];
       inbox_head[1]++;

@@ -1289,6 +1289,11 @@ module stream_engine_tb
   localparam int RELEASE_TRB_WAIT = 5000;
   localparam int RELEASE_SHARE_TRBS = 20;
 
+  // The IN TRB of release_port_reset_in, and the core cycles after rst_port_n falls in which a DP
+  // whose last burst starts may still count as written, while the reset reaches the IN unit.
+  localparam int RELEASE_RESET_TRB = 48000;
+  localparam int RELEASE_RESET_MARGIN = 16;
+
   // Port cycles after the deselecting packet's last word from which no DP or END of the old
   // selection may start; +deselect_bound=N sets another.
   int unsigned release_deselect_bound = 64;
@@ -1313,9 +1318,14 @@ module stream_engine_tb
   int unsigned  release_orders [0:1];
   int unsigned  release_behind_payload [0:1];
 
-  // link resets of release_port_reset_in: the round's payload AWs and DPs at each reset
+  // link resets of release_port_reset_in: the round's payload bursts, their beats and the DPs at
+  // each reset, and the DPs that the stream keeps
   int unsigned  release_round_bursts = 0;
+  int unsigned  release_round_beats = 0;
   int unsigned  release_round_dps = 0;
+  int unsigned  release_cutoff_edge = 0;
+  logic         release_cut = 0;
+  int unsigned  release_kept = 0;
   int unsigned  release_resets = 0;
   int unsigned  release_resets_writing = 0;
   logic         release_port_low = 0;
@@ -1417,7 +1427,10 @@ module stream_engine_tb
       release_aw_address.push_back(m_axi_awaddr);
       release_aw_beats.push_back(m_axi_awlen + 1);
       release_aw_before.push_back(memory.read_word(m_axi_awaddr[19:4]));
-      if (m_axi_awid == 4'd1 && release_case("release_port_reset_in")) release_round_bursts++;
+      if (m_axi_awid == 4'd1 && release_case("release_port_reset_in") && (!release_cut || core_edges <= release_cutoff_edge)) begin
+        release_round_bursts++;
+        release_round_beats += m_axi_awlen + 1;
+      end
     end
     // W beats may come ahead of their AW, so they wait for it in a queue of their own
     if (m_axi_wvalid && m_axi_wready) release_w_data.push_back(m_axi_wdata);
@@ -1481,9 +1494,11 @@ module stream_engine_tb
   task automatic release_link_reset();
     if (!rst_port_n && !release_port_low) begin
       release_resets++;
+      release_cut = 1;
+      release_cutoff_edge = core_edges + RELEASE_RESET_MARGIN;
       if (release_round_dps >= 1 && release_round_bursts >= 2 && release_round_bursts < 8) release_resets_writing++;
-      $display("release: link reset %0d with %0d DPs received and %0d payload bursts issued since the ERDY",
-               release_resets, release_round_dps, release_round_bursts);
+      $display("release: link reset %0d with %0d DPs received and %0d payload bursts of %0d beats issued since the ERDY",
+               release_resets, release_round_dps, release_round_bursts, release_round_beats);
     end
     release_port_low = !rst_port_n;
   endtask
@@ -1511,7 +1526,9 @@ module stream_engine_tb
     if (release_case("release_port_reset_in") && link == 1) begin
       if (kind == 4) begin
         release_round_bursts = 0;
+        release_round_beats = 0;
         release_round_dps = 0;
+        release_cut = 0;
       end
       if (kind == 1) release_round_dps++;
     end
@@ -1581,10 +1598,33 @@ module stream_engine_tb
   endtask
 
   task automatic release_event(input logic [127:0] data);
+    if (release_case("release_port_reset_in") && data[95:88] == 26 && data[116:112] == 1 && data[63:48] == 9)
+      release_stopped(data[87:64]);
     if (release_case("release_fetch_share") && data[116:112] == 3 && release_share_done < RELEASE_SHARE_TRBS) begin
       release_share_done++;
       release_share_progress = core_edges;
     end
+  endtask
+
+  // A link reset keeps the DPs whose data has left the receive buffer, at least those the device
+  // holds ACKs for and none whose bursts had not all started, and the device resumes the stream
+  // from the event's position
+  task automatic release_stopped(input int unsigned residual);
+    int unsigned kept, acked, written;
+    acked = link[1].device.release_acked;
+    written = release_kept + release_round_beats / 64;
+    kept = (RELEASE_RESET_TRB - residual) / 1024;
+    $display("release: the code-26 event of link reset %0d keeps %0d DPs of stream 9; the device holds ACKs for %0d, the bursts of %0d have started",
+             release_resets, kept, acked, written);
+    if (residual > RELEASE_RESET_TRB || (RELEASE_RESET_TRB - residual) % 1024 != 0)
+      fail($sformatf("code-26 event of IN stream 9 with residual %0d, which is not a whole number of DPs", residual));
+    else if (kept < acked)
+      fail($sformatf("code-26 event of IN stream 9 keeps %0d DPs, but the engine had acknowledged %0d", kept, acked));
+    else if (kept > written)
+      fail($sformatf("code-26 event of IN stream 9 keeps %0d DPs, but the bursts of only %0d had started when the link was reset", kept, written));
+    release_kept = kept;
+    link[1].device.release_resume = kept;
+    link[1].device.release_resume_valid = 1;
   endtask
 
   // release_fetch_share: link 3's next TRB within its bound
@@ -1659,8 +1699,10 @@ module stream_engine_tb
       if (event_used[i] || program_words[base][15:8] != endpoint || program_words[base][31:16] != stream) continue;
       found = 1;
       event_used[i] = 1;
+      // An expected residual of FFxxxxxx takes the one written, which the case's own check judges
       if (program_words[base][7:0] != code || program_words[base + 1] != pointer[31:0]
-          || program_words[base + 2][15:0] != pointer[47:32] || program_words[base + 3] != residual)
+          || program_words[base + 2][15:0] != pointer[47:32]
+          || (program_words[base + 3] != residual && program_words[base + 3][31:24] != 8'hFF))
         fail($sformatf("event of ep %0d stream %0d: TRB %h residual %0d code %0d, expected TRB %h residual %0d code %0d",
                        endpoint, stream, pointer, residual, code,
                        {program_words[base + 2][15:0], program_words[base + 1]}, program_words[base + 3],
