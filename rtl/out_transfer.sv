@@ -95,6 +95,7 @@ module out_transfer (
     output logic [47:0]     event_trb,
     output logic [23:0]     event_residual,
     output logic [7:0]      event_code,
+    output logic [20:0]     event_key,
     input  logic            event_accept
 );
 
@@ -119,6 +120,9 @@ module out_transfer (
     localparam int GROUP_POSITION = 3;
     localparam int START_GROUPS = 4;
     localparam int GROUP_ACK = 4;
+
+    // completion events owed, one for each DP that a start may leave unacknowledged
+    localparam int OWED_DEPTH = 4;
 
     typedef enum logic [3:0] {
         IDLE,
@@ -252,6 +256,18 @@ module out_transfer (
     logic [4:0]     select_nump_held;
     logic [4:0]     select_seq_held;
 
+    // completion events owed, in TRB order
+    logic [OWED_DEPTH-1:0][47:4] owed_trb;
+    logic [OWED_DEPTH-1:0][20:0] owed_key;
+    logic [1:0]     owed_head;
+    logic [1:0]     owed_tail;
+    logic [2:0]     owed_count;
+    logic           owed_valid;
+    logic           owed_full;
+    logic           owed_room;
+    logic           owed_push;
+    logic           owed_pop;
+
     assign endpoint = lookup_key[20:16];
     assign stream = lookup_key[15:0];
     assign idle = (main == IDLE);
@@ -305,9 +321,9 @@ module out_transfer (
     // Each group ANDs its own copy of the state flags with the late terms, so
     // no one net carries the start to all of its several hundred loads.
     assign fast_take = fast_done && fast_trb_valid && !abort_request && !abort_seen;
-    assign fast_ready = fast_take && slot_available && (select_nump_held != 5'd0);
+    assign fast_ready = fast_take && slot_available && (select_nump_held != 5'd0) && (!owed_full || !fast_ioc);
     assign run_ready = (trb_state == TRB_VALID) && (prepare == 3'd0) && !issuing && slot_available
-        && credit_open && !stop_pending && !rewind_pending && !abort_request && !abort_seen;
+        && credit_open && (owed_room || !current_ioc) && !stop_pending && !rewind_pending && !abort_request && !abort_seen;
 
     always_comb begin
         for (int group = 0; group < START_GROUPS; group++) begin
@@ -401,12 +417,12 @@ module out_transfer (
                 end
             end
             STOPPED: begin
-                if (event_accept) begin
+                if (event_accept && !owed_valid) begin
                     main_next = SAVE;
                 end
             end
             INVALID: begin
-                if (event_accept) begin
+                if (event_accept && !owed_valid) begin
                     main_next = FINISH;
                 end
             end
@@ -596,7 +612,7 @@ module out_transfer (
                 if (ack_busy) begin
                     if (ack_target == ack_next) begin
                         ack_busy <= 1'b0;
-                    end else if (!ack_event || event_accept) begin
+                    end else if (!ack_event || !owed_full) begin
                         ack_next <= ack_next + 5'd1;
                         moved <= 1'b1;
                         ack_cycle <= record_cycle[ack_slot];
@@ -616,10 +632,42 @@ module out_transfer (
     // report a TRB of another type once every DP before it is acknowledged,
     // so the events of the stream stay in TRB order
     assign skip_event = run_copy[GROUP_ACK] && (trb_state == TRB_ERROR) && (next_seq == event_next) && !ack_busy && !issuing
-        && !stop_pending && !rewind_pending && !abort_request && !abort_seen;
+        && !owed_valid && !stop_pending && !rewind_pending && !abort_request && !abort_seen;
 
     assign ack_event = ack_busy && (ack_target != event_next) && record_done[event_next[1:0]] && record_ioc[event_next[1:0]];
-    assign ack_step = ack_busy && (ack_target != ack_next) && (!ack_event || event_accept);
+    assign ack_step = ack_busy && (ack_target != ack_next) && (!ack_event || !owed_full);
+
+    // queue the completion events of acknowledged TRBs
+    // The acknowledged position moves on while the events wait for room in
+    // the ring, so the unit can leave the stream and select another. A DP of
+    // an IOC TRB starts only while the queue has room for the events of every
+    // DP in flight, so an ACK never waits for the ring.
+    assign owed_push = ack_step && ack_event;
+    assign owed_pop = owed_valid && event_accept;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            owed_head <= 2'd0;
+            owed_tail <= 2'd0;
+            owed_count <= 3'd0;
+            owed_valid <= 1'b0;
+            owed_full <= 1'b0;
+            owed_room <= 1'b1;
+        end else begin
+            if (owed_push) begin
+                owed_trb[owed_tail] <= record_address[ack_slot];
+                owed_key[owed_tail] <= lookup_key;
+                owed_tail <= owed_tail + 2'd1;
+            end
+            if (owed_pop) begin
+                owed_head <= owed_head + 2'd1;
+            end
+            owed_count <= owed_count + {2'd0, owed_push} - {2'd0, owed_pop};
+            owed_valid <= (owed_count + {2'd0, owed_push} - {2'd0, owed_pop}) != 3'd0;
+            owed_full <= (owed_count + {2'd0, owed_push} - {2'd0, owed_pop}) == 3'(OWED_DEPTH);
+            owed_room <= ({2'd0, owed_count} + in_flight) < 5'(OWED_DEPTH);
+        end
+    end
 
     // copy the low bits of ack_next for the DP record reads
     // The record reads load these bits with about two hundred gates, so they
@@ -923,10 +971,13 @@ module out_transfer (
     // report completed TRBs, an invalid stream and a stopped stream
     always_comb begin
         event_request = 1'b0;
-        event_trb = {ack_address, 4'h0};
+        event_trb = {owed_trb[owed_head], 4'h0};
         event_residual = 24'd0;
         event_code = 8'd1;
-        if (main == INVALID) begin
+        event_key = owed_key[owed_head];
+        if (owed_valid) begin
+            event_request = 1'b1;
+        end else if (main == INVALID) begin
             event_request = 1'b1;
             event_trb = 48'd0;
             event_code = 8'd34;
@@ -939,9 +990,9 @@ module out_transfer (
             event_request = 1'b1;
             event_trb = {position_address, 4'h0};
             event_code = 8'd5;
-        end else if (ack_event) begin
-            event_request = 1'b1;
-            event_trb = {record_address[ack_slot], 4'h0};
+        end
+        if (!owed_valid) begin
+            event_key = lookup_key;
         end
     end
 

@@ -192,6 +192,7 @@ module stream_scheduler #(
     logic [7:0][47:0]       unit_event_trb;
     logic [7:0][23:0]       unit_event_residual;
     logic [7:0][7:0]        unit_event_code;
+    logic [7:0][20:0]       unit_event_key;
     logic [7:0]             unit_event_accept;
     logic [7:0]             unit_cmd_request;
     logic [7:0][95:0]       unit_cmd_header;
@@ -683,6 +684,7 @@ module stream_scheduler #(
             .event_trb          (unit_event_trb[link]),
             .event_residual     (unit_event_residual[link]),
             .event_code         (unit_event_code[link]),
+            .event_key          (unit_event_key[link]),
             .event_accept       (unit_event_accept[link])
         );
 
@@ -765,6 +767,8 @@ module stream_scheduler #(
             .event_code         (unit_event_code[link + 4]),
             .event_accept       (unit_event_accept[link + 4])
         );
+
+        assign unit_event_key[link + 4] = {unit_endpoint[link + 4], unit_stream[link + 4]};
 
         // release a slot for the unit or for a dropped DP
         assign rx_release_valid[link] = in_release_valid[link] || drop_release[link];
@@ -932,8 +936,8 @@ module stream_scheduler #(
     always_comb begin
         event_valid = 1'b0;
         event_trb = unit_event_trb[0];
-        event_stream = unit_stream[0];
-        event_endpoint = unit_endpoint[0];
+        event_stream = unit_event_key[0][15:0];
+        event_endpoint = unit_event_key[0][20:16];
         event_residual = unit_event_residual[0];
         event_code = unit_event_code[0];
         unit_event_accept = '0;
@@ -941,8 +945,8 @@ module stream_scheduler #(
             if (unit_event_request[unit]) begin
                 event_valid = 1'b1;
                 event_trb = unit_event_trb[unit];
-                event_stream = unit_stream[unit];
-                event_endpoint = unit_endpoint[unit];
+                event_stream = unit_event_key[unit][15:0];
+                event_endpoint = unit_event_key[unit][20:16];
                 event_residual = unit_event_residual[unit];
                 event_code = unit_event_code[unit];
             end
