@@ -418,24 +418,33 @@ sections of the specification worked cases through them and found these.
        order, and the model finds no error
    * - P10
      - An OUT ACK waited in the link's receive stage until the OUT unit had
-       applied the previous ACK, which waits for room in the event ring when
-       its TRB completes with ``IOC``. With the ring full, every later packet
+       applied the previous ACK, which waited for room in the event ring when
+       its TRB completed with ``IOC``. With the ring full, every later packet
        of the link waited behind it, a deselecting ERDY or NRDY among them,
        and the OUT unit went on starting DPs of the old selection within
        its credit. An END offered while the stream was deselected was still
        sent.
      - high
      - The OUT unit takes every ACK at once and keeps the newest one while
-       it applies another, so the stage never waits for the event ring. A
+       it applies another, so the stage never waits for the event ring.
+       Applying an ACK never waits either. Its completion events wait in
+       TRB order in a queue of four for each link, and a DP of a TRB with
+       ``IOC`` starts only while that queue has room for the events of
+       every DP in flight. The stream can therefore be deselected, and the
+       link's next OUT selection starts, while the ring stays full. A
        deselecting ERDY or NRDY stops the hand-over of DPs and END of the
        old selection within 6 port cycles, and an END that the transmit side
        has not taken is withdrawn. An ACK that arrives after the deselecting
        packet is dropped, so it cannot move the position past the number of
        the ERDY that waits.
-     - the bound of OUT step 5 in the interface specification
-     - an END that the transmit side has already taken when NRDY and ERDY
-       for its stream arrive is still sent ahead of the new selection, since
-       the transmit side cannot withdraw a packet it holds
+     - the bound of OUT step 5 in the interface specification;
+       ``release_deselect_erdy`` and ``release_deselect_nrdy``
+       (``make release-cases``), where stream 2 of the endpoint and a
+       second OUT endpoint of link 0 move while the ring is full
+     - both cases pass. An END that the transmit side has already taken
+       when NRDY and ERDY for its stream arrive is still sent ahead of the
+       new selection, since the transmit side cannot withdraw a packet it
+       holds
 
 Review of the order where requests meet
 ---------------------------------------

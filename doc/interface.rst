@@ -430,7 +430,9 @@ OUT endpoints
    TRB ends sooner. A DP starts only if its number lies before the credit
    end, which is ``seq`` + ``NUMP`` of the ERDY or of the last ACK taken,
    with ``NUMP`` counted up to 4. At most four DPs are sent beyond the last
-   acknowledged one.
+   acknowledged one. A DP of a TRB with ``IOC`` also waits while the
+   completion events that the link's OUT direction still owes, together
+   with the DPs sent beyond the acknowledged one, number four.
 4. ACK(``seq``, ``NUMP``) from the device acknowledges every DP before ``seq``
    and moves the credit end to ``seq`` + ``NUMP``. The credit end moves as
    soon as the engine takes the ACK, so no DP starts beyond it while the
@@ -443,13 +445,16 @@ OUT endpoints
    ``seq``, so each draws the device's answer in turn. An ACK behind the
    acknowledged number, or more than four DPs ahead of it, is dropped.
    The engine takes every ACK of the selected stream when it arrives. While
-   it applies one, which can wait for room in the event ring, it keeps the
-   newest further ACK and applies that one next.
+   it applies one, it keeps the newest further ACK and applies that one
+   next. Applying an ACK never waits for the event ring. The completion
+   events it owes wait in TRB order, at most four for each link, while the
+   acknowledged position moves on.
 5. NRDY(stream) deselects the stream. Packets not yet sent are freed, and the
    fetch position goes back to the acknowledged position, so the data is read
    again after the next ERDY. The engine acts on a deselecting NRDY or ERDY
    within 6 port cycles after the packet's last word, whatever the event
-   ring holds. An ACK that arrives after the deselecting packet is dropped,
+   ring holds, and the link's next OUT selection does not wait for the
+   events that the old stream owes. An ACK that arrives after the deselecting packet is dropped,
    as for a stream that is not selected. From then on it hands no DP or END of the old selection to
    the link's transmit side, and it withdraws an END that the transmit side
    has not taken. The transmit side holds at most one packet that has not
@@ -569,8 +574,8 @@ review (``doc/design_review.rst``) lists these cases as findings O1 to O3.
      - handled as NRDY followed by ERDY: the stream is rewound to its acknowledged position, its unsent packets are freed, and it is selected again with the ERDY's sequence number and credit
    * - OUT ACK for a stream that is not selected, with or without its ERDY waiting, or while the selection is being looked up
      - dropped; the engine sends the DP again after the next selection, and the device's answer to that copy, ACK(expected, ``NUMP``), acknowledges it and every DP started before it, even when the expected number is further than the next DP
-   * - OUT ACK while the OUT unit applies an earlier ACK of its stream, for example one whose TRB completion waits for room in the event ring
-     - taken at once and kept, the newest replacing an older one, so the link's receive stage never waits for it and packets of other streams, endpoints and the IN direction go on
+   * - OUT ACK while the OUT unit applies an earlier ACK of its stream, or while the stream's completion events wait for room in the event ring
+     - taken at once and kept, the newest replacing an older one, so the link's receive stage never waits for it and packets of other streams, endpoints and the IN direction go on. Applying it never waits for the ring, since the completion events wait in the link's queue of four owed events, so the stream can be deselected and the link's next OUT selection starts
    * - an OUT DP sent before NRDY reaches the device after the ERDY that selects its stream again
      - the device takes it if its sequence number is the one it expects; the copy sent again after the rewind then carries a number already taken, and the device drops it
    * - IN DP under an ACK of an earlier selection, taken before the new selection's first ACK
@@ -590,7 +595,7 @@ review (``doc/design_review.rst``) lists these cases as findings O1 to O3.
    * - doorbells for any links
      - PRIMEs are handed to the links in doorbell order. A doorbell for a link whose transmit side still holds an earlier packet (tx_ready low) holds back its own PRIME and the PRIMEs of all later doorbells, on every link, until that link takes the packet (finding O2). Once eight doorbells wait, the acknowledge of the next one waits too, and with it every later register access
    * - events of different streams
-     - written one at a time in the order they are ready. Events that wait together, for example while the ring is full, are written in link order, one for each entry that software frees. A link whose TRBs keep completing holds back the events of later links for as long as the ring stays full (finding O3)
+     - written one at a time in the order they are ready. Events that wait together, for example while the ring is full, are written in link order, one for each entry that software frees. A link whose TRBs keep completing holds back the events of later links for as long as the ring stays full (finding O3). The OUT events of one link are written in the order they are ready, so completion events that a deselected OUT stream still owes go before every event of the link's next OUT selection, and a code-5, code-26 or code-34 event of the link's OUT direction waits for them
    * - waiting events when software moves EVENT_DEQUEUE
      - written from the core cycle in which the write takes effect. The order between the write's acknowledge and the first event write is free
    * - AR or AW starts of several requesters in one core cycle (links 0 to 3, IDs 4 and 5)
@@ -634,6 +639,8 @@ The testbench runs below show these outcomes. A run is named by its
      - ``order_erdy``; ``order_erdy_turns`` is open (finding O1)
    * - ERDY for the selected stream; OUT ACK, OUT DP and IN DP rows
      - ``reselect``
+   * - OUT ACK while the stream's completion events wait for room in the event ring
+     - ``release_deselect_erdy`` and ``release_deselect_nrdy`` (``make release-cases``)
    * - IN DP refused while the buffers are full
      - every run with IN streams
    * - TP with ``rx_error``
