@@ -23,6 +23,10 @@ module port_engine #(
     input  logic [3:0]   tx_fill_offset,
     input  logic [10:0]  tx_fill_length,
     input  logic         tx_flush,
+    input  logic         tx_withdraw,
+    input  logic [3:0]   tx_withdraw_ep,
+    input  logic [15:0]  tx_withdraw_stream,
+    input  logic         tx_withdraw_any,
     input  logic         rx_release_valid,
     input  logic         rx_release_slot,
     input  logic         rx_write_valid,
@@ -116,6 +120,7 @@ module port_engine #(
     logic [3:0]   transmit_start_entries;
     logic         transmit_header_toggle;
     logic         transmit_header_taken;
+    logic         transmit_withdraw;
     logic         unused_transmit_full;
 
     logic         receive_entry_write;
@@ -260,6 +265,11 @@ module port_engine #(
         .header_start_entries (transmit_start_entries),
         .header_toggle_shown  (transmit_header_toggle),
         .header_taken_toggle  (transmit_header_taken),
+        .withdraw_valid       (tx_withdraw),
+        .withdraw_ep          (tx_withdraw_ep),
+        .withdraw_stream      (tx_withdraw_stream),
+        .withdraw_any         (tx_withdraw_any),
+        .withdraw_shown       (transmit_withdraw),
         .entry_valid          (transmit_entry_write),
         .entry_data           (transmit_entry_in),
         .entry_count          (transmit_write_count),
@@ -296,6 +306,7 @@ module port_engine #(
         .header_start_entries (transmit_start_entries),
         .header_toggle_shown  (transmit_header_toggle),
         .header_taken_toggle  (transmit_header_taken),
+        .withdraw_shown       (transmit_withdraw),
         .entry_valid          (transmit_entry_valid),
         .entry_data           (transmit_entry_out),
         .entry_count          (transmit_read_count),

@@ -147,6 +147,10 @@ module stream_engine #(
     logic [3:0][3:0]     tx_fill_offset;
     logic [3:0][10:0]    tx_fill_length;
     logic [3:0]          tx_flush;
+    logic [3:0]          tx_withdraw;
+    logic [3:0][3:0]     tx_withdraw_ep;
+    logic [3:0][15:0]    tx_withdraw_stream;
+    logic [3:0]          tx_withdraw_any;
     logic [3:0]          rx_release_valid;
     logic [3:0]          rx_release_slot;
     logic [3:0]          rx_write_valid;
@@ -276,6 +280,10 @@ module stream_engine #(
         .tx_fill_offset   (tx_fill_offset),
         .tx_fill_length   (tx_fill_length),
         .tx_flush         (tx_flush),
+        .tx_withdraw      (tx_withdraw),
+        .tx_withdraw_ep   (tx_withdraw_ep),
+        .tx_withdraw_stream (tx_withdraw_stream),
+        .tx_withdraw_any  (tx_withdraw_any),
         .rx_release_valid (rx_release_valid),
         .rx_release_slot  (rx_release_slot),
         .rx_write_valid   (rx_write_valid),
@@ -345,6 +353,10 @@ module stream_engine #(
             .tx_fill_offset       (tx_fill_offset[n]),
             .tx_fill_length       (tx_fill_length[n]),
             .tx_flush             (tx_flush[n]),
+            .tx_withdraw          (tx_withdraw[n]),
+            .tx_withdraw_ep       (tx_withdraw_ep[n]),
+            .tx_withdraw_stream   (tx_withdraw_stream[n]),
+            .tx_withdraw_any      (tx_withdraw_any[n]),
             .rx_release_valid     (rx_release_valid[n]),
             .rx_release_slot      (rx_release_slot[n]),
             .rx_write_valid       (rx_write_valid[n]),

@@ -37,6 +37,10 @@ module stream_scheduler #(
     output logic [3:0][3:0]     tx_fill_offset,
     output logic [3:0][10:0]    tx_fill_length,
     output logic [3:0]          tx_flush,
+    output logic [3:0]          tx_withdraw,
+    output logic [3:0][3:0]     tx_withdraw_ep,
+    output logic [3:0][15:0]    tx_withdraw_stream,
+    output logic [3:0]          tx_withdraw_any,
     output logic [3:0]          rx_release_valid,
     output logic [3:0]          rx_release_slot,
     output logic [3:0]          rx_write_valid,
@@ -251,6 +255,7 @@ module stream_scheduler #(
     logic [3:0]             picked_device_ep;
     logic [7:0][3:0]        unit_select_device_ep;
     logic [3:0][3:0]        stage_device_ep;
+    logic [3:0]             stage_new;
     logic [7:0]             direct;
     logic [7:0]             bypass_unit;
     logic [7:0]             from_table;
@@ -365,6 +370,26 @@ module stream_scheduler #(
                 stage_slot[link] <= rx_packet_slot[link];
                 stage_error[link] <= rx_packet_error[link];
             end
+            stage_new[link] <= rx_packet_valid[link] && rx_packet_ready[link];
+        end
+    end
+
+    // ask the transmit side to withdraw a held END that the device no longer expects
+    // The OUT unit is idle once the transmit side has taken its END, so no
+    // stop reaches it. Every OUT NRDY asks instead, once, in its first stage
+    // cycle, for an END of its stream, and every OUT ERDY for an END of any
+    // stream of its endpoint, since it deselects that stream as well.
+    always_ff @(posedge clk) begin
+        for (int link = 0; link < 4; link++) begin
+            if (reset) begin
+                tx_withdraw[link] <= 1'b0;
+            end else begin
+                tx_withdraw[link] <= stage_valid[link] && stage_new[link] && stage_known[link] && !stage_in[link]
+                    && (stage_type[link] == TYPE_NRDY || stage_type[link] == TYPE_ERDY) && !port_reset;
+            end
+            tx_withdraw_ep[link] <= stage_device_ep[link];
+            tx_withdraw_stream[link] <= stage_stream[link];
+            tx_withdraw_any[link] <= stage_type[link] == TYPE_ERDY;
         end
     end
 

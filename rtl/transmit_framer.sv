@@ -11,6 +11,7 @@ module transmit_framer (
     input  logic [3:0]   header_start_entries,
     input  logic         header_toggle_shown,
     output logic         header_taken_toggle,
+    input  logic         withdraw_shown,
 
     // staging FIFO read side, payload only
     input  logic         entry_valid,
@@ -37,6 +38,7 @@ module transmit_framer (
     logic         header_start;
     logic         header_word_valid;
     logic         header_done;
+    logic         header_skip;
     logic         in_payload;
     logic         word_index;
     logic         entry_done;
@@ -62,8 +64,11 @@ module transmit_framer (
     // The count to wait for is the FIFO depth, or fewer for a short packet.
     assign header_pending = header_toggle_shown ^ header_taken_toggle;
     assign header_start = ~header_data | (entry_count >= header_start_entries);
-    assign header_word_valid = ~in_payload & header_pending & ((header_index != 2'd0) | header_start);
+    assign header_word_valid = ~in_payload & header_pending & ((header_index != 2'd0) | (header_start & ~withdraw_shown));
     assign header_done = header_index == 2'd2;
+
+    // drop a withdrawn END before its first word, so a started packet goes whole
+    assign header_skip = ~in_payload & header_pending & (header_index == 2'd0) & withdraw_shown;
 
     // free a payload entry after its second word and send the rest from a
     // register, so the refill starts two link cycles before its last word
@@ -111,6 +116,8 @@ module transmit_framer (
             in_payload <= 1'b0;
             word_index <= 1'b0;
             tail_count <= '0;
+        end else if (header_skip) begin
+            header_taken_toggle <= ~header_taken_toggle;
         end else if (word_move) begin
             if (~in_payload) begin
                 header_index <= header_done ? 2'd0 : header_index + 2'd1;

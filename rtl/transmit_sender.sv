@@ -27,6 +27,13 @@ module transmit_sender #(
     output logic         header_toggle_shown,
     input  logic         header_taken_toggle,
 
+    // withdrawal of a held END
+    input  logic         withdraw_valid,
+    input  logic [3:0]   withdraw_ep,
+    input  logic [15:0]  withdraw_stream,
+    input  logic         withdraw_any,
+    output logic         withdraw_shown,
+
     // staging FIFO write side
     output logic         entry_valid,
     output logic [132:0] entry_data,
@@ -43,6 +50,9 @@ module transmit_sender #(
     logic        header_toggle_next;
     logic        header_pending;
     logic        header_load;
+    logic        withdraw_match;
+    logic        withdraw;
+    logic        withdraw_next;
     logic        dp_offered;
     logic        dp_waiting;
     logic        head;
@@ -152,6 +162,24 @@ module transmit_sender #(
     always_ff @(posedge clk) begin
         if (port_crossing_enable) begin
             header_toggle_shown <= header_toggle_next;
+        end
+    end
+
+    // ask the link side to drop the waiting header if it is the OUT END asked for
+    // The request lasts only while that header waits, and it is shown to the
+    // link side at the same edges as the header flag, so it never meets a
+    // later header. The link side drops the END only if it has not started it.
+    assign withdraw_match = withdraw_valid & (header[31:28] == 4'd6) & ~header[23] & (header[27:24] == withdraw_ep)
+                          & (withdraw_any | (header[15:0] == withdraw_stream));
+    assign withdraw_next = ~reset & header_pending & (withdraw | withdraw_match);
+
+    always_ff @(posedge clk) begin
+        withdraw <= withdraw_next;
+    end
+
+    always_ff @(posedge clk) begin
+        if (port_crossing_enable) begin
+            withdraw_shown <= withdraw_next;
         end
     end
 
