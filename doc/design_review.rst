@@ -423,19 +423,25 @@ sections of the specification worked cases through them and found these.
        of the link waited behind it, a deselecting ERDY or NRDY among them,
        and the OUT unit went on starting DPs of the old selection within
        its credit. An END offered while the stream was deselected was still
-       sent.
+       sent, and so was an END that the transmit side already held when
+       NRDY and ERDY for its stream arrived, which the device took as the
+       end of the new selection.
      - high
      - The OUT unit takes every ACK at once and keeps the newest one while
        it applies another, so the stage never waits for the event ring. A
        deselecting ERDY or NRDY stops the hand-over of DPs and END of the
        old selection within 6 port cycles, and an END that the transmit side
-       has not taken is withdrawn. An ACK that arrives after the deselecting
-       packet is dropped, so it cannot move the position past the number of
-       the ERDY that waits.
-     - the bound of OUT step 5 in the interface specification
-     - an END that the transmit side has already taken when NRDY and ERDY
-       for its stream arrive is still sent ahead of the new selection, since
-       the transmit side cannot withdraw a packet it holds
+       has not taken is withdrawn. The transmit side drops an END that it
+       holds and has not started when an NRDY for its stream or an ERDY of
+       its endpoint arrives, so no END of the old selection starts later
+       than 8 port cycles after the deselecting packet. An ACK that arrives
+       after the deselecting packet is dropped, so it cannot move the
+       position past the number of the ERDY that waits.
+     - the bounds of OUT step 5 in the interface specification;
+       ``release_deselect_end`` (``make release-cases``)
+     - ``release_deselect_end`` passes, but its END is still held by the
+       OUT unit when NRDY and ERDY arrive, so it does not reach an END held
+       by the transmit side. A case that does is open.
 
 Review of the order where requests meet
 ---------------------------------------

@@ -452,13 +452,21 @@ OUT endpoints
    ring holds. An ACK that arrives after the deselecting packet is dropped,
    as for a stream that is not selected. From then on it hands no DP or END of the old selection to
    the link's transmit side, and it withdraws an END that the transmit side
-   has not taken. The transmit side holds at most one packet that has not
-   started besides the one on the link. If that packet belongs to the old
-   selection, it starts once the link has taken the packet ahead of it, so
-   with ``tx_ready`` high no DP or END of the old selection starts later
-   than 270 port cycles after the deselecting packet's last word. An END
-   that the transmit side holds when NRDY and ERDY for its stream arrive is
-   therefore still sent, ahead of every packet of the new selection.
+   has not taken. The transmit side in turn drops an END that it holds and
+   has not started on the link, when an NRDY for the END's stream or an
+   ERDY for any stream of its endpoint arrives. It does so even when the
+   OUT unit has already left the stream. No END of the old selection starts
+   later than 8 port cycles after the deselecting packet's last word,
+   whatever ``tx_ready`` does. An END that still waits then is never sent,
+   so it cannot end the selection that a later ERDY makes. A packet
+   has started once its first word is offered on ``linkN_tx_valid``, and a
+   started packet is always sent whole. Dropping the END changes no other
+   packet and keeps the order of those that remain. The
+   transmit side holds at most one packet that has not started besides the
+   one on the link. If that packet is a DP of the old selection, it starts
+   once the link has taken the packet ahead of it, so with ``tx_ready``
+   high no DP of the old selection starts later than 270 port cycles after
+   the deselecting packet's last word.
 6. When the next TRB does not belong to the engine and every DP is
    acknowledged, the engine sends END(stream) and deselects the stream.
 7. The device takes only the DP with the number it expects. It answers a DP
