@@ -116,26 +116,29 @@ module transmit_framer (
             in_payload <= 1'b0;
             word_index <= 1'b0;
             tail_count <= '0;
-        end else if (header_skip) begin
-            header_taken_toggle <= ~header_taken_toggle;
-        end else if (word_move) begin
-            if (~in_payload) begin
-                header_index <= header_done ? 2'd0 : header_index + 2'd1;
-                if (header_done) begin
-                    header_taken_toggle <= ~header_taken_toggle;
-                    in_payload <= header_data;
-                end
-            end else begin
-                if (tail_active) begin
-                    tail_count <= tail_count - 2'd1;
-                end else if (entry_done | tail_split) begin
-                    word_index <= 1'b0;
-                    tail_count <= tail_split ? entry_words - 2'd1 : 2'd0;
+        end else begin
+            // A skip offers no word, so the word enables stay free of it.
+            if (header_skip | (word_move & ~in_payload & header_done)) begin
+                header_taken_toggle <= ~header_taken_toggle;
+            end
+            if (word_move) begin
+                if (~in_payload) begin
+                    header_index <= header_done ? 2'd0 : header_index + 2'd1;
+                    if (header_done) begin
+                        in_payload <= header_data;
+                    end
                 end else begin
-                    word_index <= 1'b1;
-                end
-                if (word_eop) begin
-                    in_payload <= 1'b0;
+                    if (tail_active) begin
+                        tail_count <= tail_count - 2'd1;
+                    end else if (entry_done | tail_split) begin
+                        word_index <= 1'b0;
+                        tail_count <= tail_split ? entry_words - 2'd1 : 2'd0;
+                    end else begin
+                        word_index <= 1'b1;
+                    end
+                    if (word_eop) begin
+                        in_payload <= 1'b0;
+                    end
                 end
             end
         end
