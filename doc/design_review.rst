@@ -378,7 +378,8 @@ sections of the specification worked cases through them and found these.
        grant too early or leave both sides waiting.
      - medium
      - Every grant or retry ACK carries the rest of the grant plus the free
-       receive slots, at most 2, so it never shrinks the grant.
+       receive slots, at most 2, so it never shrinks the grant. The slot of
+       a DP being written counts as free.
      - every IN run checks that a retry ACK never shrinks the grant
      - passes; fails on the RTL before the change
    * - P7

@@ -473,7 +473,9 @@ IN endpoints
 2. ERDY(stream, ``seq``) selects the stream, and ``seq`` is the sequence
    number the engine expects. Once the TRB at the stream's position is known
    to belong to the engine, the engine sends ACK(``seq``, ``NUMP``). The
-   free count is the number of free packet buffers of the link (0 to 2).
+   free count is the number of free packet buffers of the link (0 to 2),
+   and a buffer whose accepted DP is being written to memory counts as
+   free.
 3. The device sends DP(``seq``) with consecutive sequence numbers, at most
    ``NUMP`` of them from the ``seq`` of the last ACK.
 4. The engine accepts a DP only inside its current grant. The grant is empty
@@ -501,21 +503,28 @@ IN endpoints
    it has not taken.
 7. The ``NUMP`` of every ACK of steps 2 and 6 is the rest of the current
    grant, (grant end - ``seq``) mod 32, plus the free count of step 2, and
-   at most 2. The engine sends such an ACK only once every DP before ``seq``
-   has left its packet buffer, so the two buffers are free or hold DPs from
-   ``seq`` on, and every DP of the grant finds a buffer. An ACK, a retry ACK
-   too, restates the current grant and never withdraws it. A device that
-   sends 1,024-byte DPs back to back as they are granted receives the ACK
-   of each DP while the next one is still on the link, and that ACK grants
-   the DP after it, so the link carries one DP every 259 port cycles (the
-   payload and the three header words).
+   at most 2. The ACK of an accepted DP of 1,024 bytes is sent as soon as
+   the engine has taken the DP, also while the next TRB is being fetched,
+   and its buffer counts as free while the DP is written. Every other ACK
+   is sent once every DP before ``seq`` has left its packet buffer. So an
+   ACK grants at most the two buffers, and one of them may still hold the
+   DP before ``seq``. A granted DP that arrives while both buffers are
+   still taken finds no free packet buffer and is refused as in step 6.
+   The retry ACK, like every ACK, restates the current grant and never
+   withdraws it. A device that sends 1,024-byte DPs as they are granted
+   receives the ACK of each DP while the next one is still on the link,
+   unless the link's transmit side holds the ACK behind an OUT DP for
+   longer, so a link carries one DP every 259 port cycles (the payload and
+   the three header words) with IN alone.
 8. A DP shorter than 1,024 bytes that leaves bytes of its TRB unwritten
    ends the TRB with code 13. A TRB whose bytes are all written completes
    with code 1 if ``IOC`` is set, and without an event if it is clear,
    whatever the length of the DP that filled it. Payload beyond the end of
    the TRB is dropped.
 9. Every accepted DP is acknowledged, the last one of a stream too, before
-   the END that deselects the stream. That last ACK carries ``NUMP`` 0.
+   the END that deselects the stream. That last ACK carries ``NUMP`` 0 if
+   the engine sends it after it found that the next TRB does not belong to
+   it, and else the grant of step 7, whose DPs the END answers (step 5).
 10. NRDY deselects the stream, as for OUT. When the next TRB does not belong
     to the engine, the engine sends END(stream) and deselects the stream.
 
@@ -580,8 +589,8 @@ review (``doc/design_review.rst``) lists these cases as findings O1 to O3.
      - waits until the next TRB is fetched; accepted into it if it belongs to the engine, else dropped and answered by END
    * - two IN DPs in a row with ``rx_error``, the first with the expected number
      - only the first is answered, with ACK(expected, retry set); the second is dropped without an answer
-   * - IN DP refused while the packet buffers are full
-     - the retry ACK restates the rest of the current grant as its ``NUMP``
+   * - IN DP granted while the DP before it is being written, arriving before either buffer is free
+     - refused and answered with ACK(expected, retry set), which restates the rest of the current grant as its ``NUMP``; the device sends the DP again
    * - TP with ``rx_error``, in any state and with any ERDY waiting
      - dropped; no selection, waiting ERDY, credit or position changes until its good copy arrives, which is then acted on as any other packet
    * - register write and doorbell
@@ -634,7 +643,7 @@ The testbench runs below show these outcomes. A run is named by its
    * - ERDY for the selected stream; OUT ACK, OUT DP and IN DP rows
      - ``reselect``
    * - IN DP refused while the buffers are full
-     - every run with IN streams
+     - ``workload`` reaches it; every run with IN streams checks the retry ACK's ``NUMP``
    * - TP with ``rx_error``
      - ``protocol``
    * - register write and doorbell

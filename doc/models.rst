@@ -86,7 +86,7 @@ model                    size                                             states
 ======================== ================================================ =========== ==========
 ``stream_protocol``      2 streams, 2 TRBs each, links 2 deep each way,   4,519,125   149 s
                          credit 1 to 3, 3 device NRDYs or switches
-``stream_protocol_in``   2 streams, 2 TRBs each, links 2 deep each way,   4,198,545   113 s
+``stream_protocol_in``   2 streams, 2 TRBs each, links 2 deep each way,   6,851,380   254 s
                          grant up to 2, 3 device NRDYs or switches
 ``resolver_pipeline``    1 set, 2 ways, 3 streams (2 lookups each for     3,090,667   120 s
                          two of them on one endpoint, 1 for the third on
@@ -147,17 +147,26 @@ Stream protocol, IN endpoint
 ----------------------------
 
 The IN model has the same software, doorbell and ring walker. On ERDY the
-engine asks for data with ACK(``seq``, ``NUMP``) and renews the grant with a
-further ACK whenever it can extend it. The device sends DPs inside the window
-of the last ACK it received and restarts from ``seq`` on a retry. The engine
-accepts a DP with the expected sequence number inside its grant, drops a DP
-that fails its CRC or comes outside the grant and answers it with a retry,
-and sends END when the next TRB does not belong
-to it and every TRB it has found is filled. Sequence numbers are stream
-positions, as in the fix for OUT below. The model checks that every accepted
-DP is the stream's next data and lands in a TRB that belongs to the engine,
-that the grant never passes the TRBs known to belong to the engine, and
-quiescence and deadlock as for OUT.
+engine asks for data with ACK(``seq``, ``NUMP``) once the TRB at the
+position is known to belong to it, and renews the grant with a further ACK
+whenever it can extend it. Every ACK grants two DPs from the written
+position and never withdraws a grant, and an ACK that the engine sends once
+the ring is known to hold no further TRB grants nothing new. The ACK of an
+accepted DP may go as soon as the DP is taken, before the next TRB is
+known, and the next DP of the stream waits at the head of the link until
+that ACK is sent. The device sends DPs inside the window of the last ACK it
+received and restarts from ``seq`` on a retry. The engine accepts a DP with
+the expected sequence number inside its grant. It drops a DP that fails its
+CRC or comes outside the grant and answers it with a retry. A DP that finds
+both packet buffers taken is refused in the same way, so the CRC error
+stands for it too. A granted DP that has no TRB yet waits at the head of
+the link until a TRB is found or END deselects the stream. The engine sends
+END when the next TRB does not belong to it and every TRB it has found is
+filled. Sequence numbers are stream positions, as in the fix for OUT below.
+The model checks that every accepted DP is the stream's next data and lands
+in a TRB that belongs to the engine, that the grant never passes the written
+position by more than the two buffers, and quiescence and deadlock as for
+OUT.
 
 Resolver and ring-walker pipeline
 ---------------------------------
@@ -234,8 +243,10 @@ together with the models.
   and the device answers them as copies.
 - The device answers an OUT DP at once with ACK or ACK with retry. The OUT
   model lets the device grant 1 to 3 packets and does not use ``NUMP`` of 0.
-- The IN engine sends a further ACK whenever its grant can grow (a TRB found
-  or a buffer freed). An ACK with ``NUMP`` of 0 is allowed.
+- The IN engine sends a further ACK whenever its grant can grow. An ACK
+  with ``NUMP`` of 0 is allowed. The engine may send the ACK of a DP at any
+  time from its acceptance, which holds both times at which the RTL sends
+  it.
 - Every tag word change goes through the lookup pipeline, with priority over
   lookups. The read stage stalls for one cycle when the write stage uses the
   port.
@@ -313,9 +324,11 @@ The miss queue serves lookups out of arrival order (resolver)
 The grant passes the TRBs (IN)
   The specification sets ``NUMP`` to the free packet buffers. An ERDY that
   arrives before the walker has found a TRB is answered with ``NUMP`` 2, and
-  the device's DP then has no TRB to land in. The fix: ``NUMP`` never grants
-  beyond the TRBs known to belong to the engine past the written position.
-  It is 0 until the first TRB is found, and a later ACK renews the grant.
+  the device's DP then has no TRB to land in. The fix: no ACK is sent for a
+  selection before the TRB at its position is known to belong to the
+  engine. A DP that a later ACK grants past the TRBs known waits in the
+  engine for the TRB fetch, and END answers it if the TRB does not belong to
+  the engine.
 
   Testbench case: ERDY on an IN stream whose TRB fetch is held back by a slow
   fabric read. No DP may be requested before the TRB returns.
@@ -414,6 +427,8 @@ What the models leave out
   million states and its liveness check does not finish in five minutes.
 - The device may deselect or switch three times in a run.
 - Port buffers, staging FIFOs, fabric errors and all resets are left out.
+  The IN model stands for a DP refused for want of a packet buffer with a
+  DP that fails its CRC.
 - The resolver model has one set, reads one context per fill (no secondary
   array), and moves a position at most once. Three lookups for every stream
   did not finish in five minutes. The context and dequeue RAM ports are

@@ -101,22 +101,25 @@ end;
 -- Engine procedures
 
 -- Grant both packet buffers from the written position, whatever TRBs are
--- known; the last ACK before END grants nothing
+-- known, counting the buffer of a DP being written as free; an ACK sent once
+-- the ring is known to be empty grants nothing
 function credit_limit() : limit_t;
 begin
-  if known[current] = written[current] then
+  if known[current] = written[current] & ring_empty then
     return written[current];
   end;
   return written[current] + MAX_NUMP;
 end;
 
--- A granted DP past the TRBs known to belong to the engine waits until a
--- TRB is found for it or the stream ends
+-- A DP of the selected stream waits while the ACK of the DP before it is
+-- owed, and a granted DP past the TRBs known to belong to the engine waits
+-- until a TRB is found for it or the stream ends
 function dp_waits(message : message_t) : boolean;
 begin
   return message.kind = DP & selected & current = message.stream &
-         message.seq = written[current] & written[current] < granted &
-         written[current] = known[current];
+         (answer |
+          (message.seq = written[current] & written[current] < granted &
+           written[current] = known[current]));
 end;
 
 procedure deselect();
@@ -201,25 +204,29 @@ begin
   walk_idle();
 end;
 
--- Engine: ACK asks for data, renews credit or asks again, once the TRB at the
--- position is known to belong to the engine or the ring is known to be empty
+-- Engine: ACK asks for data, renews credit or asks again. The ACK of a DP
+-- can go as soon as the DP is taken, before the next TRB is known; any other
+-- ACK waits until the TRB at the position is known to belong to the engine
+-- or the ring is known to be empty.
 
 rule "send ACK"
-  selected & room(downlink) & (known[current] > written[current] | ring_empty) &
+  selected & room(downlink) &
+  (known[current] > written[current] | ring_empty | answer) &
   (answer | retry | credit_limit() > granted)
 ==>
 var message : message_t;
 begin
+  -- Restate the grant, never withdraw it
+  if credit_limit() > granted then
+    granted := credit_limit();
+  end;
   undefine message;
   message.kind := ACK;
   message.stream := current;
   message.seq := written[current];
-  message.nump := credit_limit() - written[current];
+  message.nump := granted - written[current];
   message.retry := retry;
   push(downlink, message);
-  if credit_limit() > granted then
-    granted := credit_limit();
-  end;
   answer := false;
   retry := false;
 end;
@@ -261,7 +268,9 @@ ruleset crc_error : boolean do
 
     case DP:
       if selected & current = message.stream then
-        -- Answer a DP that failed its CRC or came outside the grant with a retry
+        -- Answer a DP that failed its CRC or came outside the grant with a
+        -- retry; a DP that finds both buffers taken is answered as one that
+        -- failed its CRC, so crc_error stands for both
         if crc_error | (message.seq = written[current] & written[current] >= granted) then
           retry := true;
         elsif message.seq = written[current] then

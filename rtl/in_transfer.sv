@@ -134,6 +134,10 @@ module in_transfer (
     logic           moved;
     logic           retry;
     logic           ack_owed;
+    logic           early_owed;
+    logic           early_done;
+    logic [4:0]     early_seq;
+    logic           early_window;
     logic [16:0]    stop_residual;
 
     // position and current TRB
@@ -268,6 +272,8 @@ module in_transfer (
                             main <= STOPPED;
                         end else if (fetch_done_error) begin
                             main <= SKIP;
+                        end else if (fetch_done_owned && (early_done || (cmd_request && cmd_accept))) begin
+                            main <= WAIT_DP;
                         end else if (fetch_done_owned) begin
                             main <= GRANT;
                         end else begin
@@ -334,6 +340,8 @@ module in_transfer (
                 ADVANCE: begin
                     if (trb_done) begin
                         main <= COMPLETE;
+                    end else if (early_done || (cmd_request && cmd_accept)) begin
+                        main <= WAIT_DP;
                     end else begin
                         main <= GRANT;
                     end
@@ -420,8 +428,23 @@ module in_transfer (
         // owe an ACK for every accepted DP until one is sent
         if (main == IDLE || (cmd_request && cmd_accept)) begin
             ack_owed <= 1'b0;
-        end else if (main == ADVANCE) begin
+        end else if (main == ADVANCE && !early_done) begin
             ack_owed <= 1'b1;
+        end
+
+        // owe the next ACK from the take of a DP of 1,024 bytes
+        // It stays owed while the DP is written and while the next TRB is
+        // fetched; GRANT or FINISH send it if it is still owed then.
+        if (main == IDLE || main == WAIT_DP) begin
+            early_owed <= (main == WAIT_DP) && next_valid && !next_refused && (next_seq == expected_seq)
+                && (next_length == 11'd1024);
+            early_done <= 1'b0;
+            early_seq <= next_seq + 5'd1;
+        end else if (early_window && cmd_request && cmd_accept) begin
+            early_owed <= 1'b0;
+            early_done <= 1'b1;
+        end else if (!early_window || (main == ADVANCE && !trb_done)) begin
+            early_owed <= 1'b0;
         end
 
         // take the residual of the TRB at the position for a stopped event
@@ -562,16 +585,18 @@ module in_transfer (
             grant_end <= 5'd0;
         end else if (main == IDLE && select_valid) begin
             grant_end <= select_seq;
-        end else if (main == GRANT && cmd_request && cmd_accept) begin
-            grant_end <= expected_seq + ack_nump;
+        end else if ((main == GRANT || early_window) && cmd_request && cmd_accept) begin
+            grant_end <= cmd_header[36:32] + ack_nump;
         end
     end
 
     // register the rest of the grant for the next ACK
-    // Every state that enters GRANT leaves the grant and the expected number
-    // alone, except ADVANCE, which takes one DP off the rest.
+    // An ACK sent while its DP is written counts from the DP after it, and the
+    // buffer being written counts as free until RELEASE frees it, so the two
+    // cancel up to RELEASE. RELEASE and ADVANCE take one DP off the rest for
+    // the cycle after them, when the buffer is free or expected_seq has moved.
     always_ff @(posedge clk) begin
-        if (main == ADVANCE) begin
+        if (main == RELEASE || main == ADVANCE) begin
             grant_rest <= grant_room - 5'd1;
         end else begin
             grant_rest <= grant_room;
@@ -579,8 +604,8 @@ module in_transfer (
     end
 
     // restate the rest of the grant in every ACK, and add the free buffers
-    // Every ACK is sent once the DPs before its number have left their
-    // buffers, so both buffers are there for the two DPs from that number.
+    // Every DP before the ACK's number has left its buffer or is being
+    // written, so the two buffers are there for the two DPs from that number.
     assign grant_sum = grant_rest + {3'd0, rx_free_slots};
     assign ack_nump = (grant_sum > 5'd2) ? 5'd2 : grant_sum;
 
@@ -611,6 +636,10 @@ module in_transfer (
     // refuse a DP with the expected number that failed its CRC, has no slot,
     // or comes outside the grant; any other number is dropped unanswered
     assign next_refused = (next_seq == expected_seq) && (next_error || !next_stored || !next_inside);
+
+    assign early_window = (main == SIZE) || (main == LENGTH) || (main == CLAIM) || (main == ADDRESS) || (main == SETTLE)
+        || (main == RELEASE) || (main == ADVANCE) || (main == COMPLETE) || (main == FETCH) || (main == FETCH_WAIT)
+        || (main == SKIP);
 
     assign write_request = (main == CLAIM) && !abort_request && !abort_seen;
     assign rx_write_slot = held_slot;
@@ -655,6 +684,11 @@ module in_transfer (
             cmd_header[36:32] = expected_seq;
             cmd_header[41:37] = ack_nump;
             cmd_header[42] = retry;
+        end else if (early_window && early_owed && !stop_pending && !abort_request && !abort_seen) begin
+            cmd_request = 1'b1;
+            cmd_header[31:28] = 4'd2;
+            cmd_header[36:32] = early_seq;
+            cmd_header[41:37] = ack_nump;
         end else if (main == FINISH && !abort_request && !abort_seen) begin
             cmd_request = 1'b1;
             if (ack_owed) begin
