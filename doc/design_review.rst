@@ -569,14 +569,20 @@ the IN unit and its receive buffers, with the fix now in the design.
        that link moved again.
      - high
      - A link reset frees every receive buffer of the link, whether its DP
-       was delivered or not. The IN unit also frees the buffer of the DP it
-       was writing and that of a held DP on every path back to idle.
-     - a directed run with a link reset while an IN DP's W beats are
-       stalled and the next DP is held, at three reset times;
+       was delivered or not, and the link stays in reset until the writes
+       from them have finished. The IN unit also frees the buffer of the DP
+       it was writing and that of a held DP on every path back to idle. The
+       ACK of a 1,024-byte DP goes once every write burst of the DP has
+       started, and a DP whose ACK has gone is written in full and kept, so
+       the code-26 event's residual and the rewound position include every
+       acknowledged DP.
+     - ``release_port_reset_in`` (``make release-cases``), 20 link resets
+       at later points of a DP's writes, each code-26 residual judged
+       against the ACKs the device holds and the bursts started;
        ``reset_port``
      - both buffers free after each reset, where release 1.1 left 0, 1 and
-       0. ``reset_port`` passes. The directed run is not yet a testbench
-       run
+       0. ``release_port_reset_in`` and ``reset_port`` pass at
+       ``STAGING_DEPTH`` 3, 4 and 5
    * - K7
      - An IN DP shorter than 1,024 bytes that filled its TRB exactly ended
        the TRB with code 13 and residual 0, with or without ``IOC``.

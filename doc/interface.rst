@@ -731,14 +731,18 @@ reset           effect
                 by the same pin, since no transaction stays open across it. After release the engine
                 clears the context cache, which takes 130 core cycles; register accesses and link
                 packets wait for it, and every ready output stays low until it ends.
-``rst_port_n``  resets the link interfaces and both sides of the staging FIFOs. The core side aborts
-                the packets in flight on every link, waits for their fabric bursts to finish, rewinds
-                each selected stream to its acknowledged position, writes an event with code 26 for
-                it, and deselects it. Every receive packet buffer is freed, also those of DPs that
-                were accepted or held, so the link's next IN stream finds both buffers free. The
-                link interfaces stay in reset, with ready and valid low, until every rewind is done
-                and every event write has its B response, so a full event ring holds them in reset
-                until software frees an entry (``STATUS.PORT_ABORT`` is high meanwhile).
+``rst_port_n``  resets the link interfaces and both sides of the staging FIFOs. The core side
+                aborts the packets in flight on every link, waits for their fabric bursts to
+                finish, rewinds each selected stream to its acknowledged position, writes an event
+                with code 26 for it, and deselects it. An IN DP whose ACK the engine has sent is
+                written in full and kept, and the event's residual and the rewound position include
+                it. An IN DP whose ACK has not been sent is dropped, unless it was already written
+                in full, and the event shows which. Every receive packet buffer is freed once the
+                writes from it have finished, also those of DPs that were accepted or held, so the
+                link's next IN stream finds both buffers free. The link interfaces stay in reset,
+                with ready and valid low, until every rewind is done and every event write has its
+                B response, so a full event ring holds them in reset until software frees an entry
+                (``STATUS.PORT_ABORT`` is high meanwhile).
 ``rst_reg_n``   drops a register access in flight without an acknowledge and leaves configuration
                 and traffic alone. A write whose acknowledge was dropped may or may not have
                 taken effect.

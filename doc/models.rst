@@ -153,7 +153,8 @@ whenever it can extend it. Every ACK grants two DPs from the written
 position and never withdraws a grant, and an ACK that the engine sends once
 the ring is known to hold no further TRB grants nothing new. The ACK of an
 accepted DP may go as soon as the DP is taken, before the next TRB is
-known, and the next DP of the stream waits at the head of the link until
+known, which covers the engine's ACK once the DP's write bursts have
+started, since the model has no bursts. The next DP of the stream waits at the head of the link until
 that ACK is sent. The device sends DPs inside the window of the last ACK it
 received and restarts from ``seq`` on a retry. The engine accepts a DP with
 the expected sequence number inside its grant. It drops a DP that fails its

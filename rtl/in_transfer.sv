@@ -138,6 +138,7 @@ module in_transfer (
     logic           early_done;
     logic [4:0]     early_seq;
     logic           early_window;
+    logic           early_offer;
     logic [16:0]    stop_residual;
 
     // position and current TRB
@@ -331,7 +332,7 @@ module in_transfer (
                     end
                 end
                 RELEASE: begin
-                    if (abort_request || abort_seen) begin
+                    if ((abort_request || abort_seen) && !early_done) begin
                         main <= LOCATE;
                     end else begin
                         main <= ADVANCE;
@@ -433,8 +434,9 @@ module in_transfer (
         end
 
         // owe the next ACK from the take of a DP of 1,024 bytes
-        // It stays owed while the DP is written and while the next TRB is
-        // fetched; GRANT or FINISH send it if it is still owed then.
+        // It is offered once the DP's last burst has started and stays owed
+        // while the next TRB is fetched; GRANT or FINISH send it if it is
+        // still owed then.
         if (main == IDLE || main == WAIT_DP) begin
             early_owed <= (main == WAIT_DP) && next_valid && !next_refused && (next_seq == expected_seq)
                 && (next_length == 11'd1024);
@@ -637,9 +639,13 @@ module in_transfer (
     // or comes outside the grant; any other number is dropped unanswered
     assign next_refused = (next_seq == expected_seq) && (next_error || !next_stored || !next_inside);
 
-    assign early_window = (main == SIZE) || (main == LENGTH) || (main == CLAIM) || (main == ADDRESS) || (main == SETTLE)
-        || (main == RELEASE) || (main == ADVANCE) || (main == COMPLETE) || (main == FETCH) || (main == FETCH_WAIT)
-        || (main == SKIP);
+    assign early_window = (main == SIZE) || (main == LENGTH) || (main == CLAIM) || (main == ADDRESS) || early_offer;
+
+    // offer it only once every burst of the DP has started
+    // A link reset then keeps each DP that it has acknowledged, since such a
+    // DP is written in full and advanced (RELEASE goes on to ADVANCE).
+    assign early_offer = (main == SETTLE) || (main == RELEASE) || (main == ADVANCE) || (main == COMPLETE) || (main == FETCH)
+        || (main == FETCH_WAIT) || (main == SKIP);
 
     assign write_request = (main == CLAIM) && !abort_request && !abort_seen;
     assign rx_write_slot = held_slot;
@@ -684,7 +690,7 @@ module in_transfer (
             cmd_header[36:32] = expected_seq;
             cmd_header[41:37] = ack_nump;
             cmd_header[42] = retry;
-        end else if (early_window && early_owed && !stop_pending && !abort_request && !abort_seen) begin
+        end else if (early_offer && early_owed && !stop_pending && !abort_request && !abort_seen) begin
             cmd_request = 1'b1;
             cmd_header[31:28] = 4'd2;
             cmd_header[36:32] = early_seq;

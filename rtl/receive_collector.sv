@@ -96,7 +96,8 @@ module receive_collector (
 
     // own the receive slots until the control part releases them
     // A link reset frees every slot, also those of delivered packets, since
-    // the link stays in reset until the IN unit has let go of its packets.
+    // the link stays in reset until the IN unit has finished the writes from
+    // them, a kept DP's too, and has let go of its packets.
     always_ff @(posedge clk) begin
         if (core_reset) begin
             slot_busy <= '0;
