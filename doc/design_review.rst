@@ -601,15 +601,16 @@ the IN unit and its receive buffers, with the fix now in the design.
        to 297 port cycles per DP where the link carries one every 259.
      - medium
      - ``NUMP`` is the rest of the grant plus the free buffers, at most 2,
-       in an ACK sent once every DP before its number has left its buffer.
-       The grant is no longer cut to 1 at the end of a TRB. A DP granted
-       past the TRBs known to belong to the engine waits for the TRB fetch.
+       and the buffer of a DP being written counts as free. The ACK of a
+       1,024-byte DP goes once every write burst of the DP has started, and
+       on the link's transmit side it goes ahead of a waiting OUT DP. The
+       grant is no longer cut to 1 at the end of a TRB. A DP granted past
+       the TRBs known to belong to the engine waits for the TRB fetch.
      - ``stream_protocol_in`` model; directed runs of four IN streams with
-       16 KB and 4 KB TRBs at ``STAGING_DEPTH`` 3, 4 and 5; ``make
-       bench-depths``
-     - the model passes (5,280,218 states). Each link takes one DP every
-       259.0 to 259.1 port cycles at depth 3, 4 and 5, from the time of 32
-       and of 64 DPs (release 1.1: 292 to 302). Beside an OUT stream on the
-       same link (``workload``) an IN DP takes 390 to 397 port cycles,
-       because its ACK waits on the transmit side behind an OUT DP.
-       ``make bench-depths`` passes at all three depths
+       16 KB and 4 KB TRBs at ``STAGING_DEPTH`` 3, 4 and 5; ``workload``
+       with both directions of every link (``make bench-depths``)
+     - the model passes. With IN alone each link takes one DP every 259.0
+       to 259.1 port cycles at depth 3, 4 and 5 (release 1.1: 292 to 302).
+       In ``workload`` every link takes and sends one DP every 262.00 port
+       cycles at depth 3, 4 and 5, and ``make bench-depths`` passes at all
+       three depths

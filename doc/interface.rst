@@ -510,25 +510,27 @@ IN endpoints
 7. The ``NUMP`` of every ACK of steps 2 and 6 is the rest of the current
    grant, (grant end - ``seq``) mod 32, plus the free count of step 2, and
    at most 2. The ACK of an accepted DP of 1,024 bytes is sent as soon as
-   the engine has taken the DP, also while the next TRB is being fetched,
-   and its buffer counts as free while the DP is written. Every other ACK
-   is sent once every DP before ``seq`` has left its packet buffer. So an
-   ACK grants at most the two buffers, and one of them may still hold the
-   DP before ``seq``. A granted DP that arrives while both buffers are
-   still taken finds no free packet buffer and is refused as in step 6.
-   The retry ACK, like every ACK, restates the current grant and never
-   withdraws it. A device that sends 1,024-byte DPs as they are granted
-   receives the ACK of each DP while the next one is still on the link,
-   unless the link's transmit side holds the ACK behind an OUT DP for
-   longer, so a link carries one DP every 259 port cycles (the payload and
-   the three header words) with IN alone.
+   every write burst of the DP has started, also while the next TRB is
+   being fetched, and its buffer counts as free while the DP is written.
+   Every other ACK is sent once every DP before ``seq`` has left its packet
+   buffer. So an ACK grants at most the two buffers, and one of them may
+   still hold the DP before ``seq``. A granted DP that arrives while both
+   buffers are still taken finds no free packet buffer and is refused as in
+   step 6. The retry ACK, like every ACK, restates the current grant and
+   never withdraws it. A device that sends 1,024-byte DPs as they are
+   granted receives the ACK of each DP while the next one is still on the
+   link, since the ACK goes ahead of a waiting OUT DP on the link's
+   transmit side (`Where requests meet`_). A link therefore carries one DP
+   every 259 port cycles (the payload and the three header words) with IN
+   alone, and every 262 with an OUT stream beside it.
 8. A DP shorter than 1,024 bytes that leaves bytes of its TRB unwritten
    ends the TRB with code 13. A TRB whose bytes are all written completes
    with code 1 if ``IOC`` is set, and without an event if it is clear,
    whatever the length of the DP that filled it. Payload beyond the end of
    the TRB is dropped.
 9. Every accepted DP is acknowledged, the last one of a stream too, before
-   the END that deselects the stream. That last ACK carries ``NUMP`` 0 if
+   the END that deselects the stream. A link reset keeps every DP that the
+   engine has acknowledged (Resets). That last ACK carries ``NUMP`` 0 if
    the engine sends it after it found that the next TRB does not belong to
    it, and else the grant of step 7, whose DPs the END answers (step 5).
 10. NRDY deselects the stream, as for OUT. When the next TRB does not belong
@@ -579,6 +581,8 @@ review (``doc/design_review.rst``) lists these cases as findings O1 to O3.
      - independent. An ERDY that waits in one direction does not hold back a selection in the other
    * - packets arriving on several links at once
      - each link is served on its own, and the order among links is free
+   * - packets of the OUT unit, the IN unit and a PRIME waiting for the link's transmit side
+     - the IN unit's ACK or END goes first, then the OUT unit's DP or END, then the PRIME. An IN packet also goes ahead of an OUT DP that the transmit side has not yet taken, and that DP follows it. Each unit's own packets keep their order. The IN unit sends one ACK for each ERDY or DP it receives and one END for each selection, so the OUT stream keeps its rate
    * - ERDY for the stream that is already selected, without NRDY
      - handled as NRDY followed by ERDY: the stream is rewound to its acknowledged position, its unsent packets are freed, and it is selected again with the ERDY's sequence number and credit
    * - OUT ACK for a stream that is not selected, with or without its ERDY waiting, or while the selection is being looked up

@@ -272,6 +272,7 @@ module stream_scheduler #(
     logic [3:0]             cmd_held;
     logic [3:0][1:0]        cmd_held_source;
     logic [3:0][1:0]        cmd_source;
+    logic [3:0]             cmd_yield;
     logic [3:0]             prime_request;
     logic [3:0]             prime_accept;
     logic [95:0]            prime_header;
@@ -1052,15 +1053,23 @@ module stream_scheduler #(
         doorbell_pop = (|prime_accept) || ((doorbell_count != 4'd0) && port_reset);
     end
 
-    // share each link's command port, keeping an offered command until taken
+    // share each link's command port, IN unit first, keeping an offered
+    // command until taken
+    // An IN command withdraws an offered OUT DP, which the port offers again
+    // after it. The port offers nothing in the cycle of the withdrawal, since
+    // the sender judges a DP from the cycle before. The IN unit sends at most
+    // one command per packet that it receives, so OUT keeps its rate.
     for (genvar link = 0; link < 4; link++) begin : g_commands
         always_comb begin
-            if (cmd_held[link]) begin
+            cmd_yield[link] = cmd_held[link] && (cmd_held_source[link] == 2'd0) && unit_cmd_request[link + 4];
+            if (cmd_yield[link]) begin
+                cmd_source[link] = 2'd3;
+            end else if (cmd_held[link]) begin
                 cmd_source[link] = cmd_held_source[link];
-            end else if (unit_cmd_request[link]) begin
-                cmd_source[link] = 2'd0;
             end else if (unit_cmd_request[link + 4]) begin
                 cmd_source[link] = 2'd1;
+            end else if (unit_cmd_request[link]) begin
+                cmd_source[link] = 2'd0;
             end else begin
                 cmd_source[link] = 2'd2;
             end
@@ -1080,6 +1089,10 @@ module stream_scheduler #(
                     tx_cmd_valid[link] = unit_cmd_request[link + 4];
                     tx_cmd_header[link] = unit_cmd_header[link + 4];
                     unit_cmd_accept[link + 4] = tx_cmd_ready[link];
+                end
+                2'd3: begin
+                    tx_cmd_valid[link] = 1'b0;
+                    tx_cmd_header[link] = unit_cmd_header[link + 4];
                 end
                 default: begin
                     tx_cmd_valid[link] = prime_request[link];
