@@ -378,7 +378,8 @@ sections of the specification worked cases through them and found these.
        grant too early or leave both sides waiting.
      - medium
      - Every grant or retry ACK carries the rest of the grant plus the free
-       receive slots, at most 2, so it never shrinks the grant.
+       receive slots, at most 2, so it never shrinks the grant. The slot of
+       a DP being written counts as free.
      - every IN run checks that a retry ACK never shrinks the grant
      - passes; fails on the RTL before the change
    * - P7
@@ -573,14 +574,20 @@ the IN unit and its receive buffers, with the fix now in the design.
        that link moved again.
      - high
      - A link reset frees every receive buffer of the link, whether its DP
-       was delivered or not. The IN unit also frees the buffer of the DP it
-       was writing and that of a held DP on every path back to idle.
-     - a directed run with a link reset while an IN DP's W beats are
-       stalled and the next DP is held, at three reset times;
+       was delivered or not, and the link stays in reset until the writes
+       from them have finished. The IN unit also frees the buffer of the DP
+       it was writing and that of a held DP on every path back to idle. The
+       ACK of a 1,024-byte DP goes once every write burst of the DP has
+       started, and a DP whose ACK has gone is written in full and kept, so
+       the code-26 event's residual and the rewound position include every
+       acknowledged DP.
+     - ``release_port_reset_in`` (``make release-cases``), 20 link resets
+       at later points of a DP's writes, each code-26 residual judged
+       against the ACKs the device holds and the bursts started;
        ``reset_port``
      - both buffers free after each reset, where release 1.1 left 0, 1 and
-       0. ``reset_port`` passes. The directed run is not yet a testbench
-       run
+       0. ``release_port_reset_in`` and ``reset_port`` pass at
+       ``STAGING_DEPTH`` 3, 4 and 5
    * - K7
      - An IN DP shorter than 1,024 bytes that filled its TRB exactly ended
        the TRB with code 13 and residual 0, with or without ``IOC``.
@@ -599,15 +606,16 @@ the IN unit and its receive buffers, with the fix now in the design.
        to 297 port cycles per DP where the link carries one every 259.
      - medium
      - ``NUMP`` is the rest of the grant plus the free buffers, at most 2,
-       in an ACK sent once every DP before its number has left its buffer.
-       The grant is no longer cut to 1 at the end of a TRB. A DP granted
-       past the TRBs known to belong to the engine waits for the TRB fetch.
+       and the buffer of a DP being written counts as free. The ACK of a
+       1,024-byte DP goes once every write burst of the DP has started, and
+       on the link's transmit side it goes ahead of a waiting OUT DP. The
+       grant is no longer cut to 1 at the end of a TRB. A DP granted past
+       the TRBs known to belong to the engine waits for the TRB fetch.
      - ``stream_protocol_in`` model; directed runs of four IN streams with
-       16 KB and 4 KB TRBs at ``STAGING_DEPTH`` 3, 4 and 5; ``make
-       bench-depths``
-     - the model passes (5,280,218 states). Each link takes one DP every
-       259.0 to 259.1 port cycles at depth 3, 4 and 5, from the time of 32
-       and of 64 DPs (release 1.1: 292 to 302). Beside an OUT stream on the
-       same link (``workload``) an IN DP takes 390 to 397 port cycles,
-       because its ACK waits on the transmit side behind an OUT DP.
-       ``make bench-depths`` passes at all three depths
+       16 KB and 4 KB TRBs at ``STAGING_DEPTH`` 3, 4 and 5; ``workload``
+       with both directions of every link (``make bench-depths``)
+     - the model passes. With IN alone each link takes one DP every 259.0
+       to 259.1 port cycles at depth 3, 4 and 5 (release 1.1: 292 to 302).
+       In ``workload`` every link takes and sends one DP every 262.00 port
+       cycles at depth 3, 4 and 5, and ``make bench-depths`` passes at all
+       three depths

@@ -487,7 +487,9 @@ IN endpoints
 2. ERDY(stream, ``seq``) selects the stream, and ``seq`` is the sequence
    number the engine expects. Once the TRB at the stream's position is known
    to belong to the engine, the engine sends ACK(``seq``, ``NUMP``). The
-   free count is the number of free packet buffers of the link (0 to 2).
+   free count is the number of free packet buffers of the link (0 to 2),
+   and a buffer whose accepted DP is being written to memory counts as
+   free.
 3. The device sends DP(``seq``) with consecutive sequence numbers, at most
    ``NUMP`` of them from the ``seq`` of the last ACK.
 4. The engine accepts a DP only inside its current grant. The grant is empty
@@ -515,21 +517,30 @@ IN endpoints
    it has not taken.
 7. The ``NUMP`` of every ACK of steps 2 and 6 is the rest of the current
    grant, (grant end - ``seq``) mod 32, plus the free count of step 2, and
-   at most 2. The engine sends such an ACK only once every DP before ``seq``
-   has left its packet buffer, so the two buffers are free or hold DPs from
-   ``seq`` on, and every DP of the grant finds a buffer. An ACK, a retry ACK
-   too, restates the current grant and never withdraws it. A device that
-   sends 1,024-byte DPs back to back as they are granted receives the ACK
-   of each DP while the next one is still on the link, and that ACK grants
-   the DP after it, so the link carries one DP every 259 port cycles (the
-   payload and the three header words).
+   at most 2. The ACK of an accepted DP of 1,024 bytes is sent as soon as
+   every write burst of the DP has started, also while the next TRB is
+   being fetched, and its buffer counts as free while the DP is written.
+   Every other ACK is sent once every DP before ``seq`` has left its packet
+   buffer. So an ACK grants at most the two buffers, and one of them may
+   still hold the DP before ``seq``. A granted DP that arrives while both
+   buffers are still taken finds no free packet buffer and is refused as in
+   step 6. The retry ACK, like every ACK, restates the current grant and
+   never withdraws it. A device that sends 1,024-byte DPs as they are
+   granted receives the ACK of each DP while the next one is still on the
+   link, since the ACK goes ahead of a waiting OUT DP on the link's
+   transmit side (`Where requests meet`_). A link therefore carries one DP
+   every 259 port cycles (the payload and the three header words) with IN
+   alone, and every 262 with an OUT stream beside it.
 8. A DP shorter than 1,024 bytes that leaves bytes of its TRB unwritten
    ends the TRB with code 13. A TRB whose bytes are all written completes
    with code 1 if ``IOC`` is set, and without an event if it is clear,
    whatever the length of the DP that filled it. Payload beyond the end of
    the TRB is dropped.
 9. Every accepted DP is acknowledged, the last one of a stream too, before
-   the END that deselects the stream. That last ACK carries ``NUMP`` 0.
+   the END that deselects the stream. A link reset keeps every DP that the
+   engine has acknowledged (Resets). That last ACK carries ``NUMP`` 0 if
+   the engine sends it after it found that the next TRB does not belong to
+   it, and else the grant of step 7, whose DPs the END answers (step 5).
 10. NRDY deselects the stream, as for OUT. When the next TRB does not belong
     to the engine, the engine sends END(stream) and deselects the stream.
 
@@ -578,6 +589,8 @@ review (``doc/design_review.rst``) lists these cases as findings O1 to O3.
      - independent. An ERDY that waits in one direction does not hold back a selection in the other
    * - packets arriving on several links at once
      - each link is served on its own, and the order among links is free
+   * - packets of the OUT unit, the IN unit and a PRIME waiting for the link's transmit side
+     - the IN unit's ACK or END goes first, then the OUT unit's DP or END, then the PRIME. An IN packet also goes ahead of an OUT DP that the transmit side has not yet taken, and that DP follows it. Each unit's own packets keep their order. The IN unit sends one ACK for each ERDY or DP it receives and one END for each selection, so the OUT stream keeps its rate
    * - ERDY for the stream that is already selected, without NRDY
      - handled as NRDY followed by ERDY: the stream is rewound to its acknowledged position, its unsent packets are freed, and it is selected again with the ERDY's sequence number and credit
    * - OUT ACK for a stream that is not selected, with or without its ERDY waiting, or while the selection is being looked up
@@ -594,8 +607,8 @@ review (``doc/design_review.rst``) lists these cases as findings O1 to O3.
      - waits until the next TRB is fetched; accepted into it if it belongs to the engine, else dropped and answered by END
    * - two IN DPs in a row with ``rx_error``, the first with the expected number
      - only the first is answered, with ACK(expected, retry set); the second is dropped without an answer
-   * - IN DP refused while the packet buffers are full
-     - the retry ACK restates the rest of the current grant as its ``NUMP``
+   * - IN DP granted while the DP before it is being written, arriving before either buffer is free
+     - refused and answered with ACK(expected, retry set), which restates the rest of the current grant as its ``NUMP``; the device sends the DP again
    * - TP with ``rx_error``, in any state and with any ERDY waiting
      - dropped; no selection, waiting ERDY, credit or position changes until its good copy arrives, which is then acted on as any other packet
    * - register write and doorbell
@@ -650,7 +663,7 @@ The testbench runs below show these outcomes. A run is named by its
    * - OUT ACK while the stream's completion events wait for room in the event ring
      - ``release_deselect_erdy`` and ``release_deselect_nrdy`` (``make release-cases``)
    * - IN DP refused while the buffers are full
-     - every run with IN streams
+     - ``workload`` reaches it; every run with IN streams checks the retry ACK's ``NUMP``
    * - TP with ``rx_error``
      - ``protocol``
    * - register write and doorbell
@@ -730,14 +743,18 @@ reset           effect
                 by the same pin, since no transaction stays open across it. After release the engine
                 clears the context cache, which takes 130 core cycles; register accesses and link
                 packets wait for it, and every ready output stays low until it ends.
-``rst_port_n``  resets the link interfaces and both sides of the staging FIFOs. The core side aborts
-                the packets in flight on every link, waits for their fabric bursts to finish, rewinds
-                each selected stream to its acknowledged position, writes an event with code 26 for
-                it, and deselects it. Every receive packet buffer is freed, also those of DPs that
-                were accepted or held, so the link's next IN stream finds both buffers free. The
-                link interfaces stay in reset, with ready and valid low, until every rewind is done
-                and every event write has its B response, so a full event ring holds them in reset
-                until software frees an entry (``STATUS.PORT_ABORT`` is high meanwhile).
+``rst_port_n``  resets the link interfaces and both sides of the staging FIFOs. The core side
+                aborts the packets in flight on every link, waits for their fabric bursts to
+                finish, rewinds each selected stream to its acknowledged position, writes an event
+                with code 26 for it, and deselects it. An IN DP whose ACK the engine has sent is
+                written in full and kept, and the event's residual and the rewound position include
+                it. An IN DP whose ACK has not been sent is dropped, unless it was already written
+                in full, and the event shows which. Every receive packet buffer is freed once the
+                writes from it have finished, also those of DPs that were accepted or held, so the
+                link's next IN stream finds both buffers free. The link interfaces stay in reset,
+                with ready and valid low, until every rewind is done and every event write has its
+                B response, so a full event ring holds them in reset until software frees an entry
+                (``STATUS.PORT_ABORT`` is high meanwhile).
 ``rst_reg_n``   drops a register access in flight without an acknowledge and leaves configuration
                 and traffic alone. A write whose acknowledge was dropped may or may not have
                 taken effect.
