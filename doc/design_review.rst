@@ -417,41 +417,6 @@ sections of the specification worked cases through them and found these.
        ``model_out_erdy_expected``)
      - passes: all four cases complete with every DP taken once and in
        order, and the model finds no error
-   * - P10
-     - An OUT ACK waited in the link's receive stage until the OUT unit had
-       applied the previous ACK, which waited for room in the event ring when
-       its TRB completed with ``IOC``. With the ring full, every later packet
-       of the link waited behind it, a deselecting ERDY or NRDY among them,
-       and the OUT unit went on starting DPs of the old selection within
-       its credit. An END offered while the stream was deselected was still
-       sent, and so was an END that the transmit side already held when
-       NRDY and ERDY for its stream arrived, which the device took as the
-       end of the new selection.
-     - high
-     - The OUT unit takes every ACK at once and keeps the newest one while
-       it applies another, so the stage never waits for the event ring.
-       Applying an ACK never waits either. Its completion events wait in
-       TRB order in a queue of four for each link, and a DP of a TRB with
-       ``IOC`` starts only while that queue has room for the events of
-       every DP in flight. The stream can therefore be deselected, and the
-       link's next OUT selection starts, while the ring stays full. A
-       deselecting ERDY or NRDY stops the hand-over of DPs and END of the
-       old selection within 6 port cycles, and an END that the transmit side
-       has not taken is withdrawn. The transmit side drops an END that it
-       holds and has not started when an NRDY for its stream or an ERDY of
-       its endpoint arrives, so no END of the old selection starts later
-       than 8 port cycles after the deselecting packet. An ACK that arrives
-       after the deselecting packet is dropped, so it cannot move the
-       position past the number of the ERDY that waits.
-     - the bounds of OUT step 5 in the interface specification;
-       ``release_deselect_erdy`` and ``release_deselect_nrdy``
-       (``make release-cases``), where stream 2 of the endpoint and a
-       second OUT endpoint of link 0 move while the ring is full;
-       ``release_deselect_end``
-     - the three cases pass. ``release_deselect_end``'s END is still held
-       by the OUT unit when NRDY and ERDY arrive, so it does not reach an
-       END held by the transmit side. A case that does is open.
-
 Review of the order where requests meet
 ---------------------------------------
 
@@ -463,8 +428,7 @@ of it keep coming. O1 to O3 are not fixed. Each has an open run in
 ``signoff/pending`` that expects the requests to take turns and fails, and a
 run that passes on the order as stated. ``make open-cases`` checks that
 each open run still fails with its recorded error. TRB reads take turns
-(O4), and both of its runs pass. O5, the order of the single write beats
-of IDs 4 and 5, is fixed.
+(O4), and both of its runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +497,27 @@ of IDs 4 and 5, is fixed.
        1 runs out of TRBs) in ``make order-runs``
      - both pass: link 3's first DP comes 946 core cycles after its ERDY,
        with 3 DPs each of links 0 and 1 sent
-   * - O5
+Review of release 1.1 at its ports
+----------------------------------
+
+Release 1.1 was checked at its ports against the requirements, the interface
+specification and the specification. These are the cases that it failed,
+numbered as they were found, with the fix now in the RTL. Three of them are
+findings listed above, where their rows give the fix: K4 is P9, K5 is O4 and
+K10 is S2. Each case in ``make release-cases`` runs at ``STAGING_DEPTH`` 3, 4
+and 5 and failed on the RTL of release 1.1 before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - K1
      - A payload burst of link 2 is still on W when the AW starts of a
        context write-back (ID 5) and an event (ID 4) are taken in
        consecutive core cycles. The single beats of the two bursts were
@@ -546,27 +530,10 @@ of IDs 4 and 5, is fixed.
        control part takes each single beat from that source. Starts of IDs
        4 and 5 no longer wait for each other's beat. Every other pair of
        write requesters has its own W source.
-     - a directed run with the two starts in consecutive cycles, in both
-       orders, behind a 16-beat payload burst
-     - not yet run in the testbench
+     - ``release_write_order``, with the two starts in consecutive AW
+       handshakes in both orders behind a payload burst
+     - passes. On release 1.1 the beat of the write-back carried the event
 
-Review of release 1.1 at its ports
-----------------------------------
-
-Release 1.1 was checked at its ports against the requirements, the interface
-specification and the specification. These are the cases that it failed in
-the IN unit and its receive buffers, with the fix now in the design.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 30 7 30 18 10
-
-   * - id
-     - failing case
-     - severity
-     - fix
-     - covered by
-     - outcome
    * - K2
      - A link reset while an IN DP was written, or while the next DP was
        held, left the link's receive buffers taken. After the reset the
@@ -588,17 +555,84 @@ the IN unit and its receive buffers, with the fix now in the design.
      - both buffers free after each reset, where release 1.1 left 0, 1 and
        0. ``release_port_reset_in`` and ``reset_port`` pass at
        ``STAGING_DEPTH`` 3, 4 and 5
+   * - K3
+     - An OUT ACK waited in the link's receive stage until the OUT unit had
+       applied the previous ACK, which waited for room in the event ring when
+       its TRB completed with ``IOC``. With the ring full, every later packet
+       of the link waited behind it, a deselecting ERDY or NRDY among them,
+       and the OUT unit went on starting DPs of the old selection within
+       its credit. An END offered while the stream was deselected was still
+       sent, and so was an END that the transmit side already held when
+       NRDY and ERDY for its stream arrived, which the device took as the
+       end of the new selection.
+     - high
+     - The OUT unit takes every ACK at once and keeps the newest one while
+       it applies another, so the stage never waits for the event ring.
+       Applying an ACK never waits either. Its completion events wait in
+       TRB order in a queue of four for each link, and a DP of a TRB with
+       ``IOC`` starts only while that queue has room for the events of
+       every DP in flight. The stream can therefore be deselected, and the
+       link's next OUT selection starts, while the ring stays full. A
+       deselecting ERDY or NRDY stops the hand-over of DPs and END of the
+       old selection within 6 port cycles, and an END that the transmit side
+       has not taken is withdrawn. The transmit side drops an END that it
+       holds and has not started when an NRDY for its stream or an ERDY of
+       its endpoint arrives, so no END of the old selection starts later
+       than 8 port cycles after the deselecting packet. An ACK that arrives
+       after the deselecting packet is dropped, so it cannot move the
+       position past the number of the ERDY that waits.
+     - the bounds of OUT step 5 in the interface specification;
+       ``release_deselect_erdy`` and ``release_deselect_nrdy``
+       (``make release-cases``), where stream 2 of the endpoint and a
+       second OUT endpoint of link 0 move while the ring is full;
+       ``release_deselect_end`` (the END still held by the OUT unit) and
+       ``release_held_end`` (the END held by the transmit side behind a
+       started PRIME); ``release_event_queue`` (four completion events owed
+       while the ring is full)
+     - the five cases pass
+
+   * - K4
+     - Two or more OUT ACKs dropped in a row left the stream stuck at a low
+       credit (finding P9).
+     - high
+     - as P9
+     - P9's runs; ``dropped_acks_{two,four}_nump{2,3}`` and
+       ``dropped_retry_{two,four}_nump{1,2,3,4}``, where the device also
+       answers the first new DP with a retry ACK
+     - every case passes
+   * - K5
+     - TRB reads in fixed link order kept link 3 from its TRBs while links 0
+       and 1 polled (finding O4).
+     - medium
+     - as O4
+     - ``release_fetch_share``: links 0 and 1 poll empty OUT streams while
+       link 3's IN stream has 20 TRBs, each to complete within 5,000 core
+       cycles of the one before
+     - passes. On release 1.1 link 3 waited more than 5,000 core cycles for
+       its second TRB
+   * - K6
+     - While the OUT unit stepped its acknowledged number to an ACK's
+       ``seq``, it compared the old credit with the shrinking distance, so
+       after ERDY(0, ``NUMP`` 4), DPs 0 to 3 and ACK(1, ``NUMP`` 1) it
+       started DP 4.
+     - high
+     - The credit end is kept as a sequence number, ``seq`` plus ``NUMP``,
+       loaded at once when an ERDY or ACK is taken, and a DP starts only
+       before it.
+     - ``out_credit_shrink``; the link device holds every OUT DP of every
+       run to the credit of the last ERDY or ACK taken before it
+     - passes, and every run keeps the credit rule
    * - K7
      - An IN DP shorter than 1,024 bytes that filled its TRB exactly ended
        the TRB with code 13 and residual 0, with or without ``IOC``.
      - medium
      - A TRB ends as short only when the DP leaves bytes of it unwritten. A
        filled TRB completes with code 1 if ``IOC`` is set.
-     - a directed run with a 100-byte TRB and a 500-byte DP, and 1,500-byte
-       TRBs filled by DPs of 1,024 and 476 bytes with and without ``IOC``;
-       the reference model
-     - passes, and fails on release 1.1 with code 13 where code 1 is
-       expected. The directed run is not yet a testbench run
+     - ``in_fill_ioc`` (a 100-byte TRB and a 500-byte DP), ``in_fill_no_ioc``
+       and ``in_fill_two_dps`` (a 1,500-byte TRB filled by DPs of 1,024 and
+       476 bytes); the reference model
+     - the three cases pass. On release 1.1 they gave code 13 where code 1
+       is expected
    * - K8
      - The ACK of IN DP ``k``, sent once ``k`` had left its buffer, granted
        only DP ``k`` + 1, which was already on the link. A device that
@@ -619,3 +653,49 @@ the IN unit and its receive buffers, with the fix now in the design.
        In ``workload`` every link takes and sends one DP every 262.00 port
        cycles at depth 3, 4 and 5, and ``make bench-depths`` passes at all
        three depths
+   * - K9
+     - After each transaction packet on a link's transmit side the link
+       stood idle 3 port cycles at ``STAGING_DEPTH`` 3 and up to 11 at
+       depth 5 before a waiting OUT DP whose data and credit were ready,
+       because the DP's staging started only once the packet before had
+       gone.
+     - medium
+     - The transmit sender keeps two headers. While one waits for the link,
+       it takes the next DP and stages its payload, so the DP follows the
+       packet without a gap.
+     - ``tx_after_ack`` (one link, OUT and IN streams of 1,024-byte DPs,
+       read latency 40); the same idle check in ``workload``
+     - passes at depth 3, 4 and 5: no idle port cycle before a ready DP
+   * - K10
+     - The link and register outputs changed between their clock's edges
+       when a reset pin fell, through gates fed from the pins (finding S2).
+     - high
+     - as S2
+     - ``reset_edges`` (each pin lowered in a core cycle that ends without
+       an edge of its domain); an edge check on every run
+     - passes. On release 1.1 ``reg_irq`` fell between ``clk_reg`` edges
+   * - K11
+     - The scan swap kept every flop of the clock and reset unit out of the
+       chains, 24 functional flops among them, and the floorplan check
+       allowed it.
+     - medium
+     - Only the three synchronizers' two stages and the three divider flops
+       stay plain (specification, Scan). The swap stops on any other plain
+       flop, and the floorplan check holds the design to the nine names.
+     - ``make check-floorplan`` and ``make scan-check`` in CI;
+       ``scan_check_clock_unit_plain`` in ``make scan-check-broken``
+     - passes on a placement and stitching of commit 85675a6.
+       The bad case fails on its own message
+   * - K12
+     - The throughput figure was the longest span from ``sop`` to ``eop`` of
+       one transmitted 1,024-byte DP, so it read 256 port cycles while a
+       link received one DP every 292 to 297 port cycles, and 653 with OUT
+       traffic beside it.
+     - high
+     - The workload measures each link's sustained rate in each direction
+       over the window in which both directions run, four DPs in from each
+       end, and fails above the link rate: 259 port cycles a DP plus 3 for
+       each transaction packet in the window.
+     - ``workload`` in ``make bench-depths`` and in the sign-off bench
+     - passes at depth 3, 4 and 5 with the fixes of K8 and K9: 262.00 port
+       cycles a DP in each direction on every link
