@@ -18,9 +18,10 @@ row along the north edge, the fabric and link pins along the south edge. Its
 design after global routing is `runs/17_grt.png` and the congestion map
 `runs/17_congestion.png`.
 
-**Status: release 1.1, signed off by the sign-off command, with every own
-check passing.** Release 1.1 is commit e8e134a. Run 17 built it from an
-empty build folder in a fresh clone of that commit (`runs/17_release.rst`):
+**Status: release 1.1 is the signed-off release; main carries the RTL,
+constraint and scan fixes of release 1.2, which are not yet signed off.**
+Release 1.1 is commit e8e134a. Run 17 built it from an empty build folder in
+a fresh clone of that commit (`runs/17_release.rst`):
 `make signoff SIGNOFF_FLAGS=--record` gave
 
     SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -31,15 +32,18 @@ gave
 
     SIGNOFF PASS stream_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The figures below are run 17's, and run 18, a repeat of it from an empty
-build folder, gave each of them again (`runs/18_repeat.rst`), which also
-gives release 1.1's power by class, unit and load-enable flop. Its setup slack at SS is +0.6 ps, so the
-release meets its clock with almost nothing to spare. The ECO stage's repair
-with new cells stays open (`signoff/pending`). So do six testbench runs added
-after the release that fail on its RTL: four expect requests that meet on
-one resource to take turns (findings O1 to O4 in `doc/design_review.rst`),
-and two drop OUT ACKs in a row at a credit of 1 (finding P9). They are
-checked by `make open-cases`.
+The layout and sign-off figures below are run 17's, and run 18, a repeat of
+it from an empty build folder, gave each of them again (`runs/18_repeat.rst`).
+Release 1.1 was then checked at its ports and failed eleven cases, and its
+throughput figure could not fail (review rows K1 to K12 in
+`doc/design_review.rst`). Each is fixed on main, where every case passes at
+`STAGING_DEPTH` 3, 4 and 5 (`make release-cases`), and the workload now
+measures each link's sustained rate in each direction. Those bench figures
+are main's, as the targets table says. The fixed RTL has not yet been
+through a whole layout and sign-off run, so release 1.2 stays open
+(`runs/19_release_trial.rst` gives how far run 19 came). Three findings on
+fixed orders (O1 to O3) and the ECO stage's repair with new cells stay open
+in `signoff/pending`.
 
 ## Releases
 
@@ -54,7 +58,8 @@ checked by `make open-cases`.
 |---|---|---|---|
 | testbench runs on the RTL | all pass | 15 of 15 bench items (12 runs) pass | run 17, `signoff run` |
 | ERDY to first AR on a hit | at most 13 core cycles | 12 | testbench `erdy`, run 17 `signoff run` |
-| 1,024-byte packet on a link | at most 256 port cycles | 256 | testbench `workload`, run 17 `signoff run` |
+| sustained rate on every link, both directions at once | at most the link rate: 259 port cycles a 1,024-byte DP plus 3 for each transaction packet in the window, 262.00 in the workload | 262.00 port cycles a DP received and sent on every link, at `STAGING_DEPTH` 3, 4 and 5, so the link is never idle in the window of 14 DPs | testbench `workload`, `make bench-depths` on commit b9f1f67 (main's RTL) |
+| 1,024-byte DP on a link, `sop` to `eop` | 256 port cycles | 256 | testbench `workload`, run 17 `signoff run` |
 | fabric stalls (R refused, W gaps) | 0 | 0 | testbench `workload`, run 17 `signoff run` |
 | line and branch coverage, all runs | at least 90% each | 96.99% lines, 95.43% branches (8 of 8 items) | run 17, `signoff run` |
 | mutants caught | at least 85% of all and 70% in control logic | 28 of 30, and 20 of 20 in control logic | run 17, `signoff run` |
@@ -123,6 +128,14 @@ Changes after the freeze:
 | fe4e2b1 | the IN unit sends a retry ACK only for a DP with the expected number, and every grant or retry ACK carries the larger of the rest of the grant and the free slots | review findings P5 and P6 (`doc/design_review.rst`) |
 | 20f31f3 | the OUT unit keeps copies of its FAST and RUN steps, kept apart in synthesis, one for each group of registers that a DP start loads, and each group forms its own start from its copy. The sums of both DP sources are formed before the source pick | run 10's setup report after the ECO: 116 of the 120 failing endpoints are OUT unit registers loaded at a DP start, and the worst (-71.2 ps, `main[2]` to `tx_fill_valid`) takes the decoded state and the start through chains of BUFx2 with a fan-out of ten. A trial placement with the stage scripts of 392c30a had 1,690 endpoints under the 20 ps margin before repair, against 3,491 with the RTL before it |
 | a1bbeba | the OUT unit's event request reads `event_next`, a copy of `ack_next` kept apart in synthesis, and a RUN copy | the trial placement of 20f31f3: its worst link-unit paths after repair ran from one OUT unit's `ack_next` through its event request and the shared event grant into another unit (+16.9 ps at the 20 ps margin). With both changes the placement before setup repair has 49 failing link-unit endpoints (worst -157.2 ps, from the core reset) against 2,417 (worst -457.6 ps) |
+| 312d4cd | the control part takes each single W beat of IDs 4 and 5 from the source that the manager's write order holds at its head | review row K1: an event and a context write-back started in consecutive cycles behind a payload burst swapped their beats |
+| d6268db, 908e700 | a link reset frees every receive buffer of the link, and the IN unit frees its buffers on every path back to idle; a DP whose ACK has gone is written in full and kept | review row K2: after a link reset during an IN DP the link's receive buffers stayed taken |
+| ed7e40d, 29923f1, 14bc97b, 8524d33, ccfc994 | the OUT unit takes ACKs at once, keeps its credit end as a sequence number, queues up to four owed completion events, stops the old selection on a deselecting NRDY or ERDY and drops later ACKs of it; the transmit side drops a held END that such a packet makes stale | review rows K3, K4 (P9) and K6 |
+| b27d95f, f293f54 | TRB reads of the selected streams and the doorbells' prefetches take turns | review row K5 (O4) |
+| 0f3a757 | a short IN DP that fills its TRB completes it | review row K7 |
+| 3304d4f, aeca339, 4e799b3 | the IN grant counts a buffer being written as free, the ACK of a 1,024-byte DP goes once its write bursts have started, and on the transmit side it goes ahead of a waiting OUT DP | review row K8: one IN DP every 292 to 297 port cycles alone, 653 beside OUT |
+| 69c9848, f38ad69 | the transmit sender keeps two headers and stages a DP while a transaction packet goes out | review row K9 |
+| 1f47531, 85675a6 | the link and register output gates take the synchronized resets alone, the false path from `rst_core_n` covers only the five `m_axi_*` valid and ready outputs, and the scan swap keeps only the synchronizer stages and the dividers plain | review rows K10 (S2) and K11 |
 
 ## Size
 
@@ -152,7 +165,8 @@ Closed:
   `doc/units.rst`) with the clock plan and its latency budget, the review
   table (`doc/design_review.rst`), including the review of the clock-gate
   and protocol changes, and the protocol models (`doc/models.rst`,
-  `make model`), of which the OUT model fails on finding P9 (below).
+  `make model`), which pass with the OUT ACK rule and the IN grant of
+  release 1.2.
 - The whole RTL at full size, frozen with the changes listed above. The
   protocol models' two findings are fixed in it: sequence numbers count a
   stream's DPs across selections, and an IN DP is taken only inside the
@@ -178,9 +192,10 @@ Closed:
   (the selections and waiting ERDYs of each link, the fabric table, the
   AXI IDs and write channel, the context cache, the ring walker, the
   packet buffers, the event writer and the register port), with the runs
-  that show each. `make order-runs` passes 8 of 8 runs, and
-  `make order-bad` fails each of its 9 bad bench copies as recorded. Four
-  of the stated orders are findings, listed below as open.
+  that show each. `make order-runs` passes 9 of 9 runs, and
+  `make order-bad` fails each of its 9 bad bench copies as recorded. Three
+  of the stated orders are findings, listed below as open. TRB reads take
+  turns since release 1.2's fixes (finding O4).
 - Power by class, unit and load-enable flop from the sign-off's power
   table (`make power-breakdown`, run 18): of 78.1 mW at TT, 39.4 mW are the
   SRAMs (an estimate), 19.3 mW flops, 15.5 mW the clock tree, 3.8 mW logic
@@ -236,27 +251,39 @@ Closed:
   cell area and 0.17% of the power at TT, three quarters of them on
   scan-data inputs.
 - Releases 1.0 and 1.1, above.
+- The fixes of release 1.2 in the RTL, the constraints and the scan swap,
+  one for each case that release 1.1 failed at its ports (review rows K1 to
+  K11): W beats of IDs 4 and 5 in AW order, receive buffers after a link
+  reset, a deselecting NRDY or ERDY acted on within 6 port cycles whatever
+  the event ring holds, ACKs dropped in a row (P9), TRB reads in turns
+  (O4), the OUT credit while an ACK is applied, a short IN DP that fills
+  its TRB, the IN grant at the link rate beside OUT, no idle transmit cycle
+  after a transaction packet, link and register outputs that change only at
+  their own clock's edges (S2), and every functional flop of the clock and
+  reset unit in the chains. Each case is in `make release-cases` (27 cases
+  at `STAGING_DEPTH` 3, 4 and 5, in CI) and failed on release 1.1's RTL.
+- The throughput check: the workload measures each link's sustained rate
+  in each direction with both directions running and fails above the link
+  rate (review row K12): 262.00 port cycles a DP on every link in each
+  direction at depth 3, 4 and 5 on commit b9f1f67.
 
 Open:
 
-- Review finding P9 (`doc/design_review.rst`): after two or more OUT ACKs
-  dropped in a row, the engine drops the device's answer to each copy
-  until it has started as many copies as ACKs were dropped, so a credit
-  below that count leaves the stream stuck. `dropped_acks_two_nump1` and
-  `dropped_acks_four_nump1` fail with 'timed out waiting for a DP or END
-  of OUT stream 1' and are listed in `signoff/pending`; the same cases at
-  credit 4 pass. The OUT protocol model stops on the deadlock, so
-  `make model` fails (`doc/models.rst`, "ACKs dropped in a row"). The
-  change to the OUT unit's ACK rule is left to a functional ECO.
-- Review findings O1 to O4 (`doc/design_review.rst`): four fixed orders
+- Release 1.2: the fixed RTL has not yet been laid out and signed off in
+  one run from an empty build folder (`runs/19_release_trial.rst`). The
+  flow stages and settings are release 1.1's; the setup margin of release
+  1.1 was +0.6 ps, and the fixes add logic to the OUT and IN units, the
+  scheduler and the transmit side, among it one unregistered decision from
+  the IN unit's request to the transmit sender's header stores
+  (`rtl/stream_scheduler.sv`).
+- Review findings O1 to O3 (`doc/design_review.rst`): three fixed orders
   hold a request back for as long as the requests ahead of it keep coming.
   A waiting ERDY of a higher endpoint waits through later ERDYs of lower
   endpoints (`order_erdy_turns`), a link that holds its transmit side holds
-  back the PRIMEs of every later doorbell (`order_prime_held`, 4,630 core
-  cycles), an event waiting for room goes behind later events of lower
-  links (`order_event_turns`), and TRB reads go in link order
-  (`order_fetch_turns`, link 3's first DP 9,676 core cycles after its
-  ERDY). Each case fails as recorded and is listed in `signoff/pending`.
+  back the PRIMEs of every later doorbell (`order_prime_held`), and an
+  event waiting for room goes behind later events of lower links
+  (`order_event_turns`). Each case fails as recorded and is listed in
+  `signoff/pending`.
 - The ECO stage repairs by threshold swaps alone in the release. Its repair
   with new and resized cells (on main since release 1.0, `ECO_REPAIR=1`, off
   by default) met setup and hold on a copy of run 10's routed database with
@@ -326,25 +353,25 @@ e8e134a puts delay of the kind the core tree has into the divided roots
 
 ## Since release 1.1
 
-Commits after e8e134a on main change no flow stage's inputs:
+Main is release 1.1 with the fixes of release 1.2, listed as changes after
+the freeze above, so every flow stage from synthesis on must run again.
+Besides them, main has:
 
-- the specification's matching paragraphs, the integration notes' clock
-  table from run 17, and the release record;
-- `make hold-buffers` and its bad case;
-- `make power-breakdown` and its bad cases;
-- the bench cases for review findings P2 and C2 in the reselect and
-  register reset runs, with the link device model's answer to a copy of a
-  DP and `make device-copy-bad`. The bench still passes 12 of 12 runs;
-  release 1.1 was judged on the bench before them;
-- the scan check cases sharing one script to open the database;
-- the order runs where two requests meet on one resource, with the
-  outcome of each in the interface specification, `make order-runs` and
-  `make order-bad`, and four open runs for findings O1 to O4;
-- run 18's record;
+- the release cases (`model/release_cases.py`, `model/release_cases_link.py`,
+  `make release-cases`, in CI) and their checks in the bench: the W order of
+  single beats, the code-26 residual after a link reset, the deselect bounds
+  of OUT step 5, the credit rule on every OUT DP, a TRB's end by a short DP,
+  the idle transmit side after a transaction packet, the output edges in
+  reset on every run, and the sustained rate in the workload;
+- the order runs where two requests meet on one resource, with the outcome
+  of each in the interface specification, `make order-runs` and
+  `make order-bad`, and three open runs for findings O1 to O3;
 - the OUT protocol model with the selection lookup, credits of 1 to 4 and
-  the device's answer to a copy, which stops on review finding P9, and
-  the bench cases for two and four ACKs dropped in a row, outside the
-  sign-off runs.
+  the device's answer to a copy, and the IN model with the grant of two
+  buffers;
+- `make hold-buffers`, `make power-breakdown` and their bad cases, and the
+  bench cases for review findings P2 and C2;
+- run 18's record.
 
 ## Building and testing
 
@@ -356,7 +383,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, testbench and mutant checks, coverage, the four-state run and its bad case and the ECO checks, with the flow through placement, the floorplan check, the scan stitch and its checks and early sign-off beside them; it ends with a count of the steps that passed |
+| `make ci` | the test command: lint, testbench and mutant checks, coverage, the release cases, the four-state run and its bad case and the ECO checks, with the flow through placement, the floorplan check, the scan stitch and its checks and early sign-off beside them; it ends with a count of the steps that passed |
 | `make` | the whole flow to GDS and the hand-off views in `build/stream_engine/views` |
 | `make views`, `make views-check` | the hand-off views of the final database in `build/stream_engine/views`, and their read-back in the tools that use them (`VIEWS_THREADS`, 4 by default) |
 | `make port-budgets` | the timing models' port arcs against the port budgets |
@@ -378,10 +405,11 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make cts-match-cases` | the clock-tree matching's overshoot stop on a target below the register root's mean, on the tree database |
 | `make check-eco-wires` | the ECO stage's lost-wire stop on a small block, with an unchanged, a swapped and a lost wire |
 | `make check-eco-access` | the ECO route's retry on DRT-1231 and its stop on a net without wires or guides, on a small block |
-| `make cases`, `make open-cases`, `make model` | test cases from the reference model, the cases that fail on an open item (the rows of `signoff/pending` that name a case in `tests/cases`, each with the text of its first ERROR line; six now), the Murphi models |
+| `make cases`, `make open-cases`, `make model` | test cases from the reference model, the cases that fail on an open item (the rows of `signoff/pending` that name a case in `tests/cases`, each with the text of its first ERROR line; three now), the Murphi models |
 | `make dropped-acks`, `make dropped-acks-bad` | the cases with OUT ACKs dropped in a row that are not open, expected to pass, and the passing ones on a link device whose ERDY carries its own next number, expected to fail with their recorded first error |
 | `make order-runs`, `make order-bad` | the bench runs where two requests meet on one resource (`doc/interface.rst`, Where requests meet), and their checks on bench copies with a deliberate bug, each expected to fail with its recorded first error |
-| `make bench-depths` | the workload at `STAGING_DEPTH` 3, 4 and 5 |
+| `make bench-depths` | the workload at `STAGING_DEPTH` 3, 4 and 5, with each link's sustained rate in each direction |
+| `make release-cases`, `make release-cases-bad` | the cases that release 1.1 failed at its ports and the dropped-ACK and link cases, at `STAGING_DEPTH` 3, 4 and 5 (`RELEASE_DEPTHS`), each expected to pass, and copies that miss what their case must reach, each expected to fail with its recorded first error |
 
 Each flow stage saves a database and is redone only when the content of its
 inputs changes, and so is the GDS merge and each hand-off view. Runs use 8
