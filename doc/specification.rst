@@ -182,6 +182,15 @@ These bounds are derived from the pipeline figures in the unit boundaries
 (``doc/units.rst``); the testbench's workload runs at a read latency of 40
 core cycles and does not probe them.
 
+On the link a 1,024-byte DP takes 259 port cycles with its three header
+words, and a transaction packet 3. The workload runs both directions of
+every link at once and measures each link's sustained rate in each
+direction over the window in which both run, leaving out four DPs at each
+end. A run fails when a link takes more than 259 port cycles a DP plus 3 for
+each transaction packet in the window, in either direction. With one ACK
+for each DP that is 262 port cycles a DP, which is the link rate, so the
+link must never be idle in that window.
+
 The fabric table has 16 slots of 16 core cycles, one burst each. Three owned
 slots per link per channel give 768 bytes per 256 cycles, 1.5 times the link
 rate, which covers a packet split into five bursts by a 4 KB boundary or an
