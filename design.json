@@ -105,7 +105,7 @@
   ]
  },
  "goal": {
-  "figure": "bench_packet_port_cycles",
+  "figure": "bench_rx_port_cycles_per_dp",
   "claimed": null
  },
  "lineage": {
