@@ -22,8 +22,12 @@ PORT_ABORT = 1 << 24
 GRANT_AFTER_RESET = 1 << 25
 AFTER_HELD_END = 1 << 26
 
-# link opcode: mark a stream of one direction as deselected without an NRDY
+# link opcodes: mark a stream of one direction as deselected without an NRDY, and take the first
+# word of a packet that the engine holds at the link, then hold tx_ready low
 L_DESELECTED = 0x40
+L_TAKE_FIRST = 0x42
+
+PACKET_PRIME = 5
 
 # An expected residual with this top byte takes the residual the engine writes, which the
 # case's own check judges.
@@ -305,6 +309,121 @@ def release_deselect_end():
     return case
 
 
+def take_first(case, link, thread, packet_type, endpoint, stream):
+    """Wait until the engine holds this packet at the link, take its first word, then hold tx_ready low."""
+    case.link(link, thread, [(L_TAKE_FIRST << 24) | packet_type,
+                             (endpoint.device_ep << 24) | (int(endpoint.direction_in) << 23) | stream])
+
+
+def release_held_end(name="release_held_end", reselect=True):
+    """The END of OUT stream 1 waits in link 0's transmit side behind a PRIME whose first word the
+    link has taken, with tx_ready low from then on.
+
+    Two rounds run alike. In each, the device takes DP 0 of the selection while the link is still
+    ready, then the link takes the first word of the PRIME of stream 9 and stalls, and the device
+    acknowledges the DP, so the stream's TRBs end. In the first round the link raises tx_ready at the
+    point where the second round's NRDY comes, and the END must follow the PRIME at once, which shows
+    that the END is the packet the link takes next. In the second round software posts a TRB without
+    a doorbell, the device sends NRDY and ERDY for stream 1 and only then raises tx_ready. The END of
+    the old selection must never be sent, and the new selection moves the posted TRB."""
+    case = Case(name, watchdog=120000)
+    case.name_scenario("END held at link")
+    latencies(case, 20, 20)
+    case.event_ring(16)
+    endpoint = case.endpoint(0, 0, 1, False)
+    other = case.endpoint(1, 0, 2, False)
+    ring = case.stream(endpoint, 1, Ring(case))
+    case.add_trbs(ring, [1024], False)
+    case.stream(other, 9, Ring(case))
+    again = case.out_buffer(1024)
+    posted = case.out_buffer(1024)
+    case.run()
+    case.doorbell(endpoint.index, 1)
+    case.wait_prime(0, 0, endpoint, 1)
+
+    for number in range(2):
+        last = number == 1 and reselect
+        begin = case.flag()
+        stalled = case.flag()
+        acked = case.flag()
+        ready = case.flag()
+        release = case.flag()
+
+        # stall once DP 0 has gone, take the PRIME's first word, stall until released
+        case.link_wait(0, 1, begin)
+        case.link_delay(0, 1, 600)
+        case.link(0, 1, [(L_TX_STALL << 24) | 100])
+        case.link_signal(0, 1, stalled)
+        take_first(case, 0, 1, PACKET_PRIME, other, 9)
+        case.link_wait(0, 1, release)
+        case.link(0, 1, [L_TX_STALL << 24])
+        case.wait_prime(0, 1, other, 9)
+
+        # acknowledge DP 0 under the stall, so the END comes behind the PRIME
+        case.link_wait(0, 0, begin)
+        case.out_transfer(0, endpoint, 1, limit=1, ack_delay=1000)
+        set_option(case, 0, 0, 3, LEAVE_WITHOUT_NRDY)
+        case.link_signal(0, 0, acked)
+        case.link_wait(0, 0, ready)
+        if last:
+            case.link_delay(0, 0, 4)
+            case.link_transaction(0, 0, PACKET_NRDY, endpoint, 1)
+            case.link_transaction(0, 0, PACKET_ERDY, endpoint, 1, sequence=case.engine.sequence_number(endpoint, 1),
+                                  credit=4)
+            case.link_delay(0, 0, 50)
+        case.link_signal(0, 0, release)
+
+        # post a TRB without a doorbell once the END waits
+        case.signal(begin)
+        case.wait(stalled)
+        case.doorbell(other.index, 9)
+        case.wait(acked)
+        case.delay(400)
+        if last:
+            case.live = True
+            ring.push(normal_trb(posted, 1024, 0, True))
+            case.live = False
+        case.signal(ready)
+        case.wait(release)
+
+        # take the END, or after the reselection the posted TRB's DP and then the END
+        case.out_transfer(0, endpoint, 1, waiting=True)
+        if last:
+            set_option(case, 0, 0, 3, AFTER_HELD_END)
+        if number == 0:
+            case.delay(1000)
+            case.live = True
+            ring.push(normal_trb(again, 1024, 0, True))
+            case.live = False
+            case.doorbell(endpoint.index, 1)
+            case.wait_prime(0, 0, endpoint, 1)
+    finish_data(case)
+    judge(case)
+    return case
+
+
+def release_event_queue(name="release_event_queue", ring_size=4):
+    """OUT stream 1 of link 0 runs 12 TRBs of one DP each, all with IOC, into a ring of four entries,
+    which holds three events. The device acknowledges every DP at once, so the OUT unit comes to owe
+    four events and stops starting DPs. Software frees the ring one entry at a time only after 12,000
+    core cycles."""
+    case = Case(name, watchdog=200000)
+    case.name_scenario("event queue full")
+    latencies(case, 20, 20)
+    case.event_ring(ring_size)
+    endpoint = case.endpoint(0, 0, 1, False)
+    case.add_trbs(case.stream(endpoint, 1, Ring(case)), [1024] * 12, False)
+    case.run()
+    case.doorbell(endpoint.index, 1)
+    case.wait_prime(0, 0, endpoint, 1)
+    case.out_transfer(0, endpoint, 1)
+    case.delay(12000)
+    free_one_at_a_time(case, 0, len(case.engine.events) - case.ring_events_base)
+    finish_data(case)
+    judge(case)
+    return case
+
+
 def release_fetch_share(name="release_fetch_share", polls=120):
     """Links 0 and 1 select OUT streams without TRBs again as soon as each END comes, so each
     selection needs a TRB read, while the IN stream of link 3 has 20 TRBs. TRB reads take 300
@@ -355,6 +474,14 @@ def release_fetch_share_brief():
     return release_fetch_share("release_fetch_share_brief", polls=5)
 
 
+def release_held_end_unheld():
+    return release_held_end("release_held_end_unheld", reselect=False)
+
+
+def release_event_queue_roomy():
+    return release_event_queue("release_event_queue_roomy", ring_size=64)
+
+
 BUILDERS = {
     "release_write_order": release_write_order,
     "release_port_reset_in": release_port_reset_in,
@@ -362,10 +489,14 @@ BUILDERS = {
     "release_deselect_nrdy": release_deselect_nrdy,
     "release_deselect_end": release_deselect_end,
     "release_fetch_share": release_fetch_share,
+    "release_held_end": release_held_end,
+    "release_event_queue": release_event_queue,
     "release_write_order_unheld": release_write_order_unheld,
     "release_port_reset_in_early": release_port_reset_in_early,
     "release_deselect_erdy_roomy": release_deselect_erdy_roomy,
     "release_fetch_share_brief": release_fetch_share_brief,
+    "release_held_end_unheld": release_held_end_unheld,
+    "release_event_queue_roomy": release_event_queue_roomy,
 }
 
 

@@ -960,6 +960,7 @@ module link_device #(
   // taken before it was first presented, or within one taken in the GRANT_MARGIN port cycles before,
   // since the engine may have started it on the grant before an ACK that it had not yet applied.
   localparam int OP_CREDIT_SHRINK = 'h41;
+  localparam int OP_TAKE_FIRST = 'h42;
   localparam int GRANT_HISTORY = 64;
   localparam int GRANT_MARGIN = 32;
   localparam int HEADER_WORDS = 3;
@@ -1128,6 +1129,22 @@ module link_device #(
     limit = packets * (256 + HEADER_WORDS) + transactions * HEADER_WORDS;
   endtask
 
+  // Take only the first word of a packet that the engine holds at the link, then hold tx_ready low.
+  // The stall starts at the port edge that takes the word, before the next word can be taken.
+  task automatic take_first(input logic [31:0] header0);
+    int unsigned waited;
+    wait_held(header0);
+    stall_percent = 0;
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+    end while (!(port_edge && tx_valid && tx_ready && tx_sop) && waited <= TIMEOUT);
+    stall_percent = 100;
+    if (waited > TIMEOUT) fail($sformatf("timed out waiting for the link to take the first word of packet %h", header0));
+    else $display("link%0d takes the first word of packet %h and holds tx_ready low", LINK, tx_data);
+  endtask
+
   // ERDY(seq, NUMP 4), the four DPs, then ACK(seq + 1, NUMP 1) alone: no DP may start for quiet
   // port cycles. Then ACK(seq + 1, NUMP 4) with retry, after which OP_OUT goes on from DP 1.
   task automatic run_out_shrink(input int unsigned slot, input int unsigned endpoint, input int unsigned stream,
@@ -1279,6 +1296,10 @@ module link_device #(
         end
         OP_WAIT_HELD: begin
           wait_held({4'(argument), program_words[pc + 1][27:0]});
+          pc += 2;
+        end
+        OP_TAKE_FIRST: begin
+          take_first({4'(argument), program_words[pc + 1][27:0]});
           pc += 2;
         end
         OP_CREDIT_SHRINK: begin

@@ -1351,6 +1351,32 @@ module stream_engine_tb
   int unsigned  release_share_polls_after [0:1];
   logic         release_share_reported = 0;
 
+  // release_held_end: its two rounds on link 0, each with the ACK that ends the TRBs of stream 1
+  // and the last word of the PRIME of stream 9 that the link held after its first word
+  localparam int RELEASE_END_BOUND = 8;
+  logic [31:0]  release_tx_word0 [0:3];
+  int unsigned  release_held_round = 0;
+  int unsigned  release_held_ack [1:2] = '{0, 0};
+  int unsigned  release_held_prime_end [1:2] = '{0, 0};
+  logic         release_held_watch = 0;
+  logic         release_held_next = 0;
+  int unsigned  release_held_gap = 0;
+  int unsigned  release_held_nrdy = 0;
+  logic         release_held_new_dp = 0;
+  logic         release_held_reported = 0;
+
+  // release_event_queue: DPs of OUT stream 1 started, TRBs acknowledged and events whose AW started,
+  // the most events owed with the ring full, and the event order
+  localparam int RELEASE_QUEUE_TRBS = 12;
+  localparam int RELEASE_QUEUE_OWED = 4;
+  int unsigned  release_queue_started = 0;
+  int unsigned  release_queue_acked = 0;
+  int unsigned  release_queue_written = 0;
+  int unsigned  release_queue_owed_full = 0;
+  int unsigned  release_queue_events = 0;
+  logic [47:0]  release_queue_pointer = 0;
+  logic         release_queue_reported = 0;
+
   initial begin
     release_orders = '{0, 0};
     release_behind_payload = '{0, 0};
@@ -1384,6 +1410,7 @@ module stream_engine_tb
         release_port_edges++;
         for (int n = 0; n < 4; n++) begin
           if (tx_valid[n] && tx_sop[n] && !release_tx_held[n]) release_tx_start(n, tx_data[n]);
+          if (tx_valid[n] && tx_ready[n]) release_tx_taken(n);
           release_tx_held[n] = tx_valid[n] && !tx_ready[n];
           if (rx_valid[n] && rx_ready[n]) release_rx_word(n);
         end
@@ -1427,6 +1454,10 @@ module stream_engine_tb
       release_aw_address.push_back(m_axi_awaddr);
       release_aw_beats.push_back(m_axi_awlen + 1);
       release_aw_before.push_back(memory.read_word(m_axi_awaddr[19:4]));
+      if (m_axi_awid == 4'd4 && release_case("release_event_queue")) begin
+        release_queue_written++;
+        release_queue_owed();
+      end
       if (m_axi_awid == 4'd1 && release_case("release_port_reset_in") && (!release_cut || core_edges <= release_cutoff_edge)) begin
         release_round_bursts++;
         release_round_beats += m_axi_awlen + 1;
@@ -1536,6 +1567,14 @@ module stream_engine_tb
       release_share_erdy = core_edges;
       release_share_progress = core_edges;
     end
+    if (link == 0 && direction == 0 && stream == 1 && release_case("release_held_end")) begin
+      if (kind == 2 && release_held_round < 2) release_held_ack[release_held_round + 1] = release_port_edges;
+      if (kind == 3 && release_held_round == 1) release_held_nrdy = release_port_edges;
+    end
+    if (link == 0 && direction == 0 && stream == 1 && kind == 2 && release_case("release_event_queue")) begin
+      release_queue_acked = second[4:0];
+      release_queue_owed();
+    end
     if (kind == 4) begin
       if (release_deselected[link][direction][device] == int'(stream)) release_deselected[link][direction][device] = -1;
       if (release_selected[link][direction][device] != -1 && release_selected[link][direction][device] != int'(stream))
@@ -1583,6 +1622,8 @@ module stream_engine_tb
       release_share_polls[link]++;
       if (release_share_done == RELEASE_SHARE_TRBS) release_share_polls_after[link]++;
     end
+    if (link == 0 && release_case("release_held_end")) release_held_start(kind, first[15:0]);
+    if (link == 0 && kind == 1 && first[15:0] == 1 && release_case("release_event_queue")) release_queue_start();
     if (kind == 6 && release_selected[link][direction][device] == int'(first[15:0]))
       release_selected[link][direction][device] = -1;
     if ((kind != 1 && kind != 6) || release_deselected[link][direction][device] != int'(first[15:0])) return;
@@ -1597,7 +1638,76 @@ module stream_engine_tb
     end
   endtask
 
+  // a word that the link takes
+  task automatic release_tx_taken(input int link);
+    if (tx_sop[link]) release_tx_word0[link] = tx_data[link];
+    if (link != 0 || !tx_eop[link] || !release_case("release_held_end")) return;
+    if (release_tx_word0[0][31:28] == 5 && release_tx_word0[0][15:0] == 9 && release_held_round < 2) begin
+      release_held_round++;
+      release_held_prime_end[release_held_round] = release_port_edges;
+      release_held_watch = 1;
+    end
+  endtask
+
+  // release_held_end: the packet after the held PRIME, and an END of the old selection after NRDY
+  task automatic release_held_start(input int unsigned kind, input int unsigned stream);
+    int unsigned late;
+    if (release_held_watch) begin
+      release_held_watch = 0;
+      $display("release: link 0 offers packet type %0d of stream %0d %0d port cycles after the last word of held PRIME %0d",
+               kind, stream, release_port_edges - release_held_prime_end[release_held_round], release_held_round);
+      if (release_held_round == 1) begin
+        release_held_next = (kind == 6 && stream == 1);
+        release_held_gap = release_port_edges - release_held_prime_end[1];
+      end
+    end
+    if (stream != 1 || release_held_nrdy == 0 || release_held_new_dp) return;
+    if (kind == 1) release_held_new_dp = 1;
+    late = release_port_edges - release_held_nrdy;
+    if (kind == 6 && late > RELEASE_END_BOUND && !release_held_reported) begin
+      release_held_reported = 1;
+      fail($sformatf("the END of the old selection of OUT stream 1 starts %0d port cycles after the NRDY that deselected it, beyond %0d",
+                     late, RELEASE_END_BOUND));
+    end
+  endtask
+
+  // release_event_queue: the events owed, counted once the ACK is taken and until the event's AW
+  task automatic release_queue_owed();
+    int unsigned owed;
+    owed = (release_queue_acked > release_queue_written) ? release_queue_acked - release_queue_written : 0;
+    if (ring_size != 0 && events_seen - events_released >= ring_size - 1 && owed > release_queue_owed_full) begin
+      release_queue_owed_full = owed;
+      $display("release: link 0 owes %0d events of OUT stream 1 with the event ring full", owed);
+    end
+  endtask
+
+  // Every TRB has IOC and one DP, so the events owed and the DPs beyond the acknowledged one
+  // together are the DPs started less the events whose AW started.
+  task automatic release_queue_start();
+    int unsigned ahead;
+    ahead = release_queue_started - release_queue_written;
+    if (ahead >= RELEASE_QUEUE_OWED && !release_queue_reported) begin
+      release_queue_reported = 1;
+      fail($sformatf("DP %0d of an IOC TRB of OUT stream 1 starts while %0d events are owed and %0d DPs are beyond the acknowledged one, %0d in all",
+                     release_queue_started, release_queue_acked - release_queue_written,
+                     release_queue_started - release_queue_acked, ahead));
+    end
+    release_queue_started++;
+  endtask
+
+  // release_event_queue: every event once, in TRB order
+  task automatic release_queue_event(input logic [127:0] data);
+    if (release_queue_events != 0 && data[47:0] != release_queue_pointer + 48'd16 && !release_queue_reported) begin
+      release_queue_reported = 1;
+      fail($sformatf("event %0d of OUT stream 1 is for TRB %h, expected the next TRB %h", release_queue_events,
+                     data[47:0], release_queue_pointer + 48'd16));
+    end
+    release_queue_pointer = data[47:0];
+    release_queue_events++;
+  endtask
+
   task automatic release_event(input logic [127:0] data);
+    if (release_case("release_event_queue") && data[116:112] == 0 && data[63:48] == 1) release_queue_event(data);
     if (release_case("release_port_reset_in") && data[95:88] == 26 && data[116:112] == 1 && data[63:48] == 9)
       release_stopped(data[87:64]);
     if (release_case("release_fetch_share") && data[116:112] == 3 && release_share_done < RELEASE_SHARE_TRBS) begin
@@ -1652,6 +1762,24 @@ module stream_engine_tb
       fail("release_port_reset_in did not reach its case: no link reset came while a received DP was being written");
     if ((release_case("release_deselect_erdy") || release_case("release_deselect_nrdy")) && release_full_deselections == 0)
       fail($sformatf("%s did not reach its case: no deselection came with the event ring full", test_name));
+    if (release_case("release_held_end")) begin
+      $display("release: first round, the END follows held PRIME %b after %0d port cycles, %0d after the ACK; second round, NRDY %0d port cycles after the ACK",
+               release_held_next, release_held_gap, release_held_prime_end[1] - release_held_ack[1],
+               release_held_nrdy == 0 ? -1 : int'(release_held_nrdy - release_held_ack[2]));
+      if (!release_held_next || release_held_gap > 1 || release_held_nrdy == 0
+          || release_held_nrdy - release_held_ack[2] < release_held_prime_end[1] - release_held_ack[1])
+        fail($sformatf("%s did not reach its case: the NRDY did not come once the END was the packet the link takes next",
+                       test_name));
+    end
+    if (release_case("release_event_queue")) begin
+      $display("release: %0d events of OUT stream 1 in TRB order, at most %0d owed with the event ring full, %0d DPs started",
+               release_queue_events, release_queue_owed_full, release_queue_started);
+      if (release_queue_events != RELEASE_QUEUE_TRBS)
+        fail($sformatf("%0d events of OUT stream 1, expected one for each of its %0d TRBs", release_queue_events,
+                       RELEASE_QUEUE_TRBS));
+      if (release_queue_owed_full < RELEASE_QUEUE_OWED)
+        fail($sformatf("%s did not reach its case: the OUT unit never owed four events with the event ring full", test_name));
+    end
     if (release_case("release_fetch_share")) begin
       $display("release: link 3 did %0d of %0d TRBs in %0d core cycles after its ERDY; links 0 and 1 ended %0d and %0d polls, %0d and %0d after link 3's last TRB",
                release_share_done, RELEASE_SHARE_TRBS, release_share_progress - release_share_erdy, release_share_polls[0],
