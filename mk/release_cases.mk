@@ -54,11 +54,29 @@ release-cases-files:
 
 # Copies of the release cases that miss what their case must reach, each expected to fail first
 # on the check of its reach with the recorded text
-RELEASE_BAD := release_write_order_unheld release_port_reset_in_early release_deselect_erdy_roomy release_fetch_share_brief
+RELEASE_BAD := release_write_order_unheld release_port_reset_in_early release_deselect_erdy_roomy release_fetch_share_brief \
+  release_held_end_unheld release_event_queue_roomy
 RELEASE_BAD_MESSAGE_release_write_order_unheld := release_write_order did not reach its case: the event and the write-back did not start back to back in both orders behind a payload burst
 RELEASE_BAD_MESSAGE_release_port_reset_in_early := release_port_reset_in did not reach its case: no link reset came while a received DP was being written
 RELEASE_BAD_MESSAGE_release_deselect_erdy_roomy := release_deselect_erdy_roomy did not reach its case: no deselection came with the event ring full
 RELEASE_BAD_MESSAGE_release_fetch_share_brief := release_fetch_share did not reach its case: links 0 and 1 were not still polling when the stream of link 3 had moved
+RELEASE_BAD_MESSAGE_release_held_end_unheld := release_held_end_unheld did not reach its case: the NRDY did not come once the END was the packet the link takes next
+RELEASE_BAD_MESSAGE_release_event_queue_roomy := release_event_queue_roomy did not reach its case: the OUT unit never owed four events with the event ring full
+
+# Bench copies whose check opens one edge early or allows one owed event less, each run on a case
+# that gives that check an output to catch, and each expected to fail first with the recorded text
+RELEASE_BAD_BENCH := reset_window_port_early reset_window_core_port_early reset_window_reg_early \
+  reset_window_core_reg_early release_queue_owed_three
+RELEASE_BAD_CASE_reset_window_port_early := reset_edges
+RELEASE_BAD_CASE_reset_window_core_port_early := reset_core_irq
+RELEASE_BAD_CASE_reset_window_reg_early := reset_edges
+RELEASE_BAD_CASE_reset_window_core_reg_early := reset_core_irq
+RELEASE_BAD_CASE_release_queue_owed_three := release_event_queue
+RELEASE_BAD_MESSAGE_reset_window_port_early := high at clk_port edge 1 after rst_port_n and 0 after rst_core_n fell, with rst_port_n low
+RELEASE_BAD_MESSAGE_reset_window_core_port_early := high at clk_port edge 0 after rst_port_n and 2 after rst_core_n fell, with rst_core_n low
+RELEASE_BAD_MESSAGE_reset_window_reg_early := high at clk_reg edge 1 after rst_reg_n and 0 after rst_core_n fell, with rst_reg_n low
+RELEASE_BAD_MESSAGE_reset_window_core_reg_early := high at clk_reg edge 0 after rst_reg_n and 1 after rst_core_n fell, with rst_core_n low
+RELEASE_BAD_MESSAGE_release_queue_owed_three := DP 6 of an IOC TRB of OUT stream 1 starts while 2 events are owed and 1 DPs are beyond the acknowledged one, 3 in all
 
 .PHONY: release-cases-bad
 release-cases-bad: $(BENCH_CELLS)
@@ -72,6 +90,18 @@ release-cases-bad: $(BENCH_CELLS)
 	  message=$${entry#*:}; \
 	  log=$$folder.$$name.log; \
 	  $(call run_release_case); \
+	  $(call judge_bad_run,$$log); \
+	done; \
+	for entry in $(foreach name,$(RELEASE_BAD_BENCH),'$(name):$(RELEASE_BAD_CASE_$(name)):$(RELEASE_BAD_MESSAGE_$(name))'); do \
+	  patch=$${entry%%:*}; \
+	  rest=$${entry#*:}; \
+	  test=$${rest%%:*}; \
+	  message=$${rest#*:}; \
+	  copy=$(BENCH_BUILD)/bad/$$patch; \
+	  $(call build_bad_copy,release-cases-bad); \
+	  log=$$copy/$$test.log; \
+	  timeout $(RELEASE_SECONDS) $$copy/obj/Vstream_engine_tb +test=$$test +period_ns=1.25 > $$log 2>&1; \
+	  name="$$patch on $$test"; \
 	  $(call judge_bad_run,$$log); \
 	done; \
 	if [ -n "$$changed" ]; then echo "release-cases-bad: not as recorded for$$changed"; exit 1; fi; \

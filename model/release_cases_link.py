@@ -211,6 +211,28 @@ def reset_edges():
     return case
 
 
+def reset_core_irq():
+    """rst_core_n falls in a core cycle that ends without a clk_port edge, with reg_irq and
+    link0_rx_ready high, so that both windows of rst_core_n find an output to hold low."""
+    case = Case("reset_core_irq", watchdog=60000)
+    case.name_scenario("core reset, irq")
+    latencies(case, 20, 20)
+    case.event_ring(16)
+    case.write(IRQ_ENABLE, 1)
+    case.run()
+    endpoint = case.endpoint(0, 0, 1, False)
+    case.add_trbs(case.stream(endpoint, 1, Ring(case)), [1024], False)
+    case.doorbell(endpoint.index, 1)
+    case.wait_prime(0, 0, endpoint, 1)
+    case.out_transfer(0, endpoint, 1)
+    finish_data(case)
+    case.wait_irq(1)
+    reset_between(case, RESET_CORE, 16, ID, BLOCK_ID)
+    case.engine.core_reset()
+    case.read(IRQ_STATUS, 0)
+    return case
+
+
 BUILDERS = {}
 for count, word in ((2, "two"), (4, "four")):
     for credit in (2, 3):
@@ -226,6 +248,7 @@ BUILDERS.update({
     "in_fill_two_dps": in_fill_two_dps,
     "tx_after_ack": tx_after_ack,
     "reset_edges": reset_edges,
+    "reset_core_irq": reset_core_irq,
 })
 
 

@@ -252,7 +252,6 @@ module link_device #(
   // receive direction: words accepted by the engine
   always @(posedge clk_core) begin
     if (port_edge && port_reset_pin) begin
-      if (check_reset && rx_ready) fail("rx_ready high while the link is in reset");
       if (rx_valid && rx_ready && send_queue.size() > 0) begin
         if (send_queue[0][33]) sending_word0 <= send_queue[0][31:0];
         if (send_queue[0][32] && !send_queue[0][33] && (sending_word0[31:28] == ERDY || sending_word0[31:28] == NRDY)) begin
@@ -282,13 +281,20 @@ module link_device #(
     end
   end
 
+  // Check the outputs in the bench's reset window, in which port_reset_pin is low
+  always @(posedge clk_core) begin
+    if (port_edge && check_reset) begin
+      if (rx_ready) fail("rx_ready high while the link is in reset");
+      if (tx_valid) fail("tx_valid high while the link is in reset");
+    end
+  end
+
   // transmit direction: packets from the engine
   always @(posedge clk_core) begin
     if (!port_reset_pin) begin
       packet_length <= 0;
       held_valid <= 0;
     end else if (port_edge) begin
-      if (check_reset && tx_valid) fail("tx_valid high while the link is in reset");
       if (held_valid && (!tx_valid || held_word != {tx_sop, tx_eop, tx_empty, tx_data}))
         fail("tx word changed or withdrawn before it was taken");
       // the gapless data packet is a property of the functional clocks

@@ -129,9 +129,10 @@ module stream_engine_tb
   logic        check_core;
   logic        check_port;
   logic        check_reg;
-  int unsigned core_low_edges;
   int unsigned port_low_edges;
   int unsigned reg_low_edges;
+  int unsigned core_port_low_edges;
+  int unsigned core_reg_low_edges;
   int unsigned core_release_edge;
   int unsigned slow_cycles;
   logic [63:0] host_flags;
@@ -428,15 +429,29 @@ module stream_engine_tb
     reg_edge <= next_test_mode || (synced && (since_sync % 4 == 2));
   end
 
-  // reset windows in which outputs of a domain must be low
+  // Count the edges of each domain's clock while a pin is low
+  // The count reaches N at edge N, so a window that opens at edge N holds from the output value
+  // after that edge on. The fabric window opens as the pin falls.
+  localparam int PORT_PIN_EDGE = 2;
+  localparam int CORE_PORT_EDGE = 3;
+  localparam int REG_PIN_EDGE = 2;
+  localparam int CORE_REG_EDGE = 2;
+
   always @(posedge clk_core) begin
-    core_low_edges <= rst_core_n ? 0 : core_low_edges + 1;
-    if (port_edge) port_low_edges <= rst_port_n ? 0 : port_low_edges + 1;
-    if (reg_edge) reg_low_edges <= rst_reg_n ? 0 : reg_low_edges + 1;
+    if (port_edge) begin
+      port_low_edges <= rst_port_n ? 0 : port_low_edges + 1;
+      core_port_low_edges <= rst_core_n ? 0 : core_port_low_edges + 1;
+    end
+    if (reg_edge) begin
+      reg_low_edges <= rst_reg_n ? 0 : reg_low_edges + 1;
+      core_reg_low_edges <= rst_core_n ? 0 : core_reg_low_edges + 1;
+    end
   end
-  assign check_core = !rst_core_n && core_low_edges >= 2;
-  assign check_port = check_core || (!rst_port_n && port_low_edges >= 2);
-  assign check_reg = check_core || (!rst_reg_n && reg_low_edges >= 2);
+  assign check_core = !rst_core_n;
+  assign check_port = (!rst_port_n && port_low_edges >= PORT_PIN_EDGE)
+                      || (!rst_core_n && core_port_low_edges >= CORE_PORT_EDGE);
+  assign check_reg = (!rst_reg_n && reg_low_edges >= REG_PIN_EDGE)
+                     || (!rst_core_n && core_reg_low_edges >= CORE_REG_EDGE);
   assign slow_cycles = (core_edges - core_release_edge < 200) ? 48 : 0;
 
   // AW order check
@@ -950,8 +965,8 @@ module stream_engine_tb
 
   // Release 1.2 link checks
   // Every run holds linkN_tx_valid and linkN_rx_ready to change only at clk_port edges, and
-  // reg_irq, reg_ack and reg_error only at clk_reg edges, reset pins included; after rst_port_n or
-  // rst_reg_n falls, its outputs are low from the second edge of their clock. The outputs are
+  // reg_irq, reg_ack and reg_error only at clk_reg edges, reset pins included, and low in the reset
+  // windows check_port and check_reg, which follow the Resets table. The outputs are
   // sampled a quarter core period after each core edge, which no pin change of the bench reaches.
   localparam int OP_RESET_BETWEEN = 'h40;
 
@@ -1041,12 +1056,12 @@ module stream_engine_tb
         fail($sformatf("%s between clock edges%s", changed_outputs(edge_port_after, edge_port_middle, edge_reg_after,
                                                                    edge_reg_middle), pins_low()));
       edge_armed = 1;
-      if (!rst_port_n && port_low_edges >= 2 && edge_port_middle != 0)
-        fail($sformatf("link outputs %b (rx_ready, tx_valid of links 3 to 0) high after the second clk_port edge of rst_port_n",
-                       edge_port_middle));
-      if (!rst_reg_n && reg_low_edges >= 2 && edge_reg_middle != 0)
-        fail($sformatf("register outputs %b (reg_error, reg_ack, reg_irq) high after the second clk_reg edge of rst_reg_n",
-                       edge_reg_middle));
+      if (check_port && edge_port_middle != 0)
+        fail($sformatf("link outputs %b (rx_ready, tx_valid of links 3 to 0) high at clk_port edge %0d after rst_port_n and %0d after rst_core_n fell%s",
+                       edge_port_middle, port_low_edges, core_port_low_edges, pins_low()));
+      if (check_reg && edge_reg_middle != 0)
+        fail($sformatf("register outputs %b (reg_error, reg_ack, reg_irq) high at clk_reg edge %0d after rst_reg_n and %0d after rst_core_n fell%s",
+                       edge_reg_middle, reg_low_edges, core_reg_low_edges, pins_low()));
     end
   end
 
@@ -2194,9 +2209,10 @@ module stream_engine_tb
     reg_edge = 0;
     divided_port_edge = 0;
     divided_reg_edge = 0;
-    core_low_edges = 0;
     port_low_edges = 0;
     reg_low_edges = 0;
+    core_port_low_edges = 0;
+    core_reg_low_edges = 0;
     core_release_edge = 0;
     host_flags = '0;
     aw_order_left = 0;
