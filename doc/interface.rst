@@ -635,8 +635,9 @@ review (``doc/design_review.rst``) lists these cases as findings O1 to O3.
      - the bit stays set, since the new cause wins
 
 The testbench runs below show these outcomes. A run is named by its
-``+test`` argument. An open run fails on release 1.1, and
-``signoff/pending`` holds it with its recorded error line.
+``+test`` argument. An open run fails on the RTL, and ``signoff/pending``
+holds it with its recorded error line. The ``release_`` runs are in
+``make release-cases``.
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +648,7 @@ The testbench runs below show these outcomes. A run is named by its
    * - doorbell during a context fill or a TRB read; ERDY during a write-back; two streams of one set; NRDY then ERDY
      - ``cache``
    * - TRB reads of several links
-     - ``order_fetch`` and ``order_fetch_turns``
+     - ``order_fetch``, ``order_fetch_turns`` and ``release_fetch_share``
    * - prefetch met by a selection
      - ``order_prefetch``
    * - doorbell met by END
@@ -660,8 +661,8 @@ The testbench runs below show these outcomes. A run is named by its
      - ``order_erdy``; ``order_erdy_turns`` is open (finding O1)
    * - ERDY for the selected stream; OUT ACK, OUT DP and IN DP rows
      - ``reselect``
-   * - OUT ACK while the stream's completion events wait for room in the event ring
-     - ``release_deselect_erdy`` and ``release_deselect_nrdy`` (``make release-cases``)
+   * - OUT ACK while the stream's completion events wait for room in the event ring; NRDY or ERDY while the old END is held
+     - ``release_deselect_erdy``, ``release_deselect_nrdy``, ``release_event_queue``, ``release_deselect_end`` and ``release_held_end``
    * - IN DP refused while the buffers are full
      - ``workload`` reaches it; every run with IN streams checks the retry ACK's ``NUMP``
    * - TP with ``rx_error``
@@ -677,7 +678,7 @@ The testbench runs below show these outcomes. A run is named by its
    * - reads with different IDs
      - one read per ID: every ``order_`` run; R beats reordered and interleaved: ``stalls``
    * - write bursts of different requesters
-     - every run with writes, since the memory model takes W beats in AW order and checks ``wlast``; B reordered: ``stalls``
+     - every run with writes, since the memory model takes W beats in AW order and checks ``wlast``; events and write-backs started back to back behind a payload burst: ``release_write_order``; B reordered: ``stalls``
    * - packet slots
      - ``workload``, with both directions of every link at once
    * - orders stated as free; a register read or an IRQ_STATUS write in one given core cycle
@@ -688,7 +689,9 @@ Throughput
 
 The fabric moves one 128-bit beat per core cycle: a 1,024-byte packet takes
 64 core cycles there and 256 port cycles on a link, plus the three header
-words. Each link owns three slots of 16 core cycles in each 256-cycle round
+words. With both directions of a link active, each direction keeps the link
+rate, one 1,024-byte DP every 259 port cycles plus 3 for each transaction
+packet between them. Each link owns three slots of 16 core cycles in each 256-cycle round
 of the fabric table on both AR and AW, which is 1.5 times the link rate.
 An idle owner's slot, and every free slot, goes round-robin to the other
 requesters, and a request with no competitor starts at once.
