@@ -681,6 +681,8 @@ holds it with its recorded error line. The ``release_`` runs are in
      - every run with writes, since the memory model takes W beats in AW order and checks ``wlast``; events and write-backs started back to back behind a payload burst: ``release_write_order``; B reordered: ``stalls``
    * - packet slots
      - ``workload``, with both directions of every link at once
+   * - packets waiting for the link's transmit side
+     - ``workload`` and ``tx_after_ack``, which fail on an idle port cycle before a ready OUT DP and on a rate below the link's
    * - orders stated as free; a register read or an IRQ_STATUS write in one given core cycle
      - none; the testbench cannot place an access on a given core cycle from the pins
 
