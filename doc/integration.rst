@@ -205,16 +205,16 @@ domain and balanced within it:
 ========== ============ ========= ==============
 chains     domain       flops     length
 ========== ============ ========= ==============
-0          ``clk_core`` 1,471     1,471
-1 to 11    ``clk_core`` 16,170    1,470
-12         ``clk_port`` 1,046     1,046
-13, 14     ``clk_port`` 2,090     1,045
+0 to 11    ``clk_core`` 17,664    1,472
+12         ``clk_core`` 1,471     1,471
+13, 14     ``clk_port`` 3,136     1,568
 15         ``clk_reg``  85        85
 ========== ============ ========= ==============
 
-These are run 10's chains; run 12 stitched the same 16 chains on the same
-RTL and placement scripts, and ``make scan-check`` and the scan shift
-passed on them. The scan flops have only an inverted output, so
+These are run 20's chains, on the RTL of commit 795ccc9, which puts every
+flop of the clock and reset unit but the synchronizer stages and the
+dividers into the chains. ``make scan-check`` passed on them after the
+stitch. The scan flops have only an inverted output, so
 each flop passes its bit on inverted, and a chain of odd length returns the
 complement of what entered it.
 

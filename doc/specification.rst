@@ -572,10 +572,12 @@ is in a chain.
 ============ =========== ======== ===============
 domain       scan flops  chains   chain length
 ============ =========== ======== ===============
-``clk_core`` 17,665      12       1,472 or 1,473
-``clk_port`` 3,136       3        1,045 or 1,046
+``clk_core`` 19,135      13       1,471 or 1,472
+``clk_port`` 3,136       2        1,568
 ``clk_reg``  85          1        85
 ============ =========== ======== ===============
+
+These are the chains that run 20 stitched on the RTL of commit 795ccc9.
 
 The chains are balanced within each domain and not across all sixteen. The
 register domain has only 85 scan flops against a mean chain of about 1,300,

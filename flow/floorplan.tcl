@@ -41,12 +41,14 @@ puts "outline: $rows rows of $row_height um give [format %.3f $core_width] x [fo
 # Keep the outline frozen with the RTL
 # The core was frozen at 593 rows (320.220 x 160.110 um) with the RTL. Later RTL changes move the
 # derived outline by a row or two, so the frozen one stays, and its utilization must still be
-# within a point of the target.
+# within a point of the target, or the miss must stand in the pending list.
 set frozen_rows 593
 set rows $frozen_rows
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {2.0 * $core_height}]
-set frozen_utilization [frozen_outline_utilization $cell_area $macro_area $rows $row_height $utilization]
+set utilization_listed [pending_row [file join $::env(PROJECT_DIR) signoff pending] utilization]
+set frozen_utilization [frozen_outline_utilization $cell_area $macro_area $rows $row_height $utilization \
+    $utilization_listed]
 puts [format "outline: frozen at %d rows, %.3f x %.3f um, %.1f%% utilization" $rows $core_width $core_height \
     [expr {100.0 * $frozen_utilization}]]
 

@@ -107,6 +107,12 @@ fail. This page records how.
    * - ``flow/outline.tcl`` frozen-outline stop, used by ``flow/floorplan.tcl`` (``make check-outline``)
      - ``tests/cases/outline_check.tcl``: run 10's synthesized areas, and cell areas that put the frozen core at 53.8% and 50.7%
      - ``the frozen outline gives 53.8% utilization, more than a point from 52%``; a copy with the stop taken out let both bad cases through, exit 1
+   * - the frozen-outline stop's open item, and ``pending_row`` (``make check-outline``)
+     - run 19's synthesized area (54.3%) listed as ``utilization``; pending lists with the row, with a longer item name and empty
+     - listed: ``outline: OPEN ...`` and the utilization returned; unlisted, run 19's floorplan stopped with ``the frozen outline gives 54.3% utilization``; the reader finds only the exact item
+   * - ``scripts/check_floorplan.py`` open items
+     - run 20's placed database (54.3% starting utilization) with and without the ``utilization`` row in ``signoff/pending``
+     - without it ``FAIL starting utilization 54.3% ...`` and ``check_floorplan: 1 failed``; with it ``OPEN ...`` and ``check_floorplan: 0 failed, 1 open``
    * - ``make ci`` step count
      - a run with a target that does not exist among the function steps
      - ``ci: 2 passed, 1 failed``, exit 2

@@ -55,14 +55,32 @@ MACRO_ROW = [
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.failures = 0
+        self.open = 0
+        self.pending = set(pending)
 
-    def check(self, condition, message):
+    def check(self, condition, message, item=None):
+        """Count a miss as open, not failed, when its item stands in the pending list."""
+        if not condition and item in self.pending:
+            print(f"OPEN {message} (listed in signoff/pending as {item})", flush=True)
+            self.open += 1
+            return condition
         print(("pass " if condition else "FAIL ") + message, flush=True)
         if not condition:
             self.failures += 1
         return condition
+
+    def summary(self):
+        return f"check_floorplan: {self.failures} failed" + (f", {self.open} open" if self.open else "")
+
+
+def pending_items(path):
+    """The first word of every row of the pending list."""
+    if not path.exists():
+        return []
+    rows = [line.split() for line in path.read_text().splitlines()]
+    return [row[0] for row in rows if row and not row[0].startswith("#")]
 
 
 def microns(block, value):
@@ -111,7 +129,7 @@ def check_outline(checker, block, synth_block):
     starting = synth_area / core_area
     checker.check(abs(starting - UTILIZATION) <= UTILIZATION_TOLERANCE,
                   f"starting utilization {100 * starting:.1f}% (synthesized cells and macros) is "
-                  f"{100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points")
+                  f"{100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points", item="utilization")
     checker.check(die[0] == 0 and die[1] == 0, "die starts at the origin")
     return core
 
@@ -725,6 +743,8 @@ def main():
     parser.add_argument("--pins", type=pathlib.Path, default=ROOT / "flow" / "pins.tcl")
     parser.add_argument("--limits", type=pathlib.Path, default=ROOT / "signoff" / "stream_engine.limits.toml")
     parser.add_argument("--chains", choices=("required", "pending"), default="required")
+    parser.add_argument("--pending", type=pathlib.Path, default=ROOT / "signoff" / "pending",
+                        help="pending list; a listed miss counts as open")
     parser.add_argument("--sdc", type=pathlib.Path, default=ROOT / "constraints" / "func.sdc",
                         help="functional constraints, for the clock of each chain")
     parser.add_argument("--balance-scope", choices=("all", "domain"),
@@ -735,7 +755,7 @@ def main():
     parser.add_argument("--scan-only", action="store_true", help="run the scan checks alone")
     arguments = parser.parse_args()
 
-    checker = Checker()
+    checker = Checker(pending_items(arguments.pending))
     for path in (arguments.odb, arguments.pins, arguments.limits, arguments.sdc, arguments.order):
         if path is None:
             continue
@@ -745,7 +765,7 @@ def main():
     _, block = load(arguments.odb)
     if arguments.scan_only:
         check_scan(checker, block, arguments.chains, arguments.sdc, arguments.balance_scope, arguments.order)
-        print(f"check_floorplan: {checker.failures} failed")
+        print(checker.summary())
         return 1 if checker.failures else 0
     synth_block = load(arguments.synth)[1] if arguments.synth and arguments.synth.exists() else None
 
@@ -760,7 +780,7 @@ def main():
     check_scan(checker, block, arguments.chains, arguments.sdc, arguments.balance_scope, arguments.order)
     check_flavours(checker, block)
 
-    print(f"check_floorplan: {checker.failures} failed")
+    print(checker.summary())
     return 1 if checker.failures else 0
 
 

@@ -399,7 +399,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make power-breakdown [FLOW_BUILD=... POWER_SIGNOFF_DIR=... POWER_REPORT=...]` | the sign-off power at TT by kind, cell class (clock tree with its wire and pin share, flops, logic, hold buffers, SRAMs) and unit, and each unit's load-enable flops with their enable duty in the workload, held to the sign-off figures; it writes `build/reports/power_breakdown.rst` (`power-breakdown-bad`: its stops on a power table cut off in a row and on one that does not reconcile) |
 | `make report-cases`, `views-cases`, `scan-check-broken`, `scan-shift-broken`, `fourstate-bad` | each own check on its bad inputs, expected to fail |
 | `make device-copy-bad` | the reselect run with a link device that takes a copy of a DP as new data, and with one that leaves the copy unanswered, each expected to fail with its recorded first error |
-| `make check-outline` | the floorplan's frozen-outline stop on run 10's areas and two outside the 52% band |
+| `make check-outline` | the floorplan's frozen-outline stop on run 10's areas, two outside the 52% band and one listed as open, and the reader of the pending list |
 | `make check-eco-swap` | the ECO stage's swap check on one good and six bad edits |
 | `make check-eco-trim` | the ECO stage's choice of crossing-mean trims on measured tables, and its stops on tables that it cannot trim or parse |
 | `make cts-match-cases` | the clock-tree matching's overshoot stop on a target below the register root's mean, on the tree database |
