@@ -90,8 +90,12 @@ synth: $(FLOW_BUILD)/1_synth.done
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(PROJECT_DIR)/flow/setup.tcl $(PROJECT_DIR)/flow/floorplan.tcl $(PROJECT_DIR)/flow/outline.tcl \
 	$(PROJECT_DIR)/flow/pins.tcl $(PROJECT_DIR)/constraints/func.sdc
 
+# The floorplan reads whether the pending list holds the starting utilization as open; that row
+# alone, not the rest of the list, is one of its settings.
+UTILIZATION_LISTED = $(shell awk '$$1 == "utilization"' $(PROJECT_DIR)/signoff/pending 2>/dev/null | wc -l)
+
 $(STAMPS)/floorplan.inputs: FORCE | $(FLOW_BUILD)/1_synth.done
-	$(call stamp,$@,$(FLOORPLAN_INPUTS),vt=$(ASAP7_USE_VT) flow_vt=$(FLOW_VT))
+	$(call stamp,$@,$(FLOORPLAN_INPUTS),vt=$(ASAP7_USE_VT) flow_vt=$(FLOW_VT) utilization_listed=$(UTILIZATION_LISTED))
 
 $(FLOW_BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.inputs
 	$(call run_stage,$(PROJECT_DIR)/flow/floorplan.tcl,2_1_floorplan)
