@@ -18,6 +18,7 @@ cases: model-test
 	$(PYTHON) model/make_cases.py --out tests/cases
 	$(PYTHON) model/order_cases.py --out tests/cases
 	$(PYTHON) model/release_cases_link.py --out tests/cases
+	$(PYTHON) model/in_ack_cases.py --out tests/cases
 
 model-test:
 	$(PYTHON) model/self_test.py

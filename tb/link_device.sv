@@ -1171,6 +1171,33 @@ module link_device #(
     send_transaction(ACK, endpoint, 0, stream, (base + 1) % 32, 4, 1, 0);
   endtask
 
+  // Prompt IN ACKs after a transmit stall
+  // The device raises tx_ready after holding it low and counts the ACKs of the stream that reach it
+  // within a bound. An ACK owed for an accepted DP of 1,024 bytes whose write bursts have all started
+  // must not wait for the engine's walk to the next TRB that it owns.
+  localparam int OP_ACK_PROMPT = 'h48;
+
+  task automatic ack_prompt(input int unsigned stream, input int unsigned wanted, input int unsigned bound);
+    int unsigned first, seen;
+    string numbers;
+    first = inbox_tail[1];
+    stall_percent = 0;
+    $display("link%0d raises tx_ready and waits %0d port cycles for %0d ACKs of IN stream %0d", LINK, bound, wanted,
+             stream);
+    port_cycles(bound);
+    seen = 0;
+    numbers = "";
+    for (int unsigned i = first; i != inbox_tail[1]; i++) begin
+      if (inbox_header[1][i % 64][0][31:28] != ACK || inbox_header[1][i % 64][0][15:0] != stream) continue;
+      seen++;
+      numbers = {numbers, $sformatf(" %0d", inbox_header[1][i % 64][1][4:0])};
+    end
+    $display("link%0d took %0d ACKs of IN stream %0d after tx_ready rose:%s", LINK, seen, stream, numbers);
+    if (seen < wanted)
+      fail($sformatf("IN stream %0d: %0d of %0d owed ACKs within %0d port cycles of tx_ready rising", stream, seen,
+                     wanted, bound));
+  endtask
+
   // program interpreter
   task automatic run_program(input int unsigned thread);
     int unsigned pc, op, argument, waited;
@@ -1279,6 +1306,10 @@ module link_device #(
         end
         OP_WAIT_HELD: begin
           wait_held({4'(argument), program_words[pc + 1][27:0]});
+          pc += 2;
+        end
+        OP_ACK_PROMPT: begin
+          ack_prompt(program_words[pc + 1][15:0], argument[23:16], argument[15:0]);
           pc += 2;
         end
         OP_CREDIT_SHRINK: begin

@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+"""Generate the bench's cases on when the IN unit sends its ACKs."""
+
+import argparse
+import os
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from case_builder import L_TX_STALL, PACKET_ACK, Case, Ring
+from make_cases import finish_data, latencies
+from stream_model import other_trb
+
+# bench opcode of these cases
+L_ACK_PROMPT = 0x48
+
+# TRBs of another type between the filled TRBs and the last one
+WALK_ERRORS = 16
+
+# port cycles from the held ACK of DP 0 to tx_ready rising, inside the walk over those TRBs
+WALK_RELEASE = 400
+
+# port cycles within which both held ACKs must reach the device
+PROMPT_BOUND = 24
+
+
+def in_ack_walk():
+    """On each link, DPs 0 and 1 of 1,024 bytes each fill a TRB, with tx_ready low from the engine's
+    first ACK on. The ACK of DP 0 waits at the link and the ACK of DP 1 behind it, while the engine
+    walks over TRBs of another type to the next TRB it owns. tx_ready rises during that walk, and
+    both ACKs must follow at once."""
+    case = Case("in_ack_walk", watchdog=80000)
+    case.name_scenario("ACK in TRB walk")
+    latencies(case, 20, 20)
+    case.event_ring(128)
+    case.run()
+    stream = 1
+    endpoints = [case.endpoint(link, link, 1, True) for link in range(4)]
+    for endpoint in endpoints:
+        ring = case.stream(endpoint, stream, Ring(case))
+        case.add_trbs(ring, [1024, 1024], True, ioc=False)
+        for _ in range(WALK_ERRORS):
+            ring.push(other_trb(9, 0))
+        case.add_trbs(ring, [1024], True)
+    for endpoint in endpoints:
+        case.doorbell(endpoint.index, stream)
+
+    # hold the first ACK, let it go, then hold the ACKs of DPs 0 and 1
+    for link, endpoint in enumerate(endpoints):
+        case.wait_prime(link, 0, endpoint, stream)
+        case.link(link, 0, [(L_TX_STALL << 24) | 100])
+        case.in_transfer(0, endpoint, stream, [1024] * 3)
+        case.link_wait_held(link, 1, PACKET_ACK, endpoint, stream)
+        case.link(link, 1, [L_TX_STALL << 24])
+        case.link_delay(link, 1, 8)
+        case.link(link, 1, [(L_TX_STALL << 24) | 100])
+        case.link_wait_held(link, 1, PACKET_ACK, endpoint, stream)
+        case.link_delay(link, 1, WALK_RELEASE)
+        case.link(link, 1, [(L_ACK_PROMPT << 24) | (2 << 16) | PROMPT_BOUND, stream])
+    finish_data(case)
+    return case
+
+
+BUILDERS = {
+    "in_ack_walk": in_ack_walk,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("cases", nargs="*")
+    arguments = parser.parse_args()
+    for name in arguments.cases or list(BUILDERS):
+        case = BUILDERS[name]()
+        case.write_files(arguments.out, "model/in_ack_cases.py")
+        print(f"case {name}: {len(case.engine.events)} events, {len(case.slots)} streams, "
+              f"{len(case.data)} payload bytes")
+
+
+if __name__ == "__main__":
+    main()
