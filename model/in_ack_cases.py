@@ -25,22 +25,17 @@ WALK_RELEASE = 400
 PROMPT_BOUND = 24
 
 
-def in_ack_walk():
+def ack_walk(case, first_index, device_ep, errors):
     """On each link, DPs 0 and 1 of 1,024 bytes each fill a TRB, with tx_ready low from the engine's
     first ACK on. The ACK of DP 0 waits at the link and the ACK of DP 1 behind it, while the engine
     walks over TRBs of another type to the next TRB it owns. tx_ready rises during that walk, and
-    both ACKs must follow at once."""
-    case = Case("in_ack_walk", watchdog=80000)
-    case.name_scenario("ACK in TRB walk")
-    latencies(case, 20, 20)
-    case.event_ring(128)
-    case.run()
+    both ACKs must follow at once. Endpoints first_index to first_index + 3 take links 0 to 3."""
     stream = 1
-    endpoints = [case.endpoint(link, link, 1, True) for link in range(4)]
+    endpoints = [case.endpoint(first_index + link, link, device_ep, True) for link in range(4)]
     for endpoint in endpoints:
         ring = case.stream(endpoint, stream, Ring(case))
         case.add_trbs(ring, [1024, 1024], True, ioc=False)
-        for _ in range(WALK_ERRORS):
+        for _ in range(errors):
             ring.push(other_trb(9, 0))
         case.add_trbs(ring, [1024], True)
     for endpoint in endpoints:
@@ -58,6 +53,16 @@ def in_ack_walk():
         case.link_wait_held(link, 1, PACKET_ACK, endpoint, stream)
         case.link_delay(link, 1, WALK_RELEASE)
         case.link(link, 1, [(L_ACK_PROMPT << 24) | (2 << 16) | PROMPT_BOUND, stream])
+
+
+def in_ack_walk():
+    """The walk of ack_walk on its own."""
+    case = Case("in_ack_walk", watchdog=80000)
+    case.name_scenario("ACK in TRB walk")
+    latencies(case, 20, 20)
+    case.event_ring(128)
+    case.run()
+    ack_walk(case, 0, 1, WALK_ERRORS)
     finish_data(case)
     return case
 

@@ -1017,6 +1017,18 @@ def reselect():
     latencies(case, 20, 20)
     case.event_ring(64)
     case.run()
+
+    # IN ACKs held at a stalled link, on every link before the other scenarios, with twelve TRBs
+    # of another type to walk so that the walk's events fit in the ring
+    from in_ack_cases import ack_walk
+    case.name_scenario("ACK in TRB walk")
+    ack_walk(case, 24, 15, 12)
+    for link in range(4):
+        walked = case.flag()
+        case.link_signal(link, 0, walked)
+        case.wait(walked)
+    case.wait_events()
+
     dropped_acks(case)
     resend = case.endpoint(10, 1, 3, False)
     receiver = case.endpoint(11, 1, 4, True)
