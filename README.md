@@ -161,7 +161,8 @@ Closed:
   come from the reference model in `model/`, in 12 runs: the reselect run
   (OUT ACKs that the engine drops while their stream is not selected,
   three reselection delays, the IN earlier grant, errored DPs, a short IN
-  packet, an ERDY without NRDY and sequence numbers that wrap), errored
+  packet, an ERDY without NRDY, sequence numbers that wrap, and IN ACKs
+  held at a stalled link while the engine walks over TRBs of another type), errored
   transaction packets with the link's retry, a test-mode run in the core
   reset run, and the start-up sequence's `divider_sync` pulse in and out of
   phase in the register reset run. The link device model answers a copy of
@@ -282,12 +283,20 @@ Open:
   238 drivers that run 14's final SPEF left unannotated; no timing path
   runs through any of them. Run 17's SPEF leaves 223 unannotated, which
   were not sorted by kind.
-- Two mutants survive the bench in run 17's draw. Bit 2 of a staging
-  FIFO's write count (`rtl/staging_fifo.sv`) can be set only while the core
-  reset is applied at depth 3. The port mux's test select stuck at the
-  functional leg (`rtl/clock_mux.sv`) no longer changes any clock since the
-  divided clocks became clock gates: in test mode the mux then passes the
-  gated clock and the pin clock together, which is the pin clock.
+- Four mutants survive the bench in the current draw. Two of them change
+  nothing at the ports. Bit 2 of a staging FIFO's write count
+  (`rtl/staging_fifo.sv`) can be set at depth 3 only while the core reset
+  holds the transmit sender, the count's only reader, in reset with its
+  credit cleared, since the write side advances only while the FIFO is not
+  full. The port mux's test select stuck at the functional leg
+  (`rtl/clock_mux.sv`) leaves the functional mode as it is, and in test mode
+  the mux then passes the gated pin clock and the pin clock together, which
+  is the pin clock. The other two are open. No case brings an NRDY to the
+  OUT unit while it still applies or keeps an ACK, so its wait for that ACK
+  before it leaves DRAIN (`rtl/out_transfer.sv`) is untested. No case asks
+  for a waiting END to be withdrawn once its first word has left, so the
+  link side's rule that it drops an END only before its first word
+  (`rtl/transmit_framer.sv`) is untested.
 - The SRAMs have a typical timing view only, so timing through them, power
   and IR drop are estimates.
 - Simple tables in the older documents and run records whose first column
