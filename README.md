@@ -58,7 +58,7 @@ in `signoff/pending`.
 |---|---|---|---|
 | testbench runs on the RTL | all pass | 15 of 15 bench items (12 runs) pass | run 17, `signoff run` |
 | ERDY to first AR on a hit | at most 13 core cycles | 12 | testbench `erdy`, run 17 `signoff run` |
-| sustained rate on every link, both directions at once | at most the link rate: 259 port cycles a 1,024-byte DP plus 3 for each transaction packet in the window, 262.00 in the workload | 262.00 port cycles a DP received and sent on every link, at `STAGING_DEPTH` 3, 4 and 5, so the link is never idle in the window of 14 DPs | testbench `workload`, `make bench-depths` on commit b9f1f67 (main's RTL) |
+| sustained rate on every link, both directions at once | at most the link rate: 259 port cycles a 1,024-byte DP plus 3 for each transaction packet in the window, 262.00 in the workload | 262.00 port cycles a DP received and sent on every link, at `STAGING_DEPTH` 3, 4 and 5, so the link is never idle in the window of 14 DPs | testbench `workload`, `make bench-depths` on commit 2dc42ed |
 | 1,024-byte DP on a link, `sop` to `eop` | 256 port cycles | 256 | testbench `workload`, run 17 `signoff run` |
 | fabric stalls (R refused, W gaps) | 0 | 0 | testbench `workload`, run 17 `signoff run` |
 | line and branch coverage, all runs | at least 90% each | 96.99% lines, 95.43% branches (8 of 8 items) | run 17, `signoff run` |
@@ -261,12 +261,16 @@ Closed:
   its TRB, the IN grant at the link rate beside OUT, no idle transmit cycle
   after a transaction packet, link and register outputs that change only at
   their own clock's edges (S2), and every functional flop of the clock and
-  reset unit in the chains. Each case is in `make release-cases` (27 cases
-  at `STAGING_DEPTH` 3, 4 and 5, in CI) and failed on release 1.1's RTL.
+  reset unit in the chains. `make release-cases` (in CI) runs 28 cases at
+  `STAGING_DEPTH` 3, 4 and 5 and passes. The case of each fix, named in its
+  review row, failed on release 1.1's RTL; the list also holds dropped-ACK
+  cases at credits 2 and 3, the full queue of owed events and the early IN
+  ACK's case (`in_ack_walk`), of which some pass on release 1.1 too. The
+  scan fix is held by the floorplan check and `scan_check_clock_unit_plain`.
 - The throughput check: the workload measures each link's sustained rate
   in each direction with both directions running and fails above the link
   rate (review row K12): 262.00 port cycles a DP on every link in each
-  direction at depth 3, 4 and 5 on commit b9f1f67.
+  direction at depth 3, 4 and 5 on commit 2dc42ed.
 
 Open:
 
