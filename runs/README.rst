@@ -14,7 +14,8 @@ runs 11 and 12 use the stage scripts of commits 392c30a and d9ce750 on the
 RTL of fe4e2b1, and run 12 is release 1.0. Run 17 is release 1.1, commit
 e8e134a. Run 18 built that commit again from an empty build folder, and
 every stage gave run 17's result (``18_repeat.rst``), so it has no rows of
-its own. The DRC
+its own. Runs 19 and 20 are the fixed RTL of release 1.2, commit 795ccc9; run
+20 has the floorplan's utilization band widened by hand. The DRC
 column counts the detailed router's violations; the sign-off deck's markers
 are in the record.
 
@@ -99,6 +100,11 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
 17  e8e134a  ECO        +0.6      0         +7.8     n/a       0     21,604.8 um² ``17_release.rst``
                                                                                     (extracted; release
                                                                                     1.1)
+19  795ccc9  floorplan  n/a       n/a       n/a      n/a       n/a   18,330.1 um² ``19_release_1_2_attempt.rst``
+                                                                  synthesized   (stopped at 54.3%
+                                                                                    starting utilization)
+20  795ccc9  placement  +20.3     0         -16.5    n/a       n/a   20,925.2 um² ``19_release_1_2_attempt.rst``
+20  795ccc9  clock tree +23.6     0         +9.4     n/a       n/a   22,607.0 um² ``19_release_1_2_attempt.rst``
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
 ``place.png`` is the placed database of run 03, ``05_congestion.png`` and

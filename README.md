@@ -41,7 +41,7 @@ throughput figure could not fail (review rows K1 to K12 in
 measures each link's sustained rate in each direction. Those bench figures
 are main's, as the targets table says. The fixed RTL has not yet been
 through a whole layout and sign-off run, so release 1.2 stays open
-(`runs/19_release_trial.rst` gives how far run 19 came). Three findings on
+(`runs/19_release_1_2_attempt.rst` gives how far run 19 came). Three findings on
 fixed orders (O1 to O3) and the ECO stage's repair with new cells stay open
 in `signoff/pending`.
 
@@ -275,7 +275,7 @@ Closed:
 Open:
 
 - Release 1.2: the fixed RTL has not yet been laid out and signed off in
-  one run from an empty build folder (`runs/19_release_trial.rst`). The
+  one run from an empty build folder (`runs/19_release_1_2_attempt.rst`). The
   flow stages and settings are release 1.1's; the setup margin of release
   1.1 was +0.6 ps, and the fixes add logic to the OUT and IN units, the
   scheduler and the transmit side, among it one unregistered decision from
