@@ -101,8 +101,9 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
                                                                                     (extracted; release
                                                                                     1.1)
 19  795ccc9  floorplan  n/a       n/a       n/a      n/a       n/a   18,330.1 um² ``19_release_1_2_attempt.rst``
-                                                                  synthesized   (stopped at 54.3%
-                                                                                    starting utilization)
+                                                                                  (synthesized; stopped
+                                                                                  at 54.3% starting
+                                                                                  utilization)
 20  795ccc9  placement  +20.3     0         -16.5    n/a       n/a   20,925.2 um² ``19_release_1_2_attempt.rst``
 20  795ccc9  clock tree +23.6     0         +9.4     n/a       n/a   22,607.0 um² ``19_release_1_2_attempt.rst``
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
