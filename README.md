@@ -40,10 +40,13 @@ throughput figure could not fail (review rows K1 to K12 in
 `STAGING_DEPTH` 3, 4 and 5 (`make release-cases`), and the workload now
 measures each link's sustained rate in each direction. Those bench figures
 are main's, as the targets table says. The fixed RTL has not yet been
-through a whole layout and sign-off run, so release 1.2 stays open
-(`runs/19_release_1_2_attempt.rst` gives how far run 19 came). Three findings on
-fixed orders (O1 to O3) and the ECO stage's repair with new cells stay open
-in `signoff/pending`.
+through a whole layout and sign-off run, so release 1.2 stays open: the
+fixed cells start the frozen outline at 54.3% against 52%, and a trial run
+met timing after the clock tree but was not routed
+(`runs/19_release_1_2_attempt.rst`). The starting utilization, three
+findings on fixed orders (O1 to O3), the ECO stage's repair with new cells
+and the locked throughput goal, which measures one DP's span rather than
+the rate, stand in `signoff/pending`.
 
 ## Releases
 
@@ -86,7 +89,7 @@ in `signoff/pending`.
 | DRC | clean | no marker in the judged rules on 113 of 561 windows (68,570 markers in 18 rules that the command does not judge) | run 17, `signoff run` |
 | LVS | clean | every item passes (7 of 7; the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 17, `signoff run` |
 | port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF | run 17, `make views-check` (7 of 7 steps) |
-| CI time | about 20 minutes | 14 of 14 steps in 19 min 49 s on a clean clone with an empty HOME | rehearsal of commit b5deaa2 beside run 18's views check; the commits after it change documents and the record only |
+| CI time | about 20 minutes | 15 of 15 steps in 31 min 11 s on a clean clone with an empty HOME, beside run 20's clock-tree stages on 8 threads | rehearsal of commit 2dc42ed; the commits after it change documents, run records, the floorplan's open-item handling and its check, which were run on their own |
 
 Figures marked with `signoff run` come from `make signoff`'s sign-off run
 on run 17's final database (commit e8e134a), whose figures are in
@@ -275,12 +278,19 @@ Closed:
 Open:
 
 - Release 1.2: the fixed RTL has not yet been laid out and signed off in
-  one run from an empty build folder (`runs/19_release_1_2_attempt.rst`). The
-  flow stages and settings are release 1.1's; the setup margin of release
-  1.1 was +0.6 ps, and the fixes add logic to the OUT and IN units, the
+  one run from an empty build folder. Run 19 stopped at the floorplan, and
+  run 20, with the utilization band widened by hand, met setup (+23.6 ps
+  at SS) and hold (+9.4 ps at FF) after the clock tree but was not routed
+  (`runs/19_release_1_2_attempt.rst`). Release 1.1's routed setup margin
+  was +0.6 ps, and the fixes add logic to the OUT and IN units, the
   scheduler and the transmit side, among it one unregistered decision from
   the IN unit's request to the transmit sender's header stores
   (`rtl/stream_scheduler.sv`).
+- Starting utilization: the fixes grow the synthesized cells by 5.1% to
+  18,330.1 um², so the frozen outline, which the locked die limit holds,
+  starts at 54.3% against 52%. It is listed in `signoff/pending`, and the
+  floorplan and `make check-floorplan` show it as open. Most of the growth
+  is the OUT units' queues of owed events (1,040 flops).
 - Review findings O1 to O3 (`doc/design_review.rst`): three fixed orders
   hold a request back for as long as the requests ahead of it keep coming.
   A waiting ERDY of a higher endpoint waits through later ERDYs of lower
