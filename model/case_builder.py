@@ -1,5 +1,6 @@
 """Test case builder: programs for the bench, with the model's expected results."""
 
+import argparse
 import random
 
 from stream_model import (SEQUENCE_MODULO, WINDOW, WINDOW_BYTES, Engine, Endpoint, Memory, ModelError,
@@ -586,3 +587,16 @@ def write_image(out, memory, indices, skip_zero):
             out.write(f"@{index:x}\n")
         out.write(f"{value:032x}\n")
         expected_next = index + 1
+
+
+def generator_main(description, builders, generator):
+    """Write the named cases, or all of them, as a case generator's command line asks."""
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("cases", nargs="*")
+    arguments = parser.parse_args()
+    for name in arguments.cases or list(builders):
+        case = builders[name]()
+        case.write_files(arguments.out, generator)
+        print(f"case {name}: {len(case.engine.events)} events, {len(case.slots)} streams, "
+              f"{len(case.data)} payload bytes")

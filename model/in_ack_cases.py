@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
 """Generate the bench's cases on when the IN unit sends its ACKs."""
 
-import argparse
 import os
 import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from case_builder import L_TX_STALL, PACKET_ACK, Case, Ring
+from case_builder import generator_main, L_TX_STALL, PACKET_ACK, Case, Ring
 from make_cases import finish_data, latencies
 from stream_model import other_trb
 
@@ -73,15 +72,7 @@ BUILDERS = {
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("cases", nargs="*")
-    arguments = parser.parse_args()
-    for name in arguments.cases or list(BUILDERS):
-        case = BUILDERS[name]()
-        case.write_files(arguments.out, "model/in_ack_cases.py")
-        print(f"case {name}: {len(case.engine.events)} events, {len(case.slots)} streams, "
-              f"{len(case.data)} payload bytes")
+    generator_main(__doc__, BUILDERS, "model/in_ack_cases.py")
 
 
 if __name__ == "__main__":

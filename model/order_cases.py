@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
 """Generate the bench's order cases: two requests that meet on one resource."""
 
-import argparse
 import os
 import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from case_builder import (AR_TABLE_HI, AR_TABLE_LO, H_WAIT_EVENTS, H_WAIT_LINKS, L_TX_STALL, READ_LATENCY, STALL_AR,
+from case_builder import (generator_main, AR_TABLE_HI, AR_TABLE_LO, H_WAIT_EVENTS, H_WAIT_LINKS, L_TX_STALL, READ_LATENCY, STALL_AR,
                           WRITE_LATENCY, Case, Ring)
 from make_cases import finish_data, latencies
 from stream_model import normal_trb
@@ -438,15 +437,7 @@ BUILDERS = {
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("cases", nargs="*")
-    arguments = parser.parse_args()
-    for name in arguments.cases or list(BUILDERS):
-        case = BUILDERS[name]()
-        case.write_files(arguments.out, "model/order_cases.py")
-        print(f"case {name}: {len(case.engine.events)} events, {len(case.slots)} streams, "
-              f"{len(case.data)} payload bytes")
+    generator_main(__doc__, BUILDERS, "model/order_cases.py")
 
 
 if __name__ == "__main__":

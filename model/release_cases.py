@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
 """Generate the bench's release cases."""
 
-import argparse
 import os
 import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from case_builder import (AW_TABLE_HI, AW_TABLE_LO, H_PORT_RESET, H_WAIT_EVENTS, H_WAIT_LINKS, L_TX_STALL,
+from case_builder import (generator_main, AW_TABLE_HI, AW_TABLE_LO, H_PORT_RESET, H_WAIT_EVENTS, H_WAIT_LINKS, L_TX_STALL,
                           L_WAIT_PORT_RESET, PACKET_ERDY, PACKET_NRDY, READ_LATENCY, STALL_AW, STALL_W, Case, Ring)
 from make_cases import finish_data, latencies
 from stream_model import normal_trb
@@ -501,15 +500,7 @@ BUILDERS = {
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("cases", nargs="*")
-    arguments = parser.parse_args()
-    for name in arguments.cases or list(BUILDERS):
-        case = BUILDERS[name]()
-        case.write_files(arguments.out, "model/release_cases.py")
-        print(f"case {name}: {len(case.engine.events)} events, {len(case.slots)} streams, "
-              f"{len(case.data)} payload bytes")
+    generator_main(__doc__, BUILDERS, "model/release_cases.py")
 
 
 if __name__ == "__main__":

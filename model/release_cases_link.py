@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
 """Generate the bench's link cases of release 1.2: OUT credit, IN short packets, transmit order, resets."""
 
-import argparse
 import os
 import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from case_builder import (ID, IRQ_ENABLE, IRQ_STATUS, L_OUT, NONE, PACKET_NRDY, Case, ModelError, Ring)
+from case_builder import (generator_main, ID, IRQ_ENABLE, IRQ_STATUS, L_OUT, NONE, PACKET_NRDY, Case, ModelError, Ring)
 from make_cases import BLOCK_ID, dropped_ack_row, finish_data, latencies
 
 # bench opcodes of these cases
@@ -253,15 +252,7 @@ BUILDERS.update({
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("cases", nargs="*")
-    arguments = parser.parse_args()
-    for name in arguments.cases or list(BUILDERS):
-        case = BUILDERS[name]()
-        case.write_files(arguments.out, "model/release_cases_link.py")
-        print(f"case {name}: {len(case.engine.events)} events, {len(case.slots)} streams, "
-              f"{len(case.data)} payload bytes")
+    generator_main(__doc__, BUILDERS, "model/release_cases_link.py")
 
 
 if __name__ == "__main__":
