@@ -7,8 +7,8 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from case_builder import (generator_main, AR_TABLE_HI, AR_TABLE_LO, H_WAIT_EVENTS, H_WAIT_LINKS, L_TX_STALL, READ_LATENCY, STALL_AR,
-                          WRITE_LATENCY, Case, Ring)
+from case_builder import (AR_TABLE_HI, AR_TABLE_LO, H_WAIT_EVENTS, H_WAIT_LINKS, L_TX_STALL, READ_LATENCY,
+                          STALL_AR, WRITE_LATENCY, Case, Ring, generator_main)
 from make_cases import finish_data, latencies
 from stream_model import normal_trb
 

@@ -7,8 +7,9 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from case_builder import (generator_main, AW_TABLE_HI, AW_TABLE_LO, H_PORT_RESET, H_WAIT_EVENTS, H_WAIT_LINKS, L_TX_STALL,
-                          L_WAIT_PORT_RESET, PACKET_ERDY, PACKET_NRDY, READ_LATENCY, STALL_AW, STALL_W, Case, Ring)
+from case_builder import (AW_TABLE_HI, AW_TABLE_LO, H_PORT_RESET, H_WAIT_EVENTS, H_WAIT_LINKS, L_TX_STALL,
+                          L_WAIT_PORT_RESET, PACKET_ERDY, PACKET_NRDY, READ_LATENCY, STALL_AW, STALL_W, Case,
+                          Ring, generator_main)
 from make_cases import finish_data, latencies
 from stream_model import normal_trb
 

@@ -7,7 +7,8 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from case_builder import (generator_main, ID, IRQ_ENABLE, IRQ_STATUS, L_OUT, NONE, PACKET_NRDY, Case, ModelError, Ring)
+from case_builder import (ID, IRQ_ENABLE, IRQ_STATUS, L_OUT, NONE, PACKET_NRDY, Case, ModelError, Ring,
+                          generator_main)
 from make_cases import BLOCK_ID, dropped_ack_row, finish_data, latencies
 
 # bench opcodes of these cases
