@@ -89,7 +89,7 @@ the rate, stand in `signoff/pending`.
 | DRC | clean | no marker in the judged rules on 113 of 561 windows (68,570 markers in 18 rules that the command does not judge) | run 17, `signoff run` |
 | LVS | clean | every item passes (7 of 7; the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 17, `signoff run` |
 | port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF | run 17, `make views-check` (7 of 7 steps) |
-| CI time | about 20 minutes | 15 of 15 steps in 31 min 11 s on a clean clone with an empty HOME, beside run 20's clock-tree stages on 8 threads | rehearsal of commit 2dc42ed; the commits after it change the README and run records only |
+| CI time | about 20 minutes | 15 of 15 steps in 31 min 11 s on a clean clone with an empty HOME, beside run 20's clock-tree stages on 8 threads | rehearsal of commit 2dc42ed; the commits after it change the README, run records and the case generators' command-line entry, which regenerates every case unchanged |
 
 Figures marked with `signoff run` come from `make signoff`'s sign-off run
 on run 17's final database (commit e8e134a), whose figures are in
@@ -351,6 +351,8 @@ Open:
   (`runs/18_repeat.rst`).
 - The stage scripts repeat their timing-report block, and the four-state
   bench repeats the main bench's port connections; neither is factored out.
+  The case generators share one command-line entry, but their scenario
+  set-up and the bench's per-case check blocks still repeat in shape.
 
 ## Release runs
 
