@@ -34,7 +34,7 @@ fail. This page records how.
      - ``SELF-TEST FAIL``, exit 1
    * - ``make model``
      - each of the seven ``tests/cases/model_*.patch``; the OUT model's ``model_out_erdy_expected`` lets the device's ERDY carry its own next number
-     - a counterexample from each model; ``model_out_erdy_expected`` stops on 'DP out of order or repeated' after one dropped ACK. Since the OUT model gained dropped ACKs in a row it also fails on the design's rule (finding P9)
+     - a counterexample from each model; ``model_out_erdy_expected`` stops on 'DP out of order or repeated' after one dropped ACK. With the ACK rule of release 1.2 the OUT model passes (finding P9 fixed)
    * - ``make open-cases``
      - the recorded message changed; the case made to pass
      - ``Error 1`` in both
