@@ -1293,7 +1293,7 @@ module stream_engine_tb
   endtask
 
   // Release cases
-  // A run named release_* watches the pins for the rules that release 1.1 broke: W beats in AW
+  // A run named release_* watches the pins for these rules: W beats in AW
   // order (release_write_order), the receive slots after a link reset (release_port_reset_in),
   // the old stream of a deselected endpoint (release_deselect_*) and the TRB reads of a link that
   // waits behind others (release_fetch_share). The checks that need the whole run give their
