@@ -33,7 +33,7 @@ while an unlisted one still stops them (``runs/checks.rst``). Cutting the
 queues' storage, for example by keeping owed events in the DP records, is
 the way back towards 52% and is not done.
 
-Run 20, to the clock tree
+Run 20, to global routing
 -------------------------
 
 =================== ========== ======== ======== ============ ========
@@ -42,11 +42,17 @@ stage               setup SS   hold FF  cells    cell area    time
 placement           +20.3 ps   -16.5 ps 156,260  20,925.2 um² 660 s
 clock tree          +23.6 ps   +9.4 ps  168,029  22,607.0 um² 1,214 +
                                                               1,733 s
+global route        +29.8 ps   +15.0 ps 169,033  22,735.5 um² 3,801 s
 =================== ========== ======== ======== ============ ========
 
 Setup after the tree is +23.6 ps at SS, hold +9.4 ps at FF, from
 ``reports/4_cts_timing_func_*.txt``; release 1.1 had +22.8 ps and +10.3 ps
-there (run 17). The placement reads 59.3% utilization with its repair
+there (run 17). Global routing had no overflow, since the stage stops on
+one, and its repair with the routed estimate ended at +29.8 ps setup and
++15.0 ps hold. It resized 335 cells and added 336 buffers for slew and
+setup, besides its hold buffers (run 17: +23.1 ps and +15.0 ps after global
+routing). The stage's own reports at each
+corner were still running when this record was written. The placement reads 59.3% utilization with its repair
 buffers, and 63% after the tree, against 60.6% with macros after routing in
 release 1.1. The stitch made 16 chains: 13 in ``clk_core`` of 1,471 or
 1,472 flops, 2 in ``clk_port`` of 1,568 and one of 85 in ``clk_reg``, and
@@ -58,9 +64,9 @@ the placement passed (``SIGNOFF PARTIAL ... 5 passed``, 20 of 20 SDC items).
 Not done
 --------
 
-Run 20 was not taken through global and detailed routing, the ECO stage,
-the views or the sign-off run within this record, so release 1.2 has no
-routed timing, DRC, LVS, IR drop or power. The timing rests on the
-placement and the tree, with estimated wires. One new path, from the IN
+Run 20 was not taken through detailed routing, the ECO stage, the views or
+the sign-off run within this record, so release 1.2 has no
+routed timing, DRC, LVS, IR drop or power. The timing rests on estimated
+and globally routed wires. One new path, from the IN
 unit's request to the transmit sender's header stores, is unregistered by
 design and was not looked at on its own.

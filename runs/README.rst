@@ -106,6 +106,8 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
                                                                                   utilization)
 20  795ccc9  placement  +20.3     0         -16.5    n/a       n/a   20,925.2 um² ``19_release_1_2_attempt.rst``
 20  795ccc9  clock tree +23.6     0         +9.4     n/a       n/a   22,607.0 um² ``19_release_1_2_attempt.rst``
+20  795ccc9  global     +29.8     0         +15.0    none      n/a   22,735.5 um² ``19_release_1_2_attempt.rst``
+             route
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
 ``place.png`` is the placed database of run 03, ``05_congestion.png`` and

@@ -42,7 +42,7 @@ measures each link's sustained rate in each direction. Those bench figures
 are main's, as the targets table says. The fixed RTL has not yet been
 through a whole layout and sign-off run, so release 1.2 stays open: the
 fixed cells start the frozen outline at 54.3% against 52%, and a trial run
-met timing after the clock tree but was not routed
+met timing through global routing but was not routed in detail
 (`runs/19_release_1_2_attempt.rst`). The starting utilization, three
 findings on fixed orders (O1 to O3), the ECO stage's repair with new cells
 and the locked throughput goal, which measures one DP's span rather than
@@ -280,7 +280,8 @@ Open:
 - Release 1.2: the fixed RTL has not yet been laid out and signed off in
   one run from an empty build folder. Run 19 stopped at the floorplan, and
   run 20, with the utilization band widened by hand, met setup (+23.6 ps
-  at SS) and hold (+9.4 ps at FF) after the clock tree but was not routed
+  at SS) and hold (+9.4 ps at FF) after the clock tree and routed globally
+  without overflow at +29.8 ps and +15.0 ps, but was not routed in detail
   (`runs/19_release_1_2_attempt.rst`). Release 1.1's routed setup margin
   was +0.6 ps, and the fixes add logic to the OUT and IN units, the
   scheduler and the transmit side, among it one unregistered decision from
