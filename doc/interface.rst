@@ -217,7 +217,8 @@ engine sends a PRIME packet for the stream on the endpoint's link, in the
 order the doorbells were written, and starts a lookup of the stream, so its
 context and first TRB are usually cached before the device selects it. A doorbell for a disabled endpoint, or with
 stream ID 0, is dropped and sets ``DOORBELL_ERROR``. A doorbell while
-``RUN`` is 0 is dropped without an error.
+``RUN`` is 0 is dropped without an error. An ERDY while ``RUN`` is 0 is
+dropped.
 
 Memory structures
 -----------------
@@ -236,7 +237,7 @@ bits        field
 [47:4]      ``TR_DEQUEUE``: ring address bits [47:4], or the secondary array address
 [63:48]     ignored
 [80:64]     ``ACK_OFFSET``: bytes of the TRB at ``TR_DEQUEUE`` already transferred
-[127:81]    ignored, written as 0
+[127:81]    ignored
 =========== ===================================================================
 
 Stream ID ``S`` of an endpoint with ``P = MAX_PSTREAMS + 1`` resolves so:
@@ -250,9 +251,9 @@ Stream ID ``S`` of an endpoint with ``P = MAX_PSTREAMS + 1`` resolves so:
    with completion code 34 and TRB pointer 0, and ends the stream on the link.
 
 The engine caches contexts and writes the context back to the same address
-when it leaves the cache, if its position moved. Only ``DCS``, ``TR_DEQUEUE``
-and ``ACK_OFFSET`` are written; the write-back leaves ``SCT`` as read. Software
-must not change a stream context while its endpoint is enabled.
+when it leaves the cache, if its position moved. A write-back writes all 16
+bytes: ``SCT`` as read, and 0 in bits [63:48] and [127:81]. Software must not
+change a stream context while its endpoint is enabled.
 
 Transfer TRBs
 ~~~~~~~~~~~~~
@@ -351,9 +352,11 @@ word   bits     field
 ====== ======== ==================================================================
 
 Fields not listed are sent as 0 and ignored on receipt. A received packet
-whose type, endpoint or direction does not match an enabled endpoint of that
-link, or whose layout is wrong (a TP that is not three words, a DP whose
-length does not match its words), is dropped.
+whose endpoint or direction does not match an enabled endpoint of that link,
+or whose layout is wrong (a TP that is not three words, a DP whose length
+does not match its words), is dropped. A PRIME or END from the link, a type
+of 0 or 7 to 15, an ACK for an IN endpoint and a DP for an OUT endpoint are
+dropped as well, all without an answer.
 
 A packet that arrives with ``linkN_rx_error`` is dropped as well. The link
 layer retries every header packet that fails its check, as in the link-level
@@ -524,9 +527,9 @@ IN endpoints
    buffer. So an ACK grants at most the two buffers, and one of them may
    still hold the DP before ``seq``. A granted DP that arrives while both
    buffers are still taken finds no free packet buffer and is refused as in
-   step 6. The retry ACK, like every ACK, restates the current grant and
-   never withdraws it. A device that sends 1,024-byte DPs as they are
-   granted receives the ACK of each DP while the next one is still on the
+   step 6. The retry ACK, like every ACK except the last ACK of step 9,
+   restates the current grant and never withdraws it. A device that sends
+   1,024-byte DPs as they are granted receives the ACK of each DP while the next one is still on the
    link, since the ACK goes ahead of a waiting OUT DP on the link's
    transmit side (`Where requests meet`_). A link therefore carries one DP
    every 259 port cycles (the payload and the three header words) with IN
@@ -616,7 +619,7 @@ review (``doc/design_review.rst``) lists these cases as findings O1 to O3.
    * - doorbells for any links
      - PRIMEs are handed to the links in doorbell order. A doorbell for a link whose transmit side still holds an earlier packet (tx_ready low) holds back its own PRIME and the PRIMEs of all later doorbells, on every link, until that link takes the packet (finding O2). Once eight doorbells wait, the acknowledge of the next one waits too, and with it every later register access
    * - events of different streams
-     - written one at a time in the order they are ready. Events that wait together, for example while the ring is full, are written in link order, one for each entry that software frees. A link whose TRBs keep completing holds back the events of later links for as long as the ring stays full (finding O3). The OUT events of one link are written in the order they are ready, so completion events that a deselected OUT stream still owes go before every event of the link's next OUT selection, and a code-5, code-26 or code-34 event of the link's OUT direction waits for them
+     - written one at a time in the order they are ready. The next event's AW can go before the previous event's B response. Events that wait together, for example while the ring is full, are written in link order, one for each entry that software frees. A link whose TRBs keep completing holds back the events of later links for as long as the ring stays full (finding O3). The OUT events of one link are written in the order they are ready, so completion events that a deselected OUT stream still owes go before every event of the link's next OUT selection, and a code-5, code-26 or code-34 event of the link's OUT direction waits for them
    * - waiting events when software moves EVENT_DEQUEUE
      - written from the core cycle in which the write takes effect. The order between the write's acknowledge and the first event write is free
    * - AR or AW starts of several requesters in one core cycle (links 0 to 3, IDs 4 and 5)
@@ -626,7 +629,7 @@ review (``doc/design_review.rst``) lists these cases as findings O1 to O3.
    * - write bursts of different requesters
      - the W beats follow the AW order, every beat of one burst before those of the next, never interleaved. This holds for every pair of requesters, an event (ID 4) and a context write-back (ID 5) too, whatever core cycles their AW starts are taken in. B responses of different IDs may come in any order
    * - payload read and write bursts of one link
-     - one burst is in flight per link, read or write. Which of a waiting read and write starts first is free
+     - a link starts its next burst once the last beat of the previous one has been written into its buffer (a read) or read from it (a write). The AW and W beats of a write can therefore reach the pins after the link's next AR. Which of a waiting read and write starts first is free
    * - packet slots of the OUT and IN streams of one link, and of different links
      - not shared. Each link has two transmit slots for its OUT stream and two receive slots for its IN stream, so no stream waits for the slots of another
    * - register read of a value that changes during the access (EVENT_ENQUEUE, STATUS, IRQ_STATUS, EP_STATE)
@@ -746,8 +749,9 @@ reset           effect
 ``rst_core_n``  resets the whole block, including the link and register sides. Every register and
                 the context cache return to their reset state. The fabric subordinate must be reset
                 by the same pin, since no transaction stays open across it. After release the engine
-                clears the context cache, which takes 130 core cycles; register accesses and link
-                packets wait for it, and every ready output stays low until it ends.
+                clears the context cache, which takes 130 core cycles. Register accesses wait for
+                the clear, and the links take packets and hold them until it ends. Each ready
+                output rises as its domain leaves reset.
 ``rst_port_n``  resets the link interfaces and both sides of the staging FIFOs. The core side
                 aborts the packets in flight on every link, waits for their fabric bursts to
                 finish, rewinds each selected stream to its acknowledged position, writes an event
@@ -762,7 +766,8 @@ reset           effect
                 (``STATUS.PORT_ABORT`` is high meanwhile).
 ``rst_reg_n``   drops a register access in flight without an acknowledge and leaves configuration
                 and traffic alone. A write whose acknowledge was dropped may or may not have
-                taken effect.
+                taken effect. ``reg_irq`` is low while the register side is in reset and follows
+                ``IRQ_STATUS`` again once it leaves reset.
 =============== ===================================================================================
 
 While a domain is in reset every valid and ready output of that domain is
