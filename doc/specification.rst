@@ -158,8 +158,9 @@ true with single-port buffers:
 
 1. Bursts are at most 16 beats. A link has at most one fabric burst in
    flight. A read is in flight from its AR until its last beat is written
-   into the buffer, and a write from its AW until its last beat is read from
-   the buffer.
+   into the buffer, and a write from the claim of its receive slot until its
+   last beat is read from the buffer, which can be before its AW and W beats
+   reach the pins.
 2. At a buffer the fabric wins, and the staging FIFOs catch up in the gaps.
    Between two bursts of one link there are at least 4 free buffer cycles,
    counted at the buffer.
@@ -168,19 +169,42 @@ true with single-port buffers:
    free cycles give the two transmit refills and two receive drains that the
    link needed during the burst.
 
-A link moves 4 bytes per port cycle, so it needs one full 256-byte burst
-every 128 core cycles in each direction, and it keeps at most one burst, 256
-bytes, in flight at the fabric. A read burst holds the link from its AR for
-the read latency L, 16 beats, the 4-cycle R path into the buffer and the
-4-cycle gap. The link therefore keeps its full rate in one direction while
-L + 24 ≤ 128, that is while the fabric read latency is at most about 104
-core cycles. With both directions active a write burst (16 beats, the
-4-cycle W path and the gap, about 24 cycles) shares the same 128 cycles, so
-the bound falls to about 80 core cycles. At the USB 3.2 Gen 2 payload rate,
-about 75% of the link interface, the bounds are about 147 and 123 cycles.
-These bounds are derived from the pipeline figures in the unit boundaries
-(``doc/units.rst``); the testbench's workload runs at a read latency of 40
-core cycles and does not probe them.
+A link keeps at most one burst in flight at the fabric, so its bursts
+follow each other and the read latency bounds its rate. Here L is the read
+latency in core cycles from the AR handshake to the handshake of the
+burst's first R beat, with the beats of a burst back to back. A read burst
+of b beats holds the link for L + b + 8 cycles from its AR to the link's
+next AR: L to the first beat, b - 1 further beats, 4 cycles from the last
+beat at the pins through the R pin register, the R fan-out register and the
+fill stage to the buffer's input registers and the end of the burst, the
+2-cycle gap, and 3 cycles for the next AR through the fabric table and the
+AR slice to the pins. A write burst of b beats holds the link for b + 10
+cycles from the claim of its receive slot to the next claim: 2 cycles to
+size it, b buffer reads, 3 cycles to the end of the burst, the 5-cycle gap.
+A read followed by a write takes one cycle more, and a write followed by a
+read one cycle less. A 1,024-byte DP on a 16-byte boundary is 64 beats in n
+bursts, four where it starts on a 256-byte boundary and five otherwise.
+
+With one direction active the link sends a DP every 259 port cycles, 518
+core cycles, and the OUT stream keeps that rate while n (L + 8) + 64 ≤ 518,
+that is while L ≤ 105 with four bursts a packet and L ≤ 82 with five. Writes
+do not wait for the read latency, so the IN direction alone is not bound
+by it. With both directions active the link carries a DP and a transaction
+packet every 262 port cycles, 524 core cycles, in each direction. The reads
+of an OUT DP and the writes of an IN DP, with n bursts each, then share them
+while n (L + 8) + 10 n + 128 ≤ 524, that is while L ≤ 81 with four bursts
+and L ≤ 61 with five. At the USB 3.2 Gen 2 payload rate, about 75% of the
+link interface, a DP takes about 690 core cycles in one direction and 700
+in both, and the bounds are about 148 and 117 cycles in one direction and
+124 and 96 in both.
+
+The R and W channels are shared by the four links and the control traffic.
+A burst whose beats wait behind another burst adds that wait to L, for a
+read, or to its own hold, for a write, and with all four links at full rate
+in both directions each channel is busy about half the time. The bounds
+therefore hold for the latency that a link sees, waits included. The
+testbench's workload answers reads 41 core cycles after the AR and does not
+probe the bounds.
 
 On the link a 1,024-byte DP takes 259 port cycles with its three header
 words, and a transaction packet 3. The workload runs both directions of
@@ -283,8 +307,9 @@ Power
 ~~~~~
 
 The grid has M1 and M2 rails, M5 straps over the cells and across the macros'
-M4 supply pins, M6 straps, and M8 and M9 straps, with the block's supply pins
-on M9. Signals use M1 to M7. The static drop limit is 3% of the supply on each
+M4 supply pins, M6 straps, M7 straps 0.544 um wide at a 10.8 um pitch, which
+join M6 and M8 since both run east to west, and M8 and M9 straps, with the
+block's supply pins on M9. Signals use M1 to M7. The static drop limit is 3% of the supply on each
 rail, taking 3 mW for each 256x128 macro and 1.5 mW for each smaller one, 21 mW
 in all. The 3% is this block's own share. In a hierarchy the drops of the
 levels add, so the top's share is set apart from it.
