@@ -7,7 +7,7 @@ its south edge and the register port, clock, resets and test pins on its
 west edge. This guide is for you if you place it in a host controller. The
 ports and their behaviour are in the interface specification, and the
 clocking and floorplan in the specification. Figures that name a run come
-from that run's final database, which is not signed off.
+from that run's final database. Run 17 is release 1.1, which is signed off.
 
 Views
 -----
@@ -43,9 +43,9 @@ with its constraints and SS parasitics into OpenSTA, the physical netlist
 into OpenROAD, and the GDS into KLayout. It also holds the models to the
 port budgets. ``make views-cases`` shows the read-back failing on an abstract
 with a pin missing and on a model with a link input over its budget. On run
-09 the netlist, its constraints and the SS parasitics gave sign-off's worst
-slack at SS in both modes: +0.7 ps setup and +22.3 ps hold in ``func``, and
-+1,155.3 ps and +15.2 ps in ``shift``.
+17 all seven steps passed. The slacks that the read-back found on the netlist
+with its constraints and parasitics were not kept in the repository's
+records, and sign-off's own are +0.6 ps of setup at SS and +7.8 ps of hold.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -55,21 +55,12 @@ The models were written from the functional constraints without their
 its delay into every arc, even after ``set_drive 0``: on run 09 the clock
 pin's latest insertion read 431.9 ps at SS in a model written so, and
 421.7 ps without the driving cell. Each library's ``comment``
-gives the mean clock arrival at the block's registers at that corner, which
-is where the port budgets count from:
-
-======== ============ ============ ============
-corner   ``clk_core`` ``clk_port`` ``clk_reg``
-======== ============ ============ ============
-SS       329.2 ps     321.1 ps     323.1 ps
-TT       268.5 ps     261.9 ps     251.7 ps
-FF       238.2 ps     231.3 ps     213.0 ps
-======== ============ ============ ============
-
-These are run 10's, with an ideal edge at the ``clk_core`` pin. The
-release's models (run 12) carry their own figures in each library's
-comment, which ``make views`` writes from the same measurement; run 12's
-were not copied out of its build folder, so the table keeps run 10's. The model's
+gives the mean clock arrival at the block's registers at that corner, with
+an ideal edge at the ``clk_core`` pin, which is where the port budgets count
+from. ``make views`` writes it from the final database, and run 17's values
+were not kept in the repository's records, so read them from the libraries
+that you receive. They differ from the means of the clock-tree report
+below, which drives the pin through a BUFx4. The model's
 ``min_clock_tree_path`` on ``clk_core`` is the divider flops, which are
 clocked ahead of the trees, so balance your tree to the means and not to
 that figure. Time the block with the clock propagated: with an ideal clock,
@@ -94,11 +85,10 @@ The models give one clock-to-output delay, the late one, so output hold is
 not in them. The 42 constant fabric outputs (fixed AXI request fields) have
 no arc. ``rst_core_n`` has arcs of its own to the fabric's valid and ready
 outputs, since it forces those low directly, and every reset pin has a setup
-arc to ``clk_core``. On run
-09 every interface met its port budget at each corner, counted from its
-clock's mean arrival (``make port-budgets``). At SS the closest were the
-outputs, ``m_axi_rready`` at 405.1 ps after the core mean against 587 ps and
-``link0_tx_valid`` at 415.3 ps against 1,425 ps.
+arc to ``clk_core``. On run 17 every interface met its port budget at SS, TT
+and FF, counted from its clock's mean arrival (``make views-check``). At SS
+the fabric's worst setup is 377.6 ps against 587 ps, the links' 367.4 ps
+against 1,425 ps and the register port's 266.0 ps against 2,600 ps.
 
 Clocks
 ------
@@ -169,7 +159,9 @@ transaction stays open across a core reset, and keep it low for at least 8
 from the pin at once, and its own synchronizer holds them low from the second
 ``clk_core`` edge. The logic resets on later edges, given in the interface
 specification, section Resets, and after release the engine clears its
-context cache for 130 core cycles, with every ready output low.
+context cache for 130 core cycles. Register accesses wait for the clear, and
+the links take packets and hold them until it ends. Each ready output rises
+as its domain leaves reset.
 
 ``rst_port_n`` and ``rst_reg_n`` can be used alone at any time, with the
 effects given there. Your link layers and register block need no reset with
@@ -205,17 +197,19 @@ domain and balanced within it:
 ========== ============ ========= ==============
 chains     domain       flops     length
 ========== ============ ========= ==============
-0 to 11    ``clk_core`` 17,664    1,472
-12         ``clk_core`` 1,471     1,471
-13, 14     ``clk_port`` 3,136     1,568
+0          ``clk_core`` 1,471     1,471
+1 to 11    ``clk_core`` 16,170    1,470
+12         ``clk_port`` 1,046     1,046
+13, 14     ``clk_port`` 2,090     1,045
 15         ``clk_reg``  85        85
 ========== ============ ========= ==============
 
-These are run 20's chains, on the RTL of commit 795ccc9, which puts every
-flop of the clock and reset unit but the synchronizer stages and the
-dividers into the chains. ``make scan-check`` passed on them after the
-stitch. The scan flops have only an inverted output, so
-each flop passes its bit on inverted, and a chain of odd length returns the
+These are run 17's chains, in which the flops of the clock and reset unit
+stay out of the chains. ``make scan-check`` passed on them on the stitched
+and the final database, and the scan shift passed on the final netlist. The
+RTL of release 1.2 puts the functional flops of that unit into the chains,
+which gives the chains of the specification, section Scan. The scan flops
+have only an inverted output, so each flop passes its bit on inverted, and a chain of odd length returns the
 complement of what entered it.
 
 Power
@@ -229,11 +223,10 @@ so the top's signals route around the block.
 
 The static drop inside the block is held to 3% of the supply on each rail,
 with the SRAMs counted at 3 mW for each 256x128 macro and 1.5 mW for each
-smaller one. Run 09 reached 0.96% (6.7 mV) at 76.3 mW at TT and run 10 0.90% (6.3 mV)
-at 78.4 mW; the release (run 12) passes the check at 78.6 mW. All are estimates,
-since the SRAMs' power comes from their Liberty alone. The drop of your grid
-comes on top of the block's, so keep your own share of the supply budget
-apart from its 3%.
+smaller one. Run 17 reached 0.90% on ``VDD`` and 0.84% on ``VSS`` at 78.1 mW
+at TT, an estimate, since the SRAMs' power comes from their Liberty alone.
+The drop of your grid comes on top of the block's, so keep your own share of
+the supply budget apart from its 3%.
 
 Pins
 ----
