@@ -663,6 +663,8 @@ holds it with its recorded error line. The ``release_`` runs are in
      - ``reselect``
    * - OUT ACK while the stream's completion events wait for room in the event ring; NRDY or ERDY while the old END is held
      - ``release_deselect_erdy``, ``release_deselect_nrdy``, ``release_event_queue``, ``release_deselect_end`` and ``release_held_end``
+   * - NRDY while the old END waits at a stalled link with its first word offered, so that it has started and goes whole
+     - ``reselect``
    * - IN DP refused while the buffers are full
      - ``workload`` reaches it; every run with IN streams checks the retry ACK's ``NUMP``
    * - TP with ``rx_error``

@@ -76,6 +76,7 @@ PACKET_DP = 1
 PACKET_ACK = 2
 PACKET_NRDY = 3
 PACKET_ERDY = 4
+PACKET_END = 6
 
 # memory model knobs
 def READ_LATENCY(fabric_id):
@@ -338,13 +339,14 @@ class Case:
 
     def out_transfer(self, thread, endpoint, stream, credit=4, limit=None, retry_at=None, stall_at=None,
             measure=False, need_stopped=None, ack_delay=0, killed=False, waiting=False, errored_at=None,
-            again=False, copy=False):
+            again=False, copy=False, leave=False):
         """The device's program for one OUT selection.
 
         errored_at: the device takes this DP of the session and the next, acknowledges both in one ACK
         and then deselects the stream with NRDY. Both arrive with rx_error first, and the link layer
         delivers each again.
         again: at the limit the device sends the next ERDY without an NRDY before it.
+        leave: at the limit the device leaves the stream without an NRDY.
         copy: the engine must send a copy of a DP in this session, because the device's ACK of that
         DP reaches the engine while the stream is not selected, here or in out_dropped.
         The session starts at the engine's acknowledged position, so DPs taken in out_dropped arrive
@@ -377,12 +379,13 @@ class Case:
         # the session goes on as modelled only because the engine drops the packets with rx_error
         if errored_at is not None and self.engine.takes_transaction(True):
             raise ModelError("packets with rx_error taken")
-        if again and limit is None:
-            raise ModelError("the ERDY without NRDY follows the limit")
+        if (again or leave) and limit is None:
+            raise ModelError("the device leaves the stream without NRDY at the limit")
         if taken and (killed or retry_at is not None or errored_at is not None):
             raise ModelError("a session with copies of DPs whose ACK was dropped is an ordinary one")
-        options = (int(need_stopped is not None) | (int(measure) << 1) | (int(killed) << 2) | (int(waiting) << 4)
-                   | (int(again) << 5) | (int(copy) << 6) | ((need_stopped or 0) << 8) | (taken << 16))
+        options = (int(need_stopped is not None) | (int(measure) << 1) | (int(killed) << 2) | (int(leave) << 3)
+                   | (int(waiting) << 4) | (int(again) << 5) | (int(copy) << 6) | ((need_stopped or 0) << 8)
+                   | (taken << 16))
         self.link(endpoint.link, thread, [
             (L_OUT << 24) | slot.number,
             (endpoint.device_ep << 24) | (credit << 16) | stream,

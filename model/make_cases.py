@@ -11,9 +11,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from case_builder import (AR_TABLE_HI, AR_TABLE_LO, AW_TABLE_HI, AW_TABLE_LO, CONTROL, DOORBELL,
                           ENDPOINT_BASE, ERROR_HIGH, ERROR_LOW, EVENT_DEQUEUE, EVENT_ENQUEUE,
                           H_CHECK_EVENTS, H_CORE_RESET, H_PORT_RESET, H_REG_RESET, H_WAIT_EVENTS,
-                          H_WAIT_LINKS, ID, INTERLEAVE, IRQ_ENABLE, IRQ_STATUS, L_WAIT_CORE_RESET,
-                          L_WAIT_PORT_RESET, PACKET_DP, PACKET_ERDY, PACKET_NRDY, READ_LATENCY, REORDER,
-                          STALL_AR, STALL_AW, STALL_W, STATUS, WRITE_LATENCY, Case, Ring)
+                          H_WAIT_LINKS, ID, INTERLEAVE, IRQ_ENABLE, IRQ_STATUS, L_TX_STALL,
+                          L_WAIT_CORE_RESET, L_WAIT_PORT_RESET, PACKET_DP, PACKET_END, PACKET_ERDY,
+                          PACKET_NRDY, READ_LATENCY, REORDER, STALL_AR, STALL_AW, STALL_W, STATUS, WRITE_LATENCY,
+                          Case, Ring)
 from stream_model import WINDOW, Endpoint, link_trb, normal_trb, other_trb, stream_context
 
 BLOCK_ID = 0x58534501
@@ -1127,6 +1128,36 @@ def reselect():
     done = case.flag()
     case.link_signal(1, 0, done)
     case.wait(done)
+
+    # The END of an OUT stream waits at the stalled link with its first word offered when the
+    # device sends NRDY for the stream. The END has started, so it must follow whole once the link
+    # takes words again, and the PRIME and DPs of the next stream after it.
+    case.name_scenario("END started")
+    case.add_trbs(case.stream(resend, 13, Ring(case)), [64], False)
+    case.add_trbs(case.stream(resend, 14, Ring(case)), [2048], False)
+    case.doorbell(resend.index, 13)
+    case.wait_prime(1, 0, resend, 13)
+    primed = case.flag()
+    case.link_signal(1, 0, primed)
+    case.out_transfer(0, resend, 13, limit=1, ack_delay=300, leave=True)
+    case.out_transfer(0, resend, 13, waiting=True)
+    case.link_wait(1, 1, primed)
+    case.link_delay(1, 1, 150)
+    case.link(1, 1, [(L_TX_STALL << 24) | 100])
+    case.link_wait_held(1, 1, PACKET_END, resend, 13)
+    case.link_transaction(1, 1, PACKET_NRDY, resend, 13)
+    case.link_delay(1, 1, 40)
+    case.link(1, 1, [L_TX_STALL << 24])
+    ended = case.flag()
+    case.link_signal(1, 0, ended)
+    case.wait(ended)
+    case.doorbell(resend.index, 14)
+    case.wait_prime(1, 0, resend, 14)
+    case.out_transfer(0, resend, 14)
+    done = [case.flag() for _ in range(2)]
+    for thread, flag in enumerate(done):
+        case.link_signal(1, thread, flag)
+        case.wait(flag)
 
     # An OUT stream selected again by an ERDY without NRDY, with DPs fetched ahead
     case.name_scenario("OUT ERDY again")
