@@ -597,6 +597,8 @@ review (``doc/design_review.rst``) lists these cases as findings O1 to O3.
      - dropped; the engine sends the DP again after the next selection, and the device's answer to that copy, ACK(expected, ``NUMP``), acknowledges it and every DP started before it, even when the expected number is further than the next DP
    * - OUT ACK while the OUT unit applies an earlier ACK of its stream, or while the stream's completion events wait for room in the event ring
      - taken at once and kept, the newest replacing an older one, so the link's receive stage never waits for it and packets of other streams, endpoints and the IN direction go on. Applying it never waits for the ring, since the completion events wait in the link's queue of four owed events, so the stream can be deselected and the link's next OUT selection starts
+   * - OUT ACK whose last word the engine takes just before ``rst_port_n`` falls
+     - free: the ACK is applied whole or dropped. The code-26 event and the rewound position count either every DP before its ``seq`` as acknowledged or none of the DPs it covers
    * - an OUT DP sent before NRDY reaches the device after the ERDY that selects its stream again
      - the device takes it if its sequence number is the one it expects; the copy sent again after the rewind then carries a number already taken, and the device drops it
    * - IN DP under an ACK of an earlier selection, taken before the new selection's first ACK
@@ -665,6 +667,8 @@ holds it with its recorded error line. The ``release_`` runs are in
      - ``release_deselect_erdy``, ``release_deselect_nrdy``, ``release_event_queue``, ``release_deselect_end`` and ``release_held_end``
    * - NRDY while the old END waits at a stalled link with its first word offered, so that it has started and goes whole
      - ``reselect``
+   * - OUT ACK just before a link reset
+     - ``reset_port``, which sweeps the reset across the ACK on every link and must reach both outcomes on each
    * - IN DP refused while the buffers are full
      - ``workload`` reaches it; every run with IN streams checks the retry ACK's ``NUMP``
    * - TP with ``rx_error``

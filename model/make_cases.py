@@ -12,7 +12,7 @@ from case_builder import (AR_TABLE_HI, AR_TABLE_LO, AW_TABLE_HI, AW_TABLE_LO, CO
                           ENDPOINT_BASE, ERROR_HIGH, ERROR_LOW, EVENT_DEQUEUE, EVENT_ENQUEUE,
                           H_CHECK_EVENTS, H_CORE_RESET, H_PORT_RESET, H_REG_RESET, H_WAIT_EVENTS,
                           H_WAIT_LINKS, ID, INTERLEAVE, IRQ_ENABLE, IRQ_STATUS, L_TX_STALL,
-                          L_WAIT_CORE_RESET, L_WAIT_PORT_RESET, PACKET_DP, PACKET_END, PACKET_ERDY,
+                          L_WAIT_CORE_RESET, L_WAIT_PORT_RESET, PACKET_ACK, PACKET_DP, PACKET_END, PACKET_ERDY,
                           PACKET_NRDY, READ_LATENCY, REORDER, STALL_AR, STALL_AW, STALL_W, STATUS, WRITE_LATENCY,
                           Case, Ring)
 from stream_model import WINDOW, Endpoint, link_trb, normal_trb, other_trb, stream_context
@@ -25,6 +25,15 @@ SPARE_CONFIG = 0x00090532
 # context fill latencies of the ERDY rounds after a fill
 FILL_LATENCY = 2
 FILL_ROUNDS = 16
+
+# OUT ACKs at a link reset: the streams, the TRB, the DPs of the ACK and the delays of rst_port_n
+ACK_RESET_STREAM = 20
+ACK_RESET_TRB = 8192
+ACK_RESET_DPS = 4
+ACK_RESET_DELAYS = range(2, 14)
+
+# an expected residual that the bench takes as written and judges in the case's own check
+ANY_RESIDUAL = 0xFF000000
 
 
 def reset_values(case):
@@ -279,7 +288,7 @@ def reset_core():
 
 
 def reset_port():
-    case = Case("reset_port", watchdog=60000)
+    case = Case("reset_port", watchdog=120000)
     case.name_scenario("port reset")
     latencies(case, 20, 20)
     endpoint = case.endpoint(0, 0, 1, False)
@@ -312,8 +321,56 @@ def reset_port():
     case.delay(20)
     case.host += [(H_PORT_RESET << 24) | 40]
     case.knob(READ_LATENCY(0), 20)
+    ack_at_reset(case, ACK_RESET_DELAYS)
     finish_data(case)
     return case
+
+
+def ack_at_reset(case, delays):
+    """OUT ACKs that meet a link reset, on every link at once, one round for each delay.
+
+    In each round every link selects a stream of its own, the device takes four DPs and
+    acknowledges them in one ACK with NUMP 0, and rst_port_n falls the given number of core cycles
+    after the host lets the ACKs go. The engine takes each ACK whole or drops it, so the code-26
+    event shows all or none of the four DPs acknowledged, and the bench judges its residual. The
+    delays reach both outcomes on every link."""
+    case.name_scenario("ACK at reset")
+    senders = [case.endpoint(2 + link, link, 3, False, max_pstreams=5) for link in range(4)]
+    begin = case.flag()
+    for link in range(2):
+        done = case.flag()
+        case.link_signal(link, 0, done)
+        case.wait(done)
+    for link in range(4):
+        case.link_wait(link, 0, begin)
+    case.wait_events()
+    case.event_ring(64)
+    case.signal(begin)
+    for number, delay in enumerate(delays):
+        stream = ACK_RESET_STREAM + number
+        go = case.flag()
+        for sender in senders:
+            case.add_trbs(case.stream(sender, stream, Ring(case)), [ACK_RESET_TRB], False, ioc=False)
+            case.doorbell(sender.index, stream)
+            case.wait_prime(sender.link, 0, sender, stream)
+            case.out_transfer(0, sender, stream, stall_at=0)
+            case.link_wait(sender.link, 0, go)
+            sequence = case.engine.sequence_number(sender, stream) + ACK_RESET_DPS
+            case.link_transaction(sender.link, 0, PACKET_ACK, sender, stream, sequence=sequence, credit=0)
+            case.link(sender.link, 0, [L_WAIT_PORT_RESET << 24, stream])
+
+        # let the four DPs of every link reach the device, then queue the ACKs
+        case.delay(3000)
+        case.signal(go)
+        if delay:
+            case.delay(delay)
+        first = len(case.engine.events)
+        case.engine.port_reset()
+        for index in range(first, len(case.engine.events)):
+            endpoint, stream, pointer, residual, code = case.engine.events[index]
+            case.engine.events[index] = (endpoint, stream, pointer, ANY_RESIDUAL, code)
+        case.host += [(H_PORT_RESET << 24) | 40]
+        case.delay(200)
 
 
 def reset_reg():

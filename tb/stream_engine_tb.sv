@@ -1804,6 +1804,40 @@ module stream_engine_tb
     end
   endtask
 
+  // reset_port: an OUT ACK that meets the link reset acknowledges all of its DPs or none of them,
+  // on the streams of endpoints 2 to 5, one on each link, whose TRB the ACK covers in part
+  localparam int ACK_RESET_TRB = 8192;
+  localparam int ACK_RESET_BYTES = 4096;
+  int unsigned ack_reset_whole [0:3] = '{0, 0, 0, 0};
+  int unsigned ack_reset_none [0:3] = '{0, 0, 0, 0};
+
+  always @(posedge clk_core) begin
+    if (event_valid && test_name == "reset_port" && event_data[95:88] == 26 && event_data[116:112] >= 2
+        && event_data[116:112] <= 5)
+      ack_reset_event(int'(event_data[116:112]) - 2, event_data[63:48], event_data[87:64]);
+  end
+
+  task automatic ack_reset_event(input int link, input int unsigned stream, input int unsigned residual);
+    if (residual == ACK_RESET_TRB)
+      ack_reset_none[link]++;
+    else if (residual == ACK_RESET_TRB - ACK_RESET_BYTES)
+      ack_reset_whole[link]++;
+    else
+      fail($sformatf("code-26 event of OUT stream %0d on link %0d with residual %0d: the ACK that met the link reset counts for %0d of its %0d bytes",
+                     stream, link, residual, ACK_RESET_TRB - residual, ACK_RESET_BYTES));
+  endtask
+
+  task automatic ack_reset_verdict(inout int unsigned total);
+    if (test_name != "reset_port") return;
+    for (int n = 0; n < 4; n++) begin
+      $display("ACK at reset: link%0d, %0d ACKs taken whole and %0d dropped", n, ack_reset_whole[n], ack_reset_none[n]);
+      if (ack_reset_whole[n] == 0 || ack_reset_none[n] == 0) begin
+        $display("ERROR bench: reset_port did not reach its case: on link%0d the link reset did not come both before and after the engine took the ACK", n);
+        total++;
+      end
+    end
+  endtask
+
   // event scoreboard
   always @(posedge clk_core) begin
     if (event_valid) check_event(event_address, event_data);
@@ -2285,6 +2319,7 @@ module stream_engine_tb
       rate_verdict(total);
     end
     idle_verdict(total);
+    ack_reset_verdict(total);
     if (program_words[13][1]) begin
       $display("ERDY measurements %0d, table phases seen %b", link_erdy_count[0], link_erdy_phases[0]);
       if (link_erdy_count[0] < 16 || link_erdy_phases[0] != 16'hFFFF) begin
