@@ -65,7 +65,7 @@ the rate, stand in `signoff/pending`.
 | 1,024-byte DP on a link, `sop` to `eop` | 256 port cycles | 256 | testbench `workload`, run 17 `signoff run` |
 | fabric stalls (R refused, W gaps) | 0 | 0 | testbench `workload`, run 17 `signoff run` |
 | line and branch coverage, all runs | at least 90% each | 96.99% lines, 95.43% branches (8 of 8 items) | run 17, `signoff run` |
-| mutants caught | at least 85% of all and 70% in control logic | 28 of 30, and 20 of 20 in control logic | run 17, `signoff run` |
+| mutants caught | at least 85% of all and 70% in control logic | 28 of 30, and 20 of 20 in control logic | `make check-bench` on commit f1b9ae1 |
 | bench on the netlists, from random starts | all pass | 24 of 24 items pass, on the synthesized and the final netlist | run 17, `signoff run` |
 | no control output unknown after reset | none | none on the final netlist | run 17, `make fourstate` in `make signoff` |
 | instances | about 140,600 planned, at most 150,000 | 143,215 synthesized, 161,661 after routing | run 17 |
@@ -325,20 +325,23 @@ Open:
   238 drivers that run 14's final SPEF left unannotated; no timing path
   runs through any of them. Run 17's SPEF leaves 223 unannotated, which
   were not sorted by kind.
-- Four mutants survive the bench in the current draw. Two of them change
-  nothing at the ports. Bit 2 of a staging FIFO's write count
+- Two mutants survive the bench in the current draw, and neither changes
+  anything at the ports. Bit 2 of a staging FIFO's write count
   (`rtl/staging_fifo.sv`) can be set at depth 3 only while the core reset
   holds the transmit sender, the count's only reader, in reset with its
   credit cleared, since the write side advances only while the FIFO is not
   full. The port mux's test select stuck at the functional leg
   (`rtl/clock_mux.sv`) leaves the functional mode as it is, and in test mode
   the mux then passes the gated pin clock and the pin clock together, which
-  is the pin clock. The other two are open. No case brings an NRDY to the
-  OUT unit while it still applies or keeps an ACK, so its wait for that ACK
-  before it leaves DRAIN (`rtl/out_transfer.sv`) is untested. No case asks
-  for a waiting END to be withdrawn once its first word has left, so the
-  link side's rule that it drops an END only before its first word
-  (`rtl/transmit_framer.sv`) is untested.
+  is the pin clock. `make check-bench SIGNOFF_CORES=4` on commit f1b9ae1
+  caught 28 of 30 mutants in all and 20 of 20 in control logic. The OUT
+  unit's wait in DRAIN for an ACK that it still applies or keeps
+  (`rtl/out_transfer.sv`) is tested where a link reset meets the ACK, in
+  the `reset_port` run. After an NRDY or ERDY the unit writes
+  the context back two core cycles after DRAIN at the earliest, and by then
+  it has applied every ACK that came before the deselecting packet, because
+  packets reach it at least two core cycles apart and an ACK steps one DP a
+  cycle. This rests on reading the RTL, not on a proof.
 - The SRAMs have a typical timing view only, so timing through them, power
   and IR drop are estimates.
 - Simple tables in the older documents and run records whose first column
