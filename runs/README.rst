@@ -15,7 +15,9 @@ RTL of fe4e2b1, and run 12 is release 1.0. Run 17 is release 1.1, commit
 e8e134a. Run 18 built that commit again from an empty build folder, and
 every stage gave run 17's result (``18_repeat.rst``), so it has no rows of
 its own. Runs 19 and 20 are the fixed RTL of release 1.2, commit 795ccc9; run
-20 has the floorplan's utilization band widened by hand. The DRC
+20 has the floorplan's utilization band widened by hand. Run 21 is the
+release run of commit 26541a1, the same RTL and flow with the floorplan's
+listed miss. The DRC
 column counts the detailed router's violations; the sign-off deck's markers
 are in the record.
 
@@ -108,6 +110,11 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
 20  795ccc9  clock tree +23.6     0         +9.4     n/a       n/a   22,607.0 um² ``19_release_1_2_attempt.rst``
 20  795ccc9  global     +29.8     0         +15.0    none      n/a   22,735.5 um² ``19_release_1_2_attempt.rst``
              route
+21  26541a1  clock tree +23.6     0         +9.4     n/a       n/a   22,607.0 um² ``21_release_1_2.rst``
+21  26541a1  global     +29.8     0         +15.0    none      n/a   22,735.5 um² ``21_release_1_2.rst``
+             route
+21  26541a1  ECO        +9.9      0         +7.9     n/a       0     22,735.5 um² ``21_release_1_2.rst``
+                                                                                    (extracted)
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
 ``place.png`` is the placed database of run 03, ``05_congestion.png`` and

@@ -39,11 +39,13 @@ throughput figure could not fail (review rows K1 to K12 in
 `doc/design_review.rst`). Each is fixed on main, where every case passes at
 `STAGING_DEPTH` 3, 4 and 5 (`make release-cases`), and the workload now
 measures each link's sustained rate in each direction. Those bench figures
-are main's, as the targets table says. The fixed RTL has not yet been
-through a whole layout and sign-off run, so release 1.2 stays open: the
-fixed cells start the frozen outline at 54.3% against 52%, and a trial run
-met timing through global routing but was not routed in detail
-(`runs/19_release_1_2_attempt.rst`). The starting utilization, three
+are main's, as the targets table says. Run 21, the release run of
+commit 26541a1, took the fixed RTL from an empty build folder through
+detailed routing and the ECO stage: no routing violation, and setup
++9.9 ps at SS and hold +7.9 ps on the extracted wires, with no threshold
+swap (`runs/21_release_1_2.rst`). Its sign-off step had not ended when this
+was written, so release 1.2 is not yet signed off. The fixed cells start the
+frozen outline at 54.3% against 52%. The starting utilization, three
 findings on fixed orders (O1 to O3), the ECO stage's repair with new cells
 and the locked throughput goal, which measures one DP's span rather than
 the rate, stand in `signoff/pending`.
@@ -89,7 +91,7 @@ the rate, stand in `signoff/pending`.
 | DRC | clean | no marker in the judged rules on 113 of 561 windows (68,570 markers in 18 rules that the command does not judge) | run 17, `signoff run` |
 | LVS | clean | every item passes (7 of 7; the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 17, `signoff run` |
 | port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF | run 17, `make views-check` (7 of 7 steps) |
-| CI time | about 20 minutes | 15 of 15 steps in 31 min 11 s on a clean clone with an empty HOME, beside run 20's clock-tree stages on 8 threads | rehearsal of commit 2dc42ed; the commits after it change the README, run records and the case generators' command-line entry, which regenerates every case unchanged |
+| CI time | about 20 minutes | 36 min 12 s (2,172 s), passed | CI of commit 26541a1; the commits after it add bench cases to the `reselect` and `reset_port` runs and change documents and run records |
 
 Figures marked with `signoff run` come from `make signoff`'s sign-off run
 on run 17's final database (commit e8e134a), whose figures are in
@@ -277,16 +279,19 @@ Closed:
 
 Open:
 
-- Release 1.2: the fixed RTL has not yet been laid out and signed off in
-  one run from an empty build folder. Run 19 stopped at the floorplan, and
-  run 20, with the utilization band widened by hand, met setup (+23.6 ps
-  at SS) and hold (+9.4 ps at FF) after the clock tree and routed globally
-  without overflow at +29.8 ps and +15.0 ps, but was not routed in detail
-  (`runs/19_release_1_2_attempt.rst`). Release 1.1's routed setup margin
-  was +0.6 ps, and the fixes add logic to the OUT and IN units, the
-  scheduler and the transmit side, among it one unregistered decision from
-  the IN unit's request to the transmit sender's header stores
-  (`rtl/stream_scheduler.sv`).
+- Release 1.2: run 21 (`runs/21_release_1_2.rst`) built commit 26541a1
+  from an empty build folder through detailed routing, the ECO stage and
+  the hand-off views, with setup +9.9 ps at SS and hold +7.9 ps on the
+  extracted wires and no routing violation, but its sign-off step, and with
+  it the sign-off verdict, DRC, LVS, IR drop and power, had not ended when
+  this was written. `signoff run --release` has not been run on it. The
+  port domain's extracted crossing means lie up to 14.9 ps from the
+  core's, inside the 20 ps limit but past the ECO trim's 12 ps aim, which
+  no threshold swap reached. One unregistered decision, from the IN unit's
+  request to the transmit sender's header stores
+  (`rtl/stream_scheduler.sv`), was not looked at on its own.
+- CI took 36 min 12 s on commit 26541a1 against the aim of about 20
+  minutes. Which of its steps take the time was not measured there.
 - Starting utilization: the fixes grow the synthesized cells by 5.1% to
   18,330.1 um², so the frozen outline, which the locked die limit holds,
   starts at 54.3% against 52%. It is listed in `signoff/pending`, and the
@@ -400,7 +405,9 @@ Besides them, main has:
   buffers;
 - `make hold-buffers`, `make power-breakdown` and their bad cases, and the
   bench cases for review findings P2 and C2;
-- run 18's record.
+- the bench cases for an OUT ACK that meets a link reset (`reset_port`) and
+  for an END that has started when NRDY comes (`reselect`);
+- the records of runs 18 to 21.
 
 ## Building and testing
 
