@@ -280,10 +280,10 @@ Closed:
 Open:
 
 - Release 1.2: run 21 (`runs/21_release_1_2.rst`) built commit 26541a1
-  from an empty build folder through detailed routing, the ECO stage and
-  the hand-off views, with setup +9.9 ps at SS and hold +7.9 ps on the
-  extracted wires and no routing violation, but its sign-off step, and with
-  it the sign-off verdict, DRC, LVS, IR drop and power, had not ended when
+  from an empty build folder through detailed routing and the ECO stage,
+  with setup +9.9 ps at SS and hold +7.9 ps on the
+  extracted wires and no routing violation, but its hand-off views and
+  sign-off step, and with them the sign-off verdict, DRC, LVS, IR drop and power, had not ended when
   this was written. `signoff run --release` has not been run on it. The
   port domain's extracted crossing means lie up to 14.9 ps from the
   core's, inside the 20 ps limit but past the ECO trim's 12 ps aim, which
