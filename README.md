@@ -292,6 +292,19 @@ Open:
   (`rtl/stream_scheduler.sv`), was not looked at on its own.
 - CI took 36 min 12 s on commit 26541a1 against the aim of about 20
   minutes. Which of its steps take the time was not measured there.
+- Read latency near the bounds of the specification's Throughput section,
+  with all four links at full rate in both directions: in uncommitted
+  runs on main the links' IN direction fell to 350 to 520 port cycles a DP
+  at about 76 core cycles of latency (four bursts a packet), rather than
+  slowing by a few cycles, because a link's waiting read wins over its
+  waiting write at the fabric table and an IN DP's last write burst waits
+  behind an OUT DP's reads. Not changed.
+- The OUT unit leaves DRAIN after a retry ACK by checking only the held
+  ACK registers, so an advancing ACK taken in the very cycle it leaves
+  would leave the next sequence number behind the acknowledged one. Only a
+  device that contradicts its own retry sends that ACK; found by reading
+  the RTL, not simulated. The DRAIN mutant's second effect, no wait for a
+  read burst in flight when a link reset comes, was not analysed.
 - Starting utilization: the fixes grow the synthesized cells by 5.1% to
   18,330.1 um², so the frozen outline, which the locked die limit holds,
   starts at 54.3% against 52%. It is listed in `signoff/pending`, and the
