@@ -36,7 +36,7 @@ tree, after its repairs   +23.6 ps    +19.5 ps +9.4 ps  168,029    1,871 + 289 s
 global route, after       +29.8 ps    +21.4 ps +15.0 ps 169,033    3,342 + 284 s
 its repairs
 detailed route            n/a         n/a      n/a      169,033    4,828 s
-extracted, before the ECO +9.9 ps     n/a      +7.9 ps  169,033    n/a
+extracted, after the ECO  +9.9 ps     +17.2 ps +9.0 ps  169,033    2,957 s
 ========================= =========== ======== ======== ========== ===========
 
 Each stage up to global routing gave run 20's figures, so the widened band
@@ -50,7 +50,10 @@ Detailed routing took 4,828 s against release 1.1's 2,371 s: its first pass
 left 60,710 violations (the cells start 1.8 points denser), and the passes
 after it 9,018, then 203, 4 and none. The ECO stage's check on the extracted
 wires read +9.9 ps of setup and +7.9 ps of hold before any change and found
-no endpoint to repair, so it made no threshold swap::
+no endpoint to repair, so it made no threshold swap. Its reports, one
+corner to a session, give ``shift`` hold +9.1 ps at TT and +5.9 ps at FF.
+The stage took 2,957 s, 1,631 s of it measuring the crossing means at SS
+and FF beside each other::
 
     ECO: 0 threshold swaps on the routed database, 170149 routed nets kept their wires
 
@@ -79,9 +82,9 @@ In release 1.1 every mean was within 5.1 ps.
 Pictures
 --------
 
-``21_grt.png`` is the design after global routing and
-``21_congestion.png`` its congestion map, whose red columns are the
-macros.
+``21_final.png`` is the final database, ``21_grt.png`` the design after
+global routing and ``21_congestion.png`` its congestion map, whose red
+columns are the macros.
 
 Not done
 --------

@@ -113,7 +113,7 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
 21  26541a1  clock tree +23.6     0         +9.4     n/a       n/a   22,607.0 um² ``21_release_1_2.rst``
 21  26541a1  global     +29.8     0         +15.0    none      n/a   22,735.5 um² ``21_release_1_2.rst``
              route
-21  26541a1  ECO        +9.9      0         +7.9     n/a       0     22,735.5 um² ``21_release_1_2.rst``
+21  26541a1  ECO        +9.9      0         +5.9     n/a       0     22,735.5 um² ``21_release_1_2.rst``
                                                                                     (extracted)
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 

@@ -42,8 +42,8 @@ measures each link's sustained rate in each direction. Those bench figures
 are main's, as the targets table says. Run 21, the release run of
 commit 26541a1, took the fixed RTL from an empty build folder through
 detailed routing and the ECO stage: no routing violation, and setup
-+9.9 ps at SS and hold +7.9 ps on the extracted wires, with no threshold
-swap (`runs/21_release_1_2.rst`). Its sign-off step had not ended when this
++9.9 ps at SS and hold +5.9 ps (FF, `shift`) on the extracted wires,
+with no threshold swap (`runs/21_release_1_2.rst`). Its sign-off step had not ended when this
 was written, so release 1.2 is not yet signed off. The fixed cells start the
 frozen outline at 54.3% against 52%. The starting utilization, three
 findings on fixed orders (O1 to O3), the ECO stage's repair with new cells
@@ -281,7 +281,7 @@ Open:
 
 - Release 1.2: run 21 (`runs/21_release_1_2.rst`) built commit 26541a1
   from an empty build folder through detailed routing and the ECO stage,
-  with setup +9.9 ps at SS and hold +7.9 ps on the
+  with setup +9.9 ps at SS and hold +5.9 ps at FF in `shift` on the
   extracted wires and no routing violation, but its hand-off views and
   sign-off step, and with them the sign-off verdict, DRC, LVS, IR drop and power, had not ended when
   this was written. `signoff run --release` has not been run on it. The
