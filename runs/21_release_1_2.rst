@@ -5,9 +5,9 @@ Run 21 is the release run of commit 26541a1, which holds every fix of
 review rows K1 to K12. It ran in a fresh clone of that commit with an empty
 build folder: ``make signoff SIGNOFF_FLAGS=--record``. Every stage ran at 8
 threads and detailed routing at 14, beside testbench and document work on
-up to 6 further cores. Once the hand-off views stood, the sign-off steps
-were started again with ``SIGNOFF_CORES=11`` in the same checkout, every
-stage being up to date, so that the sign-off command had 11 cores.
+up to 6 further cores. The sign-off steps were to be started again with
+``SIGNOFF_CORES=11`` in the same checkout once the hand-off views stood,
+every stage being up to date, so that the sign-off command had 11 cores.
 
 The floorplan
 -------------
@@ -89,6 +89,8 @@ columns are the macros.
 Not done
 --------
 
-The sign-off step of ``make signoff`` had not ended when this record was
-written, so run 21 has no sign-off verdict, DRC, LVS, IR drop or power
-yet, and ``signoff run --release`` has not been run on it.
+When this record was written the hand-off views were being written (the
+timing models at SS, TT and FF stood, the constraints were in progress) and
+the sign-off step had not started, so run 21 has no sign-off verdict, DRC,
+LVS, IR drop or power yet, and ``signoff run --release`` has not been run
+on it. The build folder holds every stage's database for that step.
