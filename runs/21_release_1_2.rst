@@ -93,4 +93,6 @@ When this record was written the hand-off views were being written (the
 timing models at SS, TT and FF stood, the constraints were in progress) and
 the sign-off step had not started, so run 21 has no sign-off verdict, DRC,
 LVS, IR drop or power yet, and ``signoff run --release`` has not been run
-on it. The build folder holds every stage's database for that step.
+on it. The run was then stopped during the views. Its build folder keeps
+every stage's database up to the final one, and ``make signoff`` in the
+same checkout goes on from the views.
