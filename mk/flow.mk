@@ -344,11 +344,22 @@ check-eco-access:
 	openroad -no_init -no_splash -threads 1 -exit tests/cases/eco_access_point.tcl
 
 # Fill and views
+# The stage first gives the flops of widened memories the RTL's names: synthesis widens each
+# two-store array of the transmit sender into one word, so that its flop stored_header[0][59]
+# holds bit 0 of store 1, and a check that pairs flops with the RTL's registers by name paired it
+# with the RTL's unread bit 59 of store 0 (run 21). The scan chains report takes the same names
+# for the checks of the final database.
+MEMORY_NAMES := $(FLOW_BUILD)/reports/memory_names.txt
+CHAINS_FINAL := $(FLOW_BUILD)/reports/scan_chains_final.txt
+
 $(STAMPS)/final.inputs: FORCE | $(FLOW_BUILD)/6_1_eco.odb
-	$(call stamp,$@,$(STAMPS)/eco.inputs $(PROJECT_DIR)/flow/final.tcl,)
+	$(call stamp,$@,$(STAMPS)/eco.inputs $(PROJECT_DIR)/flow/final.tcl $(PROJECT_DIR)/scripts/memory_names.py,)
 
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.inputs
-	$(call run_stage,$(PROJECT_DIR)/flow/final.tcl,6_final)
+	@mkdir -p $(FLOW_BUILD)/reports
+	python3 $(PROJECT_DIR)/scripts/memory_names.py --memories $(ORFS_RESULTS)/mem.json --netlist $(FLOW_NETLIST) \
+		--chains $(FLOW_BUILD)/reports/scan_chains.txt --names-out $(MEMORY_NAMES) --chains-out $(CHAINS_FINAL)
+	$(call run_stage,$(PROJECT_DIR)/flow/final.tcl,6_final,MEMORY_NAMES=$(MEMORY_NAMES))
 
 final: $(FLOW_BUILD)/6_final.odb
 

@@ -8,10 +8,17 @@ FINAL_DB ?= $(FLOW_BUILD)/6_final.odb
 SCAN_THREADS ?= 4
 SCAN_MARGIN ?= 128
 
-SCAN_SHIFT = python3 $(PROJECT_DIR)/scripts/scan_shift.py --chains $(CHAINS) --netlist $(SCAN_NETLIST) \
+# The final database and netlist name the flops of widened memories as the RTL does (the final
+# stage in mk/flow.mk), and are checked against the chains report with those names.
+CHAINS_FINAL ?= $(FLOW_BUILD)/reports/scan_chains_final.txt
+SCAN_SHIFT_CHAINS = $(if $(filter $(FLOW_BUILD)/6_final.v,$(abspath $(SCAN_NETLIST))),$(CHAINS_FINAL),$(CHAINS))
+
+SCAN_SHIFT = python3 $(PROJECT_DIR)/scripts/scan_shift.py --chains $(SCAN_SHIFT_CHAINS) --netlist $(SCAN_NETLIST) \
 	--threads $(SCAN_THREADS) --margin $(SCAN_MARGIN)
-SCAN_CHECK = openroad -python -no_splash -threads $(SCAN_THREADS) -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
-	--scan-only --chains required --order $(CHAINS)
+SCAN_CHECK_BASE = openroad -python -no_splash -threads $(SCAN_THREADS) -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
+	--scan-only --chains required
+SCAN_CHECK = $(SCAN_CHECK_BASE) --order $(CHAINS)
+SCAN_CHECK_FINAL_DB = $(SCAN_CHECK_BASE) --order $(CHAINS_FINAL)
 
 # The final database is checked once it has been built. FINAL_DB on the command line or
 # SCAN_CHECK_FINAL=1 asks for it, and then a missing one fails.
@@ -50,7 +57,7 @@ scan-check:
 	if $(SCAN_FINAL_WANTED); then \
 		checked="stitched final"; \
 		echo "scan-check: final database $(FINAL_DB)"; \
-		$(SCAN_CHECK) --odb $(FINAL_DB) || failed="$${failed:+$$failed }final"; \
+		$(SCAN_CHECK_FINAL_DB) --odb $(FINAL_DB) || failed="$${failed:+$$failed }final"; \
 	else \
 		echo "scan-check: no final database at $(FINAL_DB), so the stitched database alone is checked"; \
 	fi; \
@@ -82,9 +89,10 @@ scan-check-broken:
 		label=$${database%%=*}; \
 		input=$${database#*=}; \
 		folder=$(SCAN_BUILD)/cases/$$label; \
+		order=$(CHAINS); [ $$label = final ] && order=$(CHAINS_FINAL); \
 		mkdir -p $$folder; \
 		echo "scan-check-broken: $$label database $$input"; \
-		$(SCAN_CHECK) --odb $$input > $$folder/unedited.log 2>&1 || \
+		$(SCAN_CHECK_BASE) --order $$order --odb $$input > $$folder/unedited.log 2>&1 || \
 			{ grep FAIL $$folder/unedited.log; echo "scan-check-broken: the $$label database fails already"; exit 1; }; \
 		for entry in $(foreach name,$(SCAN_CHECK_CASES),'$(name):$(SCAN_CHECK_MESSAGE_$(name))'); do \
 			name=$${entry%%:*}; \
@@ -95,7 +103,7 @@ scan-check-broken:
 				openroad -no_init -no_splash -threads $(SCAN_THREADS) -exit $(PROJECT_DIR)/tests/cases/$$name.tcl \
 				> $$log 2>&1 || { tail -5 $$log; echo "scan-check-broken: $$name did not apply"; exit 1; }; \
 			grep '^case' $$log | sed 's/^/  /'; \
-			$(SCAN_CHECK) --odb $$folder/$$name.odb >> $$log 2>&1; \
+			$(SCAN_CHECK_BASE) --order $$order --odb $$folder/$$name.odb >> $$log 2>&1; \
 			status=$$?; \
 			grep '^FAIL' $$log | sed 's/^/  /'; \
 			if [ $$status -eq 0 ]; then echo "scan-check-broken: $$name passed"; exit 1; fi; \

@@ -1,7 +1,8 @@
 # Whole sign-off of the final database and the project's own target checks
 
 FINAL_DB ?= $(FLOW_BUILD)/6_final.odb
-FINAL_SPEF := $(FLOW_BUILD)/6_1_eco.spef
+# The extraction of the final database, which the views deliver: its flops carry the RTL's names
+FINAL_SPEF := $(FLOW_BUILD)/6_final.spef
 SIGNOFF_STEPS := signoff-run crossing-report clock-tree-report vt-share utilization scan-check scan-shift fourstate
 
 .PHONY: signoff signoff-run
