@@ -338,6 +338,23 @@ check-eco-trim:
 check-eco-wires:
 	openroad -no_init -no_splash -threads 1 -exit tests/cases/eco_lost_wires.tcl
 
+# The widened memories' names on a small memory of two elements of three bits: the table and the
+# chains report of the good case, and a stop where a word bit is not written from its own bit
+.PHONY: check-memory-names
+MEMORY_NAMES_CASE = python3 $(PROJECT_DIR)/scripts/memory_names.py --netlist tests/cases/memory_names_netlist.v \
+	--chains tests/cases/memory_names_chains.txt --names-out $(FLOW_BUILD)/memory_names_case/names.txt \
+	--chains-out $(FLOW_BUILD)/memory_names_case/chains.txt
+check-memory-names:
+	@mkdir -p $(FLOW_BUILD)/memory_names_case
+	$(MEMORY_NAMES_CASE) --memories tests/cases/memory_names_good.json
+	diff tests/cases/memory_names_good.exp $(FLOW_BUILD)/memory_names_case/names.txt
+	grep -q 'u.stored\[1\]\[2\]' $(FLOW_BUILD)/memory_names_case/chains.txt
+	@if $(MEMORY_NAMES_CASE) --memories tests/cases/memory_names_reversed.json 2> $(FLOW_BUILD)/memory_names_case/reversed.log; then \
+		echo "check-memory-names: the reversed case passed"; exit 1; fi; \
+	grep -q 'not from bit 0 of a net' $(FLOW_BUILD)/memory_names_case/reversed.log || \
+		{ cat $(FLOW_BUILD)/memory_names_case/reversed.log; echo "check-memory-names: the reversed case failed for another reason"; exit 1; }; \
+	echo "check-memory-names: the good case names 2 flops, the reversed case stops"
+
 # The ECO route's retry on DRT-1231, on a small block whose old wire lands on a pin away from its
 # access points (one try stops, a second routes), and its stop on a net without wires or guides
 check-eco-access:
