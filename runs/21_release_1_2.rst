@@ -86,13 +86,82 @@ Pictures
 global routing and ``21_congestion.png`` its congestion map, whose red
 columns are the macros.
 
-Not done
---------
+The first sign-off
+------------------
 
-When this record was written the hand-off views were being written (the
-timing models at SS, TT and FF stood, the constraints were in progress) and
-the sign-off step had not started, so run 21 has no sign-off verdict, DRC,
-LVS, IR drop or power yet, and ``signoff run --release`` has not been run
-on it. The run was then stopped during the views. Its build folder keeps
-every stage's database up to the final one, and ``make signoff`` in the
-same checkout goes on from the views.
+The views and the sign-off step were then run in the same checkout, moved
+to commit 5486853: that commit is 26541a1 with the bench cases that catch
+two of the mutants and documents, and no input of any stage changed, so
+every stage stood and only the views and the sign-off ran, with
+``make signoff SIGNOFF_CORES=11 SIGNOFF_FLAGS=--record``. The sign-off
+command passed every group that it reached before its timing but two::
+
+    FAIL  rtl          5 of 6 items passed, 2847 s
+            fail registers: 308 of 22917 registers' next states differ from the RTL: g_link[0].engine.sender.stored_header[0][59], g_link[0].engine.sender.stored_header[0][60], g_link[0].engine.sender.stored_header[0][61], g_link[0].engine.sender.stored_header[0][62], g_link[0].engine.sender.stored_header[0][63] and 303 more
+    FAIL  slack        35 of 36 items passed, 5783 s
+            fail hold/shift/FF: -0.003451 ns (at least 0), reg_wdata[29] to control.registers.request_data[29]$_DFFE_PP_/D; 19 of 45651 endpoints miss, by 0.03115 ns in all
+
+Its ``mutants`` group found two survivors, those that the README argues
+(``rtl/staging_fifo.sv:50``, ``rtl/clock_mux.sv:12``); on 26541a1, whose
+bench lacks the two cases, it had found four. The run was stopped before
+its last groups, because the final stage below had rewritten the final
+database under it, so it gave no verdict line.
+
+Flop names of the transmit sender's stores
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 308 registers are every sender's ``stored_header[0]`` bits 59 to 95
+and the link skids' data that they feed, on all four links. Synthesis had
+mapped each two-store array of the sender (``stored_header[2]`` of 96 bits,
+``stored_data[2]``, ``stored_start_entries[2]``) to a memory, narrowed the
+header store to the bits that are read, [58:0], and widened the two stores
+into one word of 118 bits, whose flops are named by the word's bit
+(``mem.json`` of the synthesis: width 118, and write data bit j is
+``command_header`` bit j mod 59). So the flop ``stored_header[0][59]``
+holds bit 0 of store 1, and the check paired it by name with the RTL's
+``stored_header[0][59]``, an unread bit of store 0. The netlist was right,
+as the bench on both netlists (24 of 24) had shown; its names were not.
+
+Commit dfe2de8 gives these flops the RTL's names in the final stage:
+``scripts/memory_names.py`` reads synthesis's memories, takes each one-word
+memory whose write data repeats as an array widened by that factor, stops
+unless word bit j is written from bit j mod w of one net of the memory's
+scope, and lists the flops that the synthesized netlist holds; the final
+stage renames them and changes nothing else::
+
+    memory_names: 208 flops of widened memories to rename (52 word bits have no flop); 208 of them in the scan chains
+    final: 208 flops of widened memories take the RTL's names
+
+The scan chains report takes the same names for the checks of the final
+database, and the own steps read the extraction of the final database.
+``make check-memory-names`` (in CI) runs the script on a small memory and
+stops on one whose write data is reversed. The sign-off command's ``equiv``
+(6 of 6) and ``rtl`` (7 of 7, 48 of 69,103 points resting on random cycles)
+passed on the renamed final database, each with ``--only`` and its own
+``--out``.
+
+Hold of the register inputs in ``shift``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 19 missing endpoints are register-port inputs (``reg_wdata``) into
+``control.registers.request_data`` in ``shift`` at FF. The ECO stage's own
+report gave that path +5.9 ps, with the same wires and cells. The two
+differ in the register that the constraints' ``at_mean_arrival`` takes as
+the reference of the input delays: the stage's session reads the
+constraints before the SPEF, so the mean of ``scan_clk`` is measured
+without wires and the chosen register's clock arrives at 214.5 ps at FF;
+the sign-off command chooses it with the wires annotated, and its register
+arrives at 205.2 ps. The launch is therefore 9.3 ps earlier in the sign-off,
+against a capture on the register tree at 250.0 ps. The stage's timing
+script run again on the ECO database with the constraints read after the
+SPEF (an uncommitted copy) gave the sign-off's figure and reference::
+
+    6_1_eco shift fast: setup 1135.8 ps, hold -3.5 ps
+                    13.6    1.8  205.2 ^ g_link[1].engine.drain.beat_queue.storage[3][5]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+
+Every session of the flow that repairs or reports timing reads the
+constraints before its wires, so every repair so far aimed at references
+chosen without wires; in release 1.1 the margins covered the difference.
+The ECO stage's threshold swaps cannot add delay to these paths, whose
+cells are LVT already, so run 21 cannot meet this hold without new cells.
+

@@ -122,6 +122,12 @@ fail. This page records how.
    * - ``flow/eco_trim.tcl``, the undone-swap check
      - run of commit 9c1d708's matched trees (``4_1_cts.odb``) on placement estimates, which re-estimate a net's wires when its driver is swapped
      - stopped: "func: clk_port crossing mean moved by -0.6 ps over the trial swaps, which were undone"
+   * - ``scripts/memory_names.py`` (``make check-memory-names``)
+     - ``tests/cases/memory_names_reversed.json``: a widened memory whose write data net holds its bits reversed
+     - "word bit 0 is written from u.command_header[2], not from bit 0 of a net", exit 1
+   * - ``flow/final.tcl``, the renaming of widened memories' flops
+     - run 21's ECO database with a table that names a flop the design lacks (``stored_header[0][999]``), and with one that renames a flop onto an existing name (``[0][100]`` to ``[0][0]``)
+     - "flop ... of a widened memory is not in the design" and "... exists already", exit 1 each, before any file was written
    * - ``flow/stage_timing.tcl`` with ``STAGE_STRICT=1`` (a case of ``make report-cases``)
      - the tree database of 2cd6596 with ``tests/cases/stage_timing_hold.sdc``, a hold uncertainty of 300 ps
      - stopped: "timing missed: 4_cts func fast: setup 311.3 ps, hold -279.7 ps", exit 2

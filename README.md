@@ -18,8 +18,10 @@ row along the north edge, the fabric and link pins along the south edge. Its
 design after global routing is `runs/17_grt.png` and the congestion map
 `runs/17_congestion.png`.
 
-**Status: release 1.1 is the signed-off release; main carries the RTL,
-constraint and scan fixes of release 1.2, which are not yet signed off.**
+**Status: release 1.1 is the signed-off release. Release 1.2, main's RTL,
+constraint and scan fixes, is laid out (run 21) but not signed off: its
+sign-off misses hold in `shift` at FF by up to 3.5 ps on 19 register-port
+inputs.**
 Release 1.1 is commit e8e134a. Run 17 built it from an empty build folder in
 a fresh clone of that commit (`runs/17_release.rst`):
 `make signoff SIGNOFF_FLAGS=--record` gave
@@ -41,11 +43,21 @@ throughput figure could not fail (review rows K1 to K12 in
 measures each link's sustained rate in each direction. Those bench figures
 are main's, as the targets table says. Run 21, the release run of
 commit 26541a1, took the fixed RTL from an empty build folder through
-detailed routing and the ECO stage: no routing violation, and setup
-+9.9 ps at SS and hold +5.9 ps (FF, `shift`) on the extracted wires,
-with no threshold swap (`runs/21_release_1_2.rst`). Its sign-off step had not ended when this
-was written, so release 1.2 is not yet signed off. The fixed cells start the
-frozen outline at 54.3% against 52%. The starting utilization, three
+detailed routing, the ECO stage and the views: no routing violation, and
+setup +9.9 ps at SS on the extracted wires with no threshold swap
+(`runs/21_release_1_2.rst`). Its sign-off failed two groups. `rtl`
+failed because synthesis names the flops of the transmit sender's widened
+two-store arrays by the widened word's bit, so that a flop of store 1
+carried the name of an unread bit of store 0; the final stage now gives
+them the RTL's names (commit dfe2de8), after which `rtl` passes 7 of 7.
+`slack` fails: hold in `shift` at FF misses by up to 3.5 ps on 19
+`reg_wdata` inputs, because every timing session of the flow chooses the
+register that references the input and output delays (`at_mean_arrival`)
+before the wires are annotated, where the sign-off command chooses it
+after; the ECO stage's own report gave the same paths +5.9 ps. Release 1.2
+therefore needs the flow's sessions to read the constraints after their
+wires and a layout or ECO with new cells that meets that hold, and stays
+open. The fixed cells start the frozen outline at 54.3% against 52%. The starting utilization, three
 findings on fixed orders (O1 to O3), the ECO stage's repair with new cells
 and the locked throughput goal, which measures one DP's span rather than
 the rate, stand in `signoff/pending`.
@@ -279,16 +291,28 @@ Closed:
 
 Open:
 
-- Release 1.2: run 21 (`runs/21_release_1_2.rst`) built commit 26541a1
-  from an empty build folder through detailed routing and the ECO stage,
-  with setup +9.9 ps at SS and hold +5.9 ps at FF in `shift` on the
-  extracted wires and no routing violation, but its hand-off views and
-  sign-off step, and with them the sign-off verdict, DRC, LVS, IR drop and power, had not ended when
-  this was written. `signoff run --release` has not been run on it. The
-  port domain's extracted crossing means lie up to 14.9 ps from the
-  core's, inside the 20 ps limit but past the ECO trim's 12 ps aim, which
-  no threshold swap reached. One unregistered decision, from the IN unit's
-  request to the transmit sender's header stores
+- Release 1.2 is not signed off. Run 21 (`runs/21_release_1_2.rst`) built
+  commit 26541a1 from an empty build folder; the views and sign-off ran on
+  its build at commit 5486853 (no stage input changed) and, after the
+  final stage's renaming, at dfe2de8. The sign-off command's `slack` group
+  fails hold in `shift` at FF: 19 of 45,651 endpoints, `reg_wdata` into
+  `control.registers.request_data`, worst -3.5 ps, -31.15 ps in all. The
+  flow's sessions (placement, the tree and its matching and repair, global
+  routing, the `shift` hold repairs, the ECO stage and the stage reports)
+  read the constraints before their wires are estimated or read, so
+  `at_mean_arrival` picks its reference register from arrivals without
+  wires: at FF in `shift` a register at 214.5 ps, where the sign-off
+  command picks one at 205.2 ps, 9.3 ps earlier. The stage report read
+  +5.9 ps on the same paths, and reading the constraints after the SPEF in
+  an uncommitted copy of the stage script gave -3.5 ps and the sign-off's
+  register. Not yet changed: the sessions must read the constraints after
+  their wires (with the SPEF read again after any load, as the sign-off
+  command's help says), and the release needs a new layout, or an ECO with
+  new cells, on that basis. `signoff run --release` has not been run on
+  run 21. The port domain's extracted crossing means lie up to 14.9 ps
+  from the core's, inside the 20 ps limit but past the ECO trim's 12 ps
+  aim, which no threshold swap reached. One unregistered decision, from
+  the IN unit's request to the transmit sender's header stores
   (`rtl/stream_scheduler.sv`), was not looked at on its own.
 - CI took 36 min 12 s on commit 26541a1 against the aim of about 20
   minutes. Which of its steps take the time was not measured there.
@@ -420,6 +444,10 @@ Besides them, main has:
   bench cases for review findings P2 and C2;
 - the bench cases for an OUT ACK that meets a link reset (`reset_port`) and
   for an END that has started when NRDY comes (`reselect`);
+- the RTL's names for the flops of widened memories in the final stage
+  (`scripts/memory_names.py`), with the scan chains report of the final
+  database in those names, the own sign-off steps on the final database's
+  extraction, and `make check-memory-names` in CI;
 - the records of runs 18 to 21.
 
 ## Building and testing
@@ -432,7 +460,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, testbench and mutant checks, coverage, the release cases, the four-state run and its bad case and the ECO checks, with the flow through placement, the floorplan check, the scan stitch and its checks and early sign-off beside them; it ends with a count of the steps that passed |
+| `make ci` | the test command: lint, testbench and mutant checks, coverage, the release cases, the four-state run and its bad case, the widened memories' names check and the ECO checks, with the flow through placement, the floorplan check, the scan stitch and its checks and early sign-off beside them; it ends with a count of the steps that passed |
 | `make` | the whole flow to GDS and the hand-off views in `build/stream_engine/views` |
 | `make views`, `make views-check` | the hand-off views of the final database in `build/stream_engine/views`, and their read-back in the tools that use them (`VIEWS_THREADS`, 4 by default) |
 | `make port-budgets` | the timing models' port arcs against the port budgets |
