@@ -165,3 +165,39 @@ chosen without wires; in release 1.1 the margins covered the difference.
 The ECO stage's threshold swaps cannot add delay to these paths, whose
 cells are LVT already, so run 21 cannot meet this hold without new cells.
 
+The second sign-off
+-------------------
+
+With the checkout at dfe2de8, the final stage (125 s) renamed the 208 flops
+and every view was written again (``make -j3 views``, about 22 minutes),
+then ``make signoff SIGNOFF_CORES=9 SIGNOFF_FLAGS=--record`` ran. Its
+groups, in the order they ended::
+
+    PASS  lock 2 of 2, size 2 of 2, design 14 of 14, bench 15 of 15, structure 7 of 7
+    PASS  coverage 8 of 8, placement 4 of 4, equiv 6 of 6, mutants 2 of 2, grid 7 of 7
+    PASS  lvs 7 of 7, gatesim 24 of 24, drc 3 of 3, rtl 7 of 7, crossings 4 of 4
+    PASS  electrical 13 of 13, parasitics 3 of 3, corners 11 of 11, power 3 of 3
+    FAIL  slack        35 of 36 items passed, 5372 s
+            fail hold/shift/FF: -0.003451 ns (at least 0), reg_wdata[29] to control.registers.request_data[29]$_DFFE_PP_/D; 19 of 45651 endpoints miss, by 0.03115 ns in all
+
+``mutants`` left the two argued survivors. The worst slack of each timing
+session of the sign-off (first path of its reports, in ns): hold +0.031,
++0.017 and +0.009 in ``func`` at SS, TT and FF, and +0.025, +0.008 and
+-0.0035 in ``shift``.
+
+The own steps: the crossing report passed at both corners with no untimed
+endpoint; the clock-tree report passed in both modes at both corners
+(``clk_core`` 326.8 ps latest and 38.0 ps skew at SS, ``clk_port`` 335.3 and
+50.3 ps, ``clk_reg`` 325.3 and 3.2 ps; at FF 236.9, 246.7 and 234.0 ps);
+the crossing means against the core tree were those of the ECO stage's trim
+(port 13.0 and register 8.0 ps at SS, 13.9 and 6.7 ps at FF in ``func``;
+14.9 and 10.5 ps at SS in ``shift``); the SLVT share is 1.2% (1,992
+cells); ``make scan-check`` passed on the stitched and the final database
+(the final one against the renamed chains report), the scan shift passed
+all 16 chains (13 of 1,471 or 1,472 flops in ``clk_core``, 2 of 1,568 in
+``clk_port``, 1 of 85 in ``clk_reg``) and the four-state run passed. The
+utilization step failed as listed: ``FAIL starting utilization 54.3%,
+target 52% within 1 point``. ``make scan-check-broken`` at dfe2de8 failed
+each case with its own message on the stitched and the renamed final
+database.
+

@@ -376,7 +376,9 @@ Open:
   (`rtl/clock_mux.sv`) leaves the functional mode as it is, and in test mode
   the mux then passes the gated pin clock and the pin clock together, which
   is the pin clock. `make check-bench SIGNOFF_CORES=4` on commit f1b9ae1
-  caught 28 of 30 mutants in all and 20 of 20 in control logic. The OUT
+  caught 28 of 30 mutants in all and 20 of 20 in control logic, and the
+  sign-off runs of run 21 at commits 5486853 and dfe2de8 left the same two
+  survivors (at 26541a1, before the `reset_port` and `reselect` cases, four). The OUT
   unit's wait in DRAIN for an ACK that it still applies or keeps
   (`rtl/out_transfer.sv`) is tested where a link reset meets the ACK, in
   the `reset_port` run. After an NRDY or ERDY the unit writes
