@@ -177,6 +177,7 @@ groups, in the order they ended::
     PASS  coverage 8 of 8, placement 4 of 4, equiv 6 of 6, mutants 2 of 2, grid 7 of 7
     PASS  lvs 7 of 7, gatesim 24 of 24, drc 3 of 3, rtl 7 of 7, crossings 4 of 4
     PASS  electrical 13 of 13, parasitics 3 of 3, corners 11 of 11, power 3 of 3
+    PASS  macros 15 of 15, ir 2 of 2
     FAIL  slack        35 of 36 items passed, 5372 s
             fail hold/shift/FF: -0.003451 ns (at least 0), reg_wdata[29] to control.registers.request_data[29]$_DFFE_PP_/D; 19 of 45651 endpoints miss, by 0.03115 ns in all
 
