@@ -181,7 +181,11 @@ groups, in the order they ended::
     FAIL  slack        35 of 36 items passed, 5372 s
             fail hold/shift/FF: -0.003451 ns (at least 0), reg_wdata[29] to control.registers.request_data[29]$_DFFE_PP_/D; 19 of 45651 endpoints miss, by 0.03115 ns in all
 
-``mutants`` left the two argued survivors. The worst slack of each timing
+The run was stopped at 2 h 45 min, before the groups ``routing``,
+``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals``,
+``faults`` and ``record`` had ended, so it gave no verdict line and wrote
+no ``runs/signoff.csv``; with ``slack`` failed its verdict could not have
+been a pass. ``mutants`` left the two argued survivors. The worst slack of each timing
 session of the sign-off (first path of its reports, in ns): hold +0.031,
 +0.017 and +0.009 in ``func`` at SS, TT and FF, and +0.025, +0.008 and
 -0.0035 in ``shift``.

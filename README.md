@@ -294,8 +294,9 @@ Open:
 - Release 1.2 is not signed off. Run 21 (`runs/21_release_1_2.rst`) built
   commit 26541a1 from an empty build folder; the views and sign-off ran on
   its build at commit 5486853 (no stage input changed) and, after the
-  final stage's renaming, at dfe2de8. The sign-off command's `slack` group
-  fails hold in `shift` at FF: 19 of 45,651 endpoints, `reg_wdata` into
+  final stage's renaming, at dfe2de8; that run was stopped before its
+  routing, clocks, constraint and record groups had ended. Every group
+  that ended passed but `slack`, which fails hold in `shift` at FF: 19 of 45,651 endpoints, `reg_wdata` into
   `control.registers.request_data`, worst -3.5 ps, -31.15 ps in all. The
   flow's sessions (placement, the tree and its matching and repair, global
   routing, the `shift` hold repairs, the ECO stage and the stage reports)
