@@ -115,6 +115,11 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
              route
 21  26541a1  ECO        +9.9      0         +5.9     n/a       0     22,735.5 um² ``21_release_1_2.rst``
                                                                                     (extracted)
+21  dfe2de8  sign-off   n/a       n/a       -3.5     n/a       n/a   22,735.5 um² ``21_release_1_2.rst``
+                                                                                    (sign-off command's
+                                                                                    hold, shift at FF;
+                                                                                    stopped before its
+                                                                                    last groups)
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
 ``place.png`` is the placed database of run 03, ``05_congestion.png`` and
