@@ -533,7 +533,10 @@ IN endpoints
    link, since the ACK goes ahead of a waiting OUT DP on the link's
    transmit side (`Where requests meet`_). A link therefore carries one DP
    every 259 port cycles (the payload and the three header words) with IN
-   alone, and every 262 with an OUT stream beside it.
+   alone, and every 262 with an OUT stream beside it, while the read latency
+   that the link sees stays within the bounds of the specification's
+   Throughput and latency section. R beats of other IDs interleaved into a
+   burst count into that latency.
 8. A DP shorter than 1,024 bytes that leaves bytes of its TRB unwritten
    ends the TRB with code 13. A TRB whose bytes are all written completes
    with code 1 if ``IOC`` is set, and without an event if it is clear,
@@ -702,7 +705,9 @@ The fabric moves one 128-bit beat per core cycle: a 1,024-byte packet takes
 64 core cycles there and 256 port cycles on a link, plus the three header
 words. With both directions of a link active, each direction keeps the link
 rate, one 1,024-byte DP every 259 port cycles plus 3 for each transaction
-packet between them. Each link owns three slots of 16 core cycles in each 256-cycle round
+packet between them, while the read latency that the link sees stays within
+the bounds of the specification's Throughput and latency section. R beats of
+other IDs interleaved into a burst count into that latency. Each link owns three slots of 16 core cycles in each 256-cycle round
 of the fabric table on both AR and AW, which is 1.5 times the link rate.
 An idle owner's slot, and every free slot, goes round-robin to the other
 requesters, and a request with no competitor starts at once.
