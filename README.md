@@ -58,9 +58,11 @@ after; the ECO stage's own report gave the same paths +5.9 ps. Release 1.2
 therefore needs the flow's sessions to read the constraints after their
 wires and a layout or ECO with new cells that meets that hold, and stays
 open. The fixed cells start the frozen outline at 54.3% against 52%. The starting utilization, three
-findings on fixed orders (O1 to O3), the ECO stage's repair with new cells
-and the locked throughput goal, which measures one DP's span rather than
-the rate, stand in `signoff/pending`.
+findings on fixed orders (O1 to O3) and the ECO stage's repair with new cells
+stand in `signoff/pending`. The locked limits hold the workload's sustained
+rate in each direction, `bench_tx_port_cycles_per_dp` and
+`bench_rx_port_cycles_per_dp`, at most 262 port cycles a DP; `signoff run
+--only lock,design,bench` on main read 262 for both and passed.
 
 ## Releases
 
@@ -75,7 +77,7 @@ the rate, stand in `signoff/pending`.
 |---|---|---|---|
 | testbench runs on the RTL | all pass | 15 of 15 bench items (12 runs) pass | run 17, `signoff run` |
 | ERDY to first AR on a hit | at most 13 core cycles | 12 | testbench `erdy`, run 17 `signoff run` |
-| sustained rate on every link, both directions at once | at most the link rate: 259 port cycles a 1,024-byte DP plus 3 for each transaction packet in the window, 262.00 in the workload | 262.00 port cycles a DP received and sent on every link, at `STAGING_DEPTH` 3, 4 and 5, so the link is never idle in the window of 14 DPs | testbench `workload`, `make bench-depths` on commit 2dc42ed |
+| sustained rate on every link, both directions at once (`bench_tx_port_cycles_per_dp`, `bench_rx_port_cycles_per_dp`) | at most 262 port cycles a 1,024-byte DP (the link rate: 259 a DP plus 3 for each transaction packet in the window) | 262.00 port cycles a DP received and sent on every link, at `STAGING_DEPTH` 3, 4 and 5, so the link is never idle in the window of 14 DPs; 262 and 262 in `signoff run` | testbench `workload`, `make bench-depths` on commit 2dc42ed; `signoff run --only lock,design,bench` on commit 91b1547 |
 | 1,024-byte DP on a link, `sop` to `eop` | 256 port cycles | 256 | testbench `workload`, run 17 `signoff run` |
 | fabric stalls (R refused, W gaps) | 0 | 0 | testbench `workload`, run 17 `signoff run` |
 | line and branch coverage, all runs | at least 90% each | 96.99% lines, 95.43% branches (8 of 8 items) | run 17, `signoff run` |
