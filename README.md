@@ -77,7 +77,7 @@ rate in each direction, `bench_tx_port_cycles_per_dp` and
 |---|---|---|---|
 | testbench runs on the RTL | all pass | 15 of 15 bench items (12 runs) pass | run 17, `signoff run` |
 | ERDY to first AR on a hit | at most 13 core cycles | 12 | testbench `erdy`, run 17 `signoff run` |
-| sustained rate on every link, both directions at once (`bench_tx_port_cycles_per_dp`, `bench_rx_port_cycles_per_dp`) | at most 262 port cycles a 1,024-byte DP (the link rate: 259 a DP plus 3 for each transaction packet in the window) | 262.00 port cycles a DP received and sent on every link, at `STAGING_DEPTH` 3, 4 and 5, so the link is never idle in the window of 14 DPs; 262 and 262 in `signoff run` | testbench `workload`, `make bench-depths` on commit 2dc42ed; `signoff run --only lock,design,bench` on commit 91b1547 |
+| sustained rate on every link, both directions at once (`bench_tx_port_cycles_per_dp`, `bench_rx_port_cycles_per_dp`) | at most 262 port cycles a 1,024-byte DP (the link rate: 259 a DP plus 3 for each transaction packet in the window) | 262.00 port cycles a DP received and sent on every link, at `STAGING_DEPTH` 3, 4 and 5, so the link is never idle in the window of 14 DPs; 262 and 262 in `signoff run` | testbench `workload`, `make bench-depths` on commit 2dc42ed; `signoff run --only lock,design,bench` on the RTL, bench and limits of commit 3cffde8 |
 | 1,024-byte DP on a link, `sop` to `eop` | 256 port cycles | 256 | testbench `workload`, run 17 `signoff run` |
 | fabric stalls (R refused, W gaps) | 0 | 0 | testbench `workload`, run 17 `signoff run` |
 | line and branch coverage, all runs | at least 90% each | 96.99% lines, 95.43% branches (8 of 8 items) | run 17, `signoff run` |
