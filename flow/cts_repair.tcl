@@ -4,23 +4,22 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
 read_stage 4_1_cts.odb
-
-# Re-read the constraints against the built trees, so that the port budgets follow them
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-
-# Free scan_en so that the shift paths into every scan input get hold repair too.
-unset_case_analysis [get_ports scan_en]
-
 set block [ord::get_db_block]
+
+# Buffer the scan ports again, since the stitch gave them new drivers and loads
+buffer_signal_ports
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 correct_wire_capacitance placement
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
-# Buffer the scan ports again, since the stitch gave them new drivers and loads
-buffer_signal_ports
-estimate_parasitics -placement
+# Re-read the constraints against the built trees and their wires, so that the port budgets follow them
+set ::clock_tree_built 1
+read_constraints_on_wires constraints/func.sdc {estimate_parasitics -placement}
+
+# Free scan_en so that the shift paths into every scan input get hold repair too.
+unset_case_analysis [get_ports scan_en]
 
 puts "before repair"
 report_worst_slack -max -digits 1

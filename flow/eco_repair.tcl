@@ -6,8 +6,6 @@ source [file join [file dirname [info script]] repair.tcl]
 
 read_stage 6_1_eco_shift.odb
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -18,20 +16,23 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # The estimates take the slow corner's scaled capacitance, as before routing, and go first, since
 # reading the SPEF replaces them.
 correct_wire_capacitance placement
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/6_1_eco_before.spef
-}
 set file [open $build/6_1_eco_shift_nets.txt]
 set shift_nets [split [string trim [read $file]] \n]
 close $file
-foreach name $shift_nets {
-    set net [sta::find_net $name]
-    if {$net eq "NULL" || $net eq ""} {
-        error "ECO: no net $name in the timing graph"
+read_constraints_on_wires constraints/func.sdc {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/6_1_eco_before.spef
     }
-    est::estimate_parasitic_net $net
+    foreach name $shift_nets {
+        set net [sta::find_net $name]
+        if {$net eq "NULL" || $net eq ""} {
+            error "ECO: no net $name in the timing graph"
+        }
+        est::estimate_parasitic_net $net
+    }
 }
+unset_case_analysis [get_ports scan_en]
 puts "functional mode before the repair, [llength $shift_nets] nets of the shift repair estimated"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -5,14 +5,15 @@ source [file join [file dirname [info script]] setup.tcl]
 read_stage 6_1_eco.odb
 set ::clock_tree_built 1
 set mode $::env(ECO_REPORT_MODE)
-read_constraints constraints/$mode.sdc
-if {$mode eq "func"} {
-    unset_case_analysis [get_ports scan_en]
-}
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/6_1_eco.spef
+read_constraints_on_wires constraints/$mode.sdc {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/6_1_eco.spef
+    }
+}
+if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
 }
 
 # Report timing and electrical checks with the extracted wires at both corners

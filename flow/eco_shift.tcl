@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] eco_check.tcl]
 
 read_stage 6_1_eco_swapped.odb
 set ::clock_tree_built 1
-read_constraints constraints/shift.sdc
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -14,9 +13,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Take the extracted wires, with estimates for the nets that the repair makes or changes
 # The estimates go first, since reading the SPEF replaces them.
-estimate_parasitics -placement
-foreach corner $corners {
-    read_spef -corner $corner $build/6_1_eco_before.spef
+read_constraints_on_wires constraints/shift.sdc {
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner $build/6_1_eco_before.spef
+    }
 }
 puts "shift mode before the repair"
 report_worst_slack -min -digits 1

@@ -5,16 +5,17 @@ source [file join [file dirname [info script]] eco_check.tcl]
 
 read_stage 5_2_route.odb
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
 # The scan flops are open here, for threshold swaps: the earlier stages keep the resizer off them.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/6_1_eco_before.spef
+read_constraints_on_wires constraints/func.sdc {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/6_1_eco_before.spef
+    }
 }
+unset_case_analysis [get_ports scan_en]
 
 puts "before the ECO"
 report_worst_slack -max -digits 1

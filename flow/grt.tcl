@@ -4,12 +4,6 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
 read_stage 4_cts.odb
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-
-# Free scan_en so that the shift paths keep their hold repair.
-unset_case_analysis [get_ports scan_en]
-
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
@@ -53,9 +47,15 @@ if {[catch {global_route -congestion_iterations 100 \
     error "global route failed: $message"
 }
 
-# Repair slew and timing with the global route's parasitics
+# Read the constraints on the global route's parasitics
+set ::clock_tree_built 1
 correct_wire_capacitance global_routing
-estimate_parasitics -global_routing
+read_constraints_on_wires constraints/func.sdc {estimate_parasitics -global_routing}
+
+# Free scan_en so that the shift paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+
+# Repair slew and timing with the global route's parasitics
 puts "after global route"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

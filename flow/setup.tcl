@@ -92,6 +92,19 @@ proc read_constraints {file} {
     puts "read $file"
 }
 
+# Read constraints on wires that ANNOTATE gives
+# Each clock's port budgets count from the register that at_mean_arrival picks by its arrival, and
+# sign-off picks it with the extracted wires: read without wires, a flow session picked one 9 ps
+# from sign-off's at FF in shift. ANNOTATE runs again after the constraints, since a load that they
+# set counts only from the next annotation.
+proc read_constraints_on_wires {files annotate} {
+    uplevel 1 $annotate
+    foreach file $files {
+        read_constraints $file
+    }
+    uplevel 1 $annotate
+}
+
 # Stop on endpoints and ports that no constraint reaches
 proc check_constraints {} {
     set report [sta::redirect_string_begin; check_setup -verbose -unconstrained_endpoints -no_clock \

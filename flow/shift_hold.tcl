@@ -7,13 +7,6 @@ read_stage $::env(SHIFT_HOLD_IN)
 set block [ord::get_db_block]
 set parasitics $::env(SHIFT_HOLD_PARASITICS)
 
-# Read the shift constraints that sign-off reads
-# Every functional input counts from the mean arrival of scan_clk over all three trees, and the
-# port tree's late leaves sit up to 50 ps after it at FF, so the functional constraints with
-# test_mode high leave those inputs short of hold. Shift has no generated clock, so its corners
-# share one session without mixing latencies.
-set ::clock_tree_built 1
-read_constraints constraints/shift.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
@@ -21,17 +14,23 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 if {$parasitics eq "placement"} {
     set_wire_rc -clock -layer M5
     correct_wire_capacitance placement
-    estimate_parasitics -placement
 } elseif {$parasitics eq "global_routing"} {
     if {![grt::have_routes]} {
         error "$::env(SHIFT_HOLD_IN) holds no global route"
     }
     set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
     correct_wire_capacitance global_routing
-    estimate_parasitics -global_routing
 } else {
     error "SHIFT_HOLD_PARASITICS is '$parasitics', not placement or global_routing"
 }
+
+# Read the shift constraints that sign-off reads
+# Every functional input counts from the mean arrival of scan_clk over all three trees, and the
+# port tree's late leaves sit up to 50 ps after it at FF, so the functional constraints with
+# test_mode high leave those inputs short of hold. Shift has no generated clock, so its corners
+# share one session without mixing latencies.
+set ::clock_tree_built 1
+read_constraints_on_wires constraints/shift.sdc [list estimate_parasitics -$parasitics]
 
 # Report hold at every corner
 proc report_shift_hold {label} {

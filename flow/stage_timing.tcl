@@ -13,14 +13,6 @@ set corner [lindex $corners 0]
 read_stage $stage.odb
 set block [ord::get_db_block]
 
-# Read the mode's constraints as sign-off does
-# One corner a session, since with several a divided clock takes the slow latency up to its
-# divider at the others too.
-set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
-if {[info exists ::env(STAGE_EXTRA_SDC)] && $::env(STAGE_EXTRA_SDC) ne ""} {
-    read_constraints $::env(STAGE_EXTRA_SDC)
-}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -29,18 +21,28 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 if {$parasitics eq "placement"} {
     set_wire_rc -clock -layer M5
     correct_wire_capacitance placement
-    estimate_parasitics -placement
+    set annotate {estimate_parasitics -placement}
 } elseif {$parasitics eq "global_routing"} {
     if {![grt::have_routes]} {
         error "$stage.odb holds no global route"
     }
     correct_wire_capacitance global_routing
-    estimate_parasitics -global_routing
+    set annotate {estimate_parasitics -global_routing}
 } elseif {$parasitics eq "spef"} {
-    read_spef $build/$::env(STAGE_SPEF)
+    set annotate {read_spef $build/$::env(STAGE_SPEF)}
 } else {
     error "STAGE_PARASITICS is '$parasitics', not placement, global_routing or spef"
 }
+
+# Read the mode's constraints as sign-off does
+# One corner a session, since with several a divided clock takes the slow latency up to its
+# divider at the others too.
+set ::clock_tree_built 1
+set constraints [list constraints/$mode.sdc]
+if {[info exists ::env(STAGE_EXTRA_SDC)] && $::env(STAGE_EXTRA_SDC) ne ""} {
+    lappend constraints $::env(STAGE_EXTRA_SDC)
+}
+read_constraints_on_wires $constraints $annotate
 
 # Report the worst slack and the failing endpoints
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
