@@ -718,7 +718,11 @@ module out_transfer (
                 first_length <= fast_first_length;
                 first_bytes <= fast_first_bytes;
                 prepare <= 3'd0;
-                if (fast_take) begin
+
+                // advance past the first DP only if it starts now
+                // A selection without a slot, a credit or room for its events
+                // starts the same DP later in RUN, from the position loaded here.
+                if (start[GROUP_POSITION]) begin
                     position_offset <= fast_next_offset;
                     current_remaining <= fast_left;
                     if (fast_trb_done) begin
