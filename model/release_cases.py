@@ -8,8 +8,8 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from case_builder import (AW_TABLE_HI, AW_TABLE_LO, H_PORT_RESET, H_WAIT_EVENTS, H_WAIT_LINKS, L_TX_STALL,
-                          L_WAIT_PORT_RESET, PACKET_ERDY, PACKET_NRDY, READ_LATENCY, STALL_AW, STALL_W, Case,
-                          Ring, generator_main)
+                          L_WAIT_PORT_RESET, PACKET_ACK, PACKET_ERDY, PACKET_NRDY, READ_LATENCY, STALL_AW, STALL_W,
+                          Case, Ring, generator_main)
 from make_cases import finish_data, latencies
 from stream_model import normal_trb
 
@@ -36,6 +36,18 @@ ANY_RESIDUAL = 0xFF000000
 # the IN TRB of release_port_reset_in: 46 full DPs and one that fills it
 RESET_TRB_BYTES = 48000
 RESET_TRB_PACKETS = 47
+
+# fabric ID of TRB reads
+TRB_READ_ID = 4
+
+# the first TRBs of the selected stream in the first-DP cases: one longer than a DP, and one of a
+# single DP followed by a TRB of another length
+FIRST_LONG = (3000, 1024)
+FIRST_SHORT = (512, 700)
+
+# DPs of stream 1 that leave four completion events owed behind a ring of four entries, which
+# holds three events
+OWED_DPS = 7
 
 
 def judge(case):
@@ -455,6 +467,110 @@ def release_fetch_share(name="release_fetch_share", polls=120):
     return case
 
 
+def prefetch_first_trb(case, endpoint, stream, ring):
+    """Ring the stream's doorbell, wait for the prefetch read of its first TRB, then watch that TRB
+    again, so that the bench sees a second read of it."""
+    case.arm_ar(TRB_READ_ID, ring.trbs[0])
+    case.doorbell(endpoint.index, stream)
+    case.wait_ar()
+    case.arm_ar(TRB_READ_ID, ring.trbs[0])
+
+
+def release_first_dp_owed(name, lengths):
+    """The first DP of a selection made while the link's OUT direction owes four completion events.
+
+    Link 1 has OUT endpoints 4 and 6. Stream 1 of endpoint 4 runs 1,024-byte TRBs with IOC into a
+    ring of four entries, and its device takes seven DPs, so the OUT unit owes four events, then
+    sends NRDY. The ERDY(17, seq 0, NUMP 4) of endpoint 6, waiting since the start, then selects
+    stream 17 on a context hit with its first TRB, which has IOC, prefetched by the doorbell. That
+    TRB's first DP must wait for room and then carry the TRB's first bytes. Software frees the ring
+    4,000 core cycles after the NRDY."""
+    case = Case(name, watchdog=120000)
+    case.name_scenario("first DP owed")
+    latencies(case, 20, 20)
+    case.event_ring(4)
+    leaving = case.endpoint(4, 1, 4, False)
+    waiting = case.endpoint(6, 1, 6, False)
+    case.add_trbs(case.stream(leaving, 1, Ring(case)), [1024] * 10, False)
+    ring = case.stream(waiting, 17, Ring(case))
+    case.add_trbs(ring, list(lengths), False)
+    case.run()
+    case.doorbell(leaving.index, 1)
+    prefetch_first_trb(case, waiting, 17, ring)
+    begin = case.flag()
+    deselected = case.flag()
+    sequence = case.engine.sequence_number(waiting, 17)
+
+    # the device selects stream 1 and leaves it once four events are owed
+    case.wait_prime(1, 0, leaving, 1)
+    case.wait_prime(1, 0, waiting, 17)
+    case.link_wait(1, 0, begin)
+    case.out_transfer(0, leaving, 1, limit=OWED_DPS)
+    case.link_signal(1, 0, deselected)
+    case.out_transfer(0, waiting, 17, waiting=True)
+
+    # the ERDY of stream 17 waits behind stream 1
+    case.link_wait(1, 1, begin)
+    case.link_delay(1, 1, 40)
+    case.link_erdy(1, 1, waiting.device_ep, False, 17, sequence, credit=4)
+
+    case.delay(100)
+    case.signal(begin)
+    case.wait(deselected)
+    case.delay(4000)
+    free_one_at_a_time(case, 0, len(case.engine.events) - case.ring_events_base)
+    finish_data(case)
+    judge(case)
+    return case
+
+
+def release_first_dp_nump0(name, lengths):
+    """The first DP of a selection made without credit.
+
+    ERDY(1, seq 0, NUMP 0) selects OUT stream 1 of link 0 on a context hit with its first TRB
+    prefetched by the doorbell. The device gives credit 300 port cycles later with ACK(0, NUMP 1),
+    and grants each further DP with the ACK of the one before. The first DP must carry the TRB's
+    first bytes."""
+    case = Case(name, watchdog=80000)
+    case.name_scenario("first DP NUMP 0")
+    latencies(case, 20, 20)
+    case.event_ring(64)
+    endpoint = case.endpoint(0, 0, 1, False)
+    ring = case.stream(endpoint, 1, Ring(case))
+    case.add_trbs(ring, list(lengths), False)
+    case.run()
+    prefetch_first_trb(case, endpoint, 1, ring)
+    begin = case.flag()
+    sequence = case.engine.sequence_number(endpoint, 1)
+    case.wait_prime(0, 0, endpoint, 1)
+    case.link_wait(0, 0, begin)
+    case.link_transaction(0, 0, PACKET_ERDY, endpoint, 1, sequence=sequence, credit=0)
+    case.link_delay(0, 0, 300)
+    case.link_transaction(0, 0, PACKET_ACK, endpoint, 1, sequence=sequence, credit=1)
+    case.out_transfer(0, endpoint, 1, credit=1, waiting=True)
+    case.delay(100)
+    case.signal(begin)
+    finish_data(case)
+    judge(case)
+    return case
+
+
+def release_first_dp_owed_long():
+    return release_first_dp_owed("release_first_dp_owed_long", FIRST_LONG)
+
+
+def release_first_dp_owed_short():
+    return release_first_dp_owed("release_first_dp_owed_short", FIRST_SHORT)
+
+
+def release_first_dp_nump0_long():
+    return release_first_dp_nump0("release_first_dp_nump0_long", FIRST_LONG)
+
+
+def release_first_dp_nump0_short():
+    return release_first_dp_nump0("release_first_dp_nump0_short", FIRST_SHORT)
+
+
 # Copies that miss what their case must reach, each expected to fail on the check of its reach:
 # no AW hold, link resets before any DP, a ring with room for every event, and polls that stop
 # before link 3's stream has moved.
@@ -491,6 +607,10 @@ BUILDERS = {
     "release_fetch_share": release_fetch_share,
     "release_held_end": release_held_end,
     "release_event_queue": release_event_queue,
+    "release_first_dp_owed_long": release_first_dp_owed_long,
+    "release_first_dp_owed_short": release_first_dp_owed_short,
+    "release_first_dp_nump0_long": release_first_dp_nump0_long,
+    "release_first_dp_nump0_short": release_first_dp_nump0_short,
     "release_write_order_unheld": release_write_order_unheld,
     "release_port_reset_in_early": release_port_reset_in_early,
     "release_deselect_erdy_roomy": release_deselect_erdy_roomy,

@@ -1295,9 +1295,10 @@ module stream_engine_tb
   // Release cases
   // A run named release_* watches the pins for these rules: W beats in AW
   // order (release_write_order), the receive slots after a link reset (release_port_reset_in),
-  // the old stream of a deselected endpoint (release_deselect_*) and the TRB reads of a link that
-  // waits behind others (release_fetch_share). The checks that need the whole run give their
-  // verdict when the host program raises flag 63.
+  // the old stream of a deselected endpoint (release_deselect_*), the TRB reads of a link that
+  // waits behind others (release_fetch_share) and the selection whose first DP must wait
+  // (release_first_dp_*), whose DP the link device judges. The checks that need the whole run
+  // give their verdict when the host program raises flag 63.
   localparam int RELEASE_FLAG = 63;
 
   // core cycles that link 3 may wait for the completion of its next TRB
@@ -1392,6 +1393,37 @@ module stream_engine_tb
   logic [47:0]  release_queue_pointer = 0;
   logic         release_queue_reported = 0;
 
+  // release_first_dp_*: a selection whose first DP cannot start when it is made, on a context hit
+  // with its first TRB prefetched. In the owed cases the ERDY of stream 17 of DEVICE_EP 6 on link 1
+  // waits behind stream 1 of DEVICE_EP 4 and selects it once that stream's NRDY has left four
+  // events owed with the event ring full. In the NUMP 0 cases ERDY(0, NUMP 0) selects stream 1 of
+  // DEVICE_EP 1 on link 0, and the device's ACK gives credit later. The host program watches the
+  // first TRB for a second read once its prefetch is seen.
+  localparam int FIRST_DP_OWED = 4;
+  localparam int FIRST_DP_FULL_CYCLES = 2000;
+  localparam int FIRST_DP_CREDIT_CYCLES = 250;
+  logic         first_dp_owed_case = 0;
+  logic         first_dp_nump_case = 0;
+  int           first_dp_link = -1;
+  int unsigned  first_dp_device = 0;
+  int unsigned  first_dp_stream = 0;
+  logic         first_dp_erdy = 0;
+  int unsigned  first_dp_erdy_port = 0;
+  int unsigned  first_dp_nump = 0;
+  int unsigned  first_dp_acked = 0;
+  int unsigned  first_dp_written = 0;
+  logic         first_dp_selected = 0;
+  int unsigned  first_dp_select_port = 0;
+  int unsigned  first_dp_select_edge = 0;
+  int unsigned  first_dp_owed_then = 0;
+  logic         first_dp_full_then = 0;
+  int unsigned  first_dp_event_edge = 0;
+  int unsigned  first_dp_credit_port = 0;
+  int unsigned  first_dp_context_reads = 0;
+  logic         first_dp_started = 0;
+  int unsigned  first_dp_start_edge = 0;
+  logic         first_dp_trb_again = 0;
+
   initial begin
     release_orders = '{0, 0};
     release_behind_payload = '{0, 0};
@@ -1414,11 +1446,24 @@ module stream_engine_tb
     wait (start);
     release_run = (test_name.len() > 8 && test_name.substr(0, 7) == "release_");
     if (release_run) $display("release checks of %s on, deselect bound %0d port cycles", test_name, release_deselect_bound);
+    if (release_case("release_first_dp_owed")) begin
+      first_dp_owed_case = 1;
+      first_dp_link = 1;
+      first_dp_device = 6;
+      first_dp_stream = 17;
+    end
+    if (release_case("release_first_dp_nump0")) begin
+      first_dp_nump_case = 1;
+      first_dp_link = 0;
+      first_dp_device = 1;
+      first_dp_stream = 1;
+    end
   end
 
   always @(posedge clk_core) begin
     if (release_run) begin
       release_fabric();
+      if (first_dp_link >= 0) first_dp_fabric();
       if (release_case("release_port_reset_in")) release_link_reset();
       if (!rst_port_n || !rst_core_n) release_forget_selections();
       if (port_edge) begin
@@ -1590,6 +1635,7 @@ module stream_engine_tb
       release_queue_acked = second[4:0];
       release_queue_owed();
     end
+    if (link == first_dp_link && direction == 0) first_dp_received(kind, device, stream, second);
     if (kind == 4) begin
       if (release_deselected[link][direction][device] == int'(stream)) release_deselected[link][direction][device] = -1;
       if (release_selected[link][direction][device] != -1 && release_selected[link][direction][device] != int'(stream))
@@ -1639,6 +1685,8 @@ module stream_engine_tb
     end
     if (link == 0 && release_case("release_held_end")) release_held_start(kind, first[15:0]);
     if (link == 0 && kind == 1 && first[15:0] == 1 && release_case("release_event_queue")) release_queue_start();
+    if (link == first_dp_link && kind == 1 && direction == 0 && device == first_dp_device && first[15:0] == first_dp_stream)
+      first_dp_start();
     if (kind == 6 && release_selected[link][direction][device] == int'(first[15:0]))
       release_selected[link][direction][device] = -1;
     if ((kind != 1 && kind != 6) || release_deselected[link][direction][device] != int'(first[15:0])) return;
@@ -1763,6 +1811,57 @@ module stream_engine_tb
     end
   endtask
 
+  // release_first_dp_*: the selecting packet, the leaving stream's ACKs and the credit after NUMP 0
+  task automatic first_dp_received(input int unsigned kind, input int unsigned device, input int unsigned stream,
+                                   input logic [31:0] second);
+    if (first_dp_owed_case && device == 4 && stream == 1) begin
+      if (kind == 2) first_dp_acked = second[4:0];
+      if (kind == 3 && !first_dp_selected) begin
+        first_dp_selected = 1;
+        first_dp_select_port = release_port_edges;
+        first_dp_select_edge = core_edges;
+        first_dp_owed_then = (first_dp_acked > first_dp_written) ? first_dp_acked - first_dp_written : 0;
+        first_dp_full_then = ring_size != 0 && events_seen - events_released >= ring_size - 1;
+        $display("release: NRDY of OUT stream 1 with %0d events owed, event ring %0s", first_dp_owed_then,
+                 first_dp_full_then ? "full" : "not full");
+      end
+    end
+    if (device != first_dp_device || stream != first_dp_stream) return;
+    if (kind == 4 && !first_dp_erdy) begin
+      first_dp_erdy = 1;
+      first_dp_erdy_port = release_port_edges;
+      first_dp_nump = second[9:5];
+      if (first_dp_nump_case) begin
+        first_dp_selected = 1;
+        first_dp_select_port = release_port_edges;
+        first_dp_select_edge = core_edges;
+      end
+    end
+    if (kind == 2 && first_dp_nump_case && first_dp_selected && first_dp_credit_port == 0)
+      first_dp_credit_port = release_port_edges;
+  endtask
+
+  // release_first_dp_*: event writes, and context reads before the first DP
+  task automatic first_dp_fabric();
+    if (!rst_core_n) return;
+    if (m_axi_awvalid && m_axi_awready && m_axi_awid == 4'd4) begin
+      first_dp_written++;
+      if (first_dp_selected && first_dp_event_edge == 0) first_dp_event_edge = core_edges;
+    end
+    if (m_axi_arvalid && m_axi_arready && m_axi_arid == 4'd5 && first_dp_selected && !first_dp_started)
+      first_dp_context_reads++;
+  endtask
+
+  // release_first_dp_*: the first DP of the selected stream, and whether its first TRB was read again
+  task automatic first_dp_start();
+    if (!first_dp_selected || first_dp_started) return;
+    first_dp_started = 1;
+    first_dp_start_edge = core_edges;
+    first_dp_trb_again = memory.watch_hit;
+    $display("release: link %0d offers the first DP of stream %0d %0d core cycles after the packet that selected it",
+             first_dp_link, first_dp_stream, first_dp_start_edge - first_dp_select_edge);
+  endtask
+
   // what the run must have reached
   task automatic release_verdict();
     $display("release verdict: %0d deselections, %0d of them with the event ring full, %0d link resets",
@@ -1794,6 +1893,36 @@ module stream_engine_tb
                        RELEASE_QUEUE_TRBS));
       if (release_queue_owed_full < RELEASE_QUEUE_OWED)
         fail($sformatf("%s did not reach its case: the OUT unit never owed four events with the event ring full", test_name));
+    end
+    if (first_dp_owed_case) begin
+      $display("release: ERDY of stream 17 %0s; NRDY of stream 1 with %0d events owed, ring %0s; first event %0d core cycles after it; %0d context reads, first TRB read again %b, before the first DP of stream 17",
+               !first_dp_erdy ? "not seen" : first_dp_erdy_port < first_dp_select_port ? "before the NRDY" : "after the NRDY",
+               first_dp_owed_then, first_dp_full_then ? "full" : "not full",
+               first_dp_event_edge == 0 ? -1 : int'(first_dp_event_edge - first_dp_select_edge),
+               first_dp_context_reads, first_dp_trb_again);
+      if (!first_dp_erdy || !first_dp_selected || first_dp_erdy_port >= first_dp_select_port
+          || first_dp_owed_then < FIRST_DP_OWED || !first_dp_full_then)
+        fail($sformatf("%s did not reach its case: the waiting ERDY did not select stream 17 with four events owed and the event ring full",
+                       test_name));
+      else if (first_dp_event_edge != 0 && first_dp_event_edge - first_dp_select_edge < FIRST_DP_FULL_CYCLES)
+        fail($sformatf("%s did not reach its case: an event was written within %0d core cycles of the NRDY", test_name,
+                       FIRST_DP_FULL_CYCLES));
+      else if (!first_dp_started || first_dp_context_reads != 0 || first_dp_trb_again)
+        fail($sformatf("%s did not reach its case: stream 17 was not selected on a context hit with its first TRB prefetched",
+                       test_name));
+    end
+    if (first_dp_nump_case) begin
+      $display("release: ERDY of stream 1 with NUMP %0d; first ACK %0d port cycles after it; %0d context reads, first TRB read again %b, before the first DP",
+               first_dp_nump, first_dp_credit_port == 0 ? -1 : int'(first_dp_credit_port - first_dp_select_port),
+               first_dp_context_reads, first_dp_trb_again);
+      if (!first_dp_selected || first_dp_nump != 0)
+        fail($sformatf("%s did not reach its case: the ERDY that selected stream 1 did not carry NUMP 0", test_name));
+      else if (first_dp_credit_port == 0 || first_dp_credit_port - first_dp_select_port < FIRST_DP_CREDIT_CYCLES)
+        fail($sformatf("%s did not reach its case: no ACK of stream 1 came %0d port cycles or more after its ERDY",
+                       test_name, FIRST_DP_CREDIT_CYCLES));
+      else if (!first_dp_started || first_dp_context_reads != 0 || first_dp_trb_again)
+        fail($sformatf("%s did not reach its case: stream 1 was not selected on a context hit with its first TRB prefetched",
+                       test_name));
     end
     if (release_case("release_fetch_share")) begin
       $display("release: link 3 did %0d of %0d TRBs in %0d core cycles after its ERDY; links 0 and 1 ended %0d and %0d polls, %0d and %0d after link 3's last TRB",
