@@ -55,13 +55,17 @@ release-cases-files:
 # Copies of the release cases that miss what their case must reach, each expected to fail first
 # on the check of its reach with the recorded text
 RELEASE_BAD := release_write_order_unheld release_port_reset_in_early release_deselect_erdy_roomy release_fetch_share_brief \
-  release_held_end_unheld release_event_queue_roomy
+  release_held_end_unheld release_event_queue_roomy release_first_dp_owed_roomy release_first_dp_nump0_granted \
+  release_first_dp_nump0_early
 RELEASE_BAD_MESSAGE_release_write_order_unheld := release_write_order did not reach its case: the event and the write-back did not start back to back in both orders behind a payload burst
 RELEASE_BAD_MESSAGE_release_port_reset_in_early := release_port_reset_in did not reach its case: no link reset came while a received DP was being written
 RELEASE_BAD_MESSAGE_release_deselect_erdy_roomy := release_deselect_erdy_roomy did not reach its case: no deselection came with the event ring full
 RELEASE_BAD_MESSAGE_release_fetch_share_brief := release_fetch_share did not reach its case: links 0 and 1 were not still polling when the stream of link 3 had moved
 RELEASE_BAD_MESSAGE_release_held_end_unheld := release_held_end_unheld did not reach its case: the NRDY did not come once the END was the packet the link takes next
 RELEASE_BAD_MESSAGE_release_event_queue_roomy := release_event_queue_roomy did not reach its case: the OUT unit never owed four events with the event ring full
+RELEASE_BAD_MESSAGE_release_first_dp_owed_roomy := release_first_dp_owed_roomy did not reach its case: the waiting ERDY did not select stream 17 with four events owed and the event ring full
+RELEASE_BAD_MESSAGE_release_first_dp_nump0_granted := release_first_dp_nump0_granted did not reach its case: the ERDY that selected stream 1 did not carry NUMP 0
+RELEASE_BAD_MESSAGE_release_first_dp_nump0_early := release_first_dp_nump0_early did not reach its case: stream 1 was not selected on a context hit with its first TRB prefetched
 
 # Bench copies whose check opens one edge early or allows one owed event less, each run on a case
 # that gives that check an output to catch, and each expected to fail first with the recorded text

@@ -467,16 +467,18 @@ def release_fetch_share(name="release_fetch_share", polls=120):
     return case
 
 
-def prefetch_first_trb(case, endpoint, stream, ring):
+def prefetch_first_trb(case, endpoint, stream, ring, prefetched=True):
     """Ring the stream's doorbell, wait for the prefetch read of its first TRB, then watch that TRB
-    again, so that the bench sees a second read of it."""
+    again, so that the bench sees a second read of it. Without the wait, the watch takes the
+    prefetch read itself."""
     case.arm_ar(TRB_READ_ID, ring.trbs[0])
     case.doorbell(endpoint.index, stream)
-    case.wait_ar()
+    if prefetched:
+        case.wait_ar()
     case.arm_ar(TRB_READ_ID, ring.trbs[0])
 
 
-def release_first_dp_owed(name, lengths):
+def release_first_dp_owed(name, lengths, ring_size=4):
     """The first DP of a selection made while the link's OUT direction owes four completion events.
 
     Link 1 has OUT endpoints 4 and 6. Stream 1 of endpoint 4 runs 1,024-byte TRBs with IOC into a
@@ -488,7 +490,7 @@ def release_first_dp_owed(name, lengths):
     case = Case(name, watchdog=120000)
     case.name_scenario("first DP owed")
     latencies(case, 20, 20)
-    case.event_ring(4)
+    case.event_ring(ring_size)
     leaving = case.endpoint(4, 1, 4, False)
     waiting = case.endpoint(6, 1, 6, False)
     case.add_trbs(case.stream(leaving, 1, Ring(case)), [1024] * 10, False)
@@ -524,7 +526,7 @@ def release_first_dp_owed(name, lengths):
     return case
 
 
-def release_first_dp_nump0(name, lengths):
+def release_first_dp_nump0(name, lengths, nump=0, prefetched=True):
     """The first DP of a selection made without credit.
 
     ERDY(1, seq 0, NUMP 0) selects OUT stream 1 of link 0 on a context hit with its first TRB
@@ -539,16 +541,17 @@ def release_first_dp_nump0(name, lengths):
     ring = case.stream(endpoint, 1, Ring(case))
     case.add_trbs(ring, list(lengths), False)
     case.run()
-    prefetch_first_trb(case, endpoint, 1, ring)
+    prefetch_first_trb(case, endpoint, 1, ring, prefetched)
     begin = case.flag()
     sequence = case.engine.sequence_number(endpoint, 1)
     case.wait_prime(0, 0, endpoint, 1)
     case.link_wait(0, 0, begin)
-    case.link_transaction(0, 0, PACKET_ERDY, endpoint, 1, sequence=sequence, credit=0)
+    case.link_transaction(0, 0, PACKET_ERDY, endpoint, 1, sequence=sequence, credit=nump)
     case.link_delay(0, 0, 300)
     case.link_transaction(0, 0, PACKET_ACK, endpoint, 1, sequence=sequence, credit=1)
     case.out_transfer(0, endpoint, 1, credit=1, waiting=True)
-    case.delay(100)
+    if prefetched:
+        case.delay(100)
     case.signal(begin)
     finish_data(case)
     judge(case)
@@ -572,8 +575,9 @@ def release_first_dp_nump0_short():
 
 
 # Copies that miss what their case must reach, each expected to fail on the check of its reach:
-# no AW hold, link resets before any DP, a ring with room for every event, and polls that stop
-# before link 3's stream has moved.
+# no AW hold, link resets before any DP, a ring with room for every event, polls that stop
+# before link 3's stream has moved, an ERDY that grants a DP, and an ERDY at the PRIME, before the
+# prefetch has read the TRB.
 def release_write_order_unheld():
     return release_write_order("release_write_order_unheld", held=False)
 
@@ -598,6 +602,18 @@ def release_event_queue_roomy():
     return release_event_queue("release_event_queue_roomy", ring_size=64)
 
 
+def release_first_dp_owed_roomy():
+    return release_first_dp_owed("release_first_dp_owed_roomy", FIRST_LONG, ring_size=64)
+
+
+def release_first_dp_nump0_granted():
+    return release_first_dp_nump0("release_first_dp_nump0_granted", FIRST_LONG, nump=1)
+
+
+def release_first_dp_nump0_early():
+    return release_first_dp_nump0("release_first_dp_nump0_early", FIRST_LONG, prefetched=False)
+
+
 BUILDERS = {
     "release_write_order": release_write_order,
     "release_port_reset_in": release_port_reset_in,
@@ -617,6 +633,9 @@ BUILDERS = {
     "release_fetch_share_brief": release_fetch_share_brief,
     "release_held_end_unheld": release_held_end_unheld,
     "release_event_queue_roomy": release_event_queue_roomy,
+    "release_first_dp_owed_roomy": release_first_dp_owed_roomy,
+    "release_first_dp_nump0_granted": release_first_dp_nump0_granted,
+    "release_first_dp_nump0_early": release_first_dp_nump0_early,
 }
 
 
