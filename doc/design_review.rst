@@ -698,4 +698,26 @@ and 5 and failed on the RTL of release 1.1 before its fix.
        each transaction packet in the window.
      - ``workload`` in ``make bench-depths`` and in the sign-off bench
      - passes at depth 3, 4 and 5 with the fixes of K8 and K9: 262.00 port
-       cycles a DP in each direction on every link
+       cycles a DP in each direction on every link. The locked limits hold
+       the figures as ``bench_tx_port_cycles_per_dp`` and
+       ``bench_rx_port_cycles_per_dp``, at most 262
+   * - K13
+     - The first DP of an OUT selection that could not start at once, for
+       want of a transmit slot, a credit or room for its owed events,
+       carried the bytes after it: DP ``seq`` 0 held the TRB's bytes from
+       offset 1,024, or the next TRB's bytes and length. The selection
+       advanced the fetch position past the first DP whenever its TRB was
+       valid, and the DP then started in RUN from there. An ERDY with
+       ``NUMP`` 0 and a later ACK does it on release 1.1; a selection while
+       four events are owed to a full ring does it since K3.
+     - high
+     - The selection advances the fetch position only when its first DP
+       starts. The other registers that the selection loads follow the
+       start or the selection alone.
+     - ``release_first_dp_nump0_long`` and ``_short`` (ERDY with ``NUMP``
+       0, ACK 300 port cycles later), ``release_first_dp_owed_long`` and
+       ``_short`` (ring full, four events owed, NRDY, then a waiting ERDY
+       of another endpoint), each with a first TRB of 3,000 bytes or of
+       512 bytes before one of 700
+     - pass at depth 3, 4 and 5. Before the fix DP 0 carried byte 0 ``22``
+       for ``75``, or 700 bytes for 512

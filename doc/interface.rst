@@ -671,6 +671,8 @@ holds it with its recorded error line. The ``release_`` runs are in
      - ``reselect``
    * - OUT ACK while the stream's completion events wait for room in the event ring; NRDY or ERDY while the old END is held
      - ``release_deselect_erdy``, ``release_deselect_nrdy``, ``release_event_queue``, ``release_deselect_end`` and ``release_held_end``
+   * - first DP of a selection that cannot start at once, for want of a credit (ERDY with ``NUMP`` 0) or of room for its events (ring full)
+     - ``release_first_dp_nump0_long``, ``release_first_dp_nump0_short``, ``release_first_dp_owed_long`` and ``release_first_dp_owed_short``
    * - NRDY while the old END waits at a stalled link with its first word offered, so that it has started and goes whole
      - ``reselect``
    * - OUT ACK just before a link reset
