@@ -153,7 +153,6 @@ module out_transfer (
     logic           rewind_pending;
     logic           abort_seen;
     logic           selection_hit;
-    logic [16:0]    stop_residual;
 
     // acknowledged position and credit
     logic [47:4]    ack_address;
@@ -203,7 +202,6 @@ module out_transfer (
 
     // DP records, indexed by sequence number
     logic [3:0][47:4] record_address;
-    logic [3:0][16:0] record_offset;
     logic [3:0]     record_done;
     logic [3:0]     record_ioc;
     logic [3:0]     record_cycle;
@@ -250,7 +248,6 @@ module out_transfer (
     logic [47:4]    source_position;
     logic           source_cycle;
     logic           source_trb_done;
-    logic [16:0]    source_next_offset;
     logic           dp_command;
     logic [4:0]     start_seq;
     logic [4:0]     select_nump_held;
@@ -290,14 +287,17 @@ module out_transfer (
     end
 
     // form the next DP's sums from the selection read and from the current TRB
+    // A DP takes the lesser of the TRB's remaining bytes and 1,024, so a DP that
+    // leaves its TRB unfinished is exactly 1,024 bytes. The sums used after such
+    // a DP add that constant, and the TRB is done at 1,024 bytes or fewer.
     always_comb begin
-        fast_next_offset = fast_position[60:44] + {6'd0, fast_dp_length};
-        fast_left = fast_remaining - {6'd0, fast_dp_length};
-        fast_trb_done = ({6'd0, fast_dp_length} == fast_remaining);
+        fast_next_offset = fast_position[60:44] + 17'd1024;
+        fast_left = fast_remaining - 17'd1024;
+        fast_trb_done = (fast_remaining <= 17'd1024);
         fast_next_trb = fast_position[43:0] + 44'd1;
-        current_next_offset = position_offset + {6'd0, dp_length};
-        current_left = current_remaining - {6'd0, dp_length};
-        current_trb_done = ({6'd0, dp_length} == current_remaining);
+        current_next_offset = position_offset + 17'd1024;
+        current_left = current_remaining - 17'd1024;
+        current_trb_done = (current_remaining <= 17'd1024);
         current_next_trb = position_address + 44'd1;
     end
 
@@ -312,7 +312,6 @@ module out_transfer (
         source_position = fast_copy[GROUP_RECORD] ? fast_position[43:0] : position_address;
         source_cycle = fast_copy[GROUP_RECORD] ? fast_position[61] : position_cycle;
         source_ioc = fast_copy[GROUP_RECORD] ? fast_ioc : current_ioc;
-        source_next_offset = fast_copy[GROUP_RECORD] ? fast_next_offset : current_next_offset;
         source_trb_done = fast_copy[GROUP_RECORD] ? fast_trb_done : current_trb_done;
         start_seq = fast_copy[GROUP_SLOT] ? select_seq_held : next_seq;
     end
@@ -542,11 +541,6 @@ module out_transfer (
         end else if (backoff != 4'd0) begin
             backoff <= backoff - 4'd1;
         end
-
-        // take the residual of the TRB at the acknowledged position for a stopped event
-        if (main == LOCATE_WAIT && fetch_done) begin
-            stop_residual <= (fetch_done_owned && !fetch_done_error) ? fetch_done_remaining : 17'd0;
-        end
     end
 
     // take an ACK at once, and keep the newest one while another is applied
@@ -616,12 +610,16 @@ module out_transfer (
                         ack_next <= ack_next + 5'd1;
                         moved <= 1'b1;
                         ack_cycle <= record_cycle[ack_slot];
+
+                        // step the offset past a DP that leaves its TRB unfinished
+                        // Such a DP is always 1,024 bytes and starts at the acknowledged
+                        // offset, so its end offset is not recorded.
                         if (record_done[ack_slot]) begin
                             ack_address <= record_address[ack_slot] + 44'd1;
                             ack_offset <= 17'd0;
                         end else begin
                             ack_address <= record_address[ack_slot];
-                            ack_offset <= record_offset[ack_slot];
+                            ack_offset <= ack_offset + 17'd1024;
                         end
                     end
                 end
@@ -750,9 +748,11 @@ module out_transfer (
                 trb_state <= TRB_NEED;
                 prepare <= 3'd0;
             end else if (main == LOCATE_WAIT) begin
+                // take the residual of the TRB at the acknowledged position for a stopped event
                 if (fetch_done) begin
                     position_address <= fetch_done_address;
                     position_cycle <= fetch_done_cycle;
+                    current_remaining <= (fetch_done_owned && !fetch_done_error) ? fetch_done_remaining : 17'd0;
                 end
             end else if (trb_state == TRB_NEED && main == RUN && !rewind_pending && !stop_pending && !abort_seen) begin
                 if (fetch_accept) begin
@@ -788,7 +788,7 @@ module out_transfer (
                 position_offset <= 17'd0;
                 trb_state <= TRB_NEED;
             end else if (prepare == 3'd1) begin
-                current_address <= current_address + {37'd0, dp_length};
+                current_address <= current_address + 48'd1024;
                 if (current_remaining > 17'd1024) begin
                     dp_length <= 11'd1024;
                 end else begin
@@ -825,7 +825,6 @@ module out_transfer (
         for (int i = 0; i < 4; i++) begin
             if (start[GROUP_RECORD] && start_seq[1:0] == 2'(i)) begin
                 record_address[i] <= source_position;
-                record_offset[i] <= source_next_offset;
                 record_done[i] <= source_trb_done;
                 record_ioc[i] <= source_ioc;
                 record_cycle[i] <= source_cycle;
@@ -862,25 +861,26 @@ module out_transfer (
                 read_length <= source_first_length;
                 read_step <= 2'd0;
                 tx_fill_slot <= free_slot;
-                tx_fill_offset <= source_address[3:0];
-                tx_fill_length <= source_dp_length;
             end else if (burst_accept) begin
                 if (read_left == {2'b00, read_bytes}) begin
                     issuing <= 1'b0;
                 end else begin
-                    read_address <= read_address + {39'd0, read_bytes};
+                    // step to the next 256-byte boundary
+                    // A burst that leaves bytes of the DP ends at a boundary, so the
+                    // next burst starts at one and the sizes below need no offset.
+                    read_address <= {read_address[47:8] + 40'd1, 8'h00};
                     read_left <= read_left - {2'b00, read_bytes};
                     read_step <= 2'd1;
                 end
             end else if (read_step == 2'd1) begin
-                if (read_left > (11'd256 - {3'd0, read_address[7:0]})) begin
-                    read_bytes <= 9'd256 - {1'b0, read_address[7:0]};
+                if (read_left > 11'd256) begin
+                    read_bytes <= 9'd256;
                 end else begin
                     read_bytes <= read_left[8:0];
                 end
                 read_step <= 2'd2;
             end else if (read_step == 2'd2) begin
-                read_length <= 4'((({5'd0, read_address[3:0]} + read_bytes - 9'd1) >> 4));
+                read_length <= 4'((read_bytes - 9'd1) >> 4);
                 read_step <= 2'd0;
             end
         end
@@ -891,6 +891,10 @@ module out_transfer (
     assign burst_address = {read_address[47:4], 4'h0};
     assign burst_length = {4'd0, read_length};
     assign tx_fill_valid = fill_pending;
+
+    // offer the fill from the read registers, which hold still until it is taken
+    assign tx_fill_offset = read_address[3:0];
+    assign tx_fill_length = read_left;
 
     // track the transmit slots in fill order
     always_ff @(posedge clk) begin
@@ -988,7 +992,7 @@ module out_transfer (
         end else if (main == STOPPED) begin
             event_request = 1'b1;
             event_trb = {position_address, 4'h0};
-            event_residual = {7'd0, stop_residual};
+            event_residual = {7'd0, current_remaining};
             event_code = 8'd26;
         end else if (skip_event) begin
             event_request = 1'b1;
