@@ -19,9 +19,9 @@ design after global routing is `runs/17_grt.png` and the congestion map
 `runs/17_congestion.png`.
 
 **Status: release 1.1 is the signed-off release. Release 1.2, main's RTL,
-constraint and scan fixes, is laid out (run 21) but not signed off: its
-sign-off misses hold in `shift` at FF by up to 3.5 ps on 19 register-port
-inputs.**
+constraint, scan and flow fixes, is not signed off: run 21 missed hold in
+`shift` at FF by 3.5 ps, and run 23, the release run of commit fd28bc8, had
+not reached sign-off when this was written.**
 Release 1.1 is commit e8e134a. Run 17 built it from an empty build folder in
 a fresh clone of that commit (`runs/17_release.rst`):
 `make signoff SIGNOFF_FLAGS=--record` gave
@@ -38,31 +38,29 @@ The layout and sign-off figures below are run 17's, and run 18, a repeat of
 it from an empty build folder, gave each of them again (`runs/18_repeat.rst`).
 Release 1.1 was then checked at its ports and failed eleven cases, and its
 throughput figure could not fail (review rows K1 to K12 in
-`doc/design_review.rst`). Each is fixed on main, where every case passes at
-`STAGING_DEPTH` 3, 4 and 5 (`make release-cases`), and the workload now
-measures each link's sustained rate in each direction. Those bench figures
-are main's, as the targets table says. Run 21, the release run of
-commit 26541a1, took the fixed RTL from an empty build folder through
-detailed routing, the ECO stage and the views: no routing violation, and
-setup +9.9 ps at SS on the extracted wires with no threshold swap
-(`runs/21_release_1_2.rst`). Its sign-off failed two groups. `rtl`
-failed because synthesis names the flops of the transmit sender's widened
-two-store arrays by the widened word's bit, so that a flop of store 1
-carried the name of an unread bit of store 0; the final stage now gives
-them the RTL's names (commit dfe2de8), after which `rtl` passes 7 of 7.
-`slack` fails: hold in `shift` at FF misses by up to 3.5 ps on 19
-`reg_wdata` inputs, because every timing session of the flow chooses the
-register that references the input and output delays (`at_mean_arrival`)
-before the wires are annotated, where the sign-off command chooses it
-after; the ECO stage's own report gave the same paths +5.9 ps. Release 1.2
-therefore needs the flow's sessions to read the constraints after their
-wires and a layout or ECO with new cells that meets that hold, and stays
-open. The fixed cells start the frozen outline at 54.3% against 52%. The starting utilization, three
-findings on fixed orders (O1 to O3) and the ECO stage's repair with new cells
-stand in `signoff/pending`. The locked limits hold the workload's sustained
-rate in each direction, `bench_tx_port_cycles_per_dp` and
-`bench_rx_port_cycles_per_dp`, at most 262 port cycles a DP; `signoff run
---only lock,design,bench` on main read 262 for both and passed.
+`doc/design_review.rst`). Each is fixed on main, together with the first DP
+of an OUT selection that cannot start at once (K13), and every case passes
+at `STAGING_DEPTH` 3, 4 and 5 (`make release-cases`, 32 cases). The
+workload measures each link's sustained rate in each direction, and the
+locked limits hold it at 262 port cycles a DP. Those bench figures are
+main's, as the targets table says.
+
+Run 21 (`runs/21_release_1_2.rst`), the release run of commit 26541a1,
+routed with no violation and met setup by +9.9 ps at SS, but its sign-off
+failed `slack`: hold in `shift` at FF missed by up to 3.5 ps on 19
+`reg_wdata` inputs. Every timing session of the flow read its constraints
+before its wires, so `at_mean_arrival` chose the register that references
+the port delays from arrivals without wires, 9.3 ps later than the
+register that the sign-off command chooses, and the repairs aimed at the
+wrong budget. Since commit 27e279c every session after the tree reads its
+constraints on its wires; on run 21's databases the ECO stage's report
+and the stage report then read the sign-off's -3.5 ps. Commit fd28bc8 also
+derives the OUT unit's DP end offsets, fill sizes and stop residual
+instead of storing them, which takes the synthesized cells from 18,346.3
+to 17,900.7 um² and the frozen outline's start from 54.3% to 53.4%.
+Run 23 lays out fd28bc8 from an empty build folder. The starting
+utilization, three findings on fixed orders (O1 to O3) and the ECO stage's
+repair with new cells stand in `signoff/pending`.
 
 ## Releases
 
@@ -280,7 +278,8 @@ Closed:
   its TRB, the IN grant at the link rate beside OUT, no idle transmit cycle
   after a transaction packet, link and register outputs that change only at
   their own clock's edges (S2), and every functional flop of the clock and
-  reset unit in the chains. `make release-cases` (in CI) runs 28 cases at
+  reset unit in the chains, and the first DP of an OUT selection that
+  cannot start at once (K13). `make release-cases` (in CI) runs 32 cases at
   `STAGING_DEPTH` 3, 4 and 5 and passes. The case of each fix, named in its
   review row, failed on release 1.1's RTL; the list also holds dropped-ACK
   cases at credits 2 and 3, the full queue of owed events and the early IN
@@ -289,34 +288,40 @@ Closed:
 - The throughput check: the workload measures each link's sustained rate
   in each direction with both directions running and fails above the link
   rate (review row K12): 262.00 port cycles a DP on every link in each
-  direction at depth 3, 4 and 5 on commit 2dc42ed.
+  direction at depth 3, 4 and 5 on commit 2dc42ed. The locked limits hold
+  it as `bench_tx_port_cycles_per_dp` and `bench_rx_port_cycles_per_dp`,
+  at most 262, and `signoff run --only lock,design,bench,mutants` on commit
+  fd28bc8 passed with 262 for both and the two survivors named below.
 
 Open:
 
 - Release 1.2 is not signed off. Run 21 (`runs/21_release_1_2.rst`) built
-  commit 26541a1 from an empty build folder; the views and sign-off ran on
-  its build at commit 5486853 (no stage input changed) and, after the
-  final stage's renaming, at dfe2de8; that run was stopped before its
-  routing, clocks, constraint and record groups had ended. Every group
-  that ended passed but `slack`, which fails hold in `shift` at FF: 19 of 45,651 endpoints, `reg_wdata` into
+  commit 26541a1 from an empty build folder, and its second sign-off, at
+  dfe2de8, was stopped before its routing, clocks, constraint and record
+  groups had ended. Every group that ended passed but `slack`, which fails
+  hold in `shift` at FF: 19 of 45,651 endpoints, `reg_wdata` into
   `control.registers.request_data`, worst -3.5 ps, -31.15 ps in all. The
-  flow's sessions (placement, the tree and its matching and repair, global
-  routing, the `shift` hold repairs, the ECO stage and the stage reports)
-  read the constraints before their wires are estimated or read, so
-  `at_mean_arrival` picks its reference register from arrivals without
-  wires: at FF in `shift` a register at 214.5 ps, where the sign-off
-  command picks one at 205.2 ps, 9.3 ps earlier. The stage report read
-  +5.9 ps on the same paths, and reading the constraints after the SPEF in
-  an uncommitted copy of the stage script gave -3.5 ps and the sign-off's
-  register. Not yet changed: the sessions must read the constraints after
-  their wires (with the SPEF read again after any load, as the sign-off
-  command's help says), and the release needs a new layout, or an ECO with
-  new cells, on that basis. `signoff run --release` has not been run on
-  run 21. The port domain's extracted crossing means lie up to 14.9 ps
-  from the core's, inside the 20 ps limit but past the ECO trim's 12 ps
-  aim, which no threshold swap reached. One unregistered decision, from
-  the IN unit's request to the transmit sender's header stores
-  (`rtl/stream_scheduler.sv`), was not looked at on its own.
+  flow's sessions had read their constraints before their wires, so
+  `at_mean_arrival` picked at FF in `shift` a reference register at
+  214.5 ps where the sign-off command picks one at 205.2 ps. Commit
+  27e279c reads them on the wires in the tree's repair, global routing,
+  the `shift` hold repairs, the ECO sessions and the stage reports; the
+  placement, tree-building and matching sessions run before the tree or
+  with ideal port budgets and were left as they were. On run 21's
+  databases, from a scratch folder, the stage report in `shift` at FF and
+  the ECO stage's report in `shift` at both corners then read -3.5 ps, as
+  sign-off does; the changed repair sessions have not yet run in a whole
+  layout. Run 23 (commit fd28bc8) is that layout; `signoff run --release`
+  has not been run on release 1.2. The port domain's extracted crossing
+  means in run 21 lay up to 14.9 ps from the core's, inside the 20 ps
+  limit but past the ECO trim's 12 ps aim, which no threshold swap
+  reached. One unregistered decision, from the IN unit's request to the
+  transmit sender's header stores (`rtl/stream_scheduler.sv`), was not
+  looked at on its own.
+- The OUT unit's first DP of a selection starts its fabric read even while
+  a stop is pending (`fast_ready` does not test `stop_pending`); the DP is
+  not sent, so nothing changes at the link. Found by reading the RTL, not
+  simulated.
 - CI took 36 min 12 s on commit 26541a1 against the aim of about 20
   minutes. Which of its steps take the time was not measured there.
 - Read latency near the bounds of the specification's Throughput section,
@@ -332,11 +337,17 @@ Open:
   device that contradicts its own retry sends that ACK; found by reading
   the RTL, not simulated. The DRAIN mutant's second effect, no wait for a
   read burst in flight when a link reset comes, was not analysed.
-- Starting utilization: the fixes grow the synthesized cells by 5.1% to
-  18,330.1 um², so the frozen outline, which the locked die limit holds,
-  starts at 54.3% against 52%. It is listed in `signoff/pending`, and the
-  floorplan and `make check-floorplan` show it as open. Most of the growth
-  is the OUT units' queues of owed events (1,040 flops).
+- Starting utilization: the fixes grow the synthesized cells to
+  18,346.3 um², and deriving the OUT unit's DP end offsets, fill sizes and
+  stop residual instead of storing them (fd28bc8) brings them back to
+  17,900.7 um², so the frozen outline, which the locked die limit holds,
+  starts at 53.4% against 52% (run 23). The band of a point needs at most
+  about 17,680 um². A further attempt, which also steps the IN unit's sums
+  by 1,024 bytes, reached 17,790.4 um² and 53.2% in synthesis and the
+  floorplan, and is not in release 1.2. The rest is the OUT units' queues
+  of owed events, about 580 um², which the DP records cannot hold without
+  holding back a DP. It is listed in `signoff/pending`, and the floorplan
+  and `make check-floorplan` show it as open.
 - Review findings O1 to O3 (`doc/design_review.rst`): three fixed orders
   hold a request back for as long as the requests ahead of it keep coming.
   A waiting ERDY of a higher endpoint waits through later ERDYs of lower
@@ -453,6 +464,12 @@ Besides them, main has:
   (`scripts/memory_names.py`), with the scan chains report of the final
   database in those names, the own sign-off steps on the final database's
   extraction, and `make check-memory-names` in CI;
+- every timing session after the tree reading its constraints on its
+  wires (`read_constraints_on_wires` in `flow/setup.tcl`);
+- the first-DP fix of review row K13 with its four release cases and
+  three copies that miss their situation, and the OUT unit's derived DP
+  end offsets, fill sizes and stop residual;
+- the locked sustained-rate goals;
 - the records of runs 18 to 21.
 
 ## Building and testing
