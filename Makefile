@@ -28,11 +28,14 @@ CI_FUNCTION_STEPS := lint check-memory-names check-eco-swap check-eco-trim check
 CI_FLOW_STEPS := place check-floorplan stitch scan-check early
 CI_LOG := build/ci
 
-# $(1) steps; prints 'ci: step NAME passed' or 'failed' for each and stops at the first failure
+# $(1) steps; prints 'ci: step NAME passed' or 'failed' for each, with the time of each that
+# passed, and stops at the first failure
 define ci_steps
 	for step in $(1); do \
 		echo "ci: step $$step"; \
+		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step; then echo "ci: step $$step passed"; else echo "ci: step $$step failed"; exit 1; fi; \
+		echo "ci: step $$step took $$(( $$(date +%s) - start )) s"; \
 	done
 endef
 
