@@ -322,8 +322,12 @@ Open:
   a stop is pending (`fast_ready` does not test `stop_pending`); the DP is
   not sent, so nothing changes at the link. Found by reading the RTL, not
   simulated.
-- CI took 36 min 12 s on commit 26541a1 against the aim of about 20
-  minutes. Which of its steps take the time was not measured there.
+- CI took 32 min 49 s on commit 5ba1482, run by hand as CI runs it,
+  against the aim of about 20 minutes. The flow steps set that time:
+  `place`, which runs synthesis, the floorplan, the grid and placement,
+  took 1,478 s, `stitch` 181 s and `early` 280 s, while the function steps
+  beside them took 834 s in all, `check-bench` 335 s and `release-cases`
+  304 s of it. Each step now prints its time in the CI log.
 - Read latency near the bounds of the specification's Throughput section,
   with all four links at full rate in both directions: in uncommitted
   runs on main the links' IN direction fell to 350 to 520 port cycles a DP
