@@ -326,7 +326,7 @@ Open:
   against the aim of about 20 minutes. The flow steps set that time:
   `place`, which runs synthesis, the floorplan, the grid and placement,
   took 1,478 s, `stitch` 181 s and `early` 280 s, while the function steps
-  beside them took 834 s in all, `check-bench` 335 s and `release-cases`
+  beside them took 756 s in all, `check-bench` 335 s and `release-cases`
   304 s of it. Each step now prints its time in the CI log.
 - Read latency near the bounds of the specification's Throughput section,
   with all four links at full rate in both directions: in uncommitted
