@@ -17,7 +17,8 @@ every stage gave run 17's result (``18_repeat.rst``), so it has no rows of
 its own. Runs 19 and 20 are the fixed RTL of release 1.2, commit 795ccc9; run
 20 has the floorplan's utilization band widened by hand. Run 21 is the
 release run of commit 26541a1, the same RTL and flow with the floorplan's
-listed miss. The DRC
+listed miss. Run 23 is the release run of commit fd28bc8, whose flow reads
+the constraints on the wires and whose OUT unit stores less. The DRC
 column counts the detailed router's violations; the sign-off deck's markers
 are in the record.
 
@@ -120,6 +121,9 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
                                                                                     hold, shift at FF;
                                                                                     stopped before its
                                                                                     last groups)
+23  fd28bc8  clock tree +22.7     0         +10.7    n/a       n/a   22,100.5 um² ``23_release_1_2.rst``
+23  fd28bc8  global     -10.9     -0.05     +15.0    none      n/a   22,349.1 um² ``23_release_1_2.rst``
+             route
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
 ``place.png`` is the placed database of run 03, ``05_congestion.png`` and
@@ -141,6 +145,7 @@ and 16, neither of which got past the ECO stage's trim. Run 16 is run 15's
 code with the clock-trunk rule in ``flow/grt.tcl`` (committed after it),
 from run 15's tree database. ``17_final.png``, ``17_grt.png`` and
 ``17_congestion.png`` are run 17's final database, its design after global
-routing and its congestion map.
+routing and its congestion map, and ``23_grt.png`` and ``23_congestion.png``
+run 23's design after global routing and its congestion map.
 From run 14 on, hold in the table is the worst of both modes at FF, each
 stage's ``func`` figures coming from a session with one corner loaded.

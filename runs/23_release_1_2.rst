@@ -1,0 +1,73 @@
+Run 23: release 1.2, second layout
+==================================
+
+Run 23 is the release run of commit fd28bc8. It holds every fix of review
+rows K1 to K13, the flow's timing sessions reading their constraints on
+their wires (27e279c) and the OUT unit's derived DP end offsets, fill
+sizes and stop residual. It ran in a fresh clone of that commit with an
+empty build folder: ``make final``, then ``make -j3 views`` once the final
+stage had ended. Every stage ran at 8 threads and detailed routing at 14,
+beside a CI run, a sign-off of the bench and its mutants at 4 cores and
+a global-route trial at 4 threads. Run 22 had started from 3840a56 and was
+stopped during the tree's matching when fd28bc8 changed the RTL, so it
+decided nothing.
+
+The floorplan
+-------------
+
+Synthesis gave 146,483 cells and 17,900.7 um² of cell area (run 21:
+149,848 cells and 18,330.1 um²). The frozen outline therefore starts at
+53.4% against 52%, which the ``utilization`` row of ``signoff/pending``
+lists, and the floorplan went on with the miss shown as open::
+
+    outline: OPEN the frozen outline gives 53.4% utilization, more than a point from 52%, listed in signoff/pending as utilization
+    outline: frozen at 593 rows, 320.220 x 160.110 um, 53.4% utilization
+
+Flow
+----
+
+Setup and hold are the stage timing sessions' in ``func``, one corner to a
+session, with estimated wires before routing:
+
+========================= =========== ======== ======== ========== ===========
+stage                     setup SS    hold TT  hold FF  cells      time
+========================= =========== ======== ======== ========== ===========
+synthesis                 n/a         n/a      n/a      146,483    526 s
+placement and stitch      n/a         n/a      n/a      152,614    816 + 221 s
+clock tree and matching   n/a         n/a      n/a      153,784    138 + 1,561 s
+tree, after its repairs   +22.7 ps    +18.9 ps +10.7 ps 164,358    2,233 + 436 s
+global route, after       -10.9 ps    +24.5 ps +15.0 ps 166,012    4,580 + 443 s
+its repairs
+========================= =========== ======== ======== ========== ===========
+
+The cell area was 20,419.5 um² after placement, 22,100.5 um² after the
+tree and 22,349.1 um² after global routing (run 21: 20,925.2, 22,607.0 and
+22,735.5 um²). ``shift`` hold after the tree read +9.9 ps at FF before its
+repair (41 cells) and +15.0 ps after it; after global routing it read
++15.0 ps at FF before its repair, which added one cell. Run 21 read +3.6 ps
+at the same point after the tree with its references chosen without wires.
+
+Global routing had no overflow. Before its repairs the session read
+-59.6 ps of setup at SS and FF together; the same session with the
+constraints read before the route, as in run 21, read -42.4 ps on the same
+tree database (a trial stopped there). Its electrical repair then added
+690 buffers, and the setup repair reached +20.1 ps, but after the second
+electrical repair and the hold repairs (528 and 2 buffers) the stage ended
+at -10.9 ps at SS, 45.1 ps in all, on paths from the OUT unit of link 2's
+``issuing`` through the TRB fetch choice to the IN unit of link 3's
+``fetch_address`` (14 cells, slews up to 252 ps). Run 21 ended this stage
+at +29.8 ps. Detailed routing went on, since the ECO stage's threshold
+swaps on the extracted wires repair such a miss, and the path's cells are
+LVT.
+
+Pictures
+--------
+
+``23_grt.png`` is the design after global routing and ``23_congestion.png``
+its congestion map, whose red columns are the macros, as in run 21.
+
+State when this was written
+---------------------------
+
+Detailed routing had started. The ECO stage, the final stage, the views
+and the sign-off had not run.
