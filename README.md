@@ -58,7 +58,12 @@ and the stage report then read the sign-off's -3.5 ps. Commit fd28bc8 also
 derives the OUT unit's DP end offsets, fill sizes and stop residual
 instead of storing them, which takes the synthesized cells from 18,346.3
 to 17,900.7 um² and the frozen outline's start from 54.3% to 53.4%.
-Run 23 lays out fd28bc8 from an empty build folder. The starting
+Run 23 (`runs/23_release_1_2.rst`) lays out fd28bc8 from an empty build
+folder. After global routing it read -10.9 ps of setup at SS on paths
+from an OUT unit to another link's IN unit, where run 21 read +29.8 ps,
+which the ECO stage's threshold swaps on the extracted wires are to
+repair, and hold +15.0 ps at FF in both modes; its detailed routing had
+started when this was written. The starting
 utilization, three findings on fixed orders (O1 to O3) and the ECO stage's
 repair with new cells stand in `signoff/pending`.
 
@@ -474,7 +479,7 @@ Besides them, main has:
   three copies that miss their situation, and the OUT unit's derived DP
   end offsets, fill sizes and stop residual;
 - the locked sustained-rate goals;
-- the records of runs 18 to 21.
+- the records of runs 18 to 23.
 
 ## Building and testing
 
