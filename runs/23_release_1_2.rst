@@ -69,5 +69,6 @@ its congestion map, whose red columns are the macros, as in run 21.
 State when this was written
 ---------------------------
 
-Detailed routing had started. The ECO stage, the final stage, the views
+Detailed routing's first pass left 60,016 violations (run 21: 60,710),
+and its second pass was running. The ECO stage, the final stage, the views
 and the sign-off had not run.
