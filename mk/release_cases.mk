@@ -110,3 +110,52 @@ release-cases-bad: $(BENCH_CELLS)
 	done; \
 	if [ -n "$$changed" ]; then echo "release-cases-bad: not as recorded for$$changed"; exit 1; fi; \
 	echo "release-cases-bad: every copy fails as recorded"
+
+# The release cases on a netlist of the layout, at the default STAGING_DEPTH: NETLIST names the
+# synthesized or the final netlist. The kit's cells are Yosys's models of the slow Liberty of each
+# threshold flavour in FLOW_VT (each cell's function, flops and latches). Liberty gives the clock
+# gate as a state table, which Yosys does not model, so each clock gate of the netlist takes the
+# model in tb/cells under its own name; cells without ports (fill and taps) are empty modules. The
+# cases default to those of review row K13.
+NETLIST ?=
+NETLIST_CASES ?= release_first_dp_owed_long release_first_dp_owed_short release_first_dp_nump0_long \
+  release_first_dp_nump0_short
+NETLIST_CASES_BUILD ?= $(BENCH_BUILD)/netlist_cases
+NETLIST_CASES_SECONDS ?= 1800
+NETLIST_LIBERTY = $(foreach vt,$(FLOW_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*)))
+
+.PHONY: release-cases-netlist
+release-cases-netlist: RELEASE_SECONDS = $(NETLIST_CASES_SECONDS)
+release-cases-netlist:
+	@[ -n "$(NETLIST)" ] && [ -f "$(NETLIST)" ] || { echo "release-cases-netlist: no netlist at '$(NETLIST)'"; exit 1; }
+	@[ -n "$(strip $(NETLIST_LIBERTY))" ] || { echo "release-cases-netlist: no slow Liberty for $(FLOW_VT)"; exit 1; }
+	@rm -rf $(NETLIST_CASES_BUILD); mkdir -p $(NETLIST_CASES_BUILD)
+	@echo "release-cases-netlist: cell models from $(words $(NETLIST_LIBERTY)) Liberty files"
+	@yosys -q -l $(NETLIST_CASES_BUILD)/models.log \
+	  -p "$(foreach lib,$(NETLIST_LIBERTY),read_liberty -ignore_miss_func -ignore_miss_data_latch $(lib);) write_verilog -noattr $(NETLIST_CASES_BUILD)/cells.v" \
+	  || { echo "release-cases-netlist: Yosys failed, see $(NETLIST_CASES_BUILD)/models.log"; exit 1; }
+	@grep -oE '^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ ' $(NETLIST) | tr -d ' ' | sort -u > $(NETLIST_CASES_BUILD)/masters.txt; \
+	grep -oE '^module [A-Za-z0-9_]+' $(NETLIST_CASES_BUILD)/cells.v | cut -d' ' -f2 | sort -u > $(NETLIST_CASES_BUILD)/modelled.txt; \
+	for master in $$(comm -23 $(NETLIST_CASES_BUILD)/masters.txt $(NETLIST_CASES_BUILD)/modelled.txt); do \
+	  case $$master in \
+	    ICGx2_ASAP7_75t_*) sed "s/\bICGx2_ASAP7_75t_L\b/$$master/" tb/cells/ICGx2_ASAP7_75t_L.v ;; \
+	    FILLER*|TAPCELL*|DECAP*) printf 'module %s;\nendmodule\n' $$master ;; \
+	    *) echo "release-cases-netlist: no model for $$master" >&2; exit 1 ;; \
+	  esac; \
+	done > $(NETLIST_CASES_BUILD)/other_cells.v || exit 1
+	@echo "release-cases-netlist: building the bench on $(NETLIST)"
+	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -j $(BENCH_THREADS) --top-module stream_engine_tb -Mdir $(NETLIST_CASES_BUILD)/obj \
+	  $(NETLIST_CASES_BUILD)/cells.v $(NETLIST_CASES_BUILD)/other_cells.v $(NETLIST) $(BENCH_MODELS) $(BENCH_SOURCES) \
+	  > $(NETLIST_CASES_BUILD)/build.log 2>&1 \
+	  || { echo "release-cases-netlist: build failed, see $(NETLIST_CASES_BUILD)/build.log"; exit 1; }
+	@failed=""; folder=$(NETLIST_CASES_BUILD)/obj; \
+	for name in $(NETLIST_CASES); do \
+	  log=$(NETLIST_CASES_BUILD)/$$name.log; \
+	  if [ ! -f tests/cases/$$name.cmd ]; then echo "$$name: no case file"; failed="$$failed $$name"; continue; fi; \
+	  $(call run_release_case); \
+	  echo "$$name on $(notdir $(NETLIST)): $$verdict"; \
+	  if [ "$$verdict" != PASS ]; then grep -m1 '^ERROR' $$log | sed 's/^/  first: /'; failed="$$failed $$name"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release-cases-netlist: failed:$$failed"; exit 1; fi; \
+	echo "release-cases-netlist: $(words $(NETLIST_CASES)) cases pass on $(NETLIST)"

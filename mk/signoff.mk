@@ -3,7 +3,8 @@
 FINAL_DB ?= $(FLOW_BUILD)/6_final.odb
 # The extraction of the final database, which the views deliver: its flops carry the RTL's names
 FINAL_SPEF := $(FLOW_BUILD)/6_final.spef
-SIGNOFF_STEPS := signoff-run crossing-report clock-tree-report vt-share utilization scan-check scan-shift fourstate
+SIGNOFF_STEPS := signoff-run crossing-report clock-tree-report vt-share utilization scan-check scan-shift fourstate \
+  release-cases-netlist
 
 .PHONY: signoff signoff-run
 

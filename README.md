@@ -495,7 +495,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make` | the whole flow to GDS and the hand-off views in `build/stream_engine/views` |
 | `make views`, `make views-check` | the hand-off views of the final database in `build/stream_engine/views`, and their read-back in the tools that use them (`VIEWS_THREADS`, 4 by default) |
 | `make port-budgets` | the timing models' port arcs against the port budgets |
-| `make signoff` | the views, then `signoff run` on every check beside the project's own checks on the final database (`SIGNOFF_CORES`, 8 by default, for the command; the own checks take up to 4 threads) |
+| `make signoff` | the views, then `signoff run` on every check beside the project's own checks on the final database and netlist (`SIGNOFF_CORES`, 8 by default, for the command; the own checks take up to 4 threads) |
 | `make check-bench`, `make check-coverage` | `signoff run --only` the bench and mutants, or coverage |
 | `make place`, `stitch`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow up to that stage in `build/stream_engine` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
@@ -518,6 +518,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make order-runs`, `make order-bad` | the bench runs where two requests meet on one resource (`doc/interface.rst`, Where requests meet), and their checks on bench copies with a deliberate bug, each expected to fail with its recorded first error |
 | `make bench-depths` | the workload at `STAGING_DEPTH` 3, 4 and 5, with each link's sustained rate in each direction |
 | `make release-cases`, `make release-cases-bad` | the cases that release 1.1 failed at its ports and the dropped-ACK and link cases, at `STAGING_DEPTH` 3, 4 and 5 (`RELEASE_DEPTHS`), each expected to pass, and copies that miss what their case must reach, each expected to fail with its recorded first error |
+| `make release-cases-netlist NETLIST=...` | the first-DP cases of review row K13 (`NETLIST_CASES`) on a synthesized or final netlist at the default `STAGING_DEPTH`, with the kit's cells modelled from its slow Liberty by Yosys; `make signoff` runs it on the final netlist |
 
 Each flow stage saves a database and is redone only when the content of its
 inputs changes, and so is the GDS merge and each hand-off view. Runs use 8
