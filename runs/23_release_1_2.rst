@@ -66,9 +66,55 @@ Pictures
 ``23_grt.png`` is the design after global routing and ``23_congestion.png``
 its congestion map, whose red columns are the macros, as in run 21.
 
-State when this was written
----------------------------
+Detailed routing
+----------------
 
-Detailed routing's first pass left 60,016 violations (run 21: 60,710),
-and its second pass was running. The ECO stage, the final stage, the views
-and the sign-off had not run.
+Detailed routing was stopped with the session during its second pass and
+run again from the global-route database; the first pass left 60,016
+violations both times. The passes then left 9,994, 7,344, 207, 10 and 0
+violations, with 1,353,557 um of wire and 1,901,751 vias, in 4,540 s at
+14 threads.
+
+The ECO stage
+-------------
+
+On the extracted wires of the routed database the session read -46.3 ps
+of setup at SS before any swap, 449.3 ps in all, on the global route's
+paths from the OUT unit of link 2's ``issuing`` through the TRB fetch
+choice to the IN unit of link 3's ``fetch_address``. Three threshold swaps
+to SLVT (a NAND2, an OR3 and a NOR2 on those paths) took it to +4.3 ps,
+and every routed net kept its wires. The extracted crossing means lay
+within 2.5 ps (``clk_port``) and 10.2 ps (``clk_reg``) of the core's, under
+the trim's 12 ps aim, so no clock cell was swapped. The stage took
+4,117 s, 1,867 s of it in measuring the crossing means and their trim
+candidates at SS and FF in both modes.
+
+The stage reports, one corner to a session on the ECO extraction:
+
+====== ====== =========== ==========
+mode   corner setup       hold
+====== ====== =========== ==========
+func   SS     +4.3 ps     +33.6 ps
+func   TT     +243.3 ps   +19.6 ps
+func   FF     +298.4 ps   +6.8 ps
+shift  SS     +1,130.6 ps +33.6 ps
+shift  TT     +1,163.9 ps +19.6 ps
+shift  FF     +1,180.7 ps +6.8 ps
+====== ====== =========== ==========
+
+The worst setup path is the one above (``g_units[2].out_unit.issuing`` to
+``g_units[3].in_unit.fetch_address[41]``); the worst hold path at FF runs
+between two of the scheduler's ``pending_seq`` registers. Run 21 had read
+hold -3.5 ps in ``shift`` at FF on ``reg_wdata`` inputs at sign-off;
+the ``reg_wdata`` inputs are not among the worst paths of this report.
+
+The final stage
+---------------
+
+The final stage gave 166,013 cells and 22,349.2 um² of cell area, 62% of
+the core with the macros, and named 208 flops of widened memories as the
+RTL does; ``23_final.png`` is its database. The views were then written
+by ``make -j3 views`` in about 20 minutes, after the clone had been moved to commit
+56252b5, whose changes after fd28bc8 touch no stage's inputs (the views
+and no flow stage ran again).
+

@@ -124,6 +124,8 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
 23  fd28bc8  clock tree +22.7     0         +10.7    n/a       n/a   22,100.5 um² ``23_release_1_2.rst``
 23  fd28bc8  global     -10.9     -0.05     +15.0    none      n/a   22,349.1 um² ``23_release_1_2.rst``
              route
+23  fd28bc8  ECO        +4.3      0         +6.8     n/a       0     22,349.2 um² ``23_release_1_2.rst``
+                                                                                    (extracted)
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
 ``place.png`` is the placed database of run 03, ``05_congestion.png`` and
