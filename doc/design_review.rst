@@ -719,5 +719,7 @@ and 5 and failed on the RTL of release 1.1 before its fix.
        ``_short`` (ring full, four events owed, NRDY, then a waiting ERDY
        of another endpoint), each with a first TRB of 3,000 bytes or of
        512 bytes before one of 700
-     - pass at depth 3, 4 and 5. Before the fix DP 0 carried byte 0 ``22``
-       for ``75``, or 700 bytes for 512
+     - pass at depth 3, 4 and 5, and on run 23's synthesized and final
+       netlists (``make release-cases-netlist``). Before the fix DP 0
+       carried byte 0 ``22`` for ``75``, or 700 bytes for 512, on the RTL
+       and on run 21's final netlist

@@ -417,7 +417,11 @@ pairs and the ECO stage's trim can make a domain later but never earlier.
 In run 17 (release 1.1) the extracted crossing means came within 5.1 ps of
 the core's in both modes at SS and FF: the port domain 5.7 ps earlier than
 its estimate at SS in ``func`` and the register domain 1.7 ps later, and
-the register domain moved 5.2 ps from SS to FF.
+the register domain moved 5.2 ps from SS to FF. In run 23 (release 1.2)
+they came within 10.1 ps: in ``func`` the port domain at -0.7 ps and the
+register domain at -3.6 ps at SS, and -2.5 and -10.1 ps at FF, so the
+register domain moved 6.5 ps from SS to FF; in ``shift`` +0.9, -0.7, -1.7
+and -8.3 ps.
 
 Before the rule and the present matching, run 13, a second build of main at
 commit 9c1d708, run 14 and run 15 ended with the port domain's crossing
@@ -597,12 +601,13 @@ is in a chain.
 ============ =========== ======== ===============
 domain       scan flops  chains   chain length
 ============ =========== ======== ===============
-``clk_core`` 19,135      13       1,471 or 1,472
+``clk_core`` 18,735      13       1,441 or 1,442
 ``clk_port`` 3,136       2        1,568
 ``clk_reg``  85          1        85
 ============ =========== ======== ===============
 
-These are the chains that run 20 stitched on the RTL of commit 795ccc9.
+These are the chains of release 1.2, which run 23 stitched on the RTL of
+commit fd28bc8.
 
 The chains are balanced within each domain and not across all sixteen. The
 register domain has only 85 scan flops against a mean chain of about 1,300,

@@ -146,6 +146,9 @@ fail. This page records how.
    * - the link device model's answer to a copy of a DP (``make device-copy-bad``)
      - two patches of ``tb/link_device.sv``: one takes the copy as its next DP, one leaves it unanswered
      - ``stream 1 DP 2 beyond the credit of 1 from 1`` and ``timed out waiting for a DP or END of OUT stream 1``, each the recorded first error
+   * - ``make release-cases-netlist``
+     - run 21's final netlist (commit 26541a1), whose RTL is from before the fix of review row K13
+     - all four cases fail on DP 0's payload or length ('stream 17 packet 0 byte 0 is 22, expected 75', 'stream 1 packet 0 length 700, expected 512'), ``Error 1``; on run 23's synthesized and final netlists all four pass
 
 The stops that ``flow/cts_match.tcl`` gained in run 10, a divided tree more
 than 20 ps after the core (since e8e134a, after the core root's delay) and
