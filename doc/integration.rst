@@ -7,7 +7,9 @@ its south edge and the register port, clock, resets and test pins on its
 west edge. This guide is for you if you place it in a host controller. The
 ports and their behaviour are in the interface specification, and the
 clocking and floorplan in the specification. Figures that name a run come
-from that run's final database. Run 17 is release 1.1, which is signed off.
+from that run's final database. Run 23 is the layout of release 1.2, main's
+RTL; its sign-off fails the slew at TT of one clock pin (the README gives
+it), so release 1.2 is not signed off. Run 17 is release 1.1, which is.
 
 Views
 -----
@@ -43,9 +45,10 @@ with its constraints and SS parasitics into OpenSTA, the physical netlist
 into OpenROAD, and the GDS into KLayout. It also holds the models to the
 port budgets. ``make views-cases`` shows the read-back failing on an abstract
 with a pin missing and on a model with a link input over its budget. On run
-17 all seven steps passed. The slacks that the read-back found on the netlist
-with its constraints and parasitics were not kept in the repository's
-records, and sign-off's own are +0.6 ps of setup at SS and +7.8 ps of hold.
+23 all seven steps passed. The netlist with its constraints and SS
+parasitics read +4.3 ps of setup and +33.6 ps of hold at SS in ``func``, and
++1,130.6 and +33.6 ps in ``shift``; the sign-off's figures over every corner
+are in the README's targets table.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -57,9 +60,10 @@ pin's latest insertion read 431.9 ps at SS in a model written so, and
 421.7 ps without the driving cell. Each library's ``comment``
 gives the mean clock arrival at the block's registers at that corner, with
 an ideal edge at the ``clk_core`` pin, which is where the port budgets count
-from. ``make views`` writes it from the final database, and run 17's values
-were not kept in the repository's records, so read them from the libraries
-that you receive. They differ from the means of the clock-tree report
+from. ``make views`` writes it from the final database: in run 23 the
+means are 304.2 ps (``clk_core``), 300.4 ps (``clk_port``) and 301.1 ps
+(``clk_reg``) at SS, 250.4, 245.9 and 243.9 ps at TT and 223.7, 218.3 and
+213.9 ps at FF; the libraries that you receive carry their own. They differ from the means of the clock-tree report
 below, which drives the pin through a BUFx4. The model's
 ``min_clock_tree_path`` on ``clk_core`` is the divider flops, which are
 clocked ahead of the trees, so balance your tree to the means and not to
@@ -85,10 +89,10 @@ The models give one clock-to-output delay, the late one, so output hold is
 not in them. The 42 constant fabric outputs (fixed AXI request fields) have
 no arc. ``rst_core_n`` has arcs of its own to the fabric's valid and ready
 outputs, since it forces those low directly, and every reset pin has a setup
-arc to ``clk_core``. On run 17 every interface met its port budget at SS, TT
+arc to ``clk_core``. On run 23 every interface met its port budget at SS, TT
 and FF, counted from its clock's mean arrival (``make views-check``). At SS
-the fabric's worst setup is 377.6 ps against 587 ps, the links' 367.4 ps
-against 1,425 ps and the register port's 266.0 ps against 2,600 ps.
+the fabric's worst setup is 414.1 ps against 587 ps, the links' 425.4 ps
+against 1,425 ps and the register port's 259.9 ps against 2,600 ps.
 
 Clocks
 ------
@@ -105,22 +109,22 @@ block's divided trees.
 ============ ====== ========= ======= ========== =======
 clock        corner latest    mean    earliest   skew
 ============ ====== ========= ======= ========== =======
-``clk_core`` SS     342.3     311.6   284.3      58.0
-``clk_port`` SS     326.1     300.4   273.5      52.6
-``clk_reg``  SS     314.8     312.7   311.3      3.5
-``clk_core`` FF     258.4     227.6   200.7      57.8
-``clk_port`` FF     243.4     216.9   196.6      46.8
-``clk_reg``  FF     225.1     223.2   221.9      3.2
+``clk_core`` SS     336.5     311.6   292.2      44.4
+``clk_port`` SS     331.3     307.7   288.9      42.5
+``clk_reg``  SS     309.4     308.5   307.4      2.1
+``clk_core`` FF     252.3     227.4   208.6      43.7
+``clk_port`` FF     246.4     221.9   204.4      41.9
+``clk_reg``  FF     218.7     217.6   216.4      2.3
 ============ ====== ========= ======= ========== =======
 
-The table is release 1.1's clock-tree report (run 17) in ps, from the
+The table is release 1.2's clock-tree report (run 23) in ps, from the
 ``clk_core`` pin with the constraints' BUFx4 driving it, to every register
 and SRAM clock pin, with the extracted wires, in ``func``. Against the core
-tree, each divided domain's mean at its crossing registers is -3.8 ps
-(port) and +0.1 ps (register) at SS and -4.1 and -5.1 ps at FF in
-``func``, and -0.3, +3.4, -1.9 and -3.0 ps in ``shift``. Build your divided
-clocks to these insertions: at most 326.1 ps at SS and 243.4 ps at FF to
-the block's ``clk_port`` registers, and 314.8 and 225.1 ps to its
+tree, each divided domain's mean at its crossing registers is -0.7 ps
+(port) and -3.6 ps (register) at SS and -2.5 and -10.1 ps at FF in
+``func``, and +0.9, -0.7, -1.7 and -8.3 ps in ``shift``. Build your divided
+clocks to these insertions: at most 331.3 ps at SS and 246.4 ps at FF to
+the block's ``clk_port`` registers, and 309.4 and 218.7 ps to its
 ``clk_reg`` registers. Every tree is within its insertion limit (350 ps for
 ``clk_core``, 420 ps for the divided clocks) and its 80 ps skew limit.
 
@@ -197,18 +201,17 @@ domain and balanced within it:
 ========== ============ ========= ==============
 chains     domain       flops     length
 ========== ============ ========= ==============
-0          ``clk_core`` 1,471     1,471
-1 to 11    ``clk_core`` 16,170    1,470
-12         ``clk_port`` 1,046     1,046
-13, 14     ``clk_port`` 2,090     1,045
+0, 1       ``clk_core`` 2,884     1,442
+2 to 12    ``clk_core`` 15,851    1,441
+13, 14     ``clk_port`` 3,136     1,568
 15         ``clk_reg``  85        85
 ========== ============ ========= ==============
 
-These are run 17's chains, in which the flops of the clock and reset unit
-stay out of the chains. ``make scan-check`` passed on them on the stitched
-and the final database, and the scan shift passed on the final netlist. The
-RTL of release 1.2 puts the functional flops of that unit into the chains,
-which gives the chains of the specification, section Scan. The scan flops
+These are run 23's chains, in which every functional flop of the clock and
+reset unit is a scan flop, as the specification's section Scan gives; only
+the synchronizer stages and the dividers, nine flops, stay plain.
+``make scan-check`` passed on them on the stitched and the final database,
+and the scan shift passed on the final netlist. The scan flops
 have only an inverted output, so each flop passes its bit on inverted, and a chain of odd length returns the
 complement of what entered it.
 

@@ -11,61 +11,62 @@ eight SRAM macros, to be closed at 800 MHz on `clk_core` at the slow corner
 (SS, 0.63 V, 100 C). `clk_port` (divide by 2) and `clk_reg` (divide by 4)
 are made on the block by clock gates on the pin clock.
 
-![Stream engine, final layout of run 17, release 1.1](runs/17_final.png)
+![Stream engine, final layout of run 23, release 1.2](runs/23_final.png)
 
-The picture is run 17's final database, release 1.1: the eight macros in one
+The picture is run 23's final database, release 1.2: the eight macros in one
 row along the north edge, the fabric and link pins along the south edge. Its
-design after global routing is `runs/17_grt.png` and the congestion map
-`runs/17_congestion.png`.
+design after global routing is `runs/23_grt.png` and the congestion map
+`runs/23_congestion.png`.
 
 **Status: release 1.1 is the signed-off release. Release 1.2, main's RTL,
-constraint, scan and flow fixes, is not signed off: run 21 missed hold in
-`shift` at FF by 3.5 ps, and run 23, the release run of commit fd28bc8, had
-not reached sign-off when this was written.**
-Release 1.1 is commit e8e134a. Run 17 built it from an empty build folder in
-a fresh clone of that commit (`runs/17_release.rst`):
-`make signoff SIGNOFF_FLAGS=--record` gave
+constraint, scan and flow fixes, is not signed off: run 23, its release
+run, failed the sign-off's `clocks` group on one clock pin, and every other
+group passed.**
+Release 1.1 is commit e8e134a (run 17, `runs/17_release.rst`). Run 23
+(`runs/23_release_1_2.rst`) built release 1.2's layout from an empty build
+folder in a fresh clone of commit fd28bc8, and the clone was then moved to
+commit 56252b5, whose changes touch no stage's inputs, for the views and
+`make signoff SIGNOFF_FLAGS=--record`. Every own step passed but the
+starting utilization, and the sign-off command failed its `clocks` group
+(14 of 16 items) and passed every other group that had ended; its last
+group was still running when this was written.
 
-    SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    signoff: 8 passed, failed: none
+The `clocks` failure is the clock pin of `clocks.port_sync.sampled`, the
+first stage of the `rst_port_n` synchronizer: 115.4 ps of slew at TT in
+both modes, against the 60 ps that the sign-off command holds every clock
+pin to at TT. The tree builder hung that one flop straight on a branch net
+of the port tree whose driver, a BUFx16f, stands about 104 um east of it
+(x = 203.0 um against 98.9 um); the flow repairs clock slew against the
+Liberty limit of 320 ps and never checks the 60 ps at TT. The own step that
+fails is the starting utilization, 53.4% against 52% within a point, which
+`signoff/pending` lists with its cause (below).
 
-and `signoff run signoff/stream_engine.toml --release` on the same results
-gave
-
-    SIGNOFF PASS stream_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The layout and sign-off figures below are run 17's, and run 18, a repeat of
-it from an empty build folder, gave each of them again (`runs/18_repeat.rst`).
-Release 1.1 was then checked at its ports and failed eleven cases, and its
+Release 1.1 was checked at its ports and failed eleven cases, and its
 throughput figure could not fail (review rows K1 to K12 in
-`doc/design_review.rst`). Each is fixed on main, together with the first DP
-of an OUT selection that cannot start at once (K13), and every case passes
-at `STAGING_DEPTH` 3, 4 and 5 (`make release-cases`, 32 cases). The
-workload measures each link's sustained rate in each direction, and the
-locked limits hold it at 262 port cycles a DP. Those bench figures are
-main's, as the targets table says.
+`doc/design_review.rst`). Main fixes each of them and the first DP of an
+OUT selection that cannot start at once (K13), and every case passes at
+`STAGING_DEPTH` 3, 4 and 5 (`make release-cases`, 32 cases). The four
+first-DP cases also pass on run 23's synthesized and final netlists
+(`make release-cases-netlist`), and fail on run 21's final netlist, whose
+RTL is from before the fix. The workload measures each link's sustained
+rate in each direction, and the locked limits hold it at 262 port cycles a
+DP.
 
-Run 21 (`runs/21_release_1_2.rst`), the release run of commit 26541a1,
-routed with no violation and met setup by +9.9 ps at SS, but its sign-off
-failed `slack`: hold in `shift` at FF missed by up to 3.5 ps on 19
-`reg_wdata` inputs. Every timing session of the flow read its constraints
-before its wires, so `at_mean_arrival` chose the register that references
-the port delays from arrivals without wires, 9.3 ps later than the
-register that the sign-off command chooses, and the repairs aimed at the
-wrong budget. Since commit 27e279c every session after the tree reads its
-constraints on its wires; on run 21's databases the ECO stage's report
-and the stage report then read the sign-off's -3.5 ps. Commit fd28bc8 also
-derives the OUT unit's DP end offsets, fill sizes and stop residual
-instead of storing them, which takes the synthesized cells from 18,346.3
-to 17,900.7 um² and the frozen outline's start from 54.3% to 53.4%.
-Run 23 (`runs/23_release_1_2.rst`) lays out fd28bc8 from an empty build
-folder. After global routing it read -10.9 ps of setup at SS on paths
-from an OUT unit to another link's IN unit, where run 21 read +29.8 ps,
-which the ECO stage's threshold swaps on the extracted wires are to
-repair, and hold +15.0 ps at FF in both modes; its detailed routing had
-started when this was written. The starting
-utilization, three findings on fixed orders (O1 to O3) and the ECO stage's
-repair with new cells stand in `signoff/pending`.
+Run 21 (`runs/21_release_1_2.rst`), the first layout of release 1.2's RTL,
+missed hold in `shift` at FF by 3.5 ps at sign-off, because the flow's
+timing sessions read their constraints before their wires and so chose the
+register that references the port delays from arrivals without wires.
+Since commit 27e279c every session after the tree reads its constraints on
+its wires, and run 23 met hold by +6.8 ps at sign-off. Commit fd28bc8
+derives the OUT unit's DP end offsets, fill sizes and stop residual instead
+of storing them, which takes the synthesized cells from 18,346.3 to
+17,900.7 um² and the frozen outline's start from 54.3% to 53.4%. Run 23
+read -10.9 ps of setup at SS after global routing and -46.3 ps on the
+extracted wires of the routed database, and the ECO stage's three
+threshold swaps met it (+4.3 ps in its report). The layout and sign-off
+figures below are run 23's. The starting utilization, three findings on
+fixed orders (O1 to O3) and the ECO stage's repair with new cells stand in
+`signoff/pending`.
 
 ## Releases
 
@@ -78,41 +79,44 @@ repair with new cells stand in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| testbench runs on the RTL | all pass | 15 of 15 bench items (12 runs) pass | run 17, `signoff run` |
-| ERDY to first AR on a hit | at most 13 core cycles | 12 | testbench `erdy`, run 17 `signoff run` |
-| sustained rate on every link, both directions at once (`bench_tx_port_cycles_per_dp`, `bench_rx_port_cycles_per_dp`) | at most 262 port cycles a 1,024-byte DP (the link rate: 259 a DP plus 3 for each transaction packet in the window) | 262.00 port cycles a DP received and sent on every link, at `STAGING_DEPTH` 3, 4 and 5, so the link is never idle in the window of 14 DPs; 262 and 262 in `signoff run` | testbench `workload`, `make bench-depths` on commit 2dc42ed; `signoff run --only lock,design,bench` on the RTL, bench and limits of commit 3cffde8 |
-| 1,024-byte DP on a link, `sop` to `eop` | 256 port cycles | 256 | testbench `workload`, run 17 `signoff run` |
-| fabric stalls (R refused, W gaps) | 0 | 0 | testbench `workload`, run 17 `signoff run` |
-| line and branch coverage, all runs | at least 90% each | 96.99% lines, 95.43% branches (8 of 8 items) | run 17, `signoff run` |
-| mutants caught | at least 85% of all and 70% in control logic | 28 of 30, and 20 of 20 in control logic | `make check-bench` on commit f1b9ae1 |
-| bench on the netlists, from random starts | all pass | 24 of 24 items pass, on the synthesized and the final netlist | run 17, `signoff run` |
-| no control output unknown after reset | none | none on the final netlist | run 17, `make fourstate` in `make signoff` |
-| instances | about 140,600 planned, at most 150,000 | 143,215 synthesized, 161,661 after routing | run 17 |
-| macro area | at least 9,490 um² | 9,490.3 um² | run 17, `signoff run` |
-| die area | at most 53,400 um² | 53,364.1 um² (324.54 x 164.43 um) | run 17, `signoff run` |
-| starting utilization | 52% | 52.5%; 60.6% with macros after routing | run 17, `make utilization` |
-| outline | 2:1, long edge south | core 320.2 x 160.1 um | run 17, `signoff run` |
-| routing violations | none | none after detailed routing; no open or short over 162,829 signal nets | run 17, `signoff run` routing 6 of 6 |
-| setup slack, `clk_core`, SS | 0 or more after routing | +0.6 ps, with no threshold swap in the ECO stage | run 17, `signoff run` |
-| hold slack, all corners and modes | 0 or more after routing | +7.8 ps | run 17, `signoff run` |
-| insertion delay, SS | 350 ps core, 420 ps divided | 342.3 ps core (341.0 ps in `shift`), 326.1 ps port, 314.8 ps register | run 17, `make clock-tree-report` with extracted wires |
-| insertion delay, FF | 350 ps core, 420 ps divided | 258.4, 243.4, 225.1 ps | run 17, `make clock-tree-report` |
-| skew within a domain | at most 80 ps | core 58.0 ps at SS, 57.8 ps at FF; port 52.6 and 46.8 ps; register 3.5 and 3.2 ps | run 17, `make clock-tree-report`; `signoff run` clocks 16 of 16 |
-| crossing-pair skew, SS and FF | at most 80 ps | 35.5 ps at SS, 39.6 ps at FF; every pair's setup and hold met, no untimed endpoint | run 17, `make crossing-report` |
-| crossing means against the core tree | within 20 ps | `func`: port -3.8 and register +0.1 ps at SS, -4.1 and -5.1 ps at FF; `shift`: -0.3 and +3.4 ps at SS, -1.9 and -3.0 ps at FF | run 17, `make clock-tree-report` |
-| port skew at port registers, `divider_sync` included | at most 62.5 ps or 30 ps from the mean | every port passes (worst 13.8 ps at SS in `func`) | run 17, `signoff run` clocks |
-| slew, capacitance, fanout | at most 0.32 ns at SS | every item passes (13 of 13); worst slew 0.282 ns | run 17, `signoff run` electrical |
-| scan chains | 16, one domain each, within 10% of their domain's mean | 16, one domain each, equal on the stitched and the final database | run 17, `make scan-check`; the scan shift passes all 16 |
-| SLVT share | at most 28% | 1.2% (1,886 cells) | run 17, `make vt-share` |
-| static IR drop per rail | at most 3% | 0.90% (VDD), 0.84% (VSS) at 78.1 mW (TT) | run 17, `signoff run`, an estimate (SRAM power from Liberty and the limits only) |
-| DRC | clean | no marker in the judged rules on 113 of 561 windows (68,570 markers in 18 rules that the command does not judge) | run 17, `signoff run` |
-| LVS | clean | every item passes (7 of 7; the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 17, `signoff run` |
-| port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF | run 17, `make views-check` (7 of 7 steps) |
-| CI time | about 20 minutes | 36 min 12 s (2,172 s), passed | CI of commit 26541a1; the commits after it add bench cases to the `reselect` and `reset_port` runs and change documents and run records |
+| testbench runs on the RTL | all pass | 15 of 15 bench items (12 runs) pass | run 23, `signoff run` |
+| ERDY to first AR on a hit | at most 13 core cycles | 12 | testbench `erdy`, run 23 `signoff run` |
+| sustained rate on every link, both directions at once (`bench_tx_port_cycles_per_dp`, `bench_rx_port_cycles_per_dp`) | at most 262 port cycles a 1,024-byte DP (the link rate: 259 a DP plus 3 for each transaction packet in the window) | 262.00 port cycles a DP received and sent on every link, at `STAGING_DEPTH` 3, 4 and 5, so the link is never idle in the window of 14 DPs; 262 and 262 in `signoff run` | testbench `workload`, `make bench-depths` on commit 2dc42ed; run 23 `signoff run` |
+| 1,024-byte DP on a link, `sop` to `eop` | 256 port cycles | 256 | testbench `workload`, run 23 `signoff run` |
+| fabric stalls (R refused, W gaps) | 0 | 0 | testbench `workload`, run 23 `signoff run` |
+| line and branch coverage, all runs | at least 90% each | every item passes (8 of 8) | run 23, `signoff run` |
+| mutants caught | at least 85% of all and 70% in control logic | 28 of 30, and 20 of 20 in control logic; the sign-off's draw leaves the two survivors named below | `make check-bench` on commit f1b9ae1; run 23 `signoff run` mutants |
+| bench on the netlists, from random starts | all pass | 24 of 24 items pass, on the synthesized and the final netlist | run 23, `signoff run` |
+| first-DP cases of K13 on the netlists | all pass | 4 of 4 on the synthesized and on the final netlist | run 23, `make release-cases-netlist` (by hand on the synthesized netlist, in `make signoff` on the final one) |
+| no control output unknown after reset | none | none on the final netlist | run 23, `make fourstate` in `make signoff` |
+| instances | about 140,600 planned, at most 150,000 | 146,483 synthesized, 166,013 after routing | run 23 |
+| macro area | at least 9,490 um² | 9,490.3 um² | run 23, `signoff run` |
+| die area | at most 53,400 um² | 53,364.1 um² (324.54 x 164.43 um) | run 23, `signoff run` |
+| starting utilization | 52% | 53.4%, open and listed in `signoff/pending`; 62.1% with macros after routing | run 23, `make utilization` |
+| outline | 2:1, long edge south | core 320.2 x 160.1 um | run 23, `signoff run` |
+| routing violations | none | none after detailed routing; the sign-off's routing group had not ended | run 23, `signoff run` routing |
+| setup slack, `clk_core`, SS | 0 or more after routing | +4.3 ps, after three threshold swaps in the ECO stage | run 23, `signoff run` |
+| hold slack, all corners and modes | 0 or more after routing | +6.8 ps | run 23, `signoff run` |
+| insertion delay, SS | 350 ps core, 420 ps divided | 336.5 ps core (335.2 ps in `shift`), 331.3 ps port, 309.4 ps register | run 23, `make clock-tree-report` with extracted wires |
+| insertion delay, FF | 350 ps core, 420 ps divided | 252.3, 246.4, 218.7 ps | run 23, `make clock-tree-report` |
+| skew within a domain | at most 80 ps | core 44.4 ps at SS, 43.7 ps at FF; port 42.5 and 41.9 ps; register 2.1 and 2.3 ps | run 23, `make clock-tree-report` |
+| clock-pin slew at TT | at most 60 ps | **fails**: 115.4 ps at `clocks.port_sync.sampled`, in both modes; 1 of 21,965 clock pins over | run 23, `signoff run` clocks (14 of 16 items) |
+| crossing-pair skew, SS and FF | at most 80 ps | 30.7 ps at SS, 31.2 ps at FF; every pair's setup and hold met, no untimed endpoint | run 23, `make crossing-report` |
+| crossing means against the core tree | within 20 ps | `func`: port -0.7 and register -3.6 ps at SS, -2.5 and -10.1 ps at FF; `shift`: +0.9 and -0.7 ps at SS, -1.7 and -8.3 ps at FF | run 23, `make clock-tree-report` |
+| port skew at port registers, `divider_sync` included | at most 62.5 ps or 30 ps from the mean | every port passes | run 23, `signoff run` clocks |
+| slew, capacitance, fanout | at most 0.32 ns at SS | every item passes (13 of 13) | run 23, `signoff run` electrical |
+| scan chains | 16, one domain each, within 10% of their domain's mean | 16, one domain each (13 core, 2 port, 1 register), within 0.1% of their domain's mean, equal on the stitched and the final database | run 23, `make scan-check`; the scan shift passes all 16 |
+| SLVT share | at most 28% | 1.1% (1,900 cells) | run 23, `make vt-share` |
+| static IR drop per rail | at most 3% | both rails pass (2 of 2 items) | run 23, `signoff run`, an estimate (SRAM power from Liberty and the limits only) |
+| DRC | clean | every item passes (3 of 3) | run 23, `signoff run` |
+| LVS | clean | every item passes (7 of 7; the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 23, `signoff run` |
+| port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF | run 23, `make views-check` (7 of 7 steps) |
+| CI time | about 20 minutes | 29 min 37 s (1,777 s), passed | CI of commit e46a798; the commits after it add the netlist cases' target, outside CI, and change documents and run records |
 
 Figures marked with `signoff run` come from `make signoff`'s sign-off run
-on run 17's final database (commit e8e134a), whose figures are in
-`runs/signoff.csv`. Run 18 of the same commit repeated every one of them. The SRAMs have only a typical timing view, derated in
+on run 23's final database (commit 56252b5); `runs/signoff.csv` still
+holds release 1.1's figures (run 17). Run 23 has not been repeated; run 18 repeated every
+figure of release 1.1's run 17. The SRAMs have only a typical timing view, derated in
 the SDC, so every timing figure that passes through an SRAM is an estimate.
 
 ## RTL freeze
@@ -225,15 +229,16 @@ Closed:
   and 0.13 mW hold buffers; 19,825 of 20,895 flops hold their value through
   a load enable, and the 16,452 of them loaded in under 10% of the cycles
   take 15.3 mW (`runs/18_repeat.rst`).
-- Timing: setup +0.6 ps at SS and hold +7.8 ps over every corner and mode
+- Timing: setup +4.3 ps at SS and hold +6.8 ps over every corner and mode
   on the routed and extracted database, with the repair on scaled estimates
   and margins (`doc/specification.rst`, "Repair margins"); `shift` hold is
   repaired against `constraints/shift.sdc` at SS, TT and FF after the tree
-  and after global routing, every stage reports both modes at every corner,
-  and the ECO stage stops on any miss (run 17).
+  and after global routing, every session after the tree reads its
+  constraints on its wires, every stage reports both modes at every corner,
+  and the ECO stage stops on any miss (run 23).
 - Electrical: no pin over the slew, capacitance or fanout limits, with every
   signal port buffered beside its pin and `test_mode` set free while slew is
-  repaired (run 17).
+  repaired (run 23).
 - The clock structure: the divided clocks are clock gates on the buffered
   pin clock, the divider flops have a clock buffer of their own, and
   `divider_sync` is sampled on the core tree. The matching puts a sized
@@ -241,12 +246,13 @@ Closed:
   root from buffers that drive 80 um of wire, so that each divided domain
   moves with the core from SS to FF; global routing keeps a free track
   beside every clock trunk; the ECO stage measures the extracted crossing
-  means and trims them by threshold swaps. In run 17 every crossing mean
-  lies within 5.1 ps of the core's in both modes at SS and FF, with no trim
-  needed, the core insertion is 342.3 ps at SS and the core skew 58.0 ps,
-  and the clocks check passes 16 of 16.
+  means and trims them by threshold swaps. In run 23 every crossing mean
+  lies within 10.1 ps of the core's in both modes at SS and FF, with no
+  trim needed, the core insertion is 336.5 ps at SS and the core skew
+  44.4 ps; the clocks check passes 14 of its 16 items, and fails the
+  slew at TT of one clock pin in both modes (open, below).
 - Constraints for `func` and `shift`, the pin file, and the flow stages from
-  synthesis to GDS and the hand-off views, each saving a database; run 17
+  synthesis to GDS and the hand-off views, each saving a database; run 23
   took the whole design through them from an empty build folder.
 - Runs repeat. Run 18 built release 1.1 again in a fresh clone of e8e134a
   with an empty build folder and `make signoff SIGNOFF_FLAGS=--record`, and
@@ -256,19 +262,19 @@ Closed:
   SPEF, the final DEF, netlists and GDS, every hand-off view, every stage
   report, and the sign-off figures in `runs/signoff.csv` line for line
   (SPEF and GDS but for their dates, `runs/18_repeat.rst`).
-- The hand-off views of run 17's final database (`make views`,
+- The hand-off views of run 23's final database (`make views`,
   `doc/integration.rst`): GDS, an abstract, timing models at SS, TT and FF,
   each written in a session with one corner loaded, both netlists, SPEF, the
   constraints of both modes after the tree, the pin file and the crossing
-  report. `make views-check` read each back (7 of 7 steps pass), and the
+  report. `make views-check` read each back (7 of 7 steps pass on run 23), and the
   models meet every port budget.
 - Scan stitching by location into 16 chains with its checks in CI.
   `make scan-check` follows each chain through buffers and inverters on the
   stitched and the final database and holds both to the chains report; on
-  run 17 both passed, and each of the seven `make scan-check-broken` cases
-  failed on its own message on both databases. The scan shift and
-  `make fourstate` pass on run 17's final netlist.
-- Routing, DRC and LVS on run 17's final database and GDS.
+  run 23 both passed, and each of the eight `make scan-check-broken` cases failed its check on both
+  databases. The scan shift and
+  `make fourstate` pass on run 23's final netlist.
+- Routing, DRC and LVS on run 23's final database and GDS.
 - The hold buffers of run 17 counted by endpoint class and repair
   (`make hold-buffers`, `runs/17_release.rst`): 10,321 cells, 4.9% of the
   cell area and 0.17% of the power at TT, three quarters of them on
@@ -285,7 +291,9 @@ Closed:
   their own clock's edges (S2), and every functional flop of the clock and
   reset unit in the chains, and the first DP of an OUT selection that
   cannot start at once (K13). `make release-cases` (in CI) runs 32 cases at
-  `STAGING_DEPTH` 3, 4 and 5 and passes. The case of each fix, named in its
+  `STAGING_DEPTH` 3, 4 and 5 and passes, and `make release-cases-netlist`
+  passes K13's four cases on run 23's synthesized and final netlists and
+  fails them on run 21's final netlist. The case of each fix, named in its
   review row, failed on release 1.1's RTL; the list also holds dropped-ACK
   cases at credits 2 and 3, the full queue of owed events and the early IN
   ACK's case (`in_ack_walk`), of which some pass on release 1.1 too. The
@@ -300,35 +308,37 @@ Closed:
 
 Open:
 
-- Release 1.2 is not signed off. Run 21 (`runs/21_release_1_2.rst`) built
-  commit 26541a1 from an empty build folder, and its second sign-off, at
-  dfe2de8, was stopped before its routing, clocks, constraint and record
-  groups had ended. Every group that ended passed but `slack`, which fails
-  hold in `shift` at FF: 19 of 45,651 endpoints, `reg_wdata` into
-  `control.registers.request_data`, worst -3.5 ps, -31.15 ps in all. The
-  flow's sessions had read their constraints before their wires, so
-  `at_mean_arrival` picked at FF in `shift` a reference register at
-  214.5 ps where the sign-off command picks one at 205.2 ps. Commit
-  27e279c reads them on the wires in the tree's repair, global routing,
-  the `shift` hold repairs, the ECO sessions and the stage reports; the
-  placement, tree-building and matching sessions run before the tree or
-  with ideal port budgets and were left as they were. On run 21's
-  databases, from a scratch folder, the stage report in `shift` at FF and
-  the ECO stage's report in `shift` at both corners then read -3.5 ps, as
-  sign-off does; the changed repair sessions have not yet run in a whole
-  layout. Run 23 (commit fd28bc8) is that layout; `signoff run --release`
-  has not been run on release 1.2. The port domain's extracted crossing
-  means in run 21 lay up to 14.9 ps from the core's, inside the 20 ps
-  limit but past the ECO trim's 12 ps aim, which no threshold swap
-  reached. One unregistered decision, from the IN unit's request to the
-  transmit sender's header stores (`rtl/stream_scheduler.sv`), was not
-  looked at on its own.
+- Release 1.2 is not signed off. Run 23's sign-off fails the clock-pin
+  slew at TT on one flop, `clocks.port_sync.sampled` (115.4 ps against
+  60 ps, in `func` and `shift`). The tree builder left that flop, the
+  first stage of the `rst_port_n` synchronizer, as a lone sink on the
+  branch net `clknet_4_4__leaf_clocks_port_mux_select_gate_driver_out`,
+  whose BUFx16f driver and its other loads, six leaf buffers and a dummy
+  load, lie about 100 um to the east. No stage of the flow measures clock
+  pin slew against the 60 ps at TT: the repairs hold the Liberty limit,
+  and the stage reports give setup, hold and the electrical limits only.
+  The mend, a fix on the routed database by a scripted stage (moving the
+  flop's clock pin to a port-tree net beside it, or a clock buffer beside
+  it) and a check of every clock pin's slew at TT in the stage reports,
+  has not been written, and the sign-off must run again after it.
+  `signoff run --release` has not been run on release 1.2; its last run
+  was on release 1.1 (run 17). One unregistered decision, from the IN
+  unit's request to the transmit sender's header stores
+  (`rtl/stream_scheduler.sv`), was not looked at on its own.
+- The placement, tree-building and matching sessions still read their
+  constraints before the tree's wires exist; they run with ideal port
+  budgets or before the tree and were left as they were when the later
+  sessions moved to reading on the wires (27e279c).
+- `make release-cases-netlist` runs only the four first-DP cases of K13 on
+  the netlists; the other 28 release cases run on the RTL alone, and the
+  sign-off's netlist simulation runs the 12 bench runs.
 - The OUT unit's first DP of a selection starts its fabric read even while
   a stop is pending (`fast_ready` does not test `stop_pending`); the DP is
   not sent, so nothing changes at the link. Found by reading the RTL, not
   simulated.
-- CI took 32 min 49 s on commit 5ba1482, run by hand as CI runs it,
-  against the aim of about 20 minutes. The flow steps set that time:
+- CI took 29 min 37 s on commit e46a798 (32 min 49 s on commit 5ba1482,
+  run by hand as CI runs it), against the aim of about 20 minutes. The
+  flow steps set that time, as the hand-run of 5ba1482 shows:
   `place`, which runs synthesis, the floorplan, the grid and placement,
   took 1,478 s, `stitch` 181 s and `early` 280 s, while the function steps
   beside them took 756 s in all, `check-bench` 335 s and `release-cases`
@@ -373,10 +383,12 @@ Open:
   finished: it stopped on DRT-1231 at an untouched scan-enable pin, then
   ran out of memory, then was stopped at 1,545 violations. It needs about
   23 GB. Listed in `signoff/pending`.
-- Setup at SS is +0.6 ps in release 1.1, 22.5 ps below the global route's
-  +23.1 ps: the 20 ps that setup repair aims for before routing was all
-  used by extraction. A run whose extraction reads a little worse would fail setup
-  and then lean on the ECO stage's threshold swaps.
+- Setup at SS is +4.3 ps in release 1.2. Run 23's global route ended at
+  -10.9 ps, after its setup repair had reached +20.1 ps before the second
+  electrical and the hold repairs, and the routed database's extracted
+  wires read -46.3 ps, which three threshold swaps met. Release 1.1 had
+  +0.6 ps with no swap. A run whose extraction reads further off leans on
+  the ECO stage's threshold swaps alone, capped at 250 moves.
 - The mirroring's order rests on the allocator: with changed malloc
   settings, a session read afresh mirrored four cells differently. Runs 17
   and 18 ran with the default settings. The release run with `--release`
@@ -388,8 +400,8 @@ Open:
   (`rebuffer5580`, `rebuffer5600`, `rebuffer5606` in run 14) drive nothing.
   They, the tree's dummy loads and 119 unread SRAM read-data bits are the
   238 drivers that run 14's final SPEF left unannotated; no timing path
-  runs through any of them. Run 17's SPEF leaves 223 unannotated, which
-  were not sorted by kind.
+  runs through any of them. Run 23's final SPEF leaves 207 unannotated,
+  which were not sorted by kind.
 - Two mutants survive the bench in the current draw, and neither changes
   anything at the ports. Bit 2 of a staging FIFO's write count
   (`rtl/staging_fifo.sv`) can be set at depth 3 only while the core reset
@@ -447,11 +459,19 @@ constraints that sign-off reads, and the matching of commits 66e44ec and
 e8e134a puts delay of the kind the core tree has into the divided roots
 (`doc/specification.rst`, "Clock trees").
 
+Release 1.2 took two layouts. Run 21 (commit 26541a1) routed cleanly and
+met setup but missed hold in `shift` at FF by 3.5 ps at sign-off, since
+the flow's sessions chose the port budgets' reference registers from
+arrivals without wires; run 23 (commit fd28bc8, signed off at 56252b5)
+has every session after the tree read its constraints on its wires. Its
+sign-off ran in the clone of the layout after a move to 56252b5, whose
+changes touch no stage's inputs, so no stage ran again.
+
 ## Since release 1.1
 
-Main is release 1.1 with the fixes of release 1.2, listed as changes after
-the freeze above, so every flow stage from synthesis on must run again.
-Besides them, main has:
+Release 1.2 is release 1.1 with the fixes listed as changes after the
+freeze above, and main is release 1.2 with documents and run records after
+it. Besides the fixes, release 1.2 has:
 
 - the release cases (`model/release_cases.py`, `model/release_cases_link.py`,
   `make release-cases`, in CI) and their checks in the bench: the W order of
@@ -479,6 +499,8 @@ Besides them, main has:
   three copies that miss their situation, and the OUT unit's derived DP
   end offsets, fill sizes and stop residual;
 - the locked sustained-rate goals;
+- the first-DP cases on the netlists (`make release-cases-netlist`, one of
+  `make signoff`'s own steps);
 - the records of runs 18 to 23.
 
 ## Building and testing
