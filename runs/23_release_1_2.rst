@@ -118,3 +118,74 @@ by ``make -j3 views`` in about 20 minutes, after the clone had been moved to com
 56252b5, whose changes after fd28bc8 touch no stage's inputs (the views
 and no flow stage ran again).
 
+Sign-off
+--------
+
+``make signoff SIGNOFF_CORES=11 SIGNOFF_FLAGS=--record`` ran on 56252b5 in
+the same clone, from 10:57 to 13:40 on the day's clock (the command's run
+8,952 s to its last group)::
+
+    SIGNOFF FAIL stream_engine (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: 7 passed, failed: utilization signoff-run
+
+The ``clocks`` group failed two of its 16 items::
+
+    fail slew/func/TT: 115.36 ps (at most 60), clocks.port_sync.sampled$_DFF_P_/CLK; 1 of 21965 pins over
+    fail slew/shift/TT: 115.36 ps (at most 60), clocks.port_sync.sampled$_DFF_P_/CLK; 1 of 21965 pins over
+
+``clocks.port_sync.sampled``, the first stage of the ``rst_port_n``
+synchronizer, stands at (98.9, 56.2) um. The tree builder left it the
+only register on the port-tree branch net
+``clknet_4_4__leaf_clocks_port_mux_select_gate_driver_out``, whose
+BUFx16f driver stands at (203.0, 66.2) um with its other loads, six leaf
+buffers and a dummy load, 94 to 116 um east of the flop. No leaf net of
+the port tree has a driver within 90 um of it: the port registers lie east
+of x = 160 um. The flow's repairs hold the Liberty slew limit (320 ps) on
+clock nets too, and no stage measures clock-pin slew against the 60 ps at
+TT that the sign-off command holds, so nothing stopped it. Every other
+item of the group passed: the port skew at every port register within
+17.0 ps (at most 30 ps).
+
+Every other group passed. Its figures, from the run's report:
+
+============================= ==============================================
+figure                        value
+============================= ==============================================
+setup, SS, ``func``           +4.3 ps, ``g_units[2].out_unit.issuing`` to
+                              ``g_units[3].in_unit.fetch_address[41]``
+hold, all corners and modes   +6.8 ps at FF, ``pending_seq[116]`` to
+                              ``pending_seq[136]`` (scan input)
+slew, capacitance             worst 0.287 ns (at most 0.32), 18.6 fF
+                              (at most 23.04)
+routing                       no open, short or violation over 167,196
+                              signal nets; 1,353,557 um of wire
+DRC                           no marker in the judged rules on 113 of 561
+                              windows; 72,880 in 16 unjudged rules
+LVS                           7 of 7 items
+IR drop                       0.90% (VDD), 0.86% (VSS), an estimate
+power, TT, workload           82.6 mW, an estimate (SRAMs from Liberty)
+coverage                      97.04% lines, 96.26% branches
+mutants                       28 of 30, 20 of 20 in control logic; the
+                              survivors ``staging_fifo.sv:50`` and
+                              ``clock_mux.sv:12``, as before
+netlist simulation            24 of 24 items
+synthesized cells             146,483 (131,501 buffers and ties aside)
+============================= ==============================================
+
+The own steps: the crossing report (every pair met, no untimed endpoint,
+worst pair skew 30.7 ps at SS and 31.2 ps at FF), the clock-tree report in
+both modes, the SLVT share (1.1%, 1,900 cells), the scan check on the
+stitched and the final database, the scan shift (16 chains), the
+four-state run and the first-DP cases on the final netlist
+(``make release-cases-netlist``, 4 of 4) passed; the starting utilization
+failed at 53.4%, as listed. After the run, ``make views-check`` passed 7 of
+7 steps and ``make scan-check-broken`` saw each of its eight cases fail on
+both databases. ``--record`` wrote the run's figures into the clone's
+``runs/signoff.csv``; the repository's copy keeps release 1.1's, since
+this run does not sign off.
+
+The mend is left for the next run: on the routed database, a clock buffer
+beside the flop, or the flop's clock pin on a net beside it, routed by the
+ECO stage's incremental route, and a check of every register clock pin's
+slew at TT in the stage reports, then the sign-off again.
+

@@ -126,6 +126,10 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
              route
 23  fd28bc8  ECO        +4.3      0         +6.8     n/a       0     22,349.2 um² ``23_release_1_2.rst``
                                                                                     (extracted)
+23  56252b5  sign-off   +4.3      0         +6.8     n/a       n/a   22,349.2 um² ``23_release_1_2.rst``
+                                                                                    (fails clocks: one
+                                                                                    clock pin's slew at
+                                                                                    TT)
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
 ``place.png`` is the placed database of run 03, ``05_congestion.png`` and

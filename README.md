@@ -26,10 +26,12 @@ Release 1.1 is commit e8e134a (run 17, `runs/17_release.rst`). Run 23
 (`runs/23_release_1_2.rst`) built release 1.2's layout from an empty build
 folder in a fresh clone of commit fd28bc8, and the clone was then moved to
 commit 56252b5, whose changes touch no stage's inputs, for the views and
-`make signoff SIGNOFF_FLAGS=--record`. Every own step passed but the
-starting utilization, and the sign-off command failed its `clocks` group
-(14 of 16 items) and passed every other group that had ended; its last
-group was still running when this was written.
+`make signoff SIGNOFF_FLAGS=--record`, which gave
+
+    SIGNOFF FAIL stream_engine (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: 7 passed, failed: utilization signoff-run
+
+The `clocks` group passed 14 of its 16 items.
 
 The `clocks` failure is the clock pin of `clocks.port_sync.sampled`, the
 first stage of the `rst_port_n` synchronizer: 115.4 ps of slew at TT in
@@ -84,7 +86,7 @@ fixed orders (O1 to O3) and the ECO stage's repair with new cells stand in
 | sustained rate on every link, both directions at once (`bench_tx_port_cycles_per_dp`, `bench_rx_port_cycles_per_dp`) | at most 262 port cycles a 1,024-byte DP (the link rate: 259 a DP plus 3 for each transaction packet in the window) | 262.00 port cycles a DP received and sent on every link, at `STAGING_DEPTH` 3, 4 and 5, so the link is never idle in the window of 14 DPs; 262 and 262 in `signoff run` | testbench `workload`, `make bench-depths` on commit 2dc42ed; run 23 `signoff run` |
 | 1,024-byte DP on a link, `sop` to `eop` | 256 port cycles | 256 | testbench `workload`, run 23 `signoff run` |
 | fabric stalls (R refused, W gaps) | 0 | 0 | testbench `workload`, run 23 `signoff run` |
-| line and branch coverage, all runs | at least 90% each | every item passes (8 of 8) | run 23, `signoff run` |
+| line and branch coverage, all runs | at least 90% each | 97.04% lines, 96.26% branches (8 of 8 items) | run 23, `signoff run` |
 | mutants caught | at least 85% of all and 70% in control logic | 28 of 30, and 20 of 20 in control logic; the sign-off's draw leaves the two survivors named below | `make check-bench` on commit f1b9ae1; run 23 `signoff run` mutants |
 | bench on the netlists, from random starts | all pass | 24 of 24 items pass, on the synthesized and the final netlist | run 23, `signoff run` |
 | first-DP cases of K13 on the netlists | all pass | 4 of 4 on the synthesized and on the final netlist | run 23, `make release-cases-netlist` (by hand on the synthesized netlist, in `make signoff` on the final one) |
@@ -94,7 +96,7 @@ fixed orders (O1 to O3) and the ECO stage's repair with new cells stand in
 | die area | at most 53,400 um² | 53,364.1 um² (324.54 x 164.43 um) | run 23, `signoff run` |
 | starting utilization | 52% | 53.4%, open and listed in `signoff/pending`; 62.1% with macros after routing | run 23, `make utilization` |
 | outline | 2:1, long edge south | core 320.2 x 160.1 um | run 23, `signoff run` |
-| routing violations | none | none after detailed routing; the sign-off's routing group had not ended | run 23, `signoff run` routing |
+| routing violations | none | none after detailed routing; no open or short over 167,196 signal nets | run 23, `signoff run` routing |
 | setup slack, `clk_core`, SS | 0 or more after routing | +4.3 ps, after three threshold swaps in the ECO stage | run 23, `signoff run` |
 | hold slack, all corners and modes | 0 or more after routing | +6.8 ps | run 23, `signoff run` |
 | insertion delay, SS | 350 ps core, 420 ps divided | 336.5 ps core (335.2 ps in `shift`), 331.3 ps port, 309.4 ps register | run 23, `make clock-tree-report` with extracted wires |
@@ -103,12 +105,12 @@ fixed orders (O1 to O3) and the ECO stage's repair with new cells stand in
 | clock-pin slew at TT | at most 60 ps | **fails**: 115.4 ps at `clocks.port_sync.sampled`, in both modes; 1 of 21,965 clock pins over | run 23, `signoff run` clocks (14 of 16 items) |
 | crossing-pair skew, SS and FF | at most 80 ps | 30.7 ps at SS, 31.2 ps at FF; every pair's setup and hold met, no untimed endpoint | run 23, `make crossing-report` |
 | crossing means against the core tree | within 20 ps | `func`: port -0.7 and register -3.6 ps at SS, -2.5 and -10.1 ps at FF; `shift`: +0.9 and -0.7 ps at SS, -1.7 and -8.3 ps at FF | run 23, `make clock-tree-report` |
-| port skew at port registers, `divider_sync` included | at most 62.5 ps or 30 ps from the mean | every port passes | run 23, `signoff run` clocks |
-| slew, capacitance, fanout | at most 0.32 ns at SS | every item passes (13 of 13) | run 23, `signoff run` electrical |
+| port skew at port registers, `divider_sync` included | at most 62.5 ps or 30 ps from the mean | every port passes (worst 17.0 ps, at FF in `shift`) | run 23, `signoff run` clocks |
+| slew, capacitance, fanout | at most 0.32 ns at SS | every item passes (13 of 13); worst slew 0.287 ns | run 23, `signoff run` electrical |
 | scan chains | 16, one domain each, within 10% of their domain's mean | 16, one domain each (13 core, 2 port, 1 register), within 0.1% of their domain's mean, equal on the stitched and the final database | run 23, `make scan-check`; the scan shift passes all 16 |
 | SLVT share | at most 28% | 1.1% (1,900 cells) | run 23, `make vt-share` |
-| static IR drop per rail | at most 3% | both rails pass (2 of 2 items) | run 23, `signoff run`, an estimate (SRAM power from Liberty and the limits only) |
-| DRC | clean | every item passes (3 of 3) | run 23, `signoff run` |
+| static IR drop per rail | at most 3% | 0.90% (VDD), 0.86% (VSS) at 82.6 mW (TT) | run 23, `signoff run`, an estimate (SRAM power from Liberty and the limits only) |
+| DRC | clean | no marker in the judged rules on 113 of 561 windows (72,880 markers in 16 rules that the command does not judge) | run 23, `signoff run` |
 | LVS | clean | every item passes (7 of 7; the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 23, `signoff run` |
 | port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF | run 23, `make views-check` (7 of 7 steps) |
 | CI time | about 20 minutes | 29 min 37 s (1,777 s), passed | CI of commit e46a798; the commits after it add the netlist cases' target, outside CI, and change documents and run records |
