@@ -24,6 +24,14 @@ run_session eco_swap.tcl
 set swapped [expr {$::env(ECO_REPAIR) ? "6_1_eco_swapped.odb" : "6_1_eco.odb"}]
 run_session eco_apply.tcl ECO_APPLY_IN=5_2_route.odb ECO_APPLY_SWAPS=6_1_eco_swaps.txt ECO_APPLY_OUT=$swapped
 
+# Give each register clock pin over the slew aim at TT a clock buffer of its own, route the changed
+# nets and extract the wires again for the steps after it
+run_session eco_clock_slew.tcl FLOW_CORNERS=typical ECO_CLOCK_SLEW_IN=$swapped ECO_CLOCK_SLEW_SPEF=6_1_eco_before.spef
+if {[file exists $build/6_1_eco_clock_placed.odb]} {
+    route_changes 6_1_eco_clock_placed.odb $swapped $::env(ECO_ROUTE_TRIES)
+    run_session extract.tcl EXTRACT_NAME=[file rootname $swapped] EXTRACT_SPEF=6_1_eco_before.spef
+}
+
 # Repair hold in shift, then slew, capacitance, setup and hold in func, on the swapped database
 # Each repair places its new and resized cells with every other cell locked and takes the wires
 # off the nets whose pins changed.
@@ -79,6 +87,10 @@ if {[llength $trim]} {
         }
     }
 }
+
+# Hold every register clock pin to the sign-off's slew at TT on the extracted wires
+run_session eco_clock_slew.tcl FLOW_CORNERS=typical ECO_CLOCK_SLEW_IN=6_1_eco.odb ECO_CLOCK_SLEW_SPEF=6_1_eco.spef \
+    ECO_CLOCK_SLEW_CHECK=1
 
 # Report both modes with the extracted wires
 run_session eco_report.tcl ECO_REPORT_MODE=func

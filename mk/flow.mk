@@ -306,10 +306,17 @@ export ECO_REPAIR ECO_VT_SWAP ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ELECTRICAL_MA
 CLOCK_TRIM_AIM ?= 12
 CLOCK_TRIM_LIMIT ?= 17
 export CLOCK_TRIM_AIM CLOCK_TRIM_LIMIT
-ECO_SCRIPTS = $(foreach script,eco eco_check eco_swap eco_apply eco_shift eco_repair eco_route eco_report eco_trim extract repair,$(PROJECT_DIR)/flow/$(script).tcl) \
+# Each register clock pin over CLOCK_SLEW_AIM of slew at TT on the extracted wires gets a
+# CLOCK_SLEW_BUFFER of its own, and the stage stops on any pin over CLOCK_SLEW_LIMIT, the
+# sign-off's clock-pin slew at TT for ASAP7 (ps).
+CLOCK_SLEW_AIM ?= 50
+CLOCK_SLEW_LIMIT ?= 60
+CLOCK_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
+export CLOCK_SLEW_AIM CLOCK_SLEW_LIMIT CLOCK_SLEW_BUFFER
+ECO_SCRIPTS = $(foreach script,eco eco_check eco_swap eco_apply eco_clock_slew eco_shift eco_repair eco_route eco_report eco_trim extract repair,$(PROJECT_DIR)/flow/$(script).tcl) \
 	$(PROJECT_DIR)/scripts/timing_session.tcl $(PROJECT_DIR)/flow/stage_timing.tcl
 $(STAMPS)/eco.inputs: FORCE | $(FLOW_BUILD)/5_2_route.odb
-	$(call stamp,$@,$(STAMPS)/route.inputs $(ECO_SCRIPTS) $(PROJECT_DIR)/constraints/shift.sdc,$(REPAIR_SETTINGS) iterations=$(REPAIR_ITERATIONS) repair=$(ECO_REPAIR) vt_swap=$(ECO_VT_SWAP) eco_setup=$(ECO_SETUP_MARGIN) eco_hold=$(ECO_HOLD_MARGIN) eco_electrical=$(ECO_ELECTRICAL_MARGIN) tries=$(ECO_ROUTE_TRIES) place_cap=$(PLACE_WIRE_CAP_SCALE) trim=$(CLOCK_TRIM_AIM)/$(CLOCK_TRIM_LIMIT))
+	$(call stamp,$@,$(STAMPS)/route.inputs $(ECO_SCRIPTS) $(PROJECT_DIR)/constraints/shift.sdc,$(REPAIR_SETTINGS) iterations=$(REPAIR_ITERATIONS) repair=$(ECO_REPAIR) vt_swap=$(ECO_VT_SWAP) eco_setup=$(ECO_SETUP_MARGIN) eco_hold=$(ECO_HOLD_MARGIN) eco_electrical=$(ECO_ELECTRICAL_MARGIN) tries=$(ECO_ROUTE_TRIES) place_cap=$(PLACE_WIRE_CAP_SCALE) trim=$(CLOCK_TRIM_AIM)/$(CLOCK_TRIM_LIMIT) clock_slew=$(CLOCK_SLEW_AIM)/$(CLOCK_SLEW_LIMIT)/$(CLOCK_SLEW_BUFFER))
 
 # The stage ends with every mode at every corner that sign-off judges, one session each, and
 # stops on any setup or hold miss.

@@ -319,10 +319,18 @@ Open:
   load, lie about 100 um to the east. No stage of the flow measures clock
   pin slew against the 60 ps at TT: the repairs hold the Liberty limit,
   and the stage reports give setup, hold and the electrical limits only.
-  The mend, a fix on the routed database by a scripted stage (moving the
-  flop's clock pin to a port-tree net beside it, or a clock buffer beside
-  it) and a check of every clock pin's slew at TT in the stage reports,
-  has not been written, and the sign-off must run again after it.
+  The mend is in main's ECO stage, after run 23: a
+  session (`flow/eco_clock_slew.tcl`) gives each register clock pin over
+  50 ps at TT a clock buffer of its own beside it, routed by the stage's
+  incremental route, and the stage stops on any pin over 60 ps at TT on
+  its final extraction. Its check fails on run 23's ECO database as it
+  should (115.4 ps). In a scratch copy of that database the session placed
+  one BUFx4f beside the flop (0.4 um from its first place); the
+  incremental route's first try stopped on DRT-1231 at an untouched
+  scan-enable pin, as the stage's retry expects, and the second try, with
+  that net's wires taken off, was still routing when this was written. The
+  ECO stage, the final stage, the views and the sign-off have not run with
+  it.
   `signoff run --release` has not been run on release 1.2; its last run
   was on release 1.1 (run 17). One unregistered decision, from the IN
   unit's request to the transmit sender's header stores
@@ -562,7 +570,12 @@ or macro a rule with one free track each side (`clock_trunk`), so that the
 trunks' extracted capacitance stays near the estimate's. The ECO stage runs each step in an openroad session of its
 own. It extracts the routed wires and makes threshold swaps for setup
 (`ECO_VT_SWAP=1`), which leave every wire in place, and stops if a swap
-moved, added or changed a cell. With `ECO_REPAIR=1` it then repairs hold
+moved, added or changed a cell. Each register clock pin whose slew at TT on
+the extracted wires exceeds `CLOCK_SLEW_AIM` (50 ps) then gets a clock
+buffer of its own beside it (`flow/eco_clock_slew.tcl`,
+`CLOCK_SLEW_BUFFER`), whose nets the incremental detailed route routes
+before the wires are extracted again, and at its end the stage stops on any
+register clock pin over `CLOCK_SLEW_LIMIT` (60 ps, the sign-off's) at TT. With `ECO_REPAIR=1` it then repairs hold
 in `shift` and slew, capacitance, setup and hold in `func` on the swapped
 database, places the new and resized cells with every other cell locked,
 and routes the changed nets in an incremental detailed route. A route that
