@@ -316,9 +316,10 @@ Open:
   first stage of the `rst_port_n` synchronizer, as a lone sink on the
   branch net `clknet_4_4__leaf_clocks_port_mux_select_gate_driver_out`,
   whose BUFx16f driver and its other loads, six leaf buffers and a dummy
-  load, lie about 100 um to the east. No stage of the flow measures clock
-  pin slew against the 60 ps at TT: the repairs hold the Liberty limit,
-  and the stage reports give setup, hold and the electrical limits only.
+  load, lie about 100 um to the east. No stage of run 23's flow measured
+  clock-pin slew against the 60 ps at TT: the repairs hold the Liberty
+  limit, and the stage reports give setup, hold and the electrical limits
+  only.
   The mend is in main's ECO stage, after run 23: a
   session (`flow/eco_clock_slew.tcl`) gives each register clock pin over
   50 ps at TT a clock buffer of its own beside it, routed by the stage's
@@ -479,9 +480,8 @@ changes touch no stage's inputs, so no stage ran again.
 
 ## Since release 1.1
 
-Release 1.2 is release 1.1 with the fixes listed as changes after the
-freeze above, and main is release 1.2 with documents and run records after
-it. Besides the fixes, release 1.2 has:
+Main holds release 1.2's fixes, listed as changes after the freeze above,
+and run 23 is their layout. Besides the fixes, main has:
 
 - the release cases (`model/release_cases.py`, `model/release_cases_link.py`,
   `make release-cases`, in CI) and their checks in the bench: the W order of
@@ -511,6 +511,8 @@ it. Besides the fixes, release 1.2 has:
 - the locked sustained-rate goals;
 - the first-DP cases on the netlists (`make release-cases-netlist`, one of
   `make signoff`'s own steps);
+- the ECO stage's clock buffers for register clock pins over the slew aim
+  at TT and its stop on any over the sign-off's 60 ps (after run 23);
 - the records of runs 18 to 23.
 
 ## Building and testing
