@@ -329,9 +329,12 @@ Open:
   one BUFx4f beside the flop (0.4 um from its first place); the
   incremental route's first try stopped on DRT-1231 at an untouched
   scan-enable pin, as the stage's retry expects, and the second try, with
-  that net's wires taken off, was still routing when this was written. The
-  ECO stage, the final stage, the views and the sign-off have not run with
-  it.
+  that net's wires taken off, left 94 violations after its first pass and
+  none after its second, in about 25 minutes at 12 threads. That scratch
+  session then stopped on writing its violation report into a folder the
+  scratch copy lacked, so its database was not saved, and the slew at TT
+  after the fix was not measured. The ECO stage, the final stage, the
+  views and the sign-off have not run with it.
   `signoff run --release` has not been run on release 1.2; its last run
   was on release 1.1 (run 17). One unregistered decision, from the IN
   unit's request to the transmit sender's header stores
