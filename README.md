@@ -39,7 +39,9 @@ both modes, against the 60 ps that the sign-off command holds every clock
 pin to at TT. The tree builder hung that one flop straight on a branch net
 of the port tree whose driver, a BUFx16f, stands about 104 um east of it
 (x = 203.0 um against 98.9 um); the flow repairs clock slew against the
-Liberty limit of 320 ps and never checks the 60 ps at TT. The own step that
+Liberty limit of 320 ps, and run 23's flow never checked the 60 ps at TT.
+Main's ECO stage now buffers such a pin and stops on any over 60 ps at TT
+(Open, below); it has not yet run in a whole layout. The own step that
 fails is the starting utilization, 53.4% against 52% within a point, which
 `signoff/pending` lists with its cause (below).
 
