@@ -44,57 +44,60 @@ proc clock_pins_over {aim} {
 }
 
 # With ECO_CLOCK_SLEW_CHECK set, stop on any pin over CLOCK_SLEW_LIMIT, the sign-off's 60 ps
-if {[info exists ::env(ECO_CLOCK_SLEW_CHECK)] && [string is true -strict $::env(ECO_CLOCK_SLEW_CHECK)]} {
+# The session runs as openroad's script, where a return outside a procedure is an error, so each
+# case ends by falling through.
+set check [expr {[info exists ::env(ECO_CLOCK_SLEW_CHECK)] && [string is true -strict $::env(ECO_CLOCK_SLEW_CHECK)]}]
+if {$check} {
     set over [clock_pins_over $::env(CLOCK_SLEW_LIMIT)]
     if {[llength $over]} {
         error "ECO: [llength $over] register clock pins over $::env(CLOCK_SLEW_LIMIT) ps at TT, worst [lindex $over 0]"
     }
-    return
-}
-file delete $placed
-set aim $::env(CLOCK_SLEW_AIM)
-set over [clock_pins_over $aim]
-if {![llength $over]} {
-    puts "ECO: no clock buffer needed"
-    return
-}
-
-# Buffer each pin over the aim from its own net, beside its register
-set cell [get_lib_cells $::env(CLOCK_SLEW_BUFFER)]
-if {$cell eq ""} {
-    error "ECO: no cell $::env(CLOCK_SLEW_BUFFER)"
-}
-set cells_before [cell_masters]
-set pins_before [net_pins]
-set routed [lmap net [nets_to_route $block] {$net getName}]
-global_route -start_incremental
-set index 0
-foreach entry $over {
-    lassign $entry name slew
-    set pin [get_pins $name]
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    set box [$inst getBBox]
-    set x [expr {[ord::dbu_to_microns [$box xMin]]}]
-    set y [expr {[ord::dbu_to_microns [$box yMin]]}]
-    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
-        -buffer_name eco_clock_slew_$index -net_name eco_clock_slew_net_$index
-    puts [format "ECO: %s at %.1f ps: buffer eco_clock_slew_%d (%s) at (%.3f, %.3f) um" \
-        $name $slew $index [get_name $cell] $x $y]
-    incr index
-}
-
-# Place the new buffers with every other cell locked and take the wires off the changed nets
-# The new nets are clock nets, routed on the clock layers as the tree's are.
-place_changed_cells $cells_before
-set changed [clear_changed_nets $pins_before]
-foreach net $changed {
-    set db_net [$block findNet $net]
-    if {[$db_net getSigType] ne "CLOCK"} {
-        $db_net setSigType CLOCK
+    puts "ECO: no register clock pin over $::env(CLOCK_SLEW_LIMIT) ps at TT"
+} else {
+    file delete $placed
+    set over [clock_pins_over $::env(CLOCK_SLEW_AIM)]
+    if {![llength $over]} {
+        puts "ECO: no clock buffer needed"
     }
 }
-global_route -end_incremental
-set unrouted [check_routable [concat $routed $changed]]
-puts "ECO: $index clock buffers added, [llength $changed] nets changed ([join $changed {, }]),\
-    $unrouted nets to route again"
-write_db $placed
+if {!$check && [llength $over]} {
+    # Buffer each pin over the aim from its own net, beside its register
+    set cell [get_lib_cells $::env(CLOCK_SLEW_BUFFER)]
+    if {$cell eq ""} {
+        error "ECO: no cell $::env(CLOCK_SLEW_BUFFER)"
+    }
+    set cells_before [cell_masters]
+    set pins_before [net_pins]
+    set routed [lmap net [nets_to_route $block] {$net getName}]
+    global_route -start_incremental
+    set index 0
+    foreach entry $over {
+        lassign $entry name slew
+        set pin [get_pins $name]
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set box [$inst getBBox]
+        set x [expr {[ord::dbu_to_microns [$box xMin]]}]
+        set y [expr {[ord::dbu_to_microns [$box yMin]]}]
+        insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+            -buffer_name eco_clock_slew_$index -net_name eco_clock_slew_net_$index
+        puts [format "ECO: %s at %.1f ps: buffer eco_clock_slew_%d (%s) at (%.3f, %.3f) um" \
+            $name $slew $index [get_name $cell] $x $y]
+        incr index
+    }
+
+    # Place the new buffers with every other cell locked and take the wires off the changed nets
+    # The new nets are clock nets, routed on the clock layers as the tree's are.
+    place_changed_cells $cells_before
+    set changed [clear_changed_nets $pins_before]
+    foreach net $changed {
+        set db_net [$block findNet $net]
+        if {[$db_net getSigType] ne "CLOCK"} {
+            $db_net setSigType CLOCK
+        }
+    }
+    global_route -end_incremental
+    set unrouted [check_routable [concat $routed $changed]]
+    puts "ECO: $index clock buffers added, [llength $changed] nets changed ([join $changed {, }]),\
+        $unrouted nets to route again"
+    write_db $placed
+}
