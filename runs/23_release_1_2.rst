@@ -113,7 +113,7 @@ The final stage
 
 The final stage gave 166,013 cells and 22,349.2 um² of cell area, 62% of
 the core with the macros, and named 208 flops of widened memories as the
-RTL does; ``23_final.png`` is its database. The views were then written
+RTL does. The views were then written
 by ``make -j3 views`` in about 20 minutes, after the clone had been moved to commit
 56252b5, whose changes after fd28bc8 touch no stage's inputs (the views
 and no flow stage ran again).
@@ -184,8 +184,57 @@ both databases. ``--record`` wrote the run's figures into the clone's
 ``runs/signoff.csv``; the repository's copy keeps release 1.1's, since
 this run does not sign off.
 
-The mend is left for the next run: on the routed database, a clock buffer
-beside the flop, or the flop's clock pin on a net beside it, routed by the
-ECO stage's incremental route, and a check of every register clock pin's
-slew at TT in the stage reports, then the sign-off again.
+The ECO stage again, with the clock-pin buffer
+-----------------------------------------------
+
+Commit 922f676 gave the ECO stage a session that buffers every register
+clock pin over 50 ps of slew at TT and a check at the stage's end that
+stops on any pin over 60 ps. ``make final`` in the same clone at commit
+d09c9a1 ran the ECO stage again on run 23's routed database (no earlier
+stage ran again) and then the final stage, from 16:02 to 18:22 on the
+day's clock, at 8 threads and the detailed route at 14.
+
+The threshold swaps were those of the first ECO stage (-46.3 ps to
++4.3 ps, the same three cells). The new session then read 21,973 register
+clock pins on the swapped database with the first extraction: one over
+50 ps, ``clocks.port_sync.sampled$_DFF_P_/CLK`` at 115.4 ps. It placed
+``eco_clock_slew_0``, a BUFx4f, beside the flop at (98.874, 56.160) um,
+fed from the port-tree branch net, and took the wires off the two changed
+nets. The incremental route's first try stopped after 1,083 s on DRT-1231
+at ``control.scheduler.g_units[2].out_unit.owed_trb[52]$_DFFE_PP_/SE``,
+a pin of a net that the change did not touch; the second try, with that
+net's wires taken off as well, ended with no violation over 167,078 nets
+with wires after 2,687 s. On the new extraction the crossing means lay
+within 2.5 ps (``clk_port``) and 10.2 ps (``clk_reg``) of the core's, so
+no trim was needed, and the stage's check read a worst clock-pin slew of
+34.8 ps at TT, none over 60 ps. The stage took 7,215 s.
+
+The check session at the stage's end first stopped on a Tcl error in a
+scratch session on the same database: the script ended its check and its
+no-buffer case with a ``return`` outside a procedure, which openroad's
+script runner takes as an error, after it had printed the result. Commit
+40a624e makes both cases fall through and leaves the buffering path as it
+was; it reached the clone's working tree before the stage's check session
+started, so the stage ran the buffering session from d09c9a1 and the
+check from 40a624e. The clone was moved to 40a624e and the stage's input
+stamp was rewritten to that commit's content of the script, so that no
+stage ran again for it. The check passes (exit 0) on the new ECO database
+and fails (exit 1, 115.4 ps) on the first final database of run 23.
+
+The stage reports, one corner to a session on the new ECO extraction:
+
+====== ====== =========== ==========
+mode   corner setup       hold
+====== ====== =========== ==========
+func   SS     +4.4 ps     +33.6 ps
+func   TT     +243.1 ps   +19.6 ps
+func   FF     +299.0 ps   +6.8 ps
+shift  SS     +1,123.0 ps +33.6 ps
+shift  TT     +1,159.9 ps +19.6 ps
+shift  FF     +1,179.0 ps +6.8 ps
+====== ====== =========== ==========
+
+The final stage gave 166,014 cells and 22,349.3 um² of cell area;
+``23_final.png`` is now this database. ``make -j3 views`` wrote the views
+from it in 13 minutes.
 

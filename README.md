@@ -41,7 +41,11 @@ of the port tree whose driver, a BUFx16f, stands about 104 um east of it
 (x = 203.0 um against 98.9 um); the flow repairs clock slew against the
 Liberty limit of 320 ps, and run 23's flow never checked the 60 ps at TT.
 Main's ECO stage now buffers such a pin and stops on any over 60 ps at TT
-(Open, below); it has not yet run in a whole layout. The own step that
+(Open, below). In run 23's clone at commit 40a624e it ran again on the
+routed database, with the final stage and the views after it: one BUFx4f
+beside that flop took the worst clock-pin slew to 34.8 ps at TT, setup
++4.4 ps at SS and hold +6.8 ps at FF (`runs/23_release_1_2.rst`); the
+sign-off of that database had not ended at this commit. The own step that
 fails is the starting utilization, 53.4% against 52% within a point, which
 `signoff/pending` lists with its cause (below).
 
@@ -335,8 +339,10 @@ Open:
   none after its second, in about 25 minutes at 12 threads. That scratch
   session then stopped on writing its violation report into a folder the
   scratch copy lacked, so its database was not saved, and the slew at TT
-  after the fix was not measured. The ECO stage, the final stage, the
-  views and the sign-off have not run with it.
+  after the fix was not measured. The whole ECO stage, the final stage and
+  the views then ran with it in run 23's clone (worst clock-pin slew
+  34.8 ps at TT); the sign-off of that database had not ended at this
+  commit.
   `signoff run --release` has not been run on release 1.2; its last run
   was on release 1.1 (run 17). One unregistered decision, from the IN
   unit's request to the transmit sender's header stores
