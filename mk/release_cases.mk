@@ -116,10 +116,9 @@ release-cases-bad: $(BENCH_CELLS)
 # threshold flavour in FLOW_VT (each cell's function, flops and latches). Liberty gives the clock
 # gate as a state table, which Yosys does not model, so each clock gate of the netlist takes the
 # model in tb/cells under its own name; cells without ports (fill and taps) are empty modules. The
-# cases default to those of review row K13.
+# cases default to every release case; one build of the bench serves them all.
 NETLIST ?=
-NETLIST_CASES ?= release_first_dp_owed_long release_first_dp_owed_short release_first_dp_nump0_long \
-  release_first_dp_nump0_short
+NETLIST_CASES ?= $(RELEASE_CASES)
 NETLIST_CASES_BUILD ?= $(BENCH_BUILD)/netlist_cases
 NETLIST_CASES_SECONDS ?= 1800
 NETLIST_LIBERTY = $(foreach vt,$(FLOW_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*)))

@@ -148,7 +148,7 @@ fail. This page records how.
      - ``stream 1 DP 2 beyond the credit of 1 from 1`` and ``timed out waiting for a DP or END of OUT stream 1``, each the recorded first error
    * - ``make release-cases-netlist``
      - run 21's final netlist (commit 26541a1), whose RTL is from before the fix of review row K13
-     - all four cases fail on DP 0's payload or length ('stream 17 packet 0 byte 0 is 22, expected 75', 'stream 1 packet 0 length 700, expected 512'), ``Error 1``; on run 23's synthesized and final netlists all four pass
+     - with K13's four cases (the target's default then), all four fail on DP 0's payload or length ('stream 17 packet 0 byte 0 is 22, expected 75', 'stream 1 packet 0 length 700, expected 512'), ``Error 1``; on run 23's synthesized and final netlists those four pass, and since every release case is the default, all 32 pass on both
    * - the ECO stage's clock-pin slew check (``flow/eco_clock_slew.tcl`` with ``ECO_CLOCK_SLEW_CHECK=1``)
      - run 23's first ECO database and, at commit 40a624e, its first final database, each with its extraction, in which ``clocks.port_sync.sampled`` has 115.4 ps of clock slew at TT
      - ``ECO: 1 register clock pins over 60 ps at TT, worst {clocks.port_sync.sampled$_DFF_P_/CLK} 115.357735``, exit 1, on both; on the ECO database of run 23's second ECO stage, whose buffer took that pin to 34.8 ps, ``ECO: no register clock pin over 60 ps at TT``, exit 0 (at 922f676 the passing case stopped on a ``return`` outside a procedure, mended in 40a624e)

@@ -53,10 +53,10 @@ Release 1.1 was checked at its ports and failed eleven cases, and its
 throughput figure could not fail (review rows K1 to K12 in
 `doc/design_review.rst`). Main fixes each of them and the first DP of an
 OUT selection that cannot start at once (K13), and every case passes at
-`STAGING_DEPTH` 3, 4 and 5 (`make release-cases`, 32 cases). The four
-first-DP cases also pass on run 23's synthesized and final netlists
-(`make release-cases-netlist`), and fail on run 21's final netlist, whose
-RTL is from before the fix. The workload measures each link's sustained
+`STAGING_DEPTH` 3, 4 and 5 (`make release-cases`, 32 cases). All 32 also
+pass on run 23's synthesized and final netlists
+(`make release-cases-netlist`), and the four first-DP cases fail on run
+21's final netlist, whose RTL is from before the fix. The workload measures each link's sustained
 rate in each direction, and the locked limits hold it at 262 port cycles a
 DP.
 
@@ -95,7 +95,7 @@ fixed orders (O1 to O3) and the ECO stage's repair with new cells stand in
 | line and branch coverage, all runs | at least 90% each | 97.04% lines, 96.26% branches (8 of 8 items) | run 23, `signoff run` |
 | mutants caught | at least 85% of all and 70% in control logic | 28 of 30, and 20 of 20 in control logic; the sign-off's draw leaves the two survivors named below | `make check-bench` on commit f1b9ae1; run 23 `signoff run` mutants |
 | bench on the netlists, from random starts | all pass | 24 of 24 items pass, on the synthesized and the final netlist | run 23, `signoff run` |
-| first-DP cases of K13 on the netlists | all pass | 4 of 4 on the synthesized and on the final netlist | run 23, `make release-cases-netlist` (by hand on the synthesized netlist, in `make signoff` on the final one) |
+| release cases on the netlists | all pass | 32 of 32 on the synthesized and on the final netlist | run 23, `make release-cases-netlist` with every release case, by hand on both netlists; `make signoff` at 40a624e ran the four first-DP cases of K13 on the final netlist, which were then its default |
 | no control output unknown after reset | none | none on the final netlist | run 23, `make fourstate` in `make signoff` |
 | instances | about 140,600 planned, at most 150,000 | 146,483 synthesized, 166,013 after routing | run 23 |
 | macro area | at least 9,490 um² | 9,490.3 um² | run 23, `signoff run` |
@@ -300,8 +300,8 @@ Closed:
   reset unit in the chains, and the first DP of an OUT selection that
   cannot start at once (K13). `make release-cases` (in CI) runs 32 cases at
   `STAGING_DEPTH` 3, 4 and 5 and passes, and `make release-cases-netlist`
-  passes K13's four cases on run 23's synthesized and final netlists and
-  fails them on run 21's final netlist. The case of each fix, named in its
+  passes all 32 on run 23's synthesized and final netlists and fails
+  K13's four on run 21's final netlist. The case of each fix, named in its
   review row, failed on release 1.1's RTL; the list also holds dropped-ACK
   cases at credits 2 and 3, the full queue of owed events and the early IN
   ACK's case (`in_ack_walk`), of which some pass on release 1.1 too. The
@@ -351,9 +351,6 @@ Open:
   constraints before the tree's wires exist; they run with ideal port
   budgets or before the tree and were left as they were when the later
   sessions moved to reading on the wires (27e279c).
-- `make release-cases-netlist` runs only the four first-DP cases of K13 on
-  the netlists; the other 28 release cases run on the RTL alone, and the
-  sign-off's netlist simulation runs the 12 bench runs.
 - The OUT unit's first DP of a selection starts its fabric read even while
   a stop is pending (`fast_ready` does not test `stop_pending`); the DP is
   not sent, so nothing changes at the link. Found by reading the RTL, not
@@ -520,7 +517,7 @@ and run 23 is their layout. Besides the fixes, main has:
   three copies that miss their situation, and the OUT unit's derived DP
   end offsets, fill sizes and stop residual;
 - the locked sustained-rate goals;
-- the first-DP cases on the netlists (`make release-cases-netlist`, one of
+- the release cases on the netlists (`make release-cases-netlist`, one of
   `make signoff`'s own steps);
 - the ECO stage's clock buffers for register clock pins over the slew aim
   at TT and its stop on any over the sign-off's 60 ps (after run 23);
@@ -563,7 +560,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make order-runs`, `make order-bad` | the bench runs where two requests meet on one resource (`doc/interface.rst`, Where requests meet), and their checks on bench copies with a deliberate bug, each expected to fail with its recorded first error |
 | `make bench-depths` | the workload at `STAGING_DEPTH` 3, 4 and 5, with each link's sustained rate in each direction |
 | `make release-cases`, `make release-cases-bad` | the cases that release 1.1 failed at its ports and the dropped-ACK and link cases, at `STAGING_DEPTH` 3, 4 and 5 (`RELEASE_DEPTHS`), each expected to pass, and copies that miss what their case must reach, each expected to fail with its recorded first error |
-| `make release-cases-netlist NETLIST=...` | the first-DP cases of review row K13 (`NETLIST_CASES`) on a synthesized or final netlist at the default `STAGING_DEPTH`, with the kit's cells modelled from its slow Liberty by Yosys; `make signoff` runs it on the final netlist |
+| `make release-cases-netlist NETLIST=...` | the release cases (`NETLIST_CASES`, by default all 32) on a synthesized or final netlist at the default `STAGING_DEPTH`, built once, with the kit's cells modelled from its slow Liberty by Yosys; `make signoff` runs it on the final netlist |
 
 Each flow stage saves a database and is redone only when the content of its
 inputs changes, and so is the GDS merge and each hand-off view. Runs use 8
