@@ -8,8 +8,8 @@ west edge. This guide is for you if you place it in a host controller. The
 ports and their behaviour are in the interface specification, and the
 clocking and floorplan in the specification. Figures that name a run come
 from that run's final database. Run 23 is the layout of release 1.2, main's
-RTL; its sign-off fails the slew at TT of one clock pin (the README gives
-it), so release 1.2 is not signed off. Run 17 is release 1.1, which is.
+RTL, signed off at commit 40a624e after its ECO stage's second run; run 17
+is release 1.1.
 
 Views
 -----
@@ -61,7 +61,7 @@ pin's latest insertion read 431.9 ps at SS in a model written so, and
 gives the mean clock arrival at the block's registers at that corner, with
 an ideal edge at the ``clk_core`` pin, which is where the port budgets count
 from. ``make views`` writes it from the final database: in run 23 the
-means are 304.2 ps (``clk_core``), 300.4 ps (``clk_port``) and 301.1 ps
+means are 304.3 ps (``clk_core``), 300.5 ps (``clk_port``) and 301.1 ps
 (``clk_reg``) at SS, 250.4, 245.9 and 243.9 ps at TT and 223.7, 218.3 and
 213.9 ps at FF; the libraries that you receive carry their own. They differ from the means of the clock-tree report
 below, which drives the pin through a BUFx4. The model's
@@ -109,21 +109,21 @@ block's divided trees.
 ============ ====== ========= ======= ========== =======
 clock        corner latest    mean    earliest   skew
 ============ ====== ========= ======= ========== =======
-``clk_core`` SS     336.5     311.6   292.2      44.4
-``clk_port`` SS     331.3     307.7   288.9      42.5
+``clk_core`` SS     336.6     311.6   292.2      44.4
+``clk_port`` SS     332.6     307.8   288.9      43.7
 ``clk_reg``  SS     309.4     308.5   307.4      2.1
 ``clk_core`` FF     252.3     227.4   208.6      43.7
-``clk_port`` FF     246.4     221.9   204.4      41.9
+``clk_port`` FF     246.4     222.0   204.4      41.9
 ``clk_reg``  FF     218.7     217.6   216.4      2.3
 ============ ====== ========= ======= ========== =======
 
 The table is release 1.2's clock-tree report (run 23) in ps, from the
 ``clk_core`` pin with the constraints' BUFx4 driving it, to every register
 and SRAM clock pin, with the extracted wires, in ``func``. Against the core
-tree, each divided domain's mean at its crossing registers is -0.7 ps
-(port) and -3.6 ps (register) at SS and -2.5 and -10.1 ps at FF in
-``func``, and +0.9, -0.7, -1.7 and -8.3 ps in ``shift``. Build your divided
-clocks to these insertions: at most 331.3 ps at SS and 246.4 ps at FF to
+tree, each divided domain's mean at its crossing registers is -0.6 ps
+(port) and -3.6 ps (register) at SS and -2.5 and -10.2 ps at FF in
+``func``, and +1.0, -0.7, -1.7 and -8.3 ps in ``shift``. Build your divided
+clocks to these insertions: at most 332.6 ps at SS and 246.4 ps at FF to
 the block's ``clk_port`` registers, and 309.4 and 218.7 ps to its
 ``clk_reg`` registers. Every tree is within its insertion limit (350 ps for
 ``clk_core``, 420 ps for the divided clocks) and its 80 ps skew limit.

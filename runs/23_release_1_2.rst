@@ -238,3 +238,57 @@ The final stage gave 166,014 cells and 22,349.3 um² of cell area;
 ``23_final.png`` is now this database. ``make -j3 views`` wrote the views
 from it in 13 minutes.
 
+
+Sign-off again
+--------------
+
+``make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record`` ran at commit
+40a624e in the same clone, from 18:35 to 20:42 on the day's clock (the
+command's run 7,171 s to its last group)::
+
+    SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: 8 passed, failed: utilization
+
+The ``clocks`` group passed 16 of 16 items: the worst register clock-pin
+slew at TT is 34.8 ps in both modes, at
+``control.scheduler.pending_stream[485]$_DFFE_PP_/CLK``, none of 21,965
+pins over 60 ps, and the worst port skew 16.4 ps (``shift`` at FF).
+
+============================= ==============================================
+figure                        value
+============================= ==============================================
+setup, SS, ``func``           +4.4 ps (4.373 ps),
+                              ``g_units[2].out_unit.issuing`` to
+                              ``g_units[3].in_unit.fetch_address[41]``
+hold, all corners and modes   +6.8 ps at FF, ``pending_seq[116]`` to
+                              ``pending_seq[136]`` (scan input)
+slew, capacitance             worst 0.287 ns (at most 0.32), 18.58 fF
+                              (at most 23.04)
+routing                       no open, short or violation over 167,197
+                              signal nets; 1,353,561 um of wire
+DRC                           no marker in the judged rules on 113 of 561
+                              windows; 72,900 in 16 unjudged rules
+LVS                           7 of 7 items
+IR drop                       0.90% (VDD), 0.86% (VSS), an estimate
+power, TT, workload           82.6 mW, an estimate (SRAMs from Liberty)
+coverage                      97.04% lines, 96.26% branches
+mutants                       28 of 30, 20 of 20 in control logic; the
+                              survivors ``staging_fifo.sv:50`` and
+                              ``clock_mux.sv:12``, as before
+netlist simulation            24 of 24 items
+clock tree, SS ``func``       insertion 336.6 ps core, 332.6 ps port,
+                              309.4 ps register; skew 44.4, 43.7, 2.1 ps
+crossing means, ``func``      port -0.6 and register -3.6 ps at SS, -2.5
+                              and -10.2 ps at FF
+============================= ==============================================
+
+The own steps: the crossing report (every pair met, worst pair skew
+30.7 ps at SS and 31.2 ps at FF), the clock-tree report in both modes,
+the SLVT share (1.1%, 1,900 cells), the scan check on the stitched and the
+final database, the scan shift (16 chains), the four-state run and the
+first-DP cases on the final netlist (``make release-cases-netlist``, then
+K13's four) passed; the starting utilization failed at 53.4%, as listed.
+By hand, ``make release-cases-netlist`` with every release case passed 32
+of 32 on this final netlist and on the synthesized one. ``--record`` wrote
+the run's figures to ``runs/signoff.csv``. ``signoff run --release`` was
+not run.

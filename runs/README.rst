@@ -18,7 +18,8 @@ its own. Runs 19 and 20 are the fixed RTL of release 1.2, commit 795ccc9; run
 20 has the floorplan's utilization band widened by hand. Run 21 is the
 release run of commit 26541a1, the same RTL and flow with the floorplan's
 listed miss. Run 23 is the release run of commit fd28bc8, whose flow reads
-the constraints on the wires and whose OUT unit stores less. The DRC
+the constraints on the wires and whose OUT unit stores less; its ECO stage
+ran again at 40a624e with the clock-pin buffer, and it is release 1.2. The DRC
 column counts the detailed router's violations; the sign-off deck's markers
 are in the record.
 
@@ -130,6 +131,12 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
                                                                                     (fails clocks: one
                                                                                     clock pin's slew at
                                                                                     TT)
+23  40a624e  ECO again  +4.4      0         +6.8     n/a       0     22,349.3 um² ``23_release_1_2.rst``
+                                                                                    (extracted; one
+                                                                                    clock-pin buffer)
+23  40a624e  sign-off   +4.4      0         +6.8     n/a       n/a   22,349.3 um² ``23_release_1_2.rst``
+                                                                                    (SIGNOFF PASS,
+                                                                                    release 1.2)
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
 ``place.png`` is the placed database of run 03, ``05_congestion.png`` and

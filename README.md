@@ -18,36 +18,29 @@ row along the north edge, the fabric and link pins along the south edge. Its
 design after global routing is `runs/23_grt.png` and the congestion map
 `runs/23_congestion.png`.
 
-**Status: release 1.1 is the signed-off release. Release 1.2, main's RTL,
-constraint, scan and flow fixes, is not signed off: run 23, its release
-run, failed the sign-off's `clocks` group on one clock pin, and every other
-group passed.**
-Release 1.1 is commit e8e134a (run 17, `runs/17_release.rst`). Run 23
-(`runs/23_release_1_2.rst`) built release 1.2's layout from an empty build
-folder in a fresh clone of commit fd28bc8, and the clone was then moved to
-commit 56252b5, whose changes touch no stage's inputs, for the views and
-`make signoff SIGNOFF_FLAGS=--record`, which gave
+**Status: release 1.2 is signed off: `SIGNOFF PASS` on run 23's final
+database at commit 40a624e. Of the project's own sign-off steps, the
+starting utilization fails (53.4% against 52%), listed as open.**
+Run 23 (`runs/23_release_1_2.rst`) built release 1.2's layout from an
+empty build folder in a fresh clone of commit fd28bc8. Its first sign-off
+(at 56252b5) failed the `clocks` group on one clock pin: 115.4 ps of slew
+at TT, against 60 ps, at `clocks.port_sync.sampled`, the first stage of
+the `rst_port_n` synchronizer, which the tree builder had hung alone on a
+port-tree branch net whose BUFx16f driver stands about 104 um east of it.
+The ECO stage then gained a session that buffers every register clock pin
+over 50 ps at TT and a stop on any pin over 60 ps (922f676, 40a624e). In
+the same clone, `make final` ran that ECO stage again on the routed
+database (no earlier stage ran again), then the final stage and the
+views; one BUFx4f beside that flop took the worst clock-pin slew to
+34.8 ps. `make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` at commit
+40a624e then gave
 
-    SIGNOFF FAIL stream_engine (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    signoff: 7 passed, failed: utilization signoff-run
+    SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: 8 passed, failed: utilization
 
-The `clocks` group passed 14 of its 16 items.
-
-The `clocks` failure is the clock pin of `clocks.port_sync.sampled`, the
-first stage of the `rst_port_n` synchronizer: 115.4 ps of slew at TT in
-both modes, against the 60 ps that the sign-off command holds every clock
-pin to at TT. The tree builder hung that one flop straight on a branch net
-of the port tree whose driver, a BUFx16f, stands about 104 um east of it
-(x = 203.0 um against 98.9 um); the flow repairs clock slew against the
-Liberty limit of 320 ps, and run 23's flow never checked the 60 ps at TT.
-Main's ECO stage now buffers such a pin and stops on any over 60 ps at TT
-(Open, below). In run 23's clone at commit 40a624e it ran again on the
-routed database, with the final stage and the views after it: one BUFx4f
-beside that flop took the worst clock-pin slew to 34.8 ps at TT, setup
-+4.4 ps at SS and hold +6.8 ps at FF (`runs/23_release_1_2.rst`); the
-sign-off of that database had not ended at this commit. The own step that
-fails is the starting utilization, 53.4% against 52% within a point, which
-`signoff/pending` lists with its cause (below).
+The starting utilization is listed in `signoff/pending` with its cause
+(below). `signoff run --release` has not been run on release 1.2. Release
+1.1 is commit e8e134a (run 17, `runs/17_release.rst`).
 
 Release 1.1 was checked at its ports and failed eleven cases, and its
 throughput figure could not fail (review rows K1 to K12 in
@@ -71,8 +64,9 @@ of storing them, which takes the synthesized cells from 18,346.3 to
 17,900.7 um² and the frozen outline's start from 54.3% to 53.4%. Run 23
 read -10.9 ps of setup at SS after global routing and -46.3 ps on the
 extracted wires of the routed database, and the ECO stage's three
-threshold swaps met it (+4.3 ps in its report). The layout and sign-off
-figures below are run 23's. The starting utilization, three findings on
+threshold swaps met it (+4.4 ps in the report of its second run, +4.4 ps
+at sign-off). The layout and sign-off figures below are run 23's, from
+its second ECO stage and the sign-off at 40a624e. The starting utilization, three findings on
 fixed orders (O1 to O3) and the ECO stage's repair with new cells stand in
 `signoff/pending`.
 
@@ -82,6 +76,7 @@ fixed orders (O1 to O3) and the ECO stage's repair with new cells stand in
 |---|---|---|---|---|---|
 | 1.0 | d9ce750 | `SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | `SIGNOFF PASS stream_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | 7 of 8 passed; the clock-tree report failed on the `clk_core` insertion, 369.3 ps at SS against 350 ps | first release (run 12, `runs/12_release.rst`) |
 | 1.1 | e8e134a | `SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | `SIGNOFF PASS stream_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | 8 of 8 passed; after the run `make views-check` 7 of 7 and `make scan-check-broken` 7 of 7 cases on both databases | the OUT unit's copies of its state (RTL freeze table); the core tree's branch buffers and SRAM feeds; `shift` hold repaired against the shift constraints; stage reports at every corner; the ECO stage's crossing trim and its stop on any miss; runs that repeat; the clock-trunk routing rule; the matching's core root delay, register wire pairs and targets; the scan check on the final database (run 17, `runs/17_release.rst`) |
+| 1.2 | 40a624e | `SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | not run | 8 of 9 passed; the starting utilization failed (53.4% against 52%, listed in `signoff/pending`) | the fixes of review rows K1 to K13 (W order, receive buffers after a link reset, deselection bounds, dropped ACKs, TRB reads in turns, OUT credit, IN fill, IN grant, transmit idle, output edges, clock-unit scan, first OUT DP); the locked sustained rate; every session after the tree reading its constraints on its wires; the ECO stage's clock-pin buffers at TT; the release cases on the netlists (run 23, layout from fd28bc8, `runs/23_release_1_2.rst`) |
 
 ## Targets and results
 
@@ -97,33 +92,33 @@ fixed orders (O1 to O3) and the ECO stage's repair with new cells stand in
 | bench on the netlists, from random starts | all pass | 24 of 24 items pass, on the synthesized and the final netlist | run 23, `signoff run` |
 | release cases on the netlists | all pass | 32 of 32 on the synthesized and on the final netlist | run 23, `make release-cases-netlist` with every release case, by hand on both netlists; `make signoff` at 40a624e ran the four first-DP cases of K13 on the final netlist, which were then its default |
 | no control output unknown after reset | none | none on the final netlist | run 23, `make fourstate` in `make signoff` |
-| instances | about 140,600 planned, at most 150,000 | 146,483 synthesized, 166,013 after routing | run 23 |
+| instances | about 140,600 planned, at most 150,000 | 146,483 synthesized, 166,014 after routing | run 23 |
 | macro area | at least 9,490 um² | 9,490.3 um² | run 23, `signoff run` |
 | die area | at most 53,400 um² | 53,364.1 um² (324.54 x 164.43 um) | run 23, `signoff run` |
 | starting utilization | 52% | 53.4%, open and listed in `signoff/pending`; 62.1% with macros after routing | run 23, `make utilization` |
 | outline | 2:1, long edge south | core 320.2 x 160.1 um | run 23, `signoff run` |
-| routing violations | none | none after detailed routing; no open or short over 167,196 signal nets | run 23, `signoff run` routing |
-| setup slack, `clk_core`, SS | 0 or more after routing | +4.3 ps, after three threshold swaps in the ECO stage | run 23, `signoff run` |
+| routing violations | none | none after detailed routing and the ECO route; no open or short over 167,197 signal nets | run 23, `signoff run` routing |
+| setup slack, `clk_core`, SS | 0 or more after routing | +4.4 ps, after three threshold swaps in the ECO stage | run 23, `signoff run` |
 | hold slack, all corners and modes | 0 or more after routing | +6.8 ps | run 23, `signoff run` |
-| insertion delay, SS | 350 ps core, 420 ps divided | 336.5 ps core (335.2 ps in `shift`), 331.3 ps port, 309.4 ps register | run 23, `make clock-tree-report` with extracted wires |
+| insertion delay, SS | 350 ps core, 420 ps divided | 336.6 ps core (335.2 ps in `shift`), 332.6 ps port, 309.4 ps register | run 23, `make clock-tree-report` with extracted wires |
 | insertion delay, FF | 350 ps core, 420 ps divided | 252.3, 246.4, 218.7 ps | run 23, `make clock-tree-report` |
-| skew within a domain | at most 80 ps | core 44.4 ps at SS, 43.7 ps at FF; port 42.5 and 41.9 ps; register 2.1 and 2.3 ps | run 23, `make clock-tree-report` |
-| clock-pin slew at TT | at most 60 ps | **fails**: 115.4 ps at `clocks.port_sync.sampled`, in both modes; 1 of 21,965 clock pins over | run 23, `signoff run` clocks (14 of 16 items) |
+| skew within a domain | at most 80 ps | core 44.4 ps at SS, 43.7 ps at FF; port 43.7 and 41.9 ps; register 2.1 and 2.3 ps | run 23, `make clock-tree-report` |
+| clock-pin slew at TT | at most 60 ps | 34.8 ps worst, in both modes; none of 21,965 clock pins over (115.4 ps at `clocks.port_sync.sampled` before the ECO stage's clock buffer) | run 23, `signoff run` clocks (16 of 16 items) |
 | crossing-pair skew, SS and FF | at most 80 ps | 30.7 ps at SS, 31.2 ps at FF; every pair's setup and hold met, no untimed endpoint | run 23, `make crossing-report` |
-| crossing means against the core tree | within 20 ps | `func`: port -0.7 and register -3.6 ps at SS, -2.5 and -10.1 ps at FF; `shift`: +0.9 and -0.7 ps at SS, -1.7 and -8.3 ps at FF | run 23, `make clock-tree-report` |
-| port skew at port registers, `divider_sync` included | at most 62.5 ps or 30 ps from the mean | every port passes (worst 17.0 ps, at FF in `shift`) | run 23, `signoff run` clocks |
+| crossing means against the core tree | within 20 ps | `func`: port -0.6 and register -3.6 ps at SS, -2.5 and -10.2 ps at FF; `shift`: +1.0 and -0.7 ps at SS, -1.7 and -8.3 ps at FF | run 23, `make clock-tree-report` |
+| port skew at port registers, `divider_sync` included | at most 62.5 ps or 30 ps from the mean | every port passes (worst 16.4 ps, at FF in `shift`) | run 23, `signoff run` clocks |
 | slew, capacitance, fanout | at most 0.32 ns at SS | every item passes (13 of 13); worst slew 0.287 ns | run 23, `signoff run` electrical |
 | scan chains | 16, one domain each, within 10% of their domain's mean | 16, one domain each (13 core, 2 port, 1 register), within 0.1% of their domain's mean, equal on the stitched and the final database | run 23, `make scan-check`; the scan shift passes all 16 |
 | SLVT share | at most 28% | 1.1% (1,900 cells) | run 23, `make vt-share` |
 | static IR drop per rail | at most 3% | 0.90% (VDD), 0.86% (VSS) at 82.6 mW (TT) | run 23, `signoff run`, an estimate (SRAM power from Liberty and the limits only) |
-| DRC | clean | no marker in the judged rules on 113 of 561 windows (72,880 markers in 16 rules that the command does not judge) | run 23, `signoff run` |
+| DRC | clean | no marker in the judged rules on 113 of 561 windows (72,900 markers in 16 rules that the command does not judge) | run 23, `signoff run` |
 | LVS | clean | every item passes (7 of 7; the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 23, `signoff run` |
-| port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF | run 23, `make views-check` (7 of 7 steps) |
-| CI time | about 20 minutes | 29 min 37 s (1,777 s), passed | CI of commit e46a798; the commits after it add the netlist cases' target, outside CI, and change documents and run records |
+| port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF | run 23, `make views-check` (7 of 7 steps; on the views of the first final database) |
+| CI time | about 20 minutes | 31 min 46 s (1,906 s), passed | CI of commit d09c9a1; the commits after it change the ECO stage's check, the netlist cases' default, outside CI, and documents and run records |
 
 Figures marked with `signoff run` come from `make signoff`'s sign-off run
-on run 23's final database (commit 56252b5); `runs/signoff.csv` still
-holds release 1.1's figures (run 17). Run 23 has not been repeated; run 18 repeated every
+on run 23's final database at commit 40a624e, after its second ECO stage;
+`runs/signoff.csv` holds that run's figures. Run 23 has not been repeated; run 18 repeated every
 figure of release 1.1's run 17. The SRAMs have only a typical timing view, derated in
 the SDC, so every timing figure that passes through an SRAM is an estimate.
 
@@ -237,7 +232,7 @@ Closed:
   and 0.13 mW hold buffers; 19,825 of 20,895 flops hold their value through
   a load enable, and the 16,452 of them loaded in under 10% of the cycles
   take 15.3 mW (`runs/18_repeat.rst`).
-- Timing: setup +4.3 ps at SS and hold +6.8 ps over every corner and mode
+- Timing: setup +4.4 ps at SS and hold +6.8 ps over every corner and mode
   on the routed and extracted database, with the repair on scaled estimates
   and margins (`doc/specification.rst`, "Repair margins"); `shift` hold is
   repaired against `constraints/shift.sdc` at SS, TT and FF after the tree
@@ -257,8 +252,9 @@ Closed:
   means and trims them by threshold swaps. In run 23 every crossing mean
   lies within 10.1 ps of the core's in both modes at SS and FF, with no
   trim needed, the core insertion is 336.5 ps at SS and the core skew
-  44.4 ps; the clocks check passes 14 of its 16 items, and fails the
-  slew at TT of one clock pin in both modes (open, below).
+  44.4 ps. The ECO stage buffers every register clock pin over 50 ps of
+  slew at TT and stops on any over 60 ps; in run 23 the worst is 34.8 ps,
+  and the clocks check passes 16 of its 16 items.
 - Constraints for `func` and `shift`, the pin file, and the flow stages from
   synthesis to GDS and the hand-off views, each saving a database; run 23
   took the whole design through them from an empty build folder.
@@ -287,7 +283,7 @@ Closed:
   (`make hold-buffers`, `runs/17_release.rst`): 10,321 cells, 4.9% of the
   cell area and 0.17% of the power at TT, three quarters of them on
   scan-data inputs.
-- Releases 1.0 and 1.1, above.
+- Releases 1.0, 1.1 and 1.2, above.
 - The fixes of release 1.2 in the RTL, the constraints and the scan swap,
   one for each case that release 1.1 failed at its ports (review rows K1 to
   K11): W beats of IDs 4 and 5 in AW order, receive buffers after a link
@@ -316,37 +312,15 @@ Closed:
 
 Open:
 
-- Release 1.2 is not signed off. Run 23's sign-off fails the clock-pin
-  slew at TT on one flop, `clocks.port_sync.sampled` (115.4 ps against
-  60 ps, in `func` and `shift`). The tree builder left that flop, the
-  first stage of the `rst_port_n` synchronizer, as a lone sink on the
-  branch net `clknet_4_4__leaf_clocks_port_mux_select_gate_driver_out`,
-  whose BUFx16f driver and its other loads, six leaf buffers and a dummy
-  load, lie about 100 um to the east. No stage of run 23's flow measured
-  clock-pin slew against the 60 ps at TT: the repairs hold the Liberty
-  limit, and the stage reports give setup, hold and the electrical limits
-  only.
-  The mend is in main's ECO stage, after run 23: a
-  session (`flow/eco_clock_slew.tcl`) gives each register clock pin over
-  50 ps at TT a clock buffer of its own beside it, routed by the stage's
-  incremental route, and the stage stops on any pin over 60 ps at TT on
-  its final extraction. Its check fails on run 23's ECO database as it
-  should (115.4 ps). In a scratch copy of that database the session placed
-  one BUFx4f beside the flop (0.4 um from its first place); the
-  incremental route's first try stopped on DRT-1231 at an untouched
-  scan-enable pin, as the stage's retry expects, and the second try, with
-  that net's wires taken off, left 94 violations after its first pass and
-  none after its second, in about 25 minutes at 12 threads. That scratch
-  session then stopped on writing its violation report into a folder the
-  scratch copy lacked, so its database was not saved, and the slew at TT
-  after the fix was not measured. The whole ECO stage, the final stage and
-  the views then ran with it in run 23's clone (worst clock-pin slew
-  34.8 ps at TT); the sign-off of that database had not ended at this
-  commit.
-  `signoff run --release` has not been run on release 1.2; its last run
-  was on release 1.1 (run 17). One unregistered decision, from the IN
-  unit's request to the transmit sender's header stores
-  (`rtl/stream_scheduler.sv`), was not looked at on its own.
+- `signoff run --release` has not been run on release 1.2; its last run
+  was on release 1.1 (run 17). Run 23's layout has not been repeated. Its
+  second ECO stage ran its clock-buffer session from commit d09c9a1 and its
+  final check from 40a624e, whose change leaves the buffering path as it
+  was, and the stage's input stamp was rewritten to 40a624e's script by
+  hand so that no stage ran again (`runs/23_release_1_2.rst`). One
+  unregistered decision, from the IN unit's request to the transmit
+  sender's header stores (`rtl/stream_scheduler.sv`), was not looked at on
+  its own.
 - The placement, tree-building and matching sessions still read their
   constraints before the tree's wires exist; they run with ideal port
   budgets or before the tree and were left as they were when the later
@@ -402,7 +376,7 @@ Open:
   finished: it stopped on DRT-1231 at an untouched scan-enable pin, then
   ran out of memory, then was stopped at 1,545 violations. It needs about
   23 GB. Listed in `signoff/pending`.
-- Setup at SS is +4.3 ps in release 1.2. Run 23's global route ended at
+- Setup at SS is +4.4 ps in release 1.2. Run 23's global route ended at
   -10.9 ps, after its setup repair had reached +20.1 ps before the second
   electrical and the hold repairs, and the routed database's extracted
   wires read -46.3 ps, which three threshold swaps met. Release 1.1 had
@@ -481,10 +455,13 @@ e8e134a puts delay of the kind the core tree has into the divided roots
 Release 1.2 took two layouts. Run 21 (commit 26541a1) routed cleanly and
 met setup but missed hold in `shift` at FF by 3.5 ps at sign-off, since
 the flow's sessions chose the port budgets' reference registers from
-arrivals without wires; run 23 (commit fd28bc8, signed off at 56252b5)
-has every session after the tree read its constraints on its wires. Its
-sign-off ran in the clone of the layout after a move to 56252b5, whose
-changes touch no stage's inputs, so no stage ran again.
+arrivals without wires; run 23 (layout from commit fd28bc8) has every
+session after the tree read its constraints on its wires. Its first
+sign-off, in the clone of the layout at 56252b5, failed one clock pin's
+slew at TT; the clone then moved to 40a624e, whose ECO stage buffers such
+pins, ran the ECO stage, the final stage and the views again, and signed
+off. Its `--record` figures are in `runs/signoff.csv`; the release run
+with `--release` was not made for it.
 
 ## Since release 1.1
 
@@ -520,7 +497,8 @@ and run 23 is their layout. Besides the fixes, main has:
 - the release cases on the netlists (`make release-cases-netlist`, one of
   `make signoff`'s own steps);
 - the ECO stage's clock buffers for register clock pins over the slew aim
-  at TT and its stop on any over the sign-off's 60 ps (after run 23);
+  at TT and its stop on any over the sign-off's 60 ps (run 23's second ECO
+  stage);
 - the records of runs 18 to 23.
 
 ## Building and testing
