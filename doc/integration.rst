@@ -46,8 +46,8 @@ into OpenROAD, and the GDS into KLayout. It also holds the models to the
 port budgets. ``make views-cases`` shows the read-back failing on an abstract
 with a pin missing and on a model with a link input over its budget. On run
 23 all seven steps passed. The netlist with its constraints and SS
-parasitics read +4.3 ps of setup and +33.6 ps of hold at SS in ``func``, and
-+1,130.6 and +33.6 ps in ``shift``; the sign-off's figures over every corner
+parasitics read +4.4 ps of setup and +33.6 ps of hold at SS in ``func``, and
++1,123.0 and +33.6 ps in ``shift``; the sign-off's figures over every corner
 are in the README's targets table.
 
 Timing models
@@ -91,7 +91,7 @@ no arc. ``rst_core_n`` has arcs of its own to the fabric's valid and ready
 outputs, since it forces those low directly, and every reset pin has a setup
 arc to ``clk_core``. On run 23 every interface met its port budget at SS, TT
 and FF, counted from its clock's mean arrival (``make views-check``). At SS
-the fabric's worst setup is 414.1 ps against 587 ps, the links' 425.4 ps
+the fabric's worst setup is 414.2 ps against 587 ps, the links' 425.5 ps
 against 1,425 ps and the register port's 259.9 ps against 2,600 ps.
 
 Clocks

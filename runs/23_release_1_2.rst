@@ -291,4 +291,7 @@ K13's four) passed; the starting utilization failed at 53.4%, as listed.
 By hand, ``make release-cases-netlist`` with every release case passed 32
 of 32 on this final netlist and on the synthesized one. ``--record`` wrote
 the run's figures to ``runs/signoff.csv``. ``signoff run --release`` was
-not run.
+not run. After the run, ``make views-check`` passed 7 of 7 steps on the new
+views (``func`` netlist at SS: +4.4 ps setup, +33.6 ps hold; every port
+budget met at SS, TT and FF), and ``make scan-check-broken`` saw each of
+its eight cases fail on the stitched and the final database.

@@ -113,7 +113,7 @@ fixed orders (O1 to O3) and the ECO stage's repair with new cells stand in
 | static IR drop per rail | at most 3% | 0.90% (VDD), 0.86% (VSS) at 82.6 mW (TT) | run 23, `signoff run`, an estimate (SRAM power from Liberty and the limits only) |
 | DRC | clean | no marker in the judged rules on 113 of 561 windows (72,900 markers in 16 rules that the command does not judge) | run 23, `signoff run` |
 | LVS | clean | every item passes (7 of 7; the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 23, `signoff run` |
-| port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF | run 23, `make views-check` (7 of 7 steps; on the views of the first final database) |
+| port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF | run 23, `make views-check` (7 of 7 steps, on the views of the final database at 40a624e) |
 | CI time | about 20 minutes | 31 min 46 s (1,906 s), passed | CI of commit d09c9a1; the commits after it change the ECO stage's check, the netlist cases' default, outside CI, and documents and run records |
 
 Figures marked with `signoff run` come from `make signoff`'s sign-off run
