@@ -329,7 +329,7 @@ Open:
   a stop is pending (`fast_ready` does not test `stop_pending`); the DP is
   not sent, so nothing changes at the link. Found by reading the RTL, not
   simulated.
-- CI took 29 min 37 s on commit e46a798 (32 min 49 s on commit 5ba1482,
+- CI took 31 min 46 s on commit d09c9a1 (32 min 49 s on commit 5ba1482,
   run by hand as CI runs it), against the aim of about 20 minutes. The
   flow steps set that time, as the hand-run of 5ba1482 shows:
   `place`, which runs synthesis, the floorplan, the grid and placement,
