@@ -24,7 +24,7 @@ check-bench:
 # What CI runs on every landing, with a count of the steps that passed
 # The function checks and the flow share no file, so the flow steps run beside them with their
 # own log, which is printed once both are done.
-CI_FUNCTION_STEPS := lint check-memory-names check-eco-swap check-eco-trim check-eco-wires check-eco-access check-bench check-coverage release-cases fourstate fourstate-bad
+CI_FUNCTION_STEPS := lint check-memory-names check-eco-swap check-eco-trim check-eco-wires check-eco-access check-bench check-coverage release-cases rtl-faults fourstate fourstate-bad
 CI_FLOW_STEPS := place check-floorplan stitch scan-check early
 CI_LOG := build/ci
 

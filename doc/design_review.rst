@@ -723,3 +723,39 @@ and 5 and failed on the RTL of release 1.1 before its fix.
        netlists (``make release-cases-netlist``). Before the fix DP 0
        carried byte 0 ``22`` for ``75``, or 700 bytes for 512, on the RTL
        and on run 21's final netlist
+
+Faults that passed every test
+-----------------------------
+
+One-line faults in the RTL that passed every test in CI, each with the test
+that now catches it at the ports of ``stream_engine``. The RTL is as it was;
+each fault is a patch in ``tests/cases`` that ``make rtl-faults`` (in CI)
+applies to a copy of the RTL, expecting its run to fail with the recorded
+first error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - F1
+     - ``EP_STATE`` answered from the units whose endpoint differs from
+       the one read (``!=`` for ``==`` in the scheduler's state read,
+       ``fault_state_other_endpoint``). No run read ``EP_STATE`` while a
+       stream was selected: the only reads were of an idle endpoint, which
+       reads 0 with and without the fault.
+     - medium
+     - none in the RTL; a test. The ``reset_port`` run reads ``EP_STATE``
+       while OUT stream 7 of endpoint 0 waits for its held ACK and IN
+       stream 9 of endpoint 1 is held: 0x00070001 and 0x00090001 (stream,
+       state 1, moving), and 0 for endpoint 2, which no unit has selected
+     - ``reset_port`` (in ``check-bench`` and the sign-off's bench);
+       ``make rtl-faults``
+     - ``reset_port`` passes on the RTL; with the fault it fails on all
+       three reads, first ``register 0000100c reads 00090001, expected
+       00070001``

@@ -675,6 +675,8 @@ holds it with its recorded error line. The ``release_`` runs are in
      - ``release_first_dp_nump0_long``, ``release_first_dp_nump0_short``, ``release_first_dp_owed_long`` and ``release_first_dp_owed_short``
    * - NRDY while the old END waits at a stalled link with its first word offered, so that it has started and goes whole
      - ``reselect``
+   * - ``EP_STATE`` read while units of several endpoints hold selections
+     - ``reset_port``, which reads the state of an OUT and an IN endpoint while both hold their streams, and of an endpoint that no unit has selected
    * - OUT ACK just before a link reset
      - ``reset_port``, which sweeps the reset across the ACK on every link and must reach both outcomes on each
    * - IN DP refused while the buffers are full

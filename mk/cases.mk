@@ -192,6 +192,36 @@ dropped-acks-bad: $(BENCH_CELLS)
 	if [ -n "$$changed" ]; then echo "dropped-acks-bad: not as recorded for$$changed"; exit 1; fi; \
 	echo "dropped-acks-bad: every case fails as recorded on the bad device"
 
+# One-line RTL faults that once passed every test, each a patch in tests/cases applied to a copy of
+# rtl/, with the bench run that must now fail and the text of the first ERROR line it must fail with.
+RTL_FAULTS := fault_state_other_endpoint
+RTL_FAULT_RUN_fault_state_other_endpoint := reset_port
+RTL_FAULT_MESSAGE_fault_state_other_endpoint := register 0000100c reads 00090001, expected 00070001
+
+.PHONY: rtl-faults
+rtl-faults: $(BENCH_CELLS)
+	@changed=""; \
+	for entry in $(foreach name,$(RTL_FAULTS),'$(name):$(RTL_FAULT_RUN_$(name)):$(RTL_FAULT_MESSAGE_$(name))'); do \
+	  name=$${entry%%:*}; \
+	  rest=$${entry#*:}; \
+	  run=$${rest%%:*}; \
+	  message=$${rest#*:}; \
+	  copy=$(BENCH_BUILD)/fault/$$name; \
+	  rm -rf $$copy; \
+	  mkdir -p $$copy; \
+	  cp -r rtl $$copy/rtl; \
+	  patch -s -p1 -d $$copy < tests/cases/$$name.patch || { echo "$$name: the patch does not apply"; exit 1; }; \
+	  echo "rtl-faults: building $$name"; \
+	  $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -j $(BENCH_THREADS) --top-module stream_engine_tb -Mdir $$copy/obj $(BENCH_CELLS) $$copy/rtl/*.sv \
+	    $(BENCH_MODELS) $(BENCH_SOURCES) > $$copy/build.log 2>&1 \
+	    || { echo "$$name: build failed, see $$copy/build.log"; exit 1; }; \
+	  timeout $(OPEN_SECONDS) $$copy/obj/Vstream_engine_tb +test=$$run +period_ns=1.25 > $$copy/$$run.log 2>&1; \
+	  $(call judge_bad_run,$$copy/$$run.log); \
+	done; \
+	if [ -n "$$changed" ]; then echo "rtl-faults: not as recorded for$$changed"; exit 1; fi; \
+	echo "rtl-faults: every fault fails its run as recorded"
+
 # Order runs that pass: where two requests meet on one resource (doc/interface.rst). The order
 # runs that fail on the RTL are open cases in signoff/pending.
 ORDER_RUNS := order_erdy order_prime order_events order_fetch order_fetch_turns order_cache order_fabric order_prefetch order_doorbell_end

@@ -318,6 +318,11 @@ def reset_port():
     case.in_transfer(0, receiver, 9, [1024] * 3, need_stopped=2)
     case.wait(stalled)
     case.wait(held)
+    # EP_STATE while both streams stay selected and moving: each selected endpoint reads its own
+    # stream, and an endpoint that no unit has selected reads 0
+    case.read(ENDPOINT_BASE + 16 * endpoint.index + 12, (7 << 16) | 1)
+    case.read(ENDPOINT_BASE + 16 * receiver.index + 12, (9 << 16) | 1)
+    case.read(ENDPOINT_BASE + 16 * 2 + 12, 0)
     case.delay(20)
     case.host += [(H_PORT_RESET << 24) | 40]
     case.knob(READ_LATENCY(0), 20)

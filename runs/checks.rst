@@ -146,6 +146,9 @@ fail. This page records how.
    * - the link device model's answer to a copy of a DP (``make device-copy-bad``)
      - two patches of ``tb/link_device.sv``: one takes the copy as its next DP, one leaves it unanswered
      - ``stream 1 DP 2 beyond the credit of 1 from 1`` and ``timed out waiting for a DP or END of OUT stream 1``, each the recorded first error
+   * - the bench's ``EP_STATE`` reads in the ``reset_port`` run, and ``make rtl-faults``
+     - ``tests/cases/fault_state_other_endpoint.patch``, which makes the scheduler answer ``EP_STATE`` from the units whose endpoint differs from the one read; for the target, the same fault judged on the ``reset_reg`` run, which reads no ``EP_STATE`` while a stream is selected
+     - ``reset_port`` fails on each of its three reads, first with ``register 0000100c reads 00090001, expected 00070001``, and ``make rtl-faults`` passes with that as its recorded first error; judged on ``reset_reg`` the target prints ``passes on the bad copy`` and ``Error 1``
    * - ``make release-cases-netlist``
      - run 21's final netlist (commit 26541a1), whose RTL is from before the fix of review row K13
      - with K13's four cases (the target's default then), all four fail on DP 0's payload or length ('stream 17 packet 0 byte 0 is 22, expected 75', 'stream 1 packet 0 length 700, expected 512'), ``Error 1``; on run 23's synthesized and final netlists those four pass, and since every release case is the default, all 32 pass on both
@@ -160,5 +163,5 @@ been seen to fail.
 
 The scan, four-state, report and views cases are make targets and can be run again.
 The rest were run once by hand while the checks were written. ``make
-fourstate-bad``, ``make check-eco-swap``, ``make check-eco-wires`` and ``make
-check-eco-access`` run in CI; the others do not.
+fourstate-bad``, ``make rtl-faults``, ``make check-eco-swap``, ``make
+check-eco-wires`` and ``make check-eco-access`` run in CI; the others do not.

@@ -207,9 +207,19 @@ Closed:
   packet, an ERDY without NRDY, sequence numbers that wrap, and IN ACKs
   held at a stalled link while the engine walks over TRBs of another type), errored
   transaction packets with the link's retry, a test-mode run in the core
-  reset run, and the start-up sequence's `divider_sync` pulse in and out of
-  phase in the register reset run. The link device model answers a copy of
-  a DP that it has already taken with ACK(expected, NUMP).
+  reset run, the start-up sequence's `divider_sync` pulse in and out of
+  phase in the register reset run, and `EP_STATE` read in the port reset
+  run while an OUT and an IN endpoint hold their streams and for an
+  endpoint that no unit has selected. The link device model answers a copy
+  of a DP that it has already taken with ACK(expected, NUMP).
+- Review finding F1 (`doc/design_review.rst`): a one-line fault in the
+  scheduler's `EP_STATE` read (`!=` for `==`) passed every test in CI,
+  since no run read `EP_STATE` while a stream was selected. The port reset
+  run's reads now fail on it, first with `register 0000100c reads 00090001,
+  expected 00070001`, and `make rtl-faults` (in CI) applies the fault to a
+  copy of the RTL and expects that error. The RTL is unchanged, so run 23's
+  layout and sign-off stand; the new reads have not been run on its
+  netlists.
 - Review findings P2 and C2 (`doc/design_review.rst`): the reselect run
   covers the dropped OUT ACK and the register reset run the divider load,
   and both pass. `make device-copy-bad` shows the P2 scenarios failing on
@@ -484,6 +494,8 @@ and run 23 is their layout. Besides the fixes, main has:
   bench cases for review findings P2 and C2;
 - the bench cases for an OUT ACK that meets a link reset (`reset_port`) and
   for an END that has started when NRDY comes (`reselect`);
+- `EP_STATE` reads of selected and unselected endpoints in the `reset_port`
+  run, and `make rtl-faults` with the fault of review row F1;
 - the RTL's names for the flops of widened memories in the final stage
   (`scripts/memory_names.py`), with the scan chains report of the final
   database in those names, the own sign-off steps on the final database's
@@ -511,7 +523,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, testbench and mutant checks, coverage, the release cases, the four-state run and its bad case, the widened memories' names check and the ECO checks, with the flow through placement, the floorplan check, the scan stitch and its checks and early sign-off beside them; it ends with a count of the steps that passed |
+| `make ci` | the test command: lint, testbench and mutant checks, coverage, the release cases, the RTL faults, the four-state run and its bad case, the widened memories' names check and the ECO checks, with the flow through placement, the floorplan check, the scan stitch and its checks and early sign-off beside them; it ends with a count of the steps that passed |
 | `make` | the whole flow to GDS and the hand-off views in `build/stream_engine/views` |
 | `make views`, `make views-check` | the hand-off views of the final database in `build/stream_engine/views`, and their read-back in the tools that use them (`VIEWS_THREADS`, 4 by default) |
 | `make port-budgets` | the timing models' port arcs against the port budgets |
@@ -526,6 +538,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make hold-buffers DB=... [STAGE_DIR=... SIGNOFF_DIR=... SPEF_FAST=...]` | the hold buffers that each repair left in a final database, by the endpoint class they serve, with their area and their share of the sign-off power at TT (`hold-buffers-cases`: its stop on a missing stage database) |
 | `make power-breakdown [FLOW_BUILD=... POWER_SIGNOFF_DIR=... POWER_REPORT=...]` | the sign-off power at TT by kind, cell class (clock tree with its wire and pin share, flops, logic, hold buffers, SRAMs) and unit, and each unit's load-enable flops with their enable duty in the workload, held to the sign-off figures; it writes `build/reports/power_breakdown.rst` (`power-breakdown-bad`: its stops on a power table cut off in a row and on one that does not reconcile) |
 | `make report-cases`, `views-cases`, `scan-check-broken`, `scan-shift-broken`, `fourstate-bad` | each own check on its bad inputs, expected to fail |
+| `make rtl-faults` | one-line RTL faults that once passed every test, each a patch in `tests/cases` applied to a copy of the RTL, each expected to fail its bench run with its recorded first error |
 | `make device-copy-bad` | the reselect run with a link device that takes a copy of a DP as new data, and with one that leaves the copy unanswered, each expected to fail with its recorded first error |
 | `make check-outline` | the floorplan's frozen-outline stop on run 10's areas, two outside the 52% band and one listed as open, and the reader of the pending list |
 | `make check-eco-swap` | the ECO stage's swap check on one good and six bad edits |
