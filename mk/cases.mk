@@ -99,16 +99,16 @@ open-cases: $(BENCH_CELLS)
 	echo "open-cases: every open case fails as recorded"
 endif
 
-# Copy the testbench to $$copy, apply tests/cases/$$patch.patch and build it there
+# Copy the RTL and the testbench to $$copy, apply tests/cases/$$patch.patch and build it there
 define build_bad_copy
 rm -rf $$copy; \
 mkdir -p $$copy; \
-cp -r tb $$copy/tb; \
+cp -r rtl tb $$copy/; \
 patch -s -p1 -d $$copy < tests/cases/$$patch.patch || { echo "$$patch: the patch does not apply"; exit 1; }; \
 echo "$(1): building $$patch"; \
 $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -j $(BENCH_THREADS) --top-module stream_engine_tb -Mdir $$copy/obj $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) \
-  $(foreach source,$(BENCH_SOURCES),$$copy/$(source)) > $$copy/build.log 2>&1 \
+  -j $(BENCH_THREADS) --top-module stream_engine_tb -Mdir $$copy/obj $(BENCH_CELLS) \
+  $(foreach source,$(BENCH_RTL) $(BENCH_SOURCES),$$copy/$(source)) $(BENCH_MODELS) > $$copy/build.log 2>&1 \
   || { echo "$$patch: build failed, see $$copy/build.log"; exit 1; }
 endef
 
@@ -206,16 +206,9 @@ rtl-faults: $(BENCH_CELLS)
 	  rest=$${entry#*:}; \
 	  run=$${rest%%:*}; \
 	  message=$${rest#*:}; \
+	  patch=$$name; \
 	  copy=$(BENCH_BUILD)/fault/$$name; \
-	  rm -rf $$copy; \
-	  mkdir -p $$copy; \
-	  cp -r rtl $$copy/rtl; \
-	  patch -s -p1 -d $$copy < tests/cases/$$name.patch || { echo "$$name: the patch does not apply"; exit 1; }; \
-	  echo "rtl-faults: building $$name"; \
-	  $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	    -j $(BENCH_THREADS) --top-module stream_engine_tb -Mdir $$copy/obj $(BENCH_CELLS) $$copy/rtl/*.sv \
-	    $(BENCH_MODELS) $(BENCH_SOURCES) > $$copy/build.log 2>&1 \
-	    || { echo "$$name: build failed, see $$copy/build.log"; exit 1; }; \
+	  $(call build_bad_copy,rtl-faults); \
 	  timeout $(OPEN_SECONDS) $$copy/obj/Vstream_engine_tb +test=$$run +period_ns=1.25 > $$copy/$$run.log 2>&1; \
 	  $(call judge_bad_run,$$copy/$$run.log); \
 	done; \
