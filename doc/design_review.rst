@@ -756,6 +756,6 @@ first error.
        state 1, moving), and 0 for endpoint 2, which no unit has selected
      - ``reset_port`` (in ``check-bench`` and the sign-off's bench);
        ``make rtl-faults``
-     - ``reset_port`` passes on the RTL; with the fault it fails on all
-       three reads, first ``register 0000100c reads 00090001, expected
-       00070001``
+     - ``reset_port`` passes on the RTL and on a synthesized netlist of
+       it; with the fault it fails on all three reads, first ``register
+       0000100c reads 00090001, expected 00070001``

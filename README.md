@@ -114,7 +114,7 @@ fixed orders (O1 to O3) and the ECO stage's repair with new cells stand in
 | DRC | clean | no marker in the judged rules on 113 of 561 windows (72,900 markers in 16 rules that the command does not judge) | run 23, `signoff run` |
 | LVS | clean | every item passes (7 of 7; the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 23, `signoff run` |
 | port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF | run 23, `make views-check` (7 of 7 steps, on the views of the final database at 40a624e) |
-| CI time | about 20 minutes | 31 min 46 s (1,906 s), passed | CI of commit d09c9a1; the commits after it change the ECO stage's check, the netlist cases' default, outside CI, and documents and run records |
+| CI time | about 20 minutes | 20 min 21 s (1,221 s), 17 of 17 steps passed | commit 959d9c8 run as CI runs it (`.ci/run` in a clean clone with an empty HOME); the last CI, of commit e0ac0f2, took 27 min 2 s (1,622 s) |
 
 Figures marked with `signoff run` come from `make signoff`'s sign-off run
 on run 23's final database at commit 40a624e, after its second ECO stage;
@@ -218,8 +218,10 @@ Closed:
   run's reads now fail on it, first with `register 0000100c reads 00090001,
   expected 00070001`, and `make rtl-faults` (in CI) applies the fault to a
   copy of the RTL and expects that error. The RTL is unchanged, so run 23's
-  layout and sign-off stand; the new reads have not been run on its
-  netlists.
+  layout and sign-off stand. The port reset run with the new reads passes
+  on the synthesized netlist of commit 959d9c8's CI rehearsal
+  (`make release-cases-netlist NETLIST_CASES=reset_port`); it has not been
+  run on a final netlist.
 - Review findings P2 and C2 (`doc/design_review.rst`): the reselect run
   covers the dropped OUT ACK and the register reset run the divider load,
   and both pass. `make device-copy-bad` shows the P2 scenarios failing on
@@ -339,13 +341,13 @@ Open:
   a stop is pending (`fast_ready` does not test `stop_pending`); the DP is
   not sent, so nothing changes at the link. Found by reading the RTL, not
   simulated.
-- CI took 31 min 46 s on commit d09c9a1 (32 min 49 s on commit 5ba1482,
-  run by hand as CI runs it), against the aim of about 20 minutes. The
-  flow steps set that time, as the hand-run of 5ba1482 shows:
-  `place`, which runs synthesis, the floorplan, the grid and placement,
-  took 1,478 s, `stitch` 181 s and `early` 280 s, while the function steps
-  beside them took 756 s in all, `check-bench` 335 s and `release-cases`
-  304 s of it. Each step now prints its time in the CI log.
+- CI took 27 min 2 s on commit e0ac0f2 and 31 min 46 s on commit
+  d09c9a1, against the aim of about 20 minutes; commit 959d9c8, run by
+  hand as CI runs it, took 20 min 21 s. The flow steps set that time, as
+  the hand-run of 959d9c8 shows: `place`, which runs synthesis, the
+  floorplan, the grid and placement, took 891 s, `stitch` 124 s and
+  `early` 190 s, while the function steps beside them took 529 s in all,
+  `check-bench` 247 s, `release-cases` 172 s and `rtl-faults` 44 s of it.
 - Read latency near the bounds of the specification's Throughput section,
   with all four links at full rate in both directions: in uncommitted
   runs on main the links' IN direction fell to 350 to 520 port cycles a DP
