@@ -348,6 +348,10 @@ Open:
   floorplan, the grid and placement, took 891 s, `stitch` 124 s and
   `early` 190 s, while the function steps beside them took 529 s in all,
   `check-bench` 247 s, `release-cases` 172 s and `rtl-faults` 44 s of it.
+- No run reads `EP_STATE` while a stream is switching (state 2), so a
+  fault that swaps the moving and switching codes of the scheduler's state
+  read would pass the tests; found by reasoning after review row F1, not
+  tried.
 - Read latency near the bounds of the specification's Throughput section,
   with all four links at full rate in both directions: in uncommitted
   runs on main the links' IN direction fell to 350 to 520 port cycles a DP
