@@ -131,6 +131,7 @@ module in_transfer (
     logic           abort_seen;
     logic           stop_pending;
     logic           selection_hit;
+    logic           fetch_doorbell;
     logic           moved;
     logic           retry;
     logic           ack_owed;
@@ -277,6 +278,9 @@ module in_transfer (
                             main <= WAIT_DP;
                         end else if (fetch_done_owned) begin
                             main <= GRANT;
+                        end else if (fetch_doorbell || doorbell_valid) begin
+                            // a doorbell since the fetch was taken may have posted the TRB found missing
+                            main <= FETCH;
                         end else begin
                             main <= FINISH;
                         end
@@ -408,6 +412,16 @@ module in_transfer (
                     main <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // keep a doorbell for the stream from the fetch's acceptance to its result;
+    // the walker fetches again only for one seen before it checks the TRB
+    always_ff @(posedge clk) begin
+        if (reset || main != FETCH_WAIT || fetch_done) begin
+            fetch_doorbell <= 1'b0;
+        end else if (doorbell_valid) begin
+            fetch_doorbell <= 1'b1;
         end
     end
 

@@ -188,6 +188,7 @@ module out_transfer (
 
     // fetch position and current TRB
     logic [2:0]     trb_state;
+    logic           fetch_doorbell;
     logic           skip_event;
     logic [47:4]    position_address;
     logic [16:0]    position_offset;
@@ -384,7 +385,9 @@ module out_transfer (
             RUN: begin
                 if (abort_request || abort_seen || stop_pending || rewind_pending) begin
                     main_next = DRAIN;
-                end else if (trb_state == TRB_NONE && !issuing && in_flight == 5'd0 && !ack_busy && !ack_held && order_count == 2'd0) begin
+                end else if (trb_state == TRB_NONE && !doorbell_valid && !issuing && in_flight == 5'd0 && !ack_busy && !ack_held
+                    && order_count == 2'd0) begin
+                    // a doorbell now fetches again instead (below), so no END is offered after its PRIME
                     main_next = FINISH;
                 end
             end
@@ -769,6 +772,9 @@ module out_transfer (
                         trb_state <= TRB_ERROR;
                     end else if (fetch_done_owned) begin
                         trb_state <= TRB_VALID;
+                    end else if (fetch_doorbell || doorbell_valid) begin
+                        // a doorbell since the fetch was taken may have posted the TRB found missing
+                        trb_state <= TRB_NEED;
                     end else begin
                         trb_state <= TRB_NONE;
                     end
@@ -806,6 +812,16 @@ module out_transfer (
                 first_length <= 4'((({5'd0, current_address[3:0]} + first_bytes - 9'd1) >> 4));
                 prepare <= 3'd0;
             end
+        end
+    end
+
+    // keep a doorbell for the stream from the fetch's acceptance to its result;
+    // the walker fetches again only for one seen before it checks the TRB
+    always_ff @(posedge clk) begin
+        if (reset || trb_state != TRB_WAIT || fetch_done) begin
+            fetch_doorbell <= 1'b0;
+        end else if (doorbell_valid) begin
+            fetch_doorbell <= 1'b1;
         end
     end
 
