@@ -19,6 +19,7 @@ cases: model-test
 	$(PYTHON) model/order_cases.py --out tests/cases
 	$(PYTHON) model/release_cases_link.py --out tests/cases
 	$(PYTHON) model/in_ack_cases.py --out tests/cases
+	$(PYTHON) model/doorbell_fetch_cases.py --out tests/cases
 
 model-test:
 	$(PYTHON) model/self_test.py
@@ -192,11 +193,15 @@ dropped-acks-bad: $(BENCH_CELLS)
 	if [ -n "$$changed" ]; then echo "dropped-acks-bad: not as recorded for$$changed"; exit 1; fi; \
 	echo "dropped-acks-bad: every case fails as recorded on the bad device"
 
-# One-line RTL faults that once passed every test, each a patch in tests/cases applied to a copy of
-# rtl/, with the bench run that must now fail and the text of the first ERROR line it must fail with.
-RTL_FAULTS := fault_state_other_endpoint
+# RTL faults that once passed every test, each a patch in tests/cases applied to a copy of rtl/,
+# with the bench run that must now fail and the text of the first ERROR line it must fail with.
+RTL_FAULTS := fault_state_other_endpoint fault_fetch_doorbell_out fault_fetch_doorbell_in
 RTL_FAULT_RUN_fault_state_other_endpoint := reset_port
 RTL_FAULT_MESSAGE_fault_state_other_endpoint := register 0000100c reads 00090001, expected 00070001
+RTL_FAULT_RUN_fault_fetch_doorbell_out := doorbell_fetch_out_posted
+RTL_FAULT_MESSAGE_fault_fetch_doorbell_out := END of OUT stream 4 after packet 16 follows the PRIME of the doorbell whose TRBs end after packet 18
+RTL_FAULT_RUN_fault_fetch_doorbell_in := doorbell_fetch_in_posted
+RTL_FAULT_MESSAGE_fault_fetch_doorbell_in := END of IN stream 4 after packet 11 follows the PRIME of the doorbell whose TRBs end after packet 12
 
 .PHONY: rtl-faults
 rtl-faults: $(BENCH_CELLS)

@@ -82,6 +82,13 @@ module axi_memory_model #(
   int unsigned watch_index;
   logic        watch_hit;
 
+  // A watched read that the host program holds back, then gives the core edge of its R beat. Its
+  // data is taken at AR, as for every read.
+  logic        watch_hold;
+  int          held_slot;
+  longint unsigned held_ar_now;
+  logic        held_released;
+
   // reads in flight
   logic         read_used [0:SLOTS-1];
   logic [3:0]   read_id [0:SLOTS-1];
@@ -193,6 +200,22 @@ module axi_memory_model #(
     watch_id = id;
     watch_index = index;
     watch_hit = 0;
+    watch_hold = 0;
+  endtask
+
+  task automatic arm_held_watch(input int unsigned id, input int unsigned index);
+    arm_watch(id, index);
+    watch_hold = 1;
+  endtask
+
+  // let the held read's R beat come on the edge where now reaches beat
+  task automatic release_held(input longint unsigned beat);
+    if (held_slot < 0) begin
+      fail("release of a held read while none is held");
+      return;
+    end
+    read_time[held_slot] = beat - 1;
+    held_released = 1;
   endtask
 
   // load the case
@@ -215,6 +238,9 @@ module axi_memory_model #(
     random_state = 32'h2545F491;
     watch_armed = 0;
     watch_hit = 0;
+    watch_hold = 0;
+    held_slot = -1;
+    held_released = 0;
     for (int i = 0; i < WORDS; i++) begin
       memory[i] = '0;
       expected[i] = '0;
@@ -254,6 +280,8 @@ module axi_memory_model #(
     write_queue.delete();
     beat_queue.delete();
     read_current = -1;
+    held_slot = -1;
+    held_released = 0;
     b_current = -1;
     in_write_burst = 0;
     aw_held = 0;
@@ -301,6 +329,8 @@ module axi_memory_model #(
   function automatic int choose_read();
     int candidates [$];
     int head, best;
+    // give a released held read its edge, between the beats of another ID's burst if need be
+    if (held_released && read_time[held_slot] <= now) return held_slot;
     if (read_current >= 0 && !interleave) return read_current;
     if (reads_open == 0) return -1;
     for (int id = 0; id < 6; id++) begin
@@ -439,6 +469,13 @@ module axi_memory_model #(
             && watch_index[15:0] <= araddr[19:4] + arlen) begin
           watch_hit = 1;
           watch_armed = 0;
+          // hold the watched read until the host program releases it
+          if (watch_hold && slot >= 0) begin
+            watch_hold = 0;
+            held_slot = slot;
+            held_ar_now = now;
+            read_time[slot] = '1;
+          end
         end
       end
 
@@ -448,6 +485,10 @@ module axi_memory_model #(
         slot = read_current;
         read_beat[slot]++;
         if (read_beat[slot] == read_length[slot]) begin
+          if (slot == held_slot) begin
+            held_slot = -1;
+            held_released = 0;
+          end
           read_used[slot] = 0;
           void'(read_order_queue[read_id[slot]].pop_front());
           reads_open--;

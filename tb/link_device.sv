@@ -90,6 +90,7 @@ module link_device #(
   // received packets, one queue per direction
   logic [31:0] inbox_header [0:1][0:63][0:2];
   logic [31:0] inbox_payload [0:1][0:63][0:255];
+  int unsigned inbox_primes [0:1][0:63];
   int unsigned inbox_head [0:1];
   int unsigned inbox_tail [0:1];
 
@@ -379,6 +380,7 @@ module link_device #(
       return;
     end
     slot = inbox_tail[direction] % 64;
+    inbox_primes[direction][slot] = prime_count;
     for (int i = 0; i < 3; i++) inbox_header[direction][slot][i] = packet_words[i];
     if (kind == DP)
       for (int i = 0; i < (length + 3) / 4; i++) inbox_payload[direction][slot][i] = packet_words[3 + i];
@@ -576,7 +578,7 @@ module link_device #(
                          input int unsigned ack_delay, input int unsigned errored_at, input int unsigned first_seq);
     int unsigned base, expect_seq, acked_seq, packet, slot_index, kind, seq_number, expected;
     int unsigned window, behind, ahead, stale_left, taken, copies;
-    logic retry_pending, retry_done, reselected, got, bad;
+    logic retry_pending, retry_done, reselected, got, bad, early;
     logic [31:0] header [0:2];
     reselected = (deselected_stream[0] == stream);
     // a stream selected by an earlier ERDY may have its first DPs waiting already
@@ -621,6 +623,8 @@ module link_device #(
         continue;
       end
       if (kind == END) begin
+        race_judge(0, endpoint, stream, acked_packet[slot], end_at, slot_index, early);
+        if (early) return;
         release_out_end(stream, acked_packet[slot], end_at, options);
         if (acked_packet[slot] != end_at)
           fail($sformatf("END of stream %0d after packet %0d, expected after %0d", stream, acked_packet[slot], end_at));
@@ -724,7 +728,7 @@ module link_device #(
     // reselection: 0 none, 1 the ACK held at the link comes next, 2 waiting for a new grant, 3 granted again
     int unsigned regrant_state, first_error, error_count, retries;
     logic [3:0] error_done;
-    logic got;
+    logic got, early;
     logic [31:0] header [0:2];
     if (!options[4]) drop_stale(1, stream);
     base = acked_packet[slot];
@@ -802,6 +806,11 @@ module link_device #(
         end
       end
       if (kind == END) begin
+        race_judge(1, endpoint, stream, base + acked_seq, end_at, slot_index, early);
+        if (early) begin
+          acked_packet[slot] = base + acked_seq;
+          return;
+        end
         // the order of the last ACK and END is free: collect ACKs still owed for DPs sent
         if (base + next_seq == end_at && acked_seq < next_seq) begin
           int unsigned waited;
@@ -1194,6 +1203,49 @@ module link_device #(
     send_transaction(ACK, endpoint, 0, stream, (base + 1) % 32, 4, 1, 0);
   endtask
 
+  // A selection that meets a doorbell
+  // Software posts TRBs and rings the doorbell while the device has the stream selected, and the
+  // device ignores a PRIME for the stream it has selected. So the selection must move the posted
+  // TRBs, or its END must reach the link ahead of the doorbell's PRIME; the device then selects the
+  // stream again on that PRIME. OP_RACE gives the next session's packet before the posted TRBs,
+  // where such an END may come, and OP_UNLESS_EARLY skips the words of the selection that follows
+  // unless the last session ended there.
+  localparam int OP_RACE = 'h43;
+  localparam int OP_UNLESS_EARLY = 'h44;
+
+  int unsigned race_end = NONE;
+  logic        race_early = 0;
+
+  // Judge an END at the race point, and fail if a PRIME of the stream that the device has not
+  // taken reached the link ahead of it
+  task automatic race_judge(input int direction, input int unsigned endpoint, input int unsigned stream,
+                            input int unsigned acked, input int unsigned end_at, input int unsigned slot_index,
+                            output logic early);
+    int unsigned first;
+    string name;
+    early = 0;
+    if (race_end == NONE) return;
+    name = direction ? "IN" : "OUT";
+    race_early = (acked == race_end && acked != end_at);
+    race_end = NONE;
+    if (!race_early) begin
+      if (acked == end_at)
+        $display("link%0d %s stream %0d moves the TRBs of the doorbell in the same selection", LINK, name, stream);
+      return;
+    end
+    early = 1;
+    first = (prime_count > 256) ? prime_count - 256 : 0;
+    for (int unsigned i = first; i < inbox_primes[direction][slot_index]; i++)
+      if (!prime_taken[i % 256] && prime_log[i % 256][27:24] == endpoint && prime_log[i % 256][23] == direction
+          && prime_log[i % 256][15:0] == stream) begin
+        fail($sformatf("END of %s stream %0d after packet %0d follows the PRIME of the doorbell whose TRBs end after packet %0d",
+                       name, stream, acked, end_at));
+        return;
+      end
+    $display("link%0d END of %s stream %0d after packet %0d comes ahead of the doorbell's PRIME; the device selects it again",
+             LINK, name, stream, acked);
+  endtask
+
   // Prompt IN ACKs after a transmit stall
   // The device raises tx_ready after holding it low and counts the ACKs of the stream that reach it
   // within a bound. An ACK owed for an accepted DP of 1,024 bytes whose write bursts have all started
@@ -1334,6 +1386,14 @@ module link_device #(
         OP_TAKE_FIRST: begin
           take_first({4'(argument), program_words[pc + 1][27:0]});
           pc += 2;
+        end
+        OP_RACE: begin
+          race_end = argument;
+          race_early = 0;
+          pc += 1;
+        end
+        OP_UNLESS_EARLY: begin
+          pc += race_early ? 1 : 1 + argument;
         end
         OP_ACK_PROMPT: begin
           ack_prompt(program_words[pc + 1][15:0], argument[23:16], argument[15:0]);

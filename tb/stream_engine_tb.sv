@@ -1967,6 +1967,93 @@ module stream_engine_tb
     end
   endtask
 
+  // Doorbell across the R beat of a TRB read
+  // The host holds the TRB read of a slot that it fills after the read's AR, so the read returns
+  // the slot as it was, and rings the doorbell so that the register port samples it a given
+  // number of core cycles after the read's R beat, or before it if negative. The port samples
+  // only on clk_reg edges, so the host places the R beat instead, no sooner than BEAT_LEAST core
+  // cycles after the AR.
+  localparam int OP_HOLD_AR = 'h41;
+  localparam int OP_DOORBELL_AT_BEAT = 'h42;
+  localparam int BEAT_LEAST = 9;
+
+  logic         beat_pending = 0;
+  int           beat_offset = 0;
+  logic         beat_seen = 0;
+  int unsigned  beat_edge = 0;
+  logic [127:0] beat_data = 0;
+  logic         beat_sampled = 0;
+  int unsigned  beat_sample_edge = 0;
+  int unsigned  beat_doorbells = 0;
+
+  task automatic doorbell_at_beat(input logic [4:0] endpoint, input logic [15:0] stream, input int offset);
+    longint sample, beat;
+    if (memory.held_slot < 0 || memory.held_released) begin
+      fail($sformatf("doorbell for ep %0d stream %0d placed at the R beat of a TRB read, but no read is held", endpoint,
+                     stream));
+      write_register(16'h0800, {stream, 11'd0, endpoint});
+      return;
+    end
+
+    // find the first sampling edge whose beat is still to come and late enough after the AR
+    // A released read's beat comes two core edges after the release at the soonest, so a doorbell
+    // sampled more than two core cycles after the beat is presented in a later clk_reg cycle.
+    registers.next_cycle();
+    sample = longint'(memory.now) + 4;
+    while (sample - offset < longint'(memory.now) + 2 || sample - offset < longint'(memory.held_ar_now) + BEAT_LEAST)
+      sample += 4;
+    beat = sample - offset;
+
+    // release the read, then present the doorbell in the clk_reg cycle before that edge
+    beat_offset = offset;
+    beat_seen = 0;
+    beat_sampled = 0;
+    beat_pending = 1;
+    memory.release_held(beat);
+    while (longint'(memory.now) + 4 < sample) registers.next_cycle();
+    $display("host doorbell ep %0d stream %0d, %0d core cycles from the R beat of the TRB read of %h, %0d core cycles after its AR",
+             endpoint, stream, offset, WINDOW + 48'(16 * memory.watch_index), beat - longint'(memory.held_ar_now));
+    write_register(16'h0800, {stream, 11'd0, endpoint});
+  endtask
+
+  // the held read's R beat and the edge that samples the doorbell, from the pins
+  always @(posedge clk_core) begin
+    if (beat_pending) begin
+      if (m_axi_rvalid && m_axi_rready && m_axi_rid == 4'd4 && !beat_seen) begin
+        beat_seen = 1;
+        beat_edge = core_edges;
+        beat_data = m_axi_rdata;
+      end
+      if (reg_edge && reg_req && reg_write && reg_addr == 16'h0800 && !beat_sampled) begin
+        beat_sampled = 1;
+        beat_sample_edge = core_edges;
+      end
+      if (beat_seen && beat_sampled) begin
+        beat_pending = 0;
+        beat_judge();
+      end
+    end
+  end
+
+  task automatic beat_judge();
+    int seen;
+    seen = int'(beat_sample_edge) - int'(beat_edge);
+    beat_doorbells++;
+    $display("doorbell %0d sampled %0d core cycles after the R beat of the held TRB read", beat_doorbells, seen);
+    if (seen != beat_offset)
+      fail($sformatf("%s did not reach its case: the doorbell was sampled %0d core cycles from the R beat of the held TRB read, not %0d",
+                     test_name, seen, beat_offset));
+    if (beat_data == memory.read_word(memory.watch_index))
+      fail($sformatf("%s did not reach its case: the held TRB read of %h returned the TRB that the host posts there, not the slot as it was",
+                     test_name, WINDOW + 48'(16 * memory.watch_index)));
+  endtask
+
+  task automatic beat_verdict(inout int unsigned total);
+    if (!beat_pending) return;
+    $display("ERROR bench: the doorbell placed at the R beat of a held TRB read was not sampled, or the R beat never came");
+    total++;
+  endtask
+
   // event scoreboard
   always @(posedge clk_core) begin
     if (event_valid) check_event(event_address, event_data);
@@ -2327,6 +2414,14 @@ module stream_engine_tb
           load_dividers(argument, program_words[pc + 1], program_words[pc + 2]);
           pc += 3;
         end
+        OP_HOLD_AR: begin
+          memory.arm_held_watch(argument, program_words[pc + 1]);
+          pc += 2;
+        end
+        OP_DOORBELL_AT_BEAT: begin
+          doorbell_at_beat(argument[4:0], program_words[pc + 1][15:0], int'($signed(argument[15:8])));
+          pc += 2;
+        end
         OP_RESET_BETWEEN: begin
           reset_between_edges(argument[1:0], argument[23:8], program_words[pc + 1], program_words[pc + 2]);
           pc += 3;
@@ -2449,6 +2544,7 @@ module stream_engine_tb
     end
     idle_verdict(total);
     ack_reset_verdict(total);
+    beat_verdict(total);
     if (program_words[13][1]) begin
       $display("ERDY measurements %0d, table phases seen %b", link_erdy_count[0], link_erdy_phases[0]);
       if (link_erdy_count[0] < 16 || link_erdy_phases[0] != 16'hFFFF) begin
