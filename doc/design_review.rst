@@ -211,7 +211,9 @@ carry each fix.
      - A doorbell for a selected stream cancels the empty result.
      - in the RTL; the ``order_doorbell_end`` run (a doorbell while the
        stream's END waits behind a PRIME held at link 0: the END is
-       withdrawn and the posted TRB is sent)
+       withdrawn and the posted TRB is sent) and the ``doorbell_fetch_``
+       runs (a doorbell swept across the return of the TRB read that finds
+       the slot empty, row L1)
    * - M3
      - Lookups that wait in a shared miss queue can be served out of order.
      - Lookups of one endpoint are served in arrival order.
@@ -723,6 +725,55 @@ and 5 and failed on the RTL of release 1.1 before its fix.
        netlists (``make release-cases-netlist``). Before the fix DP 0
        carried byte 0 ``22`` for ``75``, or 700 bytes for 512, on the RTL
        and on run 21's final netlist
+
+Review of release 1.2 at its ports
+----------------------------------
+
+Release 1.2 was checked at its ports at ``STAGING_DEPTH`` 3 and 5. The
+case below failed at both depths and is fixed in the RTL. Its runs are in
+``make release-cases``, at ``STAGING_DEPTH`` 3, 4 and 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - L1
+     - A doorbell that the register port samples while the walker reports
+       an empty TRB read of the selected stream, or in the core cycle in
+       which the result reaches the link unit, was lost. The walker keeps
+       its mark only until it returns to idle. The OUT unit took the
+       result as the end of the ring, and the IN unit went to FINISH, so
+       each sent END after the doorbell's PRIME, which the device ignores
+       while the stream is selected. The posted TRBs waited for the next
+       doorbell, and an IN DP granted past the old TRB was dropped. This
+       happens when the fabric returns a TRB read with the data it held at
+       AR and software writes the slot and the doorbell meanwhile.
+     - high
+     - Each link unit keeps a doorbell for its stream from the cycle the
+       walker takes its TRB fetch to the cycle the result arrives, that
+       cycle included, and fetches again on an empty result: the OUT unit
+       goes back to ``TRB_NEED`` and the IN unit to ``FETCH``. The OUT unit
+       also stays in RUN when the doorbell comes in the cycle in which it
+       would go to FINISH, so that no END is offered after that PRIME.
+     - ``doorbell_fetch_out_posted``, ``doorbell_fetch_out_empty``,
+       ``doorbell_fetch_in_posted`` and ``doorbell_fetch_in_empty`` (link
+       2, stream 4, a second TRB posted during the selection or a
+       selection on an empty ring; the doorbell sampled from 4 core cycles
+       before to 4 after the R beat of the read, whose data is taken at
+       AR). Each checks that every posted TRB is moved, and fails on an END
+       that leaves posted TRBs behind after the doorbell's PRIME.
+       ``make rtl-faults`` applies the units before the fix as
+       ``fault_fetch_doorbell_out`` and ``fault_fetch_doorbell_in``
+     - pass at depth 3, 4 and 5. Before the fix the OUT cases failed at
+       offsets +1 and +2 and the IN cases at +1, first with ``END of OUT
+       stream 4 after packet 16 follows the PRIME of the doorbell whose
+       TRBs end after packet 18``
 
 Faults that passed every test
 -----------------------------

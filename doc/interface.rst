@@ -572,7 +572,7 @@ review (``doc/design_review.rst``) lists these cases as findings O1 to O3.
    * - doorbell for a stream whose context is being fetched
      - the PRIME is sent at once; the fill completes and is used by every lookup of that stream that waits for it
    * - doorbell while a TRB fetch of the stream is outstanding
-     - the fetch is marked; if the TRB it returns does not belong to the engine, the TRB is fetched once more before the stream stops
+     - the fetch is marked, from the cycle the walker takes it to the cycle its result reaches the link unit; if the TRB it returns does not belong to the engine, the TRB is fetched once more before the stream stops
    * - TRB reads for the selected streams of several links
      - made one at a time, in turns. The turn goes round the OUT streams of links 0 to 3, the IN streams of links 0 to 3 and then the doorbells' prefetches, starting after the one served last and passing over those that do not wait. A selected stream's TRB read therefore waits for at most eight others, one for each other link and direction and one prefetch. Each of them can read up to four TRBs, as it follows link TRBs. Prefetches are read in doorbell order, one in each round, and whenever no selected stream waits
    * - ERDY that selects a stream while the TRB read of its doorbell's prefetch is out
@@ -644,7 +644,7 @@ review (``doc/design_review.rst``) lists these cases as findings O1 to O3.
 
 The testbench runs below show these outcomes. A run is named by its
 ``+test`` argument. An open run fails on the RTL, and ``signoff/pending``
-holds it with its recorded error line. The ``release_`` runs are in
+holds it with its recorded error line. The ``release_`` and ``doorbell_fetch_`` runs are in
 ``make release-cases``.
 
 .. list-table::
@@ -661,6 +661,8 @@ holds it with its recorded error line. The ``release_`` runs are in
      - ``order_prefetch``
    * - doorbell met by END
      - ``order_doorbell_end``
+   * - doorbell while a TRB fetch of the selected stream is outstanding or its empty result is reported, for OUT and IN streams
+     - ``doorbell_fetch_out_posted``, ``doorbell_fetch_out_empty``, ``doorbell_fetch_in_posted`` and ``doorbell_fetch_in_empty``, which sample the doorbell from 4 core cycles before to 4 after the R beat of the read that finds the slot empty, with the read's data taken at AR, and must see every posted TRB moved
    * - two misses on one set; write-back against fill
      - ``order_cache``
    * - two ERDYs for one endpoint

@@ -149,6 +149,9 @@ fail. This page records how.
    * - the bench's ``EP_STATE`` reads in the ``reset_port`` run, and ``make rtl-faults``
      - ``tests/cases/fault_state_other_endpoint.patch``, which makes the scheduler answer ``EP_STATE`` from the units whose endpoint differs from the one read; for the target, the same fault judged on the ``reset_reg`` run, which reads no ``EP_STATE`` while a stream is selected
      - ``reset_port`` fails on each of its three reads, first with ``register 0000100c reads 00090001, expected 00070001``, and ``make rtl-faults`` passes with that as its recorded first error; judged on ``reset_reg`` the target prints ``passes on the bad copy`` and ``Error 1``
+   * - the ``doorbell_fetch_`` release cases: the link device's check of an END against the PRIMEs before it, the bench's checks of the doorbell's offset from the held read's R beat and of the held read's data, its check that the doorbell was sampled, and ``make rtl-faults``
+     - ``tests/cases/fault_fetch_doorbell_out.patch`` and ``_in.patch`` (the OUT and IN units before the fix of review row L1); a bench copy that never writes the placed doorbell; a bench copy that never sees the held read's R beat; for the target, the IN fault judged on the ``in_fill_ioc`` run
+     - ``doorbell_fetch_out_posted`` fails first with ``END of OUT stream 4 after packet 16 follows the PRIME of the doorbell whose TRBs end after packet 18`` and ``doorbell_fetch_in_posted`` with ``END of IN stream 4 after packet 11 follows the PRIME of the doorbell whose TRBs end after packet 12``, as ``make rtl-faults`` records; the copy without the doorbell fails with ``did not reach its case: the doorbell was sampled 61344 core cycles from the R beat of the held TRB read, not -4`` and ``returned the TRB that the host posts there, not the slot as it was``; the copy that misses the R beat fails with ``the doorbell placed at the R beat of a held TRB read was not sampled, or the R beat never came``; judged on ``in_fill_ioc`` the target prints ``passes on the bad copy`` and ``Error 1``
    * - ``make release-cases-netlist``
      - run 21's final netlist (commit 26541a1), whose RTL is from before the fix of review row K13
      - with K13's four cases (the target's default then), all four fail on DP 0's payload or length ('stream 17 packet 0 byte 0 is 22, expected 75', 'stream 1 packet 0 length 700, expected 512'), ``Error 1``; on run 23's synthesized and final netlists those four pass, and since every release case is the default, all 32 pass on both

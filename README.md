@@ -21,6 +21,14 @@ design after global routing is `runs/23_grt.png` and the congestion map
 **Status: release 1.2 is signed off: `SIGNOFF PASS` on run 23's final
 database at commit 40a624e. Of the project's own sign-off steps, the
 starting utilization fails (53.4% against 52%), listed as open.**
+
+**Release 1.2's RTL loses a doorbell that the register port samples while
+the ring walker reports an empty TRB read of the selected stream (review
+row L1), so the stream can end with the posted TRBs left behind. Main
+fixes it at commit aad4781. Run 24, the layout of the fix from an empty
+build folder, is under way and has not been signed off, so no signed-off
+layout holds the fix yet. The layout and sign-off figures below are run
+23's, of the RTL before the fix.**
 Run 23 (`runs/23_release_1_2.rst`) built release 1.2's layout from an
 empty build folder in a fresh clone of commit fd28bc8. Its first sign-off
 (at 56252b5) failed the `clocks` group on one clock pin: 115.4 ps of slew
@@ -46,8 +54,8 @@ Release 1.1 was checked at its ports and failed eleven cases, and its
 throughput figure could not fail (review rows K1 to K12 in
 `doc/design_review.rst`). Main fixes each of them and the first DP of an
 OUT selection that cannot start at once (K13), and every case passes at
-`STAGING_DEPTH` 3, 4 and 5 (`make release-cases`, 32 cases). All 32 also
-pass on run 23's synthesized and final netlists
+`STAGING_DEPTH` 3, 4 and 5 (`make release-cases`, then 32 cases). All 32
+also pass on run 23's synthesized and final netlists
 (`make release-cases-netlist`), and the four first-DP cases fail on run
 21's final netlist, whose RTL is from before the fix. The workload measures each link's sustained
 rate in each direction, and the locked limits hold it at 262 port cycles a
@@ -165,6 +173,7 @@ Changes after the freeze:
 | 3304d4f, aeca339, 4e799b3 | the IN grant counts a buffer being written as free, the ACK of a 1,024-byte DP goes once its write bursts have started, and on the transmit side it goes ahead of a waiting OUT DP | review row K8: one IN DP every 292 to 297 port cycles alone, 653 beside OUT |
 | 69c9848, f38ad69 | the transmit sender keeps two headers and stages a DP while a transaction packet goes out | review row K9 |
 | 1f47531, 85675a6 | the link and register output gates take the synchronized resets alone, the false path from `rst_core_n` covers only the five `m_axi_*` valid and ready outputs, and the scan swap keeps only the synchronizer stages and the dividers plain | review rows K10 (S2) and K11 |
+| aad4781 | each link unit keeps a doorbell for its stream from the walker's taking of its TRB fetch to the result, and fetches again on an empty result; the OUT unit stays in RUN on a doorbell in the cycle in which it would go to FINISH | review row L1: release 1.2 lost a doorbell sampled while the walker reported an empty TRB read, and sent END after the doorbell's PRIME |
 
 ## Size
 
@@ -222,6 +231,19 @@ Closed:
   on the synthesized netlist of commit 959d9c8's CI rehearsal
   (`make release-cases-netlist NETLIST_CASES=reset_port`); it has not been
   run on a final netlist.
+- Review row L1 (`doc/design_review.rst`): release 1.2 lost a doorbell
+  that the register port sampled while the walker reported an empty TRB
+  read of the selected stream, or in the cycle in which the result reached
+  the link unit, and sent END after the doorbell's PRIME, so the posted
+  TRBs were left behind. Since commit aad4781 each link unit keeps such a
+  doorbell from the walker's taking of its fetch to the result and fetches
+  again, and the OUT unit stays in RUN on a doorbell in the cycle in which
+  it would go to FINISH. The four `doorbell_fetch_` release cases sweep the
+  doorbell from 4 core cycles before to 4 after the read's R beat, with
+  the read's data taken at AR. Before the fix the OUT cases fail at +1 and
+  +2 and the IN cases at +1, at `STAGING_DEPTH` 3, 4 and 5; with it all
+  four pass at each depth, and `make rtl-faults` (in CI) applies the units
+  before the fix and expects each to fail as recorded.
 - Review findings P2 and C2 (`doc/design_review.rst`): the reselect run
   covers the dropped OUT ACK and the register reset run the divider load,
   and both pass. `make device-copy-bad` shows the P2 scenarios failing on
@@ -306,10 +328,11 @@ Closed:
   after a transaction packet, link and register outputs that change only at
   their own clock's edges (S2), and every functional flop of the clock and
   reset unit in the chains, and the first DP of an OUT selection that
-  cannot start at once (K13). `make release-cases` (in CI) runs 32 cases at
-  `STAGING_DEPTH` 3, 4 and 5 and passes, and `make release-cases-netlist`
-  passes all 32 on run 23's synthesized and final netlists and fails
-  K13's four on run 21's final netlist. The case of each fix, named in its
+  cannot start at once (K13). `make release-cases` (in CI) runs these 32
+  cases and the four of review row L1 at `STAGING_DEPTH` 3, 4 and 5 and
+  passes, and `make release-cases-netlist` passes the 32 on run 23's
+  synthesized and final netlists and fails K13's four on run 21's final
+  netlist. The case of each fix, named in its
   review row, failed on release 1.1's RTL; the list also holds dropped-ACK
   cases at credits 2 and 3, the full queue of owed events and the early IN
   ACK's case (`in_ack_walk`), of which some pass on release 1.1 too. The
@@ -324,6 +347,18 @@ Closed:
 
 Open:
 
+- Run 24, the layout of commit aad4781 with the fix of review row L1, is
+  under way; it has not reached sign-off. Its synthesis gave 146,763 cells
+  and 17,918.6 um² (run 23: 146,483 and 17,900.7 um²), so the frozen
+  outline starts at 53.5%, and the `utilization` row of `signoff/pending`
+  gives that figure. Until run 24 is signed off, release 1.2 (run 23) is
+  the signed-off layout, and it holds the lost doorbell of review row L1.
+- A doorbell for a stream that its link unit is leaving on a deselecting
+  NRDY or ERDY (the OUT unit's DRAIN, the IN unit's stop) is not acted on:
+  its PRIME may have reached the link while the stream was still selected,
+  where the device ignores it, and the unit then leaves without an END.
+  The interface specification does not give the outcome of a doorbell
+  that meets such a deselection. Found by reasoning, not simulated.
 - `signoff run --release` has not been run on release 1.2; its last run
   was on release 1.1 (run 17). Run 23's layout has not been repeated. Its
   second ECO stage ran its clock-buffer session from commit d09c9a1 and its
@@ -502,6 +537,11 @@ and run 23 is their layout. Besides the fixes, main has:
   for an END that has started when NRDY comes (`reselect`);
 - `EP_STATE` reads of selected and unselected endpoints in the `reset_port`
   run, and `make rtl-faults` with the fault of review row F1;
+- the fix of review row L1, a doorbell kept across each link unit's TRB
+  fetch, with its four `doorbell_fetch_` release cases, the memory model's
+  held TRB read whose R beat the host places, the link device's check of an
+  END against the PRIMEs before it, and the units before the fix in
+  `make rtl-faults`;
 - the RTL's names for the flops of widened memories in the final stage
   (`scripts/memory_names.py`), with the scan chains report of the final
   database in those names, the own sign-off steps on the final database's
@@ -544,7 +584,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make hold-buffers DB=... [STAGE_DIR=... SIGNOFF_DIR=... SPEF_FAST=...]` | the hold buffers that each repair left in a final database, by the endpoint class they serve, with their area and their share of the sign-off power at TT (`hold-buffers-cases`: its stop on a missing stage database) |
 | `make power-breakdown [FLOW_BUILD=... POWER_SIGNOFF_DIR=... POWER_REPORT=...]` | the sign-off power at TT by kind, cell class (clock tree with its wire and pin share, flops, logic, hold buffers, SRAMs) and unit, and each unit's load-enable flops with their enable duty in the workload, held to the sign-off figures; it writes `build/reports/power_breakdown.rst` (`power-breakdown-bad`: its stops on a power table cut off in a row and on one that does not reconcile) |
 | `make report-cases`, `views-cases`, `scan-check-broken`, `scan-shift-broken`, `fourstate-bad` | each own check on its bad inputs, expected to fail |
-| `make rtl-faults` | one-line RTL faults that once passed every test, each a patch in `tests/cases` applied to a copy of the RTL, each expected to fail its bench run with its recorded first error |
+| `make rtl-faults` | a one-line RTL fault that once passed every test (review row F1) and the OUT and IN units before the fix of review row L1, each a patch in `tests/cases` applied to a copy of the RTL, each expected to fail its bench run with its recorded first error |
 | `make device-copy-bad` | the reselect run with a link device that takes a copy of a DP as new data, and with one that leaves the copy unanswered, each expected to fail with its recorded first error |
 | `make check-outline` | the floorplan's frozen-outline stop on run 10's areas, two outside the 52% band and one listed as open, and the reader of the pending list |
 | `make check-eco-swap` | the ECO stage's swap check on one good and six bad edits |
@@ -556,8 +596,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make dropped-acks`, `make dropped-acks-bad` | the cases with OUT ACKs dropped in a row that are not open, expected to pass, and the passing ones on a link device whose ERDY carries its own next number, expected to fail with their recorded first error |
 | `make order-runs`, `make order-bad` | the bench runs where two requests meet on one resource (`doc/interface.rst`, Where requests meet), and their checks on bench copies with a deliberate bug, each expected to fail with its recorded first error |
 | `make bench-depths` | the workload at `STAGING_DEPTH` 3, 4 and 5, with each link's sustained rate in each direction |
-| `make release-cases`, `make release-cases-bad` | the cases that release 1.1 failed at its ports and the dropped-ACK and link cases, at `STAGING_DEPTH` 3, 4 and 5 (`RELEASE_DEPTHS`), each expected to pass, and copies that miss what their case must reach, each expected to fail with its recorded first error |
-| `make release-cases-netlist NETLIST=...` | the release cases (`NETLIST_CASES`, by default all 32) on a synthesized or final netlist at the default `STAGING_DEPTH`, built once, with the kit's cells modelled from its slow Liberty by Yosys; `make signoff` runs it on the final netlist |
+| `make release-cases`, `make release-cases-bad` | the cases that release 1.1 failed at its ports, the dropped-ACK and link cases and the doorbell cases of review row L1, at `STAGING_DEPTH` 3, 4 and 5 (`RELEASE_DEPTHS`), each expected to pass, and copies that miss what their case must reach, each expected to fail with its recorded first error |
+| `make release-cases-netlist NETLIST=...` | the release cases (`NETLIST_CASES`, by default all 36) on a synthesized or final netlist at the default `STAGING_DEPTH`, built once, with the kit's cells modelled from its slow Liberty by Yosys; `make signoff` runs it on the final netlist |
 
 Each flow stage saves a database and is redone only when the content of its
 inputs changes, and so is the GDS merge and each hand-off view. Runs use 8
