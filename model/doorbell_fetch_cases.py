@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from case_builder import L_IN, L_OUT, NONE, READ_LATENCY, Case, ModelError, Ring, generator_main
 from make_cases import finish_data, latencies
+from release_cases import TRB_READ_ID
 from stream_model import WINDOW, normal_trb
 
 # host opcodes: hold the R beat of a watched read, and ring a doorbell at an offset from that beat
@@ -19,8 +20,6 @@ H_DOORBELL_AT_BEAT = 0x42
 # unless it ended there
 L_RACE = 0x43
 L_UNLESS_EARLY = 0x44
-
-TRB_READ_ID = 4
 
 # The model gives an R beat one core cycle after its latency, so TRB reads return 9 core cycles
 # after their AR at the pins; the held read returns 9 to 12 after it.
