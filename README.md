@@ -122,7 +122,7 @@ fixed orders (O1 to O3) and the ECO stage's repair with new cells stand in
 | DRC | clean | no marker in the judged rules on 113 of 561 windows (72,900 markers in 16 rules that the command does not judge) | run 23, `signoff run` |
 | LVS | clean | every item passes (7 of 7; the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 23, `signoff run` |
 | port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF | run 23, `make views-check` (7 of 7 steps, on the views of the final database at 40a624e) |
-| CI time | about 20 minutes | 20 min 21 s (1,221 s), 17 of 17 steps passed | commit 959d9c8 run as CI runs it (`.ci/run` in a clean clone with an empty HOME); the last CI, of commit e0ac0f2, took 27 min 2 s (1,622 s) |
+| CI time | about 20 minutes | 21 min 43 s (1,303 s), 17 of 17 steps passed | commit d4d1486 run as CI runs it (`.ci/run` in a clean clone with an empty HOME); the last CI, of commit 1eceaff, took 18 min 4 s (1,084 s) |
 
 Figures marked with `signoff run` come from `make signoff`'s sign-off run
 on run 23's final database at commit 40a624e, after its second ECO stage;
@@ -376,13 +376,13 @@ Open:
   a stop is pending (`fast_ready` does not test `stop_pending`); the DP is
   not sent, so nothing changes at the link. Found by reading the RTL, not
   simulated.
-- CI took 27 min 2 s on commit e0ac0f2 and 31 min 46 s on commit
-  d09c9a1, against the aim of about 20 minutes; commit 959d9c8, run by
-  hand as CI runs it, took 20 min 21 s. The flow steps set that time, as
-  the hand-run of 959d9c8 shows: `place`, which runs synthesis, the
-  floorplan, the grid and placement, took 891 s, `stitch` 124 s and
-  `early` 190 s, while the function steps beside them took 529 s in all,
-  `check-bench` 247 s, `release-cases` 172 s and `rtl-faults` 44 s of it.
+- CI took 18 min 4 s on commit 1eceaff, 27 min 2 s on e0ac0f2 and 31 min
+  46 s on d09c9a1, against the aim of about 20 minutes; commit d4d1486,
+  run by hand as CI runs it, took 21 min 43 s. The flow steps set that
+  time: `place`, which runs synthesis, the floorplan, the grid and
+  placement, took 943 s, `stitch` 135 s and `early` 208 s, while the
+  function steps beside them took 651 s in all, `check-bench` 258 s,
+  `release-cases` 164 s and `rtl-faults` 164 s of it.
 - No run reads `EP_STATE` while a stream is switching (state 2), so a
   fault that swaps the moving and switching codes of the scheduler's state
   read would pass the tests; found by reasoning after review row F1, not
