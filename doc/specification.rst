@@ -436,15 +436,29 @@ It measures each divided domain's crossing mean against the core's at SS
 and FF in both modes, one corner to a session. Where any of a domain's four
 means lies more than 12 ps from the core's, it measures how far each
 matching buffer, test-leg buffer and root driver moves them when swapped
-between SLVT and LVT, chooses the set of swaps that brings the largest of
-the four nearest zero, makes them on the routed database and measures
-again. A threshold swap keeps the cell's outline and pins, so no wire
+between SLVT and LVT. It also measures the core tree's root chain: the
+core's matching delay, its root driver and each buffer after them that
+alone loads its net, down to the first buffer that drives several. A swap
+there moves every core register alike, so it moves both divided domains'
+means against the core's. The stage tries every set of the core chain's
+swaps, each with the set of each domain's own swaps that brings that
+domain's largest distance nearest zero, keeps the plan whose larger
+distance is the smallest, with the fewest swaps among equal ones, makes
+it on the routed database and measures again. A threshold swap keeps the cell's outline and pins, so no wire
 changes. The stage stops if a mean is still more than 17 ps from the
 core's, which leaves 3 ps of the 20 ps limit. In run 14 a BUFx4 swap moved
 a mean by 3.6 ps at SS and 0.85 ps at FF, a root driver by 3.7 and 1.0 ps.
 With SLVT buffers a swap can only make a domain later, and it widens the
-move from SS to FF, so the trim corrects a mean that is early at SS by a
-few ps and cannot correct one that is late.
+move from SS to FF, so the divided trees' own swaps correct a mean that is
+early at SS by a few ps. A mean that is late needs the core chain's swaps,
+which make the core later, and the register domain's own swaps then take
+it back. In run 24 the port domain came out 18.7 ps after the core at SS
+in ``func`` and 21.2 ps in ``shift``: on the extracted wires the core
+tree's crossing registers were clocked 13.3 ps earlier than the matching's
+estimate and the port domain's 4.0 ps later. On a sample of 41 core
+crossing registers, 12.1 ps of the core's move lay on the trunk from its
+root driver down to the tree's third level of buffers (``clkbuf_4_*``). The trim had only
+the divided trees' swaps then and stopped the stage.
 
 The latency budget below divides the insertion limits between the parts of
 each tree. The core aims at 330 ps at the slow corner, 20 ps inside its

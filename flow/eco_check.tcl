@@ -213,9 +213,10 @@ proc route_changes {input output tries {pins {}}} {
 }
 
 # Read the crossing-mean tables that eco_trim.tcl wrote for each corner
-# Returns {base {corner mode domain ps} swaps {domain {name {master other {corner mode ps}}}}}.
+# Returns {base {corner mode domain ps} swaps {domain {name {master other {corner mode ps}}}}
+# core {name {master other {corner mode domain ps}}}}. A core line's swap moves both domains.
 proc read_trim_tables {files} {
-    set tables [dict create base {} swaps {}]
+    set tables [dict create base {} swaps {} core {}]
     foreach {corner path} $files {
         set file [open $path]
         set lines [split [string trim [read $file]] \n]
@@ -237,6 +238,17 @@ proc read_trim_tables {files} {
                     dict set tables swaps $domain $name other $other
                     dict set tables swaps $domain $name delta $corner $mode $delta
                 }
+                core {
+                    lassign $line kind mode name master other deltas
+                    dict set tables core $name master $master
+                    dict set tables core $name other $other
+                    foreach domain {clk_port clk_reg} {
+                        if {![dict exists $deltas $domain]} {
+                            error "ECO: unparsed line in $path: $line"
+                        }
+                        dict set tables core $name delta $corner $mode $domain [dict get $deltas $domain]
+                    }
+                }
                 default {
                     error "ECO: unparsed line in $path: $line"
                 }
@@ -247,8 +259,8 @@ proc read_trim_tables {files} {
 }
 
 # The largest distance of a domain's crossing means from the core's over every corner and mode,
-# with the swaps of $chosen added
-proc trim_distance {tables domain chosen} {
+# with the swaps of $chosen and the core root chain's swaps of $core_chosen added
+proc trim_distance {tables domain chosen {core_chosen {}}} {
     set worst 0.0
     dict for {corner modes} [dict get $tables base] {
         dict for {mode domains} $modes {
@@ -256,50 +268,106 @@ proc trim_distance {tables domain chosen} {
             foreach name $chosen {
                 set value [expr {$value + [dict get $tables swaps $domain $name delta $corner $mode]}]
             }
+            foreach name $core_chosen {
+                set value [expr {$value + [dict get $tables core $name delta $corner $mode $domain]}]
+            }
             set worst [expr {max($worst, abs($value))}]
         }
     }
     return $worst
 }
 
-# Choose each domain's set of swaps that brings its crossing means nearest the core's
-# A domain whose means all lie within $aim keeps its buffers. Every subset of a domain's buffers is
-# tried, with the measured moves added, and the fewest swaps win among equal distances.
+# Every subset of a list, the empty one first
+proc subsets {names} {
+    if {[llength $names] > 16} {
+        error "ECO: [llength $names] buffers, too many to try every set"
+    }
+    set result {}
+    for {set mask 0} {$mask < (1 << [llength $names])} {incr mask} {
+        set chosen {}
+        for {set bit 0} {$bit < [llength $names]} {incr bit} {
+            if {$mask & (1 << $bit)} {
+                lappend chosen [lindex $names $bit]
+            }
+        }
+        lappend result $chosen
+    }
+    return $result
+}
+
+# Choose the swaps that bring the divided domains' crossing means nearest the core's
+# With every domain's means within $aim no buffer is swapped. Otherwise every set of the core root
+# chain's swaps is tried, each with every set of each domain's own buffers, with the measured moves
+# added. The smallest largest distance over both domains wins, and the fewest swaps among equal
+# distances. A domain within $aim keeps its own buffers while the core chain is left alone.
 proc choose_trim {tables aim limit} {
-    set swaps {}
-    foreach domain {clk_port clk_reg} {
-        set names [lsort -dictionary [dict keys [dict get $tables swaps $domain]]]
-        set now [trim_distance $tables $domain {}]
-        if {$now <= $aim} {
-            puts [format "ECO: %s crossing means within %.1f ps of the core's, aim %.1f ps: no swap" $domain $now $aim]
-            continue
+    set domains {clk_port clk_reg}
+    set now [dict create]
+    set within 1
+    foreach domain $domains {
+        dict set now $domain [trim_distance $tables $domain {}]
+        if {[dict get $now $domain] > $aim} {
+            set within 0
         }
-        if {[llength $names] > 16} {
-            error "ECO: $domain has [llength $names] matching buffers, too many to try every set"
+    }
+    if {$within} {
+        foreach domain $domains {
+            puts [format "ECO: %s crossing means within %.1f ps of the core's, aim %.1f ps: no swap" \
+                $domain [dict get $now $domain] $aim]
         }
-        set best {}
-        set best_distance $now
-        for {set mask 1} {$mask < (1 << [llength $names])} {incr mask} {
-            set chosen {}
-            for {set bit 0} {$bit < [llength $names]} {incr bit} {
-                if {$mask & (1 << $bit)} {
-                    lappend chosen [lindex $names $bit]
+        return {}
+    }
+
+    set core_names [lsort -dictionary [dict keys [dict get $tables core]]]
+    set best ""
+    foreach core_chosen [subsets $core_names] {
+        set plan [dict create core $core_chosen]
+        set worst 0.0
+        set count [llength $core_chosen]
+        foreach domain $domains {
+            set own_best {}
+            set own_distance [trim_distance $tables $domain {} $core_chosen]
+            if {[llength $core_chosen] || $own_distance > $aim} {
+                set names [lsort -dictionary [dict keys [dict get $tables swaps $domain]]]
+                foreach chosen [subsets $names] {
+                    set distance [trim_distance $tables $domain $chosen $core_chosen]
+                    if {$distance < $own_distance - 0.05 ||
+                            ($distance < $own_distance + 0.05 && [llength $chosen] < [llength $own_best])} {
+                        set own_best $chosen
+                        set own_distance $distance
+                    }
                 }
             }
-            set distance [trim_distance $tables $domain $chosen]
-            if {$distance < $best_distance - 0.05 ||
-                    ($distance < $best_distance + 0.05 && [llength $chosen] < [llength $best])} {
-                set best $chosen
-                set best_distance $distance
-            }
+            dict set plan $domain $own_best
+            dict set plan distance $domain $own_distance
+            set worst [expr {max($worst, $own_distance)}]
+            incr count [llength $own_best]
         }
+        if {$best eq "" || $worst < $best_worst - 0.05 || ($worst < $best_worst + 0.05 && $count < $best_count)} {
+            set best $plan
+            set best_worst $worst
+            set best_count $count
+        }
+    }
+
+    set swaps {}
+    if {[llength $core_names]} {
+        puts [format "ECO: core root chain: %d of %d buffers swapped" [llength [dict get $best core]] [llength $core_names]]
+    }
+    foreach name [dict get $best core] {
+        puts "ECO: $name to [dict get $tables core $name other]"
+        lappend swaps [list $name [dict get $tables core $name other]]
+    }
+    foreach domain $domains {
+        set chosen [dict get $best $domain]
+        set distance [dict get $best distance $domain]
         puts [format "ECO: %s crossing means up to %.1f ps from the core's; %d swaps bring them to %.1f ps (estimate)" \
-            $domain $now [llength $best] $best_distance]
-        if {$best_distance > $limit} {
+            $domain [dict get $now $domain] [llength $chosen] $distance]
+        if {$distance > $limit} {
             error [format "ECO: %s crossing means cannot come within %.1f ps of the core's by threshold swaps (best %.1f ps)" \
-                $domain $limit $best_distance]
+                $domain $limit $distance]
         }
-        foreach name $best {
+        foreach name $chosen {
             puts "ECO: $name to [dict get $tables swaps $domain $name other]"
             lappend swaps [list $name [dict get $tables swaps $domain $name other]]
         }

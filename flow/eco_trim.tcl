@@ -58,6 +58,44 @@ foreach domain {clk_port clk_reg} {
 }
 progress "[llength $candidates] matching buffers and root drivers"
 
+# Find the core tree's root chain: its matching delay, its root driver and each buffer after them
+# whose net has no other load. A swap there moves every core register alike, and so both divided
+# domains' means against the core, which lets the trim make a divided domain earlier.
+set core_candidates {}
+set names [lsort -dictionary [lmap cell [get_cells -quiet clk_core_delay*] {get_full_name $cell}]]
+lappend names clocks_core_mux_select_gate_driver
+set inst [$block findInst [lindex $names end]]
+while {$inst ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set loads [lmap load [[$iterm getNet] getITerms] {if {[$load isInputSignal]} {set load} else continue}]
+        if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            set next [[lindex $loads 0] getInst]
+        }
+    }
+    if {$next ne "NULL"} {
+        lappend names [$next getName]
+    }
+    set inst $next
+}
+foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no core root buffer $name"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(\w+)_ASAP7_75t_(L|SL)$} $master -> size flavour]} {
+        error "$name is a $master, which has no LVT and SLVT pair"
+    }
+    set other ${size}_ASAP7_75t_[dict get {L SL SL L} $flavour]
+    if {[[ord::get_db] findMaster $other] eq "NULL"} {
+        error "no master $other in the database"
+    }
+    lappend core_candidates [list $name $master $other]
+}
+progress "[llength $core_candidates] buffers on the core root chain: [join [lmap candidate $core_candidates {lindex $candidate 0}] {, }]"
+
 # Swap a cell's master in place, which keeps its pins and the annotated wires
 proc swap_master {name master} {
     [$::block findInst $name] swapMaster [[ord::get_db] findMaster $master]
@@ -83,6 +121,20 @@ foreach mode {func shift} {
         set delta [format %.2f [expr {[dict get $moved $domain] - [dict get $before $domain]}]]
         lappend lines [list swap $mode $domain $name $master $other $delta]
         progress [format "%s: %s to %s moves %s by %+.1f ps" $mode $name $other $domain $delta]
+    }
+    foreach candidate $core_candidates {
+        lassign $candidate name master other
+        set before [differences $mode]
+        swap_master $name $other
+        set moved [differences $mode]
+        swap_master $name $master
+        set deltas {}
+        foreach domain {clk_port clk_reg} {
+            lappend deltas $domain [format %.2f [expr {[dict get $moved $domain] - [dict get $before $domain]}]]
+        }
+        lappend lines [list core $mode $name $master $other $deltas]
+        progress [format "%s: %s to %s moves clk_port by %+.1f ps and clk_reg by %+.1f ps" $mode $name $other \
+            [dict get $deltas clk_port] [dict get $deltas clk_reg]]
     }
     set after [differences $mode]
     foreach domain {clk_port clk_reg} {

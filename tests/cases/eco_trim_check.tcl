@@ -1,5 +1,6 @@
 # Cases for the ECO stage's crossing-mean trim: tables that need no swap, two swaps, too few
-# buffers, an unfinished measurement and an unparsed line
+# buffers, an unfinished measurement and an unparsed line, and a late port domain that only the
+# core root chain can bring in
 # Run by make check-eco-trim with tclsh; prints PASS or FAIL for each case.
 
 source [file join [file dirname [info script]] .. .. flow eco_check.tcl]
@@ -31,6 +32,37 @@ proc write_tables {register_slow {extra {}}} {
     return $files
 }
 
+# Write tables with a port domain late by $port_slow at SS, 6 ps less at FF, and the register
+# domain centred, in both modes
+# The port's own buffer only makes it later. Each core root buffer moves both domains by -6 ps at SS
+# and -2 ps at FF, each register buffer its domain by +6 and +2 ps.
+proc write_core_tables {port_slow {core_line {}}} {
+    set files {}
+    foreach {corner port scale} [list slow $port_slow 6.0 fast [expr {$port_slow - 6.0}] 2.0] {
+        set lines {}
+        foreach mode {func shift} {
+            lappend lines [list base $mode [list clk_port $port clk_reg 0.0]]
+            lappend lines [list swap $mode clk_port clk_port_delay_0 BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L [expr {$scale / 2}]]
+            foreach index {0 1} {
+                lappend lines [list swap $mode clk_reg clk_reg_delay_$index BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L $scale]
+            }
+            foreach name {clk_core_delay clocks_core_mux_select_gate_driver} {
+                lappend lines [list core $mode $name BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L \
+                    [list clk_port [expr {-$scale}] clk_reg [expr {-$scale}]]]
+            }
+            if {[llength $core_line]} {
+                lappend lines [concat core $mode $core_line]
+            }
+        }
+        set path [file join $::folder $corner.txt]
+        set file [open $path w]
+        puts $file [join $lines \n]
+        close $file
+        lappend files $corner $path
+    }
+    return $files
+}
+
 # name, tables, expected outcome (the swaps, or a pattern of the error)
 set cases {
     centred    {set files [write_tables 10.0]} {}
@@ -38,6 +70,9 @@ set cases {
     too_late   {set files [write_tables 40.0]} {*cannot come within 17.0 ps*}
     unfinished {set files [write_tables 10.0 {{6_1_eco_trim_slow: not finished}}]} {*unparsed line*}
     unknown    {set files [write_tables 10.0 {{offset func clk_reg 3.0}}]} {*unparsed line*}
+    port_late  {set files [write_core_tables 20.0]} {{clk_core_delay BUFx4_ASAP7_75t_L} {clocks_core_mux_select_gate_driver BUFx4_ASAP7_75t_L} {clk_reg_delay_0 BUFx4_ASAP7_75t_L} {clk_reg_delay_1 BUFx4_ASAP7_75t_L}}
+    port_far   {set files [write_core_tables 32.0]} {*clk_port crossing means cannot come within 17.0 ps*}
+    core_half  {set files [write_core_tables 20.0 {clk_core_root BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L {clk_port -6.0}}]} {*unparsed line*}
 }
 
 run_cases "eco trim check" $cases {} {choose_trim [read_trim_tables $files] 12.0 17.0}

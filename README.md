@@ -588,7 +588,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make device-copy-bad` | the reselect run with a link device that takes a copy of a DP as new data, and with one that leaves the copy unanswered, each expected to fail with its recorded first error |
 | `make check-outline` | the floorplan's frozen-outline stop on run 10's areas, two outside the 52% band and one listed as open, and the reader of the pending list |
 | `make check-eco-swap` | the ECO stage's swap check on one good and six bad edits |
-| `make check-eco-trim` | the ECO stage's choice of crossing-mean trims on measured tables, and its stops on tables that it cannot trim or parse |
+| `make check-eco-trim` | the ECO stage's choice of crossing-mean trims on tables of measured moves, with and without the core root chain's swaps, and its stops on tables that it cannot trim or parse |
 | `make cts-match-cases` | the clock-tree matching's overshoot stop on a target below the register root's mean, on the tree database |
 | `make check-eco-wires` | the ECO stage's lost-wire stop on a small block, with an unchanged, a swapped and a lost wire |
 | `make check-eco-access` | the ECO route's retry on DRT-1231 and its stop on a net without wires or guides, on a small block |
@@ -630,8 +630,10 @@ stops on DRT-1231 is tried again with the named nets' wires taken off
 (`ECO_ROUTE_TRIES`), and the stage stops if any net is left without wires.
 It extracts the result again. It then measures each divided domain's
 crossing mean against the core's at SS and FF in both modes and, where one
-lies more than `CLOCK_TRIM_AIM` (12 ps) from it, swaps matching buffers and
-root drivers between SLVT and LVT, measures again and stops beyond
+lies more than `CLOCK_TRIM_AIM` (12 ps) from it, swaps matching buffers,
+root drivers and the buffers of the core tree's root chain (whose swaps move
+both divided domains against the core) between SLVT and LVT, measures again
+and stops beyond
 `CLOCK_TRIM_LIMIT` (17 ps). The stage ends with both modes at SS, TT and FF,
 one corner to a session, and stops on any setup or hold miss. The repair stays off
 by default until its route has finished on this design, which needs about
