@@ -119,6 +119,9 @@ fail. This page records how.
    * - ECO stage's crossing-mean trim (``make check-eco-trim``)
      - measured tables with the register domain 40 ps late, which two buffer swaps cannot bring within 17 ps; a table with the unfinished mark of a session that stopped; a table with an unknown line
      - "cannot come within 17.0 ps", "unparsed line" (twice); all five cases as expected
+   * - ECO stage's crossing-mean trim with the core root chain (``make check-eco-trim``)
+     - tables with the port domain 32 ps late at SS, which the core chain's two swaps cannot bring within 17 ps; a core line that gives the move of one domain only
+     - "clk_port crossing means cannot come within 17.0 ps of the core's by threshold swaps (best 22.0 ps)", "unparsed line"; all eight cases as expected
    * - ``flow/eco_trim.tcl``, the undone-swap check
      - run of commit 9c1d708's matched trees (``4_1_cts.odb``) on placement estimates, which re-estimate a net's wires when its driver is swapped
      - stopped: "func: clk_port crossing mean moved by -0.6 ps over the trial swaps, which were undone"
