@@ -19,7 +19,10 @@ its own. Runs 19 and 20 are the fixed RTL of release 1.2, commit 795ccc9; run
 release run of commit 26541a1, the same RTL and flow with the floorplan's
 listed miss. Run 23 is the release run of commit fd28bc8, whose flow reads
 the constraints on the wires and whose OUT unit stores less; its ECO stage
-ran again at 40a624e with the clock-pin buffer, and it is release 1.2. The DRC
+ran again at 40a624e with the clock-pin buffer, and it is release 1.2. Run 24
+is the layout of commit aad4781, whose link units keep a doorbell across
+their TRB fetch; its ECO stage ran again at 9f90692 with the core root
+chain in the trim. The DRC
 column counts the detailed router's violations; the sign-off deck's markers
 are in the record.
 
@@ -137,6 +140,16 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
 23  40a624e  sign-off   +4.4      0         +6.8     n/a       n/a   22,349.3 um² ``23_release_1_2.rst``
                                                                                     (SIGNOFF PASS,
                                                                                     release 1.2)
+24  aad4781  clock tree +11.3     0         +7.6     n/a       n/a   22,174.8 um² ``24_doorbell_fix.rst``
+24  aad4781  global     +39.6     0         +14.9    none      n/a   22,427.1 um² ``24_doorbell_fix.rst``
+             route
+24  aad4781  ECO        +20.2     0         +8.7     n/a       0     22,427.1 um² ``24_doorbell_fix.rst``
+                                                                                    (extracted; stopped
+                                                                                    on the port
+                                                                                    crossing mean)
+24  9f90692  ECO again  +20.0     0         +8.4     n/a       0     22,427.1 um² ``24_doorbell_fix.rst``
+                                                                                    (extracted; 11
+                                                                                    clock swaps)
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
 ``place.png`` is the placed database of run 03, ``05_congestion.png`` and
@@ -158,7 +171,8 @@ and 16, neither of which got past the ECO stage's trim. Run 16 is run 15's
 code with the clock-trunk rule in ``flow/grt.tcl`` (committed after it),
 from run 15's tree database. ``17_final.png``, ``17_grt.png`` and
 ``17_congestion.png`` are run 17's final database, its design after global
-routing and its congestion map, and ``23_grt.png`` and ``23_congestion.png``
-run 23's design after global routing and its congestion map.
+routing and its congestion map, ``23_grt.png`` and ``23_congestion.png``
+run 23's design after global routing and its congestion map, and
+``24_grt.png`` and ``24_congestion.png`` run 24's.
 From run 14 on, hold in the table is the worst of both modes at FF, each
 stage's ``func`` figures coming from a session with one corner loaded.

@@ -25,10 +25,17 @@ starting utilization fails (53.4% against 52%), listed as open.**
 **Release 1.2's RTL loses a doorbell that the register port samples while
 the ring walker reports an empty TRB read of the selected stream (review
 row L1), so the stream can end with the posted TRBs left behind. Main
-fixes it at commit aad4781. Run 24, the layout of the fix from an empty
-build folder, is under way and has not been signed off, so no signed-off
-layout holds the fix yet. The layout and sign-off figures below are run
-23's, of the RTL before the fix.**
+fixes it at commit aad4781. Run 24 (`runs/24_doorbell_fix.rst`) laid out
+the fix from an empty build folder and routed it cleanly. Its first ECO
+stage stopped on the port domain's crossing mean, 21.2 ps after the
+core's at SS against the stage's limit of 17 ps, because the trim could
+only make a divided domain later. Commit 9f90692 lets the trim swap the
+core tree's root chain, and the ECO stage ran again and ended with every
+crossing mean within 10.9 ps of the core's, setup +20.0 ps at SS and hold
++8.4 ps at FF. Its sign-off had not finished when this README was
+written, so no signed-off layout holds the fix yet. The layout and
+sign-off figures in the tables below are run 23's, of the RTL before the
+fix.**
 Run 23 (`runs/23_release_1_2.rst`) built release 1.2's layout from an
 empty build folder in a fresh clone of commit fd28bc8. Its first sign-off
 (at 56252b5) failed the `clocks` group on one clock pin: 115.4 ps of slew
@@ -283,7 +290,9 @@ Closed:
   root from buffers that drive 80 um of wire, so that each divided domain
   moves with the core from SS to FF; global routing keeps a free track
   beside every clock trunk; the ECO stage measures the extracted crossing
-  means and trims them by threshold swaps. In run 23 every crossing mean
+  means and trims them by threshold swaps, of the divided trees' buffers
+  and, for a divided domain that comes late, of the core tree's root chain
+  (9f90692). In run 23 every crossing mean
   lies within 10.1 ps of the core's in both modes at SS and FF, with no
   trim needed, the core insertion is 336.5 ps at SS and the core skew
   44.4 ps. The ECO stage buffers every register clock pin over 50 ps of
@@ -347,12 +356,22 @@ Closed:
 
 Open:
 
-- Run 24, the layout of commit aad4781 with the fix of review row L1, is
-  under way; it has not reached sign-off. Its synthesis gave 146,763 cells
-  and 17,918.6 um² (run 23: 146,483 and 17,900.7 um²), so the frozen
-  outline starts at 53.5%, and the `utilization` row of `signoff/pending`
-  gives that figure. Until run 24 is signed off, release 1.2 (run 23) is
+- Run 24, the layout of the fix of review row L1, is not signed off. It
+  ran from commit aad4781 to the routed database and its ECO stage from
+  9f90692; its final stage, views and `make signoff SIGNOFF_CORES=11
+  SIGNOFF_FLAGS=--record` had not finished when this README was written.
+  Its synthesis gave 146,763 cells and 17,918.6 um² (run 23: 146,483 and
+  17,900.7 um²), so the frozen outline starts at 53.5%, and the
+  `utilization` row of `signoff/pending` gives that figure. The four
+  `doorbell_fetch_` cases and the other 32 release cases pass on run 24's
+  synthesized netlist (`make release-cases-netlist`); its final netlist
+  has not been run. Until run 24 is signed off, release 1.2 (run 23) is
   the signed-off layout, and it holds the lost doorbell of review row L1.
+- The trim's core-chain swaps make every core register later, by about
+  19 ps at SS in run 24, and the trim does not hold the core's insertion
+  to its 350 ps limit itself; only the clock-tree report after the stage
+  measures it (run 23's latest core sink was at 336.6 ps, run 24's
+  routed database before the trim at 328.5 ps).
 - A doorbell for a stream that its link unit is leaving on a deselecting
   NRDY or ERDY (the OUT unit's DRAIN, the IN unit's stop) is not acted on:
   its PRIME may have reached the link while the stream was still selected,
@@ -557,7 +576,9 @@ and run 23 is their layout. Besides the fixes, main has:
 - the ECO stage's clock buffers for register clock pins over the slew aim
   at TT and its stop on any over the sign-off's 60 ps (run 23's second ECO
   stage);
-- the records of runs 18 to 23.
+- the ECO trim's swaps of the core tree's root chain, which can make a late
+  divided domain earlier against the core (run 24's second ECO stage);
+- the records of runs 18 to 24.
 
 ## Building and testing
 
