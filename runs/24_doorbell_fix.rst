@@ -31,13 +31,13 @@ stage                     setup SS    hold TT  hold FF  cells      time
 synthesis                 n/a         n/a      n/a      146,763    309 s
 placement and stitch      n/a         n/a      n/a      153,095    361 + 122 s
 clock tree and matching   n/a         n/a      n/a      154,269    74 + 789 s
-tree, after its repairs   +11.3 ps    +19.4 ps +7.6 ps  164,971    1,198 + 218 s
-global route, after       +39.6 ps    +22.4 ps +14.9 ps 166,851    3,161 + 264 s
+tree, after its repairs   +11.3 ps    +19.4 ps +7.6 ps  165,078    1,198 + 218 s
+global route, after       +39.6 ps    +22.4 ps +14.9 ps 166,942    3,161 + 264 s
 its repairs
 ========================= =========== ======== ======== ========== ===========
 
-The cell area was 20,483.7 um² after placement, 22,174.8 um² after the
-tree and 22,427.1 um² after global routing (run 23: 20,419.5, 22,100.5 and
+The cell area was 20,483.7 um² after placement, 22,185.7 um² after the
+tree and 22,436.4 um² after global routing (run 23: 20,419.5, 22,100.5 and
 22,349.1 um²). ``shift`` hold after the tree read +8.0 ps at FF before its
 repair (107 cells) and +15.0 ps after it; after global routing its repair
 added 91 cells and ended at +15.0 ps at FF.
@@ -131,3 +131,13 @@ shift  FF     +1,161.5 ps +8.7 ps
 The second ECO stage took 2,676 s, 1,178 s of it in measuring the
 crossing means and each candidate's move at SS and FF in both modes.
 
+
+The final stage
+---------------
+
+The final stage gave 166,942 cells and 22,436.4 um² of cell area, 63% of
+the core with the macros, and named 208 flops of widened memories as the
+RTL does. ``24_final.png`` is the final database. The views were then
+written by ``make -j3 views`` in the same clone at 9f90692, and
+``make signoff SIGNOFF_CORES=11 SIGNOFF_FLAGS=--record`` started after
+them.

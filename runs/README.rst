@@ -140,14 +140,14 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
 23  40a624e  sign-off   +4.4      0         +6.8     n/a       n/a   22,349.3 um² ``23_release_1_2.rst``
                                                                                     (SIGNOFF PASS,
                                                                                     release 1.2)
-24  aad4781  clock tree +11.3     0         +7.6     n/a       n/a   22,174.8 um² ``24_doorbell_fix.rst``
-24  aad4781  global     +39.6     0         +14.9    none      n/a   22,427.1 um² ``24_doorbell_fix.rst``
+24  aad4781  clock tree +11.3     0         +7.6     n/a       n/a   22,185.7 um² ``24_doorbell_fix.rst``
+24  aad4781  global     +39.6     0         +14.9    none      n/a   22,436.4 um² ``24_doorbell_fix.rst``
              route
-24  aad4781  ECO        +20.2     0         +8.7     n/a       0     22,427.1 um² ``24_doorbell_fix.rst``
+24  aad4781  ECO        +20.2     0         +8.7     n/a       0     22,436.4 um² ``24_doorbell_fix.rst``
                                                                                     (extracted; stopped
                                                                                     on the port
                                                                                     crossing mean)
-24  9f90692  ECO again  +20.0     0         +8.4     n/a       0     22,427.1 um² ``24_doorbell_fix.rst``
+24  9f90692  ECO again  +20.0     0         +8.4     n/a       0     22,436.4 um² ``24_doorbell_fix.rst``
                                                                                     (extracted; 11
                                                                                     clock swaps)
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
@@ -173,6 +173,6 @@ from run 15's tree database. ``17_final.png``, ``17_grt.png`` and
 ``17_congestion.png`` are run 17's final database, its design after global
 routing and its congestion map, ``23_grt.png`` and ``23_congestion.png``
 run 23's design after global routing and its congestion map, and
-``24_grt.png`` and ``24_congestion.png`` run 24's.
+``24_grt.png``, ``24_congestion.png`` and ``24_final.png`` run 24's.
 From run 14 on, hold in the table is the worst of both modes at FF, each
 stage's ``func`` figures coming from a session with one corner loaded.
