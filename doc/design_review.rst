@@ -770,10 +770,11 @@ case below failed at both depths and is fixed in the RTL. Its runs are in
        that leaves posted TRBs behind after the doorbell's PRIME.
        ``make rtl-faults`` applies the units before the fix as
        ``fault_fetch_doorbell_out`` and ``fault_fetch_doorbell_in``
-     - pass at depth 3, 4 and 5. Before the fix the OUT cases failed at
-       offsets +1 and +2 and the IN cases at +1, first with ``END of OUT
-       stream 4 after packet 16 follows the PRIME of the doorbell whose
-       TRBs end after packet 18``
+     - pass at depth 3, 4 and 5, and on run 24's synthesized and final
+       netlists. Before the fix the OUT cases failed at offsets +1 and +2
+       and the IN cases at +1, first with ``END of OUT stream 4 after
+       packet 16 follows the PRIME of the doorbell whose TRBs end after
+       packet 18``
 
 Faults that passed every test
 -----------------------------

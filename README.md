@@ -26,7 +26,8 @@ starting utilization fails (53.4% against 52%), listed as open.**
 the ring walker reports an empty TRB read of the selected stream (review
 row L1), so the stream can end with the posted TRBs left behind. Main
 fixes it at commit aad4781. Run 24 (`runs/24_doorbell_fix.rst`) laid out
-the fix from an empty build folder and routed it cleanly. Its first ECO
+the fix from an empty build folder and routed it cleanly, and all 36
+release cases pass on its synthesized and final netlists. Its first ECO
 stage stopped on the port domain's crossing mean, 21.2 ps after the
 core's at SS against the stage's limit of 17 ps, because the trim could
 only make a divided domain later. Commit 9f90692 lets the trim swap the
@@ -357,15 +358,15 @@ Closed:
 Open:
 
 - Run 24, the layout of the fix of review row L1, is not signed off. It
-  ran from commit aad4781 to the routed database and its ECO stage from
-  9f90692; its final stage, views and `make signoff SIGNOFF_CORES=11
-  SIGNOFF_FLAGS=--record` had not finished when this README was written.
-  Its synthesis gave 146,763 cells and 17,918.6 um² (run 23: 146,483 and
-  17,900.7 um²), so the frozen outline starts at 53.5%, and the
-  `utilization` row of `signoff/pending` gives that figure. The four
+  ran from commit aad4781 to the routed database and its ECO stage, final
+  stage and views from 9f90692; `make signoff SIGNOFF_CORES=11
+  SIGNOFF_FLAGS=--record` on it had not finished when this README was
+  written. Its synthesis gave 146,763 cells and 17,918.6 um² (run 23:
+  146,483 and 17,900.7 um²), so the frozen outline starts at 53.5%, and
+  the `utilization` row of `signoff/pending` gives that figure. The four
   `doorbell_fetch_` cases and the other 32 release cases pass on run 24's
-  synthesized netlist (`make release-cases-netlist`); its final netlist
-  has not been run. Until run 24 is signed off, release 1.2 (run 23) is
+  synthesized and final netlists (`make release-cases-netlist`, by hand
+  on both). Until run 24 is signed off, release 1.2 (run 23) is
   the signed-off layout, and it holds the lost doorbell of review row L1.
 - The trim's core-chain swaps make every core register later, by about
   19 ps at SS in run 24, and the trim does not hold the core's insertion
