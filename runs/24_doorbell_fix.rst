@@ -6,8 +6,9 @@ link unit's TRB fetch (review row L1). Its RTL differs from release 1.2's
 (run 23, commit fd28bc8) in the OUT and IN units alone. It ran in a fresh
 clone of that commit with an empty build folder: ``make final``, at 8
 threads and detailed routing at 14. Beside it ran the bench and mutant
-checks, the release cases, a CI rehearsal and the release cases on its
-synthesized netlist; nothing else ran during detailed routing.
+checks, the release cases, a CI rehearsal, the release cases on its
+synthesized netlist and the two pictures of its global-route database,
+which ended as detailed routing began.
 
 The floorplan
 -------------
@@ -141,3 +142,11 @@ RTL does. ``24_final.png`` is the final database. The views were then
 written by ``make -j3 views`` in the same clone at 9f90692, and
 ``make signoff SIGNOFF_CORES=11 SIGNOFF_FLAGS=--record`` started after
 them.
+
+Netlists
+--------
+
+``make release-cases-netlist`` with all 36 release cases, the four
+``doorbell_fetch_`` cases of review row L1 among them, passed on the
+synthesized netlist (commit 3046da9's bench) and on the final netlist
+(commit 56c5a7f's bench, which is the same), each run by hand.
