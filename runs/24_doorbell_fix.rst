@@ -141,7 +141,39 @@ the core with the macros, and named 208 flops of widened memories as the
 RTL does. ``24_final.png`` is the final database. The views were then
 written by ``make -j3 views`` in the same clone at 9f90692, and
 ``make signoff SIGNOFF_CORES=11 SIGNOFF_FLAGS=--record`` started after
-them.
+them, at 22:25 on the day's clock.
+
+Sign-off, unfinished
+--------------------
+
+At 23:00 the command had passed 15 groups and failed none::
+
+    PASS  drc          3 of 3 items passed, 1111 s
+    PASS  placement    4 of 4 items passed, 1742 s
+    PASS  rtl          7 of 7 items passed, 1839 s
+    PASS  power        3 of 3 items passed, 1983 s
+
+The others before them were size, structure, design, bench, coverage,
+equiv, grid, mutants, crossings, gatesim and lvs. The own steps had given:
+
+============================ ============================================
+step                         result
+============================ ============================================
+crossing report              passed at SS and FF; worst pair skew 50.6 ps
+                             at SS (``clk_port`` to ``clk_core``) and
+                             33.0 ps at FF
+clock-tree report            passed in both modes; ``clk_core`` latest
+                             348.0 ps at SS in ``func`` (limit 350), skew
+                             39.2 ps; crossing means -0.7 (port) and +4.5
+                             ps (register) at SS, +9.8 and -7.0 ps at FF
+SLVT share                   1.3% (2,249 cells)
+starting utilization         failed, 53.5% against 52%, as listed
+scan check, scan shift       passed, 16 chains
+four-state run               passed
+============================ ============================================
+
+The rest of the run had not finished when this record was written.
+
 
 Netlists
 --------

@@ -361,7 +361,13 @@ Open:
   ran from commit aad4781 to the routed database and its ECO stage, final
   stage and views from 9f90692; `make signoff SIGNOFF_CORES=11
   SIGNOFF_FLAGS=--record` on it had not finished when this README was
-  written. Its synthesis gave 146,763 cells and 17,918.6 um² (run 23:
+  written. By then 15 of the command's groups had passed (size,
+  structure, design, bench, coverage, equiv, grid, mutants, crossings,
+  gatesim, lvs, drc, placement, rtl, power) and none had failed, and of
+  the own steps the crossing report, the clock-tree report (the latest
+  core sink at 348.0 ps at SS, against 350 ps), the SLVT share (1.3%), the
+  scan check, the scan shift and the four-state run had passed and the
+  starting utilization had failed as listed. Its synthesis gave 146,763 cells and 17,918.6 um² (run 23:
   146,483 and 17,900.7 um²), so the frozen outline starts at 53.5%, and
   the `utilization` row of `signoff/pending` gives that figure. The four
   `doorbell_fetch_` cases and the other 32 release cases pass on run 24's
