@@ -39,6 +39,7 @@ module transmit_framer (
     logic         header_word_valid;
     logic         header_done;
     logic         header_skip;
+    logic         header_end_out;
     logic         in_payload;
     logic         word_index;
     logic         entry_done;
@@ -64,8 +65,15 @@ module transmit_framer (
     // The count to wait for is the FIFO depth, or fewer for a short packet.
     assign header_pending = header_toggle_shown ^ header_taken_toggle;
     assign header_start = ~header_data | (entry_count >= header_start_entries);
-    assign header_word_valid = ~in_payload & header_pending & ((header_index != 2'd0) | (header_start & ~withdraw_shown));
+    assign header_word_valid = ~in_payload & header_pending
+                             & ((header_index != 2'd0) | (header_start & ~withdraw_shown & ~(header_end_out & skid_valid)));
     assign header_done = header_index == 2'd2;
+
+    // keep an OUT END droppable until it starts
+    // Its first word moves only into an empty skid, so the word is offered on
+    // the link at the edge that moves it and never waits in the skid beyond
+    // the reach of a withdrawal.
+    assign header_end_out = (header[31:28] == 4'd6) & ~header[23];
 
     // drop a withdrawn END before its first word, so a started packet goes whole
     assign header_skip = ~in_payload & header_pending & (header_index == 2'd0) & withdraw_shown;
