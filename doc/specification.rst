@@ -125,8 +125,12 @@ are derated by 10%, and every figure that rests on them is an estimate.
 
 Every AXI channel and every link direction ends in a register slice beside
 its pins. Outputs come from flops, and a ready input drives only the load
-enable of a two-entry skid, one mux level deep. With the port budgets this
-leaves for the paths inside the block:
+enable of a two-entry skid, one mux level deep. A link's ``tx_ready`` also
+holds the first word of an OUT END until the skid's output register loads,
+so that the END is offered as it moves and a withdrawal can drop it until
+then (OUT step 5 of the interface specification). That path is a few gates
+longer and stays within the link budget. With the port budgets this leaves
+for the paths inside the block:
 
 =========== =========== ========== =================================================
 interface   period (ps) outside    inside, after setup uncertainty

@@ -40,6 +40,7 @@ module transmit_framer (
     logic         header_done;
     logic         header_skip;
     logic         header_end_out;
+    logic         header_end_held;
     logic         in_payload;
     logic         word_index;
     logic         entry_done;
@@ -66,14 +67,16 @@ module transmit_framer (
     assign header_pending = header_toggle_shown ^ header_taken_toggle;
     assign header_start = ~header_data | (entry_count >= header_start_entries);
     assign header_word_valid = ~in_payload & header_pending
-                             & ((header_index != 2'd0) | (header_start & ~withdraw_shown & ~(header_end_out & skid_valid)));
+                             & ((header_index != 2'd0) | (header_start & ~withdraw_shown & ~header_end_held));
     assign header_done = header_index == 2'd2;
 
     // keep an OUT END droppable until it starts
-    // Its first word moves only into an empty skid, so the word is offered on
-    // the link at the edge that moves it and never waits in the skid beyond
-    // the reach of a withdrawal.
+    // Its first word moves only at an edge that loads the skid's output
+    // register, so it is offered on the link at once and never waits in the
+    // skid's second entry beyond the reach of a withdrawal. This is the one
+    // path from tx_ready to the header walk.
     assign header_end_out = (header[31:28] == 4'd6) & ~header[23];
+    assign header_end_held = header_end_out & skid_valid & ~tx_ready;
 
     // drop a withdrawn END before its first word, so a started packet goes whole
     assign header_skip = ~in_payload & header_pending & (header_index == 2'd0) & withdraw_shown;
@@ -162,7 +165,7 @@ module transmit_framer (
         end
     end
 
-    // drive the link from flops; tx_ready only loads the skid
+    // drive the link from flops; tx_ready loads the skid and holds an OUT END
     // The skid loads zero while no word is offered, so idle link data never
     // shows a staging entry that the core side is still writing.
     assign word_offered = word_valid ? {word_sop, word_eop, word_eop ? word_empty : 2'd0, word_data}
