@@ -1273,6 +1273,230 @@ module link_device #(
                      wanted, bound));
   endtask
 
+  // OUT END bound after a deselection
+  // From the port cycle in which the engine takes the last word of NRDY(s), or of an ERDY for
+  // another stream of the endpoint while s is selected, an END of s may start on the link for at
+  // most END_BOUND port cycles. The watch of s ends once an END of s has started or an ERDY for s is
+  // taken again, since a later END of s then ends the new selection.
+  localparam int END_BOUND = 8;
+
+  int unsigned bound_edges = 0;
+  logic [31:0] bound_rx_word0;
+  int unsigned bound_rx_index = 0;
+  logic        bound_tx_held = 0;
+  int          bound_selected [0:15];
+  int          bound_stream [0:15];
+  int unsigned bound_edge [0:15];
+  logic        bound_by_erdy [0:15];
+
+  // the last packet that the engine took whole, and the port cycle of its last word
+  logic [31:0] bound_last_word0 = 0;
+  int unsigned bound_last_edge = 0;
+
+  // END withdrawn behind a held packet
+  // tx_ready rises withdraw_low port cycles after the engine takes the packet that starts with
+  // withdraw_word0. The monitor below raises it, so that a low of 0 lets the held word move at
+  // the next port edge.
+  logic        withdraw_watch = 0;
+  logic [31:0] withdraw_word0 = 0;
+  int unsigned withdraw_low = 0;
+  logic        withdraw_rise_armed = 0;
+  int unsigned withdraw_rise_edge = 0;
+  logic        withdraw_end_seen = 0;
+  int unsigned withdraw_end_late = 0;
+  int unsigned withdraw_rounds = 0;
+  int unsigned withdraw_sent = 0;
+  int unsigned withdraw_dropped_held = 0;
+
+  initial
+    for (int e = 0; e < 16; e++) begin
+      bound_selected[e] = -1;
+      bound_stream[e] = -1;
+    end
+
+  always @(posedge clk_core) begin
+    if (!port_reset_pin) begin
+      bound_rx_index = 0;
+      bound_tx_held = 0;
+      for (int e = 0; e < 16; e++) begin
+        bound_selected[e] = -1;
+        bound_stream[e] = -1;
+      end
+    end else if (port_edge) begin
+      bound_edges++;
+
+      // packets taken whole
+      if (rx_valid && rx_ready) begin
+        if (rx_sop) begin
+          bound_rx_word0 = rx_data;
+          bound_rx_index = 0;
+        end
+        bound_rx_index++;
+        if (rx_eop) begin
+          if (!rx_error && bound_rx_index == HEADER_WORDS) begin
+            bound_last_word0 = bound_rx_word0;
+            bound_last_edge = bound_edges;
+            if (!bound_rx_word0[23]) bound_received(bound_rx_word0);
+            if (withdraw_watch && bound_rx_word0 == withdraw_word0) begin
+              withdraw_watch = 0;
+              withdraw_rise_edge = bound_edges + withdraw_low;
+              withdraw_rise_armed = 1;
+            end
+          end
+          bound_rx_index = 0;
+        end
+      end
+
+      // first offer of an OUT END
+      if (tx_valid && tx_sop && !bound_tx_held && tx_data[31:28] == END && !tx_data[23]) bound_end(tx_data);
+      bound_tx_held = tx_valid && !tx_ready;
+      if (withdraw_rise_armed && bound_edges == withdraw_rise_edge) begin
+        withdraw_rise_armed = 0;
+        stall_percent = 0;
+      end
+    end
+  end
+
+  task automatic bound_received(input logic [31:0] word0);
+    int unsigned endpoint;
+    int stream;
+    endpoint = word0[27:24];
+    stream = word0[15:0];
+    if (word0[31:28] == ERDY) begin
+      if (bound_stream[endpoint] == stream) bound_stream[endpoint] = -1;
+      if (bound_selected[endpoint] >= 0 && bound_selected[endpoint] != stream)
+        bound_open(endpoint, bound_selected[endpoint], 1);
+      bound_selected[endpoint] = stream;
+    end else if (word0[31:28] == NRDY) begin
+      bound_open(endpoint, stream, 0);
+      if (bound_selected[endpoint] == stream) bound_selected[endpoint] = -1;
+    end
+  endtask
+
+  task automatic bound_open(input int unsigned endpoint, input int stream, input logic by_erdy);
+    bound_stream[endpoint] = stream;
+    bound_edge[endpoint] = bound_edges;
+    bound_by_erdy[endpoint] = by_erdy;
+  endtask
+
+  task automatic bound_end(input logic [31:0] word0);
+    int unsigned endpoint, late;
+    int stream;
+    endpoint = word0[27:24];
+    stream = word0[15:0];
+    if (bound_selected[endpoint] == stream) bound_selected[endpoint] = -1;
+    if (bound_stream[endpoint] != stream) return;
+    bound_stream[endpoint] = -1;
+    late = bound_edges - bound_edge[endpoint];
+    withdraw_end_late = late;
+    withdraw_end_seen = 1;
+    if (late > END_BOUND)
+      fail($sformatf("END of OUT stream %0d of DEVICE_EP %0d starts %0d port cycles after the last word of the %s that deselected it, beyond %0d",
+                     stream, endpoint, late, bound_by_erdy[endpoint] ? "ERDY" : "NRDY", END_BOUND));
+    else
+      $display("link%0d END of deselected OUT stream %0d starts %0d port cycles after the %s", LINK, stream, late,
+               bound_by_erdy[endpoint] ? "ERDY" : "NRDY");
+  endtask
+
+  // One round of the END sweep
+  // The device holds an IN ACK at the link with some of its words taken, acknowledges the OUT
+  // stream's last DP, which ends its TRBs, and deselects the stream gap port cycles later by NRDY or
+  // by ERDY for another stream of the endpoint. tx_ready stays low for low port cycles after the
+  // deselecting packet's last word. The old END must start within the bound or never.
+  localparam int OP_END_WITHDRAW = 'h45;
+  localparam int OP_END_WITHDRAW_REACH = 'h46;
+  localparam int WITHDRAW_SETTLE = 60;
+
+  // let exactly one word move, then hold tx_ready low again
+  task automatic take_one_word();
+    int unsigned waited;
+    stall_percent = 0;
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+    end while (!(port_edge && tx_valid && tx_ready) && waited <= TIMEOUT);
+    stall_percent = 100;
+    if (waited > TIMEOUT) fail("timed out waiting for the link to take a word");
+  endtask
+
+  task automatic end_withdraw(input int unsigned slot, input int unsigned endpoint, input int unsigned credit,
+                              input int unsigned stream, input logic by_erdy, input int unsigned taken,
+                              input int unsigned gap, input int unsigned low, input int unsigned in_endpoint,
+                              input int unsigned in_seq, input int unsigned in_stream, input int unsigned other_stream,
+                              input int unsigned other_seq, input int unsigned other_credit);
+    int unsigned acked_edge, deselect_edge, slot_index;
+    logic got;
+    logic [31:0] header [0:2];
+
+    // hold the IN ACK at the link
+    stall_percent = 100;
+    port_cycles(2);
+    send_transaction(ERDY, in_endpoint, 1, in_stream, in_seq, 2, 0, 0);
+    wait_held({4'(ACK), 4'(in_endpoint), 1'b1, 7'd0, 16'(in_stream)});
+    for (int i = 0; i < taken; i++) take_one_word();
+
+    // acknowledge, then deselect
+    withdraw_end_seen = 0;
+    send_transaction(ACK, endpoint, 0, stream, (acked_packet[slot] + 1) % 32, credit, 0, 0);
+    acked_packet[slot]++;
+    wait_sent();
+    acked_edge = bound_last_edge;
+    port_cycles(gap);
+    withdraw_low = low;
+    if (by_erdy) withdraw_word0 = {4'(ERDY), 4'(endpoint), 1'b0, 7'd0, 16'(other_stream)};
+    else withdraw_word0 = {4'(NRDY), 4'(endpoint), 1'b0, 7'd0, 16'(stream)};
+    withdraw_watch = 1;
+    if (by_erdy) send_transaction(ERDY, endpoint, 0, other_stream, other_seq, other_credit, 0, 0);
+    else send_transaction(NRDY, endpoint, 0, stream, 0, 0, 0, 0);
+    deselected_stream[0] = stream;
+
+    // let tx_ready rise late
+    wait_sent();
+    deselect_edge = bound_last_edge;
+    while (bound_edges < deselect_edge + low + WITHDRAW_SETTLE) @(posedge clk_core);
+    if (withdraw_watch || withdraw_rise_armed) fail("tx_ready did not rise after the deselecting packet");
+    withdraw_rounds++;
+    $display("link%0d %s %0d port cycles after the ACK of stream %0d, tx_ready low for %0d more with %0d words of the IN ACK taken: END %s",
+             LINK, by_erdy ? "ERDY" : "NRDY", deselect_edge - acked_edge, stream, low, taken,
+             withdraw_end_seen ? $sformatf("starts after %0d", withdraw_end_late) : "dropped");
+
+    // judge the held IN ACK
+    wait_packet(1, $sformatf("the ACK of IN stream %0d held at the link", in_stream), got);
+    if (got) begin
+      slot_index = inbox_head[1] % 64;
+      for (int i = 0; i < 3; i++) header[i] = inbox_header[1][slot_index][i];
+      inbox_head[1]++;
+      if (header[0][31:28] != ACK || header[0][27:24] != in_endpoint || header[0][15:0] != in_stream
+          || header[1][4:0] != in_seq || header[1][10])
+        fail($sformatf("packet %h %h where ACK(%0d) of IN stream %0d was expected", header[0], header[1], in_seq,
+                       in_stream));
+    end
+
+    // take the old END if it started
+    // An END left behind fails the next round, whose first packet of the stream must be its DP.
+    if (withdraw_end_seen) withdraw_sent++;
+    else if (low + 2 > END_BOUND) withdraw_dropped_held++;
+    if (inbox_head[0] != inbox_tail[0]
+        && inbox_header[0][inbox_head[0] % 64][0] == {4'(END), 4'(endpoint), 1'b0, 7'd0, 16'(stream)})
+      inbox_head[0]++;
+
+    // leave the IN stream
+    send_transaction(NRDY, in_endpoint, 1, in_stream, 0, 0, 0, 0);
+    deselected_stream[1] = in_stream;
+    wait_sent();
+  endtask
+
+  // The sweep must have sent the old END in some round, within the bound, and held the packet
+  // ahead past the bound in rounds without one
+  task automatic end_withdraw_reach();
+    $display("link%0d %0d rounds: the old END started in %0d, and was dropped in %0d with tx_ready low past the bound",
+             LINK, withdraw_rounds, withdraw_sent, withdraw_dropped_held);
+    if (withdraw_sent == 0 || withdraw_dropped_held == 0)
+      fail($sformatf("%s did not reach its case: the END of the old selection started in %0d rounds and was dropped behind a packet held past the bound in %0d",
+                     test_name, withdraw_sent, withdraw_dropped_held));
+  endtask
+
   // program interpreter
   task automatic run_program(input int unsigned thread);
     int unsigned pc, op, argument, waited;
@@ -1398,6 +1622,18 @@ module link_device #(
         OP_ACK_PROMPT: begin
           ack_prompt(program_words[pc + 1][15:0], argument[23:16], argument[15:0]);
           pc += 2;
+        end
+        OP_END_WITHDRAW: begin
+          end_withdraw(argument[15:0], program_words[pc + 1][31:24], program_words[pc + 1][23:16],
+                       program_words[pc + 1][15:0], argument[20], argument[19:16], program_words[pc + 2][31:16],
+                       program_words[pc + 2][15:0], program_words[pc + 3][31:24], program_words[pc + 3][23:16],
+                       program_words[pc + 3][15:0], program_words[pc + 4][15:0], program_words[pc + 4][31:24],
+                       program_words[pc + 4][23:16]);
+          pc += 5;
+        end
+        OP_END_WITHDRAW_REACH: begin
+          end_withdraw_reach();
+          pc += 1;
         end
         OP_CREDIT_SHRINK: begin
           run_out_shrink(argument, program_words[pc + 1][31:24], program_words[pc + 1][15:0], program_words[pc + 2],
