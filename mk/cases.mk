@@ -20,6 +20,7 @@ cases: model-test
 	$(PYTHON) model/release_cases_link.py --out tests/cases
 	$(PYTHON) model/in_ack_cases.py --out tests/cases
 	$(PYTHON) model/doorbell_fetch_cases.py --out tests/cases
+	$(PYTHON) model/end_withdraw_cases.py --out tests/cases
 
 model-test:
 	$(PYTHON) model/self_test.py
