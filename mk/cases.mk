@@ -196,13 +196,15 @@ dropped-acks-bad: $(BENCH_CELLS)
 
 # RTL faults that once passed every test, each a patch in tests/cases applied to a copy of rtl/,
 # with the bench run that must now fail and the text of the first ERROR line it must fail with.
-RTL_FAULTS := fault_state_other_endpoint fault_fetch_doorbell_out fault_fetch_doorbell_in
+RTL_FAULTS := fault_state_other_endpoint fault_fetch_doorbell_out fault_fetch_doorbell_in fault_end_skid
 RTL_FAULT_RUN_fault_state_other_endpoint := reset_port
 RTL_FAULT_MESSAGE_fault_state_other_endpoint := register 0000100c reads 00090001, expected 00070001
 RTL_FAULT_RUN_fault_fetch_doorbell_out := doorbell_fetch_out_posted
 RTL_FAULT_MESSAGE_fault_fetch_doorbell_out := END of OUT stream 4 after packet 16 follows the PRIME of the doorbell whose TRBs end after packet 18
 RTL_FAULT_RUN_fault_fetch_doorbell_in := doorbell_fetch_in_posted
 RTL_FAULT_MESSAGE_fault_fetch_doorbell_in := END of IN stream 4 after packet 11 follows the PRIME of the doorbell whose TRBs end after packet 12
+RTL_FAULT_RUN_fault_end_skid := release_end_withdraw_nrdy
+RTL_FAULT_MESSAGE_fault_end_skid := END of OUT stream 17 of DEVICE_EP 2 starts 9 port cycles after the last word of the NRDY that deselected it, beyond 8
 
 .PHONY: rtl-faults
 rtl-faults: $(BENCH_CELLS)
