@@ -590,8 +590,15 @@ and 5 and failed on the RTL of release 1.1 before its fix.
        ``release_deselect_end`` (the END still held by the OUT unit) and
        ``release_held_end`` (the END held by the transmit side behind a
        started PRIME); ``release_event_queue`` (four completion events owed
-       while the ring is full)
-     - the five cases pass
+       while the ring is full); ``release_end_withdraw_nrdy`` and
+       ``_erdy`` (the END behind an IN ACK that ``tx_ready`` holds, with the
+       deselecting packet swept across the END's hand-over)
+     - the five cases pass on the transmit framer before commit 8d3e869,
+       which started the END 9 to 14 port cycles after the deselecting
+       packet in the two END sweeps. On the framer of that commit, whose
+       OUT END waits for an empty link skid, the sweeps pass at depth 3, 4
+       and 5, and ``release_held_end`` fails its reach check, because the
+       END follows the held PRIME 2 port cycles after its last word, not 1
 
    * - K4
      - Two or more OUT ACKs dropped in a row left the stream stuck at a low

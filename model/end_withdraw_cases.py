@@ -40,8 +40,9 @@ TAKEN = (2, 1)
 # bytes of the TRB that each round posts
 DP_BYTES = 64
 
-# core cycles from a round's completion event to the next round's doorbell, beyond the device's
-# settling time after the deselecting packet
+# Wait 500 core cycles from a round's completion event to the next round's doorbell, longer than
+# the device takes to settle after the deselecting packet, so that the next PRIME never queues
+# behind the held IN ACK.
 ROUND_PAUSE = 500
 
 
