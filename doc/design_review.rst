@@ -593,12 +593,8 @@ and 5 and failed on the RTL of release 1.1 before its fix.
        while the ring is full); ``release_end_withdraw_nrdy`` and
        ``_erdy`` (the END behind an IN ACK that ``tx_ready`` holds, with the
        deselecting packet swept across the END's hand-over)
-     - the five cases pass on the transmit framer before commit 8d3e869,
-       which started the END 9 to 14 port cycles after the deselecting
-       packet in the two END sweeps. On the framer of that commit, whose
-       OUT END waits for an empty link skid, the sweeps pass at depth 3, 4
-       and 5, and ``release_held_end`` fails its reach check, because the
-       END follows the held PRIME 2 port cycles after its last word, not 1
+     - the five cases pass. The two END sweeps failed on release 1.2 and
+       are review row L2
 
    * - K4
      - Two or more OUT ACKs dropped in a row left the stream stuck at a low
@@ -737,7 +733,7 @@ Review of release 1.2 at its ports
 ----------------------------------
 
 Release 1.2 was checked at its ports at ``STAGING_DEPTH`` 3 and 5. The
-case below failed at both depths and is fixed in the RTL. Its runs are in
+cases below failed and are fixed in the RTL. Their runs are in
 ``make release-cases``, at ``STAGING_DEPTH`` 3, 4 and 5.
 
 .. list-table::
@@ -782,6 +778,33 @@ case below failed at both depths and is fixed in the RTL. Its runs are in
        and the IN cases at +1, first with ``END of OUT stream 4 after
        packet 16 follows the PRIME of the doorbell whose TRBs end after
        packet 18``
+
+   * - L2
+     - An OUT END of a deselected stream started 9 port cycles after the
+       deselecting NRDY, where OUT step 5 allows 8. The transmit framer
+       moved the END's first word into the second entry of its link skid
+       while ``tx_ready`` held the word ahead of it (an IN ACK's last
+       word), and the NRDY's withdrawal reached the framer one port edge
+       later, when only an END before its first word could be dropped. The
+       END then waited for ``tx_ready`` alone and ended the selection that
+       the device's next ERDY made.
+     - high
+     - The first word of an OUT END moves only at an edge that loads the
+       skid's output register, so it is offered on the link as it moves,
+       and until then the withdrawal of an NRDY or ERDY drops the END.
+       Other packets move as before, so the sustained rate is unchanged.
+     - ``release_end_withdraw_nrdy`` and ``release_end_withdraw_erdy``
+       (link 3, OUT stream 17, an IN ACK held ahead of the END with one or
+       two words taken, the deselecting packet 3 to 12 port cycles after the
+       ACK that ends the TRBs, ``tx_ready`` low 0 to 12 port cycles past
+       it) and the link device's END bound, on in every run.
+       ``make rtl-faults`` applies the framer before the fix as
+       ``fault_end_skid``
+     - pass at depth 3, 4 and 5. Before the fix both cases fail at each
+       depth in every round with two words taken and ``tx_ready`` low 7 to
+       12 port cycles, first with ``END of OUT stream 17 of DEVICE_EP 2
+       starts 9 port cycles after the last word of the NRDY that deselected
+       it, beyond 8``. No layout holds the fix yet
 
 Faults that passed every test
 -----------------------------
