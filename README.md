@@ -182,6 +182,7 @@ Changes after the freeze:
 | 69c9848, f38ad69 | the transmit sender keeps two headers and stages a DP while a transaction packet goes out | review row K9 |
 | 1f47531, 85675a6 | the link and register output gates take the synchronized resets alone, the false path from `rst_core_n` covers only the five `m_axi_*` valid and ready outputs, and the scan swap keeps only the synchronizer stages and the dividers plain | review rows K10 (S2) and K11 |
 | aad4781 | each link unit keeps a doorbell for its stream from the walker's taking of its TRB fetch to the result, and fetches again on an empty result; the OUT unit stays in RUN on a doorbell in the cycle in which it would go to FINISH | review row L1: release 1.2 lost a doorbell sampled while the walker reported an empty TRB read, and sent END after the doorbell's PRIME |
+| 8d3e869, 59b31af | the transmit framer moves an OUT END's first word only at an edge that loads its link skid's output register, so the END is offered as it moves and a withdrawal drops it until then | review row L2: an END of a deselected stream started 9 port cycles after the deselecting NRDY, against 8, from the skid's second entry, where no withdrawal reached it |
 
 ## Size
 
@@ -252,6 +253,22 @@ Closed:
   +2 and the IN cases at +1, at `STAGING_DEPTH` 3, 4 and 5; with it all
   four pass at each depth, and `make rtl-faults` (in CI) applies the units
   before the fix and expects each to fail as recorded.
+- Review row L2 (`doc/design_review.rst`): an OUT END of a deselected
+  stream could start 9 or more port cycles after the deselecting NRDY or
+  ERDY, against the 8 of OUT step 5, when the transmit framer had moved
+  its first word into the second entry of the link skid behind a word
+  that `tx_ready` held. Since commit 59b31af the first word of an OUT END
+  moves only at an edge that loads the skid's output register, so the
+  END is offered as it moves and a withdrawal drops it until then. The
+  release cases `release_end_withdraw_nrdy` and `release_end_withdraw_erdy`
+  hold an IN ACK ahead of the END and sweep the deselecting packet and
+  the time `tx_ready` stays low, and the link device's END bound, on in
+  every run, fails an END of the old selection that starts later than 8
+  port cycles after the deselecting packet. Before the fix both cases fail
+  at `STAGING_DEPTH` 3, 4 and 5; with it all 38 release cases pass at
+  each depth, and `make rtl-faults` (in CI) applies the framer before the
+  fix as `fault_end_skid` and expects it to fail as recorded. No layout
+  holds this fix yet (see Open).
 - Review findings P2 and C2 (`doc/design_review.rst`): the reselect run
   covers the dropped OUT ACK and the register reset run the divider load,
   and both pass. `make device-copy-bad` shows the P2 scenarios failing on
@@ -567,6 +584,11 @@ and run 23 is their layout. Besides the fixes, main has:
   fetch, with its four `doorbell_fetch_` release cases, the memory model's
   held TRB read whose R beat the host places, the link device's check of an
   END against the PRIMEs before it, and the units before the fix in
+  `make rtl-faults`;
+- the fix of review row L2, an OUT END's first word held at the transmit
+  framer until the link skid's output register loads, with the two
+  `release_end_withdraw_` release cases, the link device's END bound after
+  a deselecting NRDY or ERDY, and the framer before the fix in
   `make rtl-faults`;
 - the RTL's names for the flops of widened memories in the final stage
   (`scripts/memory_names.py`), with the scan chains report of the final
