@@ -28,7 +28,13 @@ module link_device #(
   output logic               rx_error,
 
   input  logic               ar_valid,
+  input  logic               ar_ready,
   input  logic [3:0]         ar_id,
+  input  logic [47:0]        ar_addr,
+  input  logic               r_valid,
+  input  logic               r_ready,
+  input  logic [3:0]         r_id,
+  input  logic               r_last,
 
   input  logic [63:0]        flags_in,
   output logic [63:0]        flags_out,
@@ -1277,7 +1283,8 @@ module link_device #(
   // From the port cycle in which the engine takes the last word of NRDY(s), or of an ERDY for
   // another stream of the endpoint while s is selected, an END of s may start on the link for at
   // most END_BOUND port cycles. The watch of s ends once an END of s has started or an ERDY for s is
-  // taken again, since a later END of s then ends the new selection.
+  // taken again, since a later END of s then ends the new selection, except in the reselect sweep
+  // below.
   localparam int END_BOUND = 8;
 
   int unsigned bound_edges = 0;
@@ -1308,6 +1315,44 @@ module link_device #(
   int unsigned withdraw_sent = 0;
   int unsigned withdraw_dropped_held = 0;
 
+  // END of the old selection after a reselection
+  // At the pins an END of s after ERDY(s) looks like the end of the new selection. A selection
+  // reads the TRB at its fetch position, which the NRDY took back to the acknowledged position,
+  // and ends only on a TRB it has read and found not to be the engine's (OUT steps 5 and 6). So
+  // an END of s first offered after the NRDY and before the last R beat of a TRB read of s's ring
+  // whose AR came after the ERDY is of the old selection, and the bound holds it. The sweep rings
+  // no doorbell meanwhile, so no prefetch stands in for that read. With s's ring empty the new
+  // selection sends exactly one END.
+  localparam int TRB_READ_ID = 4;
+  localparam int RESELECT_ARMED = 0;
+  localparam int RESELECT_DESELECTED = 1;
+  localparam int RESELECT_SELECTED = 2;
+  localparam int RESELECT_READ = 3;
+
+  logic        reselect_watch = 0;
+  int unsigned reselect_endpoint = 0;
+  int unsigned reselect_stream = 0;
+  logic [47:0] reselect_ring_base = 0;
+  int unsigned reselect_ring_bytes = 0;
+  int unsigned reselect_phase = RESELECT_ARMED;
+  int unsigned reselect_nrdy_edge = 0;
+  int unsigned reselect_erdy_edge = 0;
+  int unsigned reselect_read_edge = 0;
+  int unsigned reselect_old_ends = 0;
+  int unsigned reselect_new_ends = 0;
+  int unsigned reselect_rounds = 0;
+  int unsigned reselect_dropped_inside = 0;
+
+  // the ERDY of the reselection, sent a given number of port cycles after the NRDY's last word
+  logic        reselect_send_armed = 0;
+  int unsigned reselect_send_gap = 0;
+  int unsigned reselect_send_edge = 0;
+  int unsigned reselect_seq = 0;
+  int unsigned reselect_credit = 0;
+
+  // TRB reads in AR order, each marked if it reads the reselected ring after the ERDY
+  logic        trb_read_marks [$];
+
   initial
     for (int e = 0; e < 16; e++) begin
       bound_selected[e] = -1;
@@ -1315,9 +1360,28 @@ module link_device #(
     end
 
   always @(posedge clk_core) begin
+    // TRB reads of the reselected ring
+    // Judge AR and R ahead of this edge's packets, so that an AR in the core cycle that takes the
+    // ERDY's last word is not counted as the new selection's.
+    if (!core_reset_pin) begin
+      trb_read_marks.delete();
+    end else begin
+      if (ar_valid && ar_ready && ar_id == TRB_READ_ID)
+        trb_read_marks.push_back(reselect_watch && reselect_phase == RESELECT_SELECTED && ar_addr >= reselect_ring_base
+                                 && ar_addr < reselect_ring_base + 48'(reselect_ring_bytes));
+      if (r_valid && r_ready && r_id == TRB_READ_ID && r_last && trb_read_marks.size() > 0)
+        if (trb_read_marks.pop_front() && reselect_watch && reselect_phase == RESELECT_SELECTED) begin
+          reselect_phase = RESELECT_READ;
+          reselect_read_edge = bound_edges;
+          $display("link%0d TRB read of OUT stream %0d after its ERDY returns %0d port cycles after the NRDY", LINK,
+                   reselect_stream, reselect_read_edge - reselect_nrdy_edge);
+        end
+    end
+
     if (!port_reset_pin) begin
       bound_rx_index = 0;
       bound_tx_held = 0;
+      reselect_send_armed = 0;
       for (int e = 0; e < 16; e++) begin
         bound_selected[e] = -1;
         bound_stream[e] = -1;
@@ -1347,6 +1411,12 @@ module link_device #(
         end
       end
 
+      // send the reselecting ERDY
+      if (reselect_send_armed && reselect_phase == RESELECT_DESELECTED && bound_edges == reselect_send_edge) begin
+        reselect_send_armed = 0;
+        send_transaction(ERDY, reselect_endpoint, 0, reselect_stream, reselect_seq, reselect_credit, 0, 0);
+      end
+
       // first offer of an OUT END
       if (tx_valid && tx_sop && !bound_tx_held && tx_data[31:28] == END && !tx_data[23]) bound_end(tx_data);
       bound_tx_held = tx_valid && !tx_ready;
@@ -1362,6 +1432,16 @@ module link_device #(
     int stream;
     endpoint = word0[27:24];
     stream = word0[15:0];
+    if (reselect_watch && endpoint == reselect_endpoint && stream == reselect_stream) begin
+      if (word0[31:28] == NRDY && reselect_phase == RESELECT_ARMED) begin
+        reselect_phase = RESELECT_DESELECTED;
+        reselect_nrdy_edge = bound_edges;
+        reselect_send_edge = bound_edges + reselect_send_gap - 1;
+      end else if (word0[31:28] == ERDY && reselect_phase == RESELECT_DESELECTED) begin
+        reselect_phase = RESELECT_SELECTED;
+        reselect_erdy_edge = bound_edges;
+      end
+    end
     if (word0[31:28] == ERDY) begin
       if (bound_stream[endpoint] == stream) bound_stream[endpoint] = -1;
       if (bound_selected[endpoint] >= 0 && bound_selected[endpoint] != stream)
@@ -1384,6 +1464,10 @@ module link_device #(
     int stream;
     endpoint = word0[27:24];
     stream = word0[15:0];
+    if (reselect_watch && endpoint == reselect_endpoint && stream == reselect_stream) begin
+      reselect_end();
+      return;
+    end
     if (bound_selected[endpoint] == stream) bound_selected[endpoint] = -1;
     if (bound_stream[endpoint] != stream) return;
     bound_stream[endpoint] = -1;
@@ -1398,13 +1482,50 @@ module link_device #(
                bound_by_erdy[endpoint] ? "ERDY" : "NRDY");
   endtask
 
+  // an END of the reselected stream, judged by the phase in which it is first offered
+  task automatic reselect_end();
+    int unsigned late;
+    bound_stream[reselect_endpoint] = -1;
+    if (reselect_phase == RESELECT_READ) begin
+      reselect_new_ends++;
+      bound_selected[reselect_endpoint] = -1;
+      $display("link%0d END of the new selection of OUT stream %0d starts %0d port cycles after its TRB read", LINK,
+               reselect_stream, bound_edges - reselect_read_edge);
+      return;
+    end
+    reselect_old_ends++;
+    if (reselect_phase == RESELECT_ARMED) begin
+      $display("link%0d END of OUT stream %0d starts before its NRDY", LINK, reselect_stream);
+      return;
+    end
+    late = bound_edges - reselect_nrdy_edge;
+    withdraw_end_late = late;
+    withdraw_end_seen = 1;
+    if (reselect_old_ends > 1)
+      fail($sformatf("a second END of OUT stream %0d of DEVICE_EP %0d starts %0d port cycles after the NRDY, before the TRB read of the selection that ERDY(%0d) made",
+                     reselect_stream, reselect_endpoint, late, reselect_stream));
+    else if (late > END_BOUND && reselect_phase == RESELECT_DESELECTED)
+      fail($sformatf("END of OUT stream %0d of DEVICE_EP %0d starts %0d port cycles after the last word of the NRDY that deselected it, beyond %0d",
+                     reselect_stream, reselect_endpoint, late, END_BOUND));
+    else if (late > END_BOUND)
+      fail($sformatf("END of OUT stream %0d of DEVICE_EP %0d starts %0d port cycles after the last word of the NRDY that deselected it, beyond %0d, and before the TRB read of the selection that ERDY(%0d) made %0d port cycles after that NRDY",
+                     reselect_stream, reselect_endpoint, late, END_BOUND, reselect_stream,
+                     reselect_erdy_edge - reselect_nrdy_edge));
+    else
+      $display("link%0d END of deselected OUT stream %0d starts %0d port cycles after the NRDY, before the TRB read of its new selection",
+               LINK, reselect_stream, late);
+  endtask
+
   // One round of the END sweep
   // The device holds an IN ACK at the link with some of its words taken, acknowledges the OUT
   // stream's last DP, which ends its TRBs, and deselects the stream gap port cycles later by NRDY or
   // by ERDY for another stream of the endpoint. tx_ready stays low for low port cycles after the
-  // deselecting packet's last word. The old END must start within the bound or never.
+  // deselecting packet's last word. The old END must start within the bound or never. A reselect
+  // round deselects by NRDY and selects the stream again by ERDY erdy_gap port cycles after the
+  // NRDY's last word, and then takes the END of the new selection.
   localparam int OP_END_WITHDRAW = 'h45;
   localparam int OP_END_WITHDRAW_REACH = 'h46;
+  localparam int OP_END_RESELECT = 'h47;
   localparam int WITHDRAW_SETTLE = 60;
 
   // let exactly one word move, then hold tx_ready low again
@@ -1424,10 +1545,14 @@ module link_device #(
                               input int unsigned stream, input logic by_erdy, input int unsigned taken,
                               input int unsigned gap, input int unsigned low, input int unsigned in_endpoint,
                               input int unsigned in_seq, input int unsigned in_stream, input int unsigned other_stream,
-                              input int unsigned other_seq, input int unsigned other_credit);
-    int unsigned acked_edge, deselect_edge, slot_index;
+                              input int unsigned other_seq, input int unsigned other_credit,
+                              input logic reselect = 0, input int unsigned erdy_gap = 0,
+                              input int unsigned reselect_sequence = 0, input logic [47:0] ring_base = 0,
+                              input int unsigned ring_bytes = 0);
+    int unsigned acked_edge, deselect_edge, slot_index, waited, ends_taken;
     logic got;
     logic [31:0] header [0:2];
+    logic [31:0] end_word0;
 
     // hold the IN ACK at the link
     stall_percent = 100;
@@ -1447,6 +1572,21 @@ module link_device #(
     if (by_erdy) withdraw_word0 = {4'(ERDY), 4'(endpoint), 1'b0, 7'd0, 16'(other_stream)};
     else withdraw_word0 = {4'(NRDY), 4'(endpoint), 1'b0, 7'd0, 16'(stream)};
     withdraw_watch = 1;
+    if (reselect) begin
+      check_sequence(stream, acked_packet[slot], reselect_sequence);
+      reselect_endpoint = endpoint;
+      reselect_stream = stream;
+      reselect_ring_base = ring_base;
+      reselect_ring_bytes = ring_bytes;
+      reselect_phase = RESELECT_ARMED;
+      reselect_old_ends = 0;
+      reselect_new_ends = 0;
+      reselect_send_gap = erdy_gap;
+      reselect_seq = reselect_sequence;
+      reselect_credit = credit;
+      reselect_send_armed = 1;
+      reselect_watch = 1;
+    end
     if (by_erdy) send_transaction(ERDY, endpoint, 0, other_stream, other_seq, other_credit, 0, 0);
     else send_transaction(NRDY, endpoint, 0, stream, 0, 0, 0, 0);
     deselected_stream[0] = stream;
@@ -1454,12 +1594,26 @@ module link_device #(
     // let tx_ready rise late
     wait_sent();
     deselect_edge = bound_last_edge;
-    while (bound_edges < deselect_edge + low + WITHDRAW_SETTLE) @(posedge clk_core);
+    if (reselect) begin
+      waited = 0;
+      while (reselect_phase < RESELECT_SELECTED && waited <= TIMEOUT) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (reselect_phase < RESELECT_SELECTED) fail($sformatf("the ERDY that selects OUT stream %0d again was not taken", stream));
+      deselect_edge = reselect_nrdy_edge;
+    end
+    while (bound_edges < deselect_edge + low + WITHDRAW_SETTLE) @(negedge clk_core);
     if (withdraw_watch || withdraw_rise_armed) fail("tx_ready did not rise after the deselecting packet");
     withdraw_rounds++;
-    $display("link%0d %s %0d port cycles after the ACK of stream %0d, tx_ready low for %0d more with %0d words of the IN ACK taken: END %s",
-             LINK, by_erdy ? "ERDY" : "NRDY", deselect_edge - acked_edge, stream, low, taken,
-             withdraw_end_seen ? $sformatf("starts after %0d", withdraw_end_late) : "dropped");
+    if (reselect)
+      $display("link%0d NRDY %0d port cycles after the ACK of stream %0d, its ERDY taken %0d after the NRDY, tx_ready low for %0d more with %0d words of the IN ACK taken: old END %s",
+               LINK, deselect_edge - acked_edge, stream, reselect_erdy_edge - reselect_nrdy_edge, low, taken,
+               withdraw_end_seen ? $sformatf("starts after %0d", withdraw_end_late) : "dropped");
+    else
+      $display("link%0d %s %0d port cycles after the ACK of stream %0d, tx_ready low for %0d more with %0d words of the IN ACK taken: END %s",
+               LINK, by_erdy ? "ERDY" : "NRDY", deselect_edge - acked_edge, stream, low, taken,
+               withdraw_end_seen ? $sformatf("starts after %0d", withdraw_end_late) : "dropped");
 
     // judge the held IN ACK
     wait_packet(1, $sformatf("the ACK of IN stream %0d held at the link", in_stream), got);
@@ -1477,9 +1631,36 @@ module link_device #(
     // An END left behind fails the next round, whose first packet of the stream must be its DP.
     if (withdraw_end_seen) withdraw_sent++;
     else if (low + 2 > END_BOUND) withdraw_dropped_held++;
-    if (inbox_head[0] != inbox_tail[0]
-        && inbox_header[0][inbox_head[0] % 64][0] == {4'(END), 4'(endpoint), 1'b0, 7'd0, 16'(stream)})
-      inbox_head[0]++;
+    end_word0 = {4'(END), 4'(endpoint), 1'b0, 7'd0, 16'(stream)};
+    if (!reselect) begin
+      if (inbox_head[0] != inbox_tail[0] && inbox_header[0][inbox_head[0] % 64][0] == end_word0) inbox_head[0]++;
+    end else begin
+      // wait for the new selection's END, then take every END of the stream
+      // The settle lets a second END of the new selection show before the count.
+      reselect_rounds++;
+      if (!withdraw_end_seen && low + 2 > END_BOUND && reselect_erdy_edge - reselect_nrdy_edge <= END_BOUND)
+        reselect_dropped_inside++;
+      waited = 0;
+      while (reselect_new_ends == 0 && waited <= TIMEOUT) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      port_cycles(WITHDRAW_SETTLE);
+      ends_taken = 0;
+      while (inbox_head[0] != inbox_tail[0] && inbox_header[0][inbox_head[0] % 64][0] == end_word0) begin
+        inbox_head[0]++;
+        ends_taken++;
+      end
+      reselect_watch = 0;
+      $display("link%0d took %0d ENDs of OUT stream %0d: %0d of the old selection, %0d of the new one", LINK,
+               ends_taken, stream, reselect_old_ends, reselect_new_ends);
+      if (reselect_phase != RESELECT_READ)
+        fail($sformatf("no TRB read of the ring of OUT stream %0d returned after the ERDY that selected it again",
+                       stream));
+      if (reselect_new_ends != 1)
+        fail($sformatf("%0d ENDs of OUT stream %0d of DEVICE_EP %0d start after the TRB read of the selection that ERDY(%0d) made, where its empty ring gives exactly one",
+                       reselect_new_ends, stream, endpoint, stream));
+    end
 
     // leave the IN stream
     send_transaction(NRDY, in_endpoint, 1, in_stream, 0, 0, 0, 0);
@@ -1495,6 +1676,12 @@ module link_device #(
     if (withdraw_sent == 0 || withdraw_dropped_held == 0)
       fail($sformatf("%s did not reach its case: the END of the old selection started in %0d rounds and was dropped behind a packet held past the bound in %0d",
                      test_name, withdraw_sent, withdraw_dropped_held));
+    if (reselect_rounds == 0) return;
+    $display("link%0d %0d reselect rounds: the old END was dropped in %0d with the ERDY inside the bound and tx_ready low past it",
+             LINK, reselect_rounds, reselect_dropped_inside);
+    if (reselect_dropped_inside == 0)
+      fail($sformatf("%s did not reach its case: no round dropped the old END behind a packet held past the bound with the reselecting ERDY taken inside it",
+                     test_name));
   endtask
 
   // program interpreter
@@ -1630,6 +1817,15 @@ module link_device #(
                        program_words[pc + 3][15:0], program_words[pc + 4][15:0], program_words[pc + 4][31:24],
                        program_words[pc + 4][23:16]);
           pc += 5;
+        end
+        OP_END_RESELECT: begin
+          end_withdraw(argument[15:0], program_words[pc + 1][31:24], program_words[pc + 1][23:16],
+                       program_words[pc + 1][15:0], 0, argument[19:16], program_words[pc + 2][31:16],
+                       program_words[pc + 2][15:0], program_words[pc + 3][31:24], program_words[pc + 3][23:16],
+                       program_words[pc + 3][15:0], 0, 0, 0, 1, program_words[pc + 4][23:16],
+                       program_words[pc + 4][31:24], {program_words[pc + 5][15:0], program_words[pc + 6]},
+                       program_words[pc + 5][31:16]);
+          pc += 7;
         end
         OP_END_WITHDRAW_REACH: begin
           end_withdraw_reach();
