@@ -56,7 +56,7 @@ release-cases-files:
 # on the check of its reach with the recorded text
 RELEASE_BAD := release_write_order_unheld release_port_reset_in_early release_deselect_erdy_roomy release_fetch_share_brief \
   release_held_end_unheld release_event_queue_roomy release_first_dp_owed_roomy release_first_dp_nump0_granted \
-  release_first_dp_nump0_early release_end_withdraw_nrdy_brief
+  release_first_dp_nump0_early release_end_withdraw_nrdy_brief release_end_withdraw_reselect_late
 RELEASE_BAD_MESSAGE_release_write_order_unheld := release_write_order did not reach its case: the event and the write-back did not start back to back in both orders behind a payload burst
 RELEASE_BAD_MESSAGE_release_port_reset_in_early := release_port_reset_in did not reach its case: no link reset came while a received DP was being written
 RELEASE_BAD_MESSAGE_release_deselect_erdy_roomy := release_deselect_erdy_roomy did not reach its case: no deselection came with the event ring full
@@ -67,6 +67,7 @@ RELEASE_BAD_MESSAGE_release_first_dp_owed_roomy := release_first_dp_owed_roomy d
 RELEASE_BAD_MESSAGE_release_first_dp_nump0_granted := release_first_dp_nump0_granted did not reach its case: the ERDY that selected stream 1 did not carry NUMP 0
 RELEASE_BAD_MESSAGE_release_first_dp_nump0_early := release_first_dp_nump0_early did not reach its case: stream 1 was not selected on a context hit with its first TRB prefetched
 RELEASE_BAD_MESSAGE_release_end_withdraw_nrdy_brief := release_end_withdraw_nrdy_brief did not reach its case: the END of the old selection started in 30 rounds and was dropped behind a packet held past the bound in 0
+RELEASE_BAD_MESSAGE_release_end_withdraw_reselect_late := release_end_withdraw_reselect_late did not reach its case: no round dropped the old END behind a packet held past the bound with the reselecting ERDY taken inside it
 
 # Bench copies whose check opens one edge early or allows one owed event less, each run on a case
 # that gives that check an output to catch, and each expected to fail first with the recorded text
