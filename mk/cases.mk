@@ -195,33 +195,39 @@ dropped-acks-bad: $(BENCH_CELLS)
 	echo "dropped-acks-bad: every case fails as recorded on the bad device"
 
 # RTL faults that once passed every test, each a patch in tests/cases applied to a copy of rtl/,
-# with the bench run that must now fail and the text of the first ERROR line it must fail with.
+# with the bench runs that must now fail and the text of the first ERROR line each must fail with.
 RTL_FAULTS := fault_state_other_endpoint fault_fetch_doorbell_out fault_fetch_doorbell_in fault_end_skid
 RTL_FAULT_RUN_fault_state_other_endpoint := reset_port
-RTL_FAULT_MESSAGE_fault_state_other_endpoint := register 0000100c reads 00090001, expected 00070001
+RTL_FAULT_MESSAGE_fault_state_other_endpoint_reset_port := register 0000100c reads 00090001, expected 00070001
 RTL_FAULT_RUN_fault_fetch_doorbell_out := doorbell_fetch_out_posted
-RTL_FAULT_MESSAGE_fault_fetch_doorbell_out := END of OUT stream 4 after packet 16 follows the PRIME of the doorbell whose TRBs end after packet 18
+RTL_FAULT_MESSAGE_fault_fetch_doorbell_out_doorbell_fetch_out_posted := END of OUT stream 4 after packet 16 follows the PRIME of the doorbell whose TRBs end after packet 18
 RTL_FAULT_RUN_fault_fetch_doorbell_in := doorbell_fetch_in_posted
-RTL_FAULT_MESSAGE_fault_fetch_doorbell_in := END of IN stream 4 after packet 11 follows the PRIME of the doorbell whose TRBs end after packet 12
-RTL_FAULT_RUN_fault_end_skid := release_end_withdraw_nrdy
-RTL_FAULT_MESSAGE_fault_end_skid := END of OUT stream 17 of DEVICE_EP 2 starts 9 port cycles after the last word of the NRDY that deselected it, beyond 8
+RTL_FAULT_MESSAGE_fault_fetch_doorbell_in_doorbell_fetch_in_posted := END of IN stream 4 after packet 11 follows the PRIME of the doorbell whose TRBs end after packet 12
+RTL_FAULT_RUN_fault_end_skid := release_end_withdraw_nrdy release_end_withdraw_reselect
+RTL_FAULT_MESSAGE_fault_end_skid_release_end_withdraw_nrdy := END of OUT stream 17 of DEVICE_EP 2 starts 9 port cycles after the last word of the NRDY that deselected it, beyond 8
+RTL_FAULT_MESSAGE_fault_end_skid_release_end_withdraw_reselect := END of OUT stream 17 of DEVICE_EP 2 starts 9 port cycles after the last word of the NRDY that deselected it, beyond 8, and before the TRB read of the selection that ERDY(17) made 3 port cycles after that NRDY
 
 .PHONY: rtl-faults
 rtl-faults: $(BENCH_CELLS)
 	@changed=""; \
-	for entry in $(foreach name,$(RTL_FAULTS),'$(name):$(RTL_FAULT_RUN_$(name)):$(RTL_FAULT_MESSAGE_$(name))'); do \
-	  name=$${entry%%:*}; \
-	  rest=$${entry#*:}; \
-	  run=$${rest%%:*}; \
-	  message=$${rest#*:}; \
+	for name in $(RTL_FAULTS); do \
 	  patch=$$name; \
 	  copy=$(BENCH_BUILD)/fault/$$name; \
 	  $(call build_bad_copy,rtl-faults); \
+	done; \
+	for entry in $(foreach name,$(RTL_FAULTS),$(foreach run,$(RTL_FAULT_RUN_$(name)),'$(name):$(run):$(RTL_FAULT_MESSAGE_$(name)_$(run))')); do \
+	  fault=$${entry%%:*}; \
+	  rest=$${entry#*:}; \
+	  run=$${rest%%:*}; \
+	  message=$${rest#*:}; \
+	  name="$$fault on $$run"; \
+	  copy=$(BENCH_BUILD)/fault/$$fault; \
+	  echo "rtl-faults: running $$run on $$fault"; \
 	  timeout $(OPEN_SECONDS) $$copy/obj/Vstream_engine_tb +test=$$run +period_ns=1.25 > $$copy/$$run.log 2>&1; \
 	  $(call judge_bad_run,$$copy/$$run.log); \
 	done; \
 	if [ -n "$$changed" ]; then echo "rtl-faults: not as recorded for$$changed"; exit 1; fi; \
-	echo "rtl-faults: every fault fails its run as recorded"
+	echo "rtl-faults: every fault fails its runs as recorded"
 
 # Order runs that pass: where two requests meet on one resource (doc/interface.rst). The order
 # runs that fail on the RTL are open cases in signoff/pending.
