@@ -66,7 +66,7 @@ RELEASE_BAD_MESSAGE_release_event_queue_roomy := release_event_queue_roomy did n
 RELEASE_BAD_MESSAGE_release_first_dp_owed_roomy := release_first_dp_owed_roomy did not reach its case: the waiting ERDY did not select stream 17 with four events owed and the event ring full
 RELEASE_BAD_MESSAGE_release_first_dp_nump0_granted := release_first_dp_nump0_granted did not reach its case: the ERDY that selected stream 1 did not carry NUMP 0
 RELEASE_BAD_MESSAGE_release_first_dp_nump0_early := release_first_dp_nump0_early did not reach its case: stream 1 was not selected on a context hit with its first TRB prefetched
-RELEASE_BAD_MESSAGE_release_end_withdraw_nrdy_brief := release_end_withdraw_nrdy_brief did not reach its case: the END of the old selection started in 30 rounds and was dropped behind a packet held past the bound in 0
+RELEASE_BAD_MESSAGE_release_end_withdraw_nrdy_brief := release_end_withdraw_nrdy_brief did not reach its case: the END of the old selection started in 40 rounds and was dropped behind a packet held past the bound in 0
 RELEASE_BAD_MESSAGE_release_end_withdraw_reselect_late := release_end_withdraw_reselect_late did not reach its case: no round dropped the old END behind a packet held past the bound with the reselecting ERDY taken inside it
 
 # Bench copies whose check opens one edge early or allows one owed event less, each run on a case
