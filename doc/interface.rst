@@ -675,6 +675,8 @@ holds it with its recorded error line. The ``release_`` and ``doorbell_fetch_`` 
      - ``release_deselect_erdy``, ``release_deselect_nrdy``, ``release_event_queue``, ``release_deselect_end`` and ``release_held_end``
    * - NRDY, or ERDY for another stream of the endpoint, while the old END waits behind a packet that ``tx_ready`` holds at the link
      - ``release_end_withdraw_nrdy`` and ``release_end_withdraw_erdy``, which deselect the stream 3 to 12 port cycles after the ACK that ends its TRBs, hold the IN ACK ahead of the END 0 to 12 port cycles past the deselecting packet, and fail on an END of the old selection that starts later than 8 port cycles after that packet
+   * - NRDY followed by ERDY for the same stream while the old END waits behind a packet that ``tx_ready`` holds at the link
+     - ``release_end_withdraw_reselect``, which sends the ERDY 1 to 8 port cycles after the NRDY's last word and holds the IN ACK ahead of the END 0 to 12 port cycles past the NRDY. Every END of the stream that starts before the new selection's TRB read returns is taken as the old one, since a selection can end only on a TRB it has read, and fails if it starts later than 8 port cycles after the NRDY. The new selection finds the ring empty and must send exactly one END
    * - first DP of a selection that cannot start at once, for want of a credit (ERDY with ``NUMP`` 0) or of room for its events (ring full)
      - ``release_first_dp_nump0_long``, ``release_first_dp_nump0_short``, ``release_first_dp_owed_long`` and ``release_first_dp_owed_short``
    * - NRDY while the old END waits at a stalled link with its first word offered, so that it has started and goes whole
