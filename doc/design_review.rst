@@ -797,12 +797,14 @@ cases below failed and are fixed in the RTL. Their runs are in
        (link 3, OUT stream 17, an IN ACK held ahead of the END with one or
        two words taken, the deselecting packet 3 to 12 port cycles after the
        ACK that ends the TRBs, ``tx_ready`` low 0 to 12 port cycles past
-       it) and the link device's END bound, on in every run.
-       ``make rtl-faults`` applies the framer before the fix as
-       ``fault_end_skid``
-     - pass at depth 3, 4 and 5. Before the fix both cases fail at each
-       depth in every round with two words taken and ``tx_ready`` low 7 to
-       12 port cycles, first with ``END of OUT stream 17 of DEVICE_EP 2
+       it), ``release_end_withdraw_reselect`` (NRDY, then ERDY for the same
+       stream 3 to 10 port cycles later, where an END before the new
+       selection's TRB read is the old one) and the link device's END
+       bound, on in every run. ``make rtl-faults`` applies the framer
+       before the fix as ``fault_end_skid`` to the NRDY and reselect cases
+     - pass at depth 3, 4 and 5. Before the fix the three cases fail at
+       each depth in every round with two words taken and ``tx_ready`` low
+       7 to 12 port cycles, first with ``END of OUT stream 17 of DEVICE_EP 2
        starts 9 port cycles after the last word of the NRDY that deselected
        it, beyond 8``. No layout holds the fix yet
 

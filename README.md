@@ -260,15 +260,16 @@ Closed:
   that `tx_ready` held. Since commit 59b31af the first word of an OUT END
   moves only at an edge that loads the skid's output register, so the
   END is offered as it moves and a withdrawal drops it until then. The
-  release cases `release_end_withdraw_nrdy` and `release_end_withdraw_erdy`
-  hold an IN ACK ahead of the END and sweep the deselecting packet and
-  the time `tx_ready` stays low, and the link device's END bound, on in
-  every run, fails an END of the old selection that starts later than 8
-  port cycles after the deselecting packet. Before the fix both cases fail
-  at `STAGING_DEPTH` 3, 4 and 5; with it all 38 release cases pass at
-  each depth, and `make rtl-faults` (in CI) applies the framer before the
-  fix as `fault_end_skid` and expects it to fail as recorded. No layout
-  holds this fix yet (see Open).
+  release cases `release_end_withdraw_nrdy`, `release_end_withdraw_erdy`
+  and `release_end_withdraw_reselect` hold an IN ACK ahead of the END and
+  sweep the deselecting packet, an ERDY that selects the stream again and
+  the time `tx_ready` stays low, and the link device's END bound fails an
+  END of the old selection that starts later than 8 port cycles after the
+  deselecting packet. Before the fix the three cases fail at
+  `STAGING_DEPTH` 3, 4 and 5; with it all 39 release cases pass at each
+  depth, and `make rtl-faults` (in CI) applies the framer before the fix
+  as `fault_end_skid` and expects it to fail as recorded. No layout holds
+  this fix yet (see Open).
 - Review findings P2 and C2 (`doc/design_review.rst`): the reselect run
   covers the dropped OUT ACK and the register reset run the divider load,
   and both pass. `make device-copy-bad` shows the P2 scenarios failing on
@@ -588,7 +589,8 @@ and run 23 is their layout. Besides the fixes, main has:
 - the fix of review row L2, an OUT END's first word held at the transmit
   framer until the link skid's output register loads, with the two
   `release_end_withdraw_` release cases, the link device's END bound after
-  a deselecting NRDY or ERDY, and the framer before the fix in
+  a deselecting NRDY or ERDY and across a reselection, and the framer
+  before the fix in
   `make rtl-faults`;
 - the RTL's names for the flops of widened memories in the final stage
   (`scripts/memory_names.py`), with the scan chains report of the final
