@@ -587,7 +587,7 @@ and run 23 is their layout. Besides the fixes, main has:
   END against the PRIMEs before it, and the units before the fix in
   `make rtl-faults`;
 - the fix of review row L2, an OUT END's first word held at the transmit
-  framer until the link skid's output register loads, with the two
+  framer until the link skid's output register loads, with the three
   `release_end_withdraw_` release cases, the link device's END bound after
   a deselecting NRDY or ERDY and across a reselection, and the framer
   before the fix in
