@@ -392,6 +392,28 @@ Open:
   synthesized and final netlists (`make release-cases-netlist`, by hand
   on both). Until run 24 is signed off, release 1.2 (run 23) is
   the signed-off layout, and it holds the lost doorbell of review row L1.
+- No layout holds the fix of review row L2 (commit 59b31af): the last
+  signed-off layout is run 25, of commit 3c43249, whose RTL is aad4781's,
+  and main's RTL is newer than it. A synthesis of the fixed RTL in the CI
+  rehearsal of commit ecf870a gave 147,159 cells and 17,937.9 um², so the
+  frozen outline starts at 53.5%, as in run 25. The new path from a link's
+  `tx_ready` to the framer's header walk has been timed in that
+  rehearsal's early sign-off only, and the three `release_end_withdraw_`
+  cases have not been run on a netlist.
+- The END sweeps of review row L2 hold only an IN ACK ahead of the END,
+  never a PRIME or a DP. They cannot place the END's hand-over 3 to 6
+  port cycles after the deselecting packet, since the ACK that ends the
+  TRBs must come first. The reselect sweep uses idle gaps of 0, 1, 2, 4
+  and 9 port cycles and `NUMP` 4. The link device watches an END across a
+  reselection by ERDY only in that sweep; other runs stop watching the
+  stream at the ERDY. The sweep takes an END as the new selection's once
+  the TRB read after the ERDY has returned, which rests on the engine
+  reading the ring again after every ERDY (OUT step 5), and an END in the
+  port edge of that read's last R beat counts as new. The link device
+  copies that showed the new checks failing were built by hand and are
+  not kept as patches. The link device's added code moved the IN NRDY at
+  the end of each round by one port cycle, through an existing race
+  between its threads in one time step; no check depends on it.
 - The trim's core-chain swaps make every core register later, by about
   19 ps at SS in run 24, and the trim does not hold the core's insertion
   to its 350 ps limit itself; only the clock-tree report after the stage
