@@ -397,9 +397,10 @@ Open:
   and main's RTL is newer than it. A synthesis of the fixed RTL in the CI
   rehearsal of commit ecf870a gave 147,159 cells and 17,937.9 um², so the
   frozen outline starts at 53.5%, as in run 25. The new path from a link's
-  `tx_ready` to the framer's header walk has been timed in that
-  rehearsal's early sign-off only, and the three `release_end_withdraw_`
-  cases have not been run on a netlist.
+  `tx_ready` to the framer's header walk has been timed only in that
+  rehearsal's placement, with estimated wires, where the worst `clk_port`
+  path had +265.6 ps at SS, and the three `release_end_withdraw_` cases
+  have not been run on a netlist.
 - The END sweeps of review row L2 hold only an IN ACK ahead of the END,
   never a PRIME or a DP. They cannot place the END's hand-over 3 to 6
   port cycles after the deselecting packet, since the ACK that ends the
