@@ -172,7 +172,12 @@ scan check, scan shift       passed, 16 chains
 four-state run               passed
 ============================ ============================================
 
-The rest of the run had not finished when this record was written.
+The rest of the run had not finished when this record was written. It
+ended after the record's last commit with ``SIGNOFF PASS stream_engine:
+27 passed``, but the build folder, its report and the copy of its figures
+were lost before they could be committed. Run 25
+(``25_doorbell_fix_repeat.rst``) built the same RTL and flow again from
+an empty build folder and is the signed-off layout of the fix.
 
 
 Netlists
