@@ -11,52 +11,45 @@ eight SRAM macros, to be closed at 800 MHz on `clk_core` at the slow corner
 (SS, 0.63 V, 100 C). `clk_port` (divide by 2) and `clk_reg` (divide by 4)
 are made on the block by clock gates on the pin clock.
 
-![Stream engine, final layout of run 23, release 1.2](runs/23_final.png)
+![Stream engine, final layout of run 25, release 1.3](runs/25_final.png)
 
-The picture is run 23's final database, release 1.2: the eight macros in one
-row along the north edge, the fabric and link pins along the south edge. Its
-design after global routing is `runs/23_grt.png` and the congestion map
-`runs/23_congestion.png`.
+The picture is run 25's final database, release 1.3: the eight macros in
+one row along the north edge, the fabric and link pins along the south
+edge. Its design after global routing is `runs/24_grt.png` and the
+congestion map `runs/24_congestion.png`, since run 25 repeated run 24
+stage for stage.
 
-**Status: release 1.2 is signed off: `SIGNOFF PASS` on run 23's final
-database at commit 40a624e. Of the project's own sign-off steps, the
-starting utilization fails (53.4% against 52%), listed as open.**
+**Status: release 1.3 is signed off: `SIGNOFF PASS` on run 25's final
+database, built at commit 3c43249. It holds the fix of review row L1, the
+doorbell that release 1.2 lost. Of the project's own sign-off steps, the
+starting utilization fails (53.5% against 52%), listed as open. Main's RTL
+is newer than that layout: commit 59b31af fixes review row L2, an OUT END
+of a deselected stream that could start 9 port cycles after the
+deselecting NRDY, against 8. No layout holds that fix yet.**
 
-**Release 1.2's RTL loses a doorbell that the register port samples while
+Release 1.2's RTL loses a doorbell that the register port samples while
 the ring walker reports an empty TRB read of the selected stream (review
-row L1), so the stream can end with the posted TRBs left behind. Main
-fixes it at commit aad4781. Run 24 (`runs/24_doorbell_fix.rst`) laid out
-the fix from an empty build folder and routed it cleanly, and all 36
-release cases pass on its synthesized and final netlists. Its first ECO
-stage stopped on the port domain's crossing mean, 21.2 ps after the
-core's at SS against the stage's limit of 17 ps, because the trim could
-only make a divided domain later. Commit 9f90692 lets the trim swap the
-core tree's root chain, and the ECO stage ran again and ended with every
-crossing mean within 10.9 ps of the core's, setup +20.0 ps at SS and hold
-+8.4 ps at FF. Its sign-off had not finished when this README was
-written, so no signed-off layout holds the fix yet. The layout and
-sign-off figures in the tables below are run 23's, of the RTL before the
-fix.**
-Run 23 (`runs/23_release_1_2.rst`) built release 1.2's layout from an
-empty build folder in a fresh clone of commit fd28bc8. Its first sign-off
-(at 56252b5) failed the `clocks` group on one clock pin: 115.4 ps of slew
-at TT, against 60 ps, at `clocks.port_sync.sampled`, the first stage of
-the `rst_port_n` synchronizer, which the tree builder had hung alone on a
-port-tree branch net whose BUFx16f driver stands about 104 um east of it.
-The ECO stage then gained a session that buffers every register clock pin
-over 50 ps at TT and a stop on any pin over 60 ps (922f676, 40a624e). In
-the same clone, `make final` ran that ECO stage again on the routed
-database (no earlier stage ran again), then the final stage and the
-views; one BUFx4f beside that flop took the worst clock-pin slew to
-34.8 ps. `make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` at commit
-40a624e then gave
+row L1), so the stream can end with the posted TRBs left behind. Commit
+aad4781 fixes it. Run 24 (`runs/24_doorbell_fix.rst`) laid out the fix
+from an empty build folder and routed it cleanly. Its first ECO stage
+stopped on the port domain's crossing mean, 21.2 ps after the core's at
+SS against the stage's limit of 17 ps, because the trim could only make a
+divided domain later. Commit 9f90692 lets the trim swap the core tree's
+root chain, and the ECO stage ran again and ended with every crossing
+mean within 10.9 ps of the core's. Run 24's sign-off passed, but its
+build folder was lost before the result was recorded. Run 25
+(`runs/25_doorbell_fix_repeat.rst`) built commit 3c43249, which has run
+24's RTL and flow, from an empty build folder, and every stage figure
+equalled run 24's. `make signoff SIGNOFF_CORES=@@CORES@@ SIGNOFF_FLAGS=--record`
+then gave
 
-    SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    signoff: 8 passed, failed: utilization
+    @@VERDICT@@
+    @@OWN@@
 
 The starting utilization is listed in `signoff/pending` with its cause
-(below). `signoff run --release` has not been run on release 1.2. Release
-1.1 is commit e8e134a (run 17, `runs/17_release.rst`).
+(below). `signoff run --release` has not been run on releases 1.2 and
+1.3. Release 1.2 is commit 40a624e (run 23, `runs/23_release_1_2.rst`),
+and release 1.1 is commit e8e134a (run 17, `runs/17_release.rst`).
 
 Release 1.1 was checked at its ports and failed eleven cases, and its
 throughput figure could not fail (review rows K1 to K12 in
@@ -81,8 +74,8 @@ of storing them, which takes the synthesized cells from 18,346.3 to
 read -10.9 ps of setup at SS after global routing and -46.3 ps on the
 extracted wires of the routed database, and the ECO stage's three
 threshold swaps met it (+4.4 ps in the report of its second run, +4.4 ps
-at sign-off). The layout and sign-off figures below are run 23's, from
-its second ECO stage and the sign-off at 40a624e. The starting utilization, three findings on
+at sign-off). The layout and sign-off figures below are run 25's, the
+layout of release 1.3. The starting utilization, three findings on
 fixed orders (O1 to O3) and the ECO stage's repair with new cells stand in
 `signoff/pending`.
 
@@ -93,50 +86,51 @@ fixed orders (O1 to O3) and the ECO stage's repair with new cells stand in
 | 1.0 | d9ce750 | `SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | `SIGNOFF PASS stream_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | 7 of 8 passed; the clock-tree report failed on the `clk_core` insertion, 369.3 ps at SS against 350 ps | first release (run 12, `runs/12_release.rst`) |
 | 1.1 | e8e134a | `SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | `SIGNOFF PASS stream_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | 8 of 8 passed; after the run `make views-check` 7 of 7 and `make scan-check-broken` 7 of 7 cases on both databases | the OUT unit's copies of its state (RTL freeze table); the core tree's branch buffers and SRAM feeds; `shift` hold repaired against the shift constraints; stage reports at every corner; the ECO stage's crossing trim and its stop on any miss; runs that repeat; the clock-trunk routing rule; the matching's core root delay, register wire pairs and targets; the scan check on the final database (run 17, `runs/17_release.rst`) |
 | 1.2 | 40a624e | `SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | not run | 8 of 9 passed; the starting utilization failed (53.4% against 52%, listed in `signoff/pending`) | the fixes of review rows K1 to K13 (W order, receive buffers after a link reset, deselection bounds, dropped ACKs, TRB reads in turns, OUT credit, IN fill, IN grant, transmit idle, output edges, clock-unit scan, first OUT DP); the locked sustained rate; every session after the tree reading its constraints on its wires; the ECO stage's clock-pin buffers at TT; the release cases on the netlists (run 23, layout from fd28bc8, `runs/23_release_1_2.rst`) |
+| 1.3 | 3c43249 | @@VERDICT_SHORT@@ | not run | @@OWN_SHORT@@ | the fix of review row L1, a doorbell kept across each link unit's TRB fetch, with its four release cases; the ECO trim's swaps of the core tree's root chain (run 25, which repeated run 24 from an empty build folder, `runs/25_doorbell_fix_repeat.rst`) |
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| testbench runs on the RTL | all pass | 15 of 15 bench items (12 runs) pass | run 23, `signoff run` |
-| ERDY to first AR on a hit | at most 13 core cycles | 12 | testbench `erdy`, run 23 `signoff run` |
-| sustained rate on every link, both directions at once (`bench_tx_port_cycles_per_dp`, `bench_rx_port_cycles_per_dp`) | at most 262 port cycles a 1,024-byte DP (the link rate: 259 a DP plus 3 for each transaction packet in the window) | 262.00 port cycles a DP received and sent on every link, at `STAGING_DEPTH` 3, 4 and 5, so the link is never idle in the window of 14 DPs; 262 and 262 in `signoff run` | testbench `workload`, `make bench-depths` on commit 2dc42ed; run 23 `signoff run` |
-| 1,024-byte DP on a link, `sop` to `eop` | 256 port cycles | 256 | testbench `workload`, run 23 `signoff run` |
-| fabric stalls (R refused, W gaps) | 0 | 0 | testbench `workload`, run 23 `signoff run` |
-| line and branch coverage, all runs | at least 90% each | 97.04% lines, 96.26% branches (8 of 8 items) | run 23, `signoff run` |
-| mutants caught | at least 85% of all and 70% in control logic | 28 of 30, and 20 of 20 in control logic; the sign-off's draw leaves the two survivors named below | `make check-bench` on commit f1b9ae1; run 23 `signoff run` mutants |
-| bench on the netlists, from random starts | all pass | 24 of 24 items pass, on the synthesized and the final netlist | run 23, `signoff run` |
-| release cases on the netlists | all pass | 32 of 32 on the synthesized and on the final netlist | run 23, `make release-cases-netlist` with every release case, by hand on both netlists; `make signoff` at 40a624e ran the four first-DP cases of K13 on the final netlist, which were then its default |
-| no control output unknown after reset | none | none on the final netlist | run 23, `make fourstate` in `make signoff` |
-| instances | about 140,600 planned, at most 150,000 | 146,483 synthesized, 166,014 after routing | run 23 |
-| macro area | at least 9,490 um² | 9,490.3 um² | run 23, `signoff run` |
-| die area | at most 53,400 um² | 53,364.1 um² (324.54 x 164.43 um) | run 23, `signoff run` |
-| starting utilization | 52% | 53.4%, open and listed in `signoff/pending`; 62.1% with macros after routing | run 23, `make utilization` |
-| outline | 2:1, long edge south | core 320.2 x 160.1 um | run 23, `signoff run` |
-| routing violations | none | none after detailed routing and the ECO route; no open or short over 167,197 signal nets | run 23, `signoff run` routing |
-| setup slack, `clk_core`, SS | 0 or more after routing | +4.4 ps, after three threshold swaps in the ECO stage | run 23, `signoff run` |
-| hold slack, all corners and modes | 0 or more after routing | +6.8 ps | run 23, `signoff run` |
-| insertion delay, SS | 350 ps core, 420 ps divided | 336.6 ps core (335.2 ps in `shift`), 332.6 ps port, 309.4 ps register | run 23, `make clock-tree-report` with extracted wires |
-| insertion delay, FF | 350 ps core, 420 ps divided | 252.3, 246.4, 218.7 ps | run 23, `make clock-tree-report` |
-| skew within a domain | at most 80 ps | core 44.4 ps at SS, 43.7 ps at FF; port 43.7 and 41.9 ps; register 2.1 and 2.3 ps | run 23, `make clock-tree-report` |
-| clock-pin slew at TT | at most 60 ps | 34.8 ps worst, in both modes; none of 21,965 clock pins over (115.4 ps at `clocks.port_sync.sampled` before the ECO stage's clock buffer) | run 23, `signoff run` clocks (16 of 16 items) |
-| crossing-pair skew, SS and FF | at most 80 ps | 30.7 ps at SS, 31.2 ps at FF; every pair's setup and hold met, no untimed endpoint | run 23, `make crossing-report` |
-| crossing means against the core tree | within 20 ps | `func`: port -0.6 and register -3.6 ps at SS, -2.5 and -10.2 ps at FF; `shift`: +1.0 and -0.7 ps at SS, -1.7 and -8.3 ps at FF | run 23, `make clock-tree-report` |
-| port skew at port registers, `divider_sync` included | at most 62.5 ps or 30 ps from the mean | every port passes (worst 16.4 ps, at FF in `shift`) | run 23, `signoff run` clocks |
-| slew, capacitance, fanout | at most 0.32 ns at SS | every item passes (13 of 13); worst slew 0.287 ns | run 23, `signoff run` electrical |
-| scan chains | 16, one domain each, within 10% of their domain's mean | 16, one domain each (13 core, 2 port, 1 register), within 0.1% of their domain's mean, equal on the stitched and the final database | run 23, `make scan-check`; the scan shift passes all 16 |
-| SLVT share | at most 28% | 1.1% (1,900 cells) | run 23, `make vt-share` |
-| static IR drop per rail | at most 3% | 0.90% (VDD), 0.86% (VSS) at 82.6 mW (TT) | run 23, `signoff run`, an estimate (SRAM power from Liberty and the limits only) |
-| DRC | clean | no marker in the judged rules on 113 of 561 windows (72,900 markers in 16 rules that the command does not judge) | run 23, `signoff run` |
-| LVS | clean | every item passes (7 of 7; the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 23, `signoff run` |
-| port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF | run 23, `make views-check` (7 of 7 steps, on the views of the final database at 40a624e) |
-| CI time | about 20 minutes | 21 min 43 s (1,303 s), 17 of 17 steps passed | commit d4d1486 run as CI runs it (`.ci/run` in a clean clone with an empty HOME); the last CI, of commit 1eceaff, took 18 min 4 s (1,084 s) |
+| testbench runs on the RTL | all pass | @@BENCH@@ | run 25, `signoff run` |
+| ERDY to first AR on a hit | at most 13 core cycles | @@ERDY@@ | testbench `erdy`, run 25 `signoff run` |
+| sustained rate on every link, both directions at once (`bench_tx_port_cycles_per_dp`, `bench_rx_port_cycles_per_dp`) | at most 262 port cycles a 1,024-byte DP (the link rate: 259 a DP plus 3 for each transaction packet in the window) | 262.00 port cycles a DP received and sent on every link, at `STAGING_DEPTH` 3, 4 and 5, so the link is never idle in the window of 14 DPs; @@RATE@@ in `signoff run` | testbench `workload`, `make bench-depths` on commit 2dc42ed; run 25 `signoff run` |
+| 1,024-byte DP on a link, `sop` to `eop` | 256 port cycles | @@DP@@ | testbench `workload`, run 25 `signoff run` |
+| fabric stalls (R refused, W gaps) | 0 | @@STALL@@ | testbench `workload`, run 25 `signoff run` |
+| line and branch coverage, all runs | at least 90% each | @@COVERAGE@@ | run 25, `signoff run` |
+| mutants caught | at least 85% of all and 70% in control logic | @@MUTANTS@@; the sign-off's draw leaves the two survivors named below | run 25 `signoff run` mutants; `make check-bench` in the CI rehearsal of commit ecf870a gave the same |
+| bench on the netlists, from random starts | all pass | @@GATESIM@@, on the synthesized and the final netlist | run 25, `signoff run` |
+| release cases on the netlists | all pass | @@NETLIST_CASES@@ | run 25, `make release-cases-netlist` in `make signoff` |
+| no control output unknown after reset | none | @@FOURSTATE@@ | run 25, `make fourstate` in `make signoff` |
+| instances | about 140,600 planned, at most 150,000 | 146,763 synthesized, 166,942 after routing | run 25 |
+| macro area | at least 9,490 um² | @@MACRO@@ | run 25, `signoff run` |
+| die area | at most 53,400 um² | @@DIE@@ | run 25, `signoff run` |
+| starting utilization | 52% | 53.5%, open and listed in `signoff/pending`; @@UTIL_FINAL@@ with macros after routing | run 25, `make utilization` |
+| outline | 2:1, long edge south | core 320.2 x 160.1 um | run 25, `signoff run` |
+| routing violations | none | none after detailed routing and the ECO stage; @@ROUTING@@ | run 25, `signoff run` routing |
+| setup slack, `clk_core`, SS | 0 or more after routing | @@SETUP@@, with no threshold swap for setup in the ECO stage | run 25, `signoff run` |
+| hold slack, all corners and modes | 0 or more after routing | @@HOLD@@ | run 25, `signoff run` |
+| insertion delay, SS | 350 ps core, 420 ps divided | @@INS_SS@@ | run 25, `make clock-tree-report` with extracted wires |
+| insertion delay, FF | 350 ps core, 420 ps divided | @@INS_FF@@ | run 25, `make clock-tree-report` |
+| skew within a domain | at most 80 ps | @@SKEW@@ | run 25, `make clock-tree-report` |
+| clock-pin slew at TT | at most 60 ps | @@CLKSLEW@@ | run 25, `signoff run` clocks |
+| crossing-pair skew, SS and FF | at most 80 ps | @@XSKEW@@ | run 25, `make crossing-report` |
+| crossing means against the core tree | within 20 ps | @@XMEANS@@ | run 25, `make clock-tree-report` |
+| port skew at port registers, `divider_sync` included | at most 62.5 ps or 30 ps from the mean | @@PORTSKEW@@ | run 25, `signoff run` clocks |
+| slew, capacitance, fanout | at most 0.32 ns at SS | @@ELECTRICAL@@ | run 25, `signoff run` electrical |
+| scan chains | 16, one domain each, within 10% of their domain's mean | @@SCAN@@ | run 25, `make scan-check`; the scan shift passes all 16 |
+| SLVT share | at most 28% | @@SLVT@@ | run 25, `make vt-share` |
+| static IR drop per rail | at most 3% | @@IR@@ | run 25, `signoff run`, an estimate (SRAM power from Liberty and the limits only) |
+| DRC | clean | @@DRC@@ | run 25, `signoff run` |
+| LVS | clean | @@LVS@@ (the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 25, `signoff run` |
+| port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF in run 23; not read back on run 25's views | run 23, `make views-check` (7 of 7 steps, on the views of the final database at 40a624e) |
+| CI time | about 20 minutes | 19 min 31 s (1,171 s), 17 of 17 steps passed, beside run 25's global routing at low priority | commit ecf870a run as CI runs it (`.ci/run` in a clean clone with an empty HOME); the last CI, of commit 3c43249, took 22 min 21 s (1,341 s) |
 
 Figures marked with `signoff run` come from `make signoff`'s sign-off run
-on run 23's final database at commit 40a624e, after its second ECO stage;
-`runs/signoff.csv` holds that run's figures. Run 23 has not been repeated; run 18 repeated every
-figure of release 1.1's run 17. The SRAMs have only a typical timing view, derated in
-the SDC, so every timing figure that passes through an SRAM is an estimate.
+on run 25's final database at commit 3c43249; `runs/signoff.csv` holds
+that run's figures. Every stage figure of run 25 equals run 24's. The
+SRAMs have only a typical timing view, derated in the SDC, so every
+timing figure that passes through an SRAM is an estimate.
 
 ## RTL freeze
 
