@@ -286,16 +286,16 @@ Closed:
   and 0.13 mW hold buffers; 19,825 of 20,895 flops hold their value through
   a load enable, and the 16,452 of them loaded in under 10% of the cycles
   take 15.3 mW (`runs/18_repeat.rst`).
-- Timing: setup +4.4 ps at SS and hold +6.8 ps over every corner and mode
+- Timing: setup @@SETUP@@ at SS and hold @@HOLD@@ over every corner and mode
   on the routed and extracted database, with the repair on scaled estimates
   and margins (`doc/specification.rst`, "Repair margins"); `shift` hold is
   repaired against `constraints/shift.sdc` at SS, TT and FF after the tree
   and after global routing, every session after the tree reads its
   constraints on its wires, every stage reports both modes at every corner,
-  and the ECO stage stops on any miss (run 23).
+  and the ECO stage stops on any miss (run 25).
 - Electrical: no pin over the slew, capacitance or fanout limits, with every
   signal port buffered beside its pin and `test_mode` set free while slew is
-  repaired (run 23).
+  repaired (run 25).
 - The clock structure: the divided clocks are clock gates on the buffered
   pin clock, the divider flops have a clock buffer of their own, and
   `divider_sync` is sampled on the core tree. The matching puts a sized
@@ -305,14 +305,14 @@ Closed:
   beside every clock trunk; the ECO stage measures the extracted crossing
   means and trims them by threshold swaps, of the divided trees' buffers
   and, for a divided domain that comes late, of the core tree's root chain
-  (9f90692). In run 23 every crossing mean
-  lies within 10.1 ps of the core's in both modes at SS and FF, with no
-  trim needed, the core insertion is 336.5 ps at SS and the core skew
-  44.4 ps. The ECO stage buffers every register clock pin over 50 ps of
-  slew at TT and stops on any over 60 ps; in run 23 the worst is 34.8 ps,
-  and the clocks check passes 16 of its 16 items.
+  (9f90692). In run 25 the trim's 11 swaps bring every crossing mean
+  within 10.9 ps of the core's in both modes at SS and FF, the core
+  insertion is @@CORE_INS@@ at SS and the core skew @@CORE_SKEW@@. The ECO stage
+  buffers every register clock pin over 50 ps of slew at TT and stops on
+  any over 60 ps; in run 25 the worst is 35.7 ps, so no buffer was
+  placed, and the clocks check passes @@CLOCKS_ITEMS@@ items.
 - Constraints for `func` and `shift`, the pin file, and the flow stages from
-  synthesis to GDS and the hand-off views, each saving a database; run 23
+  synthesis to GDS and the hand-off views, each saving a database; run 25
   took the whole design through them from an empty build folder.
 - Runs repeat. Run 18 built release 1.1 again in a fresh clone of e8e134a
   with an empty build folder and `make signoff SIGNOFF_FLAGS=--record`, and
@@ -321,20 +321,23 @@ Closed:
   global and detailed routing, the ECO stage's measurements, swaps and
   SPEF, the final DEF, netlists and GDS, every hand-off view, every stage
   report, and the sign-off figures in `runs/signoff.csv` line for line
-  (SPEF and GDS but for their dates, `runs/18_repeat.rst`).
-- The hand-off views of run 23's final database (`make views`,
+  (SPEF and GDS but for their dates, `runs/18_repeat.rst`). Run 25 built
+  run 24's commit again on another machine, and every stage figure and
+  the ECO stage's swaps equalled run 24's (`runs/25_doorbell_fix_repeat.rst`).
+- The hand-off views of run 25's final database (`make views`,
   `doc/integration.rst`): GDS, an abstract, timing models at SS, TT and FF,
   each written in a session with one corner loaded, both netlists, SPEF, the
   constraints of both modes after the tree, the pin file and the crossing
-  report. `make views-check` read each back (7 of 7 steps pass on run 23), and the
-  models meet every port budget.
+  report. `make views-check` read each back on run 23's views (7 of 7
+  steps), and the models met every port budget; it was not run on run
+  25's.
 - Scan stitching by location into 16 chains with its checks in CI.
   `make scan-check` follows each chain through buffers and inverters on the
   stitched and the final database and holds both to the chains report; on
-  run 23 both passed, and each of the eight `make scan-check-broken` cases failed its check on both
-  databases. The scan shift and
-  `make fourstate` pass on run 23's final netlist.
-- Routing, DRC and LVS on run 23's final database and GDS.
+  run 25 both passed, and on run 23 each of the eight
+  `make scan-check-broken` cases failed its check on both databases. The
+  scan shift and `make fourstate` pass on run 25's final netlist.
+- Routing, DRC and LVS on run 25's final database and GDS.
 - The hold buffers of run 17 counted by endpoint class and repair
   (`make hold-buffers`, `runs/17_release.rst`): 10,321 cells, 4.9% of the
   cell area and 0.17% of the power at TT, three quarters of them on
