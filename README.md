@@ -372,23 +372,6 @@ Closed:
 
 Open:
 
-- Run 24, the layout of the fix of review row L1, is not signed off. It
-  ran from commit aad4781 to the routed database and its ECO stage, final
-  stage and views from 9f90692; `make signoff SIGNOFF_CORES=11
-  SIGNOFF_FLAGS=--record` on it had not finished when this README was
-  written. By then 15 of the command's groups had passed (size,
-  structure, design, bench, coverage, equiv, grid, mutants, crossings,
-  gatesim, lvs, drc, placement, rtl, power) and none had failed, and of
-  the own steps the crossing report, the clock-tree report (the latest
-  core sink at 348.0 ps at SS, against 350 ps), the SLVT share (1.3%), the
-  scan check, the scan shift and the four-state run had passed and the
-  starting utilization had failed as listed. Its synthesis gave 146,763 cells and 17,918.6 um² (run 23:
-  146,483 and 17,900.7 um²), so the frozen outline starts at 53.5%, and
-  the `utilization` row of `signoff/pending` gives that figure. The four
-  `doorbell_fetch_` cases and the other 32 release cases pass on run 24's
-  synthesized and final netlists (`make release-cases-netlist`, by hand
-  on both). Until run 24 is signed off, release 1.2 (run 23) is
-  the signed-off layout, and it holds the lost doorbell of review row L1.
 - No layout holds the fix of review row L2 (commit 59b31af): the last
   signed-off layout is run 25, of commit 3c43249, whose RTL is aad4781's,
   and main's RTL is newer than it. A synthesis of the fixed RTL in the CI
@@ -413,18 +396,20 @@ Open:
   the end of each round by one port cycle, through an existing race
   between its threads in one time step; no check depends on it.
 - The trim's core-chain swaps make every core register later, by about
-  19 ps at SS in run 24, and the trim does not hold the core's insertion
-  to its 350 ps limit itself; only the clock-tree report after the stage
-  measures it (run 23's latest core sink was at 336.6 ps, run 24's
-  routed database before the trim at 328.5 ps).
+  19 ps at SS in runs 24 and 25, and the trim does not hold the core's
+  insertion to its 350 ps limit itself; only the clock-tree report after
+  the stage measures it. Run 25's latest core sink is at @@CORE_INS@@ at SS,
+  close to the limit (run 23's was at 336.6 ps, and run 24's routed
+  database before the trim at 328.5 ps).
 - A doorbell for a stream that its link unit is leaving on a deselecting
   NRDY or ERDY (the OUT unit's DRAIN, the IN unit's stop) is not acted on:
   its PRIME may have reached the link while the stream was still selected,
   where the device ignores it, and the unit then leaves without an END.
   The interface specification does not give the outcome of a doorbell
   that meets such a deselection. Found by reasoning, not simulated.
-- `signoff run --release` has not been run on release 1.2; its last run
-  was on release 1.1 (run 17). Run 23's layout has not been repeated. Its
+- `signoff run --release` has not been run on releases 1.2 and 1.3; its
+  last run was on release 1.1 (run 17). Run 23's layout has not been
+  repeated. Its
   second ECO stage ran its clock-buffer session from commit d09c9a1 and its
   final check from 40a624e, whose change leaves the buffering path as it
   was, and the stage's input stamp was rewritten to 40a624e's script by
@@ -440,9 +425,9 @@ Open:
   a stop is pending (`fast_ready` does not test `stop_pending`); the DP is
   not sent, so nothing changes at the link. Found by reading the RTL, not
   simulated.
-- CI took 18 min 4 s on commit 1eceaff, 27 min 2 s on e0ac0f2 and 31 min
-  46 s on d09c9a1, against the aim of about 20 minutes; commit d4d1486,
-  run by hand as CI runs it, took 21 min 43 s. The flow steps set that
+- CI took 22 min 21 s on commit 3c43249, 18 min 4 s on 1eceaff, 27 min
+  2 s on e0ac0f2 and 31 min 46 s on d09c9a1, against the aim of about 20
+  minutes; commit d4d1486, run by hand as CI runs it, took 21 min 43 s. The flow steps set that
   time: `place`, which runs synthesis, the floorplan, the grid and
   placement, took 943 s, `stitch` 135 s and `early` 208 s, while the
   function steps beside them took 651 s in all, `check-bench` 258 s,
@@ -468,7 +453,10 @@ Open:
   18,346.3 um², and deriving the OUT unit's DP end offsets, fill sizes and
   stop residual instead of storing them (fd28bc8) brings them back to
   17,900.7 um², so the frozen outline, which the locked die limit holds,
-  starts at 53.4% against 52% (run 23). The band of a point needs at most
+  starts at 53.4% against 52% (run 23). The doorbell kept across each
+  link unit's TRB fetch (review row L1) takes them to 17,918.6 um² and
+  53.5% (runs 24 and 25), and the fix of review row L2 to 17,937.9 um²,
+  also 53.5% (the CI rehearsal's synthesis at ecf870a). The band of a point needs at most
   about 17,680 um². A further attempt, which also steps the IN unit's sums
   by 1,024 bytes, reached 17,790.4 um² and 53.2% in synthesis and the
   floorplan, and is not in release 1.2. The rest is the OUT units' queues
@@ -491,7 +479,8 @@ Open:
   finished: it stopped on DRT-1231 at an untouched scan-enable pin, then
   ran out of memory, then was stopped at 1,545 violations. It needs about
   23 GB. Listed in `signoff/pending`.
-- Setup at SS is +4.4 ps in release 1.2. Run 23's global route ended at
+- Setup at SS is @@SETUP@@ in release 1.3, with no threshold swap for setup,
+  and +4.4 ps in release 1.2. Run 23's global route ended at
   -10.9 ps, after its setup repair had reached +20.1 ps before the second
   electrical and the hold repairs, and the routed database's extracted
   wires read -46.3 ps, which three threshold swaps met. Release 1.1 had
