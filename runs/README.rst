@@ -22,7 +22,10 @@ the constraints on the wires and whose OUT unit stores less; its ECO stage
 ran again at 40a624e with the clock-pin buffer, and it is release 1.2. Run 24
 is the layout of commit aad4781, whose link units keep a doorbell across
 their TRB fetch; its ECO stage ran again at 9f90692 with the core root
-chain in the trim. The DRC
+chain in the trim. Run 25 built commit 3c43249, which has run 24's RTL
+and flow, from an empty build folder, and every stage gave run 24's
+figures, so it has only the row of its sign-off; it is release 1.3
+(``25_doorbell_fix_repeat.rst``). The DRC
 column counts the detailed router's violations; the sign-off deck's markers
 are in the record.
 
@@ -150,6 +153,9 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
 24  9f90692  ECO again  +20.0     0         +8.4     n/a       0     22,436.4 um² ``24_doorbell_fix.rst``
                                                                                     (extracted; 11
                                                                                     clock swaps)
+25  3c43249  sign-off   @@S@@     0         @@H@@     n/a       n/a   22,436.4 um² ``25_doorbell_fix_repeat.rst``
+                                                                                    (SIGNOFF PASS,
+                                                                                    release 1.3)
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================
 
 ``place.png`` is the placed database of run 03, ``05_congestion.png`` and
@@ -173,6 +179,7 @@ from run 15's tree database. ``17_final.png``, ``17_grt.png`` and
 ``17_congestion.png`` are run 17's final database, its design after global
 routing and its congestion map, ``23_grt.png`` and ``23_congestion.png``
 run 23's design after global routing and its congestion map, and
-``24_grt.png``, ``24_congestion.png`` and ``24_final.png`` run 24's.
+``24_grt.png``, ``24_congestion.png`` and ``24_final.png`` run 24's, and
+``25_final.png`` run 25's final database.
 From run 14 on, hold in the table is the worst of both modes at FF, each
 stage's ``func`` figures coming from a session with one corner loaded.
