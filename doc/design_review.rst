@@ -773,8 +773,9 @@ cases below failed and are fixed in the RTL. Their runs are in
        that leaves posted TRBs behind after the doorbell's PRIME.
        ``make rtl-faults`` applies the units before the fix as
        ``fault_fetch_doorbell_out`` and ``fault_fetch_doorbell_in``
-     - pass at depth 3, 4 and 5, and on run 24's synthesized and final
-       netlists. Before the fix the OUT cases failed at offsets +1 and +2
+     - pass at depth 3, 4 and 5, on run 24's synthesized and final
+       netlists, and on run 25's final netlist in its sign-off. Run 25,
+       release 1.3, is the signed-off layout of the fix. Before the fix the OUT cases failed at offsets +1 and +2
        and the IN cases at +1, first with ``END of OUT stream 4 after
        packet 16 follows the PRIME of the doorbell whose TRBs end after
        packet 18``

@@ -246,7 +246,9 @@ Closed:
   the read's data taken at AR. Before the fix the OUT cases fail at +1 and
   +2 and the IN cases at +1, at `STAGING_DEPTH` 3, 4 and 5; with it all
   four pass at each depth, and `make rtl-faults` (in CI) applies the units
-  before the fix and expects each to fail as recorded.
+  before the fix and expects each to fail as recorded. Release 1.3 (run
+  25) is the signed-off layout of the fix, and the 36 release cases of
+  that commit pass on its final netlist.
 - Review row L2 (`doc/design_review.rst`): an OUT END of a deselected
   stream could start 9 or more port cycles after the deselecting NRDY or
   ERDY, against the 8 of OUT step 5, when the transmit framer had moved
