@@ -156,7 +156,7 @@ fail. This page records how.
      - ``tests/cases/fault_fetch_doorbell_out.patch`` and ``_in.patch`` (the OUT and IN units before the fix of review row L1); a bench copy that never writes the placed doorbell; a bench copy that never sees the held read's R beat; for the target, the IN fault judged on the ``in_fill_ioc`` run
      - ``doorbell_fetch_out_posted`` fails first with ``END of OUT stream 4 after packet 16 follows the PRIME of the doorbell whose TRBs end after packet 18`` and ``doorbell_fetch_in_posted`` with ``END of IN stream 4 after packet 11 follows the PRIME of the doorbell whose TRBs end after packet 12``, as ``make rtl-faults`` records; the copy without the doorbell fails with ``did not reach its case: the doorbell was sampled 61344 core cycles from the R beat of the held TRB read, not -4`` and ``returned the TRB that the host posts there, not the slot as it was``; the copy that misses the R beat fails with ``the doorbell placed at the R beat of a held TRB read was not sampled, or the R beat never came``; judged on ``in_fill_ioc`` the target prints ``passes on the bad copy`` and ``Error 1``
    * - the ``release_end_withdraw_`` release cases: the link device's bound on an OUT END of the old selection, 8 port cycles from the last word of the deselecting NRDY or ERDY to the END's first offer on ``tx_valid``; its checks that ``tx_ready`` rose after the deselecting packet, of the held IN ACK and of the sweep's reach; and ``make rtl-faults``
-     - ``tests/cases/fault_end_skid.patch`` (the transmit framer before its END fix, commit 8d3e869); a link device copy that watches for an NRDY of stream 18; a link device copy that expects the IN ACK one number ahead; ``release_end_withdraw_nrdy_brief``, which lets ``tx_ready`` rise at most 1 port cycle after the deselecting packet
+     - ``tests/cases/fault_end_skid.patch`` (the transmit framer before its END fix of commits 8d3e869 and 59b31af); a link device copy that watches for an NRDY of stream 18; a link device copy that expects the IN ACK one number ahead; ``release_end_withdraw_nrdy_brief``, which lets ``tx_ready`` rise at most 1 port cycle after the deselecting packet
      - on the fault both cases fail at ``STAGING_DEPTH`` 3, 4 and 5, first with ``END of OUT stream 17 of DEVICE_EP 2 starts 9 port cycles after the last word of the NRDY that deselected it, beyond 8`` (``of the ERDY`` in ``release_end_withdraw_erdy``), in the 60 rounds with two words of the IN ACK taken and ``tx_ready`` low 7 to 12 port cycles past the packet, where the END starts 9 to 14 port cycles after it, and ``make rtl-faults`` passes with that as its recorded first error; the first copy fails with ``tx_ready did not rise after the deselecting packet``, the second with ``packet 22800002 00000040 where ACK(0) of IN stream 2 was expected``, and the brief case with ``did not reach its case: the END of the old selection started in 30 rounds and was dropped behind a packet held past the bound in 0``; on the fixed framer the brief case starts the old END in 40 rounds, which ``make release-cases-bad`` records
    * - the ``release_end_withdraw_reselect`` release case: the link device's hold of an END of the old selection across ERDY for the same stream, up to the last R beat of the new selection's TRB read of the stream's ring; its checks of a second old END, of exactly one END of the new selection, that the ERDY was taken and the read returned, and of the reach; and ``make rtl-faults``
      - ``tests/cases/fault_end_skid.patch``; a link device copy that takes the ERDY itself as the read, run on that fault; a copy that looks for the read one ring length above the ring; a copy that never sends the ERDY; ``release_end_withdraw_reselect_late``, whose ERDY is taken only 9 or 10 port cycles after the NRDY
