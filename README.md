@@ -356,7 +356,8 @@ Closed:
   their own clock's edges (S2), and every functional flop of the clock and
   reset unit in the chains, and the first DP of an OUT selection that
   cannot start at once (K13). `make release-cases` (in CI) runs these 32
-  cases and the four of review row L1 at `STAGING_DEPTH` 3, 4 and 5 and
+  cases, the four of review row L1 and the three of review row L2 at
+  `STAGING_DEPTH` 3, 4 and 5 and
   passes, and `make release-cases-netlist` passes the 32 on run 23's
   synthesized and final netlists and fails K13's four on run 21's final
   netlist. The case of each fix, named in its
@@ -660,7 +661,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make order-runs`, `make order-bad` | the bench runs where two requests meet on one resource (`doc/interface.rst`, Where requests meet), and their checks on bench copies with a deliberate bug, each expected to fail with its recorded first error |
 | `make bench-depths` | the workload at `STAGING_DEPTH` 3, 4 and 5, with each link's sustained rate in each direction |
 | `make release-cases`, `make release-cases-bad` | the cases that release 1.1 failed at its ports, the dropped-ACK and link cases and the doorbell cases of review row L1, at `STAGING_DEPTH` 3, 4 and 5 (`RELEASE_DEPTHS`), each expected to pass, and copies that miss what their case must reach, each expected to fail with its recorded first error |
-| `make release-cases-netlist NETLIST=...` | the release cases (`NETLIST_CASES`, by default all 36) on a synthesized or final netlist at the default `STAGING_DEPTH`, built once, with the kit's cells modelled from its slow Liberty by Yosys; `make signoff` runs it on the final netlist |
+| `make release-cases-netlist NETLIST=...` | the release cases (`NETLIST_CASES`, by default all 39) on a synthesized or final netlist at the default `STAGING_DEPTH`, built once, with the kit's cells modelled from its slow Liberty by Yosys; `make signoff` runs it on the final netlist |
 
 Each flow stage saves a database and is redone only when the content of its
 inputs changes, and so is the GDS merge and each hand-off view. Runs use 8
