@@ -1,0 +1,63 @@
+Run 25: the doorbell fix built again and signed off
+===================================================
+
+Run 25 is run 24 built again, so that the layout of the doorbell fix
+(review row L1) could be signed off. Run 24's build folder was lost after
+its sign-off had started, so its result was never recorded. Run 25 ran
+``make final`` at commit 3c43249 from an empty build folder, at 8 threads
+and detailed routing at 14. That commit has run 24's RTL (aad4781) and its
+flow as its second ECO stage ran it (9f90692); the commits between change
+only documents and run records. ``make -j3 views`` and
+``make signoff SIGNOFF_CORES=@CORES@ SIGNOFF_FLAGS=--record`` followed in the
+same folder.
+
+Beside it ran the bench of review row L2, its fault and a CI rehearsal of
+that work, all in their own folders.
+
+Stages
+------
+
+Every stage figure equals run 24's:
+
+========================= =========== ======== ======== ========== =============
+stage                     setup SS    hold TT  hold FF  cells      time (run 24)
+========================= =========== ======== ======== ========== =============
+synthesis                 n/a         n/a      n/a      146,763    271 s (309 s)
+placement and stitch      n/a         n/a      n/a      153,095    306 + 90 s
+clock tree and matching   n/a         n/a      n/a      n/a        51 + 631 s
+tree, after its repairs   +11.3 ps    n/a      n/a      165,078    987 + 202 s
+global route, after       +39.6 ps    n/a      n/a      166,942    2,722 + 243 s
+its repairs
+detailed route            n/a         n/a      n/a      166,942    2,754 s
+ECO stage, after the trim +20.0 ps    +20.3 ps +8.4 ps  166,942    2,402 s
+========================= =========== ======== ======== ========== =============
+
+Global routing read -102.2 ps of setup at SS before its repairs, as in run
+24. Detailed routing ended with 0 violations and 1,895,773 vias. On the
+extraction of the routed database the ECO stage made no threshold swap
+for setup, found the worst of 21,981 register clock pins at 35.7 ps of
+slew at TT and placed no clock buffer. The trim then swapped the four
+buffers of the core root chain and seven of the register domain's,
+which brought the port domain's crossing means within 10.9 ps of the
+core's and the register domain's within 7.3 ps (estimates), and every
+one of the 167,998 routed nets kept its wires::
+
+    ECO: core root chain: 4 of 4 buffers swapped
+    ECO: clk_port crossing means up to 21.2 ps from the core's; 0 swaps bring them to 10.9 ps (estimate)
+    ECO: clk_reg crossing means up to 10.6 ps from the core's; 7 swaps bring them to 7.3 ps (estimate)
+    ECO: 11 threshold swaps on the routed database, 167998 routed nets kept their wires
+    6_1_eco func slow: setup 20.0 ps, hold 36.5 ps
+    6_1_eco func fast: setup 294.3 ps, hold 8.4 ps
+    6_1_eco shift slow: setup 1090.5 ps, hold 28.9 ps
+
+The stages ran at about nine tenths of run 24's times on this machine, with
+the bench and a CI rehearsal at low priority beside global routing.
+
+The ECO stage ran once, with the core root chain in the trim, and made
+the same 11 swaps as run 24's second ECO stage. Hold TT and FF are the
+stage reports' ``func`` figures.
+
+Sign-off
+--------
+
+@SIGNOFF@
