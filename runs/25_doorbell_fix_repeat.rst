@@ -53,6 +53,11 @@ one of the 167,998 routed nets kept its wires::
 The stages ran at about nine tenths of run 24's times on this machine, with
 the bench and a CI rehearsal at low priority beside global routing.
 
+The final stage gave 166,942 cells and 22,436.4 um² of cell area, 63% of
+the core with the macros, and named 208 flops of widened memories as the
+RTL does. ``flow/picture.tcl`` on the final database wrote a picture equal
+byte for byte to ``24_final.png``.
+
 The ECO stage ran once, with the core root chain in the trim, and made
 the same 11 swaps as run 24's second ECO stage. Hold TT and FF are the
 stage reports' ``func`` figures.

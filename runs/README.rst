@@ -179,7 +179,7 @@ from run 15's tree database. ``17_final.png``, ``17_grt.png`` and
 ``17_congestion.png`` are run 17's final database, its design after global
 routing and its congestion map, ``23_grt.png`` and ``23_congestion.png``
 run 23's design after global routing and its congestion map, and
-``24_grt.png``, ``24_congestion.png`` and ``24_final.png`` run 24's, and
-``25_final.png`` run 25's final database.
+``24_grt.png``, ``24_congestion.png`` and ``24_final.png`` run 24's;
+run 25's final database gives ``24_final.png`` byte for byte.
 From run 14 on, hold in the table is the worst of both modes at FF, each
 stage's ``func`` figures coming from a session with one corner loaded.

@@ -11,13 +11,13 @@ eight SRAM macros, to be closed at 800 MHz on `clk_core` at the slow corner
 (SS, 0.63 V, 100 C). `clk_port` (divide by 2) and `clk_reg` (divide by 4)
 are made on the block by clock gates on the pin clock.
 
-![Stream engine, final layout of run 25, release 1.3](runs/25_final.png)
+![Stream engine, final layout of runs 24 and 25, release 1.3](runs/24_final.png)
 
-The picture is run 25's final database, release 1.3: the eight macros in
-one row along the north edge, the fabric and link pins along the south
-edge. Its design after global routing is `runs/24_grt.png` and the
-congestion map `runs/24_congestion.png`, since run 25 repeated run 24
-stage for stage.
+The picture is run 24's final database, and run 25's, release 1.3, gives
+the same picture byte for byte: the eight macros in one row along the
+north edge, the fabric and link pins along the south edge. Its design
+after global routing is `runs/24_grt.png` and the congestion map
+`runs/24_congestion.png`.
 
 **Status: release 1.3 is signed off: `SIGNOFF PASS` on run 25's final
 database, built at commit 3c43249. It holds the fix of review row L1, the
