@@ -72,6 +72,19 @@ def hold_ack(case, endpoint, stream, credit, session):
     slot.position = base + session.acked
 
 
+def begin_round(case, out_ep, ring, buffer):
+    """Post one TRB and ring, and let the device take its one DP with the ACK held."""
+    case.live = True
+    ring.push(normal_trb(buffer, DP_BYTES, 0, True))
+    case.live = False
+    case.doorbell(out_ep.index, STREAM)
+    case.wait_prime(LINK, 0, out_ep, STREAM)
+    session = case.engine.out_session(out_ep.index, STREAM, CREDIT)
+    if session.acked != 1 or not session.ended:
+        raise ModelError("each round moves one DP and ends the stream")
+    hold_ack(case, out_ep, STREAM, CREDIT, session)
+
+
 def withdraw(case, out_ep, in_ep, by_erdy, taken, gap, low):
     """Acknowledge the DP with the IN ACK held, deselect, and hold tx_ready low for low port cycles."""
     slot = case.slot(out_ep, STREAM)
@@ -141,18 +154,7 @@ def sweep(name, by_erdy, lows=LOWS):
     case.run()
 
     for number, ((taken, gap, low), buffer) in enumerate(zip(rounds, buffers)):
-        # post the round's TRB and ring
-        case.live = True
-        ring.push(normal_trb(buffer, DP_BYTES, 0, True))
-        case.live = False
-        case.doorbell(out_ep.index, STREAM)
-
-        # the device's round
-        case.wait_prime(LINK, 0, out_ep, STREAM)
-        session = case.engine.out_session(out_ep.index, STREAM, CREDIT)
-        if session.acked != 1 or not session.ended:
-            raise ModelError("each round moves one DP and ends the stream")
-        hold_ack(case, out_ep, STREAM, CREDIT, session)
+        begin_round(case, out_ep, ring, buffer)
         withdraw(case, out_ep, in_ep, by_erdy, taken, gap, low)
         if by_erdy:
             other_selection(case, out_ep)
@@ -188,18 +190,7 @@ def reselect_sweep(name, erdy_gaps=ERDY_GAPS):
     case.run()
 
     for number, ((taken, gap, erdy_gap, low), buffer) in enumerate(zip(rounds, buffers)):
-        # post the round's TRB and ring
-        case.live = True
-        ring.push(normal_trb(buffer, DP_BYTES, 0, True))
-        case.live = False
-        case.doorbell(out_ep.index, STREAM)
-
-        # the device's round
-        case.wait_prime(LINK, 0, out_ep, STREAM)
-        session = case.engine.out_session(out_ep.index, STREAM, CREDIT)
-        if session.acked != 1 or not session.ended:
-            raise ModelError("each round moves one DP and ends the stream")
-        hold_ack(case, out_ep, STREAM, CREDIT, session)
+        begin_round(case, out_ep, ring, buffer)
         reselect(case, out_ep, in_ep, ring, taken, gap, erdy_gap, low)
 
         # wait for the round's event, then let the device settle
