@@ -3,7 +3,7 @@ Run 25: the doorbell fix built again and signed off
 
 Run 25 is run 24 built again, so that the layout of the doorbell fix
 (review row L1) could be signed off. Run 24's build folder was lost after
-its sign-off had started, so its result was never recorded. Run 25 ran
+its sign-off had passed and before that result was committed. Run 25 ran
 ``make final`` at commit 3c43249 from an empty build folder, at 8 threads
 and detailed routing at 14. That commit has run 24's RTL (aad4781) and its
 flow as its second ECO stage ran it (9f90692); the commits between change
@@ -20,9 +20,9 @@ Stages
 Every stage figure equals run 24's:
 
 ========================= =========== ======== ======== ========== =============
-stage                     setup SS    hold TT  hold FF  cells      time (run 24)
+stage                     setup SS    hold TT  hold FF  cells      time         
 ========================= =========== ======== ======== ========== =============
-synthesis                 n/a         n/a      n/a      146,763    271 s (309 s)
+synthesis                 n/a         n/a      n/a      146,763    271 s        
 placement and stitch      n/a         n/a      n/a      153,095    306 + 90 s
 clock tree and matching   n/a         n/a      n/a      n/a        51 + 631 s
 tree, after its repairs   +11.3 ps    n/a      n/a      165,078    987 + 202 s
@@ -50,17 +50,18 @@ one of the 167,998 routed nets kept its wires::
     6_1_eco func fast: setup 294.3 ps, hold 8.4 ps
     6_1_eco shift slow: setup 1090.5 ps, hold 28.9 ps
 
-The stages ran at about nine tenths of run 24's times on this machine, with
-the bench and a CI rehearsal at low priority beside global routing.
+The ECO stage ran once, with the core root chain in the trim, and made
+the same 11 swaps as run 24's second ECO stage. Hold TT and FF are the
+stage reports' ``func`` figures. The stages took 0.86 to 0.91 of run 24's
+times (global routing 2,722 s against 3,161 s, detailed routing 2,754 s
+against 3,025 s), with the bench runs of review row L2 beside the tree
+and global routing and a CI rehearsal at low priority beside global
+routing.
 
 The final stage gave 166,942 cells and 22,436.4 um² of cell area, 63% of
 the core with the macros, and named 208 flops of widened memories as the
 RTL does. ``flow/picture.tcl`` on the final database wrote a picture equal
-byte for byte to ``24_final.png``.
-
-The ECO stage ran once, with the core root chain in the trim, and made
-the same 11 swaps as run 24's second ECO stage. Hold TT and FF are the
-stage reports' ``func`` figures.
+byte for byte to ``24_final.png``. ``make -j3 views`` took 8 minutes.
 
 Sign-off
 --------
