@@ -8,7 +8,7 @@ its sign-off had passed and before that result was committed. Run 25 ran
 and detailed routing at 14. That commit has run 24's RTL (aad4781) and its
 flow as its second ECO stage ran it (9f90692); the commits between change
 only documents and run records. ``make -j3 views`` and
-``make signoff SIGNOFF_CORES=@CORES@ SIGNOFF_FLAGS=--record`` followed in the
+``make signoff SIGNOFF_CORES=11 SIGNOFF_FLAGS=--record`` followed in the
 same folder.
 
 Beside it ran the bench of review row L2, its fault and a CI rehearsal of
@@ -66,4 +66,42 @@ byte for byte to ``24_final.png``. ``make -j3 views`` took 8 minutes.
 Sign-off
 --------
 
-@SIGNOFF@
+``make signoff SIGNOFF_CORES=11 SIGNOFF_FLAGS=--record`` ran from 09:45 to
+11:17 on the day's clock and ended::
+
+    SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: 8 passed, failed: utilization
+
+``runs/signoff.csv`` holds its figures. Against release 1.2 (run 23):
+
+==================================== ================ ================
+figure                               run 25           run 23
+==================================== ================ ================
+setup slack, SS                      +20.0 ps         +4.4 ps
+hold slack, worst corner and mode    +8.4 ps (FF)     +6.8 ps
+power at TT (estimate)               82.5 mW          82.6 mW
+IR drop, VDD and VSS (estimate)      0.90%, 0.84%     0.90%, 0.86%
+clock-pin slew at TT                 35.7 ps          34.8 ps
+port skew, worst                     17.0 ps          16.4 ps
+``clk_core`` latest sink, SS         348.0 ps         336.6 ps
+crossing-pair skew, SS and FF        50.6, 33.0 ps    30.7, 31.2 ps
+wire                                 1,335,951 um     1,353,557 um
+cells after routing                  166,942          166,014
+coverage, lines and branches         96.75, 95.97%    97.04, 96.26%
+==================================== ================ ================
+
+The mutants group caught 28 of 30 (20 of 20 in control logic) with the
+same two survivors, gatesim passed 24 of 24, LVS 7 of 7 and routing 6 of 6
+(no open or short over 168,117 signal nets). The DRC deck found no marker
+in the judged rules on 113 of the die's 561 windows, and 71,680 markers in
+18 rules that the command does not judge. The own steps passed the
+crossing report, the clock-tree report in both modes (crossing means
+within 10.9 ps of the core's), the SLVT share (1.3%, 2,249 cells), the
+scan check on the final database and the scan shift (16 chains), the
+four-state run and the 36 release cases on the final netlist. The
+starting utilization failed at 53.5%, as listed in ``signoff/pending``.
+
+The latest core sink is 2 ps inside its 350 ps limit, since the trim's
+core chain swaps make every core register about 19 ps later. ``signoff
+run --release`` and ``make views-check`` were not run on this layout. The
+three release cases of review row L2 are not in its commit.

@@ -153,7 +153,7 @@ run commit   stage      WNS (ps)  TNS (ns)  hold     overflow  DRC   cell area  
 24  9f90692  ECO again  +20.0     0         +8.4     n/a       0     22,436.4 um² ``24_doorbell_fix.rst``
                                                                                     (extracted; 11
                                                                                     clock swaps)
-25  3c43249  sign-off   @@S@@     0         @@H@@     n/a       n/a   22,436.4 um² ``25_doorbell_fix_repeat.rst``
+25  3c43249  sign-off   +20.0     0         +8.4     n/a       n/a   22,436.4 um² ``25_doorbell_fix_repeat.rst``
                                                                                     (SIGNOFF PASS,
                                                                                     release 1.3)
 === ======== ========== ========= ========= ======== ========= ===== ============ ========================

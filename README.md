@@ -40,11 +40,11 @@ mean within 10.9 ps of the core's. Run 24's sign-off passed, but its
 build folder was lost before the result was recorded. Run 25
 (`runs/25_doorbell_fix_repeat.rst`) built commit 3c43249, which has run
 24's RTL and flow, from an empty build folder, and every stage figure
-equalled run 24's. `make signoff SIGNOFF_CORES=@@CORES@@ SIGNOFF_FLAGS=--record`
+equalled run 24's. `make signoff SIGNOFF_CORES=11 SIGNOFF_FLAGS=--record`
 then gave
 
-    @@VERDICT@@
-    @@OWN@@
+    SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: 8 passed, failed: utilization
 
 The starting utilization is listed in `signoff/pending` with its cause
 (below). `signoff run --release` has not been run on releases 1.2 and
@@ -86,43 +86,43 @@ fixed orders (O1 to O3) and the ECO stage's repair with new cells stand in
 | 1.0 | d9ce750 | `SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | `SIGNOFF PASS stream_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | 7 of 8 passed; the clock-tree report failed on the `clk_core` insertion, 369.3 ps at SS against 350 ps | first release (run 12, `runs/12_release.rst`) |
 | 1.1 | e8e134a | `SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | `SIGNOFF PASS stream_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | 8 of 8 passed; after the run `make views-check` 7 of 7 and `make scan-check-broken` 7 of 7 cases on both databases | the OUT unit's copies of its state (RTL freeze table); the core tree's branch buffers and SRAM feeds; `shift` hold repaired against the shift constraints; stage reports at every corner; the ECO stage's crossing trim and its stop on any miss; runs that repeat; the clock-trunk routing rule; the matching's core root delay, register wire pairs and targets; the scan check on the final database (run 17, `runs/17_release.rst`) |
 | 1.2 | 40a624e | `SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | not run | 8 of 9 passed; the starting utilization failed (53.4% against 52%, listed in `signoff/pending`) | the fixes of review rows K1 to K13 (W order, receive buffers after a link reset, deselection bounds, dropped ACKs, TRB reads in turns, OUT credit, IN fill, IN grant, transmit idle, output edges, clock-unit scan, first OUT DP); the locked sustained rate; every session after the tree reading its constraints on its wires; the ECO stage's clock-pin buffers at TT; the release cases on the netlists (run 23, layout from fd28bc8, `runs/23_release_1_2.rst`) |
-| 1.3 | 3c43249 | @@VERDICT_SHORT@@ | not run | @@OWN_SHORT@@ | the fix of review row L1, a doorbell kept across each link unit's TRB fetch, with its four release cases; the ECO trim's swaps of the core tree's root chain (run 25, which repeated run 24 from an empty build folder, `runs/25_doorbell_fix_repeat.rst`) |
+| 1.3 | 3c43249 | `SIGNOFF PASS stream_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | not run | 8 of 9 passed; the starting utilization failed (53.5% against 52%, listed in `signoff/pending`) | the fix of review row L1, a doorbell kept across each link unit's TRB fetch, with its four release cases; the ECO trim's swaps of the core tree's root chain (run 25, which repeated run 24 from an empty build folder, `runs/25_doorbell_fix_repeat.rst`) |
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| testbench runs on the RTL | all pass | @@BENCH@@ | run 25, `signoff run` |
-| ERDY to first AR on a hit | at most 13 core cycles | @@ERDY@@ | testbench `erdy`, run 25 `signoff run` |
-| sustained rate on every link, both directions at once (`bench_tx_port_cycles_per_dp`, `bench_rx_port_cycles_per_dp`) | at most 262 port cycles a 1,024-byte DP (the link rate: 259 a DP plus 3 for each transaction packet in the window) | 262.00 port cycles a DP received and sent on every link, at `STAGING_DEPTH` 3, 4 and 5, so the link is never idle in the window of 14 DPs; @@RATE@@ in `signoff run` | testbench `workload`, `make bench-depths` on commit 2dc42ed; run 25 `signoff run` |
-| 1,024-byte DP on a link, `sop` to `eop` | 256 port cycles | @@DP@@ | testbench `workload`, run 25 `signoff run` |
-| fabric stalls (R refused, W gaps) | 0 | @@STALL@@ | testbench `workload`, run 25 `signoff run` |
-| line and branch coverage, all runs | at least 90% each | @@COVERAGE@@ | run 25, `signoff run` |
-| mutants caught | at least 85% of all and 70% in control logic | @@MUTANTS@@; the sign-off's draw leaves the two survivors named below | run 25 `signoff run` mutants; `make check-bench` in the CI rehearsal of commit ecf870a gave the same |
-| bench on the netlists, from random starts | all pass | @@GATESIM@@, on the synthesized and the final netlist | run 25, `signoff run` |
-| release cases on the netlists | all pass | @@NETLIST_CASES@@ | run 25, `make release-cases-netlist` in `make signoff` |
-| no control output unknown after reset | none | @@FOURSTATE@@ | run 25, `make fourstate` in `make signoff` |
+| testbench runs on the RTL | all pass | 15 of 15 bench items (12 runs) pass | run 25, `signoff run` |
+| ERDY to first AR on a hit | at most 13 core cycles | 12 | testbench `erdy`, run 25 `signoff run` |
+| sustained rate on every link, both directions at once (`bench_tx_port_cycles_per_dp`, `bench_rx_port_cycles_per_dp`) | at most 262 port cycles a 1,024-byte DP (the link rate: 259 a DP plus 3 for each transaction packet in the window) | 262.00 port cycles a DP received and sent on every link, at `STAGING_DEPTH` 3, 4 and 5, so the link is never idle in the window of 14 DPs; 262 and 262 in `signoff run` | testbench `workload`, `make bench-depths` on commit 2dc42ed; run 25 `signoff run` |
+| 1,024-byte DP on a link, `sop` to `eop` | 256 port cycles | 256 | testbench `workload`, run 25 `signoff run` |
+| fabric stalls (R refused, W gaps) | 0 | 0 | testbench `workload`, run 25 `signoff run` |
+| line and branch coverage, all runs | at least 90% each | 96.75% lines, 95.97% branches (8 of 8 items) | run 25, `signoff run` |
+| mutants caught | at least 85% of all and 70% in control logic | 28 of 30, and 20 of 20 in control logic; the sign-off's draw leaves the two survivors named below | run 25 `signoff run` mutants; `make check-bench` in the CI rehearsal of commit ecf870a gave the same |
+| bench on the netlists, from random starts | all pass | 24 of 24 items pass, on the synthesized and the final netlist | run 25, `signoff run` |
+| release cases on the netlists | all pass | 36 of 36 release cases of commit 3c43249 on the final netlist; the three cases of review row L2 have not been run on a netlist | run 25, `make release-cases-netlist` in `make signoff` |
+| no control output unknown after reset | none | none on the final netlist | run 25, `make fourstate` in `make signoff` |
 | instances | about 140,600 planned, at most 150,000 | 146,763 synthesized, 166,942 after routing | run 25 |
-| macro area | at least 9,490 um² | @@MACRO@@ | run 25, `signoff run` |
-| die area | at most 53,400 um² | @@DIE@@ | run 25, `signoff run` |
-| starting utilization | 52% | 53.5%, open and listed in `signoff/pending`; @@UTIL_FINAL@@ with macros after routing | run 25, `make utilization` |
+| macro area | at least 9,490 um² | 9,490.3 um² | run 25, `signoff run` |
+| die area | at most 53,400 um² | 53,364.1 um² (324.54 x 164.43 um) | run 25, `signoff run` |
+| starting utilization | 52% | 53.5%, open and listed in `signoff/pending`; 62.7% with macros after routing | run 25, `make utilization` |
 | outline | 2:1, long edge south | core 320.2 x 160.1 um | run 25, `signoff run` |
-| routing violations | none | none after detailed routing and the ECO stage; @@ROUTING@@ | run 25, `signoff run` routing |
-| setup slack, `clk_core`, SS | 0 or more after routing | @@SETUP@@, with no threshold swap for setup in the ECO stage | run 25, `signoff run` |
-| hold slack, all corners and modes | 0 or more after routing | @@HOLD@@ | run 25, `signoff run` |
-| insertion delay, SS | 350 ps core, 420 ps divided | @@INS_SS@@ | run 25, `make clock-tree-report` with extracted wires |
-| insertion delay, FF | 350 ps core, 420 ps divided | @@INS_FF@@ | run 25, `make clock-tree-report` |
-| skew within a domain | at most 80 ps | @@SKEW@@ | run 25, `make clock-tree-report` |
-| clock-pin slew at TT | at most 60 ps | @@CLKSLEW@@ | run 25, `signoff run` clocks |
-| crossing-pair skew, SS and FF | at most 80 ps | @@XSKEW@@ | run 25, `make crossing-report` |
-| crossing means against the core tree | within 20 ps | @@XMEANS@@ | run 25, `make clock-tree-report` |
-| port skew at port registers, `divider_sync` included | at most 62.5 ps or 30 ps from the mean | @@PORTSKEW@@ | run 25, `signoff run` clocks |
-| slew, capacitance, fanout | at most 0.32 ns at SS | @@ELECTRICAL@@ | run 25, `signoff run` electrical |
-| scan chains | 16, one domain each, within 10% of their domain's mean | @@SCAN@@ | run 25, `make scan-check`; the scan shift passes all 16 |
-| SLVT share | at most 28% | @@SLVT@@ | run 25, `make vt-share` |
-| static IR drop per rail | at most 3% | @@IR@@ | run 25, `signoff run`, an estimate (SRAM power from Liberty and the limits only) |
-| DRC | clean | @@DRC@@ | run 25, `signoff run` |
-| LVS | clean | @@LVS@@ (the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 25, `signoff run` |
+| routing violations | none | none after detailed routing and the ECO stage; no open or short over 168,117 signal nets; 1,335,951 um of wire and 1,895,773 vias | run 25, `signoff run` routing |
+| setup slack, `clk_core`, SS | 0 or more after routing | +20.0 ps, with no threshold swap for setup in the ECO stage | run 25, `signoff run` |
+| hold slack, all corners and modes | 0 or more after routing | +8.4 ps | run 25, `signoff run` |
+| insertion delay, SS | 350 ps core, 420 ps divided | 348.0 ps core (346.7 ps in `shift`), 342.0 ps port, 342.9 ps register | run 25, `make clock-tree-report` with extracted wires |
+| insertion delay, FF | 350 ps core, 420 ps divided | 250.9, 255.5, 233.3 ps | run 25, `make clock-tree-report` |
+| skew within a domain | at most 80 ps | core 39.2 ps at SS, 38.2 ps at FF; port 54.5 and 46.0 ps; register 3.6 and 3.7 ps | run 25, `make clock-tree-report` |
+| clock-pin slew at TT | at most 60 ps | 35.7 ps worst, in both modes; none of 21,973 clock pins over | run 25, `signoff run` clocks |
+| crossing-pair skew, SS and FF | at most 80 ps | 50.6 ps at SS, 33.0 ps at FF; every pair's setup and hold met, no untimed endpoint | run 25, `make crossing-report` |
+| crossing means against the core tree | within 20 ps | `func`: port -0.7 and register +4.5 ps at SS, +9.8 and -7.0 ps at FF; `shift`: +1.7 and +7.3 ps at SS, +10.9 and -5.4 ps at FF, after the ECO stage's trim | run 25, `make clock-tree-report` |
+| port skew at port registers, `divider_sync` included | at most 62.5 ps or 30 ps from the mean | every port passes (worst 17.0 ps, at FF in `shift`) | run 25, `signoff run` clocks |
+| slew, capacitance, fanout | at most 0.32 ns at SS | every item passes (13 of 13); worst slew 0.276 ns | run 25, `signoff run` electrical |
+| scan chains | 16, one domain each, within 10% of their domain's mean | 16, one domain each (13 core, 2 port, 1 register), within 0.1% of their domain's mean, equal on the stitched and the final database | run 25, `make scan-check`; the scan shift passes all 16 |
+| SLVT share | at most 28% | 1.3% (2,249 cells) | run 25, `make vt-share` |
+| static IR drop per rail | at most 3% | 0.90% (VDD), 0.84% (VSS) at 82.5 mW (TT) | run 25, `signoff run`, an estimate (SRAM power from Liberty and the limits only) |
+| DRC | clean | no marker in the judged rules on 113 of 561 windows (71,680 markers in 18 rules that the command does not judge) | run 25, `signoff run` |
+| LVS | clean | every item passes (7 of 7 (the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 25, `signoff run` |
 | port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF in run 23; not read back on run 25's views | run 23, `make views-check` (7 of 7 steps, on the views of the final database at 40a624e) |
 | CI time | about 20 minutes | 19 min 31 s (1,171 s), 17 of 17 steps passed, beside run 25's global routing at low priority | commit ecf870a run as CI runs it (`.ci/run` in a clean clone with an empty HOME); the last CI, of commit 3c43249, took 22 min 21 s (1,341 s) |
 
@@ -288,7 +288,7 @@ Closed:
   and 0.13 mW hold buffers; 19,825 of 20,895 flops hold their value through
   a load enable, and the 16,452 of them loaded in under 10% of the cycles
   take 15.3 mW (`runs/18_repeat.rst`).
-- Timing: setup @@SETUP@@ at SS and hold @@HOLD@@ over every corner and mode
+- Timing: setup +20.0 ps at SS and hold +8.4 ps over every corner and mode
   on the routed and extracted database, with the repair on scaled estimates
   and margins (`doc/specification.rst`, "Repair margins"); `shift` hold is
   repaired against `constraints/shift.sdc` at SS, TT and FF after the tree
@@ -309,10 +309,10 @@ Closed:
   and, for a divided domain that comes late, of the core tree's root chain
   (9f90692). In run 25 the trim's 11 swaps bring every crossing mean
   within 10.9 ps of the core's in both modes at SS and FF, the core
-  insertion is @@CORE_INS@@ at SS and the core skew @@CORE_SKEW@@. The ECO stage
+  insertion is 348.0 ps at SS and the core skew 39.2 ps. The ECO stage
   buffers every register clock pin over 50 ps of slew at TT and stops on
   any over 60 ps; in run 25 the worst is 35.7 ps, so no buffer was
-  placed, and the clocks check passes @@CLOCKS_ITEMS@@ items.
+  placed, and the clocks check passes 16 of its 16 items.
 - Constraints for `func` and `shift`, the pin file, and the flow stages from
   synthesis to GDS and the hand-off views, each saving a database; run 25
   took the whole design through them from an empty build folder.
@@ -401,7 +401,7 @@ Open:
 - The trim's core-chain swaps make every core register later, by about
   19 ps at SS in runs 24 and 25, and the trim does not hold the core's
   insertion to its 350 ps limit itself; only the clock-tree report after
-  the stage measures it. Run 25's latest core sink is at @@CORE_INS@@ at SS,
+  the stage measures it. Run 25's latest core sink is at 348.0 ps at SS,
   close to the limit (run 23's was at 336.6 ps, and run 24's routed
   database before the trim at 328.5 ps).
 - A doorbell for a stream that its link unit is leaving on a deselecting
@@ -482,7 +482,7 @@ Open:
   finished: it stopped on DRT-1231 at an untouched scan-enable pin, then
   ran out of memory, then was stopped at 1,545 violations. It needs about
   23 GB. Listed in `signoff/pending`.
-- Setup at SS is @@SETUP@@ in release 1.3, with no threshold swap for setup,
+- Setup at SS is +20.0 ps in release 1.3, with no threshold swap for setup,
   and +4.4 ps in release 1.2. Run 23's global route ended at
   -10.9 ps, after its setup repair had reached +20.1 ps before the second
   electrical and the hold repairs, and the routed database's extracted
