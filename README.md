@@ -567,8 +567,12 @@ session after the tree read its constraints on its wires. Its first
 sign-off, in the clone of the layout at 56252b5, failed one clock pin's
 slew at TT; the clone then moved to 40a624e, whose ECO stage buffers such
 pins, ran the ECO stage, the final stage and the views again, and signed
-off. Its `--record` figures are in `runs/signoff.csv`; the release run
-with `--release` was not made for it.
+off. The release run with `--release` was not made for it.
+
+Release 1.3 is run 25, which built commit 3c43249 (run 24's RTL and
+flow) from an empty build folder and gave run 24's result at every stage.
+Its `--record` figures are in `runs/signoff.csv`, and the release run with
+`--release` was not made for it either.
 
 ## Since release 1.1
 
