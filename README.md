@@ -124,7 +124,7 @@ fixed orders (O1 to O3) and the ECO stage's repair with new cells stand in
 | DRC | clean | no marker in the judged rules on 113 of 561 windows (71,680 markers in 18 rules that the command does not judge) | run 25, `signoff run` |
 | LVS | clean | every item passes (7 of 7 (the kit has no device-level deck, so metal and vias are traced to the cells' pins) | run 25, `signoff run` |
 | port budgets of the timing models | fabric 625 ps, links 1.0 ns, registers 2.25 ns | met at SS, TT and FF in run 23; not read back on run 25's views | run 23, `make views-check` (7 of 7 steps, on the views of the final database at 40a624e) |
-| CI time | about 20 minutes | 19 min 31 s (1,171 s), 17 of 17 steps passed, beside run 25's global routing at low priority | commit ecf870a run as CI runs it (`.ci/run` in a clean clone with an empty HOME); the last CI, of commit 3c43249, took 22 min 21 s (1,341 s) |
+| CI time | about 20 minutes | 17 min 35 s (1,055 s), 17 of 17 steps passed | commit af4b331 run as CI runs it (`.ci/run` in a clean clone with an empty HOME, nothing else running); commit ecf870a took 19 min 31 s beside run 25's global routing; the last CI, of commit 3c43249, took 22 min 21 s (1,341 s) |
 
 Figures marked with `signoff run` come from `make signoff`'s sign-off run
 on run 25's final database at commit 3c43249; `runs/signoff.csv` holds
